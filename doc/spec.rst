@@ -1,0 +1,117 @@
+Balkhash-DDP detector specification
+===================================
+
+The detector sits in the detection ASIC of a patterned-wafer laser scanner, one per sensor tap. It takes one pixel
+per clock from the sensor front end, scores each pixel against a running estimate of the background's three-channel
+distribution, groups detected pixels into 8-connected defects and queues one 64-bit record per closed defect for the
+result DMA. A 32-bit AXI4-Lite slave holds the thresholds, the forgetting factor and the minimum defect size.
+
+The block is built as one flat level, ``ddp``, in sky130_fd_sc_hd with seven of the kit's SRAM macros, at 80 MHz.
+It is signed off at ss, 1.60 V, 100 C with 5% OCV, and hold is also checked at ff. The ports and registers are
+specified in the interface chapter (doc/interface.rst); this document gives the function, the numbers behind it
+and the physical plan.
+
+Data flow
+---------
+
+A pixel is three 12-bit samples, one per collection channel, with two markers: ``pix_eol`` on the last pixel of a
+line and ``pix_eos`` on the last pixel of a swath. A line is 2,048 pixels. The units below handle a pixel in turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+   * - ``ddp_pixel_in``
+     - port flops and skid register, marker checks, column and line counters, line-end hold, settings copy
+   * - ``ddp_score``
+     - scoring pipeline S0 to S5: residual, products, quadratic form, threshold decisions
+   * - ``ddp_moments``
+     - centred first and second moments of each 32-column bin over the retained pixels
+   * - ``ddp_factor``
+     - exponentially weighted fold, LDL\ :sup:`T` factorization, inverse, coefficient sets
+   * - ``ddp_mult``, ``ddp_recip``
+     - the factor's shared two-stage multipliers and its four-stage reciprocal unit
+   * - ``ddp_label``
+     - 8-connected single-pass labeler with its line and feature memories
+   * - ``ddp_record_queue``
+     - 512-deep record FIFO and the ``rec_`` port
+   * - ``ddp_regs``, ``ddp_events``
+     - AXI4-Lite slave and settings (``aclk``), event counters and sticky flags (``clk``)
+   * - ``ddp_sram_512x32``, ``ddp_sram_256x32``, ``ddp_clock_gate``, ``ddp_reset_sync``
+     - wrappers for the macros, the kit's clock gate and the reset synchronizer
+
+The pixel link never stalls for the record port. The only back-pressure that the block applies is the line-end
+hold of the labeler, at most 16 cycles a line, so a line is accepted in at most 2,064 cycles.
+
+.. include:: spec_background.rst
+
+.. include:: spec_labeler.rst
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - logic
+   * - ``clk``
+     - ``clk``
+     - 12.5 ns (80 MHz)
+     - everything but the register block
+   * - ``aclk``
+     - ``aclk``
+     - 25 ns (40 MHz)
+     - AXI4-Lite slave and its registers
+
+``aclk`` is divided outside the block from the source of ``clk``, and its rising edge arrives with every other
+rising edge of ``clk``. The two clocks are timed together, so no path between them needs a synchronizer. Event
+counters and sticky flags sit in the ``clk`` domain beside their sources, because a one-cycle ``clk`` event can
+fall between two ``aclk`` edges, and the register block only reads them. A bus command is taken exactly once in the
+``clk`` domain although its write strobe spans two ``clk`` edges.
+
+Every unit and every macro port has its own clock gate (``ddp_clock_gate``, the kit's ``sdlclkp``), enabled only
+while it has work, with ``scan_en`` on the test enable. The per-port gates of the memories follow the per-bank clock
+control of "Research on High Efficiency Organization Model of Instruction Memory in Embedded VLIW Processor",
+section 4. With clocks running, no pixels and a quiet bus, only the register block, a few control registers and the
+clock trunk up to the gates toggle.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` logic and ``aresetn`` the ``aclk`` logic. Both are active low and pass a two-flop
+synchronizer (``ddp_reset_sync``) in their own domain, which synchronizes assertion as well as release. Every flop of
+a domain is cleared from that synchronizer's output: internal flops through their asynchronous clear, port handshake
+and output flops and the core's settings copy synchronously. Because the synchronizer output only changes just after
+a clock edge, a whole domain, its ports included, enters and leaves reset at one edge, and no port accepts a transfer
+while the logic behind it is in reset. The clock must run while a reset is asserted. In test mode the synchronizers
+pass the raw reset ports.
+
+We synchronize assertion as well as release because an asynchronous clear of the settings registers, arriving just
+before the ``clk`` edge at which the core copies them at a line start, would load a mixture of old and cleared bits.
+With synchronous assertion the settings change only at an ``aclk`` edge, which is also a ``clk`` edge, on a timed path.
+
+What a reset of one domain alone does is given in the interface chapter.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - held
+     - clocks
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - ``clk`` 80 MHz, ``aclk`` 40 MHz
+   * - ``shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - both at 20 MHz from the tester
+
+Scan is full, in eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) ordered by placement and balanced within 5%.
+The ``aclk`` flops head one chain, and a lockup latch joins them to the ``clk`` flops that follow. In test mode
+the memory wrappers hold every chip select inactive.

@@ -1,0 +1,934 @@
+`timescale 1ns/1ps
+
+module ddp_tb;
+
+  // OPCODES
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_HEADER = 8'h01;
+  localparam logic [7:0] OP_LEVELS = 8'h10;
+  localparam logic [7:0] OP_NOISE = 8'h11;
+  localparam logic [7:0] OP_DEFECT = 8'h12;
+  localparam logic [7:0] OP_CLEAR_DEFECTS = 8'h13;
+  localparam logic [7:0] OP_LINES = 8'h20;
+  localparam logic [7:0] OP_GAP = 8'h21;
+  localparam logic [7:0] OP_STALLS = 8'h22;
+  localparam logic [7:0] OP_MARK = 8'h23;
+  localparam logic [7:0] OP_LINE_MARK = 8'h24;
+  localparam logic [7:0] OP_WAIT_SINK = 8'h25;
+  localparam logic [7:0] OP_FIGURE = 8'h26;
+  localparam logic [7:0] OP_WRITE = 8'h30;
+  localparam logic [7:0] OP_READ = 8'h31;
+  localparam logic [7:0] OP_SINK = 8'h32;
+  localparam logic [7:0] OP_WAIT_MARK = 8'h33;
+  localparam logic [7:0] OP_WAIT_DRIVER = 8'h34;
+  localparam logic [7:0] OP_WAIT_RECORDS = 8'h35;
+  localparam logic [7:0] OP_WAIT_CYCLES = 8'h36;
+  localparam logic [7:0] OP_CORE_RESET = 8'h37;
+  localparam logic [7:0] OP_AXI_RESET = 8'h38;
+  localparam logic [7:0] OP_CHECK_IRQ = 8'h39;
+  localparam logic [7:0] OP_READ_WRITE = 8'h3A;
+  localparam logic [7:0] OP_BUS_DELAYS = 8'h3B;
+  localparam logic [7:0] OP_WAIT_ACLK = 8'h3C;
+
+  // Record entry kinds in the expected file
+  localparam logic [7:0] KIND_REQUIRED = 8'd0;
+  localparam logic [7:0] KIND_EITHER = 8'd1;  // this entry or the next one, not both
+  localparam logic [7:0] KIND_OR = 8'd2;
+  localparam logic [7:0] KIND_OPTIONAL = 8'd3;  // may be lost at the next core reset
+
+  localparam int PROGRAM_WORDS = 65536;
+  localparam int RECORD_SLOTS = 8192;
+  localparam int LINE_PIXELS = 2048;
+  localparam int MAX_DEFECTS = 64;
+  localparam int RESET_EDGES = 4;  // edges with the reset low after which every port must be idle
+  localparam int ERROR_LIMIT = 10;
+  localparam logic [7:0] IRQ_ENABLE = 8'h14;
+  localparam logic [7:0] COUNT_LINES = 8'h34;
+
+  // CLOCKS AND RESETS
+  real period_ns = 12.5;
+  logic clk = 1'b0;
+  logic aclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic aresetn = 1'b0;
+
+  // Both clocks come from one process, so that every aclk rising edge falls in the same time step as a clk edge
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      if (period_ns <= 0.0) period_ns = 12.5;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      aclk = ~aclk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // DUT PORTS
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = 8'd0;
+  logic [7:0] scan_out;
+  logic irq;
+  logic pix_valid = 1'b0;
+  logic pix_ready;
+  logic [11:0] pix_ch0 = 12'd0;
+  logic [11:0] pix_ch1 = 12'd0;
+  logic [11:0] pix_ch2 = 12'd0;
+  logic pix_eol = 1'b0;
+  logic pix_eos = 1'b0;
+  logic rec_valid;
+  logic rec_ready = 1'b0;
+  logic [63:0] rec_data;
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [7:0] s_axi_awaddr = 8'd0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata = 32'd0;
+  logic [3:0] s_axi_wstrb = 4'd0;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [7:0] s_axi_araddr = 8'd0;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+
+  ddp dut (
+    .clk(clk),
+    .aclk(aclk),
+    .rst_n(rst_n),
+    .aresetn(aresetn),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .irq(irq),
+    .pix_valid(pix_valid),
+    .pix_ready(pix_ready),
+    .pix_ch0(pix_ch0),
+    .pix_ch1(pix_ch1),
+    .pix_ch2(pix_ch2),
+    .pix_eol(pix_eol),
+    .pix_eos(pix_eos),
+    .rec_valid(rec_valid),
+    .rec_ready(rec_ready),
+    .rec_data(rec_data),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp)
+  );
+
+  // RUN STATE
+  string test_name = "";
+  string case_folder = "tests/cases";
+  logic [31:0] program_memory [PROGRAM_WORDS];
+  logic [95:0] expected_memory [RECORD_SLOTS];
+  int expected_count = 0;
+  longint max_cycles = 200000;
+  longint cycle = 0;
+  realtime last_clk_rise = 0.0;
+  int error_count = 0;
+  bit started = 1'b0;
+  bit finishing = 1'b0;
+
+  task automatic finish_run();
+    finishing = 1'b1;
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic report_error(input string text);
+    if (finishing) return;
+    error_count++;
+    $display("ERROR at %0.3f ns (clk cycle %0d): %s", $realtime, cycle, text);
+    if (error_count >= ERROR_LIMIT && !finishing) finish_run();
+  endtask
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    last_clk_rise = $realtime;
+  end
+
+  // WATCHDOG
+  always @(posedge clk) begin
+    if (cycle > max_cycles && !finishing) begin
+      report_error($sformatf("watchdog: run longer than %0d clk cycles", max_cycles));
+      finish_run();
+    end
+  end
+
+  // RESET TRACKING
+  int core_reset_edges = 0;  // consecutive clk edges with rst_n low
+  int bus_reset_edges = 0;  // consecutive aclk edges with aresetn low
+  int core_epoch = 0;
+  event core_reset_entered;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset_edges <= core_reset_edges + 1;
+      if (core_reset_edges + 1 == RESET_EDGES && started) -> core_reset_entered;
+    end else begin
+      core_reset_edges <= 0;
+    end
+  end
+
+  always @(posedge aclk) begin
+    bus_reset_edges <= aresetn ? 0 : bus_reset_edges + 1;
+  end
+
+  // PORT OUTPUT CHECKS
+  // An output that moves between clock edges comes from an asynchronous clear or from logic after the port flops.
+  always @(pix_ready or rec_valid or rec_data or irq or s_axi_awready or s_axi_wready or s_axi_bvalid
+           or s_axi_bresp or s_axi_arready or s_axi_rvalid or s_axi_rdata or s_axi_rresp) begin
+    if (started && $realtime != last_clk_rise) begin
+      report_error($sformatf("a port output changed %0.3f ns after the last clk edge", $realtime - last_clk_rise));
+    end
+  end
+
+  always @(posedge clk) begin
+    if (started) begin
+      if (core_reset_edges >= RESET_EDGES) begin
+        if (pix_ready !== 1'b0) report_error("pix_ready is not 0 during core reset");
+        if (rec_valid !== 1'b0) report_error("rec_valid is not 0 during core reset");
+      end else begin
+        if ($isunknown(pix_ready) || $isunknown(rec_valid)) report_error("pix_ready or rec_valid is unknown");
+      end
+    end
+  end
+
+  always @(posedge aclk) begin
+    if (started) begin
+      if (bus_reset_edges >= RESET_EDGES) begin
+        if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'd0) begin
+          report_error("an AXI ready or valid output is not 0 during AXI reset");
+        end
+      end else if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq})) begin
+        report_error("an AXI control output or irq is unknown");
+      end
+    end
+  end
+
+  // RANDOM DECISIONS
+  int unsigned seed = 1;
+  int pixel_stall_percent = 0;
+  int sink_ready_percent = 100;
+  int bus_delay_percent = 0;
+
+  function automatic bit chance(input int percent);
+    return ($urandom_range(99, 0) < percent);
+  endfunction
+
+  // EXPECTED RECORDS
+  bit record_taken [RECORD_SLOTS];
+  int group_first = 0;  // first entry of the group now being received
+  int records_received = 0;
+
+  function automatic logic [7:0] entry_kind(input int index);
+    return expected_memory[index][95:88];
+  endfunction
+
+  function automatic int entry_epoch(input int index);
+    return int'(expected_memory[index][87:80]);
+  endfunction
+
+  function automatic int entry_group(input int index);
+    return int'(expected_memory[index][79:64]);
+  endfunction
+
+  function automatic int group_last(input int first);
+    int index = first;
+    while (index + 1 < expected_count && entry_group(index + 1) == entry_group(first)) index++;
+    return index;
+  endfunction
+
+  function automatic bit group_complete(input int first);
+    int last = group_last(first);
+    for (int index = first; index <= last; index++) begin
+      if (!record_taken[index]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string record_text(input logic [63:0] record);
+    return $sformatf("%h (inc %0d sat %0d x %0d w %0d y %0d h %0d area %0d peak %h sum %h)", record, record[63], record[62],
+                     record[61:51], int'(record[50:44]) + 1, record[43:32], int'(record[31:26]) + 1, record[25:16],
+                     record[15:8], record[7:0]);
+  endfunction
+
+  task automatic advance_groups();
+    while (group_first < expected_count && group_complete(group_first)) group_first = group_last(group_first) + 1;
+  endtask
+
+  task automatic check_record(input logic [63:0] record);
+    int last;
+    int found = -1;
+    records_received++;
+    if ($isunknown(record)) begin
+      report_error($sformatf("record %0d has unknown bits: %h", records_received, record));
+      return;
+    end
+    if (group_first >= expected_count) begin
+      report_error($sformatf("record %0d is not expected: %s", records_received, record_text(record)));
+      return;
+    end
+    if (entry_epoch(group_first) != core_epoch) begin
+      report_error($sformatf("record %0d arrived in core reset epoch %0d but the next expected belongs to epoch %0d: %s",
+                             records_received, core_epoch, entry_epoch(group_first), record_text(record)));
+      return;
+    end
+    last = group_last(group_first);
+    for (int index = group_first; index <= last && found < 0; index++) begin
+      if (!record_taken[index] && expected_memory[index][63:0] == record) found = index;
+    end
+    if (found < 0) begin
+      report_error($sformatf("record %0d does not match: got %s", records_received, record_text(record)));
+      for (int index = group_first; index <= last; index++) begin
+        if (!record_taken[index]) $display("  expected one of: %s", record_text(expected_memory[index][63:0]));
+      end
+      return;
+    end
+    record_taken[found] = 1'b1;
+    if (entry_kind(found) == KIND_EITHER) record_taken[found + 1] = 1'b1;
+    if (entry_kind(found) == KIND_OR) record_taken[found - 1] = 1'b1;
+    advance_groups();
+  endtask
+
+  // Records of the old epoch that may sit in the queue are given up; a required one still missing is an error.
+  always @(core_reset_entered) begin
+    core_epoch++;
+    while (group_first < expected_count && entry_epoch(group_first) < core_epoch) begin
+      for (int index = group_first; index <= group_last(group_first); index++) begin
+        if (!record_taken[index] && entry_kind(index) != KIND_OPTIONAL) begin
+          report_error($sformatf("record lost at core reset: %s", record_text(expected_memory[index][63:0])));
+        end
+        record_taken[index] = 1'b1;
+      end
+      group_first = group_last(group_first) + 1;
+    end
+  end
+
+  task automatic check_all_records();
+    advance_groups();
+    for (int index = 0; index < expected_count; index++) begin
+      if (!record_taken[index]) begin
+        report_error($sformatf("record never arrived: %s", record_text(expected_memory[index][63:0])));
+      end
+    end
+  endtask
+
+  // RECORD SINK
+  logic held_valid = 1'b0;
+  logic [63:0] held_data = 64'd0;
+
+  always @(posedge clk) begin
+    if (started) begin
+      if (held_valid && core_reset_edges == 0 && (rec_valid !== 1'b1 || rec_data !== held_data)) begin
+        report_error("rec_valid fell or rec_data changed before the record was taken");
+      end
+      if (rec_valid === 1'b1 && rec_ready) check_record(rec_data);
+      held_valid <= (rec_valid === 1'b1) && !rec_ready;
+      held_data <= rec_data;
+      rec_ready <= chance(sink_ready_percent);
+    end
+  end
+
+  // SCENE
+  int level_main [3];
+  int level_alt [3];
+  logic [31:0] alt_columns = 32'd0;
+  int unsigned noise_seed = 32'd1;
+  int noise_mask [3];
+  int noise_coupling [3];
+  int defect_count = 0;
+  int defect_line [MAX_DEFECTS];
+  int defect_height [MAX_DEFECTS];
+  int defect_column [MAX_DEFECTS];
+  int defect_width [MAX_DEFECTS];
+  int defect_pitch [MAX_DEFECTS];
+  int defect_repeat [MAX_DEFECTS];
+  int defect_amplitude [MAX_DEFECTS][3];
+  logic [11:0] line_ch0 [LINE_PIXELS];
+  logic [11:0] line_ch1 [LINE_PIXELS];
+  logic [11:0] line_ch2 [LINE_PIXELS];
+
+  initial begin
+    for (int channel = 0; channel < 3; channel++) begin
+      level_main[channel] = 0;
+      level_alt[channel] = 0;
+      noise_mask[channel] = 0;
+      noise_coupling[channel] = 0;
+    end
+    for (int index = 0; index < MAX_DEFECTS; index++) begin
+      defect_line[index] = 0;
+      defect_height[index] = 0;
+      defect_column[index] = 0;
+      defect_width[index] = 0;
+      defect_pitch[index] = 1;
+      defect_repeat[index] = 0;
+      for (int channel = 0; channel < 3; channel++) defect_amplitude[index][channel] = 0;
+    end
+  end
+
+  function automatic int unsigned xorshift(input int unsigned state);
+    int unsigned next = state;
+    next = next ^ (next << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    return next;
+  endfunction
+
+  // Noise restarts from the seed and the line number at every line, so gaps and resets never shift it
+  task automatic build_line(input int line, input int length);
+    int unsigned state;
+    int noise [3];
+    int value [3];
+    int active [MAX_DEFECTS];
+    int active_count = 0;
+    for (int index = 0; index < defect_count; index++) begin
+      if (line >= defect_line[index] && line < defect_line[index] + defect_height[index]) begin
+        active[active_count] = index;
+        active_count++;
+      end
+    end
+    state = noise_seed ^ (line * 32'h9E3779B9);
+    if (state == 0) state = 1;
+    for (int column = 0; column < length; column++) begin
+      state = xorshift(state);
+      noise[0] = int'(state[9:0]) & noise_mask[0];
+      noise[1] = int'(state[20:11]) & noise_mask[1];
+      noise[2] = int'(state[31:22]) & noise_mask[2];
+      for (int channel = 0; channel < 3; channel++) begin
+        value[channel] = alt_columns[column % 32] ? level_alt[channel] : level_main[channel];
+        value[channel] += noise[channel];
+      end
+      value[1] += (noise[0] * noise_coupling[1]) >> 2;
+      value[2] += (noise[1] * noise_coupling[2]) >> 2;
+      for (int slot = 0; slot < active_count; slot++) begin
+        int index = active[slot];
+        int offset = column - defect_column[index];
+        if (offset >= 0 && offset / defect_pitch[index] < defect_repeat[index]
+            && offset % defect_pitch[index] < defect_width[index]) begin
+          for (int channel = 0; channel < 3; channel++) value[channel] += defect_amplitude[index][channel];
+        end
+      end
+      for (int channel = 0; channel < 3; channel++) begin
+        if (value[channel] > 4095) value[channel] = 4095;
+      end
+      line_ch0[column] = 12'(value[0]);
+      line_ch1[column] = 12'(value[1]);
+      line_ch2[column] = 12'(value[2]);
+    end
+  endtask
+
+  // PIXEL DRIVER
+  int driver_queue [$];
+  bit driver_busy = 1'b0;
+  int driver_mark = 0;
+  int scene_line = 0;  // lines started in this run, the index that defects and noise use
+  int pixels_accepted = 0;
+  int line_mark_column = -1;
+  int line_mark_id = 0;
+  int line_cycles_max = 0;
+  int lines_measured = 0;
+
+  function automatic logic [31:0] word(input int address);
+    return program_memory[address];
+  endfunction
+
+  // Inputs change at the clk falling edge only. Verilator lets a process that writes at a rising edge reach the
+  // design's flops at that same edge, so a rising-edge write would be taken one cycle early.
+  task automatic drive_idle();
+    @(negedge clk);
+    pix_valid = 1'b0;
+    pix_eol = 1'b0;
+    pix_eos = 1'b0;
+  endtask
+
+  // One line, with eol and eos on its last pixel as asked. A core reset that catches the line part way gives it up.
+  task automatic drive_line(input int length, input bit eol, input bit eos);
+    int column = 0;
+    longint first_offer = -1;
+    bit clean = 1'b1;
+    bit abandoned = 1'b0;
+    bit pending = 1'b0;
+    int waited = 0;
+    int mark_column = line_mark_column;
+    int mark_id = line_mark_id;
+    line_mark_column = -1;
+    build_line(scene_line, length);
+    scene_line++;
+    while (column < length && !abandoned) begin
+      @(negedge clk);
+      // A pixel once offered stays offered until it is taken
+      if (!pending && pixel_stall_percent > 0 && chance(pixel_stall_percent)) begin
+        pix_valid = 1'b0;
+        clean = 1'b0;
+      end else begin
+        pending = 1'b1;
+        pix_valid = 1'b1;
+        pix_ch0 = line_ch0[column];
+        pix_ch1 = line_ch1[column];
+        pix_ch2 = line_ch2[column];
+        pix_eol = eol && column == length - 1;
+        pix_eos = eos && column == length - 1;
+      end
+      @(posedge clk);
+      if (!pix_valid) continue;
+      if (first_offer < 0) first_offer = cycle;
+      if (pix_ready === 1'b1) begin
+        if (column == mark_column) driver_mark = mark_id;
+        column++;
+        pixels_accepted++;
+        pending = 1'b0;
+        waited = 0;
+      end else begin
+        waited++;
+        if (core_reset_edges >= RESET_EDGES && column > 0) abandoned = 1'b1;
+        if (waited > 50000 && core_reset_edges == 0) begin
+          report_error("watchdog: pix_ready stayed low for 50000 cycles");
+          finish_run();
+        end
+      end
+    end
+    if (!abandoned && clean && length == LINE_PIXELS) begin
+      lines_measured++;
+      if (int'(cycle - first_offer) + 1 > line_cycles_max) line_cycles_max = int'(cycle - first_offer) + 1;
+    end
+  endtask
+
+  task automatic run_driver_op(input int address);
+    logic [31:0] opword = word(address);
+    int argument = int'(opword[23:0]);
+    case (opword[31:24])
+      OP_LEVELS: begin
+        for (int channel = 0; channel < 3; channel++) begin
+          level_main[channel] = int'(word(address + 1 + channel));
+          level_alt[channel] = int'(word(address + 4 + channel));
+        end
+        alt_columns = word(address + 7);
+      end
+      OP_NOISE: begin
+        noise_seed = word(address + 1);
+        for (int channel = 0; channel < 3; channel++) noise_mask[channel] = int'(word(address + 2 + channel));
+        noise_coupling[1] = int'(word(address + 5));
+        noise_coupling[2] = int'(word(address + 6));
+      end
+      OP_DEFECT: begin
+        if (defect_count >= MAX_DEFECTS) begin
+          report_error("too many defects in the scene");
+        end else begin
+          defect_line[defect_count] = int'(word(address + 1));
+          defect_height[defect_count] = int'(word(address + 2));
+          defect_column[defect_count] = int'(word(address + 3));
+          defect_width[defect_count] = int'(word(address + 4));
+          defect_pitch[defect_count] = int'(word(address + 5));
+          defect_repeat[defect_count] = int'(word(address + 6));
+          for (int channel = 0; channel < 3; channel++) defect_amplitude[defect_count][channel] = int'(word(address + 7 + channel));
+          defect_count++;
+        end
+      end
+      OP_CLEAR_DEFECTS: defect_count = 0;
+      OP_LINES: begin
+        int length = int'(word(address + 1));
+        logic [31:0] flags = word(address + 2);
+        for (int line = 0; line < argument; line++) begin
+          drive_line(length, flags[0], flags[2] || (flags[1] && line == argument - 1));
+        end
+      end
+      OP_GAP: begin
+        drive_idle();
+        repeat (argument) @(posedge clk);
+      end
+      OP_STALLS: pixel_stall_percent = argument;
+      OP_MARK: driver_mark = argument;
+      OP_LINE_MARK: begin
+        line_mark_id = argument;
+        line_mark_column = int'(word(address + 1));
+      end
+      OP_WAIT_SINK: begin
+        while (records_received < argument) @(posedge clk);
+      end
+      OP_FIGURE: begin
+        case (argument)
+          1: $display("FIGURE load_start_ns %0.3f", $realtime);
+          2: $display("FIGURE load_end_ns %0.3f", $realtime);
+          3: $display("FIGURE idle_start_ns %0.3f", $realtime);
+          4: $display("FIGURE idle_end_ns %0.3f", $realtime);
+          5: begin
+            $display("FIGURE line_cycles %0d", line_cycles_max);
+            $display("lines measured %0d", lines_measured);
+          end
+          default: report_error($sformatf("unknown figure %0d", argument));
+        endcase
+      end
+      default: report_error($sformatf("opcode %h is not a driver operation", opword[31:24]));
+    endcase
+  endtask
+
+  initial begin
+    forever begin
+      while (driver_queue.size() == 0) @(posedge clk);
+      driver_busy = 1'b1;
+      run_driver_op(driver_queue[0]);
+      void'(driver_queue.pop_front());
+      // The next line follows without a bubble when it is already queued
+      if (driver_queue.size() == 0) begin
+        drive_idle();
+        if (driver_queue.size() == 0) driver_busy = 1'b0;
+      end
+    end
+  end
+
+  // AXI4-LITE MASTER
+  localparam int BUS_TIMEOUT = 2000;
+
+  function automatic int bus_delay();
+    int cycles = 0;
+    while (bus_delay_percent > 0 && cycles < 8 && chance(bus_delay_percent)) cycles++;
+    return cycles;
+  endfunction
+
+  task automatic bus_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    int address_delay = bus_delay();
+    int data_delay = bus_delay();
+    int response_delay = bus_delay();
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    bit response_seen = 1'b0;
+    logic [1:0] response = 2'd0;
+    int waited = 0;
+    while (!(address_done && data_done)) begin
+      @(negedge clk);
+      if (!address_done && address_delay == 0) begin
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr = address;
+      end
+      if (!data_done && data_delay == 0) begin
+        s_axi_wvalid = 1'b1;
+        s_axi_wdata = data;
+        s_axi_wstrb = strobe;
+      end
+      @(posedge aclk);
+      if (address_delay > 0) address_delay--;
+      if (data_delay > 0) data_delay--;
+      if (s_axi_bvalid === 1'b1) report_error("bvalid before the write was accepted");
+      if (s_axi_awvalid && s_axi_awready === 1'b1) address_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready === 1'b1) data_done = 1'b1;
+      @(negedge clk);
+      if (address_done) s_axi_awvalid = 1'b0;
+      if (data_done) s_axi_wvalid = 1'b0;
+      if (++waited > BUS_TIMEOUT) begin
+        report_error($sformatf("watchdog: write to %h not accepted", address));
+        finish_run();
+      end
+    end
+    waited = 0;
+    forever begin
+      if (response_delay == 0) s_axi_bready = 1'b1;
+      @(posedge aclk);
+      if (response_delay > 0) response_delay--;
+      if (response_seen && s_axi_bvalid !== 1'b1) report_error("bvalid fell before bready");
+      if (s_axi_bvalid === 1'b1) begin
+        if (response_seen && s_axi_bresp !== response) report_error("bresp changed while waiting for bready");
+        response_seen = 1'b1;
+        response = s_axi_bresp;
+        if (s_axi_bready) break;
+      end
+      @(negedge clk);
+      if (++waited > BUS_TIMEOUT) begin
+        report_error($sformatf("watchdog: no write response from %h", address));
+        finish_run();
+      end
+    end
+    @(negedge clk);
+    s_axi_bready = 1'b0;
+    if (response !== 2'b00) report_error($sformatf("write to %h: bresp %b", address, response));
+  endtask
+
+  task automatic bus_read(input logic [7:0] address, output logic [31:0] data);
+    int address_delay = bus_delay();
+    int response_delay = bus_delay();
+    bit address_done = 1'b0;
+    bit data_seen = 1'b0;
+    logic [31:0] first_data = 32'd0;
+    logic [1:0] response = 2'd0;
+    int waited = 0;
+    while (!address_done) begin
+      @(negedge clk);
+      if (address_delay == 0) begin
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr = address;
+      end
+      @(posedge aclk);
+      if (address_delay > 0) address_delay--;
+      if (s_axi_rvalid === 1'b1) report_error("rvalid before the read was accepted");
+      if (s_axi_arvalid && s_axi_arready === 1'b1) address_done = 1'b1;
+      if (++waited > BUS_TIMEOUT) begin
+        report_error($sformatf("watchdog: read of %h not accepted", address));
+        finish_run();
+      end
+    end
+    @(negedge clk);
+    s_axi_arvalid = 1'b0;
+    waited = 0;
+    forever begin
+      if (response_delay == 0) s_axi_rready = 1'b1;
+      @(posedge aclk);
+      if (response_delay > 0) response_delay--;
+      if (data_seen && s_axi_rvalid !== 1'b1) report_error("rvalid fell before rready");
+      if (s_axi_rvalid === 1'b1) begin
+        if (data_seen && (s_axi_rdata !== first_data || s_axi_rresp !== response)) report_error("rdata changed while waiting for rready");
+        data_seen = 1'b1;
+        first_data = s_axi_rdata;
+        response = s_axi_rresp;
+        if (s_axi_rready) break;
+      end
+      @(negedge clk);
+      if (++waited > BUS_TIMEOUT) begin
+        report_error($sformatf("watchdog: no read data from %h", address));
+        finish_run();
+      end
+    end
+    @(negedge clk);
+    s_axi_rready = 1'b0;
+    if (response !== 2'b00) report_error($sformatf("read of %h: rresp %b", address, response));
+    data = first_data;
+  endtask
+
+  task automatic check_read(input logic [7:0] address, input logic [31:0] data, input logic [31:0] expected,
+                            input logic [31:0] mask, input logic [31:0] alternative);
+    if ((data & mask) !== (expected & mask) && (data & mask) !== (alternative & mask)) begin
+      if (expected == alternative) begin
+        report_error($sformatf("read of %h: %h, expected %h under mask %h", address, data, expected, mask));
+      end else begin
+        report_error($sformatf("read of %h: %h, expected %h or %h under mask %h", address, data, expected, alternative, mask));
+      end
+    end
+  endtask
+
+  // Write and read of one address offered at the same aclk edge
+  task automatic bus_read_write(input logic [7:0] address, input logic [31:0] data, output logic [31:0] read_data);
+    logic [31:0] result = 32'd0;
+    int saved = bus_delay_percent;
+    bus_delay_percent = 0;
+    fork
+      bus_write(address, data, 4'hf);
+      bus_read(address, result);
+    join
+    bus_delay_percent = saved;
+    read_data = result;
+  endtask
+
+  // RESETS DURING A RUN
+  // The reset input falls a quarter period after a clk edge, away from every edge, as an asynchronous source does.
+  task automatic core_reset(input int hold);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    repeat (hold) @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+  endtask
+
+  // Mode 1 leaves a read waiting for rready and mode 2 a write waiting for bready when the reset falls.
+  task automatic bus_reset(input int hold, input int mode);
+    int waited = 0;
+    if (mode == 1) begin
+      @(negedge clk);
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = COUNT_LINES;
+      do begin
+        @(posedge aclk);
+        if (s_axi_arready === 1'b1) begin
+          @(negedge clk);
+          s_axi_arvalid = 1'b0;
+        end
+        waited++;
+      end while (s_axi_rvalid !== 1'b1 && waited < BUS_TIMEOUT);
+    end else if (mode == 2) begin
+      @(negedge clk);
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = IRQ_ENABLE;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = 32'd0;
+      s_axi_wstrb = 4'hf;
+      do begin
+        @(posedge aclk);
+        if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1) begin
+          @(negedge clk);
+          if (s_axi_awready === 1'b1) s_axi_awvalid = 1'b0;
+          if (s_axi_wready === 1'b1) s_axi_wvalid = 1'b0;
+        end
+        waited++;
+      end while (s_axi_bvalid !== 1'b1 && waited < BUS_TIMEOUT);
+    end
+    if (waited >= BUS_TIMEOUT) report_error("no response to the transfer left open across the AXI reset");
+    @(posedge aclk);
+    #(period_ns / 4.0);
+    aresetn = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    repeat (hold) @(posedge aclk);
+    #(period_ns / 4.0);
+    aresetn = 1'b1;
+    @(posedge aclk);
+  endtask
+
+  // PROGRAM
+  function automatic int operation_length(input logic [7:0] opcode);
+    case (opcode)
+      OP_HEADER: return 3;
+      OP_LEVELS: return 8;
+      OP_NOISE: return 7;
+      OP_DEFECT: return 10;
+      OP_LINES: return 3;
+      OP_LINE_MARK: return 2;
+      OP_WRITE: return 4;
+      OP_READ: return 5;
+      OP_WAIT_RECORDS: return 2;
+      OP_READ_WRITE: return 6;
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic bit is_driver_op(input logic [7:0] opcode);
+    return opcode inside {OP_LEVELS, OP_NOISE, OP_DEFECT, OP_CLEAR_DEFECTS, OP_LINES, OP_GAP, OP_STALLS, OP_MARK,
+                          OP_LINE_MARK, OP_WAIT_SINK, OP_FIGURE};
+  endfunction
+
+  task automatic run_program();
+    int address = 0;
+    forever begin
+      logic [31:0] opword = word(address);
+      logic [7:0] opcode = opword[31:24];
+      int argument = int'(opword[23:0]);
+      logic [31:0] data;
+      if ($isunknown(opword)) begin
+        report_error($sformatf("program word %0d is unknown", address));
+        return;
+      end
+      if (is_driver_op(opcode)) begin
+        driver_queue.push_back(address);
+        driver_busy = 1'b1;
+      end else begin
+        case (opcode)
+          OP_END: return;
+          OP_HEADER: begin
+            max_cycles = longint'(word(address + 1)) * 1000;
+            expected_count = int'(word(address + 2));
+          end
+          OP_WRITE: bus_write(word(address + 1), word(address + 2), word(address + 3));
+          OP_READ: begin
+            bus_read(word(address + 1), data);
+            check_read(word(address + 1), data, word(address + 2), word(address + 3), word(address + 4));
+          end
+          OP_READ_WRITE: begin
+            bus_read_write(word(address + 1), word(address + 2), data);
+            check_read(word(address + 1), data, word(address + 3), word(address + 4), word(address + 5));
+          end
+          OP_SINK: sink_ready_percent = argument;
+          OP_BUS_DELAYS: bus_delay_percent = argument;
+          OP_WAIT_MARK: while (driver_mark < argument) @(posedge clk);
+          OP_WAIT_DRIVER: while (driver_busy || driver_queue.size() > 0) @(posedge clk);
+          OP_WAIT_RECORDS: begin
+            int limit = int'(word(address + 1));
+            int waited = 0;
+            while (records_received < argument && waited < limit) begin
+              @(posedge clk);
+              waited++;
+            end
+            if (records_received < argument) begin
+              report_error($sformatf("%0d records after %0d cycles, expected %0d", records_received, limit, argument));
+            end
+          end
+          OP_WAIT_CYCLES: repeat (argument) @(posedge clk);
+          OP_WAIT_ACLK: repeat (argument) @(posedge aclk);
+          OP_CORE_RESET: core_reset(argument);
+          OP_AXI_RESET: bus_reset(argument & 16'hffff, argument >> 16);
+          OP_CHECK_IRQ: begin
+            @(posedge aclk);
+            if (irq !== argument[0]) report_error($sformatf("irq is %b, expected %0d", irq, argument[0]));
+          end
+          default: begin
+            report_error($sformatf("unknown opcode %h at word %0d", opcode, address));
+            return;
+          end
+        endcase
+      end
+      address += operation_length(opcode);
+      if (address >= PROGRAM_WORDS) begin
+        report_error("program runs past its end");
+        return;
+      end
+    end
+  endtask
+
+  // MAIN SEQUENCE
+  initial begin
+    for (int index = 0; index < PROGRAM_WORDS; index++) program_memory[index] = 32'd0;
+    for (int index = 0; index < RECORD_SLOTS; index++) begin
+      expected_memory[index] = 96'd0;
+      record_taken[index] = 1'b0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("ERROR: no +test=NAME given");
+      error_count++;
+      finish_run();
+    end
+    void'($value$plusargs("cases=%s", case_folder));
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    $readmemh($sformatf("%s/%s.hex", case_folder, test_name), program_memory);
+    $readmemh($sformatf("%s/%s.rec.hex", case_folder, test_name), expected_memory);
+    if (word(0)[31:24] != OP_HEADER) begin
+      report_error($sformatf("%s/%s.hex does not start with a header", case_folder, test_name));
+      finish_run();
+    end
+    $display("run %s, clk period %0.3f ns, seed %0d", test_name, period_ns, seed);
+
+    // Both resets are held for 8 clk cycles with the clocks running, and the port checks start once they have acted
+    repeat (RESET_EDGES + 1) @(posedge clk);
+    started = 1'b1;
+    repeat (3) @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+    repeat (4) @(posedge aclk);
+
+    run_program();
+    while (driver_busy || driver_queue.size() > 0) @(posedge clk);
+    repeat (20) @(posedge clk);
+    check_all_records();
+    $display("records received %0d of %0d expected entries, %0d pixels accepted, %0d lines", records_received,
+             expected_count, pixels_accepted, scene_line);
+    finish_run();
+  end
+
+endmodule
