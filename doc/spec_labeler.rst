@@ -1,0 +1,368 @@
+Labeler and record queue
+------------------------
+
+``ddp_label`` groups detected pixels into 8-connected defects in one pass over the detection stream, keeps
+their features in four per-label memories and closes a defect once a line passes without extending it. Each
+closed defect leaves as one 64-bit record through ``ddp_record_queue`` to the ``rec_`` port. The pixel link
+never waits for the record port. The labeler never stalls the detection stream and uses the line-end hold only
+to keep label reuse on its line schedule.
+
+We keep one label code per pixel of the previous line in ``u_line_labels``. A pixel is decided when the next
+pixel of its line has arrived (or when it is the last pixel of its line), so that the end of a run is known at
+its last pixel. Runs of detected pixels collect their features in a merge stage beside each feature memory and
+write them back once, at the end of the run.
+
+Detection stream
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``sc_valid``
+     - 1
+     - one entry per pixel, at most one per cycle, never stalled
+   * - ``sc_detect``
+     - 1
+     - the pixel is detected
+   * - ``sc_d2``
+     - 24
+     - squared distance, Q20.4, saturating
+   * - ``sc_col``
+     - 11
+     - column, 0 at the first pixel of every line
+   * - ``sc_line``
+     - 16
+     - line index within the swath, wrapping at 65,536
+   * - ``sc_eol``
+     - 1
+     - last pixel of a line
+   * - ``sc_eos``
+     - 1
+     - last pixel of a swath, always with ``sc_eol``
+
+Columns of a line arrive in order from 0. A line that ends early (a marker error) is short, and its missing
+columns count as background, both for its own defects and as the previous line of the next one. The line after
+an ``sc_eos`` and the first line after a core reset have no previous line. ``cfg_min_area`` is taken with the
+first pixel of each line (``sc_col`` = 0) and applies to the records that close at the end of that line.
+
+Label codes
+~~~~~~~~~~~
+
+Codes are 8 bits. Code 0 is background, codes 1 to 254 are labels and code 255 is a detected pixel that got no
+label. Allocation always takes the lowest free label.
+
+Labelling rules
+~~~~~~~~~~~~~~~
+
+For a detected pixel at column x the neighbours are the previous line's codes at x-1, x and x+1, each read
+through the equivalence table (below), so that a neighbour is always a live label, 0 or 255. A run is a maximal
+set of adjacent detected pixels in one line, and it carries one label R.
+
+- At the first pixel of a run, R is the first label among the neighbours at x-1, x and x+1. If there is none, a
+  new label is allocated. If no label is free, R is 255.
+- At every pixel of a run, a neighbour at x+1 that is a label other than R joins the run. If R is a label, the
+  newcomer's features are merged into the run and the newcomer is retired, with R surviving. If R is 255, the
+  run takes the newcomer as its R (an acquisition) and nothing is retired.
+- The pixel's code is R after these steps. A detected pixel with code 255 is counted (``ev_label_exhausted``).
+- A run is marked incomplete when any of its pixels has code 255 or has a neighbour with code 255. The mark
+  travels with the features into the record of the defect.
+- A run without a label at its end leaves no features. Its pixels keep code 255 in the line memory, so a later
+  run that touches them is marked incomplete.
+
+Only the neighbour at x+1 is new at each pixel of a run, because the others were seen by the pixel before. At
+the first pixel of a run the neighbours at x-1 and x+1 can be two different labels only when x itself has no
+label, so a pixel causes at most one merge. Two merges are at least two decided pixels apart.
+
+Merges and stale codes
+~~~~~~~~~~~~~~~~~~~~~~
+
+A merge leaves codes of the retired label in the line memory. In the arch case, defect B has arms at columns 10
+and 30 and defect A lies between them at column 20. On line L column 10 is written with code B, then A's run
+reaches B's right arm and one of the two is retired, so codes of the retired label stay in line L for line L+1
+to read, whichever label survives. A plain equivalence table would form chains as merges repeat, and flattening
+253 entries at a line end does not fit in the 16 spare cycles of a line.
+
+We keep a 254-entry equivalence table in flip-flops, ``eq[i]``, that always points straight at a live label.
+Allocating label N sets ``eq[N] = N``. A merge that retires P into R replaces every entry equal to P by R in one
+cycle. The table is applied to every code that comes out of the line memory, and the three neighbour registers
+and the first eight codes of the previous line (held in flip-flops, see below) follow each merge directly. The
+table is written one cycle after the merge, so the code read in that cycle is redirected once more by the
+registered merge.
+
+Label reuse
+~~~~~~~~~~~
+
+A label that is retired during line L, or whose defect closes at the end of line L, becomes free at the end of
+line L+1. Its stale codes are then read for the last time, and the record of a closed defect has been read
+from the feature memories. Every line end does the following in this order:
+
+#. components that no pixel of the line extended are closed (at ``sc_eos``, every live component);
+#. labels retired or closed one line end earlier become free;
+#. labels retired or closed at this line end wait for the next one.
+
+The free set grows only at line ends. A record read that is still pending at a line end holds its label back to
+a later line end. This happens only when lines are shorter than the latency from ``ddp_pixel_in`` to the
+labeler plus the time to read the line's closed defects, which takes a marker error. The reference model
+assumes that it never happens.
+
+Features
+~~~~~~~~
+
+Each label has one 32-bit word in each feature memory, addressed by the label code. A word is written at the end
+of every run of its label, before any read of it, so the memories need no clearing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - bits
+     - field
+   * - ``u_feat_area``
+     - [10:0]
+     - area in pixels, saturating at 2,047
+   * -
+     - [26:11]
+     - y_min, the earliest line of the defect (16 bits)
+   * -
+     - [27]
+     - tall: at some write the defect spanned more than 64 lines
+   * -
+     - [28]
+     - incomplete
+   * - ``u_feat_bbox``
+     - [10:0], [21:11]
+     - x_min, x_max
+   * -
+     - [27:22]
+     - bits [5:0] of the line of the last write
+   * - ``u_feat_peak``
+     - [23:0]
+     - largest d\ :sup:`2`
+   * - ``u_feat_sum``
+     - [31:0]
+     - sum of d\ :sup:`2` (Q20.4), saturating at 2\ :sup:`32` - 1
+
+Merging takes the sum of areas and d\ :sup:`2` sums, the minimum and maximum of the columns, the larger peak and
+the older y_min. Lines wrap, so "older" means the larger age, (line - y) mod 65,536, counted from the current
+line. The tall bit is set at a write when the age of y_min exceeds 63. A live defect is written on every line
+that it spans, so tall is set exactly when the defect's height exceeds 64 lines, and the last-line bits then
+give the height of shorter defects without a 16-bit line in the bbox word.
+
+Closure and records
+~~~~~~~~~~~~~~~~~~~
+
+At the end of a line, every live component that no pixel of the line extended is closed. At the end of a swath
+(``sc_eos``) every live component is closed. The closed labels are read one per free cycle of the feature
+memories' read ports, lowest label first, and each gives one record. A record whose area is below
+``cfg_min_area`` (of the line at whose end it closed) is not queued. Records of one line end are queued in
+ascending label order, which is an implementation choice: the specification leaves the order within one line
+end free, and a testbench compares them as a set. Records of an earlier line end are queued first, provided the
+records of one line end are read before the next line end reaches the labeler. Line ends that come closer (lines
+shorter than the pipeline latency, which takes marker errors) are served together in label order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [63]
+     - incomplete
+   * - [62]
+     - saturated: width, height, area or d\ :sup:`2` sum clipped
+   * - [61:51]
+     - x_min
+   * - [50:44]
+     - width - 1 = x_max - x_min, saturating at 127
+   * - [43:32]
+     - y_min mod 4,096
+   * - [31:26]
+     - height - 1, saturating at 63
+   * - [25:16]
+     - area, saturating at 1,023
+   * - [15:8]
+     - peak d\ :sup:`2`, e5m3 of its integer part (d\ :sup:`2` >> 4)
+   * - [7:0]
+     - sum of d\ :sup:`2`, e5m3 of its integer part
+
+The e5m3 code of a value v is v itself for v < 8. Otherwise, with p the index of the most significant bit of v,
+it is ((p - 2) << 3) | v[p-1:p-3], truncated. Height - 1 is 63 with the saturated bit when tall is set, and
+(last line - y_min) mod 64 otherwise. The d\ :sup:`2` sum counts as clipped when it reads 2\ :sup:`32` - 1. A
+swath's last line closes at its last pixel, so its defects are queued without waiting for more pixels (review
+case R3).
+
+The labeler pulses ``ev_swath_done`` once all records of a swath (those closed at its ``sc_eos`` and every
+earlier one) have been handed to the queue, in the cycle after the last one. Records that the queue drops
+count as handed over. ``ddp_events`` sets STATUS[16] from this pulse.
+
+Exhaustion
+~~~~~~~~~~
+
+With more live components than labels, the runs that find no free label get code 255. Each such pixel is
+counted, the pixel link never waits, and the features of every labelled defect stay exact. A defect that touches
+a 255 pixel is reported with the incomplete bit, and the 255 pixels that never meet a label are lost. A run
+that starts without a label and later meets one keeps its earlier pixels in its features (review case R8).
+
+Line memory
+~~~~~~~~~~~
+
+``u_line_labels`` holds one line of codes, four to a word, and uses port 0 only. Each line is written in place
+over the previous one, because the word for columns 4g to 4g+3 of the previous line is read about eight pixels
+before the current line writes it. That is one read and one write every four pixels, 1,024 accesses in a line of
+2,048 cycles. Writes take the port first and a read waits at most one cycle.
+
+The first eight codes of a line are also kept in flip-flops, where merges redirect them. The next line takes
+its first two windows from them, so its first memory read (columns 8 to 11) is needed only seven decisions after
+the line end and a line of any length can follow another. Codes beyond the previous line's last column read as
+background.
+
+Feature memory pipeline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every decided pixel makes at most one feature read, on port 1 of all four memories at once with the same
+address. It reads the run's label at the start of a run, or a newcomer at a merge. When the next pixel starts a
+run and the current pixel (background) already shows its label, the read is issued one pixel early, so the start
+of a run never needs two reads. A run writes its label's four words once, at its end, on port 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - c
+     - decision; read address registered
+   * - c+1
+     - macro takes the address at the edge that ends the cycle
+   * - c+2
+     - read data after the falling edge, captured in the wrapper at the edge that ends the cycle
+   * - c+3
+     - merge stage: run accumulator, read data and pixel combined; write data registered
+   * - c+4
+     - macro takes the write at the edge that ends the cycle
+   * - c+5
+     - macro writes after the falling edge
+
+A read decided at c sees every write decided at c-4 or earlier. Writes decided at c-3 to c-1 are not yet in the
+macro, and a write decided at c-3 would meet the read at the same edge, which the macro does not allow. The
+decision stage therefore keeps the labels of its last three writes. When a read matches one, no macro read is
+issued and the merge stage takes the data from its own copy of that write (the write register or one of two
+history registers). Three entries are enough because at most three writes fall in three cycles, which needs
+one-pixel lines.
+
+Each memory's merge stage sits at the memory's port-0 edge. Only the registered read data and the pixel's
+d\ :sup:`2`, column and line cross to it, with the operation flags and the write label. The critical path is the
+read data through the bypass select and the three-input saturating d\ :sup:`2` sum into the write register,
+which we estimate at about 7 ns at ss. Timing has not been analysed yet.
+
+Read port budget
+~~~~~~~~~~~~~~~~
+
+The pixel path has priority on port 1. A line has at most 1,024 runs and at most 253 merges (each merge
+retires one of at most 254 labels in use), so it makes at most 1,277 reads in 2,048 cycles. The record reads of
+up to 254 closed defects fit in the 771 cycles left, and a line's records are queued before the next line ends.
+The line-end hold therefore costs no cycle at the sustained rate.
+
+Line-end hold
+~~~~~~~~~~~~~
+
+``line_hold`` is high while closed defects wait to be read. ``ddp_pixel_in`` does not start a new line while it
+is high. At the sustained rate the reads finish within the line (previous section), so the hold costs no cycle,
+well inside the specification's 16 cycles a line. After a short line it delays the next line until the records
+of the closed defects are read, which keeps label reuse on the schedule above.
+
+Record queue
+~~~~~~~~~~~~
+
+``ddp_record_queue`` stores records in ``u_queue_lo`` (bits 31:0) and ``u_queue_hi`` (bits 63:32), 512 words
+each, on port 0. A record from the labeler is written in the next cycle. Reads use the cycles without a write and
+fill the output register and one skid register, with at most two reads in flight. With ``rec_ready`` held high a
+full queue drains at one record every 2.5 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - meaning
+   * - ``lq_valid``, ``lq_data[63:0]``
+     - in
+     - one record, never refused
+   * - ``rec_valid``, ``rec_data[63:0]``
+     - out
+     - registered; a record is transferred at a rising edge with ``rec_valid`` and ``rec_ready`` high
+   * - ``rec_ready``
+     - in
+     - DMA ready
+   * - ``queue_level[9:0]``
+     - out
+     - records held, 0 to 512, including the one on ``rec_data`` (STATUS[9:0])
+   * - ``ev_record_queued``, ``ev_queue_drop``
+     - out
+     - one pulse per record taken or dropped
+
+- The queue holds 512 records, counting the one presented on ``rec_data``. A record that arrives while 512 are
+  held is dropped and counted, even if one leaves in the same cycle. Other records are not touched.
+- ``rec_valid`` stays high with ``rec_data`` unchanged until the transfer.
+- ``rec_ready`` is the only input that is not registered at its pin. It enables the load of the 65 output
+  flip-flops, because a registered ready would arrive one cycle after the transfer that it allows. Its path is
+  one buffered enable and fits the port's 6.2 ns budget.
+- A core reset empties the queue. ``rec_valid`` and ``rec_data`` clear at the clock edge where the reset is
+  seen, from the synchronizer's output, and stay 0 until it is released.
+
+Reset and clock gating
+~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears every register of both units except the equivalence table. All labels become free, and the
+first line after the release has no previous line. The table is left as it is because an entry is written when its
+label is allocated, before any code can refer to it, which lets it use enable flip-flops without a reset. The memories are not cleared: a feature word is written before it is read, the line memory
+is read only within the previous line's length and the queue only below its write pointer.
+
+``busy`` of the labeler is high while a pixel is in its pipeline or at its input, while closed defects wait, while
+a line memory access or equivalence update is pending and while a record or event is on its way out. ``busy`` of
+the queue is high while it holds a record or has one arriving. The top gates each unit's clock with it, so after
+a swath's records are queued and sent both units stop.
+
+Area
+~~~~
+
+Most of the labeler is label bookkeeping in flip-flops. Yosys (``synth``, then the ss 1.60 V 100 C library, macros
+as black boxes, four threads) gives these counts, wrappers included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+     - flip-flops
+   * - ``ddp_label``, total
+     - 24,531
+     - 4,965
+   * - of which the equivalence table with its comparators and lookup
+     - about 10,600
+     - 2,032
+   * - of which the four merge stages
+     - 3,072
+     - 470
+   * - ``ddp_record_queue``
+     - 925
+     - 241
+
+The equivalence table's share was measured by synthesizing the labeler without it. The label state vectors
+(1,524 flip-flops), four decoders and two priority encoders over 254 labels make up most of the rest.
+
+Verification
+~~~~~~~~~~~~
+
+The reference model is model/labeler.py, and tests/test_model_labeler.py checks it (106 checks) against a
+separate flood-fill labelling of random images, arches, spirals and combs, and against hand-worked cases for
+saturation, exhaustion, line wrap, short lines, reuse and the minimum area. A unit testbench of both units
+behind their clock gates, driven through a pixel-port latency that obeys ``line_hold``, compared records and
+events with the model in 15 cases: sparse and dense defects, the arch case with spirals and combs, more than 254
+live components, swath ends with long idle gaps (R3), a full queue with the DMA stalled, short lines, random
+stream gaps, random DMA stalls, a core reset mid-swath, saturation and line wrap, per-line minimum areas and three
+random mixes. 14 cases match. The case with lines of 1 to 13 pixels under heavy exhaustion does not (2,692
+exhausted pixels against the model's 2,553), because pending record reads delayed label reuse, as the section on
+label reuse says. Timing was not analysed, and neither the four-state simulation nor the top-level testbench
+has been run on these units.

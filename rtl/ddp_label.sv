@@ -1,0 +1,818 @@
+// Single-pass 8-connected labeler with its line, feature and closure logic.
+module ddp_label (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic        sc_valid,
+  input  logic        sc_detect,
+  input  logic [23:0] sc_d2,
+  input  logic [10:0] sc_col,
+  input  logic [15:0] sc_line,
+  input  logic        sc_eol,
+  input  logic        sc_eos,
+  input  logic [9:0]  cfg_min_area,
+  output logic        line_hold,
+  output logic        lq_valid,
+  output logic [63:0] lq_data,
+  output logic        ev_label_exhausted,
+  output logic        ev_swath_done,
+  output logic        busy
+);
+
+  localparam logic [255:0] LABELS = {1'b0, {254{1'b1}}, 1'b0};
+
+  function automatic logic is_label(input logic [7:0] code);
+    is_label = code != 8'd0 && code != 8'd255;
+  endfunction
+
+  function automatic logic [255:0] one_hot(input logic [7:0] code);
+    one_hot = 256'd1 << code;
+  endfunction
+
+  // Lowest set bit as {found, index}, built as a tree of pairs.
+  function automatic logic [8:0] first_set(input logic [255:0] bits);
+    logic [255:0] found;
+    logic [7:0]   index [256];
+    found = bits;
+    for (int i = 0; i < 256; i++) begin
+      index[i] = 8'd0;
+    end
+    for (int level = 0; level < 8; level++) begin
+      for (int i = 0; i < (128 >> level); i++) begin
+        index[i] = found[2 * i] ? index[2 * i] : (index[2 * i + 1] | (8'd1 << level));
+        found[i] = found[2 * i] || found[2 * i + 1];
+      end
+    end
+    first_set = {found[0], index[0]};
+  endfunction
+
+  function automatic logic [7:0] e5m3(input logic [27:0] value);
+    logic [4:0] msb;
+    logic [27:0] shifted;
+    msb = 5'd0;
+    for (int i = 0; i < 28; i++) begin
+      if (value[i]) begin
+        msb = 5'(i);
+      end
+    end
+    shifted = value >> (msb - 5'd3);
+    e5m3 = value < 28'd8 ? {5'd0, value[2:0]} : {msb - 5'd2, shifted[2:0]};
+  endfunction
+
+  // INPUT STAGE
+  logic        s1_valid;
+  logic        s1_detect;
+  logic [23:0] s1_d2;
+  logic [10:0] s1_col;
+  logic [15:0] s1_line;
+  logic        s1_eol;
+  logic        s1_eos;
+  logic [9:0]  s1_min_area;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_detect <= 1'b0;
+      s1_d2 <= 24'd0;
+      s1_col <= 11'd0;
+      s1_line <= 16'd0;
+      s1_eol <= 1'b0;
+      s1_eos <= 1'b0;
+      s1_min_area <= 10'd0;
+    end else begin
+      s1_valid <= sc_valid;
+      if (sc_valid) begin
+        s1_detect <= sc_detect;
+        s1_d2 <= sc_d2;
+        s1_col <= sc_col;
+        s1_line <= sc_line;
+        s1_eol <= sc_eol;
+        s1_eos <= sc_eos;
+        if (sc_col == 11'd0) begin
+          s1_min_area <= cfg_min_area;
+        end
+      end
+    end
+  end
+
+  // DECISION STAGE
+  // A pixel is decided once the next one is in the input stage, or at once at a line end.
+  logic        d_valid;
+  logic        d_detect;
+  logic [23:0] d_d2;
+  logic [10:0] d_col;
+  logic [15:0] d_line;
+  logic        d_eol;
+  logic        d_eos;
+  logic [9:0]  d_min_area;
+  logic        decide;
+
+  assign decide = d_valid && (s1_valid || d_eol);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      d_valid <= 1'b0;
+      d_detect <= 1'b0;
+      d_d2 <= 24'd0;
+      d_col <= 11'd0;
+      d_line <= 16'd0;
+      d_eol <= 1'b0;
+      d_eos <= 1'b0;
+      d_min_area <= 10'd0;
+    end else if (s1_valid) begin
+      d_valid <= 1'b1;
+      d_detect <= s1_detect;
+      d_d2 <= s1_d2;
+      d_col <= s1_col;
+      d_line <= s1_line;
+      d_eol <= s1_eol;
+      d_eos <= s1_eos;
+      d_min_area <= s1_min_area;
+    end else if (decide) begin
+      d_valid <= 1'b0;
+    end
+  end
+
+  // LABEL STATE
+  logic [255:0] live;
+  logic [255:0] seen;
+  logic [255:0] free;
+  logic [255:0] retired_new;
+  logic [255:0] retired_old;
+  logic [255:0] closing;
+  logic [7:0]   eq [256];
+  logic [8:0]   free_first;
+  logic [8:0]   closing_first;
+
+  assign free_first = first_set(free);
+  assign closing_first = first_set(closing);
+
+  // WINDOW AND RUN STATE
+  logic [7:0] window0;  // previous line at x-1
+  logic [7:0] window1;  // previous line at x
+  logic [7:0] window2;  // previous line at x+1
+  logic       in_run;
+  logic       preloaded;
+  logic [7:0] run_label;
+
+  // DECISION
+  logic       window1_label;
+  logic       window2_label;
+  logic       fresh_start;
+  logic [7:0] base_label;
+  logic       allocate;
+  logic       start_read;
+  logic       joins;
+  logic       acquire;
+  logic       retire;
+  logic [7:0] label;
+  logic       preload;
+  logic [7:0] preload_label;
+  logic       read_pixel;
+  logic [7:0] read_label;
+  logic [7:0] code;
+  logic       flag;
+  logic       run_end;
+  logic       write;
+  logic       boundary;
+
+  always_comb begin
+    window1_label = is_label(window1);
+    window2_label = is_label(window2);
+    fresh_start = d_detect && !in_run && !preloaded;
+
+    if (!fresh_start) begin
+      base_label = run_label;
+    end else if (window1_label) begin
+      base_label = window1;
+    end else if (window2_label) begin
+      base_label = window2;
+    end else if (free_first[8]) begin
+      base_label = free_first[7:0];
+    end else begin
+      base_label = 8'd255;
+    end
+
+    allocate = decide && fresh_start && !window1_label && !window2_label && free_first[8];
+    start_read = decide && fresh_start && (window1_label || window2_label);
+    joins = decide && d_detect && !fresh_start && window2_label && window2 != base_label;
+    acquire = joins && base_label == 8'd255;
+    retire = joins && base_label != 8'd255;
+    label = acquire ? window2 : base_label;
+
+    preload = decide && !d_detect && !d_eol && s1_detect && (window1_label || window2_label);
+    preload_label = window1_label ? window1 : window2;
+
+    read_pixel = start_read || joins || preload;
+    if (joins) begin
+      read_label = window2;
+    end else if (start_read) begin
+      read_label = base_label;
+    end else begin
+      read_label = preload_label;
+    end
+
+    code = d_detect ? label : 8'd0;
+    flag = d_detect && (window0 == 8'd255 || window1 == 8'd255 || window2 == 8'd255 || label == 8'd255);
+    run_end = d_detect && (d_eol || !s1_detect);
+    write = decide && run_end && label != 8'd255;
+    boundary = decide && d_eol;
+  end
+
+  // REDIRECTS
+  // The merge of this cycle is applied to every code that moves now; the table
+  // itself takes it one cycle later, so its output is redirected by the registered merge.
+  logic       merge_pending;
+  logic [7:0] merge_from;
+  logic [7:0] merge_to;
+  logic       alloc_pending;
+  logic [7:0] alloc_label;
+
+  function automatic logic [7:0] redirect(input logic [7:0] value, input logic enable, input logic [7:0] from,
+                                          input logic [7:0] to);
+    redirect = (enable && value == from) ? to : value;
+  endfunction
+
+  // PREVIOUS LINE CODES
+  logic        prev_valid;
+  logic [10:0] prev_last;
+  logic [7:0]  cache_prev [8];
+  logic [7:0]  cache_cur [8];
+  logic [31:0] buffer [2];
+  logic [11:0] next_col;
+  logic        next_in_prev;
+  logic [7:0]  raw_code;
+  logic [7:0]  looked_up;
+  logic [7:0]  next_code;
+  logic [7:0]  cache_cur_next [8];
+  logic [7:0]  cache_prev_next [8];
+
+  always_comb begin
+    next_col = {1'b0, d_col} + 12'd2;
+    next_in_prev = prev_valid && next_col <= {1'b0, prev_last};
+    raw_code = buffer[next_col[2]][next_col[1:0] * 8 +: 8];
+    looked_up = redirect(is_label(raw_code) ? eq[raw_code] : raw_code, merge_pending, merge_from, merge_to);
+    if (!next_in_prev) begin
+      next_code = 8'd0;
+    end else if (next_col < 12'd8) begin
+      next_code = redirect(cache_prev[next_col[2:0]], retire, window2, label);
+    end else begin
+      next_code = redirect(looked_up, retire, window2, label);
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      cache_cur_next[i] = redirect(cache_cur[i], retire, window2, label);
+      if (decide && d_col == 11'(i)) begin
+        cache_cur_next[i] = code;
+      end
+      cache_prev_next[i] = redirect(cache_prev[i], retire, window2, label);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window0 <= 8'd0;
+      window1 <= 8'd0;
+      window2 <= 8'd0;
+      in_run <= 1'b0;
+      preloaded <= 1'b0;
+      run_label <= 8'd0;
+      prev_valid <= 1'b0;
+      prev_last <= 11'd0;
+      for (int i = 0; i < 8; i++) begin
+        cache_prev[i] <= 8'd0;
+        cache_cur[i] <= 8'd0;
+      end
+    end else if (boundary) begin
+      window0 <= 8'd0;
+      window1 <= d_eos ? 8'd0 : cache_cur_next[0];
+      window2 <= d_eos ? 8'd0 : cache_cur_next[1];
+      in_run <= 1'b0;
+      preloaded <= 1'b0;
+      run_label <= label;
+      prev_valid <= !d_eos;
+      prev_last <= d_col;
+      for (int i = 0; i < 8; i++) begin
+        cache_prev[i] <= d_eos ? 8'd0 : cache_cur_next[i];
+        cache_cur[i] <= 8'd0;
+      end
+    end else if (decide) begin
+      window0 <= redirect(window1, retire, window2, label);
+      window1 <= redirect(window2, retire, window2, label);
+      window2 <= next_code;
+      in_run <= d_detect;
+      preloaded <= preload;
+      run_label <= preload ? preload_label : label;
+      for (int i = 0; i < 8; i++) begin
+        cache_prev[i] <= cache_prev_next[i];
+        cache_cur[i] <= cache_cur_next[i];
+      end
+    end
+  end
+
+  // EQUIVALENCE TABLE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_pending <= 1'b0;
+      merge_from <= 8'd0;
+      merge_to <= 8'd0;
+      alloc_pending <= 1'b0;
+      alloc_label <= 8'd0;
+    end else begin
+      merge_pending <= retire;
+      alloc_pending <= allocate;
+      if (retire) begin
+        merge_from <= window2;
+        merge_to <= label;
+      end
+      if (allocate) begin
+        alloc_label <= free_first[7:0];
+      end
+    end
+  end
+
+  // The table is not reset: an entry is written when its label is allocated,
+  // before any code can refer to it, so enable flip-flops can hold it.
+  always_ff @(posedge clk) begin
+    eq[0] <= 8'd0;
+    eq[255] <= 8'd0;
+    for (int i = 1; i < 255; i++) begin
+      if (alloc_pending && alloc_label == 8'(i)) begin
+        eq[i] <= 8'(i);
+      end else if (merge_pending && eq[i] == merge_from) begin
+        eq[i] <= merge_to;
+      end
+    end
+  end
+
+  // LINE MEMORY
+  // Writes take port 0 first; the read of group g+2 is asked for while group g is consumed.
+  logic [7:0]  group_codes [4];
+  logic        line_write;
+  logic [31:0] line_write_data;
+  logic        read_request;
+  logic [1:0]  reads_owed;
+  logic [1:0]  reads_total;
+  logic [8:0]  read_group;
+  logic        issue_read;
+  logic        line_epoch;
+  logic        lm_select;
+  logic        lm_write;
+  logic [8:0]  lm_addr;
+  logic [31:0] lm_wdata;
+  logic [31:0] lm_rdata;
+  logic [2:0]  return_valid;
+  logic [2:0]  return_epoch;
+  logic [2:0]  return_parity;
+  logic [11:0] request_col;
+  logic [1:0]  start_reads;
+
+  always_comb begin
+    line_write = decide && (d_col[1:0] == 2'd3 || d_eol);
+    for (int k = 0; k < 4; k++) begin
+      if (2'(k) < d_col[1:0]) begin
+        line_write_data[k * 8 +: 8] = group_codes[k];
+      end else if (2'(k) == d_col[1:0]) begin
+        line_write_data[k * 8 +: 8] = code;
+      end else begin
+        line_write_data[k * 8 +: 8] = 8'd0;
+      end
+    end
+    request_col = {next_col[11:2] + 10'd2, 2'd0};
+    read_request = decide && !d_eol && next_col >= 12'd8 && next_col[1:0] == 2'd3 && prev_valid &&
+                   request_col <= {1'b0, prev_last};
+    reads_total = reads_owed + {1'b0, read_request};
+    issue_read = !line_write && reads_total != 2'd0;
+    start_reads = {1'b0, !d_eos && d_col >= 11'd8} + {1'b0, !d_eos && d_col >= 11'd12};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        group_codes[k] <= 8'd0;
+      end
+      reads_owed <= 2'd0;
+      read_group <= 9'd0;
+      line_epoch <= 1'b0;
+      lm_select <= 1'b0;
+      lm_write <= 1'b0;
+      lm_addr <= 9'd0;
+      lm_wdata <= 32'd0;
+      return_valid <= 3'd0;
+      return_epoch <= 3'd0;
+      return_parity <= 3'd0;
+      buffer[0] <= 32'd0;
+      buffer[1] <= 32'd0;
+    end else begin
+      if (decide) begin
+        group_codes[d_col[1:0]] <= code;
+      end
+
+      lm_select <= line_write || issue_read;
+      lm_write <= line_write;
+      if (line_write) begin
+        lm_addr <= d_col[10:2];
+        lm_wdata <= line_write_data;
+      end else if (issue_read) begin
+        lm_addr <= read_group;
+      end
+
+      if (boundary) begin
+        reads_owed <= start_reads;
+        read_group <= 9'd2;
+        line_epoch <= !line_epoch;
+      end else begin
+        reads_owed <= reads_total - {1'b0, issue_read};
+        read_group <= read_group + {8'd0, issue_read};
+      end
+
+      return_valid <= {return_valid[1:0], issue_read};
+      return_epoch <= {return_epoch[1:0], line_epoch};
+      return_parity <= {return_parity[1:0], read_group[0]};
+      if (return_valid[2] && return_epoch[2] == line_epoch) begin
+        buffer[return_parity[2]] <= lm_rdata;
+      end
+    end
+  end
+
+  ddp_sram_512x32 u_line_labels (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .select    (lm_select),
+    .write     (lm_write),
+    .addr      (lm_addr),
+    .wdata     (lm_wdata),
+    .rdata     (lm_rdata)
+  );
+
+  // RECENT WRITES
+  // Labels written by the last three decisions, one slot per cycle. A read that
+  // matches one takes the merge stage's copy instead of the macro.
+  logic [2:0] recent_valid;
+  logic [7:0] recent_label [3];
+
+  function automatic logic [2:0] bypass_tag(input logic [7:0] label_in, input logic [2:0] valid,
+                                            input logic [7:0] labels [3]);
+    logic [2:0] hit;
+    for (int k = 0; k < 3; k++) begin
+      hit[k] = valid[k] && labels[k] == label_in;
+    end
+    if (hit[0]) begin
+      bypass_tag = 3'd1;
+    end else if (hit[1]) begin
+      bypass_tag = 3'd1 + {2'd0, valid[0]};
+    end else if (hit[2]) begin
+      bypass_tag = 3'd1 + {2'd0, valid[0]} + {2'd0, valid[1]};
+    end else begin
+      bypass_tag = 3'd0;
+    end
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recent_valid <= 3'd0;
+      for (int k = 0; k < 3; k++) begin
+        recent_label[k] <= 8'd0;
+      end
+    end else begin
+      recent_valid <= {recent_valid[1:0], write};
+      recent_label[0] <= label;
+      recent_label[1] <= recent_label[0];
+      recent_label[2] <= recent_label[1];
+    end
+  end
+
+  // CLOSURE ENGINE
+  logic [2:0] pixel_tag;
+  logic [2:0] engine_tag;
+  logic       engine_go;
+  logic [7:0] engine_label;
+
+  always_comb begin
+    pixel_tag = bypass_tag(read_label, recent_valid, recent_label);
+    engine_label = closing_first[7:0];
+    engine_tag = bypass_tag(engine_label, recent_valid, recent_label);
+    engine_go = closing_first[8] && !read_pixel && engine_tag == 3'd0;
+  end
+
+  // LABEL BOOKKEEPING
+  logic [255:0] alloc_bits;
+  logic [255:0] seen_bits;
+  logic [255:0] retire_bits;
+  logic [255:0] engine_bits;
+  logic [255:0] live_next;
+  logic [255:0] seen_next;
+  logic [255:0] closed;
+  logic [255:0] closing_next;
+
+  always_comb begin
+    alloc_bits = allocate ? one_hot(free_first[7:0]) : 256'd0;
+    seen_bits = (decide && d_detect && label != 8'd255) ? one_hot(label) : 256'd0;
+    retire_bits = retire ? one_hot(window2) : 256'd0;
+    engine_bits = engine_go ? one_hot(engine_label) : 256'd0;
+    live_next = (live | alloc_bits) & ~retire_bits;
+    seen_next = seen | seen_bits;
+    closed = boundary ? (live_next & (d_eos ? LABELS : ~seen_next)) : 256'd0;
+    closing_next = (closing & ~engine_bits) | closed;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live <= 256'd0;
+      seen <= 256'd0;
+      free <= LABELS;
+      retired_new <= 256'd0;
+      retired_old <= 256'd0;
+      closing <= 256'd0;
+    end else begin
+      live <= (live_next & ~closed) & LABELS;
+      seen <= boundary ? 256'd0 : seen_next & LABELS;
+      closing <= closing_next & LABELS;
+      if (boundary) begin
+        free <= ((free & ~alloc_bits) | (retired_old & ~closing)) & LABELS;
+        retired_new <= 256'd0;
+        retired_old <= (retired_new | retire_bits | closed | (retired_old & closing)) & LABELS;
+      end else begin
+        free <= free & ~alloc_bits & LABELS;
+        retired_new <= (retired_new | retire_bits) & LABELS;
+      end
+    end
+  end
+
+  // OPERATION PIPELINE
+  // Three stages line the operation up with its read data at the merge stages.
+  logic        op_valid [3];
+  logic        op_start [3];
+  logic        op_pixel [3];
+  logic        op_read [3];
+  logic [1:0]  op_tag [3];
+  logic        op_write [3];
+  logic [7:0]  op_label [3];
+  logic        op_flag [3];
+  logic [23:0] op_d2 [3];
+  logic [10:0] op_col [3];
+  logic [15:0] op_line [3];
+  logic        op_engine [3];
+  logic        feature_select;
+  logic [7:0]  feature_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 3; k++) begin
+        op_valid[k] <= 1'b0;
+        op_start[k] <= 1'b0;
+        op_pixel[k] <= 1'b0;
+        op_read[k] <= 1'b0;
+        op_tag[k] <= 2'd0;
+        op_write[k] <= 1'b0;
+        op_label[k] <= 8'd0;
+        op_flag[k] <= 1'b0;
+        op_d2[k] <= 24'd0;
+        op_col[k] <= 11'd0;
+        op_line[k] <= 16'd0;
+        op_engine[k] <= 1'b0;
+      end
+      feature_select <= 1'b0;
+      feature_addr <= 8'd0;
+    end else begin
+      op_valid[0] <= decide && (d_detect || preload);
+      op_start[0] <= fresh_start || preload;
+      op_pixel[0] <= d_detect;
+      op_read[0] <= read_pixel;
+      op_tag[0] <= read_pixel ? pixel_tag[1:0] : 2'd0;
+      op_write[0] <= write;
+      op_label[0] <= label;
+      op_flag[0] <= flag;
+      op_d2[0] <= d_d2;
+      op_col[0] <= d_col;
+      op_line[0] <= d_line;
+      op_engine[0] <= engine_go;
+      for (int k = 1; k < 3; k++) begin
+        op_valid[k] <= op_valid[k - 1];
+        op_start[k] <= op_start[k - 1];
+        op_pixel[k] <= op_pixel[k - 1];
+        op_read[k] <= op_read[k - 1];
+        op_tag[k] <= op_tag[k - 1];
+        op_write[k] <= op_write[k - 1];
+        op_label[k] <= op_label[k - 1];
+        op_flag[k] <= op_flag[k - 1];
+        op_d2[k] <= op_d2[k - 1];
+        op_col[k] <= op_col[k - 1];
+        op_line[k] <= op_line[k - 1];
+        op_engine[k] <= op_engine[k - 1];
+      end
+      feature_select <= (read_pixel && pixel_tag == 3'd0) || engine_go;
+      feature_addr <= read_pixel ? read_label : engine_label;
+    end
+  end
+
+  // FEATURE MEMORIES
+  logic        area_wr_select;
+  logic [7:0]  area_wr_addr;
+  logic [31:0] area_wr_data;
+  logic [31:0] area_rd_data;
+  logic        bbox_wr_select;
+  logic [7:0]  bbox_wr_addr;
+  logic [31:0] bbox_wr_data;
+  logic [31:0] bbox_rd_data;
+  logic        peak_wr_select;
+  logic [7:0]  peak_wr_addr;
+  logic [31:0] peak_wr_data;
+  logic [31:0] peak_rd_data;
+  logic        sum_wr_select;
+  logic [7:0]  sum_wr_addr;
+  logic [31:0] sum_wr_data;
+  logic [31:0] sum_rd_data;
+
+  ddp_label_merge #(.FEATURE(0)) u_area_merge (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .op_valid  (op_valid[2]),
+    .op_start  (op_start[2]),
+    .op_pixel  (op_pixel[2]),
+    .op_read   (op_read[2]),
+    .op_tag    (op_tag[2]),
+    .op_write  (op_write[2]),
+    .op_label  (op_label[2]),
+    .op_flag   (op_flag[2]),
+    .op_d2     (op_d2[2]),
+    .op_col    (op_col[2]),
+    .op_line   (op_line[2]),
+    .read_data (area_rd_data),
+    .wr_select (area_wr_select),
+    .wr_addr   (area_wr_addr),
+    .wr_data   (area_wr_data)
+  );
+
+  ddp_sram_256x32 u_feat_area (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .wr_select (area_wr_select),
+    .wr_addr   (area_wr_addr),
+    .wr_data   (area_wr_data),
+    .rd_select (feature_select),
+    .rd_addr   (feature_addr),
+    .rd_data   (area_rd_data)
+  );
+
+  ddp_label_merge #(.FEATURE(1)) u_bbox_merge (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .op_valid  (op_valid[2]),
+    .op_start  (op_start[2]),
+    .op_pixel  (op_pixel[2]),
+    .op_read   (op_read[2]),
+    .op_tag    (op_tag[2]),
+    .op_write  (op_write[2]),
+    .op_label  (op_label[2]),
+    .op_flag   (op_flag[2]),
+    .op_d2     (op_d2[2]),
+    .op_col    (op_col[2]),
+    .op_line   (op_line[2]),
+    .read_data (bbox_rd_data),
+    .wr_select (bbox_wr_select),
+    .wr_addr   (bbox_wr_addr),
+    .wr_data   (bbox_wr_data)
+  );
+
+  ddp_sram_256x32 u_feat_bbox (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .wr_select (bbox_wr_select),
+    .wr_addr   (bbox_wr_addr),
+    .wr_data   (bbox_wr_data),
+    .rd_select (feature_select),
+    .rd_addr   (feature_addr),
+    .rd_data   (bbox_rd_data)
+  );
+
+  ddp_label_merge #(.FEATURE(2)) u_peak_merge (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .op_valid  (op_valid[2]),
+    .op_start  (op_start[2]),
+    .op_pixel  (op_pixel[2]),
+    .op_read   (op_read[2]),
+    .op_tag    (op_tag[2]),
+    .op_write  (op_write[2]),
+    .op_label  (op_label[2]),
+    .op_flag   (op_flag[2]),
+    .op_d2     (op_d2[2]),
+    .op_col    (op_col[2]),
+    .op_line   (op_line[2]),
+    .read_data (peak_rd_data),
+    .wr_select (peak_wr_select),
+    .wr_addr   (peak_wr_addr),
+    .wr_data   (peak_wr_data)
+  );
+
+  ddp_sram_256x32 u_feat_peak (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .wr_select (peak_wr_select),
+    .wr_addr   (peak_wr_addr),
+    .wr_data   (peak_wr_data),
+    .rd_select (feature_select),
+    .rd_addr   (feature_addr),
+    .rd_data   (peak_rd_data)
+  );
+
+  ddp_label_merge #(.FEATURE(3)) u_sum_merge (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .op_valid  (op_valid[2]),
+    .op_start  (op_start[2]),
+    .op_pixel  (op_pixel[2]),
+    .op_read   (op_read[2]),
+    .op_tag    (op_tag[2]),
+    .op_write  (op_write[2]),
+    .op_label  (op_label[2]),
+    .op_flag   (op_flag[2]),
+    .op_d2     (op_d2[2]),
+    .op_col    (op_col[2]),
+    .op_line   (op_line[2]),
+    .read_data (sum_rd_data),
+    .wr_select (sum_wr_select),
+    .wr_addr   (sum_wr_addr),
+    .wr_data   (sum_wr_data)
+  );
+
+  ddp_sram_256x32 u_feat_sum (
+    .clk       (clk),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .wr_select (sum_wr_select),
+    .wr_addr   (sum_wr_addr),
+    .wr_data   (sum_wr_data),
+    .rd_select (feature_select),
+    .rd_addr   (feature_addr),
+    .rd_data   (sum_rd_data)
+  );
+
+  // RECORD FORMAT
+  logic [9:0]  batch_min_area;
+  logic [10:0] area;
+  logic [15:0] y_min;
+  logic        tall;
+  logic        incomplete;
+  logic [10:0] x_min;
+  logic [10:0] width;
+  logic [5:0]  height;
+  logic        saturated;
+  logic [63:0] record;
+
+  always_comb begin
+    area = area_rd_data[10:0];
+    y_min = area_rd_data[26:11];
+    tall = area_rd_data[27];
+    incomplete = area_rd_data[28];
+    x_min = bbox_rd_data[10:0];
+    width = bbox_rd_data[21:11] - x_min;
+    height = tall ? 6'd63 : bbox_rd_data[27:22] - y_min[5:0];
+    saturated = width > 11'd127 || tall || area > 11'd1023 || sum_rd_data == 32'hffff_ffff;
+    record = {incomplete, saturated, x_min, width > 11'd127 ? 7'd127 : width[6:0], y_min[11:0], height,
+              area > 11'd1023 ? 10'd1023 : area[9:0], e5m3({8'd0, peak_rd_data[23:4]}), e5m3(sum_rd_data[31:4])};
+  end
+
+  // OUTPUTS
+  logic swath_pending;
+  logic swath_done;
+
+  assign swath_done = swath_pending && !closing_first[8] && !op_engine[0] && !op_engine[1] && !op_engine[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      batch_min_area <= 10'd0;
+      lq_valid <= 1'b0;
+      lq_data <= 64'd0;
+      ev_label_exhausted <= 1'b0;
+      ev_swath_done <= 1'b0;
+      swath_pending <= 1'b0;
+      line_hold <= 1'b0;
+    end else begin
+      if (boundary) begin
+        batch_min_area <= d_min_area;
+      end
+      lq_valid <= op_engine[2] && area >= {1'b0, batch_min_area};
+      if (op_engine[2]) begin
+        lq_data <= record;
+      end
+      ev_label_exhausted <= decide && d_detect && label == 8'd255;
+      ev_swath_done <= swath_done;
+      swath_pending <= (swath_pending && !swath_done) || (boundary && d_eos);
+      line_hold <= |closing_next;
+    end
+  end
+
+  // CLOCK ENABLE
+  assign busy = sc_valid || s1_valid || d_valid || closing_first[8] || swath_pending || line_hold ||
+                op_valid[0] || op_valid[1] || op_valid[2] || op_engine[0] || op_engine[1] || op_engine[2] ||
+                merge_pending || alloc_pending || reads_owed != 2'd0 || return_valid != 3'd0 || lm_select ||
+                feature_select || area_wr_select || lq_valid || ev_label_exhausted || ev_swath_done;
+
+endmodule
