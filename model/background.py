@@ -201,7 +201,7 @@ def fold_and_factor(state, sums, squares, count, sum_scale, k, trace=None):
 
     mean = []
     for i in range(3):
-        rounded = (state.mean[i] + 128) >> 8
+        rounded = min(65535, (state.mean[i] + 128) >> 8)
         mean.append(rounded - ((1 << (scale[i] - 1)) if scale[i] > 0 else 0))
 
     if trace is not None:

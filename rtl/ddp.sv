@@ -248,6 +248,43 @@ module ddp (
     .gclk    (factor_clk)
   );
 
+  // shadow coefficient set
+  logic [50:0]  set_mean;
+  logic [11:0]  set_scale;
+  logic [83:0]  set_p;
+  logic [4:0]   set_exponent;
+  logic [1:0]   set_folds;
+  logic [15:0]  set_tag;
+
+  // swath start
+  logic         start_valid;
+  logic [35:0]  start_pixel;
+  logic         start_swath;
+
+  // pixel in S5
+  logic         mo_valid;
+  logic         mo_excluded;
+  logic [38:0]  mo_e;
+  logic [149:0] mo_s;
+  logic         mo_bin_end;
+  logic         mo_line_end;
+  logic         mo_sos;
+  logic [11:0]  mo_scale;
+  logic         mo_swath;
+  logic [3:0]   mo_forget;
+  logic [7:0]   mo_force_run;
+  logic [5:0]   mo_retain_min;
+
+  // closed bins
+  logic         bin_valid;
+  logic [53:0]  bin_sums;
+  logic [143:0] bin_squares;
+  logic [5:0]   bin_count;
+  logic [11:0]  bin_scale;
+  logic [3:0]   bin_forget;
+  logic         bin_fold;
+  logic         bin_swath;
+
   ddp_score u_score (
     .clk                  (score_clk),
     .rst_n                (rst_core_n),
@@ -262,6 +299,30 @@ module ddp (
     .px_sos               (px_sos),
     .cfg_excl_threshold   (cfg_excl_threshold),
     .cfg_detect_threshold (cfg_detect_threshold),
+    .cfg_forget_shift     (cfg_forget_shift),
+    .cfg_force_run        (cfg_force_run),
+    .cfg_retain_min       (cfg_retain_min),
+    .set_mean             (set_mean),
+    .set_scale            (set_scale),
+    .set_p                (set_p),
+    .set_exponent         (set_exponent),
+    .set_folds            (set_folds),
+    .set_tag              (set_tag),
+    .start_valid          (start_valid),
+    .start_pixel          (start_pixel),
+    .start_swath          (start_swath),
+    .mo_valid             (mo_valid),
+    .mo_excluded          (mo_excluded),
+    .mo_e                 (mo_e),
+    .mo_s                 (mo_s),
+    .mo_bin_end           (mo_bin_end),
+    .mo_line_end          (mo_line_end),
+    .mo_sos               (mo_sos),
+    .mo_scale             (mo_scale),
+    .mo_swath             (mo_swath),
+    .mo_forget            (mo_forget),
+    .mo_force_run         (mo_force_run),
+    .mo_retain_min        (mo_retain_min),
     .sc_valid             (sc_valid),
     .sc_detect            (sc_detect),
     .sc_d2                (sc_d2),
@@ -273,19 +334,55 @@ module ddp (
   );
 
   ddp_moments u_moments (
-    .clk   (moments_clk),
-    .rst_n (rst_core_n),
-    .busy  (moments_busy)
+    .clk            (moments_clk),
+    .rst_n          (rst_core_n),
+    .mo_valid       (mo_valid),
+    .mo_excluded    (mo_excluded),
+    .mo_e           (mo_e),
+    .mo_s           (mo_s),
+    .mo_bin_end     (mo_bin_end),
+    .mo_line_end    (mo_line_end),
+    .mo_sos         (mo_sos),
+    .mo_scale       (mo_scale),
+    .mo_swath       (mo_swath),
+    .mo_forget      (mo_forget),
+    .mo_force_run   (mo_force_run),
+    .mo_retain_min  (mo_retain_min),
+    .bin_valid      (bin_valid),
+    .bin_sums       (bin_sums),
+    .bin_squares    (bin_squares),
+    .bin_count      (bin_count),
+    .bin_scale      (bin_scale),
+    .bin_forget     (bin_forget),
+    .bin_fold       (bin_fold),
+    .bin_swath      (bin_swath),
+    .ev_forced_fold (ev_forced_fold),
+    .busy           (moments_busy)
   );
 
-  ddp_factor u_factor (
-    .clk              (factor_clk),
-    .rst_n            (rst_core_n),
-    .cfg_forget_shift (cfg_forget_shift),
-    .cfg_force_run    (cfg_force_run),
-    .cfg_retain_min   (cfg_retain_min),
-    .ev_forced_fold   (ev_forced_fold),
-    .busy             (factor_busy)
+  ddp_factor #(
+    .MULT_COUNT (2)
+  ) u_factor (
+    .clk          (factor_clk),
+    .rst_n        (rst_core_n),
+    .start_valid  (start_valid),
+    .start_pixel  (start_pixel),
+    .start_swath  (start_swath),
+    .bin_valid    (bin_valid),
+    .bin_sums     (bin_sums),
+    .bin_squares  (bin_squares),
+    .bin_count    (bin_count),
+    .bin_scale    (bin_scale),
+    .bin_forget   (bin_forget),
+    .bin_fold     (bin_fold),
+    .bin_swath    (bin_swath),
+    .set_mean     (set_mean),
+    .set_scale    (set_scale),
+    .set_p        (set_p),
+    .set_exponent (set_exponent),
+    .set_folds    (set_folds),
+    .set_tag      (set_tag),
+    .busy         (factor_busy)
   );
 
   // LABELER
