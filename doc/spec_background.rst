@@ -205,8 +205,9 @@ Moment accumulator
 
 The accumulator reuses e′ from S0 and sᵢⱼ from S2 through a delay line to S5, so it needs no multiplier. Its sums are
 centred on the mean of the set that scored the bin and are in that set's units. In S5 it has both next states (with
-and without the pixel) ready, and the exclusion carry selects one. At a full bin's last pixel it hands S, Q
-(saturated to 24 bits), n, the set's scales aᵢ, k, the fold or skip decision and the swath parity to the factor.
+and without the pixel) ready, and the exclusion carry selects one. A closed bin stays in the accumulator for one
+cycle, and the next pixel starts from zero. In that cycle the factor takes S, Q (saturated to 24 bits on the way), n,
+the set's scales aᵢ, k, the fold or skip decision and the swath parity.
 
 Fold
 ~~~~
@@ -293,10 +294,15 @@ Factor schedule
 The factor has ``MULT_COUNT`` = 2 shared multipliers (``ddp_mult``, 24 × 22 bits, two stages), one reciprocal unit
 (``ddp_recip``, four stages, pipelined), two fold adders, two scale shifters, two general adders, a mean adder and the
 state and set registers. The multiplier's second stage adds the two partial products, applies the operation's shift
-and saturates to the width of the destination, so the factor stores products without further logic. The operand
-selects are decoded from the step counter, which is a register, and every operand comes straight from a register. A
-product issued in step s can be used in step s + 2, and a reciprocal issued in step s in step s + 4. An adder result
-can be used in the next step.
+and saturates to the width of the destination, so the factor stores products without further logic. The step is held
+one-hot, every operand comes straight from a register, and the shift and saturation width of each product are
+registered one step ahead. A product issued in step s can be used in step s + 2, and a reciprocal issued in step s in
+step s + 4. An adder result can be used in the next step.
+
+The multiplier also applies the forgetting shifts of the fold. The products qᵢⱼ and mfᵢ are shifted k places further
+and saturated to 32 − k and 26 − k bits, which gives exactly sat(x) >> k, and the products mcᵢ·mcⱼ are shifted by 2k.
+In the first fold these extra shifts are zero. The fold adders therefore add three terms without a shifter, and each
+channel scale is taken from the same sum, beside the clamp.
 
 Counting from the last pixel of bin j in S0 at cycle t, the sums reach the factor in step 0 (cycle t + 6). The first
 pixel of bin j + 2 can reach S0 at t + 33 and S3 at t + 36, so the mean must be in the shadow set during step 26 and
@@ -488,7 +494,7 @@ Unit boundaries
 ~~~~~~~~~~~~~~~
 
 The three units exchange the following groups of signals. All are registered at their source except
-``mo_excluded``, which is the S5 decision itself.
+``mo_excluded``, which is the S5 decision itself, and ``bin_squares``, which is the accumulator saturated to 24 bits.
 
 .. list-table::
    :header-rows: 1
@@ -530,11 +536,15 @@ Each loop unit reports ``busy`` to its clock gate at the top. ``ddp_score`` is b
 arrives, ``ddp_moments`` while a pixel reaches S5 or a bin is being handed over, and ``ddp_factor`` from a hand-over or a
 swath start until its shadow set is written. Each unit keeps its state unchanged while its clock is stopped.
 
-Size
-~~~~
+Size and timing
+~~~~~~~~~~~~~~~
 
-We ran a trial synthesis of each loop unit alone with Yosys (``synth -flatten -booth``, then ``dfflibmap`` and
-``abc`` on the ss, 100 C, 1.60 V library of sky130_fd_sc_hd). No timing analysis has been run on these netlists.
+We synthesise each loop unit alone as the flow does (Yosys with ``read_slang``, ``SYNTH_ARGS = -noabc``, an empty
+adder map and ABC's area script on the ss, 100 C, 1.60 V library of sky130_fd_sc_hd). The netlist is timed in
+OpenSTA at the same corner with a 12.5 ns clock, 0.375 ns of setup uncertainty and a 5% late derate. ABC's buffers
+are removed as at the floorplan, and ``repair_design`` buffers the netlist on a rough global placement. The delays
+count pin loads but no wires. We budget 10.0 ns for a register-to-register path, which leaves room for placement
+wires and the scan multiplexers.
 
 .. list-table::
    :header-rows: 1
@@ -542,29 +552,40 @@ We ran a trial synthesis of each loop unit alone with Yosys (``synth -flatten -b
    * - unit
      - cells
      - flip-flops
-     - planned cells
+     - worst path
+     - from, to
    * - ``ddp_score``
-     - 22,955
-     - 2,240
-     - 16,000 to 20,000
+     - 43,589
+     - 2,210
+     - 7.1 ns
+     - S1 product (``e1`` to ``square_high``)
    * - ``ddp_moments``
-     - 3,061
-     - 473
-     - 3,000
+     - 5,903
+     - 270
+     - 5.6 ns
+     - accumulator
    * - ``ddp_factor`` (with two ``ddp_mult`` and ``ddp_recip``)
-     - 24,934
-     - 2,033
-     - 6,000 to 9,000
+     - 41,396
+     - 2,254
+     - 10.9 ns
+     - step to multiplier operands (``phase`` to ``u_mult0.low_product``)
    * - ``ddp_mult``, one instance
-     - 4,180
-     - 113
-     -
+     - 8,918
+     - 194
+     - 7.2 ns
+     - second stage
    * - ``ddp_recip``
-     - 3,464
-     - 133
-     -
+     - 5,233
+     - 137
+     - 6.5 ns
+     - seed look-up (``pivot`` to ``y0``)
 
-The factor is well above its plan. The two 24 × 22 multipliers and the reciprocal unit take about 11,800 cells, and
-the rest is the 2,000 flip-flops of the state, work and shadow registers with their load enables, the operand
-selects and the variable shifters of the fold, scale and mantissa steps. The block estimate of 38,000 cells does not
-hold with these widths.
+With the three units joined, the S5 decision reaches the accumulator in 9.8 ns (``operand`` in ``ddp_score`` to
+``sums`` in ``ddp_moments``), and the worst path is again a multiplier operand of the factor, at 11.2 ns. Both
+multiplier operand paths are over budget by up to 1.2 ns. On these paths ``repair_design`` strings chains of
+buffers on the step bits and the operand nets of the rough placement, and no timing repair was run.
+
+The multipliers are plain array multipliers in this flow, so the block is larger than planned (16,000 to 20,000 cells
+for the scoring pipeline, 3,000 for the accumulator and 6,000 to 9,000 for the factor). The factor's two
+multipliers and reciprocal unit take 23,000 cells. With Booth multipliers (``synth -flatten -booth`` and a plain
+``abc``) the same RTL gives 18,332 cells for ``ddp_score``, 2,551 for ``ddp_moments`` and 19,587 for ``ddp_factor``.

@@ -32,9 +32,12 @@ module ddp_moments (
 );
 
   // ACCUMULATOR STATE
+  // A closed bin stays in the accumulator for one cycle, where the factor takes it, and the next pixel
+  // starts from zero.
   logic signed [17:0] sums [3];
   logic signed [29:0] squares [6];
   logic [5:0]         count;
+  logic               restart;
   logic [7:0]         run;
   logic               forced;
 
@@ -51,14 +54,14 @@ module ddp_moments (
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      base_sums[i] = mo_sos ? 18'sd0 : sums[i];
+      base_sums[i] = (mo_sos || restart) ? 18'sd0 : sums[i];
       with_sums[i] = base_sums[i] + 18'($signed(mo_e[13 * i +: 13]));
     end
     for (int pair = 0; pair < 6; pair++) begin
-      base_squares[pair] = mo_sos ? 30'sd0 : squares[pair];
+      base_squares[pair] = (mo_sos || restart) ? 30'sd0 : squares[pair];
       with_squares[pair] = base_squares[pair] + 30'($signed(mo_s[25 * pair +: 25]));
     end
-    base_count = mo_sos ? 6'd0 : count;
+    base_count = (mo_sos || restart) ? 6'd0 : count;
     with_count = base_count + 6'd1;
   end
 
@@ -101,6 +104,16 @@ module ddp_moments (
   endfunction
 
   // ACCUMULATE AND HAND OVER
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      bin_sums[18 * i +: 18] = sums[i];
+    end
+    for (int pair = 0; pair < 6; pair++) begin
+      bin_squares[24 * pair +: 24] = sat24(squares[pair]);
+    end
+    bin_count = count;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 3; i++) begin
@@ -110,12 +123,10 @@ module ddp_moments (
         squares[pair] <= '0;
       end
       count <= '0;
+      restart <= 1'b1;
       run <= '0;
       forced <= 1'b0;
       bin_valid <= 1'b0;
-      bin_sums <= '0;
-      bin_squares <= '0;
-      bin_count <= '0;
       bin_scale <= '0;
       bin_forget <= '0;
       bin_fold <= 1'b0;
@@ -125,37 +136,17 @@ module ddp_moments (
       bin_valid <= 1'b0;
       ev_forced_fold <= 1'b0;
       if (mo_valid) begin
-        if (mo_bin_end || mo_line_end) begin
-          for (int i = 0; i < 3; i++) begin
-            sums[i] <= '0;
-          end
-          for (int pair = 0; pair < 6; pair++) begin
-            squares[pair] <= '0;
-          end
-          count <= '0;
-        end else begin
-          for (int i = 0; i < 3; i++) begin
-            sums[i] <= retain ? with_sums[i] : base_sums[i];
-          end
-          for (int pair = 0; pair < 6; pair++) begin
-            squares[pair] <= retain ? with_squares[pair] : base_squares[pair];
-          end
-          count <= retain ? with_count : base_count;
-          if (mo_sos) begin
-            run <= '0;
-            forced <= 1'b0;
-          end
+        for (int i = 0; i < 3; i++) begin
+          sums[i] <= retain ? with_sums[i] : base_sums[i];
         end
+        for (int pair = 0; pair < 6; pair++) begin
+          squares[pair] <= retain ? with_squares[pair] : base_squares[pair];
+        end
+        count <= retain ? with_count : base_count;
+        restart <= mo_bin_end || mo_line_end;
 
         if (mo_bin_end) begin
           bin_valid <= 1'b1;
-          for (int i = 0; i < 3; i++) begin
-            bin_sums[18 * i +: 18] <= retain ? with_sums[i] : base_sums[i];
-          end
-          for (int pair = 0; pair < 6; pair++) begin
-            bin_squares[24 * pair +: 24] <= sat24(retain ? with_squares[pair] : base_squares[pair]);
-          end
-          bin_count <= retain ? with_count : base_count;
           bin_scale <= mo_scale;
           bin_forget <= mo_forget;
           bin_fold <= retain ? fold_with : fold_without;
@@ -163,7 +154,7 @@ module ddp_moments (
           run <= retain ? run_with : run_without;
           forced <= retain ? force_with : force_without;
           ev_forced_fold <= forced_now;
-        end else if (mo_line_end && mo_sos) begin
+        end else if (mo_sos) begin
           run <= '0;
           forced <= 1'b0;
         end

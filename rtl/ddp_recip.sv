@@ -3,7 +3,7 @@ module ddp_recip (
   input  logic               clk,
   input  logic               rst_n,
   input  logic signed [31:0] value,
-  input  logic signed [5:0]  pre_shift,             // right shift, left when negative
+  input  logic [4:0]         scale,                 // value is taken as (value << 4) >> scale
   output logic [20:0]        r
 );
 
@@ -25,19 +25,17 @@ module ddp_recip (
   end
 
   // STAGE 1: SCALE AND CLAMP
-  logic signed [47:0] widened;
-  logic signed [47:0] scaled;
+  logic signed [35:0] scaled;
   logic [15:0]        pivot;
 
-  assign widened = 48'(value);
-  assign scaled = pre_shift[5] ? (widened <<< (-pre_shift)) : (widened >>> pre_shift);
+  assign scaled = (36'(value) <<< 4) >>> scale;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pivot <= 16'd256;
-    end else if (scaled < 48'sd256) begin
+    end else if (scaled[35] || scaled[34:8] == '0) begin
       pivot <= 16'd256;
-    end else if (scaled > 48'sd65535) begin
+    end else if (scaled[34:16] != '0) begin
       pivot <= 16'hFFFF;
     end else begin
       pivot <= scaled[15:0];

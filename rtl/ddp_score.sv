@@ -121,14 +121,28 @@ module ddp_score (
     end
   end
 
+  // The swath's first pixel is its own start-up mean, (16x - (16x - 8)) >> 4 = 0, so its residual is zero
+  // and the set in force is not waited for.
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       logic signed [17:0] difference;
       logic signed [17:0] shifted;
-      difference = $signed({2'b00, sample[i], 4'd0}) - 18'(mean_now[i]);
-      shifted = difference >>> scale_now[i];
-      clipped[i] = (shifted > 18'sd4095) || (shifted < -18'sd4095);
-      residual[i] = (shifted > 18'sd4095) ? 13'sd4095 : (shifted < -18'sd4095) ? -13'sd4095 : shifted[12:0];
+      logic               high;
+      logic               low;
+      difference = $signed({2'b00, sample[i], 4'd0}) - 18'(s0_mean[i]);
+      shifted = difference >>> s0_scale[i];
+      high = !shifted[17] && shifted[16:12] != 5'd0;
+      low = shifted[17] && (shifted[16:12] != 5'h1F || shifted[11:0] == 12'd0);
+      clipped[i] = !s0_sos && (high || low);
+      if (s0_sos) begin
+        residual[i] = '0;
+      end else if (high) begin
+        residual[i] = 13'sd4095;
+      end else if (low) begin
+        residual[i] = -13'sd4095;
+      end else begin
+        residual[i] = shifted[12:0];
+      end
     end
   end
 
@@ -286,17 +300,11 @@ module ddp_score (
   end
 
   // S3, S4: TERMS p * s
+  // The start-up set has P = 0, so the first pixel of a swath clears its terms instead of its operand.
   logic signed [13:0] s3_p [6];
-  logic signed [13:0] p_now [6];
   logic signed [26:0] term_low [6];
   logic signed [25:0] term_high [6];
   logic signed [31:0] t5 [6];
-
-  always_comb begin
-    for (int pair = 0; pair < 6; pair++) begin
-      p_now[pair] = tag[3].sos ? 14'sd0 : s3_p[pair];
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -314,8 +322,13 @@ module ddp_score (
         if (tag[3].valid && tag[3].bin_end) begin
           s3_p[pair] <= $signed(set_p[14 * pair +: 14]);
         end
-        term_low[pair] <= p_now[pair] * $signed({1'b0, s3[pair][12:0]});
-        term_high[pair] <= p_now[pair] * $signed(s3[pair][24:13]);
+        if (tag[3].sos) begin
+          term_low[pair] <= '0;
+          term_high[pair] <= '0;
+        end else begin
+          term_low[pair] <= s3_p[pair] * $signed({1'b0, s3[pair][12:0]});
+          term_high[pair] <= s3_p[pair] * $signed(s3[pair][24:13]);
+        end
         t5[pair] <= 32'((38'(term_low[pair]) + (38'(term_high[pair]) <<< 13)) >>> 6);
       end
     end
