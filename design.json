@@ -20,24 +20,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "aclk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "aclk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ddp_tb",
-    "files": ["tb/ddp_tb.sv"],
+    "files": [
+      "tb/ddp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=swaths",
+      "+test=gaps",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=events",
+      "+test=labels",
+      "+test=overflow",
+      "+test=background",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=noise +seed=3"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/background.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["sdc/ddp.sdc"]},
-  "goal": {"figure": "bench_line_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "sdc/ddp.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -16,6 +16,8 @@ module ddp_tb;
   localparam logic [7:0] OP_LINE_MARK = 8'h24;
   localparam logic [7:0] OP_WAIT_SINK = 8'h25;
   localparam logic [7:0] OP_FIGURE = 8'h26;
+  localparam logic [7:0] OP_SCENE_LINE = 8'h27;
+  localparam logic [7:0] OP_LINE_GAP = 8'h28;
   localparam logic [7:0] OP_WRITE = 8'h30;
   localparam logic [7:0] OP_READ = 8'h31;
   localparam logic [7:0] OP_SINK = 8'h32;
@@ -28,22 +30,33 @@ module ddp_tb;
   localparam logic [7:0] OP_CHECK_IRQ = 8'h39;
   localparam logic [7:0] OP_READ_WRITE = 8'h3A;
   localparam logic [7:0] OP_BUS_DELAYS = 8'h3B;
-  localparam logic [7:0] OP_WAIT_ACLK = 8'h3C;
+  localparam logic [7:0] OP_CALIBRATE = 8'h3C;
+  localparam logic [7:0] OP_RACE = 8'h3D;
+  localparam logic [7:0] OP_CORE_ASSERT = 8'h3E;
+  localparam logic [7:0] OP_CORE_RELEASE = 8'h3F;
 
-  // Record entry kinds in the expected file
+  // Kinds of expected record
   localparam logic [7:0] KIND_REQUIRED = 8'd0;
-  localparam logic [7:0] KIND_EITHER = 8'd1;  // this entry or the next one, not both
-  localparam logic [7:0] KIND_OR = 8'd2;
+  localparam logic [7:0] KIND_OLD = 8'd1;  // the line kept its old settings; paired with the next entry
+  localparam logic [7:0] KIND_DEFAULT = 8'd2;  // the line took the defaults after an AXI reset
   localparam logic [7:0] KIND_OPTIONAL = 8'd3;  // may be lost at the next core reset
+
+  // Registers
+  localparam logic [7:0] IRQ_ENABLE = 8'h14;
+  localparam logic [7:0] IRQ_STATUS = 8'h18;
+  localparam logic [7:0] COUNT_RECORDS = 8'h20;
+  localparam logic [7:0] COUNT_LINES = 8'h34;
+  localparam logic [7:0] COUNT_CLEAR = 8'h38;
 
   localparam int PROGRAM_WORDS = 65536;
   localparam int RECORD_SLOTS = 8192;
   localparam int LINE_PIXELS = 2048;
   localparam int MAX_DEFECTS = 64;
-  localparam int RESET_EDGES = 4;  // edges with the reset low after which every port must be idle
+  localparam int MAX_AXI_RESETS = 16;
+  localparam int PORT_EDGES = 3;  // a domain's port flops clear, or start working, at the third edge after its reset pin moves
   localparam int ERROR_LIMIT = 10;
-  localparam logic [7:0] IRQ_ENABLE = 8'h14;
-  localparam logic [7:0] COUNT_LINES = 8'h34;
+  localparam int BUS_TIMEOUT = 2000;
+  localparam int MAX_EVENTS = 64;
 
   // CLOCKS AND RESETS
   real period_ns = 12.5;
@@ -52,7 +65,7 @@ module ddp_tb;
   logic rst_n = 1'b0;
   logic aresetn = 1'b0;
 
-  // Both clocks come from one process, so that every aclk rising edge falls in the same time step as a clk edge
+  // Both clocks come from one process, so that every aclk rising edge falls in the time step of a clk rising edge
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       if (period_ns <= 0.0) period_ns = 12.5;
@@ -143,10 +156,10 @@ module ddp_tb;
   string test_name = "";
   string case_folder = "tests/cases";
   logic [31:0] program_memory [PROGRAM_WORDS];
-  logic [95:0] expected_memory [RECORD_SLOTS];
+  logic [127:0] expected_memory [RECORD_SLOTS];
   int expected_count = 0;
   longint max_cycles = 200000;
-  longint cycle = 0;
+  longint cycle = 0;  // label of the clk rising edge; a process woken by an edge reads that edge's label
   realtime last_clk_rise = 0.0;
   int error_count = 0;
   bit started = 1'b0;
@@ -165,8 +178,8 @@ module ddp_tb;
   task automatic report_error(input string text);
     if (finishing) return;
     error_count++;
-    $display("ERROR at %0.3f ns (clk cycle %0d): %s", $realtime, cycle, text);
-    if (error_count >= ERROR_LIMIT && !finishing) finish_run();
+    $display("ERROR at %0.3f ns (clk edge %0d): %s", $realtime, cycle, text);
+    if (error_count >= ERROR_LIMIT) finish_run();
   endtask
 
   always @(posedge clk) begin
@@ -183,26 +196,28 @@ module ddp_tb;
   end
 
   // RESET TRACKING
-  int core_reset_edges = 0;  // consecutive clk edges with rst_n low
-  int bus_reset_edges = 0;  // consecutive aclk edges with aresetn low
+  // Each count is read before its update, so at the n-th edge after a reset pin moves it reads n - 1
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int bus_low_edges = 0;
+  int bus_high_edges = 0;
   int core_epoch = 0;
   event core_reset_entered;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      core_reset_edges <= core_reset_edges + 1;
-      if (core_reset_edges + 1 == RESET_EDGES && started) -> core_reset_entered;
-    end else begin
-      core_reset_edges <= 0;
-    end
+    core_low_edges <= rst_n ? 0 : core_low_edges + 1;
+    core_high_edges <= !rst_n ? 0 : (core_high_edges < 1000 ? core_high_edges + 1 : core_high_edges);
+    // Records taken at the third edge still belong to the traffic before the reset
+    if (!rst_n && core_low_edges == PORT_EDGES && started) -> core_reset_entered;
   end
 
   always @(posedge aclk) begin
-    bus_reset_edges <= aresetn ? 0 : bus_reset_edges + 1;
+    bus_low_edges <= aresetn ? 0 : bus_low_edges + 1;
+    bus_high_edges <= !aresetn ? 0 : (bus_high_edges < 1000 ? bus_high_edges + 1 : bus_high_edges);
   end
 
-  // PORT OUTPUT CHECKS
-  // An output that moves between clock edges comes from an asynchronous clear or from logic after the port flops.
+  // PORT CHECKS
+  // An output that moves between clock edges comes from an asynchronous clear or from logic after the port flops
   always @(pix_ready or rec_valid or rec_data or irq or s_axi_awready or s_axi_wready or s_axi_bvalid
            or s_axi_bresp or s_axi_arready or s_axi_rvalid or s_axi_rdata or s_axi_rresp) begin
     if (started && $realtime != last_clk_rise) begin
@@ -212,22 +227,26 @@ module ddp_tb;
 
   always @(posedge clk) begin
     if (started) begin
-      if (core_reset_edges >= RESET_EDGES) begin
+      if (!rst_n && core_low_edges >= PORT_EDGES) begin
         if (pix_ready !== 1'b0) report_error("pix_ready is not 0 during core reset");
         if (rec_valid !== 1'b0) report_error("rec_valid is not 0 during core reset");
-      end else begin
-        if ($isunknown(pix_ready) || $isunknown(rec_valid)) report_error("pix_ready or rec_valid is unknown");
+      end else if (rst_n && core_high_edges < PORT_EDGES) begin
+        if (pix_ready !== 1'b0 || rec_valid !== 1'b0) report_error("pix_ready or rec_valid high before the third edge after core reset");
+      end else if (rst_n && core_high_edges == PORT_EDGES) begin
+        if (pix_ready !== 1'b1) report_error("pix_ready is not high at the fourth edge after core reset");
       end
+      if ($isunknown(pix_ready) || $isunknown(rec_valid)) report_error("pix_ready or rec_valid is unknown");
     end
   end
 
   always @(posedge aclk) begin
     if (started) begin
-      if (bus_reset_edges >= RESET_EDGES) begin
-        if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'd0) begin
-          report_error("an AXI ready or valid output is not 0 during AXI reset");
+      if ((!aresetn && bus_low_edges >= PORT_EDGES) || (aresetn && bus_high_edges < PORT_EDGES)) begin
+        if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq} !== 6'd0) begin
+          report_error("an AXI ready or valid output or irq is high during AXI reset or before the third edge after it");
         end
-      end else if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq})) begin
+      end
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq})) begin
         report_error("an AXI control output or irq is unknown");
       end
     end
@@ -243,21 +262,45 @@ module ddp_tb;
     return ($urandom_range(99, 0) < percent);
   endfunction
 
+  // AXI RESETS AGAINST LINE STARTS
+  // For AXI reset s: the aclk edge that clears the settings, the first line start after it and the rewrite of the
+  // old settings. The line gets the defaults exactly when its first pixel is taken at or after the clear and
+  // before the rewrite takes effect.
+  int axi_resets = 0;
+  longint settings_cleared_at [MAX_AXI_RESETS];
+  int reset_mark [MAX_AXI_RESETS];  // the mark at which the reset was started
+  longint settings_restored_at [MAX_AXI_RESETS];
+  longint start_after_mark [256];  // first line start after each mark
+  int awaiting_start = 0;
+
+  initial begin
+    for (int index = 0; index < MAX_AXI_RESETS; index++) begin
+      settings_cleared_at[index] = -1;
+      reset_mark[index] = 0;
+      settings_restored_at[index] = -1;
+    end
+    for (int index = 0; index < 256; index++) start_after_mark[index] = -1;
+  end
+
   // EXPECTED RECORDS
   bit record_taken [RECORD_SLOTS];
   int group_first = 0;  // first entry of the group now being received
   int records_received = 0;
 
   function automatic logic [7:0] entry_kind(input int index);
-    return expected_memory[index][95:88];
+    return expected_memory[index][127:120];
   endfunction
 
   function automatic int entry_epoch(input int index);
-    return int'(expected_memory[index][87:80]);
+    return int'(expected_memory[index][119:112]);
+  endfunction
+
+  function automatic int entry_selector(input int index);
+    return int'(expected_memory[index][111:104]);
   endfunction
 
   function automatic int entry_group(input int index);
-    return int'(expected_memory[index][79:64]);
+    return int'(expected_memory[index][95:64]);
   endfunction
 
   function automatic int group_last(input int first);
@@ -282,6 +325,29 @@ module ddp_tb;
 
   task automatic advance_groups();
     while (group_first < expected_count && group_complete(group_first)) group_first = group_last(group_first) + 1;
+  endtask
+
+  task automatic check_variant(input int index);
+    int reset = entry_selector(index) - 1;
+    longint line_start;
+    bit took_default;
+    string used;
+    string rule;
+    if (reset < 0 || reset >= axi_resets || settings_restored_at[reset] < 0) begin
+      report_error($sformatf("record of AXI reset %0d arrived before that reset and the write after it", reset + 1));
+      return;
+    end
+    line_start = start_after_mark[reset_mark[reset] % 256];
+    if (line_start < 0) begin
+      report_error($sformatf("record of AXI reset %0d arrived before its line started", reset + 1));
+      return;
+    end
+    took_default = settings_cleared_at[reset] <= line_start && line_start < settings_restored_at[reset];
+    used = entry_kind(index) == KIND_DEFAULT ? "default" : "old";
+    rule = took_default ? "default" : "old";
+    $display("AXI reset %0d: settings cleared at edge %0d, line started at %0d, settings restored at %0d, line used the %s settings",
+             reset + 1, settings_cleared_at[reset], line_start, settings_restored_at[reset], used);
+    if (used != rule) report_error($sformatf("after AXI reset %0d the line used the %s settings, expected the %s ones", reset + 1, used, rule));
   endtask
 
   task automatic check_record(input logic [63:0] record);
@@ -313,12 +379,13 @@ module ddp_tb;
       return;
     end
     record_taken[found] = 1'b1;
-    if (entry_kind(found) == KIND_EITHER) record_taken[found + 1] = 1'b1;
-    if (entry_kind(found) == KIND_OR) record_taken[found - 1] = 1'b1;
+    if (entry_kind(found) == KIND_OLD) record_taken[found + 1] = 1'b1;
+    if (entry_kind(found) == KIND_DEFAULT) record_taken[found - 1] = 1'b1;
+    if (entry_selector(found) != 0) check_variant(found);
     advance_groups();
   endtask
 
-  // Records of the old epoch that may sit in the queue are given up; a required one still missing is an error.
+  // Records of the old epoch that may sit in the queue are given up; a required one still missing is an error
   always @(core_reset_entered) begin
     core_epoch++;
     while (group_first < expected_count && entry_epoch(group_first) < core_epoch) begin
@@ -347,7 +414,7 @@ module ddp_tb;
 
   always @(posedge clk) begin
     if (started) begin
-      if (held_valid && core_reset_edges == 0 && (rec_valid !== 1'b1 || rec_data !== held_data)) begin
+      if (held_valid && rst_n && (rec_valid !== 1'b1 || rec_data !== held_data)) begin
         report_error("rec_valid fell or rec_data changed before the record was taken");
       end
       if (rec_valid === 1'b1 && rec_ready) check_record(rec_data);
@@ -375,6 +442,7 @@ module ddp_tb;
   logic [11:0] line_ch0 [LINE_PIXELS];
   logic [11:0] line_ch1 [LINE_PIXELS];
   logic [11:0] line_ch2 [LINE_PIXELS];
+  int scene_line = 0;  // lines started in this run, the index that defects and noise use
 
   initial begin
     for (int channel = 0; channel < 3; channel++) begin
@@ -449,10 +517,11 @@ module ddp_tb;
   int driver_queue [$];
   bit driver_busy = 1'b0;
   int driver_mark = 0;
-  int scene_line = 0;  // lines started in this run, the index that defects and noise use
   int pixels_accepted = 0;
   int line_mark_column = -1;
   int line_mark_id = 0;
+  int line_gap_column = -1;
+  int line_gap_cycles = 0;
   int line_cycles_max = 0;
   int lines_measured = 0;
 
@@ -461,12 +530,17 @@ module ddp_tb;
   endfunction
 
   // Inputs change at the clk falling edge only. Verilator lets a process that writes at a rising edge reach the
-  // design's flops at that same edge, so a rising-edge write would be taken one cycle early.
+  // design's flops at that same edge, so a write there would be taken one cycle early.
   task automatic drive_idle();
     @(negedge clk);
     pix_valid = 1'b0;
     pix_eol = 1'b0;
     pix_eos = 1'b0;
+  endtask
+
+  task automatic note_line_start();
+    if (awaiting_start != 0) start_after_mark[awaiting_start % 256] = cycle;
+    awaiting_start = 0;
   endtask
 
   // One line, with eol and eos on its last pixel as asked. A core reset that catches the line part way gives it up.
@@ -479,11 +553,19 @@ module ddp_tb;
     int waited = 0;
     int mark_column = line_mark_column;
     int mark_id = line_mark_id;
+    int gap_column = line_gap_column;
     line_mark_column = -1;
+    line_gap_column = -1;
     build_line(scene_line, length);
     scene_line++;
     while (column < length && !abandoned) begin
       @(negedge clk);
+      if (!pending && column == gap_column) begin
+        pix_valid = 1'b0;
+        clean = 1'b0;
+        gap_column = -1;
+        repeat (line_gap_cycles) @(negedge clk);
+      end
       // A pixel once offered stays offered until it is taken
       if (!pending && pixel_stall_percent > 0 && chance(pixel_stall_percent)) begin
         pix_valid = 1'b0;
@@ -501,15 +583,19 @@ module ddp_tb;
       if (!pix_valid) continue;
       if (first_offer < 0) first_offer = cycle;
       if (pix_ready === 1'b1) begin
-        if (column == mark_column) driver_mark = mark_id;
+        if (column == 0) note_line_start();
+        if (column == mark_column) begin
+          driver_mark = mark_id;
+          awaiting_start = mark_id;
+        end
         column++;
         pixels_accepted++;
         pending = 1'b0;
         waited = 0;
       end else begin
         waited++;
-        if (core_reset_edges >= RESET_EDGES && column > 0) abandoned = 1'b1;
-        if (waited > 50000 && core_reset_edges == 0) begin
+        if (!rst_n && core_low_edges >= PORT_EDGES && column > 0) abandoned = 1'b1;
+        if (waited > 50000 && rst_n) begin
           report_error("watchdog: pix_ready stayed low for 50000 cycles");
           finish_run();
         end
@@ -570,7 +656,13 @@ module ddp_tb;
         line_mark_id = argument;
         line_mark_column = int'(word(address + 1));
       end
+      OP_SCENE_LINE: scene_line = argument;
+      OP_LINE_GAP: begin
+        line_gap_cycles = argument;
+        line_gap_column = int'(word(address + 1));
+      end
       OP_WAIT_SINK: begin
+        drive_idle();
         while (records_received < argument) @(posedge clk);
       end
       OP_FIGURE: begin
@@ -605,7 +697,10 @@ module ddp_tb;
   end
 
   // AXI4-LITE MASTER
-  localparam int BUS_TIMEOUT = 2000;
+  // The edges at which the last write took effect (its bvalid rose) and the last read sampled its register
+  longint write_effect_edge = -1;
+  longint read_sample_edge = -1;
+  longint read_offer_edge = -1;
 
   function automatic int bus_delay();
     int cycles = 0;
@@ -654,6 +749,7 @@ module ddp_tb;
       if (response_delay > 0) response_delay--;
       if (response_seen && s_axi_bvalid !== 1'b1) report_error("bvalid fell before bready");
       if (s_axi_bvalid === 1'b1) begin
+        if (!response_seen) write_effect_edge = cycle - 2;
         if (response_seen && s_axi_bresp !== response) report_error("bresp changed while waiting for bready");
         response_seen = 1'b1;
         response = s_axi_bresp;
@@ -668,6 +764,9 @@ module ddp_tb;
     @(negedge clk);
     s_axi_bready = 1'b0;
     if (response !== 2'b00) report_error($sformatf("write to %h: bresp %b", address, response));
+    for (int index = 0; index < axi_resets; index++) begin
+      if (settings_restored_at[index] < 0) settings_restored_at[index] = write_effect_edge;
+    end
   endtask
 
   task automatic bus_read(input logic [7:0] address, output logic [31:0] data);
@@ -678,6 +777,7 @@ module ddp_tb;
     logic [31:0] first_data = 32'd0;
     logic [1:0] response = 2'd0;
     int waited = 0;
+    read_offer_edge = -1;
     while (!address_done) begin
       @(negedge clk);
       if (address_delay == 0) begin
@@ -686,6 +786,7 @@ module ddp_tb;
       end
       @(posedge aclk);
       if (address_delay > 0) address_delay--;
+      if (s_axi_arvalid && read_offer_edge < 0) read_offer_edge = cycle;
       if (s_axi_rvalid === 1'b1) report_error("rvalid before the read was accepted");
       if (s_axi_arvalid && s_axi_arready === 1'b1) address_done = 1'b1;
       if (++waited > BUS_TIMEOUT) begin
@@ -702,6 +803,7 @@ module ddp_tb;
       if (response_delay > 0) response_delay--;
       if (data_seen && s_axi_rvalid !== 1'b1) report_error("rvalid fell before rready");
       if (s_axi_rvalid === 1'b1) begin
+        if (!data_seen) read_sample_edge = cycle - 2;
         if (data_seen && (s_axi_rdata !== first_data || s_axi_rresp !== response)) report_error("rdata changed while waiting for rready");
         data_seen = 1'b1;
         first_data = s_axi_rdata;
@@ -731,9 +833,12 @@ module ddp_tb;
     end
   endtask
 
-  // Write and read of one address offered at the same aclk edge
-  task automatic bus_read_write(input logic [7:0] address, input logic [31:0] data, output logic [31:0] read_data);
+  // A write and a read of one address offered together. The read returns the old value when it samples at or
+  // before the edge at which the write takes effect.
+  task automatic bus_read_write(input logic [7:0] address, input logic [31:0] data, input logic [31:0] old_value,
+                                input logic [31:0] mask);
     logic [31:0] result = 32'd0;
+    logic [31:0] expected;
     int saved = bus_delay_percent;
     bus_delay_percent = 0;
     fork
@@ -741,11 +846,171 @@ module ddp_tb;
       bus_read(address, result);
     join
     bus_delay_percent = saved;
-    read_data = result;
+    expected = read_sample_edge <= write_effect_edge ? old_value : data;
+    $display("read and write of %h: read sampled at edge %0d, write took effect at edge %0d", address,
+             read_sample_edge, write_effect_edge);
+    check_read(address, result, expected, mask, expected);
+  endtask
+
+  // EVENT TIMING
+  // Bus commands act at a stated clk edge, but the latency from a pixel at the port to its event counter is the
+  // design's own. The bench measures it through reads, whose sampling edge is stated, and then checks clears and
+  // flag writes that race events exactly.
+  int event_latency [256];
+  longint event_edges [MAX_EVENTS];
+
+  initial begin
+    for (int index = 0; index < 256; index++) event_latency[index] = -1;
+  end
+
+  // One-pixel lines with pix_eol at column 0, each a marker error and a line end, the first at edge first_edge
+  task automatic send_event_lines(input int count, input longint first_edge, input int spacing);
+    int waited;
+    for (int index = 0; index < count; index++) begin
+      longint target = first_edge + index * spacing;
+      while (cycle < target - 1) @(posedge clk);
+      build_line(scene_line, 1);
+      scene_line++;
+      @(negedge clk);
+      pix_valid = 1'b1;
+      pix_ch0 = line_ch0[0];
+      pix_ch1 = line_ch1[0];
+      pix_ch2 = line_ch2[0];
+      pix_eol = 1'b1;
+      pix_eos = 1'b0;
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+      end while (pix_ready !== 1'b1 && waited < 1000);
+      if (waited >= 1000) report_error("pix_ready stayed low during an event burst");
+      event_edges[index] = cycle;
+      pixels_accepted++;
+      if (index == count - 1 || spacing > 1) begin
+        @(negedge clk);
+        pix_valid = 1'b0;
+        pix_eol = 1'b0;
+      end
+    end
+  endtask
+
+  function automatic bit changed(input logic [7:0] address, input logic [31:0] earlier, input logic [31:0] later,
+                                 input logic [31:0] mask);
+    if (address == IRQ_STATUS) return (later & mask) != 0;
+    return ((later - earlier) & mask) != 0;
+  endfunction
+
+  // Events k edges before a read's sampling edge show in the read exactly when k exceeds the latency
+  task automatic calibrate(input logic [7:0] address, input logic [31:0] mask);
+    logic [31:0] earlier;
+    logic [31:0] later;
+    int lowest_seen = 1000;
+    int highest_unseen = 0;
+    longint offset;
+    int saved = bus_delay_percent;
+    bus_delay_percent = 0;
+    repeat (16) @(posedge clk);
+    bus_read(address, earlier);
+    offset = read_sample_edge - read_offer_edge;
+    for (int distance = 1; distance <= 16; distance++) begin
+      longint start;
+      longint planned;
+      if (address == IRQ_STATUS) bus_write(IRQ_STATUS, mask, 4'hf);
+      repeat (16) @(posedge clk);
+      bus_read(address, earlier);
+      @(posedge aclk);
+      start = cycle;
+      planned = start + 2 * 12 + 2 + offset;
+      fork
+        begin
+          repeat (12) @(posedge aclk);
+          bus_read(address, later);
+        end
+        send_event_lines(1, planned - distance, 1);
+      join
+      if (read_sample_edge != planned) begin
+        report_error($sformatf("read of %h sampled at edge %0d, the same read before at %0d", address, read_sample_edge, planned));
+      end
+      if (changed(address, earlier, later, mask)) begin
+        if (read_sample_edge - event_edges[0] < lowest_seen) lowest_seen = int'(read_sample_edge - event_edges[0]);
+      end else begin
+        if (read_sample_edge - event_edges[0] > highest_unseen) highest_unseen = int'(read_sample_edge - event_edges[0]);
+      end
+    end
+    repeat (32) @(posedge clk);
+    bus_delay_percent = saved;
+    if (lowest_seen != highest_unseen + 1) begin
+      report_error($sformatf("register %h: events %0d edges before a read show but %0d edges before do not",
+                             address, lowest_seen, highest_unseen));
+    end else begin
+      event_latency[address] = highest_unseen;
+      $display("register %h counts an event at the port %0d clk edges after its transfer", address, highest_unseen);
+    end
+  endtask
+
+  function automatic int events_from(input int count, input longint edge_from, input int latency);
+    int total = 0;
+    for (int index = 0; index < count; index++) begin
+      if (event_edges[index] + latency >= edge_from) total++;
+    end
+    return total;
+  endfunction
+
+  // A COUNT_CLEAR or IRQ_STATUS write racing a burst of marker-error lines. The command acts at the clk edge after
+  // the aclk edge at which its bvalid rises, and an event at that same edge still counts.
+  task automatic race(input logic [7:0] address, input logic [31:0] data, input int count, input int spacing,
+                      input int offset);
+    longint start;
+    longint acts_at;
+    logic [31:0] value;
+    int saved = bus_delay_percent;
+    bus_delay_percent = 0;
+    repeat (16) @(posedge clk);
+    @(posedge aclk);
+    start = cycle;
+    fork
+      bus_write(address, data, 4'hf);
+      send_event_lines(count, start + offset, spacing);
+    join
+    acts_at = write_effect_edge + 1;
+    if (event_latency[COUNT_LINES] >= 0) begin
+      string note = "";
+      for (int index = 0; index < count; index++) begin
+        if (event_edges[index] + event_latency[COUNT_LINES] == acts_at) note = ", one of them at that edge";
+      end
+      $display("write of %h acts at edge %0d, events counted at edges %0d to %0d%s", address, acts_at,
+               event_edges[0] + event_latency[COUNT_LINES], event_edges[count - 1] + event_latency[COUNT_LINES], note);
+    end
+    repeat (32) @(posedge clk);
+    bus_delay_percent = saved;
+    if (address == COUNT_CLEAR) begin
+      for (int bit_index = 0; bit_index < 6; bit_index++) begin
+        logic [7:0] counter = COUNT_RECORDS + 8'(4 * bit_index);
+        int expected = 0;
+        if (!data[bit_index]) continue;
+        if (counter == COUNT_LINES || counter == 8'h2C) begin
+          if (event_latency[counter] < 0) begin
+            report_error($sformatf("register %h has not been calibrated", counter));
+            continue;
+          end
+          expected = events_from(count, acts_at, event_latency[counter]);
+        end
+        bus_read(counter, value);
+        check_read(counter, value, expected, 32'hffff, expected);
+      end
+    end else if (address == IRQ_STATUS && data[3]) begin
+      if (event_latency[IRQ_STATUS] < 0) begin
+        report_error("IRQ_STATUS has not been calibrated");
+      end else begin
+        int expected = events_from(count, acts_at, event_latency[IRQ_STATUS]) > 0;
+        bus_read(IRQ_STATUS, value);
+        check_read(IRQ_STATUS, value, 32'(expected) << 3, 32'h8, 32'(expected) << 3);
+      end
+    end
   endtask
 
   // RESETS DURING A RUN
-  // The reset input falls a quarter period after a clk edge, away from every edge, as an asynchronous source does.
+  // A reset pin falls a quarter period after a clock edge, away from every edge, as an asynchronous source does
   task automatic core_reset(input int hold);
     @(posedge clk);
     #(period_ns / 4.0);
@@ -755,7 +1020,7 @@ module ddp_tb;
     rst_n = 1'b1;
   endtask
 
-  // Mode 1 leaves a read waiting for rready and mode 2 a write waiting for bready when the reset falls.
+  // Mode 1 leaves a read waiting for rready and mode 2 a write waiting for bready when the reset falls
   task automatic bus_reset(input int hold, input int mode);
     int waited = 0;
     if (mode == 1) begin
@@ -789,6 +1054,12 @@ module ddp_tb;
     end
     if (waited >= BUS_TIMEOUT) report_error("no response to the transfer left open across the AXI reset");
     @(posedge aclk);
+    // The settings clear at the third aclk edge after the pin falls
+    if (axi_resets < MAX_AXI_RESETS) begin
+      settings_cleared_at[axi_resets] = cycle + 6;
+      reset_mark[axi_resets] = driver_mark;
+      axi_resets++;
+    end
     #(period_ns / 4.0);
     aresetn = 1'b0;
     s_axi_awvalid = 1'b0;
@@ -811,18 +1082,25 @@ module ddp_tb;
       OP_DEFECT: return 10;
       OP_LINES: return 3;
       OP_LINE_MARK: return 2;
+      OP_LINE_GAP: return 2;
       OP_WRITE: return 4;
       OP_READ: return 5;
       OP_WAIT_RECORDS: return 2;
-      OP_READ_WRITE: return 6;
+      OP_READ_WRITE: return 5;
+      OP_CALIBRATE: return 3;
+      OP_RACE: return 6;
       default: return 1;
     endcase
   endfunction
 
   function automatic bit is_driver_op(input logic [7:0] opcode);
     return opcode inside {OP_LEVELS, OP_NOISE, OP_DEFECT, OP_CLEAR_DEFECTS, OP_LINES, OP_GAP, OP_STALLS, OP_MARK,
-                          OP_LINE_MARK, OP_WAIT_SINK, OP_FIGURE};
+                          OP_LINE_MARK, OP_WAIT_SINK, OP_FIGURE, OP_SCENE_LINE, OP_LINE_GAP};
   endfunction
+
+  task automatic wait_driver();
+    while (driver_busy || driver_queue.size() > 0) @(posedge clk);
+  endtask
 
   task automatic run_program();
     int address = 0;
@@ -850,14 +1128,11 @@ module ddp_tb;
             bus_read(word(address + 1), data);
             check_read(word(address + 1), data, word(address + 2), word(address + 3), word(address + 4));
           end
-          OP_READ_WRITE: begin
-            bus_read_write(word(address + 1), word(address + 2), data);
-            check_read(word(address + 1), data, word(address + 3), word(address + 4), word(address + 5));
-          end
+          OP_READ_WRITE: bus_read_write(word(address + 1), word(address + 2), word(address + 3), word(address + 4));
           OP_SINK: sink_ready_percent = argument;
           OP_BUS_DELAYS: bus_delay_percent = argument;
           OP_WAIT_MARK: while (driver_mark < argument) @(posedge clk);
-          OP_WAIT_DRIVER: while (driver_busy || driver_queue.size() > 0) @(posedge clk);
+          OP_WAIT_DRIVER: wait_driver();
           OP_WAIT_RECORDS: begin
             int limit = int'(word(address + 1));
             int waited = 0;
@@ -870,12 +1145,30 @@ module ddp_tb;
             end
           end
           OP_WAIT_CYCLES: repeat (argument) @(posedge clk);
-          OP_WAIT_ACLK: repeat (argument) @(posedge aclk);
           OP_CORE_RESET: core_reset(argument);
+          OP_CORE_ASSERT: begin
+            @(posedge clk);
+            #(period_ns / 4.0);
+            rst_n = 1'b0;
+            repeat (argument) @(posedge clk);
+          end
+          OP_CORE_RELEASE: begin
+            @(posedge clk);
+            #(period_ns / 4.0);
+            rst_n = 1'b1;
+          end
           OP_AXI_RESET: bus_reset(argument & 16'hffff, argument >> 16);
           OP_CHECK_IRQ: begin
             @(posedge aclk);
             if (irq !== argument[0]) report_error($sformatf("irq is %b, expected %0d", irq, argument[0]));
+          end
+          OP_CALIBRATE: begin
+            wait_driver();
+            calibrate(word(address + 1), word(address + 2));
+          end
+          OP_RACE: begin
+            wait_driver();
+            race(word(address + 1), word(address + 2), int'(word(address + 3)), int'(word(address + 4)), int'(word(address + 5)));
           end
           default: begin
             report_error($sformatf("unknown opcode %h at word %0d", opcode, address));
@@ -895,9 +1188,10 @@ module ddp_tb;
   initial begin
     for (int index = 0; index < PROGRAM_WORDS; index++) program_memory[index] = 32'd0;
     for (int index = 0; index < RECORD_SLOTS; index++) begin
-      expected_memory[index] = 96'd0;
+      expected_memory[index] = 128'd0;
       record_taken[index] = 1'b0;
     end
+    for (int index = 0; index < MAX_EVENTS; index++) event_edges[index] = 0;
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("ERROR: no +test=NAME given");
       error_count++;
@@ -913,17 +1207,17 @@ module ddp_tb;
     end
     $display("run %s, clk period %0.3f ns, seed %0d", test_name, period_ns, seed);
 
-    // Both resets are held for 8 clk cycles with the clocks running, and the port checks start once they have acted
-    repeat (RESET_EDGES + 1) @(posedge clk);
+    // Both resets are held for 9 clk cycles with the clocks running, and the port checks start once they have acted
+    repeat (PORT_EDGES + 2) @(posedge clk);
     started = 1'b1;
-    repeat (3) @(posedge clk);
+    repeat (4) @(posedge clk);
     #(period_ns / 4.0);
     rst_n = 1'b1;
     aresetn = 1'b1;
     repeat (4) @(posedge aclk);
 
     run_program();
-    while (driver_busy || driver_queue.size() > 0) @(posedge clk);
+    wait_driver();
     repeat (20) @(posedge clk);
     check_all_records();
     $display("records received %0d of %0d expected entries, %0d pixels accepted, %0d lines", records_received,

@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
-"""Writes the top-level testbench's programs and expected records into tests/cases/."""
 
 import argparse
 import os
+import random
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import background  # noqa: E402
+import labeler  # noqa: E402
 
 # OPCODES
 OP_END = 0x00
@@ -21,6 +25,8 @@ OP_MARK = 0x23
 OP_LINE_MARK = 0x24
 OP_WAIT_SINK = 0x25
 OP_FIGURE = 0x26
+OP_SCENE_LINE = 0x27
+OP_LINE_GAP = 0x28
 OP_WRITE = 0x30
 OP_READ = 0x31
 OP_SINK = 0x32
@@ -33,16 +39,20 @@ OP_AXI_RESET = 0x38
 OP_CHECK_IRQ = 0x39
 OP_READ_WRITE = 0x3A
 OP_BUS_DELAYS = 0x3B
-OP_WAIT_ACLK = 0x3C
+OP_CALIBRATE = 0x3C
+OP_RACE = 0x3D
+OP_CORE_ASSERT = 0x3E
+OP_CORE_RELEASE = 0x3F
 
 KIND_REQUIRED = 0
-KIND_EITHER = 1
-KIND_OR = 2
+KIND_OLD = 1
+KIND_DEFAULT = 2
 KIND_OPTIONAL = 3
 
 FIGURES = {"load_start_ns": 1, "load_end_ns": 2, "idle_start_ns": 3, "idle_end_ns": 4, "line_cycles": 5}
 
 LINE_PIXELS = 2048
+CALIBRATION_TRIALS = 16
 HEADER = "// Written by tests/gen_cases.py from the reference models; do not edit."
 
 # REGISTERS
@@ -62,20 +72,25 @@ COUNT_FORCED = 0x30
 COUNT_LINES = 0x34
 COUNT_CLEAR = 0x38
 
-SETTING_DEFAULTS = {
+DEFAULTS = {
     EXCL_THRESHOLD: 0x000100,
     DETECT_THRESHOLD: 0x000190,
     FORGET: 6,
     MIN_AREA: 1,
     FORCE_FOLD: (16 << 16) | 8,
+    IRQ_ENABLE: 0,
 }
-SETTING_MASKS = {
+FIELDS = {
     EXCL_THRESHOLD: 0xFFFFFF,
     DETECT_THRESHOLD: 0xFFFFFF,
     FORGET: 0xF,
     MIN_AREA: 0x3FF,
     FORCE_FOLD: 0x3F00FF,
+    IRQ_ENABLE: 0x1F,
 }
+SETTINGS = (EXCL_THRESHOLD, DETECT_THRESHOLD, FORGET, MIN_AREA, FORCE_FOLD)
+COUNTERS = ("records", "dropped", "exhausted", "marker", "forced", "lines")
+QUEUE_DEPTH = 512
 
 
 # SCENE
@@ -87,7 +102,7 @@ def xorshift(state):
 
 
 class Defect:
-    def __init__(self, line, height, column, width, pitch=1, repeat=1, amplitude=(0, 0, 0)):
+    def __init__(self, line, height, column, width, amplitude, pitch, repeat):
         self.line = line
         self.height = height
         self.column = column
@@ -118,17 +133,6 @@ class Scene:
         self.coupling = [0, 0, 0]
         self.defects = []
 
-    def copy(self):
-        other = Scene()
-        other.level_main = list(self.level_main)
-        other.level_alt = list(self.level_alt)
-        other.alt_columns = self.alt_columns
-        other.seed = self.seed
-        other.mask = list(self.mask)
-        other.coupling = list(self.coupling)
-        other.defects = list(self.defects)
-        return other
-
     def line(self, line, length):
         active = [defect for defect in self.defects if defect.line <= line < defect.line + defect.height]
         state = (self.seed ^ (line * 0x9E3779B9)) & 0xFFFFFFFF
@@ -155,38 +159,47 @@ class Line:
     """One line as the bench drives it."""
 
     def __init__(self, index, pixels, eol, eos, settings):
-        self.index = index  # scene line number
-        self.pixels = pixels  # (ch0, ch1, ch2) per column
+        self.index = index  # the bench's scene line, which seeds noise and places defects
+        self.pixels = pixels
         self.eol = eol
         self.eos = eos
-        self.settings = settings  # register values in force when the line starts
+        self.settings = settings  # registers in force when the line starts
         self.cut = None  # pixels taken before a core reset gave the line up
-        self.variants = None  # settings the line may use instead, after an AXI reset just before it
+        self.reset_before = False  # a core reset falls before this line
+        self.variant = None  # AXI reset number when the line may take the defaults instead
+        self.axi_defaults = None
 
 
 class Case:
     """A bench program, the scene it draws, and what the design must answer."""
 
-    def __init__(self, name, kilocycles, description=""):
+    def __init__(self, name, kilocycles, description):
         self.name = name
         self.kilocycles = kilocycles
         self.description = description
-        self.operations = []  # (opcode, argument, extra words or callable)
+        self.operations = []  # (opcode, argument, words, comment)
         self.scene = Scene()
+        self.scene_line = 0
         self.lines = []
-        self.registers = dict(SETTING_DEFAULTS)
-        self.settings_from = 0  # first scene line that a bus write reaches, or None when unknown
+        self.registers = dict(DEFAULTS)
+        self.settings_from = 0  # first line that a bus write reaches now, or None while lines may be running
         self.marks = {}
         self.next_mark = 1
-        self.pending_line_mark = None
-        self.core_resets = []  # scene line before which each core reset falls
-        self.axi_resets = []
-        self.reads = []
+        self.last_mark = None
+        self.axi_resets = 0
+        self.counts_from = {name: 0 for name in COUNTERS}  # first line of each counter's window, None when unknown
+        self.flags_from = 0
+        self.pending_variant = None
+        self.reset_pending = False
+        self.reset_lines = []
+        self.stopped_sinks = []
+        self.optional_windows = []
+        self.same_batches = None
 
-    # driver operations
-    def add(self, opcode, argument=0, words=()):
-        self.operations.append((opcode, argument, words))
+    def add(self, opcode, argument=0, words=(), comment=None):
+        self.operations.append((opcode, argument, list(words), comment))
 
+    # scene
     def levels(self, main, alt=None, alt_columns=0):
         alt = main if alt is None else alt
         self.scene.level_main = list(main)
@@ -200,8 +213,9 @@ class Case:
         self.scene.coupling = list(coupling)
         self.add(OP_NOISE, 0, [seed, *mask, coupling[1], coupling[2]])
 
-    def defect(self, line, height, column, width, amplitude, pitch=1, repeat=1):
-        item = Defect(line, height, column, width, pitch, repeat, amplitude)
+    def defect(self, line, height, column, width, amplitude, pitch=None, repeat=1):
+        """A rectangle of width columns and height lines, repeated repeat times every pitch columns."""
+        item = Defect(line, height, column, width, amplitude, pitch or width, repeat)
         self.scene.defects.append(item)
         self.add(OP_DEFECT, 0, item.words())
 
@@ -209,18 +223,30 @@ class Case:
         self.scene.defects = []
         self.add(OP_CLEAR_DEFECTS)
 
-    def line_count(self):
-        return len(self.lines)
+    def set_scene_line(self, index):
+        self.scene_line = index
+        self.add(OP_SCENE_LINE, index)
+
+    def new_line(self, length, eol, eos):
+        settings = dict(self.registers)
+        line = Line(self.scene_line, self.scene.line(self.scene_line, length), eol, eos, settings)
+        self.scene_line += 1
+        if self.reset_pending:
+            line.reset_before = True
+            self.reset_pending = False
+        if self.pending_variant is not None:
+            line.variant = self.pending_variant
+            line.axi_defaults = dict(DEFAULTS)
+            self.pending_variant = None
+        self.lines.append(line)
+        return line
 
     def drive(self, count, length=LINE_PIXELS, eol=True, eos_last=False, eos_every=False):
-        """Queue count lines for the driver; returns the scene numbers of the lines."""
+        """Queue count lines; returns their positions in self.lines."""
         flags = int(eol) | (int(eos_last) << 1) | (int(eos_every) << 2)
         first = len(self.lines)
         for number in range(count):
-            index = len(self.lines)
-            eos = eos_every or (eos_last and number == count - 1)
-            settings = dict(self.registers) if self.settings_from is not None else None
-            self.lines.append(Line(index, self.scene.line(index, length), eol, eos, settings))
+            self.new_line(length, eol, eos_every or (eos_last and number == count - 1))
         self.add(OP_LINES, count, [length, flags])
         self.settings_from = None
         return list(range(first, first + count))
@@ -228,21 +254,17 @@ class Case:
     def gap(self, cycles):
         self.add(OP_GAP, cycles)
 
+    def line_gap(self, column, cycles):
+        self.add(OP_LINE_GAP, cycles, [column])
+
     def stalls(self, percent):
         self.add(OP_STALLS, percent)
-
-    def mark(self):
-        identifier = self.next_mark
-        self.next_mark += 1
-        self.marks[identifier] = ("queue", len(self.lines))
-        self.add(OP_MARK, identifier)
-        return identifier
 
     def line_mark(self, column):
         """A mark set when the given column of the next queued line is taken."""
         identifier = self.next_mark
         self.next_mark += 1
-        self.marks[identifier] = ("line", len(self.lines), column)
+        self.marks[identifier] = (len(self.lines), column)
         self.add(OP_LINE_MARK, identifier, [column])
         return identifier
 
@@ -252,26 +274,40 @@ class Case:
     def figure(self, name):
         self.add(OP_FIGURE, FIGURES[name])
 
-    # bus and control operations
-    def write(self, address, data, strobe=0xF, reaches_core=None):
-        if address in SETTING_DEFAULTS:
-            if self.settings_from is None and reaches_core is None:
-                raise ValueError(f"{self.name}: a setting written while lines may be running; synchronise first")
+    # bus and control
+    def write(self, address, data, strobe=0xF, quiet=False):
+        """A register write. A setting may only be written where the bench knows which line it reaches first."""
+        if address in SETTINGS and self.settings_from is None:
+            raise ValueError(f"{self.name}: setting {address:#x} written while lines may be running")
+        if address in FIELDS:
             value = self.registers[address]
             for byte in range(4):
                 if (strobe >> byte) & 1:
                     value = (value & ~(0xFF << (8 * byte))) | (data & (0xFF << (8 * byte)))
-            self.registers[address] = value & SETTING_MASKS[address]
-        elif address == IRQ_ENABLE:
-            self.registers[IRQ_ENABLE] = data & 0x1F
+            self.registers[address] = value & FIELDS[address]
+            if address in SETTINGS:
+                for line in self.lines[self.settings_from:]:
+                    line.settings = dict(self.registers)
+        elif address == COUNT_CLEAR and not quiet:
+            raise ValueError("COUNT_CLEAR goes through clear_counters() or race()")
         self.add(OP_WRITE, 0, [address, data, strobe])
 
     def read(self, address, expected, mask=0xFFFFFFFF, alternative=None):
-        """expected may be a number or a function of the models' results."""
-        self.add(OP_READ, 0, [address, expected, mask, expected if alternative is None else alternative])
+        """expected may be a number or a function of the case, evaluated once the models have run."""
+        other = expected if alternative is None else alternative
+        self.add(OP_READ, 0, [address, expected, mask, other])
 
-    def read_write(self, address, data, expected, mask=0xFFFFFFFF, alternative=None):
-        self.add(OP_READ_WRITE, 0, [address, data, expected, mask, expected if alternative is None else alternative])
+    def read_register(self, address):
+        self.read(address, self.registers[address])
+
+    def read_write(self, address, data, old, mask=0xFFFFFFFF):
+        if address in SETTINGS and self.settings_from is None:
+            raise ValueError(f"{self.name}: setting {address:#x} written while lines may be running")
+        self.add(OP_READ_WRITE, 0, [address, data, old, mask])
+        self.registers[address] = data & FIELDS[address]
+        if address in SETTINGS:
+            for line in self.lines[self.settings_from:]:
+                line.settings = dict(self.registers)
 
     def sink(self, percent):
         self.add(OP_SINK, percent)
@@ -281,143 +317,796 @@ class Case:
 
     def wait_mark(self, identifier):
         self.add(OP_WAIT_MARK, identifier)
-        place = self.marks[identifier]
-        if place[0] == "line":
-            self.settings_from = place[1] + 1
-        else:
-            self.settings_from = None
+        line, column = self.marks[identifier]
+        self.last_mark = identifier
+        # A write issued at a mark early in a line lands long before the next line starts
+        self.settings_from = line + 1 if column < 1900 else None
 
     def wait_driver(self):
         self.add(OP_WAIT_DRIVER)
         self.settings_from = len(self.lines)
-        for line in self.lines[self.settings_from:]:
-            line.settings = dict(self.registers)
 
-    def wait_records(self, count, cycles):
-        self.add(OP_WAIT_RECORDS, count, [cycles])
+    def wait_records(self, cycles=20000):
+        """Wait until every record of the lines so far has arrived."""
+        count = len(self.lines)
+        self.add(OP_WAIT_RECORDS, 0, [cycles])
+        self.operations[-1] = (OP_WAIT_RECORDS, lambda case: case.records_through(count), [cycles], None)
 
     def wait_cycles(self, cycles):
         self.add(OP_WAIT_CYCLES, cycles)
 
-    def wait_aclk(self, cycles):
-        self.add(OP_WAIT_ACLK, cycles)
+    def settle(self):
+        self.wait_driver()
+        self.wait_records()
+        self.wait_cycles(64)
 
     def core_reset(self, hold):
         """A core reset while the line of the last line mark runs; that line is given up."""
-        place = self.marks[self.next_mark - 1]
-        assert place[0] == "line", "a core reset follows a line mark"
-        line = self.lines[place[1]]
-        line.cut = place[2] + 1
-        self.core_resets.append(place[1])
+        position, column = self.marks[self.last_mark]
+        self.lines[position].cut = column + 1
+        if position + 1 < len(self.lines):
+            self.lines[position + 1].reset_before = True
+        else:
+            self.reset_pending = True
         self.add(OP_CORE_RESET, hold)
+        self.after_core_reset(position + 1)
+
+    def core_assert(self, hold):
+        """A core reset while the driver is idle; it stays low until core_release()."""
+        self.add(OP_CORE_ASSERT, hold)
+        self.reset_pending = True
+        self.after_core_reset(len(self.lines))
+
+    def core_release(self):
+        self.add(OP_CORE_RELEASE)
+
+    def after_core_reset(self, first_line):
+        self.reset_lines.append(first_line)
+        for name in COUNTERS:
+            self.counts_from[name] = first_line
+        self.flags_from = first_line
 
     def axi_reset(self, hold, pending=0):
-        self.registers.update(SETTING_DEFAULTS)
-        self.registers[IRQ_ENABLE] = 0
-        self.axi_resets.append(len(self.lines))
+        """An AXI reset at the last line mark. The next line to start may take either settings, by the rule
+        the bench checks; the first write after the reset must restore the settings."""
+        position, _column = self.marks[self.last_mark]
+        self.axi_resets += 1
+        if position + 1 < len(self.lines):
+            line = self.lines[position + 1]
+            line.variant = self.axi_resets
+            line.axi_defaults = dict(DEFAULTS)
+        else:
+            self.pending_variant = self.axi_resets
+        self.registers = {address: value if address not in SETTINGS and address != IRQ_ENABLE else DEFAULTS[address]
+                          for address, value in self.registers.items()}
+        self.settings_from = None
         self.add(OP_AXI_RESET, (pending << 16) | hold)
 
     def check_irq(self, level):
         self.add(OP_CHECK_IRQ, level)
 
-    # settings seen by the core
-    def settle_settings(self):
-        """Lines queued after a synchronising wait take the registers of that moment."""
+    def event_lines(self, count):
+        for _number in range(count):
+            self.new_line(1, True, False)
+
+    def calibrate(self, address, mask):
+        self.event_lines(CALIBRATION_TRIALS)
+        self.add(OP_CALIBRATE, 0, [address, mask])
+        self.settings_from = len(self.lines)
+        self.counts_from["lines"] = None
+        self.counts_from["marker"] = None
+        self.flags_from = None
+
+    def race(self, address, data, count, spacing, offset):
+        self.event_lines(count)
+        self.add(OP_RACE, 0, [address, data, count, spacing, offset])
+        self.settings_from = len(self.lines)
+        self.counts_from["lines"] = None
+        self.counts_from["marker"] = None
+        self.flags_from = None
+
+    def clear_counters(self):
+        """Clear every counter at a quiet point; the generator counts again from here."""
+        self.write(COUNT_CLEAR, 0x3F, quiet=True)
+        for name in COUNTERS:
+            self.counts_from[name] = len(self.lines)
+
+    def clear_flags(self):
+        self.write(IRQ_STATUS, 0x1F)
+        self.flags_from = len(self.lines)
+
+    def check_counters(self):
+        """Read every counter, expecting the model's events since each one's window began (settle first)."""
+        end = len(self.lines)
+        for offset, name in enumerate(COUNTERS):
+            begin = self.counts_from[name]
+            if begin is None:
+                continue
+            self.read(COUNT_RECORDS + 4 * offset, lambda case, name=name, begin=begin: case.count(name, begin, end), 0xFFFF)
+
+    def check_flags(self):
+        begin, end = self.flags_from, len(self.lines)
+        if begin is None:
+            raise ValueError("flags unknown; clear them first")
+        self.read(IRQ_STATUS, lambda case: case.flags(begin, end))
+
+    def check_status(self, level=0):
+        begin = max([0] + self.reset_lines)
+        end = len(self.lines)
+        self.read(STATUS, lambda case: (case.swath_complete(begin, end) << 16) | level)
+
+    def check_settings(self):
+        for address in (*SETTINGS, IRQ_ENABLE):
+            self.read_register(address)
+
+    # models
+    def model_input(self, choice=None):
+        """Pixels, per-line settings and reset points for the models; choice names an AXI reset whose line takes
+        the defaults."""
+        pixels, background_settings, labeler_settings, resets = [], [], [], []
+        self.line_first_pixel = []
         for line in self.lines:
-            if line.settings is None:
-                raise ValueError(f"{self.name}: line {line.index} has unknown settings")
+            if line.reset_before:
+                resets.append(len(pixels))
+            self.line_first_pixel.append(len(pixels))
+            settings = line.axi_defaults if (line.variant is not None and line.variant == choice) else line.settings
+            background_settings.append({"excl": settings[EXCL_THRESHOLD], "detect": settings[DETECT_THRESHOLD],
+                                        "forget": settings[FORGET], "retain_min": (settings[FORCE_FOLD] >> 16) & 0x3F,
+                                        "run": settings[FORCE_FOLD] & 0xFF})
+            labeler_settings.append({"min_area": settings[MIN_AREA]})
+            taken = line.pixels if line.cut is None else line.pixels[:line.cut]
+            for column, pixel in enumerate(taken):
+                last = line.cut is None and column == len(line.pixels) - 1
+                pixels.append((*pixel, int(last and line.eol), int(last and line.eos)))
+        self.line_first_pixel.append(len(pixels))
+        return pixels, background_settings, labeler_settings, resets
+
+    def line_of_pixel(self, index):
+        low, high = 0, len(self.lines)
+        while high - low > 1:
+            middle = (low + high) // 2
+            if self.line_first_pixel[middle] <= index:
+                low = middle
+            else:
+                high = middle
+        return low
+
+    def run_models(self, choice=None):
+        pixels, background_settings, labeler_settings, resets = self.model_input(choice)
+        scored = background.run(pixels, background_settings, resets)
+        stream = labeler.detection_stream(pixels, scored, resets)
+        labelled = labeler.run(stream, labeler_settings, resets, trace=True)
+        return pixels, scored, labelled
+
+    def evaluate(self):
+        pixels, scored, labelled = self.run_models()
+        self.pixels, self.scored, self.labelled = pixels, scored, labelled
+        self.events = {name: [0] * len(self.lines) for name in COUNTERS}
+        self.eos_lines = [index for index, line in enumerate(self.lines) if line.eos and line.cut is None]
+        for index in scored["forced"]:
+            self.events["forced"][self.line_of_pixel(index)] += 1
+        for index, line in enumerate(self.lines):
+            if line.cut is not None:
+                continue
+            self.events["lines"][index] += 1
+            length = len(line.pixels)
+            last = length - 1
+            if length < LINE_PIXELS:
+                self.events["marker"][index] += int(line.eol or line.eos)
+            elif not (line.eol or line.eos):
+                self.events["marker"][index] += 1
+        # lines the labeler closed, in its own numbering of lines, map one to one onto self.lines
+        codes = labelled["codes"]
+        ended = [index for index, line in enumerate(self.lines) if line.cut is None]
+        if len(codes) != len(ended):
+            raise AssertionError(f"{self.name}: labeler saw {len(codes)} line ends, the case has {len(ended)}")
+        for index, line_codes in zip(ended, codes):
+            self.events["exhausted"][index] += sum(1 for code in line_codes if code == labeler.UNLABELED)
+        self.batches = []
+        epoch = 0
+        reset_lines = set(self.reset_lines)
+        epochs = []
+        for index in range(len(self.lines)):
+            if index in reset_lines:
+                epoch += 1
+            epochs.append(epoch)
+        self.line_epochs = epochs
+        for batch in labelled["batches"]:
+            self.batches.append({"line": batch["line"], "records": list(batch["records"]), "epoch": epochs[batch["line"]],
+                                 "kinds": [KIND_REQUIRED] * len(batch["records"]), "selectors": [0] * len(batch["records"])})
+        self.apply_variants()
+        self.apply_queue()
+        for batch in self.batches:
+            kept = sum(1 for kind in batch["kinds"] if kind != KIND_DEFAULT)
+            self.events["records"][batch["line"]] += kept
+            self.events["dropped"][batch["line"]] += batch.get("dropped", 0)
+
+    def apply_variants(self):
+        """Pair each record that an AXI-reset line changes with its default-settings counterpart."""
+        for choice in sorted({line.variant for line in self.lines if line.variant is not None}):
+            _pixels, _scored, other = self.run_models(choice)
+            if len(other["batches"]) != len(self.batches):
+                raise AssertionError(f"{self.name}: AXI reset {choice} changes the number of record batches")
+            changed = 0
+            for batch, variant in zip(self.batches, other["batches"]):
+                old = [record for record, kind in zip(batch["records"], batch["kinds"]) if kind != KIND_DEFAULT]
+                new = list(variant["records"])
+                if sorted(old) == sorted(new):
+                    continue
+                only_old = [record for record in old if record not in new]
+                only_new = [record for record in new if record not in old]
+                if len(only_old) != 1 or len(only_new) != 1:
+                    raise AssertionError(f"{self.name}: AXI reset {choice} must change exactly one record of a batch")
+                position = batch["records"].index(only_old[0])
+                if batch["kinds"][position] != KIND_REQUIRED:
+                    raise AssertionError(f"{self.name}: two AXI resets change one record")
+                batch["kinds"][position] = KIND_OLD
+                batch["selectors"][position] = choice
+                batch["records"].insert(position + 1, only_new[0])
+                batch["kinds"].insert(position + 1, KIND_DEFAULT)
+                batch["selectors"].insert(position + 1, choice)
+                changed += 1
+            if changed != 1:
+                raise AssertionError(f"{self.name}: AXI reset {choice} changes {changed} records, one expected")
+
+    def apply_queue(self):
+        """Records lost at a full queue (sink stopped), and records that a core reset may catch in the queue."""
+        for stop in self.stopped_sinks:
+            first, last = stop
+            held = 0
+            for batch in self.batches:
+                if not first <= batch["line"] < last:
+                    continue
+                room = QUEUE_DEPTH - held
+                if 0 < room < len(batch["records"]):
+                    raise AssertionError(f"{self.name}: the queue fills inside a batch, whose order is free")
+                if room <= 0:
+                    batch["dropped"] = len(batch["records"])
+                    batch["records"], batch["kinds"], batch["selectors"] = [], [], []
+                held += len(batch["records"])
+        for first, last in self.optional_windows:
+            for batch in self.batches:
+                if first <= batch["line"] < last:
+                    batch["kinds"] = [KIND_OPTIONAL] * len(batch["kinds"])
+
+    def stop_sink(self, first_line, last_line):
+        """The sink is stopped while the lines first_line to last_line - 1 close their defects."""
+        self.stopped_sinks.append((first_line, last_line))
+
+    def optional(self, first_line, last_line):
+        """Records closed at the ends of these lines may still sit in the queue when a core reset comes."""
+        self.optional_windows.append((first_line, last_line))
+
+    def count(self, name, begin, end):
+        return min(0xFFFF, sum(self.events[name][begin:end]))
+
+    def flags(self, begin, end):
+        value = 0
+        if any(begin <= index < end for index in self.eos_lines):
+            value |= 1
+        if sum(self.events["dropped"][begin:end]):
+            value |= 2
+        if sum(self.events["exhausted"][begin:end]):
+            value |= 4
+        if sum(self.events["marker"][begin:end]):
+            value |= 8
+        if sum(self.events["forced"][begin:end]):
+            value |= 16
+        return value
+
+    def swath_complete(self, begin, end):
+        return int(any(begin <= index < end for index in self.eos_lines))
+
+    def records_through(self, end):
+        return sum(len(batch["records"]) for batch in self.batches if batch["line"] < end
+                   and all(kind != KIND_OPTIONAL for kind in batch["kinds"])) - \
+            sum(1 for batch in self.batches if batch["line"] < end for kind in batch["kinds"] if kind == KIND_DEFAULT)
+
+    def expected_entries(self):
+        entries = []
+        for group, batch in enumerate(self.batches):
+            for record, kind, selector in zip(batch["records"], batch["kinds"], batch["selectors"]):
+                entries.append((kind, batch["epoch"], selector, group, record))
+        return entries
 
     # output
-    def program_words(self, results):
-        words = [(OP_HEADER << 24, f"header: {self.description}"), (self.kilocycles, "kilocycles"), (len(results.records), "records")]
-        for opcode, argument, extra in self.operations:
-            extra = [value(results) if callable(value) else value for value in extra]
-            words.append(((opcode << 24) | (argument & 0xFFFFFF), None))
+    def program_words(self, entries):
+        words = [((OP_HEADER << 24), f"{self.name}: {self.description}"), (self.kilocycles, "kilocycles"),
+                 (len(entries), "expected records")]
+        names = {value: name[3:].lower() for name, value in globals().items() if name.startswith("OP_")}
+        for opcode, argument, extra, comment in self.operations:
+            argument = argument(self) if callable(argument) else argument
+            extra = [value(self) if callable(value) else value for value in extra]
+            words.append(((opcode << 24) | (argument & 0xFFFFFF), comment or names[opcode]))
             words += [(value & 0xFFFFFFFF, None) for value in extra]
         words.append((OP_END << 24, "end"))
         return words
 
-    def write_files(self, folder, results):
+    def write_files(self, folder):
+        entries = self.expected_entries()
         with open(os.path.join(folder, f"{self.name}.hex"), "w") as file:
             file.write(HEADER + "\n")
-            for value, comment in self.program_words(results):
+            for value, comment in self.program_words(entries):
                 file.write(f"{value:08x}" + (f" // {comment}" if comment else "") + "\n")
         with open(os.path.join(folder, f"{self.name}.rec.hex"), "w") as file:
             file.write(HEADER + "\n")
-            for kind, epoch, group, record in results.records:
-                file.write(f"{kind:02x}{epoch:02x}{group:04x}{record:016x}\n")
+            for kind, epoch, selector, group, record in entries:
+                file.write(f"{kind:02x}{epoch:02x}{selector:02x}00{group:08x}{record:016x}\n")
+        return entries
+
+    def mark(self):
+        """A mark set when the driver reaches this point of its queue."""
+        identifier = self.next_mark
+        self.next_mark += 1
+        self.marks[identifier] = (len(self.lines), -1)
+        self.add(OP_MARK, identifier)
+        return identifier
 
 
-# EXPECTATIONS
-class Results:
-    def __init__(self):
-        self.records = []  # (kind, epoch, group, record)
+# SCENES
+BACKGROUND_A = (600, 900, 1400)
+BACKGROUND_B = (1500, 700, 2200)
+BACKGROUND_C = (300, 2000, 800)
+NOISE_MASKS = (63, 63, 31)
+NOISE_COUPLING = (0, 2, 1)
+STRONG = (300, 80, 0)
+MEDIUM = (200, 0, 40)
+OLD_DETECT = 0x000C80  # 200.0, far above the default 25.0
+NOISE_DETECT = 0x000080  # 8.0
+NOISE_EXCL = 0x000050  # 5.0
 
 
-def stub_results(case):
-    """What the plumbing stub answers: one checksum record per line."""
-    results = Results()
-    count = 0
-    epoch = 0
-    for line in case.lines:
-        if line.cut is not None:
-            epoch += 1
-            count = 0
-            continue
-        sums = [sum(pixel[channel] for pixel in line.pixels) & 0xFFFF for channel in range(3)]
-        record = (count << 48) | (sums[0] << 32) | (sums[1] << 16) | sums[2]
-        results.records.append((KIND_REQUIRED, epoch, len(results.records), record))
-        count = (count + 1) & 0xFFFF
-    return results
+def standard_scene(case, seed, levels=BACKGROUND_A):
+    case.levels(levels)
+    case.noise(seed, NOISE_MASKS, NOISE_COUPLING)
 
 
-# STUB CASES
-def stub_cases():
-    case = Case("plumbing", 400, "bench plumbing on the stub")
-    case.levels((400, 800, 1200), (420, 780, 1250), 0x00000003)
-    case.noise(0x1234567, (63, 31, 127), (0, 2, 1))
-    case.defect(2, 2, 100, 5, (300, 0, 50), pitch=64, repeat=4)
-    case.write(EXCL_THRESHOLD, 0x200)
-    case.read(EXCL_THRESHOLD, 0x200)
-    case.drive(3, eos_last=True)
-    case.stalls(20)
-    case.sink(60)
-    case.bus_delays(40)
-    case.drive(2, length=700)
-    case.wait_driver()
-    case.read(COUNT_LINES, 5)
-    mark = case.line_mark(1000)
-    case.drive(3)
-    case.wait_mark(mark)
-    case.core_reset(10)
-    case.read(COUNT_LINES, 0, alternative=0)
-    case.axi_reset(6, pending=1)
-    case.write(MIN_AREA, 3, reaches_core=False)
-    case.read(MIN_AREA, 3)
-    case.axi_reset(6, pending=2)
-    case.read_write(FORGET, 9, 0, alternative=9)
-    case.stalls(0)
-    case.sink(100)
+def finish(case, level=0):
+    case.settle()
+    case.check_counters()
+    if case.flags_from is not None:
+        case.check_flags()
+    case.check_status(level)
+
+
+def workload():
+    case = Case("workload", 120, "back-to-back lines at one pixel per clock, then an idle window")
+    standard_scene(case, 0x5EED0001)
+    case.defect(2, 3, 100, 3, STRONG, pitch=160, repeat=12)
+    case.defect(5, 1, 300, 90, MEDIUM)
+    case.defect(8, 5, 1200, 20, (200, 60, 20))
+    case.defect(3, 10, 1800, 1, (400, 0, 0))
+    for step in range(6):
+        case.defect(9 + step, 1, 600 + 3 * step, 3, STRONG)
+    case.defect(12, 1, 50, 1, (250, 0, 0), pitch=97, repeat=20)
     case.figure("load_start_ns")
-    case.drive(4)
+    case.drive(16, eos_last=True)
     case.figure("load_end_ns")
     case.figure("line_cycles")
-    case.wait_driver()
-    case.read(COUNT_LINES, 6)
+    case.wait_sink(lambda case: case.records_through(len(case.lines)))
+    case.gap(200)
+    case.figure("idle_start_ns")
+    case.gap(4000)
+    case.figure("idle_end_ns")
+    finish(case)
+    return case
+
+
+def swaths():
+    case = Case("swaths", 200, "defect on a swath's last line, idle gap, back-to-back swaths of other backgrounds")
+    case.write(IRQ_ENABLE, 0x01)
+    standard_scene(case, 0x5EED0002)
+    case.defect(2, 2, 400, 4, STRONG, pitch=300, repeat=5)
+    case.defect(6, 2, 1000, 6, MEDIUM)
+    case.defect(7, 1, 1500, 40, STRONG)
+    case.drive(8, eos_last=True)
+    gap_mark = case.mark()
+    case.gap(30000)
+    case.wait_mark(gap_mark)
+    case.wait_records(3000)
+    case.read(STATUS, 1 << 16)
+    case.read(IRQ_STATUS, 1, 0x1)
+    case.check_irq(1)
+    case.write(IRQ_STATUS, 0x1)
     case.check_irq(0)
-    return [case]
+    case.read(IRQ_STATUS, 0, 0x1)
+    case.wait_driver()
+    case.clear_defects()
+    case.levels(BACKGROUND_B)
+    case.defect(10, 2, 700, 5, (300, 0, 100), pitch=250, repeat=4)
+    case.drive(6, eos_last=True)
+    case.levels(BACKGROUND_C)
+    case.defect(16, 1, 200, 30, (250, 100, 0))
+    case.defect(18, 2, 1600, 3, STRONG)
+    case.drive(6, eos_last=True)
+    finish(case)
+    return case
+
+
+def gaps():
+    case = Case("gaps", 200, "identical data with and without gaps in the pixel stream, then random stalls")
+    standard_scene(case, 0x5EED0003)
+    # bin 2 of line 0 is scored before detection starts; bin 4 is the first that a wrongly early start would not change
+    case.defect(0, 1, 70, 4, STRONG)
+    case.defect(0, 1, 140, 4, STRONG)
+    case.defect(2, 2, 1050, 10, MEDIUM)
+    case.defect(3, 3, 300, 5, STRONG, pitch=400, repeat=4)
+    first = case.scene_line
+    case.drive(6, eos_last=True)
+    case.set_scene_line(first)
+    case.line_gap(64, 40)
+    case.drive(1)
+    case.line_gap(1056, 40)
+    case.drive(1)
+    case.gap(40)
+    case.line_gap(1030, 40)
+    case.drive(4, eos_last=True)
+    case.stalls(25)
+    case.sink(50)
+    case.defect(14, 2, 500, 8, STRONG, pitch=200, repeat=6)
+    case.drive(6, eos_last=True)
+    case.stalls(0)
+    case.sink(100)
+    finish(case)
+    case.same_batches = (0, 6, 6, 12)
+    return case
+
+
+def core_reset():
+    case = Case("core_reset", 200, "core reset alone in mid-traffic and with the link idle, accesses right after")
+    case.write(MIN_AREA, 2)
+    case.write(DETECT_THRESHOLD, 0x000200)
+    case.write(IRQ_ENABLE, 0x1F)
+    standard_scene(case, 0x5EED0004)
+    case.defect(1, 2, 200, 3, STRONG, pitch=300, repeat=6)
+    case.defect(2, 1, 100, 5, STRONG, pitch=500, repeat=4)
+    case.defect(3, 2, 900, 4, MEDIUM)
+    case.drive(2)
+    stop = case.line_mark(1500)
+    case.drive(3)
+    cut = case.line_mark(600)
+    case.drive(1)
+    case.levels(BACKGROUND_B)
+    case.defect(8, 2, 300, 4, (300, 0, 120), pitch=350, repeat=5)
+    case.drive(5, eos_last=True)
+    case.optional(2, 6)
+    case.wait_mark(stop)
+    case.sink(0)
+    case.wait_mark(cut)
+    case.sink(50)
+    case.core_reset(10)
+    for address in (COUNT_LINES, COUNT_RECORDS, IRQ_STATUS, STATUS):
+        case.read(address, 0)
+    case.read(MIN_AREA, 2)
+    case.read(DETECT_THRESHOLD, 0x000200)
+    case.sink(60)
+    finish(case)
+
+    # with the link idle: settings and commands during the reset, a marker error at the first transfer after it
+    case.core_assert(8)
+    case.read(COUNT_LINES, 0)
+    case.read(STATUS, 0)
+    case.write(DETECT_THRESHOLD, 0x000300)
+    case.read(DETECT_THRESHOLD, 0x000300)
+    case.write(COUNT_CLEAR, 0x3F, quiet=True)
+    case.write(IRQ_STATUS, 0x1F)
+    case.read(IRQ_STATUS, 0)
+    case.drive(1, length=1)
+    case.wait_cycles(20)
+    case.core_release()
+    case.settle()
+    case.read(COUNT_MARKER, 1)
+    case.read(COUNT_LINES, 1)
+    case.read(IRQ_STATUS, 0x08)
+    case.check_irq(1)
+    case.defect(14, 2, 1000, 5, STRONG, pitch=100, repeat=3)
+    case.drive(4, eos_last=True)
+    finish(case)
+    return case
+
+
+def axi_reset():
+    case = Case("axi_reset", 200, "AXI reset alone in mid-traffic and just before line starts, accesses right after")
+    case.write(DETECT_THRESHOLD, OLD_DETECT)
+    case.write(IRQ_ENABLE, 0x1F)
+    standard_scene(case, 0x5EED0005)
+    case.drive(2)
+    trials = [(1500, 1), (1500, 2), (2047, 0), (2043, 0), (2041, 0), (2039, 0), (2030, 0)]
+    plans = []
+    for column, pending in trials:
+        line = case.scene_line
+        # a line that detects 40 columns under the default threshold and 20 under the old one
+        case.defect(line + 1, 1, 800, 20, (140, 0, 0))
+        case.defect(line + 1, 1, 820, 20, (400, 0, 0))
+        reset_mark = case.line_mark(column)
+        case.drive(1)
+        restore_mark = case.line_mark(100)
+        case.drive(1)
+        case.drive(1)
+        plans.append((reset_mark, restore_mark, pending))
+    case.drive(1, eos_last=True)
+    for reset_mark, restore_mark, pending in plans:
+        case.wait_mark(reset_mark)
+        case.axi_reset(4, pending)
+        case.read(DETECT_THRESHOLD, DEFAULTS[DETECT_THRESHOLD])
+        case.read(IRQ_ENABLE, 0)
+        case.wait_mark(restore_mark)
+        case.write(DETECT_THRESHOLD, OLD_DETECT)
+        case.write(IRQ_ENABLE, 0x1F)
+    finish(case)
+    case.check_settings()
+    return case
+
+
+def events():
+    case = Case("events", 300, "events in consecutive and alternate cycles, commands that act once, marker errors")
+    case.write(IRQ_ENABLE, 0x08)
+    standard_scene(case, 0x5EED0006)
+    case.drive(2)
+    case.wait_driver()
+    case.calibrate(COUNT_LINES, 0xFFFF)
+    case.calibrate(COUNT_MARKER, 0xFFFF)
+    case.calibrate(IRQ_STATUS, 0x8)
+    case.race(COUNT_CLEAR, 0x28, 40, 1, 0)
+    case.race(COUNT_CLEAR, 0x28, 20, 2, 0)
+    case.race(COUNT_CLEAR, 0x28, 20, 2, 1)
+    for offset in range(13):
+        case.race(IRQ_STATUS, 0x08, 3, 1, offset)
+    case.clear_counters()
+    case.clear_flags()
+    case.check_irq(0)
+
+    # marker errors, with a defect that crosses the end of a short line
+    line = case.scene_line
+    case.defect(line + 1, 2, 990, 10, STRONG)
+    case.defect(line + 2, 1, 1200, 6, STRONG)
+    case.defect(line + 3, 1, 400, 6, STRONG)
+    case.drive(1)
+    case.drive(1, length=1000)
+    case.drive(1)
+    case.drive(1, length=500, eol=False, eos_last=True)
+    case.drive(1, eol=False)
+    case.drive(1, eol=False, eos_last=True)
+    case.drive(1, eos_last=True)
+    case.drive(1)
+    finish(case)
+    case.check_irq(1)
+
+    # register access rules
+    case.read_write(MIN_AREA, 2, 1, 0x3FF)
+    case.write(MIN_AREA, 0x155, strobe=0x1)
+    case.read(MIN_AREA, 0x055)
+    case.write(MIN_AREA, 0x300, strobe=0x2)
+    case.read(MIN_AREA, 0x355)
+    case.write(MIN_AREA, 1)
+    case.write(FORGET, 13)
+    case.read(FORGET, 13)
+    case.write(FORGET, 6)
+    case.read(0x05, DEFAULTS[DETECT_THRESHOLD])
+    case.read(0x3C, 0)
+    case.read(0xFC, 0)
+    case.write(0x40, 0xFFFFFFFF)
+    case.write(IRQ_STATUS, 0x1F, strobe=0x2)
+    case.check_flags()
+    case.write(COUNT_CLEAR, 0x3F, strobe=0x2, quiet=True)
+    case.check_counters()
+
+    # byte strobes on every read-write register
+    for address in (EXCL_THRESHOLD, DETECT_THRESHOLD, FORGET, MIN_AREA, FORCE_FOLD, IRQ_ENABLE):
+        case.write(address, 0xFFFFFFFF, strobe=0)
+        case.read_register(address)
+        for lane in range(4):
+            case.write(address, 0xA5C33C5A ^ (0x11 << (8 * lane)), strobe=1 << lane)
+            case.read_register(address)
+        case.write(address, DEFAULTS[address])
+    case.write(IRQ_ENABLE, 0x08)
+
+    # every setting written in mid-line, in a scene whose defects depend on all of them
+    low_thresholds(case)
+    changed = case.line_mark(300)
+    case.drive(1)
+    case.drive(3, eos_last=True)
+    case.wait_mark(changed)
+    case.write(EXCL_THRESHOLD, 0x000040)
+    case.write(DETECT_THRESHOLD, 0x000090)
+    case.write(FORGET, 2)
+    case.write(FORCE_FOLD, (12 << 16) | 3)
+    case.write(MIN_AREA, 3)
+    case.settle()
+    default_thresholds(case)
+    case.write(FORGET, DEFAULTS[FORGET])
+    case.write(MIN_AREA, DEFAULTS[MIN_AREA])
+
+    # a setting written in mid-line reaches the next line
+    line = case.scene_line
+    case.defect(line, 1, 1500, 10, (100, 0, 0))
+    case.defect(line + 1, 1, 1500, 10, (100, 0, 0))
+    middle = case.line_mark(1000)
+    case.drive(3, eos_last=True)
+    case.wait_mark(middle)
+    case.write(DETECT_THRESHOLD, 0x000640)
+    finish(case)
+
+    # counters stop at 65,535
+    case.clear_counters()
+    case.drive(65540, length=1)
+    finish(case)
+    return case
+
+
+def labels():
+    case = Case("labels", 200, "label exhaustion, arches and combs that merge, minimum area, saturated fields")
+    standard_scene(case, 0x5EED0007)
+    # more than 254 live components, then a bar that meets labelled and unlabelled ones
+    case.defect(2, 2, 100, 2, STRONG, pitch=6, repeat=300)
+    case.defect(4, 1, 1500, 450, MEDIUM)
+    # a run that starts with no label and reaches a labelled one takes its label
+    case.defect(1, 6, 2000, 1, STRONG)
+    case.defect(3, 1, 1894, 106, MEDIUM)
+    # an arch with a second defect between its arms, which joins the right arm
+    case.defect(8, 1, 200, 31, STRONG)
+    case.defect(9, 10, 200, 2, STRONG)
+    case.defect(9, 10, 229, 2, STRONG)
+    case.defect(11, 8, 214, 2, STRONG)
+    case.defect(14, 1, 216, 13, STRONG)
+    # a comb whose teeth join at one bar
+    case.defect(8, 6, 400, 2, STRONG, pitch=8, repeat=30)
+    case.defect(14, 1, 400, 240, MEDIUM)
+    # nested arches
+    case.defect(8, 1, 800, 41, STRONG)
+    case.defect(9, 9, 800, 1, STRONG)
+    case.defect(9, 9, 840, 1, STRONG)
+    case.defect(10, 1, 810, 21, STRONG)
+    case.defect(11, 7, 810, 1, STRONG)
+    case.defect(11, 7, 830, 1, STRONG)
+    case.defect(13, 5, 820, 1, STRONG)
+    case.defect(17, 1, 820, 11, STRONG)
+    # wide, large, and taller than 64 lines
+    case.defect(10, 6, 1200, 200, MEDIUM)
+    case.defect(7, 70, 1990, 1, STRONG)
+    case.drive(20)
+    case.wait_driver()
+    case.write(MIN_AREA, 3)
+    case.defect(21, 1, 100, 1, STRONG, pitch=40, repeat=10)
+    case.defect(21, 1, 600, 2, STRONG, pitch=40, repeat=10)
+    case.defect(21, 1, 1100, 3, STRONG, pitch=40, repeat=10)
+    case.drive(59, eos_last=True)
+    finish(case)
+    return case
+
+
+def overflow():
+    case = Case("overflow", 200, "record queue overflow with the sink stopped, then recovery")
+    case.write(IRQ_ENABLE, 0x02)
+    standard_scene(case, 0x5EED0008)
+    for row in range(5):
+        case.defect(2 + 3 * row, 2, 8, 2, STRONG, pitch=16, repeat=128)
+    case.sink(0)
+    case.drive(17)
+    full = case.line_mark(500)
+    case.drive(1)
+    case.defect(19, 2, 1000, 5, STRONG, pitch=100, repeat=4)
+    case.drive(4, eos_last=True)
+    case.stop_sink(0, 17)
+    case.wait_mark(full)
+    case.read(STATUS, QUEUE_DEPTH)
+    case.read(COUNT_DROPPED, 128)
+    case.read(COUNT_RECORDS, QUEUE_DEPTH)
+    case.read(IRQ_STATUS, 0x2, 0x2)
+    case.check_irq(1)
+    case.sink(100)
+    finish(case)
+    return case
+
+
+def background_cases():
+    case = Case("background", 250, "flat channel, background that moves in 30 of 32 pixels, forced folds")
+    # a flat third channel makes the covariance singular
+    case.levels(BACKGROUND_A)
+    case.noise(0x5EED0009, (63, 63, 0), (0, 2, 0))
+    case.defect(2, 2, 300, 4, (300, 0, 0), pitch=400, repeat=3)
+    case.defect(3, 1, 1500, 3, (0, 0, 2))
+    case.defect(4, 1, 1600, 3, (0, 0, 1))
+    case.drive(6, eos_last=True)
+    # the background steps in 30 of every 32 columns; the two that stay keep their bins from folding
+    case.noise(0x5EED000A, NOISE_MASKS, NOISE_COUPLING)
+    case.drive(3)
+    case.levels((BACKGROUND_A[0] + 150, BACKGROUND_A[1] + 60, BACKGROUND_A[2]), BACKGROUND_A, 0x00000003)
+    case.defect(case.scene_line + 8, 2, 500, 4, STRONG, pitch=300, repeat=4)
+    case.drive(11, eos_last=True)
+    # a defect wider than the forced-fold run
+    case.wait_driver()
+    case.write(FORCE_FOLD, (0 << 16) | 3)
+    case.levels(BACKGROUND_A)
+    case.defect(case.scene_line + 3, 3, 700, 200, MEDIUM)
+    case.drive(7, eos_last=True)
+    finish(case)
+    return case
+
+
+def low_thresholds(case):
+    """Thresholds under which the noise itself makes many small defects of random shape."""
+    case.write(DETECT_THRESHOLD, NOISE_DETECT)
+    case.write(EXCL_THRESHOLD, NOISE_EXCL)
+    case.write(FORCE_FOLD, (8 << 16) | 8)
+
+
+def default_thresholds(case):
+    for address in (DETECT_THRESHOLD, EXCL_THRESHOLD, FORCE_FOLD):
+        case.write(address, DEFAULTS[address])
+
+
+def stalls():
+    case = Case("stalls", 300, "random stalls on both links and random bus delays")
+    low_thresholds(case)
+    standard_scene(case, 0x5EED000B)
+    case.stalls(30)
+    case.sink(40)
+    case.bus_delays(50)
+    case.drive(8, eos_last=True)
+    for _number in range(6):
+        case.check_settings()
+    case.wait_driver()
+    default_thresholds(case)
+    case.defect(10, 2, 50, 3, STRONG, pitch=64, repeat=30)
+    case.defect(12, 3, 100, 8, MEDIUM, pitch=120, repeat=15)
+    case.defect(15, 1, 30, 2, STRONG, pitch=20, repeat=90)
+    case.drive(8, eos_last=True)
+    case.stalls(0)
+    case.sink(100)
+    finish(case)
+    return case
+
+
+def noise():
+    case = Case("noise", 300, "noise detected under settings that change every line, on three backgrounds")
+    choices = random.Random(0x5EED000C)
+    backgrounds = [(BACKGROUND_A, NOISE_MASKS, (0, 2, 1)), (BACKGROUND_B, (127, 31, 63), (0, 3, 3)),
+                   (BACKGROUND_C, (31, 127, 15), (0, 1, 0))]
+    low_thresholds(case)
+    case.stalls(10)
+    case.sink(70)
+    for number, (levels, masks, coupling) in enumerate(backgrounds):
+        case.levels(levels)
+        case.noise(0x5EED0100 + number, masks, coupling)
+        for line in range(8):
+            mark = case.line_mark(64)
+            case.drive(1, eos_last=line == 7)
+            case.wait_mark(mark)
+            case.write(DETECT_THRESHOLD, choices.randrange(0x78, 0xA0))
+            case.write(EXCL_THRESHOLD, choices.randrange(0x48, 0x68))
+            case.write(FORGET, choices.randrange(3, 9))
+            case.write(FORCE_FOLD, (choices.randrange(4, 17) << 16) | choices.randrange(2, 9))
+            case.write(MIN_AREA, choices.randrange(1, 3))
+    case.stalls(0)
+    case.sink(100)
+    finish(case)
+    return case
+
+
+CASES = [workload, swaths, gaps, core_reset, axi_reset, events, labels, overflow, background_cases, stalls, noise]
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--stub", metavar="FOLDER", help="write the plumbing cases for the stub design into FOLDER")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     options = parser.parse_args()
-    if options.stub:
-        os.makedirs(options.stub, exist_ok=True)
-        for case in stub_cases():
-            case.write_files(options.stub, stub_results(case))
-            print(f"{case.name}: {len(case.lines)} lines")
-        return 0
+    folder = os.path.join(ROOT, "tests", "cases")
+    os.makedirs(folder, exist_ok=True)
+    for make in CASES:
+        case = make()
+        if options.names and case.name not in options.names:
+            continue
+        case.evaluate()
+        if case.same_batches:
+            first, last, other_first, other_last = case.same_batches
+            mine = sorted(record for batch in case.batches if first <= batch["line"] < last for record in batch["records"])
+            theirs = sorted(record for batch in case.batches if other_first <= batch["line"] < other_last for record in batch["records"])
+            if mine != theirs:
+                raise AssertionError(f"{case.name}: the replayed lines give other records")
+        entries = case.write_files(folder)
+        print(f"{case.name}: {len(case.lines)} lines, {sum(len(line.pixels) for line in case.lines)} pixels, "
+              f"{len(entries)} records in {len(case.batches)} batches")
     return 0
 
 

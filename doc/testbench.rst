@@ -1,0 +1,268 @@
+Testbench
+=========
+
+The top-level testbench, ``tb/ddp_tb.sv``, drives ``ddp`` through its ports only, the way the sensor front end,
+the result DMA and the register master of the chip would. Each run executes a small program from
+``tests/cases/NAME.hex``. The program names the scene that the bench draws pixel by pixel, the bus accesses, the
+resets and the waits. The bench compares every record and every register read against values that
+``tests/gen_cases.py`` computed with the reference models (``model/background.py`` and ``model/labeler.py``) for
+the same scene. A run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. The bench was written from the
+specification and the reference models, without reading the RTL.
+
+The bench builds with ``verilator --binary --timing`` and runs from the project root with ``+test=NAME``, optionally
+``+seed=N`` for its random choices, and ``+period_ns=P`` for the clock period. It writes no file and does not look
+inside the design.
+
+Structure
+---------
+
+- ``clk`` has the period given by ``+period_ns`` (12.5 ns by default). ``aclk`` toggles in the same time step as
+  every rising edge of ``clk``, so its period is twice that of ``clk`` and its rising edge coincides with every other
+  ``clk`` rising edge, as the specification requires at the ports.
+- Both resets are held for nine ``clk`` cycles at the start. During a run a reset pin falls and rises a quarter
+  period after a clock edge, away from every edge, as an asynchronous source would.
+- Every input changes at a falling edge of ``clk``, and every output is sampled at a rising edge. Verilator lets a
+  process that writes at a rising edge reach the design's flops at that same edge, so writes at the rising edge
+  would be taken a cycle early.
+- The pixel driver offers one pixel per cycle. Random gaps (a percentage per pixel) and fixed gaps at a given column
+  can be added. A pixel once offered stays offered until it is taken.
+- The record sink drives ``rec_ready`` high with a set probability, from always to never.
+- The AXI4-Lite master runs one read or write at a time, with optional random delays on each valid and ready. It
+  checks OKAY responses and that ``bvalid``, ``rvalid`` and their data hold until taken.
+- A watchdog stops a run that exceeds the cycle budget in its program, a pixel that waits 50,000 cycles and a bus
+  transfer that waits 2,000 ``aclk`` cycles.
+
+Scene rules
+-----------
+
+The bench numbers the lines that it starts in a run from 0 (scene lines). One-pixel lines and a line that a core
+reset gives up count as well. A program may set the number back to replay earlier lines. Pixel (l, c) of scene line
+l and column c is drawn as follows.
+
+#. The noise state starts at s = seed XOR (l × 0x9E3779B9) mod 2³², or 1 where that is 0. Before each column it
+   advances once by xorshift32: s ^= s << 13, s ^= s >> 17, s ^= s << 5, on 32 bits.
+#. The noise of each channel is n₀ = s[9:0] AND m₀, n₁ = s[20:11] AND m₁ and n₂ = s[31:22] AND m₂, with masks mᵢ of
+   at most ten bits.
+#. The level is the alternative one for columns where bit (c mod 32) of the alternative mask is set, and the main
+   one elsewhere.
+#. xᵢ = levelᵢ + nᵢ, then x₁ += (n₀·k₁) >> 2 and x₂ += (n₁·k₂) >> 2 with coupling factors k₁ and k₂.
+#. Every defect rectangle that covers the pixel adds its amplitude on each channel. A rectangle has a first line
+   and a height, a first column c₀, a width w, a pitch p and a repeat count r. It covers (l, c) when l is within
+   its lines, d = c − c₀ ≥ 0, d / p < r and d mod p < w (integer division).
+#. Each sample saturates at 4,095.
+
+Noise restarts at every line from the seed and the line number, so gaps, stalls and resets never shift it. Because
+the noise is uniform, a stationary background never exceeds a d² of about 9, and at the default thresholds the only
+detections are the planted defects and the start-up and step effects that the models predict.
+
+Expected files
+--------------
+
+``gen_cases.py`` builds each run with the same operations as the bench, draws the same pixels, takes each line's
+settings from the register writes that reach it, and runs both models on the stream, with the core-reset points and
+the per-line settings. ``python3 tests/gen_cases.py`` rewrites every run, or only the runs named on its command
+line. It writes two files per run, whose first line says that the generator wrote them.
+
+- ``NAME.hex``: the program, one 32-bit word a line (operation in bits 31:24, argument in 23:0, then its words),
+  headed by the cycle budget and the number of expected records.
+- ``NAME.rec.hex``: one 128-bit entry a record, holding a kind, a core-reset epoch, an AXI-reset number, a group
+  and the 64-bit record.
+
+A group is the set of records that one line end closes. The specification leaves the order inside a group free, so
+the bench accepts a group's records in any order and the groups in order. Kinds mark the exceptions:
+
+- a record that a core reset may catch in the queue is optional, and the bench drops it when the reset acts;
+- a record of the line after an AXI reset comes as a pair, one for the old settings and one for the defaults.
+  The bench decides which of the two is right from the edges it has seen (below).
+
+Register reads carry their expected value in the program. The generator derives counters and flags from the models:
+line ends and marker errors from the stream and the marker table of the interface chapter, forced folds from the
+background model, exhausted pixels, closed records and swath ends from the labeler model, and drops from a queue of
+512 with the sink stopped. Counter reads are placed where the pipeline has drained. The generator refuses a
+setting written while lines may be running, a replay that gives other records, and an AXI reset that changes more
+than one record.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - check
+     - rule
+   * - records
+     - each transfer matches an expected record of the current group; none is missing at the end
+   * - record link
+     - ``rec_valid`` and ``rec_data`` hold until the transfer, except in core reset
+   * - port timing
+     - no output of the design changes except in the time step of a ``clk`` rising edge
+   * - core reset
+     - ``pix_ready`` and ``rec_valid`` are 0 from the third ``clk`` edge after ``rst_n`` falls, stay 0 for the first
+       three edges after it rises, and ``pix_ready`` is 1 at the fourth
+   * - AXI reset
+     - every AXI ready and valid and ``irq`` are 0 from the third ``aclk`` edge after ``aresetn`` falls until the
+       third edge after it rises
+   * - unknowns
+     - ``pix_ready``, ``rec_valid``, the AXI controls, ``irq`` and every record are never X
+   * - bus
+     - responses are OKAY, and a response or read data holds until taken
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - run
+     - what it checks
+     - review case
+   * - ``+test=workload``
+     - 16 lines back to back at one pixel per clock with the sink always ready, then 4,000 idle cycles. Prints
+       ``line_cycles`` (the most cycles any line took from its first pixel offered to its last taken) and the load
+       and idle windows (``load_start_ns``, ``load_end_ns``, ``idle_start_ns``, ``idle_end_ns``), and gives the
+       activity for power.
+     - R1 (with the RTL's assertion)
+   * - ``+test=swaths``
+     - A defect on a swath's last line, then 30,000 idle cycles: the records, STATUS bit 16, the swath_done flag and
+       ``irq`` within 3,000 cycles. Then two swaths back to back with other backgrounds.
+     - R3, R4 (swath start), R9
+   * - ``+test=gaps``
+     - The same six lines twice, the second time with 40-cycle gaps at columns 64, 1,056 and 1,030 and between
+       lines, must give the same records. A defect in bin 2 of line 0 must not be detected. Then random stalls.
+     - S2
+   * - ``+test=core_reset``
+     - A core reset in mid-line with records in the queue and the sink taking some: records before it are exact or
+       lost, the pixel offered through the reset is taken at the fourth edge as column 0 of a new swath with another
+       background, counters and flags read 0 in the first access after it, settings are kept. A second reset with
+       the link idle: settings written and read during it, commands without effect, a marker error at the first
+       transfer after it counted.
+     - R4 (core reset), R7
+   * - ``+test=axi_reset``
+     - Seven AXI resets during traffic, two with a read or a write response left open, five at 1 to 17 cycles from a
+       line start. The line after each must use the old settings or the defaults exactly as the settings rule gives
+       for the edges seen; settings and IRQ_ENABLE read default in the first access after the reset.
+     - R7, S4
+   * - ``+test=events``
+     - The latency from the pixel port to COUNT_LINES, COUNT_MARKER and IRQ_STATUS bit 3 is measured. COUNT_CLEAR
+       and IRQ_STATUS writes then race marker-error lines in consecutive and in alternate cycles, both phases, and
+       every counter and the flag must be exact. Marker errors of every kind with a defect across a short line,
+       unmapped addresses, a read and a write of one register together, each byte strobe on every read-write
+       register, every setting written in mid-line under low thresholds, and 65,540 one-pixel lines for
+       saturation.
+     - R6
+   * - ``+test=labels``
+     - 300 live components at once, then a bar that meets labelled and unlabelled pixels (COUNT_EXHAUSTED, the
+       incomplete bit, the other records exact) and a run without a label that reaches a labelled one; an arch
+       with a defect between its arms, nested arches and a comb of 30 teeth that merge in one line; fields that
+       saturate (width, area, a defect 70 lines tall); MIN_AREA.
+     - R8, S3
+   * - ``+test=overflow``
+     - Five rows of 128 defects with the sink stopped: 512 queued, 128 dropped, STATUS level 512, the flag and
+       ``irq``; then the sink drains the queue and later records are exact.
+     - queue overflow
+   * - ``+test=background``
+     - A flat channel (singular covariance) with 1 and 2 LSB steps on it; a background that moves in 30 of every 32
+       columns, which the estimate must follow through forced folds; a defect wider than a forced-fold run of 3
+       with retain_min 0, so that empty bins stay unfolded.
+     - R4, S1
+   * - ``+test=noise +seed=3``
+     - Three swaths on other backgrounds and noise shapes, one with strongly correlated channels, in which the noise
+       itself is detected. DETECT_THRESHOLD (7.5 to 10.0), EXCL_THRESHOLD (4.5 to 6.5), FORGET, FORCE_FOLD and
+       MIN_AREA change at every line, written early in the line before. About 900 records check the scoring
+       arithmetic through the many pixels near a threshold, and the labeler through random merges, allocations and
+       some exhaustion.
+     - settings per line
+   * - ``+test=stalls +seed=1`` and ``+seed=2``
+     - Random gaps on the pixel link (30%), a sink ready 40% of the time, random bus delays and register reads during
+       traffic. The first swath runs at thresholds of 8.0 (detection) and 5.0 (exclusion), where the noise alone
+       gives about 80 small defects of random shape a line, with merges, exhaustion and many exclusion decisions
+       near the threshold. The second has planted defects at the default thresholds.
+     - stalls on both links
+
+Event timing
+------------
+
+The interface chapter gives the edge at which a bus command acts and the edge at which a read samples, but not the
+number of cycles from a pixel at the port to its counter. The bench measures that latency in the events run. It
+sends one marker-error line at a chosen distance before a read's sampling edge, 16 times, and the smallest distance
+at which the read shows the event gives the latency. A COUNT_CLEAR or IRQ_STATUS write then races a burst of such
+lines. The command acts at the ``clk`` edge after the ``aclk`` edge at which its ``bvalid`` rises, and an event at
+that edge still counts, so the bench knows the exact value to expect. A command that acted at both ``clk`` edges
+of its strobe would lose an event that lands on the first of them. Such an event lands on the command's edge in the
+consecutive race, in both alternate ones and in the flag race whose last event falls there.
+
+The same edges settle the AXI-reset cases. The settings clear at the third ``aclk`` edge after ``aresetn`` falls, the
+rewrite takes effect where its ``bvalid`` rises, and a line takes the defaults exactly when its first pixel is taken
+at or after the first of these edges and before the second.
+
+Results
+-------
+
+All twelve runs pass on the RTL as it stands, from seeds 1 to 5 and, in a build without assertions, from random
+and all-ones starts of every register. The sign-off bench check passes with all twelve, in 11.5 s of processor
+time together (``rtl_simulation_s``). The workload reports ``line_cycles`` 2,048.
+On this RTL the measured latency from the pixel port to COUNT_LINES, COUNT_MARKER and the marker_error flag is
+2 ``clk`` edges. Of the AXI resets, the line used the defaults after resets 1, 2, 6 and 7 and the old settings after
+3, 4 and 5, which includes a line whose first pixel was taken at the very edge at which the settings cleared.
+
+The sign-off coverage check gave 99.0% of lines and 91.7% of branches on an earlier RTL. The mutant check, on an
+RTL that was still changing, caught 23 of 30 mutants over all modules and 11 of 20 in control logic, short of the
+bars of 26 and 14:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - surviving mutants
+     - what we found
+   * - the equivalence table's merge and allocation comparisons inverted, allocation pending inverted
+     - The labels run merges 50 times, reads a retired label's code through the table 249 times and reuses 29
+       retired labels, and every record stays exact with and without these mutants. The table's updates do not
+       reach the ports, so the labeler's own bench should show whether they are redundant.
+   * - the FORGET copy in the pixel input taken at every pixel
+     - By the settings rule, the units that use k take their own copy at each line start, so a copy taken in
+       mid-line never reaches a fold. Every setting is written in mid-line in the events run.
+   * - one low bit of a factor multiplier, of the fold weight, or of the exclusion carry
+     - About 900 noise records at thresholds that change every line show no change, so the error stays below what
+       reaches a threshold decision or a record.
+   * - a label-state code bit on retirement, a record-merge write select, a write for code 255, a clip flag
+     - no port-level effect found
+   * - counter saturation of a counter other than COUNT_LINES and COUNT_MARKER
+     - not reached (see below)
+
+To see the checks fail, we built the bench around a shell that changes the real top's ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - fault at the ports
+     - first message
+   * - one bit of the third record inverted
+     - record 3 does not match
+   * - the fifth record taken without ``rec_valid``
+     - record 12 does not match
+   * - ``rec_valid`` cleared straight from ``rst_n``
+     - a port output changed 3.125 ns after the last clk edge
+   * - ``pix_ready`` forced high in core reset
+     - pix_ready is not 0 during core reset
+   * - COUNT_LINES read one high
+     - read of 34: 00000011, expected 00000010
+   * - ``pix_ready`` stuck low after 5,000 pixels
+     - record 1 does not match (then the watchdog)
+
+Limits
+------
+
+- The bench cannot see the line-end hold inside the block. The settings rule for an AXI reset assumes that the
+  first pixel of a line leaves the input register one edge after its transfer, which holds at the sustained rate.
+- Record fields come from one model that the labeler's author wrote. A fault shared by the model and the RTL passes.
+- The y_min field wraps at 4,096 lines and COUNT_RECORDS, COUNT_DROPPED, COUNT_EXHAUSTED and COUNT_FORCED stop at
+  65,535. No run reaches either, because each would take from several seconds to over a minute of simulation.
+  COUNT_LINES and COUNT_MARKER saturation is tested.
+- Scan shift and test mode are not exercised here. ``scan_en`` and ``test_mode`` stay 0.
+- The AXI-reset cases vary only DETECT_THRESHOLD between the old settings and the defaults, because a change of
+  the other settings would alter the background and every later record. Whole-register copies of the other
+  settings are tested by writes that land between lines.
