@@ -108,6 +108,40 @@ a later line end. This happens only when lines are shorter than the latency from
 labeler plus the time to read the line's closed defects, which takes a marker error. The reference model
 assumes that it never happens.
 
+Each label is in one of six states, held in three flip-flops per label.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - code
+     - meaning
+   * - free
+     - 000
+     - may be allocated
+   * - live
+     - 010
+     - component in progress, not yet extended on this line
+   * - seen
+     - 011
+     - component in progress, extended on this line
+   * - retired
+     - 100
+     - merged into another label on this line
+   * - waiting
+     - 101
+     - retired or closed, its record read, free at the next line end
+   * - held
+     - 111
+     - closed, its record not yet read
+
+The lowest free label is kept in a register. Because an allocation always takes that label, the next lowest
+free label and the lowest of the waiting labels are prepared from the state registers, and the decision only
+selects among them. The record reads take the lowest held label from two registers, the lowest and the one
+after it, selected by whether a read was issued in the last cycle. A read moves its label from held to waiting
+one cycle after it is issued, from the registered read address, and the closures of a line end reach the
+record reads one cycle after the line end.
+
 Features
 ~~~~~~~~
 
@@ -211,10 +245,16 @@ Line memory
 ``u_line_labels`` holds one line of codes, four to a word, and uses port 0 only. Each line is written in place
 over the previous one, because the word for columns 4g to 4g+3 of the previous line is read about eight pixels
 before the current line writes it. That is one read and one write every four pixels, 1,024 accesses in a line of
-2,048 cycles. Writes take the port first and a read waits at most one cycle.
+2,048 cycles. Writes take the port first.
+
+The code at x+2 is picked from the two read words when pixel x enters the labeler, looked up in the
+equivalence table while the pixel waits in the input stage and held in a register until the decision, where
+the merge of that cycle redirects it. The read of columns 4g+8 to 4g+11 is therefore issued at the decision of
+column 4g, and its data is captured in the cycle before column 4g+6 can arrive. This has no margin. The read
+never waits, because writes fall on columns 4g+3 and on line ends, where no read is asked for.
 
 The first eight codes of a line are also kept in flip-flops, where merges redirect them. The next line takes
-its first two windows from them, so its first memory read (columns 8 to 11) is needed only seven decisions after
+its first three codes from them, so its first memory read (columns 8 to 11) is needed only five decisions after
 the line end and a line of any length can follow another. Codes beyond the previous line's last column read as
 background.
 
@@ -252,9 +292,9 @@ history registers). Three entries are enough because at most three writes fall i
 one-pixel lines.
 
 Each memory's merge stage sits at the memory's port-0 edge. Only the registered read data and the pixel's
-d\ :sup:`2`, column and line cross to it, with the operation flags and the write label. The critical path is the
-read data through the bypass select and the three-input saturating d\ :sup:`2` sum into the write register,
-which we estimate at about 7 ns at ss. Timing has not been analysed yet.
+d\ :sup:`2`, column and line cross to it, with the operation flags and the write label. Its longest path is
+the read data through the bypass select and the three-input saturating d\ :sup:`2` sum into the write
+register (section Timing).
 
 Read port budget
 ~~~~~~~~~~~~~~~~
@@ -268,7 +308,9 @@ Line-end hold
 ~~~~~~~~~~~~~
 
 ``line_hold`` is high while closed defects wait to be read. ``ddp_pixel_in`` does not start a new line while it
-is high. At the sustained rate the reads finish within the line (previous section), so the hold costs no cycle,
+is high. It is formed from the state registers, so at a line end it counts every label that was live before
+the line end, and it can stay high one cycle too long after the last read or when the last pixel of a line
+extends the only such label. At the sustained rate the reads finish within the line (previous section), so the hold costs no cycle,
 well inside the specification's 16 cycles a line. After a short line it delays the next line until the records
 of the closed defects are read, which keeps label reuse on the schedule above.
 
@@ -277,8 +319,8 @@ Record queue
 
 ``ddp_record_queue`` stores records in ``u_queue_lo`` (bits 31:0) and ``u_queue_hi`` (bits 63:32), 512 words
 each, on port 0. A record from the labeler is written in the next cycle. Reads use the cycles without a write and
-fill the output register and one skid register, with at most two reads in flight. With ``rec_ready`` held high a
-full queue drains at one record every 2.5 cycles.
+fill the output register and one stage register, with at most two records in those registers and in flight
+together. With ``rec_ready`` held high a full queue drains at one record every 2.5 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -305,9 +347,14 @@ full queue drains at one record every 2.5 cycles.
 - The queue holds 512 records, counting the one presented on ``rec_data``. A record that arrives while 512 are
   held is dropped and counted, even if one leaves in the same cycle. Other records are not touched.
 - ``rec_valid`` stays high with ``rec_data`` unchanged until the transfer.
-- ``rec_ready`` is the only input that is not registered at its pin. It enables the load of the 65 output
-  flip-flops, because a registered ready would arrive one cycle after the transfer that it allows. Its path is
-  one buffered enable and fits the port's 6.2 ns budget.
+- ``rec_ready`` is registered at its pin together with ``rec_valid``, and the queue counts a transfer from
+  these two flip-flops, one cycle after it. ``queue_level`` therefore reads one record high for one cycle after
+  each transfer, and the queue is full only while it reads 512 with no counted transfer waiting.
+- ``rec_ready`` also enables the load of the output bank directly (``rec_valid``, ``rec_data`` and the bit
+  that marks which stage entry was taken, 66 flip-flops). Under the valid/ready rule the record on ``rec_data``
+  must change at the edge of its transfer, and a registered ready would see that edge one cycle late. No output
+  stage can hide this, so this enable is the one input path that is not registered at the pin. It is one
+  buffered enable from the pin.
 - A core reset empties the queue. ``rec_valid`` and ``rec_data`` clear at the clock edge where the reset is
   seen, from the synchronizer's output, and stay 0 until it is released.
 
@@ -324,11 +371,50 @@ a line memory access or equivalence update is pending and while a record or even
 the queue is high while it holds a record or has one arriving. The top gates each unit's clock with it, so after
 a swath's records are queued and sent both units stop.
 
+Timing
+~~~~~~
+
+We synthesize each unit as the flow does (``read_slang``, hierarchy kept, ``-noabc`` with the Kogge-Stone
+adders, the ABC area script at 12.5 ns), but map it to the ss 1.60 V 100 C library, with the SRAMs as black
+boxes. OpenROAD then places it globally on a square floorplan at 35% utilization, runs ``repair_design``
+and times it on estimated wires. The clock is 12.5 ns with 0.375 ns of setup uncertainty, a late derate of
+1.05 and 1.10 on the SRAMs. Unit inputs come from a flip-flop at the clock edge, except ``rec_ready``, which
+arrives 6.2 ns after it. The SRAM views are typical only, so every figure here is an estimate. The budget for a
+path between registers is 10.0 ns of data arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - arrival (ns)
+   * - label states
+     - 12.2
+   * - ``line_hold``
+     - 11.8
+   * - ``ahead`` (table lookup of the code at x+2)
+     - 11.7
+   * - lowest held and lowest free label registers
+     - 11.7
+   * - line memory read scheduling (``read_group``, ``reads_owed``, ``lm_addr``)
+     - 11.6
+   * - windows and first-code caches
+     - 10.9
+   * - merge stages (write and accumulator registers)
+     - 8.7
+   * - ``ddp_record_queue``, between registers
+     - 5.1
+   * - ``rec_ready`` to the output bank
+     - 9.2
+
+About twenty register groups of ``ddp_label`` are still over the budget, all of them on the decision. The paths
+run from the window registers through the label choice to the state of every label, and the placement spreads
+the 254 labels over a large area, so wires and fan-out buffers take about half of each path. The SRAM read
+data reaches the wrapper registers 7.9 ns after the rising edge, because it is launched at the falling edge.
+
 Area
 ~~~~
 
-Most of the labeler is label bookkeeping in flip-flops. Yosys (``synth``, then the ss 1.60 V 100 C library, macros
-as black boxes, four threads) gives these counts, wrappers included.
+The same synthesis gives these counts, wrappers included.
 
 .. list-table::
    :header-rows: 1
@@ -337,20 +423,18 @@ as black boxes, four threads) gives these counts, wrappers included.
      - cells
      - flip-flops
    * - ``ddp_label``, total
-     - 24,531
-     - 4,965
-   * - of which the equivalence table with its comparators and lookup
-     - about 10,600
-     - 2,032
+     - 43,533
+     - 4,256
    * - of which the four merge stages
-     - 3,072
+     - 5,398
      - 470
    * - ``ddp_record_queue``
-     - 925
-     - 241
+     - 1,315
+     - 308
 
-The equivalence table's share was measured by synthesizing the labeler without it. The label state vectors
-(1,524 flip-flops), four decoders and two priority encoders over 254 labels make up most of the rest.
+The equivalence table holds 2,032 of the labeler's flip-flops, and the label states 762. The priority
+encoders over 254 labels (five of them, each with its candidate registers) and the per-label next-state
+logic make up most of the remaining cells.
 
 Verification
 ~~~~~~~~~~~~
@@ -364,5 +448,7 @@ live components, swath ends with long idle gaps (R3), a full queue with the DMA 
 stream gaps, random DMA stalls, a core reset mid-swath, saturation and line wrap, per-line minimum areas and three
 random mixes. 14 cases match. The case with lines of 1 to 13 pixels under heavy exhaustion does not (2,692
 exhausted pixels against the model's 2,553), because pending record reads delayed label reuse, as the section on
-label reuse says. Timing was not analysed, and neither the four-state simulation nor the top-level testbench
-has been run on these units.
+label reuse says. The testbench failed when the line memory read was moved one decision later and when the
+output bank stopped marking the stage entry that it took, so both hazards are covered. Neither the four-state
+simulation nor the top-level testbench has been run on these units, and no timing was run after detailed
+placement or with the SRAMs placed.

@@ -106,9 +106,24 @@ module ddp_label (
   logic        d_eol;
   logic        d_eos;
   logic [9:0]  d_min_area;
-  logic        decide;
+  logic        decide;      // d_valid && (s1_valid || d_eol), registered
+  logic        valid_next;
+  logic        eol_next;
 
-  assign decide = d_valid && (s1_valid || d_eol);
+  // The decision enable has over a thousand loads, so it is formed a cycle
+  // early from the same terms and taken from a flip-flop.
+  always_comb begin
+    valid_next = s1_valid || (d_valid && !decide);
+    eol_next = s1_valid ? s1_eol : d_eol;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide <= 1'b0;
+    end else begin
+      decide <= valid_next && (sc_valid || eol_next);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,18 +150,24 @@ module ddp_label (
   end
 
   // LABEL STATE
-  logic [255:0] live;
-  logic [255:0] seen;
-  logic [255:0] free;
-  logic [255:0] retired_new;
-  logic [255:0] retired_old;
-  logic [255:0] closing;
-  logic [7:0]   eq [256];
-  logic [8:0]   free_first;
-  logic [8:0]   closing_first;
+  // One state per label: free, live (seen or not on this line), retired on this
+  // line, waiting for the next line end, or closed with its record still to read.
+  localparam logic [2:0] STATE_FREE    = 3'b000;
+  localparam logic [2:0] STATE_LIVE    = 3'b010;
+  localparam logic [2:0] STATE_SEEN    = 3'b011;
+  localparam logic [2:0] STATE_RETIRED = 3'b100;
+  localparam logic [2:0] STATE_WAITING = 3'b101;
+  localparam logic [2:0] STATE_HELD    = 3'b111;
 
-  assign free_first = first_set(free);
-  assign closing_first = first_set(closing);
+  logic [2:0]   state [256];
+  logic [7:0]   eq [256];
+  logic [8:0]   free_first;     // lowest free label
+  logic [8:0]   free_lowest;
+  logic [8:0]   free_after;
+  logic         allocated;
+  logic [8:0]   closing_first;  // lowest held label still to read
+  logic [8:0]   closing_lowest;
+  logic [8:0]   closing_after;
 
   // WINDOW AND RUN STATE
   logic [7:0] window0;  // previous line at x-1
@@ -235,31 +256,30 @@ module ddp_label (
   endfunction
 
   // PREVIOUS LINE CODES
+  // The code at x+2 is picked from the buffer as the pixel arrives, looked up in
+  // the table while it waits in the input stage and held in ahead, so the lookup
+  // never shares a cycle with the decision.
   logic        prev_valid;
   logic [10:0] prev_last;
   logic [7:0]  cache_prev [8];
   logic [7:0]  cache_cur [8];
   logic [31:0] buffer [2];
   logic [11:0] next_col;
-  logic        next_in_prev;
+  logic [11:0] ahead_col;
+  logic        ahead_in_prev;
+  logic [2:0]  arrival_col;
   logic [7:0]  raw_code;
   logic [7:0]  looked_up;
-  logic [7:0]  next_code;
+  logic [7:0]  ahead;
+  logic [7:0]  ahead_next;
   logic [7:0]  cache_cur_next [8];
   logic [7:0]  cache_prev_next [8];
 
   always_comb begin
     next_col = {1'b0, d_col} + 12'd2;
-    next_in_prev = prev_valid && next_col <= {1'b0, prev_last};
-    raw_code = buffer[next_col[2]][next_col[1:0] * 8 +: 8];
+    ahead_col = {1'b0, s1_col} + 12'd2;
+    ahead_in_prev = prev_valid && ahead_col <= {1'b0, prev_last};
     looked_up = redirect(is_label(raw_code) ? eq[raw_code] : raw_code, merge_pending, merge_from, merge_to);
-    if (!next_in_prev) begin
-      next_code = 8'd0;
-    end else if (next_col < 12'd8) begin
-      next_code = redirect(cache_prev[next_col[2:0]], retire, window2, label);
-    end else begin
-      next_code = redirect(looked_up, retire, window2, label);
-    end
 
     for (int i = 0; i < 8; i++) begin
       cache_cur_next[i] = redirect(cache_cur[i], retire, window2, label);
@@ -268,6 +288,28 @@ module ddp_label (
       end
       cache_prev_next[i] = redirect(cache_prev[i], retire, window2, label);
     end
+
+    if (boundary) begin
+      ahead_next = (d_eos || d_col < 11'd2) ? 8'd0 : cache_cur_next[2];
+    end else if (!s1_valid) begin
+      ahead_next = redirect(ahead, retire, window2, label);
+    end else if (!ahead_in_prev) begin
+      ahead_next = 8'd0;
+    end else if (ahead_col < 12'd8) begin
+      ahead_next = cache_prev_next[ahead_col[2:0]];
+    end else begin
+      ahead_next = redirect(looked_up, retire, window2, label);
+    end
+  end
+
+  assign arrival_col = sc_col[2:0] + 3'd2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_code <= 8'd0;
+    end else if (sc_valid) begin
+      raw_code <= buffer[arrival_col[2]][arrival_col[1:0] * 8 +: 8];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -275,6 +317,7 @@ module ddp_label (
       window0 <= 8'd0;
       window1 <= 8'd0;
       window2 <= 8'd0;
+      ahead <= 8'd0;
       in_run <= 1'b0;
       preloaded <= 1'b0;
       run_label <= 8'd0;
@@ -284,29 +327,32 @@ module ddp_label (
         cache_prev[i] <= 8'd0;
         cache_cur[i] <= 8'd0;
       end
-    end else if (boundary) begin
-      window0 <= 8'd0;
-      window1 <= d_eos ? 8'd0 : cache_cur_next[0];
-      window2 <= d_eos ? 8'd0 : cache_cur_next[1];
-      in_run <= 1'b0;
-      preloaded <= 1'b0;
-      run_label <= label;
-      prev_valid <= !d_eos;
-      prev_last <= d_col;
-      for (int i = 0; i < 8; i++) begin
-        cache_prev[i] <= d_eos ? 8'd0 : cache_cur_next[i];
-        cache_cur[i] <= 8'd0;
-      end
-    end else if (decide) begin
-      window0 <= redirect(window1, retire, window2, label);
-      window1 <= redirect(window2, retire, window2, label);
-      window2 <= next_code;
-      in_run <= d_detect;
-      preloaded <= preload;
-      run_label <= preload ? preload_label : label;
-      for (int i = 0; i < 8; i++) begin
-        cache_prev[i] <= cache_prev_next[i];
-        cache_cur[i] <= cache_cur_next[i];
+    end else begin
+      ahead <= ahead_next;
+      if (boundary) begin
+        window0 <= 8'd0;
+        window1 <= d_eos ? 8'd0 : cache_cur_next[0];
+        window2 <= d_eos ? 8'd0 : cache_cur_next[1];
+        in_run <= 1'b0;
+        preloaded <= 1'b0;
+        run_label <= label;
+        prev_valid <= !d_eos;
+        prev_last <= d_col;
+        for (int i = 0; i < 8; i++) begin
+          cache_prev[i] <= d_eos ? 8'd0 : cache_cur_next[i];
+          cache_cur[i] <= 8'd0;
+        end
+      end else if (decide) begin
+        window0 <= redirect(window1, retire, window2, label);
+        window1 <= redirect(window2, retire, window2, label);
+        window2 <= redirect(ahead, retire, window2, label);
+        in_run <= d_detect;
+        preloaded <= preload;
+        run_label <= preload ? preload_label : label;
+        for (int i = 0; i < 8; i++) begin
+          cache_prev[i] <= cache_prev_next[i];
+          cache_cur[i] <= cache_cur_next[i];
+        end
       end
     end
   end
@@ -347,7 +393,9 @@ module ddp_label (
   end
 
   // LINE MEMORY
-  // Writes take port 0 first; the read of group g+2 is asked for while group g is consumed.
+  // Writes take port 0 first. Group g+2 is asked for at the decision of column
+  // 4g and lands in the cycle before column 4g+6 can arrive, so this read must
+  // never wait; writes fall on columns 4g+3 and line ends only.
   logic [7:0]  group_codes [4];
   logic        line_write;
   logic [31:0] line_write_data;
@@ -380,7 +428,7 @@ module ddp_label (
       end
     end
     request_col = {next_col[11:2] + 10'd2, 2'd0};
-    read_request = decide && !d_eol && next_col >= 12'd8 && next_col[1:0] == 2'd3 && prev_valid &&
+    read_request = decide && !d_eol && next_col >= 12'd8 && next_col[1:0] == 2'd2 && prev_valid &&
                    request_col <= {1'b0, prev_last};
     reads_total = reads_owed + {1'b0, read_request};
     issue_read = !line_write && reads_total != 2'd0;
@@ -498,46 +546,124 @@ module ddp_label (
   end
 
   // LABEL BOOKKEEPING
-  logic [255:0] alloc_bits;
-  logic [255:0] seen_bits;
-  logic [255:0] retire_bits;
-  logic [255:0] engine_bits;
-  logic [255:0] live_next;
-  logic [255:0] seen_next;
-  logic [255:0] closed;
-  logic [255:0] closing_next;
+  logic [255:0] label_hit;
+  logic [255:0] retire_hit;
+  logic [255:0] engine_hit;
+  logic [2:0]   state_next [256];
+  logic [255:0] free_now;
+  logic [255:0] waiting_now;
+  logic [255:0] held_now;
+  logic [255:0] live_now;
+  logic [255:0] seen_now;
+  logic         live_any;
+  logic         seen_any;
+  logic [255:0] held_pending;
+  logic         closing_any;
+  logic [8:0]   free_second;
+  logic [8:0]   free_released;
+
+  function automatic logic [8:0] lower(input logic [8:0] first, input logic [8:0] second);
+    if (!first[8] || (second[8] && second[7:0] < first[7:0])) begin
+      lower = second;
+    end else begin
+      lower = first;
+    end
+  endfunction
 
   always_comb begin
-    alloc_bits = allocate ? one_hot(free_first[7:0]) : 256'd0;
-    seen_bits = (decide && d_detect && label != 8'd255) ? one_hot(label) : 256'd0;
-    retire_bits = retire ? one_hot(window2) : 256'd0;
-    engine_bits = engine_go ? one_hot(engine_label) : 256'd0;
-    live_next = (live | alloc_bits) & ~retire_bits;
-    seen_next = seen | seen_bits;
-    closed = boundary ? (live_next & (d_eos ? LABELS : ~seen_next)) : 256'd0;
-    closing_next = (closing & ~engine_bits) | closed;
+    label_hit = (decide && d_detect) ? one_hot(label) : 256'd0;
+    retire_hit = retire ? one_hot(window2) : 256'd0;
+    engine_hit = op_engine[0] ? one_hot(feature_addr) : 256'd0;
+    for (int i = 0; i < 256; i++) begin
+      free_now[i] = state[i] == STATE_FREE;
+      waiting_now[i] = state[i] == STATE_WAITING;
+      held_now[i] = state[i] == STATE_HELD;
+      live_now[i] = state[i] == STATE_LIVE;
+      seen_now[i] = state[i] == STATE_SEEN;
+      state_next[i] = state[i];
+      case (state[i])
+        STATE_FREE: begin
+          if (allocate && label_hit[i]) begin
+            state_next[i] = boundary ? (d_eos ? STATE_HELD : STATE_LIVE) : STATE_SEEN;
+          end
+        end
+        STATE_LIVE: begin
+          if (retire_hit[i]) begin
+            state_next[i] = boundary ? STATE_WAITING : STATE_RETIRED;
+          end else if (boundary) begin
+            state_next[i] = (label_hit[i] && !d_eos) ? STATE_LIVE : STATE_HELD;
+          end else if (label_hit[i]) begin
+            state_next[i] = STATE_SEEN;
+          end
+        end
+        STATE_SEEN: begin
+          if (retire_hit[i]) begin
+            state_next[i] = boundary ? STATE_WAITING : STATE_RETIRED;
+          end else if (boundary) begin
+            state_next[i] = d_eos ? STATE_HELD : STATE_LIVE;
+          end
+        end
+        STATE_RETIRED: begin
+          if (boundary) begin
+            state_next[i] = STATE_WAITING;
+          end
+        end
+        STATE_WAITING: begin
+          if (boundary) begin
+            state_next[i] = STATE_FREE;
+          end
+        end
+        STATE_HELD: begin
+          if (engine_hit[i]) begin
+            state_next[i] = boundary ? STATE_FREE : STATE_WAITING;
+          end
+        end
+        default: begin
+          state_next[i] = STATE_FREE;
+        end
+      endcase
+      if (!LABELS[i]) begin
+        state_next[i] = STATE_RETIRED;
+      end
+    end
+
+    // An allocation always takes free_first, so both candidates for the next
+    // cycle are registered and the allocation only selects between them.
+    live_any = |live_now;
+    seen_any = |seen_now;
+    held_pending = held_now & ~engine_hit;
+    closing_any = |held_pending;
+    free_second = first_set(free_now & ~one_hot(free_first[7:0]));
+    free_released = first_set(waiting_now);
+    if (!boundary) begin
+      free_released = 9'd0;
+    end
   end
+
+  // A record read retires its held label one cycle later, from the registered
+  // read address, so the read decision never reaches the label states.
+  assign closing_first = op_engine[0] ? closing_after : closing_lowest;
+  assign free_first = allocated ? free_after : free_lowest;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      live <= 256'd0;
-      seen <= 256'd0;
-      free <= LABELS;
-      retired_new <= 256'd0;
-      retired_old <= 256'd0;
-      closing <= 256'd0;
-    end else begin
-      live <= (live_next & ~closed) & LABELS;
-      seen <= boundary ? 256'd0 : seen_next & LABELS;
-      closing <= closing_next & LABELS;
-      if (boundary) begin
-        free <= ((free & ~alloc_bits) | (retired_old & ~closing)) & LABELS;
-        retired_new <= 256'd0;
-        retired_old <= (retired_new | retire_bits | closed | (retired_old & closing)) & LABELS;
-      end else begin
-        free <= free & ~alloc_bits & LABELS;
-        retired_new <= (retired_new | retire_bits) & LABELS;
+      for (int i = 0; i < 256; i++) begin
+        state[i] <= LABELS[i] ? STATE_FREE : STATE_RETIRED;
       end
+      free_lowest <= {1'b1, 8'd1};
+      free_after <= 9'd0;
+      allocated <= 1'b0;
+      closing_lowest <= 9'd0;
+      closing_after <= 9'd0;
+    end else begin
+      for (int i = 0; i < 256; i++) begin
+        state[i] <= state_next[i];
+      end
+      free_lowest <= lower(first_set(free_now), free_released);
+      free_after <= lower(free_second, free_released);
+      allocated <= allocate;
+      closing_lowest <= first_set(held_pending);
+      closing_after <= first_set(held_pending & ~one_hot(closing_first[7:0]));
     end
   end
 
@@ -783,7 +909,7 @@ module ddp_label (
   logic swath_pending;
   logic swath_done;
 
-  assign swath_done = swath_pending && !closing_first[8] && !op_engine[0] && !op_engine[1] && !op_engine[2];
+  assign swath_done = swath_pending && !line_hold && !op_engine[0] && !op_engine[1] && !op_engine[2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -805,12 +931,12 @@ module ddp_label (
       ev_label_exhausted <= decide && d_detect && label == 8'd255;
       ev_swath_done <= swath_done;
       swath_pending <= (swath_pending && !swath_done) || (boundary && d_eos);
-      line_hold <= |closing_next;
+      line_hold <= closing_any || (boundary && (live_any || (d_eos && (seen_any || d_detect))));
     end
   end
 
   // CLOCK ENABLE
-  assign busy = sc_valid || s1_valid || d_valid || closing_first[8] || swath_pending || line_hold ||
+  assign busy = sc_valid || s1_valid || d_valid || swath_pending || line_hold ||
                 op_valid[0] || op_valid[1] || op_valid[2] || op_engine[0] || op_engine[1] || op_engine[2] ||
                 merge_pending || alloc_pending || reads_owed != 2'd0 || return_valid != 3'd0 || lm_select ||
                 feature_select || area_wr_select || lq_valid || ev_label_exhausted || ev_swath_done;
