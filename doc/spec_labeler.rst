@@ -87,10 +87,11 @@ to read, whichever label survives. A plain equivalence table would form chains a
 
 We keep a 254-entry equivalence table in flip-flops, ``eq[i]``, that always points straight at a live label.
 Allocating label N sets ``eq[N] = N``. A merge that retires P into R replaces every entry equal to P by R in one
-cycle. The table is applied to every code that comes out of the line memory, and the three neighbour registers
-and the first eight codes of the previous line (held in flip-flops, see below) follow each merge directly. The
-table is written one cycle after the merge, so the code read in that cycle is redirected once more by the
-registered merge.
+cycle. An allocation and a merge are never decided in the same cycle, so every entry loads the same
+registered value (N or R) and only its enable is its own. The table is applied to every code that comes out of
+the line memory, and the three neighbour registers and the first eight codes of the previous line (held in
+flip-flops, see below) follow each merge directly. The table is written one cycle after the merge, so the code
+read in that cycle is redirected once more by the registered merge.
 
 Label reuse
 ~~~~~~~~~~~
@@ -108,39 +109,49 @@ a later line end. This happens only when lines are shorter than the latency from
 labeler plus the time to read the line's closed defects, which takes a marker error. The reference model
 assumes that it never happens.
 
-Each label is in one of six states, held in three flip-flops per label.
+Each label is in one of six states, held in three flags per label: ``owner`` (the label carries a component,
+open or closed), ``touched`` (extended or retired on this line) and ``ending`` (on its way back to the free set).
 
 .. list-table::
    :header-rows: 1
 
    * - state
-     - code
+     - owner, touched, ending
      - meaning
    * - free
      - 000
      - may be allocated
    * - live
-     - 010
+     - 100
      - component in progress, not yet extended on this line
    * - seen
-     - 011
+     - 110
      - component in progress, extended on this line
    * - retired
-     - 100
+     - 011
      - merged into another label on this line
    * - waiting
-     - 101
+     - 001
      - retired or closed, its record read, free at the next line end
    * - held
-     - 111
+     - 101
      - closed, its record not yet read
 
-The lowest free label is kept in a register. Because an allocation always takes that label, the next lowest
-free label and the lowest of the waiting labels are prepared from the state registers, and the decision only
-selects among them. The record reads take the lowest held label from two registers, the lowest and the one
-after it, selected by whether a read was issued in the last cycle. A read moves its label from held to waiting
-one cycle after it is issued, from the registered read address, and the closures of a line end reach the
-record reads one cycle after the line end.
+Every flag is the same few gates for each label. An allocation or an extension sets ``owner`` and ``touched``,
+a merge clears ``owner`` and sets the other two, and a record read clears ``owner``. A line end then clears
+``touched`` and moves ``ending`` along, so that seen becomes live (held at ``sc_eos``), live becomes held,
+retired becomes waiting and waiting becomes free, including the events of the same cycle.
+
+Two registers hold the lowest and the second lowest free label, both found in one tree over the free labels
+(and the waiting ones when a line end is decided). An allocation takes the first, and in the next cycle the
+decision uses the second, so the decision only selects between registers.
+
+The record reads look for held labels in groups of eight. A register holds the lowest group that has a held
+label, found from the state one cycle earlier, and the read takes the lowest held label within that group. A
+read moves its label from held to waiting one cycle after it is issued, from the registered read address, and
+until then the label is masked from the search. Reads therefore run back to back within a group and lose one
+cycle when they move to the next group. The closures of a line end reach the record reads one cycle after
+the line end.
 
 Features
 ~~~~~~~~
@@ -387,28 +398,34 @@ path between registers is 10.0 ns of data arrival.
 
    * - endpoint
      - arrival (ns)
-   * - label states
-     - 12.2
-   * - ``line_hold``
-     - 11.8
    * - ``ahead`` (table lookup of the code at x+2)
-     - 11.7
-   * - lowest held and lowest free label registers
-     - 11.7
-   * - line memory read scheduling (``read_group``, ``reads_owed``, ``lm_addr``)
-     - 11.6
+     - 12.2
+   * - ``lq_data`` (record from the feature read data)
+     - 12.2
+   * - label states
+     - 11.4
+   * - lowest free label registers
+     - 11.3
    * - windows and first-code caches
-     - 10.9
+     - 10.4
+   * - record read group
+     - 10.0
+   * - line memory read scheduling (``read_group``, ``reads_owed``, ``lm_addr``)
+     - 9.2
+   * - ``line_hold``
+     - 9.2
    * - merge stages (write and accumulator registers)
-     - 8.7
+     - 9.4
    * - ``ddp_record_queue``, between registers
      - 5.1
    * - ``rec_ready`` to the output bank
      - 9.2
 
-About twenty register groups of ``ddp_label`` are still over the budget, all of them on the decision. The paths
+Fifteen register groups of ``ddp_label`` are still over the budget, most of them on the decision. The paths
 run from the window registers through the label choice to the state of every label, and the placement spreads
-the 254 labels over a large area, so wires and fan-out buffers take about half of each path. The SRAM read
+the 254 labels over a large area, so wires and fan-out buffers take about half of each path. The ``lq_data``
+path is mostly wire, because the placement puts the feature wrappers' read registers far from the record
+register. The SRAM read
 data reaches the wrapper registers 7.9 ns after the rising edge, because it is launched at the falling edge.
 
 Area
@@ -423,18 +440,18 @@ The same synthesis gives these counts, wrappers included.
      - cells
      - flip-flops
    * - ``ddp_label``, total
-     - 43,533
-     - 4,256
+     - 30,756
+     - 4,252
    * - of which the four merge stages
-     - 5,398
+     - 5,400
      - 470
    * - ``ddp_record_queue``
      - 1,315
      - 308
 
-The equivalence table holds 2,032 of the labeler's flip-flops, and the label states 762. The priority
-encoders over 254 labels (five of them, each with its candidate registers) and the per-label next-state
-logic make up most of the remaining cells.
+The equivalence table holds 2,032 of the labeler's flip-flops, and the label states 762. The table with its
+lookup of the code at x+2 is the largest part, about 11,600 cells. The state flags, the tree for the two
+lowest free labels and the group search for the record reads follow.
 
 Verification
 ~~~~~~~~~~~~
@@ -446,9 +463,9 @@ behind their clock gates, driven through a pixel-port latency that obeys ``line_
 events with the model in 15 cases: sparse and dense defects, the arch case with spirals and combs, more than 254
 live components, swath ends with long idle gaps (R3), a full queue with the DMA stalled, short lines, random
 stream gaps, random DMA stalls, a core reset mid-swath, saturation and line wrap, per-line minimum areas and three
-random mixes. 14 cases match. The case with lines of 1 to 13 pixels under heavy exhaustion does not (2,692
+random mixes. 14 cases match. The case with lines of 1 to 13 pixels under heavy exhaustion does not (2,693
 exhausted pixels against the model's 2,553), because pending record reads delayed label reuse, as the section on
 label reuse says. The testbench failed when the line memory read was moved one decision later and when the
-output bank stopped marking the stage entry that it took, so both hazards are covered. Neither the four-state
-simulation nor the top-level testbench has been run on these units, and no timing was run after detailed
+output bank stopped marking the stage entry that it took, so both hazards are covered. The top-level testbench passes
+with these units. The four-state simulation has not been run on them, and no timing was run after detailed
 placement or with the SRAMs placed.

@@ -30,21 +30,43 @@ module ddp_label (
     one_hot = 256'd1 << code;
   endfunction
 
-  // Lowest set bit as {found, index}, built as a tree of pairs.
-  function automatic logic [8:0] first_set(input logic [255:0] bits);
+  // Lowest and second lowest set bits as {found, index, found, index}, built
+  // as a tree of pairs.
+  function automatic logic [17:0] first_two(input logic [255:0] bits);
     logic [255:0] found;
+    logic [255:0] found_next;
     logic [7:0]   index [256];
+    logic [7:0]   index_next [256];
     found = bits;
+    found_next = 256'd0;
     for (int i = 0; i < 256; i++) begin
       index[i] = 8'd0;
+      index_next[i] = 8'd0;
     end
     for (int level = 0; level < 8; level++) begin
       for (int i = 0; i < (128 >> level); i++) begin
+        if (found_next[2 * i]) begin
+          index_next[i] = index_next[2 * i];
+        end else if (found[2 * i]) begin
+          index_next[i] = index[2 * i + 1] | (8'd1 << level);
+        end else begin
+          index_next[i] = index_next[2 * i + 1] | (8'd1 << level);
+        end
+        found_next[i] = found_next[2 * i] || (found[2 * i] && found[2 * i + 1]) || found_next[2 * i + 1];
         index[i] = found[2 * i] ? index[2 * i] : (index[2 * i + 1] | (8'd1 << level));
         found[i] = found[2 * i] || found[2 * i + 1];
       end
     end
-    first_set = {found[0], index[0]};
+    first_two = {found[0], index[0], found_next[0], index_next[0]};
+  endfunction
+
+  function automatic logic [3:0] first_of8(input logic [7:0] bits);
+    first_of8 = 4'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (bits[i]) begin
+        first_of8 = {1'b1, 3'(i)};
+      end
+    end
   endfunction
 
   function automatic logic [7:0] e5m3(input logic [27:0] value);
@@ -150,24 +172,19 @@ module ddp_label (
   end
 
   // LABEL STATE
-  // One state per label: free, live (seen or not on this line), retired on this
-  // line, waiting for the next line end, or closed with its record still to read.
-  localparam logic [2:0] STATE_FREE    = 3'b000;
-  localparam logic [2:0] STATE_LIVE    = 3'b010;
-  localparam logic [2:0] STATE_SEEN    = 3'b011;
-  localparam logic [2:0] STATE_RETIRED = 3'b100;
-  localparam logic [2:0] STATE_WAITING = 3'b101;
-  localparam logic [2:0] STATE_HELD    = 3'b111;
-
-  logic [2:0]   state [256];
+  // Three flags per label. Free 000, live 100, seen 110, held 101, retired 011
+  // and waiting 001 as {owner, touched, ending}.
+  logic [255:0] owner;          // component in progress or closed
+  logic [255:0] touched;        // extended or retired on this line
+  logic [255:0] ending;         // held, retired or waiting
   logic [7:0]   eq [256];
   logic [8:0]   free_first;     // lowest free label
   logic [8:0]   free_lowest;
   logic [8:0]   free_after;
   logic         allocated;
   logic [8:0]   closing_first;  // lowest held label still to read
-  logic [8:0]   closing_lowest;
-  logic [8:0]   closing_after;
+  logic [4:0]   closing_group;  // lowest group of eight labels with one held
+  logic         closing_found;
 
   // WINDOW AND RUN STATE
   logic [7:0] window0;  // previous line at x-1
@@ -249,6 +266,7 @@ module ddp_label (
   logic [7:0] merge_to;
   logic       alloc_pending;
   logic [7:0] alloc_label;
+  logic [7:0] table_value;
 
   function automatic logic [7:0] redirect(input logic [7:0] value, input logic enable, input logic [7:0] from,
                                           input logic [7:0] to);
@@ -363,6 +381,7 @@ module ddp_label (
       merge_pending <= 1'b0;
       merge_from <= 8'd0;
       merge_to <= 8'd0;
+      table_value <= 8'd0;
       alloc_pending <= 1'b0;
       alloc_label <= 8'd0;
     end else begin
@@ -375,6 +394,7 @@ module ddp_label (
       if (allocate) begin
         alloc_label <= free_first[7:0];
       end
+      table_value <= retire ? label : free_first[7:0];
     end
   end
 
@@ -384,10 +404,8 @@ module ddp_label (
     eq[0] <= 8'd0;
     eq[255] <= 8'd0;
     for (int i = 1; i < 255; i++) begin
-      if (alloc_pending && alloc_label == 8'(i)) begin
-        eq[i] <= 8'(i);
-      end else if (merge_pending && eq[i] == merge_from) begin
-        eq[i] <= merge_to;
+      if ((alloc_pending && alloc_label == 8'(i)) || (merge_pending && eq[i] == merge_from)) begin
+        eq[i] <= table_value;
       end
     end
   end
@@ -549,7 +567,10 @@ module ddp_label (
   logic [255:0] label_hit;
   logic [255:0] retire_hit;
   logic [255:0] engine_hit;
-  logic [2:0]   state_next [256];
+  logic [255:0] touched_any;
+  logic [255:0] owner_next;
+  logic [255:0] touched_next;
+  logic [255:0] ending_next;
   logic [255:0] free_now;
   logic [255:0] waiting_now;
   logic [255:0] held_now;
@@ -559,73 +580,35 @@ module ddp_label (
   logic         seen_any;
   logic [255:0] held_pending;
   logic         closing_any;
-  logic [8:0]   free_second;
-  logic [8:0]   free_released;
-
-  function automatic logic [8:0] lower(input logic [8:0] first, input logic [8:0] second);
-    if (!first[8] || (second[8] && second[7:0] < first[7:0])) begin
-      lower = second;
-    end else begin
-      lower = first;
-    end
-  endfunction
+  logic [255:0] free_soon;
+  logic [17:0]  free_pair;
+  logic [31:0]  group_held;
+  logic [3:0]   group_lowest [4];
+  logic [3:0]   quarter;
+  logic [5:0]   group_next;
+  logic [3:0]   in_group;
 
   always_comb begin
     label_hit = (decide && d_detect) ? one_hot(label) : 256'd0;
     retire_hit = retire ? one_hot(window2) : 256'd0;
     engine_hit = op_engine[0] ? one_hot(feature_addr) : 256'd0;
-    for (int i = 0; i < 256; i++) begin
-      free_now[i] = state[i] == STATE_FREE;
-      waiting_now[i] = state[i] == STATE_WAITING;
-      held_now[i] = state[i] == STATE_HELD;
-      live_now[i] = state[i] == STATE_LIVE;
-      seen_now[i] = state[i] == STATE_SEEN;
-      state_next[i] = state[i];
-      case (state[i])
-        STATE_FREE: begin
-          if (allocate && label_hit[i]) begin
-            state_next[i] = boundary ? (d_eos ? STATE_HELD : STATE_LIVE) : STATE_SEEN;
-          end
-        end
-        STATE_LIVE: begin
-          if (retire_hit[i]) begin
-            state_next[i] = boundary ? STATE_WAITING : STATE_RETIRED;
-          end else if (boundary) begin
-            state_next[i] = (label_hit[i] && !d_eos) ? STATE_LIVE : STATE_HELD;
-          end else if (label_hit[i]) begin
-            state_next[i] = STATE_SEEN;
-          end
-        end
-        STATE_SEEN: begin
-          if (retire_hit[i]) begin
-            state_next[i] = boundary ? STATE_WAITING : STATE_RETIRED;
-          end else if (boundary) begin
-            state_next[i] = d_eos ? STATE_HELD : STATE_LIVE;
-          end
-        end
-        STATE_RETIRED: begin
-          if (boundary) begin
-            state_next[i] = STATE_WAITING;
-          end
-        end
-        STATE_WAITING: begin
-          if (boundary) begin
-            state_next[i] = STATE_FREE;
-          end
-        end
-        STATE_HELD: begin
-          if (engine_hit[i]) begin
-            state_next[i] = boundary ? STATE_FREE : STATE_WAITING;
-          end
-        end
-        default: begin
-          state_next[i] = STATE_FREE;
-        end
-      endcase
-      if (!LABELS[i]) begin
-        state_next[i] = STATE_RETIRED;
-      end
+
+    // A line end moves seen to live, live to held, retired to waiting and
+    // waiting to free, after the events of its own cycle.
+    touched_any = touched | label_hit | retire_hit;
+    owner_next = LABELS & (label_hit | (owner & ~retire_hit & ~engine_hit));
+    touched_next = boundary ? 256'd0 : LABELS & touched_any;
+    if (boundary) begin
+      ending_next = LABELS & ((owner_next & (~touched_any | {256{d_eos}})) | (~owner_next & touched_any));
+    end else begin
+      ending_next = LABELS & (ending | retire_hit);
     end
+
+    free_now = LABELS & ~owner & ~touched & ~ending;
+    waiting_now = ~owner & ~touched & ending;
+    held_now = owner & ~touched & ending;
+    live_now = owner & ~touched & ~ending;
+    seen_now = owner & touched;
 
     // An allocation always takes free_first, so both candidates for the next
     // cycle are registered and the allocation only selects between them.
@@ -633,37 +616,48 @@ module ddp_label (
     seen_any = |seen_now;
     held_pending = held_now & ~engine_hit;
     closing_any = |held_pending;
-    free_second = first_set(free_now & ~one_hot(free_first[7:0]));
-    free_released = first_set(waiting_now);
-    if (!boundary) begin
-      free_released = 9'd0;
+    free_soon = boundary ? (free_now | waiting_now) : free_now;
+    free_pair = first_two(free_soon);
+
+    // Record reads go through the held labels group by group. The group is
+    // registered, so a read never waits for the full search.
+    for (int g = 0; g < 32; g++) begin
+      group_held[g] = |held_pending[g * 8 +: 8];
     end
+    for (int k = 0; k < 4; k++) begin
+      group_lowest[k] = first_of8(group_held[k * 8 +: 8]);
+    end
+    quarter = first_of8({4'd0, group_lowest[3][3], group_lowest[2][3], group_lowest[1][3], group_lowest[0][3]});
+    group_next = {quarter[3], quarter[1:0], group_lowest[quarter[1:0]][2:0]};
+    in_group = first_of8(held_pending[closing_group * 8 +: 8]);
   end
 
   // A record read retires its held label one cycle later, from the registered
   // read address, so the read decision never reaches the label states.
-  assign closing_first = op_engine[0] ? closing_after : closing_lowest;
+  assign closing_first = {closing_found && in_group[3], closing_group, in_group[2:0]};
   assign free_first = allocated ? free_after : free_lowest;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 256; i++) begin
-        state[i] <= LABELS[i] ? STATE_FREE : STATE_RETIRED;
-      end
+      owner <= 256'd0;
+      touched <= 256'd0;
+      ending <= 256'd0;
       free_lowest <= {1'b1, 8'd1};
       free_after <= 9'd0;
       allocated <= 1'b0;
-      closing_lowest <= 9'd0;
-      closing_after <= 9'd0;
+      closing_group <= 5'd0;
+      closing_found <= 1'b0;
     end else begin
-      for (int i = 0; i < 256; i++) begin
-        state[i] <= state_next[i];
-      end
-      free_lowest <= lower(first_set(free_now), free_released);
-      free_after <= lower(free_second, free_released);
+      owner <= owner_next;
+      touched <= touched_next;
+      ending <= ending_next;
+      free_lowest <= free_pair[17:9];
+      // The second label counts only if the tree's lowest is the one that an
+      // allocation in this cycle takes.
+      free_after <= free_pair[17:9] == free_first ? free_pair[8:0] : free_pair[17:9];
       allocated <= allocate;
-      closing_lowest <= first_set(held_pending);
-      closing_after <= first_set(held_pending & ~one_hot(closing_first[7:0]));
+      closing_group <= group_next[4:0];
+      closing_found <= group_next[5];
     end
   end
 
