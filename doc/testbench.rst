@@ -7,7 +7,8 @@ the result DMA and the register master of the chip would. Each run executes a sm
 resets and the waits. The bench compares every record and every register read against values that
 ``tests/gen_cases.py`` computed with the reference models (``model/background.py`` and ``model/labeler.py``) for
 the same scene. A run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. The bench was written from the
-specification and the reference models, without reading the RTL.
+specification and the reference models, without reading the RTL. Later scenes were chosen against the mutants that
+the sign-off check reported as surviving, and for those we read the RTL around each mutant.
 
 The bench builds with ``verilator --binary --timing`` and runs from the project root with ``+test=NAME``, optionally
 ``+seed=N`` for its random choices, and ``+period_ns=P`` for the clock period. It writes no file and does not look
@@ -47,8 +48,9 @@ l and column c is drawn as follows.
    one elsewhere.
 #. xᵢ = levelᵢ + nᵢ, then x₁ += (n₀·k₁) >> 2 and x₂ += (n₁·k₂) >> 2 with coupling factors k₁ and k₂.
 #. Every defect rectangle that covers the pixel adds its amplitude on each channel. A rectangle has a first line
-   and a height, a first column c₀, a width w, a pitch p and a repeat count r. It covers (l, c) when l is within
-   its lines, d = c − c₀ ≥ 0, d / p < r and d mod p < w (integer division).
+   l₀, a height h, a line pitch q and a line repeat count s, and a first column c₀, a width w, a pitch p and a repeat
+   count r. It covers (l, c) when e = l − l₀ ≥ 0, e / q < s, e mod q < h, d = c − c₀ ≥ 0, d / p < r and
+   d mod p < w (integer division). A plain rectangle has q = h and s = 1.
 #. Each sample saturates at 4,095.
 
 Noise restarts at every line from the seed and the line number, so gaps, stalls and resets never shift it. Because
@@ -73,7 +75,9 @@ the bench accepts a group's records in any order and the groups in order. Kinds 
 
 - a record that a core reset may catch in the queue is optional, and the bench drops it when the reset acts;
 - a record of the line after an AXI reset comes as a pair, one for the old settings and one for the defaults.
-  The bench decides which of the two is right from the edges it has seen (below).
+  The bench decides which of the two is right from the edges it has seen (below);
+- a counted entry stands for a number of records of consecutive groups that the bench counts without comparing
+  them. It is used only where a run needs tens of thousands of records of a regular pattern.
 
 Register reads carry their expected value in the program. The generator derives counters and flags from the models:
 line ends and marker errors from the stream and the marker table of the interface chapter, forced folds from the
@@ -126,16 +130,18 @@ Runs
      - R1 (with the RTL's assertion)
    * - ``+test=swaths``
      - A defect on a swath's last line, then 30,000 idle cycles: the records, STATUS bit 16, the swath_done flag and
-       ``irq`` within 3,000 cycles. Then two swaths back to back with other backgrounds.
+       ``irq`` within 3,000 cycles. Then two swaths back to back with other backgrounds, and a swath whose first
+       pixel is a defect, so that its start-up mean lies 1,500 LSB from the background.
      - R3, R4 (swath start), R9
    * - ``+test=gaps``
      - The same six lines twice, the second time with 40-cycle gaps at columns 64, 1,056 and 1,030 and between
        lines, must give the same records. A defect in bin 2 of line 0 must not be detected. Then random stalls.
      - S2
    * - ``+test=core_reset``
-     - A core reset in mid-line with records in the queue and the sink taking some: records before it are exact or
-       lost, the pixel offered through the reset is taken at the fourth edge as column 0 of a new swath with another
-       background, counters and flags read 0 in the first access after it, settings are kept. A second reset with
+     - A core reset in mid-line with records in the queue, the sink taking some and clipped pixels in the
+       pipeline: records before it are exact or lost, the pixel offered through the reset is taken at the fourth
+       edge as column 0 of a new swath with another background, counters and flags read 0 in the first access
+       after it, settings are kept. A second reset with
        the link idle: settings written and read during it, commands without effect, a marker error at the first
        transfer after it counted.
      - R4 (core reset), R7
@@ -156,23 +162,33 @@ Runs
      - 300 live components at once, then a bar that meets labelled and unlabelled pixels (COUNT_EXHAUSTED, the
        incomplete bit, the other records exact) and a run without a label that reaches a labelled one; an arch
        with a defect between its arms, nested arches and a comb of 30 teeth that merge in one line; fields that
-       saturate (width, area, a defect 70 lines tall); MIN_AREA.
+       saturate (width, area, a defect 70 lines tall); MIN_AREA. In a second swath, codes 1 to 254 are all
+       allocated, codes 128 to 254 to the left of the others, and a bar led by code 128 takes in the other 253 in
+       one line. Then all 254 codes are allocated again and merged in pairs of neighbours.
      - R8, S3
    * - ``+test=overflow``
      - Five rows of 128 defects with the sink stopped: 512 queued, 128 dropped, STATUS level 512, the flag and
-       ``irq``; then the sink drains the queue and later records are exact.
+       ``irq``; then the sink drains the queue and later records are exact. Then a swath of 4,125 lines of 64
+       pixels that closes 65,920 one-pixel defects: COUNT_RECORDS reads 64,000 exactly and then stops at 65,535,
+       and the records of the last 40 lines, where y_min wraps past 4,095, are compared.
      - queue overflow
    * - ``+test=background``
      - A flat channel (singular covariance) with 1 and 2 LSB steps on it; a background that moves in 30 of every 32
        columns, which the estimate must follow through forced folds; a defect wider than a forced-fold run of 3
-       with retain_min 0, so that empty bins stay unfolded.
+       with retain_min 0, so that empty bins stay unfolded; a step of 2,100 LSB on channel 0 over 10-bit noise,
+       which the forced fold takes in whole, so that the coarse mean offset needs all 17 bits and the spread
+       product lies within a factor of four of its saturation; FORGET 0, which acts as 12, and a step with forced
+       folds off, after which the run of unfolded bins stops at 255.
      - R4, S1
    * - ``+test=noise +seed=3``
      - Three swaths on other backgrounds and noise shapes, one with strongly correlated channels, in which the noise
        itself is detected. DETECT_THRESHOLD (7.5 to 10.0), EXCL_THRESHOLD (4.5 to 6.5), FORGET, FORCE_FOLD and
        MIN_AREA change at every line, written early in the line before. About 900 records check the scoring
        arithmetic through the many pixels near a threshold, and the labeler through random merges, allocations and
-       some exhaustion.
+       some exhaustion. Two more swaths replay the first lines. In the first, two-bit noise on two channels and
+       k = 12 leave d² few distinct values, and EXCL_THRESHOLD (0x41) sits one LSB above a value that about 300
+       pixels share. In the second, exclusion at 4.0 with retain_min 1 makes many bins fold with 3 to 6 pixels,
+       whose table weights are odd, and k = 1.
      - settings per line
    * - ``+test=stalls +seed=1`` and ``+seed=2``
      - Random gaps on the pixel link (30%), a sink ready 40% of the time, random bus delays and register reads during
@@ -201,36 +217,62 @@ Results
 -------
 
 All twelve runs pass on the RTL as it stands, from seeds 1 to 5 and, in a build without assertions, from random
-and all-ones starts of every register. The sign-off bench check passes with all twelve, in 11.5 s of processor
-time together (``rtl_simulation_s``). The workload reports ``line_cycles`` 2,048.
-On this RTL the measured latency from the pixel port to COUNT_LINES, COUNT_MARKER and the marker_error flag is
-2 ``clk`` edges. Of the AXI resets, the line used the defaults after resets 1, 2, 6 and 7 and the old settings after
-3, 4 and 5, which includes a line whose first pixel was taken at the very edge at which the settings cleared.
+and all-ones starts of every register. The sign-off bench check passes with all twelve, in 7.6 s of processor
+time together (``rtl_simulation_s``), of which the overflow run takes about a third. The workload reports
+``line_cycles`` 2,048. On this RTL the measured latency from the pixel port to COUNT_LINES, COUNT_MARKER and the
+marker_error flag is 2 ``clk`` edges. Of the AXI resets, the line used the defaults after resets 1, 2, 6 and 7 and
+the old settings after 3, 4 and 5, which includes a line whose first pixel was taken at the very edge at which the
+settings cleared.
 
-The sign-off coverage check gave 99.0% of lines and 91.7% of branches on an earlier RTL. The mutant check, on an
-RTL that was still changing, caught 23 of 30 mutants over all modules and 11 of 20 in control logic, short of the
-bars of 26 and 14:
+The sign-off coverage check reaches 99.6% of lines (1,636 of 1,642) and 97.6% of branches (613 of 628). Apart
+from the synchronizer's test-mode arm (``test_mode`` stays 0), the branches left are saturation and range arms
+that no scene drives: in the factor (mantissas, 22-bit products, Σᵢⱼ′ below its range, the state mean at its
+limits), the multiplier's negative limit, a negative square saturated at the hand-over, a negative residual that
+clips, the reciprocal's upper range, and in the merge stage the third history register (three writes in three
+cycles need one-pixel lines with detections) and the saturated feature sum.
+
+The sign-off mutant check catches 26 of 30 mutants over all modules and 15 of 20 in control logic, against bars
+of 26 and 14. The labeler is still being reworked, so its part of the draw will change. The runs answer the
+survivors of the previous check as follows:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - surviving mutants
-     - what we found
-   * - the equivalence table's merge and allocation comparisons inverted, allocation pending inverted
-     - The labels run merges 50 times, reads a retired label's code through the table 249 times and reuses 29
-       retired labels, and every record stays exact with and without these mutants. The table's updates do not
-       reach the ports, so the labeler's own bench should show whether they are redundant.
-   * - the FORGET copy in the pixel input taken at every pixel
-     - By the settings rule, the units that use k take their own copy at each line start, so a copy taken in
-       mid-line never reaches a fold. Every setting is written in mid-line in the events run.
-   * - one low bit of a factor multiplier, of the fold weight, or of the exclusion carry
-     - About 900 noise records at thresholds that change every line show no change, so the error stays below what
-       reaches a threshold decision or a record.
-   * - a label-state code bit on retirement, a record-merge write select, a write for code 255, a clip flag
-     - no port-level effect found
-   * - counter saturation of a counter other than COUNT_LINES and COUNT_MARKER
-     - not reached (see below)
+   * - mutant that survived before
+     - answer
+   * - bit 2 of the exclusion carry vector stuck at 1 (``ddp_score``)
+     - Caught by the noise run. Its swath with two-bit noise puts about 300 pixels one LSB of d² under
+       EXCL_THRESHOLD, and an error of 4 in R excludes some of them.
+   * - bit 1 of the saturation position in multiplier 0 stuck at 0, and bit 0 of its width register stuck at 0
+     - Caught by the background run. The step of 2,100 LSB gives a coarse mean offset above 2¹⁵ and a spread
+       product above a quarter of its range in the forced fold.
+   * - bit 0 of the fold weight stuck at 0 for counts up to 11
+     - Caught by the noise run. Only 3, 5 and 6 have odd weights in that range, and the swath with retain_min 1
+       folds many such bins.
+   * - COUNT_RECORDS kept counting past 65,535
+     - Caught by the overflow run with 65,920 records.
+   * - ``n != 0`` stuck at 1 in the fold decision for the count with the pixel
+     - Cannot be caught. That count is the count before the pixel plus one, so it lies in 1 to 33. Fully excluded
+       bins with retain_min 0, which use the other count, are in the background run.
+   * - bit 18 of the constant that clears ``term_high`` at a swath's first pixel
+     - Cannot be caught at the ports. The first pixel of a swath is scored with the start-up set, which has no
+       folds, so it is neither excluded nor detected, and the labeler reads d² only for detected pixels. The swaths
+       run now opens a swath on a defect all the same.
+   * - ``clip_delay`` without reset
+     - Cannot be caught at the ports. The stale bits leave the pipeline beside pixels whose valid bits the reset
+       cleared. The core reset in the core_reset run now falls while clipped pixels are in flight.
+   * - the EXCL_THRESHOLD and FORGET copies in ``ddp_pixel_in`` taken in every cycle
+     - Cannot be seen at the ports. S1 takes the copy only while a line's first pixel is in S0, and in that cycle
+       the copy holds the value of the edge at which that pixel left the input register, however often it is
+       taken otherwise. The AXI-reset cases move a settings change across 1 to 17 cycles around line starts. We
+       did not add a sweep of register writes across those cycles.
+   * - labeler mutants (equivalence table, allocation, code 255 write, record merge, retirement state)
+     - Left for the rework. The labels run now allocates every code from 1 to 254 and merges 253 labels into
+       code 128 in one line, then allocates every code again and merges neighbours in pairs.
+
+The answers that say a mutant cannot be caught come from reading the RTL around it, not from a proof. A counted
+entry was checked by raising its count by one, which fails at the record after the window.
 
 To see the checks fail, we built the bench around a shell that changes the real top's ports:
 
@@ -259,9 +301,11 @@ Limits
 - The bench cannot see the line-end hold inside the block. The settings rule for an AXI reset assumes that the
   first pixel of a line leaves the input register one edge after its transfer, which holds at the sustained rate.
 - Record fields come from one model that the labeler's author wrote. A fault shared by the model and the RTL passes.
-- The y_min field wraps at 4,096 lines and COUNT_RECORDS, COUNT_DROPPED, COUNT_EXHAUSTED and COUNT_FORCED stop at
-  65,535. No run reaches either, because each would take from several seconds to over a minute of simulation.
-  COUNT_LINES and COUNT_MARKER saturation is tested.
+- COUNT_DROPPED, COUNT_EXHAUSTED and COUNT_FORCED stop at 65,535, and no run reaches that. COUNT_RECORDS
+  saturation and the y_min wrap at 4,096 lines are tested in the overflow run, and COUNT_LINES and COUNT_MARKER
+  saturation in the events run.
+- In the overflow run, the 65,216 records closed at the ends of lines 8 to 4,083 of the long swath (counted from
+  0) are counted but not compared.
 - Scan shift and test mode are not exercised here. ``scan_en`` and ``test_mode`` stay 0.
 - The AXI-reset cases vary only DETECT_THRESHOLD between the old settings and the defaults, because a change of
   the other settings would alter the background and every later record. Whole-register copies of the other

@@ -40,6 +40,7 @@ module ddp_tb;
   localparam logic [7:0] KIND_OLD = 8'd1;  // the line kept its old settings; paired with the next entry
   localparam logic [7:0] KIND_DEFAULT = 8'd2;  // the line took the defaults after an AXI reset
   localparam logic [7:0] KIND_OPTIONAL = 8'd3;  // may be lost at the next core reset
+  localparam logic [7:0] KIND_COUNT = 8'd4;  // a run of records counted without comparison; the count is in bits 31:0
 
   // Registers
   localparam logic [7:0] IRQ_ENABLE = 8'h14;
@@ -286,6 +287,7 @@ module ddp_tb;
   bit record_taken [RECORD_SLOTS];
   int group_first = 0;  // first entry of the group now being received
   int records_received = 0;
+  int records_counted = 0;  // records taken so far against the KIND_COUNT entry at group_first
 
   function automatic logic [7:0] entry_kind(input int index);
     return expected_memory[index][127:120];
@@ -367,6 +369,15 @@ module ddp_tb;
                              records_received, core_epoch, entry_epoch(group_first), record_text(record)));
       return;
     end
+    if (entry_kind(group_first) == KIND_COUNT) begin
+      records_counted++;
+      if (records_counted == int'(expected_memory[group_first][31:0])) begin
+        record_taken[group_first] = 1'b1;
+        records_counted = 0;
+        advance_groups();
+      end
+      return;
+    end
     last = group_last(group_first);
     for (int index = group_first; index <= last && found < 0; index++) begin
       if (!record_taken[index] && expected_memory[index][63:0] == record) found = index;
@@ -402,7 +413,10 @@ module ddp_tb;
   task automatic check_all_records();
     advance_groups();
     for (int index = 0; index < expected_count; index++) begin
-      if (!record_taken[index]) begin
+      if (!record_taken[index] && entry_kind(index) == KIND_COUNT) begin
+        report_error($sformatf("%0d of %0d counted records arrived", index == group_first ? records_counted : 0,
+                               expected_memory[index][31:0]));
+      end else if (!record_taken[index]) begin
         report_error($sformatf("record never arrived: %s", record_text(expected_memory[index][63:0])));
       end
     end
@@ -438,6 +452,8 @@ module ddp_tb;
   int defect_width [MAX_DEFECTS];
   int defect_pitch [MAX_DEFECTS];
   int defect_repeat [MAX_DEFECTS];
+  int defect_line_pitch [MAX_DEFECTS];
+  int defect_line_repeat [MAX_DEFECTS];
   int defect_amplitude [MAX_DEFECTS][3];
   logic [11:0] line_ch0 [LINE_PIXELS];
   logic [11:0] line_ch1 [LINE_PIXELS];
@@ -458,6 +474,8 @@ module ddp_tb;
       defect_width[index] = 0;
       defect_pitch[index] = 1;
       defect_repeat[index] = 0;
+      defect_line_pitch[index] = 1;
+      defect_line_repeat[index] = 0;
       for (int channel = 0; channel < 3; channel++) defect_amplitude[index][channel] = 0;
     end
   end
@@ -478,7 +496,9 @@ module ddp_tb;
     int active [MAX_DEFECTS];
     int active_count = 0;
     for (int index = 0; index < defect_count; index++) begin
-      if (line >= defect_line[index] && line < defect_line[index] + defect_height[index]) begin
+      int rows = line - defect_line[index];
+      if (rows >= 0 && rows / defect_line_pitch[index] < defect_line_repeat[index]
+          && rows % defect_line_pitch[index] < defect_height[index]) begin
         active[active_count] = index;
         active_count++;
       end
@@ -634,7 +654,9 @@ module ddp_tb;
           defect_width[defect_count] = int'(word(address + 4));
           defect_pitch[defect_count] = int'(word(address + 5));
           defect_repeat[defect_count] = int'(word(address + 6));
-          for (int channel = 0; channel < 3; channel++) defect_amplitude[defect_count][channel] = int'(word(address + 7 + channel));
+          defect_line_pitch[defect_count] = int'(word(address + 7));
+          defect_line_repeat[defect_count] = int'(word(address + 8));
+          for (int channel = 0; channel < 3; channel++) defect_amplitude[defect_count][channel] = int'(word(address + 9 + channel));
           defect_count++;
         end
       end
@@ -1079,7 +1101,7 @@ module ddp_tb;
       OP_HEADER: return 3;
       OP_LEVELS: return 8;
       OP_NOISE: return 7;
-      OP_DEFECT: return 10;
+      OP_DEFECT: return 12;
       OP_LINES: return 3;
       OP_LINE_MARK: return 2;
       OP_LINE_GAP: return 2;

@@ -48,6 +48,7 @@ KIND_REQUIRED = 0
 KIND_OLD = 1
 KIND_DEFAULT = 2
 KIND_OPTIONAL = 3
+KIND_COUNT = 4
 
 FIGURES = {"load_start_ns": 1, "load_end_ns": 2, "idle_start_ns": 3, "idle_end_ns": 4, "line_cycles": 5}
 
@@ -102,20 +103,27 @@ def xorshift(state):
 
 
 class Defect:
-    def __init__(self, line, height, column, width, amplitude, pitch, repeat):
+    def __init__(self, line, height, column, width, amplitude, pitch, repeat, line_pitch, line_repeat):
         self.line = line
         self.height = height
         self.column = column
         self.width = width
         self.pitch = pitch
         self.repeat = repeat
+        self.line_pitch = line_pitch
+        self.line_repeat = line_repeat
         self.amplitude = tuple(amplitude)
 
     def words(self):
-        return [self.line, self.height, self.column, self.width, self.pitch, self.repeat, *self.amplitude]
+        return [self.line, self.height, self.column, self.width, self.pitch, self.repeat, self.line_pitch,
+                self.line_repeat, *self.amplitude]
+
+    def last_line(self):
+        return self.line + self.line_pitch * (self.line_repeat - 1) + self.height
 
     def covers(self, line, column):
-        if not self.line <= line < self.line + self.height:
+        rows = line - self.line
+        if rows < 0 or rows // self.line_pitch >= self.line_repeat or rows % self.line_pitch >= self.height:
             return False
         offset = column - self.column
         return offset >= 0 and offset // self.pitch < self.repeat and offset % self.pitch < self.width
@@ -134,7 +142,7 @@ class Scene:
         self.defects = []
 
     def line(self, line, length):
-        active = [defect for defect in self.defects if defect.line <= line < defect.line + defect.height]
+        active = [defect for defect in self.defects if defect.line <= line < defect.last_line()]
         state = (self.seed ^ (line * 0x9E3779B9)) & 0xFFFFFFFF
         if state == 0:
             state = 1
@@ -194,6 +202,7 @@ class Case:
         self.reset_lines = []
         self.stopped_sinks = []
         self.optional_windows = []
+        self.count_windows = []
         self.same_batches = None
 
     def add(self, opcode, argument=0, words=(), comment=None):
@@ -213,9 +222,10 @@ class Case:
         self.scene.coupling = list(coupling)
         self.add(OP_NOISE, 0, [seed, *mask, coupling[1], coupling[2]])
 
-    def defect(self, line, height, column, width, amplitude, pitch=None, repeat=1):
-        """A rectangle of width columns and height lines, repeated repeat times every pitch columns."""
-        item = Defect(line, height, column, width, amplitude, pitch or width, repeat)
+    def defect(self, line, height, column, width, amplitude, pitch=None, repeat=1, line_pitch=None, line_repeat=1):
+        """A rectangle of width columns and height lines, repeated repeat times every pitch columns and
+        line_repeat times every line_pitch lines."""
+        item = Defect(line, height, column, width, amplitude, pitch or width, repeat, line_pitch or height, line_repeat)
         self.scene.defects.append(item)
         self.add(OP_DEFECT, 0, item.words())
 
@@ -577,6 +587,10 @@ class Case:
         """Records closed at the ends of these lines may still sit in the queue when a core reset comes."""
         self.optional_windows.append((first_line, last_line))
 
+    def count_only(self, first_line, last_line):
+        """Records closed at the ends of these lines are counted by the bench but not compared."""
+        self.count_windows.append((first_line, last_line))
+
     def count(self, name, begin, end):
         return min(0xFFFF, sum(self.events[name][begin:end]))
 
@@ -605,9 +619,19 @@ class Case:
     def expected_entries(self):
         entries = []
         for group, batch in enumerate(self.batches):
+            window = [index for index, (first, last) in enumerate(self.count_windows) if first <= batch["line"] < last]
+            if window:
+                if any(kind != KIND_REQUIRED for kind in batch["kinds"]):
+                    raise AssertionError(f"{self.name}: a counted window holds optional or paired records")
+                if entries and entries[-1][0] == KIND_COUNT and entries[-1][5] == window[0]:
+                    kind, epoch, selector, first_group, count, index = entries[-1]
+                    entries[-1] = (kind, epoch, selector, first_group, count + len(batch["records"]), index)
+                elif batch["records"]:
+                    entries.append((KIND_COUNT, batch["epoch"], 0, group, len(batch["records"]), window[0]))
+                continue
             for record, kind, selector in zip(batch["records"], batch["kinds"], batch["selectors"]):
-                entries.append((kind, batch["epoch"], selector, group, record))
-        return entries
+                entries.append((kind, batch["epoch"], selector, group, record, None))
+        return [entry[:5] for entry in entries]
 
     # output
     def program_words(self, entries):
@@ -719,6 +743,13 @@ def swaths():
     case.defect(16, 1, 200, 30, (250, 100, 0))
     case.defect(18, 2, 1600, 3, STRONG)
     case.drive(6, eos_last=True)
+    # The first pixel of this swath is a defect, so the start-up mean lies 1,500 LSB from the background and
+    # the first two bins are scored and summed far off centre.
+    line = case.scene_line
+    case.levels(BACKGROUND_A)
+    case.defect(line, 1, 0, 1, (1500, 0, 600))
+    case.defect(line + 3, 2, 600, 5, STRONG, pitch=300, repeat=4)
+    case.drive(6, eos_last=True)
     finish(case)
     return case
 
@@ -761,6 +792,8 @@ def core_reset():
     case.defect(1, 2, 200, 3, STRONG, pitch=300, repeat=6)
     case.defect(2, 1, 100, 5, STRONG, pitch=500, repeat=4)
     case.defect(3, 2, 900, 4, MEDIUM)
+    # channel 2 clips around the column at which the reset falls
+    case.defect(5, 1, 585, 30, (0, 0, 2600))
     case.drive(2)
     stop = case.line_mark(1500)
     case.drive(3)
@@ -972,11 +1005,25 @@ def labels():
     case.defect(21, 1, 1100, 3, STRONG, pitch=40, repeat=10)
     case.drive(59, eos_last=True)
     finish(case)
+
+    # Codes 1 to 127 go to the right half and 128 to 254 to the left half one line later. A bar then meets all
+    # of them from the left, so code 128 takes in the other 253, the most merges a line can hold.
+    case.write(MIN_AREA, 1)
+    case.clear_defects()
+    line = case.scene_line
+    case.defect(line + 2, 2, 1030, 2, STRONG, pitch=8, repeat=127)
+    case.defect(line + 3, 1, 14, 2, STRONG, pitch=8, repeat=127)
+    case.defect(line + 4, 1, 10, 2030, MEDIUM)
+    # every code again, then merged in pairs of neighbours
+    case.defect(line + 7, 2, 14, 2, STRONG, pitch=8, repeat=254)
+    case.defect(line + 9, 1, 14, 10, STRONG, pitch=16, repeat=127)
+    case.drive(12, eos_last=True)
+    finish(case)
     return case
 
 
 def overflow():
-    case = Case("overflow", 200, "record queue overflow with the sink stopped, then recovery")
+    case = Case("overflow", 700, "record queue overflow with the sink stopped, then recovery")
     case.write(IRQ_ENABLE, 0x02)
     standard_scene(case, 0x5EED0008)
     for row in range(5):
@@ -995,6 +1042,23 @@ def overflow():
     case.read(IRQ_STATUS, 0x2, 0x2)
     case.check_irq(1)
     case.sink(100)
+    finish(case)
+
+    # 65,920 records for the saturation of COUNT_RECORDS, over 4,125 lines so that y_min wraps. Lines of 64
+    # pixels alternate between a defect at every even column and none, so each pair of lines closes 32 defects,
+    # one record in about 4.2 cycles against the queue's 2.5. The bench counts most of them without comparing.
+    pairs = 2060
+    case.clear_counters()
+    case.clear_defects()
+    case.drive(4)
+    first = len(case.lines)
+    case.defect(case.scene_line, 1, 0, 1, STRONG, pitch=2, repeat=32, line_pitch=2, line_repeat=pairs)
+    case.drive(4000, length=64)
+    case.settle()
+    case.check_counters()
+    case.drive(2 * pairs - 4000, length=64)
+    case.drive(1, eos_last=True)
+    case.count_only(first + 4, first + 2 * pairs - 40)
     finish(case)
     return case
 
@@ -1020,6 +1084,29 @@ def background_cases():
     case.levels(BACKGROUND_A)
     case.defect(case.scene_line + 3, 3, 700, 200, MEDIUM)
     case.drive(7, eos_last=True)
+    finish(case)
+
+    # A step of 2,100 LSB on channel 0 over wide noise. The forced fold after it takes a coarse mean offset that
+    # needs all 17 bits and a spread product within a factor of four of its saturation.
+    case.write(FORCE_FOLD, DEFAULTS[FORCE_FOLD])
+    case.clear_defects()
+    case.noise(0x5EED0010, (1023, 255, 255), (0, 1, 1))
+    case.drive(2)
+    case.levels((BACKGROUND_A[0] + 2100, BACKGROUND_A[1], BACKGROUND_A[2]))
+    case.defect(case.scene_line + 2, 2, 300, 6, (0, 900, 0), pitch=200, repeat=8)
+    case.drive(4, eos_last=True)
+    finish(case)
+
+    # FORGET 0 acts as 12. With forced folds off, a step that no fold follows leaves the run of unfolded bins
+    # at its limit of 255 for the last of five lines.
+    case.write(FORGET, 0)
+    case.write(FORCE_FOLD, (16 << 16) | 0)
+    case.clear_defects()
+    case.levels(BACKGROUND_A)
+    case.noise(0x5EED0014, NOISE_MASKS, NOISE_COUPLING)
+    case.drive(2)
+    case.levels((BACKGROUND_A[0] + 300, BACKGROUND_A[1], BACKGROUND_A[2]))
+    case.drive(5, eos_last=True)
     finish(case)
     return case
 
@@ -1078,6 +1165,30 @@ def noise():
             case.write(FORGET, choices.randrange(3, 9))
             case.write(FORCE_FOLD, (choices.randrange(4, 17) << 16) | choices.randrange(2, 9))
             case.write(MIN_AREA, choices.randrange(1, 3))
+
+    # Noise of two bits on two channels and k = 12 give d2 few distinct values. About 300 pixels have
+    # d2 = 0x40, just under EXCL_THRESHOLD, so that an error of a few units in the sum R flips their exclusion.
+    case.wait_driver()
+    case.write(EXCL_THRESHOLD, 0x000041)
+    case.write(DETECT_THRESHOLD, 0x000051)
+    case.write(FORGET, 12)
+    case.write(FORCE_FOLD, DEFAULTS[FORCE_FOLD])
+    case.write(MIN_AREA, 1)
+    case.set_scene_line(0)
+    case.levels(BACKGROUND_A)
+    case.noise(0x5EED0011, (3, 3, 0))
+    case.drive(6, eos_last=True)
+
+    # With exclusion at 4.0 and retain_min 1, many bins fold with 3 to 6 pixels, whose table weights are odd.
+    # k = 1 carries each fold's rounding straight into the next set.
+    case.wait_driver()
+    case.write(EXCL_THRESHOLD, 0x000040)
+    case.write(DETECT_THRESHOLD, 0x000100)
+    case.write(FORGET, 1)
+    case.write(FORCE_FOLD, (1 << 16) | 8)
+    case.set_scene_line(0)
+    case.noise(0x5EED0013, NOISE_MASKS, NOISE_COUPLING)
+    case.drive(6, eos_last=True)
     case.stalls(0)
     case.sink(100)
     finish(case)
