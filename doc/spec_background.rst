@@ -155,8 +155,8 @@ the detection stream follows the pixel stream with a fixed latency of seven cycl
      - six terms pᵢⱼsᵢⱼ in two-stage multipliers, truncated by 6 bits
      - pᵢⱼ
    * - S5
-     - carry-save sum of the nine terms with −T·2^(E−10) for each threshold, decisions from the carries, sums of the
-       moments accumulator with both next states ready
+     - carry-save sum of the nine terms with −T·2^(E−10) for each threshold, decisions from the carries, pixel count
+       of the moments accumulator with both next states ready
      - E, folds, thresholds
    * - S6
      - R >> (E − 10) with saturation, output registers ``sc_*``
@@ -204,10 +204,18 @@ Moment accumulator
 ~~~~~~~~~~~~~~~~~~
 
 The accumulator reuses e′ from S0 and sᵢⱼ from S2 through a delay line to S5, so it needs no multiplier. Its sums are
-centred on the mean of the set that scored the bin and are in that set's units. In S5 it has both next states (with
-and without the pixel) ready, and the exclusion carry selects one. A closed bin stays in the accumulator for one
-cycle, and the next pixel starts from zero. In that cycle the factor takes S, Q (saturated to 24 bits on the way), n,
-the set's scales aᵢ, k, the fold or skip decision and the swath parity.
+centred on the mean of the set that scored the bin and are in that set's units.
+
+The exclusion decision is ready late in S5, so we keep it away from the wide sums. The accumulator holds every
+retained pixel of the bin except the latest. The latest pixel's e′ and sᵢⱼ wait one cycle in pending registers
+together with a registered retain flag, and they are added to the sums in the next cycle, whether or not a pixel
+arrives then. The decision therefore drives only the retain flag, the pixel count and the fold and run decisions.
+For the count and those decisions both next states (with and without the pixel) are ready in S5, and the exclusion
+carry selects one.
+
+A closed bin stays in the accumulator for one cycle, and the next pixel starts from zero. In that cycle the factor
+takes S and Q, each formed as the sums plus the pending terms (Q saturated to 24 bits on the way), n, the set's
+scales aᵢ, k, the fold or skip decision and the swath parity.
 
 Fold
 ~~~~
@@ -293,10 +301,12 @@ Factor schedule
 
 The factor has ``MULT_COUNT`` = 2 shared multipliers (``ddp_mult``, 24 × 22 bits, two stages), one reciprocal unit
 (``ddp_recip``, four stages, pipelined), two fold adders, two scale shifters, two general adders, a mean adder and the
-state and set registers. The multiplier's second stage adds the two partial products, applies the operation's shift
-and saturates to the width of the destination, so the factor stores products without further logic. The step is held
-one-hot, every operand comes straight from a register, and the shift and saturation width of each product are
-registered one step ahead. A product issued in step s can be used in step s + 2, and a reciprocal issued in step s in
+state and set registers. The multiplier's first stage encodes b in radix-4 Booth digits and reduces the eleven
+partial products to a sum word and a carry word of 46 bits in five levels of 3:2 compressors. Its second stage adds
+the two words, applies the operation's shift and saturates to the width of the destination, so the factor stores
+products without further logic. The step is held one-hot, and every operand comes straight from a register through
+an AND-OR multiplexer. The multiplexer's source selects, like the shift and saturation width of each product, are
+decoded from the next step and registered one step ahead, so the step bits are not on the operand paths. A product issued in step s can be used in step s + 2, and a reciprocal issued in step s in
 step s + 4. An adder result can be used in the next step.
 
 The multiplier also applies the forgetting shifts of the fold. The products qᵢⱼ and mfᵢ are shifted k places further
@@ -494,7 +504,8 @@ Unit boundaries
 ~~~~~~~~~~~~~~~
 
 The three units exchange the following groups of signals. All are registered at their source except
-``mo_excluded``, which is the S5 decision itself, and ``bin_squares``, which is the accumulator saturated to 24 bits.
+``mo_excluded``, which is the S5 decision itself, and ``bin_sums`` and ``bin_squares``, which are the accumulator plus
+the pending terms of the last pixel (``bin_squares`` saturated to 24 bits).
 
 .. list-table::
    :header-rows: 1
@@ -539,12 +550,12 @@ swath start until its shadow set is written. Each unit keeps its state unchanged
 Size and timing
 ~~~~~~~~~~~~~~~
 
-We synthesise each loop unit alone as the flow does (Yosys with ``read_slang``, ``SYNTH_ARGS = -noabc``, an empty
-adder map and ABC's area script on the ss, 100 C, 1.60 V library of sky130_fd_sc_hd). The netlist is timed in
-OpenSTA at the same corner with a 12.5 ns clock, 0.375 ns of setup uncertainty and a 5% late derate. ABC's buffers
-are removed as at the floorplan, and ``repair_design`` buffers the netlist on a rough global placement. The delays
-count pin loads but no wires. We budget 10.0 ns for a register-to-register path, which leaves room for placement
-wires and the scan multiplexers.
+We synthesise each loop unit alone as the flow does (Yosys with ``read_slang``, ``SYNTH_ARGS = -noabc``,
+``SYNTH_OPERATIONS_ARGS = -booth`` with no extra adder map, an empty ``ADDER_MAP_FILE`` and ABC's area script on the
+ss, 100 C, 1.60 V library of sky130_fd_sc_hd). The netlist is timed in OpenSTA at the same corner with a 12.5 ns
+clock, 0.375 ns of setup uncertainty and a 5% late derate. ABC's buffers are removed as at the floorplan, and
+``repair_design`` buffers the netlist on a rough global placement. The delays count pin loads but no wires. We budget
+10.0 ns for a register-to-register path, which leaves room for placement wires and the scan multiplexers.
 
 .. list-table::
    :header-rows: 1
@@ -555,37 +566,38 @@ wires and the scan multiplexers.
      - worst path
      - from, to
    * - ``ddp_score``
-     - 43,589
-     - 2,210
-     - 7.1 ns
-     - S1 product (``e1`` to ``square_high``)
+     - 34,044
+     - 2,234
+     - 9.0 ns
+     - S1 product (``e1`` to ``square_low``)
    * - ``ddp_moments``
-     - 5,903
-     - 270
-     - 5.6 ns
-     - accumulator
+     - 3,763
+     - 460
+     - 5.8 ns
+     - pending terms to sums (``pending_retain`` to ``squares``)
    * - ``ddp_factor`` (with two ``ddp_mult`` and ``ddp_recip``)
-     - 41,396
-     - 2,254
-     - 10.9 ns
-     - step to multiplier operands (``phase`` to ``u_mult0.low_product``)
+     - 29,924
+     - 2,336
+     - 9.8 ns
+     - fold adder (``phase`` to ``cov``)
    * - ``ddp_mult``, one instance
-     - 8,918
-     - 194
-     - 7.2 ns
+     - 4,625
+     - 210
+     - 6.0 ns
      - second stage
    * - ``ddp_recip``
-     - 5,233
+     - 4,487
      - 137
-     - 6.5 ns
-     - seed look-up (``pivot`` to ``y0``)
+     - 7.3 ns
+     - Newton step partial products (``y0_square`` to ``high_product``)
 
-With the three units joined, the S5 decision reaches the accumulator in 9.8 ns (``operand`` in ``ddp_score`` to
-``sums`` in ``ddp_moments``), and the worst path is again a multiplier operand of the factor, at 11.2 ns. Both
-multiplier operand paths are over budget by up to 1.2 ns. On these paths ``repair_design`` strings chains of
-buffers on the step bits and the operand nets of the rough placement, and no timing repair was run.
+In ``ddp_factor`` the multiplier operand paths (operand select to ``product_sum`` and ``product_carry``) take up to
+9.5 ns. With the three units joined, the worst path is a multiplier operand path at 9.7 ns, and the S5 decision
+reaches the accumulator's registers in 8.1 ns (``ddp_score`` to ``run`` in ``ddp_moments``). No path is over
+budget, but the margin of the fold adders and the operand paths is 0.2 to 0.5 ns. On these paths
+``repair_design`` strings chains of buffers along the nets of high fanout (the saturation decision of a fold adder,
+the operand bits and the Booth digit selects), and no timing repair was run.
 
-The multipliers are plain array multipliers in this flow, so the block is larger than planned (16,000 to 20,000 cells
-for the scoring pipeline, 3,000 for the accumulator and 6,000 to 9,000 for the factor). The factor's two
-multipliers and reciprocal unit take 23,000 cells. With Booth multipliers (``synth -flatten -booth`` and a plain
-``abc``) the same RTL gives 18,332 cells for ``ddp_score``, 2,551 for ``ddp_moments`` and 19,587 for ``ddp_factor``.
+All three units are still larger than planned (16,000 to 20,000 cells for the scoring pipeline,
+3,000 for the accumulator and 6,000 to 9,000 for the factor). The factor's two multipliers and reciprocal unit take
+13,600 cells of its 29,924.

@@ -223,59 +223,145 @@ module ddp_factor #(
   assign spread_width_next = 6'd32 - 6'(k_next);
   assign fine_width_next = 6'd26 - 6'(k_next);
 
-  // MULTIPLIER OPERANDS
-  // Plain AND-OR selects on the one-hot step, so that no operand waits for a decode of the whole step.
+  // OPERAND SELECTS
+  // Every operand source has its own select flop, decoded from the next step, so the multiplexers in
+  // front of the multipliers are one AND-OR level on flops and the step bits stay off these paths.
+  // Each operand masks its selects with a different step that issues no product. This changes nothing,
+  // because the step is one-hot, but it keeps Yosys from merging the select flops with the step flops
+  // and with each other, which would hand the whole load of a step bit back to the operand paths.
+  logic [15:0] m0_a_select;
+  logic [10:0] m0_b_select;
+  logic [13:0] m1_a_select;
+  logic [8:0]  m1_b_select;
+  logic [15:0] m0_a_select_next;
+  logic [10:0] m0_b_select_next;
+  logic [13:0] m1_a_select_next;
+  logic [8:0]  m1_b_select_next;
+
   always_comb begin
-    m0_a = {24{(phase[0] || phase[8])}} & 24'(sums[0])
-         | {24{phase[1]}} & squares[0]
-         | {24{(phase[2] || phase[6])}} & 24'($signed(m0_p[16:0]))
-         | {24{phase[3]}} & 24'(mean_coarse[1])
-         | {24{(phase[4] || phase[10])}} & 24'(sums[2])
-         | {24{phase[5]}} & squares[3]
-         | {24{phase[7]}} & 24'(c[1])
-         | {24{phase[9]}} & 24'(m0_p[23:0])
-         | {24{(phase[11] || phase[12])}} & 24'(c[3])
-         | {24{phase[14]}} & 24'(t)
-         | {24{phase[16]}} & 24'(m0_p[22:0])
-         | {24{(phase[17] || phase[18])}} & 24'(l10)
-         | {24{(phase[19] || phase[23])}} & $signed(m0_p[23:0])
-         | {24{phase[21]}} & 24'(g20)
-         | {24{phase[24]}} & gl
-         | {24{phase[25]}} & 24'(l21);
-    m0_b = {22{(phase[0] || phase[1] || phase[4] || phase[5] || phase[8] || phase[10])}} & 22'(weight)
-         | {22{(phase[2] || phase[6])}} & 22'($signed(m0_p[16:0]))
-         | {22{phase[3]}} & 22'(mean_coarse[0])
-         | {22{phase[7]}} & 22'(c[1])
-         | {22{(phase[9] || phase[16] || phase[23])}} & unsigned_b(recip_r)
-         | {22{(phase[11] || phase[12] || phase[18])}} & $signed(m1_p[21:0])
-         | {22{phase[14]}} & 22'(t)
-         | {22{phase[17]}} & unsigned_b(r1)
-         | {22{phase[19]}} & l10
-         | {22{phase[21]}} & g20
-         | {22{(phase[24] || phase[25])}} & unsigned_b(r2);
-    m1_a = {24{(phase[0] || phase[8])}} & 24'(sums[1])
-         | {24{phase[1]}} & squares[2]
-         | {24{phase[2]}} & 24'($signed(m1_p[16:0]))
-         | {24{phase[3]}} & squares[1]
-         | {24{phase[4]}} & squares[5]
-         | {24{phase[5]}} & squares[4]
-         | {24{phase[6]}} & 24'($signed(m0_p[16:0]))
-         | {24{phase[7]}} & 24'(mean_coarse[2])
-         | {24{phase[9]}} & 24'(c[1])
-         | {24{phase[10]}} & 24'(c[3])
-         | {24{phase[16]}} & 24'(t)
-         | {24{phase[18]}} & 24'($signed(m1_p[21:0]))
-         | {24{(phase[21] || phase[24])}} & 24'(g20)
-         | {24{phase[23]}} & ll;
-    m1_b = {22{(phase[0] || phase[1] || phase[3] || phase[4] || phase[5] || phase[8])}} & 22'(weight)
-         | {22{phase[2]}} & 22'($signed(m1_p[16:0]))
-         | {22{phase[6]}} & 22'(mean_coarse[0])
-         | {22{phase[7]}} & 22'(mean_coarse[1])
-         | {22{(phase[9] || phase[16] || phase[23])}} & unsigned_b(recip_r)
-         | {22{phase[10]}} & unsigned_b(r0)
-         | {22{phase[18]}} & $signed(m1_p[21:0])
-         | {22{phase[21]}} & l21
-         | {22{phase[24]}} & unsigned_b(r2);
+    m0_a_select_next[0] = phase_next[0] || phase_next[8];
+    m0_a_select_next[1] = phase_next[1];
+    m0_a_select_next[2] = phase_next[2] || phase_next[6];
+    m0_a_select_next[3] = phase_next[3];
+    m0_a_select_next[4] = phase_next[4] || phase_next[10];
+    m0_a_select_next[5] = phase_next[5];
+    m0_a_select_next[6] = phase_next[7];
+    m0_a_select_next[7] = phase_next[9];
+    m0_a_select_next[8] = phase_next[11] || phase_next[12];
+    m0_a_select_next[9] = phase_next[14];
+    m0_a_select_next[10] = phase_next[16];
+    m0_a_select_next[11] = phase_next[17] || phase_next[18];
+    m0_a_select_next[12] = phase_next[19] || phase_next[23];
+    m0_a_select_next[13] = phase_next[21];
+    m0_a_select_next[14] = phase_next[24];
+    m0_a_select_next[15] = phase_next[25];
+
+    m0_b_select_next[0] = phase_next[0] || phase_next[1] || phase_next[4] || phase_next[5] || phase_next[8]
+                       || phase_next[10];
+    m0_b_select_next[1] = phase_next[2] || phase_next[6];
+    m0_b_select_next[2] = phase_next[3];
+    m0_b_select_next[3] = phase_next[7];
+    m0_b_select_next[4] = phase_next[9] || phase_next[16] || phase_next[23];
+    m0_b_select_next[5] = phase_next[11] || phase_next[12] || phase_next[18];
+    m0_b_select_next[6] = phase_next[14];
+    m0_b_select_next[7] = phase_next[17];
+    m0_b_select_next[8] = phase_next[19];
+    m0_b_select_next[9] = phase_next[21];
+    m0_b_select_next[10] = phase_next[24] || phase_next[25];
+
+    m1_a_select_next[0] = phase_next[0] || phase_next[8];
+    m1_a_select_next[1] = phase_next[1];
+    m1_a_select_next[2] = phase_next[2];
+    m1_a_select_next[3] = phase_next[3];
+    m1_a_select_next[4] = phase_next[4];
+    m1_a_select_next[5] = phase_next[5];
+    m1_a_select_next[6] = phase_next[6];
+    m1_a_select_next[7] = phase_next[7];
+    m1_a_select_next[8] = phase_next[9];
+    m1_a_select_next[9] = phase_next[10];
+    m1_a_select_next[10] = phase_next[16];
+    m1_a_select_next[11] = phase_next[18];
+    m1_a_select_next[12] = phase_next[21] || phase_next[24];
+    m1_a_select_next[13] = phase_next[23];
+
+    m1_b_select_next[0] = phase_next[0] || phase_next[1] || phase_next[3] || phase_next[4] || phase_next[5]
+                       || phase_next[8];
+    m1_b_select_next[1] = phase_next[2];
+    m1_b_select_next[2] = phase_next[6];
+    m1_b_select_next[3] = phase_next[7];
+    m1_b_select_next[4] = phase_next[9] || phase_next[16] || phase_next[23];
+    m1_b_select_next[5] = phase_next[10];
+    m1_b_select_next[6] = phase_next[18];
+    m1_b_select_next[7] = phase_next[21];
+    m1_b_select_next[8] = phase_next[24];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m0_a_select <= '0;
+      m0_b_select <= '0;
+      m1_a_select <= '0;
+      m1_b_select <= '0;
+    end else begin
+      m0_a_select <= m0_a_select_next & ~{16{phase_next[27]}};
+      m0_b_select <= m0_b_select_next & ~{11{phase_next[26]}};
+      m1_a_select <= m1_a_select_next & ~{14{phase_next[22]}};
+      m1_b_select <= m1_b_select_next & ~{9{phase_next[20]}};
+    end
+  end
+
+  // MULTIPLIER OPERANDS
+  always_comb begin
+    m0_a = {24{m0_a_select[0]}} & 24'(sums[0])
+         | {24{m0_a_select[1]}} & squares[0]
+         | {24{m0_a_select[2]}} & 24'($signed(m0_p[16:0]))
+         | {24{m0_a_select[3]}} & 24'(mean_coarse[1])
+         | {24{m0_a_select[4]}} & 24'(sums[2])
+         | {24{m0_a_select[5]}} & squares[3]
+         | {24{m0_a_select[6]}} & 24'(c[1])
+         | {24{m0_a_select[7]}} & 24'(m0_p[23:0])
+         | {24{m0_a_select[8]}} & 24'(c[3])
+         | {24{m0_a_select[9]}} & 24'(t)
+         | {24{m0_a_select[10]}} & 24'(m0_p[22:0])
+         | {24{m0_a_select[11]}} & 24'(l10)
+         | {24{m0_a_select[12]}} & $signed(m0_p[23:0])
+         | {24{m0_a_select[13]}} & 24'(g20)
+         | {24{m0_a_select[14]}} & gl
+         | {24{m0_a_select[15]}} & 24'(l21);
+    m0_b = {22{m0_b_select[0]}} & 22'(weight)
+         | {22{m0_b_select[1]}} & 22'($signed(m0_p[16:0]))
+         | {22{m0_b_select[2]}} & 22'(mean_coarse[0])
+         | {22{m0_b_select[3]}} & 22'(c[1])
+         | {22{m0_b_select[4]}} & unsigned_b(recip_r)
+         | {22{m0_b_select[5]}} & $signed(m1_p[21:0])
+         | {22{m0_b_select[6]}} & 22'(t)
+         | {22{m0_b_select[7]}} & unsigned_b(r1)
+         | {22{m0_b_select[8]}} & l10
+         | {22{m0_b_select[9]}} & g20
+         | {22{m0_b_select[10]}} & unsigned_b(r2);
+    m1_a = {24{m1_a_select[0]}} & 24'(sums[1])
+         | {24{m1_a_select[1]}} & squares[2]
+         | {24{m1_a_select[2]}} & 24'($signed(m1_p[16:0]))
+         | {24{m1_a_select[3]}} & squares[1]
+         | {24{m1_a_select[4]}} & squares[5]
+         | {24{m1_a_select[5]}} & squares[4]
+         | {24{m1_a_select[6]}} & 24'($signed(m0_p[16:0]))
+         | {24{m1_a_select[7]}} & 24'(mean_coarse[2])
+         | {24{m1_a_select[8]}} & 24'(c[1])
+         | {24{m1_a_select[9]}} & 24'(c[3])
+         | {24{m1_a_select[10]}} & 24'(t)
+         | {24{m1_a_select[11]}} & 24'($signed(m1_p[21:0]))
+         | {24{m1_a_select[12]}} & 24'(g20)
+         | {24{m1_a_select[13]}} & ll;
+    m1_b = {22{m1_b_select[0]}} & 22'(weight)
+         | {22{m1_b_select[1]}} & 22'($signed(m1_p[16:0]))
+         | {22{m1_b_select[2]}} & 22'(mean_coarse[0])
+         | {22{m1_b_select[3]}} & 22'(mean_coarse[1])
+         | {22{m1_b_select[4]}} & unsigned_b(recip_r)
+         | {22{m1_b_select[5]}} & unsigned_b(r0)
+         | {22{m1_b_select[6]}} & $signed(m1_p[21:0])
+         | {22{m1_b_select[7]}} & l21
+         | {22{m1_b_select[8]}} & unsigned_b(r2);
   end
 
   // MULTIPLIER CONTROLS

@@ -33,38 +33,40 @@ module ddp_moments (
 
   // ACCUMULATOR STATE
   // A closed bin stays in the accumulator for one cycle, where the factor takes it, and the next pixel
-  // starts from zero.
+  // starts from zero. The sums hold the bin's retained pixels except the latest, whose terms wait one
+  // cycle in the pending registers. The exclusion decision arrives late in S5, so it drives the single
+  // flop pending_retain instead of every accumulator bit.
   logic signed [17:0] sums [3];
   logic signed [29:0] squares [6];
+  logic [38:0]        pending_e;
+  logic [149:0]       pending_s;
+  logic               pending_retain;
   logic [5:0]         count;
   logic               restart;
   logic [7:0]         run;
   logic               forced;
 
-  // BOTH NEXT STATES
-  // The exclusion decision arrives late in S5, so the sums with and without the pixel are formed first.
-  logic signed [17:0] base_sums [3];
-  logic signed [29:0] base_squares [6];
+  // BIN TOTALS
+  logic signed [17:0] total_sums [3];
+  logic signed [29:0] total_squares [6];
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      total_sums[i] = sums[i] + (pending_retain ? 18'($signed(pending_e[13 * i +: 13])) : 18'sd0);
+    end
+    for (int pair = 0; pair < 6; pair++) begin
+      total_squares[pair] = squares[pair] + (pending_retain ? 30'($signed(pending_s[25 * pair +: 25])) : 30'sd0);
+    end
+  end
+
+  // COUNT FOR BOTH CASES
   logic [5:0]         base_count;
-  logic signed [17:0] with_sums [3];
-  logic signed [29:0] with_squares [6];
   logic [5:0]         with_count;
   logic               forced_now;
   logic               retain;
 
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      base_sums[i] = (mo_sos || restart) ? 18'sd0 : sums[i];
-      with_sums[i] = base_sums[i] + 18'($signed(mo_e[13 * i +: 13]));
-    end
-    for (int pair = 0; pair < 6; pair++) begin
-      base_squares[pair] = (mo_sos || restart) ? 30'sd0 : squares[pair];
-      with_squares[pair] = base_squares[pair] + 30'($signed(mo_s[25 * pair +: 25]));
-    end
-    base_count = (mo_sos || restart) ? 6'd0 : count;
-    with_count = base_count + 6'd1;
-  end
-
+  assign base_count = (mo_sos || restart) ? 6'd0 : count;
+  assign with_count = base_count + 6'd1;
   assign forced_now = !mo_sos && forced;
   assign retain = !mo_excluded || forced_now;
 
@@ -106,14 +108,15 @@ module ddp_moments (
   // ACCUMULATE AND HAND OVER
   always_comb begin
     for (int i = 0; i < 3; i++) begin
-      bin_sums[18 * i +: 18] = sums[i];
+      bin_sums[18 * i +: 18] = total_sums[i];
     end
     for (int pair = 0; pair < 6; pair++) begin
-      bin_squares[24 * pair +: 24] = sat24(squares[pair]);
+      bin_squares[24 * pair +: 24] = sat24(total_squares[pair]);
     end
     bin_count = count;
   end
 
+  // The pending terms are folded in on every cycle, so they need no hold when no pixel arrives.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 3; i++) begin
@@ -122,6 +125,24 @@ module ddp_moments (
       for (int pair = 0; pair < 6; pair++) begin
         squares[pair] <= '0;
       end
+      pending_e <= '0;
+      pending_s <= '0;
+      pending_retain <= 1'b0;
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        sums[i] <= (mo_valid && (mo_sos || restart)) ? 18'sd0 : total_sums[i];
+      end
+      for (int pair = 0; pair < 6; pair++) begin
+        squares[pair] <= (mo_valid && (mo_sos || restart)) ? 30'sd0 : total_squares[pair];
+      end
+      pending_e <= mo_e;
+      pending_s <= mo_s;
+      pending_retain <= mo_valid && retain;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       count <= '0;
       restart <= 1'b1;
       run <= '0;
@@ -136,12 +157,6 @@ module ddp_moments (
       bin_valid <= 1'b0;
       ev_forced_fold <= 1'b0;
       if (mo_valid) begin
-        for (int i = 0; i < 3; i++) begin
-          sums[i] <= retain ? with_sums[i] : base_sums[i];
-        end
-        for (int pair = 0; pair < 6; pair++) begin
-          squares[pair] <= retain ? with_squares[pair] : base_squares[pair];
-        end
         count <= retain ? with_count : base_count;
         restart <= mo_bin_end || mo_line_end;
 
