@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/sky130hd/ddp/base/1_synth.v"
+synth = "build/flow/results/sky130hd/ddp/base/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/ddp/base/6_final.odb"
 gds = "build/flow/results/sky130hd/ddp/base/6_final.gds"
 
