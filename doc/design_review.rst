@@ -25,71 +25,71 @@ First review
      - d2 and d3 formed from the squares and t while the reciprocals run, alpha/n from a table indexed by n, so the
        chain is fold, r1, d2, r2, d3, r3 and the last P products. The schedule and its slack are in the
        specification.
-     - RTL assertion at every bin boundary that the set in force includes the bin two earlier, on the sustained
-       workload (TBD)
+     - assertion in ``ddp_score`` on every pixel that bin j is scored with the set of bin j-2, held in every bench run,
+       the sustained one (``workload``) included
    * - R2
      - Full 30 um halos counted inside the core although the south row sits flush with the core edge gave 39%
        utilization instead of 42%, and a strip that reached only 43.6%.
      - high
      - Halos clipped to the core, one script for the plan, CI and both outlines, strip depth
        A(1/0.42 - 1/0.48)/W taken from band B.
-     - CI floorplan check, seen to fail once on a wrong die (TBD)
+     - CI floorplan check (``scripts/check_floorplan.tcl``), seen to fail once on a wrong die
    * - R3
      - With first-pixel markers only, a defect on the last line of the last swath stays live through the stage
        turnaround, and a core reset in between loses it.
      - high
      - Markers on the last pixel of a line and of a swath; every live component closes at ``pix_eos``; a flag says
        when a swath's records are all queued.
-     - bench run (TBD)
+     - bench run ``swaths``
    * - R4
      - From zero statistics the mean reaches 2% of the background after two folds, every later bin is excluded and
        the swath becomes one detection; a core reset restarts detection with a zero mean.
      - high
      - First fold after a swath start or core reset loads the bin's own statistics; detection and exclusion off until
        two folds; a forced fold after a run of excluded bins, counted.
-     - bench runs (TBD)
+     - bench runs ``swaths``, ``core_reset`` and ``background``
    * - R5
      - The SRAM address and mask pins carry a 0.04 ns transition limit that no sky130 cell meets (a buf_16 reaches
        0.039 ns only at 2.3 fF against 6.9 fF of pin load).
      - high
      - None in the design: a strong buffer at the halo edge for each pin, the reached limit in the SDC, and the pins
        listed as macro pins with that reason.
-     - electrical check of a full sign-off run (TBD)
+     - electrical check of a full sign-off run (open: not run yet)
    * - R6
      - A one-cycle ``clk`` event at the edge that coincides with an ``aclk`` edge is missed by an ``aclk`` counter,
        and an ``aclk`` write strobe acts at two ``clk`` edges.
      - medium
      - Counters and sticky flags in the ``clk`` domain, bus commands taken once in ``clk``, ``irq`` a level.
-     - bench run (TBD)
+     - bench run ``events``
    * - R7
      - An asynchronous core reset during traffic clears the record output flops at different times, and an
        asynchronous AXI reset lands on the core's settings copy.
      - medium
      - Port and settings flops cleared synchronously; reset assertion synchronized as well as release.
-     - bench run with each reset alone in mid-traffic (TBD)
+     - bench runs ``core_reset`` and ``axi_reset``
    * - R8
      - Eight-bit codes give 255 labels beside background, leaving no code for an unlabelled pixel, and a component
        without a label loses its area silently when it joins a labelled one.
      - medium
      - Code 0 background, code 255 unlabelled, 254 labels, an incomplete bit in the record, exhaustion counted.
-     - bench run (TBD)
+     - bench run ``labels``
    * - R9
      - With back-to-back swaths the last fold of a swath lands after the next swath has started.
      - medium
      - Sums carry their swath; a fold of the previous swath is discarded.
-     - bench run (TBD)
+     - bench run ``swaths``
    * - R10
      - With the feature row mirrored, write ports face band A while the merge logic sat in band B, so every write
        detoured about 1.2 mm.
      - medium
      - Each merge stage and its write registers along the memory's port-0 edge; only registered read data crosses.
-     - placed timing of the read-merge-write paths (TBD)
+     - placed timing of the read-merge-write paths (open: see runs/)
    * - R11
      - S5 needed 10.9 ns (sum, add, compare, accumulator select) against about 10.4 ns at ss.
      - medium
      - d² - T formed for both thresholds inside the carry-save tree, decisions from carry-outs, accumulator next
        states precomputed.
-     - trial synthesis and placed timing (TBD)
+     - unit timing after synthesis (S5 decision to the moments at 8.1 ns) and placed timing (open: see runs/)
 
 Second review
 -------------
@@ -110,24 +110,25 @@ Second review
      - high
      - A bin with fewer retained pixels than a register value is not folded and counts toward the run, so the forced
        fold follows.
-     - bench run (TBD)
+     - bench run ``background`` (a step that 30 of 32 pixels follow)
    * - S2
      - Which coefficient set scores a bin depended on gaps in the pixel stream, so identical wafer data gave
        different defects, and detection started at a different bin after a gap.
      - medium
      - Bin j is always scored with the set that ends with bin j-2, copied per stage as bin j-1's last pixel leaves
        it; detection starts at a fixed bin number.
-     - bench run (TBD)
+     - bench run ``gaps`` (the same lines with and without 40-cycle gaps give identical records)
    * - S3
      - After a merge, codes of the retired label stay in the line memory and are read on the next line, where the
        label is dead or reused.
      - high
-     - See the labeler chapter of the specification.
-     - bench run (TBD)
+     - A 254-entry equivalence table in flip-flops redirects every code of a retired label in one cycle, and a
+       retired label is reused only after the next line has been read.
+     - bench run ``labels`` (arches, nested arches, every code allocated and merged)
    * - S4
      - An asynchronous AXI reset shortly before the ``clk`` edge that copies the settings for a line loads a mixture
        of old and cleared bits.
      - high
      - Reset assertion synchronized in each domain, settings cleared synchronously, ports and logic enter reset at
        one edge.
-     - bench run (TBD)
+     - bench run ``axi_reset`` (seven AXI resets, some 1 to 17 cycles from a line start)
