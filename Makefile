@@ -12,18 +12,25 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(WORK) \
 	FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+SLOW_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(wildcard $(WORK)/views/*.lib)
+MODES = flow func shift
 
-.PHONY: all views synth floorplan place check clean FORCE
+.PHONY: all views synth floorplan place check ci clean FORCE
+FORCE:
 all: place
 
 # STAGE INPUTS
 # A stage runs again when the content of its inputs changes, never for a date.
 INPUTS_views     = flow/setup.tcl
-INPUTS_synth     = flow/config.mk sdc/ddp.sdc rtl/*.sv $(WORK)/views/*
-INPUTS_floorplan = flow/config.mk sdc/ddp.sdc flow/floorplan.tcl flow/scan.tcl flow/tapcell.tcl \
-	flow/pdn.tcl flow/checks.tcl $(RESULTS)/1_2_yosys.v
-INPUTS_place     = flow/config.mk sdc/ddp.sdc flow/place.tcl flow/macro_pins.tcl flow/report.tcl \
-	flow/checks.tcl flow/utilization.tcl flow/image.tcl $(RESULTS)/2_floorplan.odb
+INPUTS_synth     = flow/config.mk flow/synth.mk rtl/*.sv $(WORK)/views/*
+INPUTS_floorplan = flow/config.mk flow/floorplan.mk sdc/ddp.sdc flow/outline.tcl flow/scan.tcl \
+	flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl $(RESULTS)/1_2_yosys.v
+INPUTS_floorplan_checks = sdc/ddp.sdc flow/checks.tcl $(RESULTS)/2_floorplan.odb
+INPUTS_place     = flow/config.mk flow/place.mk sdc/ddp.sdc flow/merge.tcl flow/place.tcl \
+	flow/macro_pins.tcl flow/chains.tcl $(RESULTS)/2_floorplan.odb
+INPUTS_place_checks = sdc/ddp.sdc flow/checks.tcl flow/report.tcl flow/utilization.tcl flow/image.tcl \
+	$(RESULTS)/3_3_place_gp.odb
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -32,7 +39,9 @@ $(STAMPS)/%.sum: FORCE
 
 $(STAMPS)/synth.sum: $(STAMPS)/views.done
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.done
-$(STAMPS)/place.sum: $(STAMPS)/floorplan.done
+$(STAMPS)/floorplan_checks.sum: $(STAMPS)/floorplan.done
+$(STAMPS)/place.sum: $(STAMPS)/floorplan_checks.done
+$(STAMPS)/place_checks.sum: $(STAMPS)/place.done
 
 # VIEWS
 views: $(STAMPS)/views.done
@@ -43,33 +52,56 @@ $(STAMPS)/views.done: $(STAMPS)/views.sum
 # SYNTHESIS
 synth: $(STAMPS)/synth.done
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) do-yosys-canonicalize do-yosys
 	touch $@
 
 # FLOORPLAN
-floorplan: $(STAMPS)/floorplan.done
+# Each SDC mode is read on its own, and the flow stops on a constraint that
+# matches nothing, an unconstrained endpoint, an illegal macro or a floating
+# supply.
+floorplan: $(STAMPS)/floorplan_checks.done
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum
-	$(ORFS) do-floorplan
-	DB=$(RESULTS)/2_floorplan.odb $(OPENROAD) flow/checks.tcl | tee $(REPORTS)/2_checks.log
+	cp sdc/ddp.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	touch $@
+
+$(STAMPS)/floorplan_checks.done: $(STAMPS)/floorplan_checks.sum
+	for mode in $(MODES); do \
+		SIGNOFF_MODE=$$mode LIBS="$(SLOW_LIBS)" DB=$(RESULTS)/2_floorplan.odb $(OPENROAD) flow/checks.tcl \
+			> $(REPORTS)/2_checks_$$mode.log || { tail -20 $(REPORTS)/2_checks_$$mode.log; exit 1; }; \
+	done
 	touch $@
 
 # PLACEMENT
-# Global placement only; the report times both modes at the slow corner.
-place: $(STAMPS)/place.done
+# Global placement, then the same checks, setup timing of both modes at the
+# slow corner, utilization and a picture.
+place: $(STAMPS)/place_checks.done
 $(STAMPS)/place.done: $(STAMPS)/place.sum
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	DB=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) flow/checks.tcl | tee $(REPORTS)/3_checks.log
-	DB=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) flow/report.tcl | tee $(REPORTS)/3_timing.log
-	DB=$(RESULTS)/3_3_place_gp.odb NETLIST=$(RESULTS)/2_1_floorplan.odb $(OPENROAD) flow/utilization.tcl \
-		| tee $(REPORTS)/3_utilization.log
-	DB=$(RESULTS)/3_3_place_gp.odb IMAGE=$(WORK)/ddp_$(VARIANT)_placed.png \
-		openroad -no_init -no_splash -threads $(NUM_CORES) -gui -no_gui -exit flow/image.tcl
 	touch $@
 
-# CI CHECK
-check: $(STAMPS)/place.done
-	DB=$(RESULTS)/3_3_place_gp.odb NETLIST=$(RESULTS)/2_1_floorplan.odb CONFIG=flow/config.mk \
-		$(OPENROAD) scripts/check_floorplan.tcl
+$(STAMPS)/place_checks.done: $(STAMPS)/place_checks.sum
+	for mode in $(MODES); do \
+		SIGNOFF_MODE=$$mode LIBS="$(SLOW_LIBS)" DB=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) flow/checks.tcl \
+			> $(REPORTS)/3_checks_$$mode.log || { tail -20 $(REPORTS)/3_checks_$$mode.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+		SIGNOFF_MODE=$$mode LIBS="$(SLOW_LIBS)" DB=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) flow/report.tcl \
+			> $(REPORTS)/3_timing_$$mode.log || exit 1; \
+		grep -E "SUMMARY|SRAM pins" $(REPORTS)/3_timing_$$mode.log; \
+	done
+	DB=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) flow/utilization.tcl | tee $(REPORTS)/3_utilization.log
+	DB=$(RESULTS)/3_3_place_gp.odb IMAGE=$(WORK)/ddp_$(VARIANT)_placed.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) flow/image.tcl > $(LOGS)/3_image.log
+	touch $@
+
+# CI
+check: $(STAMPS)/place_checks.done
+	DB=$(RESULTS)/3_3_place_gp.odb CONFIG=flow/floorplan.mk $(OPENROAD) scripts/check_floorplan.tcl
+
+ci: check
+	signoff run signoff/ddp.toml --only lock,design,bench
+	signoff run signoff/ddp.toml --early $(RESULTS)/3_3_place_gp.odb
 
 clean:
 	rm -rf $(WORK)

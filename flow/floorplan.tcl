@@ -1,11 +1,6 @@
-# Macros, channels and pins of ddp. Sizes are in microns unless named _dbu.
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
 set core [$block getCoreArea]
-set die_width [expr {[$die xMax] / double($dbu)}]
-set die_height [expr {[$die yMax] / double($dbu)}]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
@@ -58,10 +53,10 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set netlist_area [expr {$netlist_area + $area}]
   set unit [lindex [split [$inst getName] /] 0]
-  if {![dict exists $area_by_unit $unit]} {
-    dict set area_by_unit $unit 0.0
+  if {[dict exists $area_by_unit $unit]} {
+    set area [expr {$area + [dict get $area_by_unit $unit]}]
   }
-  dict set area_by_unit $unit [expr {[dict get $area_by_unit $unit] + $area}]
+  dict set area_by_unit $unit $area
 }
 odb::dbDoubleProperty_create $block netlist_area_um2 $netlist_area
 
@@ -94,15 +89,32 @@ if {[lindex $west_gap 1] - [lindex $west_gap 0] < $spacing} {
 }
 
 # Band B holds the labeler and the queue control at the reduced outline's
-# utilization, plus the rows of the strip that the south neighbour takes.
+# utilization, plus the rows of the strip that the south neighbour takes. The
+# merge stages of the feature memories belong to band A.
 set line_unit [lindex [split [$line_labels getName] /] 0]
 set queue_unit [lindex [split [$queue_lo getName] /] 0]
 set band_b_area 0.0
 foreach unit [lsort -unique [list $line_unit $queue_unit]] {
   set band_b_area [expr {$band_b_area + [dict get $area_by_unit $unit]}]
 }
+set merge_area [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)/u_([a-z]+)_merge/} [$inst getName] -> unit feature] && $unit in [list $line_unit $queue_unit]} {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[dict exists $merge_area $feature]} {
+      set area [expr {$area + [dict get $merge_area $feature]}]
+    }
+    dict set merge_area $feature $area
+  }
+}
+foreach feature [dict keys $merge_area] {
+  set band_b_area [expr {$band_b_area - [dict get $merge_area $feature]}]
+}
 set strip_depth [expr {$netlist_area * (1.0 / $base_utilization - 1.0 / $reduced_utilization) / $core_width}]
 set band_b_height [expr {$band_b_area / ($reduced_utilization * $core_width) + $strip_depth}]
+puts [format "floorplan: netlist area %.0f um2, band B %.0f um2, strip %.1f um" \
+  $netlist_area $band_b_area $strip_depth]
 
 # Feature row, flush west, with its top edge 0.8 um above a multiple of 6.9 um
 # (edges at 2.5 and 3.6 um above one overflowed in global routing).
@@ -126,22 +138,24 @@ foreach inst $features {
   set x [expr {$x + $feature_width + $spacing}]
 }
 
-puts [format "floorplan: netlist area %.0f um2, band B %.0f um2, strip %.1f um" \
-  $netlist_area $band_b_area $strip_depth]
 puts [format "floorplan: band B %.1f to %.1f, feature row %.2f to %.2f, band A %.1f to %.1f" \
   [expr {$south_top + $halo}] [expr {$feature_y - $halo}] $feature_y $feature_top $band_a_bottom $core_top]
 
 # CHANNELS
 # The placer fills the channels between SRAMs with logic, and global routing
 # then overflows at their mouths. Soft blockages keep them for repair buffers.
-foreach gap [list $west_gap $east_gap] {
-  create_blockage -soft -region [list [lindex $gap 0] $core_bottom [lindex $gap 1] $south_top]
-}
+# A gap wider than three halos is a bay for logic rather than a channel.
+set gaps [list [list {*}$west_gap $core_bottom $south_top] [list {*}$east_gap $core_bottom $south_top]]
 for {set i 1} {$i < [llength $features]} {incr i} {
-  set left [lindex [[[lindex $features [expr {$i - 1}]] getBBox] xMax]]
-  set right [[[lindex $features $i] getBBox] xMin]
-  create_blockage -soft -region [list [expr {$left / double($dbu)}] $feature_y \
-    [expr {$right / double($dbu)}] $feature_top]
+  set left [expr {[[[lindex $features [expr {$i - 1}]] getBBox] xMax] / double($dbu)}]
+  set right [expr {[[[lindex $features $i] getBBox] xMin] / double($dbu)}]
+  lappend gaps [list $left $right $feature_y $feature_top]
+}
+foreach gap $gaps {
+  lassign $gap left right bottom top
+  if {$right - $left < 3 * $halo} {
+    create_blockage -soft -region [list $left $bottom $right $top]
+  }
 }
 
 # READ DATA CHANNELS

@@ -1,6 +1,3 @@
-# Run-time copies of the SRAM views, written outside the repository.
-# usage: tclsh flow/setup.tcl OUTPUT_FOLDER
-
 set output [lindex $argv 0]
 set macros {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 set source $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros

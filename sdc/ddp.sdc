@@ -78,7 +78,9 @@ set resets [get_ports {rst_n aresetn}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
-set_load 0.010 [concat $pixel_inputs $pixel_outputs]
+# The pixel link's lighter load holds for the functional budgets only.
+set pixel_load [expr {$mode eq "shift" ? 0.020 : 0.010}]
+set_load $pixel_load [concat $pixel_inputs $pixel_outputs]
 set_load 0.020 [concat $record_inputs $record_outputs $axi_inputs $axi_outputs]
 set_load 0.020 [concat $test_inputs $test_outputs $resets [get_ports {clk aclk irq}]]
 
@@ -106,8 +108,7 @@ if {$mode eq "shift"} {
   set_input_delay {*}$at_aclk -min 0.0 $aclk_inputs
   set_output_delay {*}$at_aclk -max $half_aclk $aclk_outputs
   set_output_delay {*}$at_aclk -min 0.0 $aclk_outputs
-}
-if {$mode ne "shift"} {
+} else {
   # PIXEL LINK
   set_input_delay {*}$at_clk -max 4.4 $pixel_inputs
   set_input_delay {*}$at_clk -min 0.0 $pixel_inputs
@@ -142,14 +143,12 @@ if {$mode ne "shift"} {
   set_output_delay {*}$at_clk -min 0.0 $test_outputs
 
   # RESETS
-  set_input_delay {*}$at_clk -max [expr {$clk_period / 2}] [get_ports rst_n]
-  set_input_delay {*}$at_clk -min 0.0 [get_ports rst_n]
-  set_input_delay {*}$at_aclk -max [expr {$aclk_period / 2}] [get_ports aresetn]
-  set_input_delay {*}$at_aclk -min 0.0 [get_ports aresetn]
-
   # rst_n and aresetn are asynchronous to the block and reach only the first
   # stage of ddp_reset_sync while test_mode is low. A synchronizer takes them,
-  # so their paths are bounded to one clk period and get no hold check.
+  # so they get no hold check, and their delay inside the block is bounded to
+  # one clk period. The port delay is 0 so that the bound starts at the pin.
+  set_input_delay {*}$at_clk 0.0 [get_ports rst_n]
+  set_input_delay {*}$at_aclk 0.0 [get_ports aresetn]
   set_max_delay $clk_period -ignore_clock_latency -from $resets
   set_false_path -hold -from $resets
 }
