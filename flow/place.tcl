@@ -1,12 +1,5 @@
-# After global placement: the merge stages are freed for legalization, the
-# SRAM pins get their drivers, and the scan chains follow the placement.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && [string match "*_merge/*" [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
+# After global placement: the SRAM pins get their drivers, and the scan chains
+# follow the placement.
 source $::env(DDP_ROOT)/flow/macro_pins.tcl
 source $::env(DDP_ROOT)/flow/chains.tcl
 estimate_parasitics -placement
