@@ -99,9 +99,23 @@ $(STAMPS)/place_checks.done: $(STAMPS)/place_checks.sum
 check: $(STAMPS)/place_checks.done
 	DB=$(RESULTS)/3_3_place_gp.odb CONFIG=flow/floorplan.mk $(OPENROAD) scripts/check_floorplan.tcl
 
-ci: check
-	signoff run signoff/ddp.toml --only lock,design,bench
-	signoff run signoff/ddp.toml --early $(RESULTS)/3_3_place_gp.odb
+# The sign-off function checks run beside the flow, since neither needs the
+# other's results.
+ci:
+	@mkdir -p build/ci
+	python3 tests/test_model_background.py
+	python3 tests/test_model_labeler.py
+	signoff run signoff/ddp.toml --only lock,design,bench,mutants,coverage --out build/ci/function \
+		> build/ci/function.log 2>&1 & \
+	function=$$!; \
+	$(MAKE) check && \
+	tests/xcheck/run.sh $(RESULTS)/1_2_yosys.v build/ci/xcheck && \
+	signoff run signoff/ddp.toml --early $(RESULTS)/3_3_place_gp.odb --out build/ci/early; \
+	flow=$$?; \
+	wait $$function; \
+	checks=$$?; \
+	cat build/ci/function.log; \
+	test $$flow -eq 0 && test $$checks -eq 0
 
 clean:
 	rm -rf $(WORK)

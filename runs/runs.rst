@@ -51,5 +51,17 @@ uncertainty; "area" is standard-cell area from the netlist or database the stage
      - n/a
      - n/a
      - `synthesis`_
+   * - place-3
+     - beb0778 (flow c0d0dc5)
+     - global placement
+     - 94,254
+     - 0.731
+     - -5.127
+     - -987.8
+     - not run
+     - not run
+     - n/a
+     - `place-3`_
 
 .. _synthesis: synthesis.rst
+.. _place-3: place-3.rst

@@ -7,6 +7,14 @@ synth = "build/flow/results/sky130hd/ddp/base/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/ddp/base/6_final.odb"
 gds = "build/flow/results/sky130hd/ddp/base/6_final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["sdc/ddp.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/ddp.sdc"]
+
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
@@ -26,7 +34,7 @@ modes = ["shift"]
 reason = "in test mode ddp_reset_sync passes the raw reset pins to the flops' clears, so the tester controls reset directly"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted by the flow; the RTL carries the scan ports with outputs tied low"
@@ -45,3 +53,14 @@ reason = "registers are 32-bit words, so the byte offset within a word is ignore
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "the lockup latch that joins the aclk flops at the head of chain 0 to the clk flops behind them"
+
+[[timing.macro_pin]]
+name = ["u_label/u_line_labels/u_macro/addr0*", "u_label/u_line_labels/u_macro/wmask0*",
+        "u_label/u_feat_*/u_macro/addr0*", "u_label/u_feat_*/u_macro/addr1*", "u_label/u_feat_*/u_macro/wmask0*",
+        "u_record_queue/u_queue_*/u_macro/addr0*", "u_record_queue/u_queue_*/u_macro/wmask0*"]
+reason = "the SRAM Liberty sets 0.04 ns on address and mask pins, which no kit cell reaches at their 6.9 fF; each switching pin has a buf_16 just outside the halo and is held to the SDC's limit"
