@@ -27,10 +27,10 @@ INPUTS_synth     = flow/config.mk flow/synth.mk rtl/*.sv $(WORK)/views/*
 INPUTS_floorplan = flow/config.mk flow/floorplan.mk sdc/ddp.sdc flow/outline.tcl flow/scan.tcl \
 	flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl $(RESULTS)/1_2_yosys.v
 INPUTS_floorplan_checks = sdc/ddp.sdc flow/checks.tcl $(RESULTS)/2_floorplan.odb
-INPUTS_place     = flow/config.mk flow/place.mk sdc/ddp.sdc flow/merge.tcl flow/place.tcl \
-	flow/macro_pins.tcl flow/chains.tcl $(RESULTS)/2_floorplan.odb
+INPUTS_place     = flow/config.mk flow/place.mk sdc/ddp.sdc flow/place.tcl \
+	flow/macro_pins.tcl flow/chains.tcl flow/repair.tcl $(RESULTS)/2_floorplan.odb
 INPUTS_place_checks = sdc/ddp.sdc flow/checks.tcl flow/report.tcl flow/utilization.tcl flow/image.tcl \
-	$(RESULTS)/3_3_place_gp.odb
+	$(PLACED)
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -73,31 +73,36 @@ $(STAMPS)/floorplan_checks.done: $(STAMPS)/floorplan_checks.sum
 	touch $@
 
 # PLACEMENT
-# Global placement, then the same checks, setup timing of both modes at the
-# slow corner, utilization and a picture.
+# Global placement, the flow's repair of slew and load, legalization and a
+# setup repair on the legal placement; then the same checks, setup timing of
+# both modes at the slow corner, utilization and a picture.
+PLACED = $(RESULTS)/3_6_place_repaired.odb
+
 place: $(STAMPS)/place_checks.done
 $(STAMPS)/place.done: $(STAMPS)/place.sum
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp
+	SIGNOFF_MODE=flow LIBS="$(SLOW_LIBS)" DB=$(RESULTS)/3_5_place_dp.odb OUT=$(PLACED) \
+		$(OPENROAD) flow/repair.tcl > $(LOGS)/3_6_place_repaired.log || { tail -20 $(LOGS)/3_6_place_repaired.log; exit 1; }
 	touch $@
 
 $(STAMPS)/place_checks.done: $(STAMPS)/place_checks.sum
 	for mode in $(MODES); do \
-		SIGNOFF_MODE=$$mode LIBS="$(SLOW_LIBS)" DB=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) flow/checks.tcl \
+		SIGNOFF_MODE=$$mode LIBS="$(SLOW_LIBS)" DB=$(PLACED) $(OPENROAD) flow/checks.tcl \
 			> $(REPORTS)/3_checks_$$mode.log || { tail -20 $(REPORTS)/3_checks_$$mode.log; exit 1; }; \
 	done
 	for mode in func shift; do \
-		SIGNOFF_MODE=$$mode LIBS="$(SLOW_LIBS)" DB=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) flow/report.tcl \
+		SIGNOFF_MODE=$$mode LIBS="$(SLOW_LIBS)" DB=$(PLACED) $(OPENROAD) flow/report.tcl \
 			> $(REPORTS)/3_timing_$$mode.log || exit 1; \
 		grep -E "SUMMARY|SRAM pins" $(REPORTS)/3_timing_$$mode.log; \
 	done
-	DB=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) flow/utilization.tcl | tee $(REPORTS)/3_utilization.log
-	DB=$(RESULTS)/3_3_place_gp.odb IMAGE=$(WORK)/ddp_$(VARIANT)_placed.png QT_QPA_PLATFORM=offscreen \
+	DB=$(PLACED) $(OPENROAD) flow/utilization.tcl | tee $(REPORTS)/3_utilization.log
+	DB=$(PLACED) IMAGE=$(WORK)/ddp_$(VARIANT)_placed.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) flow/image.tcl > $(LOGS)/3_image.log
 	touch $@
 
 # CI
 check: $(STAMPS)/place_checks.done
-	DB=$(RESULTS)/3_3_place_gp.odb CONFIG=flow/floorplan.mk $(OPENROAD) scripts/check_floorplan.tcl
+	DB=$(PLACED) CONFIG=flow/floorplan.mk $(OPENROAD) scripts/check_floorplan.tcl
 
 # The sign-off function checks run beside the flow, since neither needs the
 # other's results.
@@ -110,7 +115,7 @@ ci:
 	function=$$!; \
 	$(MAKE) check && \
 	tests/xcheck/run.sh $(RESULTS)/1_2_yosys.v build/ci/xcheck && \
-	signoff run signoff/ddp.toml --early $(RESULTS)/3_3_place_gp.odb --out build/ci/early; \
+	signoff run signoff/ddp.toml --early $(PLACED) --out build/ci/early; \
 	flow=$$?; \
 	wait $$function; \
 	checks=$$?; \

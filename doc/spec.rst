@@ -115,3 +115,58 @@ Modes
 Scan is full, in eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) ordered by placement and balanced within 5%.
 The ``aclk`` flops head one chain, and a lockup latch joins them to the ``clk`` flops that follow. In test mode
 the memory wrappers hold every chip select inactive.
+
+Floorplan
+---------
+
+We define starting utilization as the standard-cell area A of the netlist entering the floorplan (synthesized,
+scan flip-flops mapped, before taps, fill and repair buffers) over the core area that standard cells may use: the
+core less the SRAMs and their 30 um keep-out halos, with the halos clipped to the core. ``flow/utilization.tcl``
+computes it from the placed shapes, for the plan, for CI and for both outlines.
+
+The core is sized from the netlist at 42% and 1.6 to 1 until the RTL freezes (``flow/outline.tcl``):
+
+    W x H = A / 0.42 + K,  W = 1.6 H
+
+where K is the area of the SRAMs with their clipped halos. The seven macros with halos take K = 1,942,752 um².
+For the netlist of run place-4 (A = 768,478 um²) this gives a core of 2,456.86 x 1,536.80 um inside a die of
+2,477.10 x 1,561.28 um. The margins are 10.12 um west and east, where SRAM pins face the die edge, 19.04 um south,
+so that the south row's top edge lies 0.88 um above a multiple of 6.9 um, and 5.44 um north.
+
+The macros stand in two rows and the logic in two bands, following the data flow from west to east:
+
+- The south row (``u_line_labels``, ``u_queue_lo``, ``u_queue_hi``) sits flush with the south, west and east core
+  edges, mirrored (MX) so that port 0 faces band B. The line memory is west, next to the labeler, and the queue
+  halves are east, next to the record pins.
+- The feature row (``u_feat_area``, ``u_feat_bbox``, ``u_feat_peak``, ``u_feat_sum``) sits flush west, mirrored so
+  that its write ports face band A and its read ports face band B, with its top edge 0.8 um above a multiple of
+  6.9 um. Macros stand 60 um apart.
+- Band B, between the rows, holds the labeler and the record queue control. It is sized for them at the reduced
+  outline's 48% plus the strip that the south neighbour takes.
+- Band A, north of the feature row, holds the pixel front end, scoring, moments, factor and the register block.
+  The plan puts each feature memory's merge stage just outside the halo of its port-0 edge, so that only the
+  registered read data and the pixel's d², column and line cross the feature row, through the 60 um gaps, whose
+  vertical met2 and met4 tracks (195 a gap) carry the 24 to 32 read data bits of each memory. The global placer
+  does not hold a cell group to such a region on this floorplan (it ignores an inclusive region and diverges on a
+  fenced one), so the merge stages are placed by timing like the rest of the logic. This is an open item.
+- Soft blockages cover the narrow channels between macros, where logic would block the routing at the channel
+  mouths.
+
+Pins are placed by edge: ``pix_`` west and ``rec_`` east, both inside their bands and above the span that the south
+row takes after it moves north in the reduced outline, ``s_axi_`` north, and clocks, resets, scan and ``irq`` south,
+through the gap west of ``u_queue_lo``.
+
+The power grid has met1 rails, met4 straps at a 27.14 um pitch and met5 straps at the chip grid's 27.2 um pitch.
+met5 carries supply only and forms the block's supply pins, and its straps cross the macros and reach the met4
+sides of their rings. Signals stay on met1 to met4.
+
+Outline change
+~~~~~~~~~~~~~~
+
+The reduced outline gives the south neighbour a strip along the whole south edge, deep enough that starting
+utilization rises from 42% to 48%:
+
+    depth = A (1 / 0.42 - 1 / 0.48) / W
+
+which is 93.1 um for run place-4. The strip comes out of band B. North, east and west pins keep their coordinates,
+and the south row moves north by the strip's depth.

@@ -1,5 +1,4 @@
 export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
-export PRE_GLOBAL_PLACE_TCL   = $(DDP_ROOT)/flow/merge.tcl
 export POST_GLOBAL_PLACE_TCL  = $(DDP_ROOT)/flow/place.tcl
