@@ -83,13 +83,15 @@ First review
        detoured about 1.2 mm.
      - medium
      - Each merge stage and its write registers along the memory's port-0 edge; only registered read data crosses.
-     - placed timing of the read-merge-write paths (open: see runs/)
+     - placed timing of run place-4: the read-merge-write paths meet 12.5 ns at ss; the merge stages' placement by the
+       plan is open (signoff/pending ``merge-stages``)
    * - R11
      - S5 needed 10.9 ns (sum, add, compare, accumulator select) against about 10.4 ns at ss.
      - medium
      - d² - T formed for both thresholds inside the carry-save tree, decisions from carry-outs, accumulator next
        states precomputed.
-     - unit timing after synthesis (S5 decision to the moments at 8.1 ns) and placed timing (open: see runs/)
+     - unit timing after synthesis (S5 decision to the moments at 8.1 ns) and placed timing of run place-4, where
+       no S5 path fails
 
 Second review
 -------------

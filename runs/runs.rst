@@ -62,6 +62,18 @@ uncertainty; "area" is standard-cell area from the netlist or database the stage
      - not run
      - n/a
      - `place-3`_
+   * - place-4
+     - e561d53
+     - placement, slew repair, legalization, setup repair
+     - 94,254
+     - 0.768
+     - -0.567
+     - -1.07
+     - not run
+     - not run
+     - n/a
+     - `place-4`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
+.. _place-4: place-4.rst
