@@ -1,7 +1,8 @@
 place-4: Booth synthesis without the inner ABC pass, and setup repair on the legal placement
 =============================================================================================
 
-Netlist of commit e561d53 (94,254 cells in synthesis, 768,478 um² with scan flip-flops), global placement at six
+Netlist of commit e561d53 (RTL of beb0778 synthesized with ``SYNTH_ARGS = -noabc`` and Booth operators: 103,779
+cells, 768,478 um² with scan flip-flops), global placement at six
 threads with timing-driven placement, 45 minutes. The flow of that commit gave each merge stage an inclusive region
 above its memory's port-0 edge; the placer ignored the regions (its result equalled a run without them to the last
 digit of wire length at iteration 304), so the merge stages were placed like any other logic.

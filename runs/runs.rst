@@ -63,9 +63,9 @@ uncertainty; "area" is standard-cell area from the netlist or database the stage
      - n/a
      - `place-3`_
    * - place-4
-     - e561d53
+     - beb0778 (flow e561d53, repair 86a3dc7)
      - placement, slew repair, legalization, setup repair
-     - 94,254
+     - 103,779
      - 0.768
      - -0.567
      - -1.07

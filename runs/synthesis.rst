@@ -58,4 +58,8 @@ The requirements' estimate of about 38,000 cells does not hold for this design. 
 twelve multipliers, and the labeler's 254-entry equivalence table, which settles the merge case of the second review,
 costs about 11,000 cells. The gap stands as an open item in signoff/pending (``size-estimate``).
 
+The flow then dropped Yosys's inner ABC pass (``SYNTH_ARGS = -noabc``, Booth operators kept), because that pass left
+ripple chains in the adders of run place-3. The same RTL then gives 103,779 cells, 98,900 without buffers and ties,
+still under the bar; this is the netlist of run place-4.
+
 What was not run: synthesis at ``MULT_COUNT`` = 1 or 3, which the RTL does not support.
