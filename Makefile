@@ -28,7 +28,8 @@ INPUTS_floorplan = flow/config.mk flow/floorplan.mk sdc/ddp.sdc flow/outline.tcl
 	flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl $(RESULTS)/1_2_yosys.v
 INPUTS_floorplan_checks = sdc/ddp.sdc flow/checks.tcl $(RESULTS)/2_floorplan.odb
 INPUTS_place     = flow/config.mk flow/place.mk sdc/ddp.sdc flow/place.tcl \
-	flow/macro_pins.tcl flow/chains.tcl flow/repair.tcl $(RESULTS)/2_floorplan.odb
+	flow/macro_pins.tcl flow/chains.tcl $(RESULTS)/2_floorplan.odb
+INPUTS_repair    = sdc/ddp.sdc flow/repair.tcl $(RESULTS)/3_5_place_dp.odb
 INPUTS_place_checks = sdc/ddp.sdc flow/checks.tcl flow/report.tcl flow/utilization.tcl flow/image.tcl \
 	$(PLACED)
 
@@ -41,7 +42,8 @@ $(STAMPS)/synth.sum: $(STAMPS)/views.done
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.done
 $(STAMPS)/floorplan_checks.sum: $(STAMPS)/floorplan.done
 $(STAMPS)/place.sum: $(STAMPS)/floorplan_checks.done
-$(STAMPS)/place_checks.sum: $(STAMPS)/place.done
+$(STAMPS)/repair.sum: $(STAMPS)/place.done
+$(STAMPS)/place_checks.sum: $(STAMPS)/repair.done
 
 # VIEWS
 views: $(STAMPS)/views.done
@@ -81,6 +83,9 @@ PLACED = $(RESULTS)/3_6_place_repaired.odb
 place: $(STAMPS)/place_checks.done
 $(STAMPS)/place.done: $(STAMPS)/place.sum
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp
+	touch $@
+
+$(STAMPS)/repair.done: $(STAMPS)/repair.sum
 	SIGNOFF_MODE=flow LIBS="$(SLOW_LIBS)" DB=$(RESULTS)/3_5_place_dp.odb OUT=$(PLACED) \
 		$(OPENROAD) flow/repair.tcl > $(LOGS)/3_6_place_repaired.log || { tail -20 $(LOGS)/3_6_place_repaired.log; exit 1; }
 	touch $@

@@ -15,4 +15,7 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 report_worst_slack -max
+
+# New buffers join the supply nets by the grid's connection rules.
+global_connect
 write_db $::env(OUT)
