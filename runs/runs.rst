@@ -73,7 +73,19 @@ uncertainty; "area" is standard-cell area from the netlist or database the stage
      - not run
      - n/a
      - `place-4`_
+   * - place-5
+     - beb0778 (flow 211f48f)
+     - placement, slew repair, legalization, setup repair, from ``make place``
+     - 103,779
+     - 0.768
+     - -0.567
+     - -1.07
+     - not run
+     - not run
+     - n/a
+     - `place-5`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
 .. _place-4: place-4.rst
+.. _place-5: place-5.rst

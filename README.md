@@ -6,7 +6,7 @@ pixels into 8-connected defects and queues one 64-bit record per defect for the 
 32-bit AXI4-Lite slave. The block is built in sky130hd (sky130_fd_sc_hd and seven of the kit's SRAM macros) for
 80 MHz, to be signed off at ss, 1.60 V, 100 C with 5% OCV.
 
-![placed layout of run place-4](runs/ddp_placed.png)
+![placed layout of run place-5](runs/ddp_placed.png)
 
 ## Targets and results
 
@@ -16,13 +16,13 @@ scan flip-flops and placement parasitics, with ideal clocks.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock `clk` | 12.5 ns | WNS -0.567 ns after placement and setup repair, 3 failing endpoints | place-4, e561d53 and 86a3dc7 |
-| placed WNS bound for the trial netlist | -0.625 ns (5% of the period) | -0.567 ns | place-4 |
-| scan shift, both clocks | 50 ns | WNS +19.0 ns | place-4 |
+| core clock `clk` | 12.5 ns | WNS -0.567 ns after placement and setup repair, 3 failing endpoints | place-5, 211f48f |
+| placed WNS bound for the trial netlist | -0.625 ns (5% of the period) | -0.567 ns | place-5 |
+| scan shift, both clocks | 50 ns | WNS +19.1 ns | place-5 |
 | line acceptance | at most 2,064 cycles | 2,048 cycles (`FIGURE line_cycles`) | bench `workload`, beb0778 |
-| standard cells | about 38,000 (estimate); sign-off bar 114,000 logic cells | 103,779 in synthesis, 98,900 without buffers and ties | place-4 synthesis, e561d53 |
-| starting utilization | 42% | 41.93% | place-4 |
-| outline | about 1.6 to 1 | core 2,456.86 x 1,536.80 um, die 2,477.10 x 1,561.28 um | place-4 |
+| standard cells | about 38,000 (estimate); sign-off bar 114,000 logic cells | 103,779 in synthesis, 98,900 without buffers and ties | place-5 synthesis, 211f48f |
+| starting utilization | 42% | 41.93% | place-5 |
+| outline | about 1.6 to 1 | core 2,456.86 x 1,536.80 um, die 2,477.10 x 1,561.28 um | place-5 |
 | testbench | 12 runs pass | 12 of 12, 11 s | `signoff --only bench`, beb0778 |
 | coverage | 90% lines and branches | 99.6% lines, 97.6% branches | `signoff --only coverage`, beb0778 |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | `signoff --only mutants`, beb0778 |
