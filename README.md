@@ -53,7 +53,8 @@ Open:
 - The design is 2.7 times the requirements' estimate of about 38,000 cells (`signoff/pending`, `size-estimate`).
 - One labeler unit-bench case (short lines under heavy label exhaustion) differs from the model, only on lines cut
   short by marker errors; it is listed in the labeler chapter.
-- `make ci` takes about 75 minutes, most of it in timing-driven global placement, against an aim of 20.
+- `make ci` took 51 minutes on a clean clone of commit 8316a54 (reproducing WNS -0.567 ns), most of it in
+  timing-driven global placement and the floorplan stage's repair, against an aim of 20.
 
 
 ## Using the repository
