@@ -16,7 +16,7 @@ SLOW_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss
 	$(wildcard $(WORK)/views/*.lib)
 MODES = flow func shift
 
-.PHONY: all views synth floorplan place check ci clean FORCE
+.PHONY: all views synth floorplan place cts grt route final signoff check ci clean FORCE
 FORCE:
 all: place
 
@@ -30,6 +30,11 @@ INPUTS_floorplan_checks = sdc/ddp.sdc flow/checks.tcl $(RESULTS)/2_floorplan.odb
 INPUTS_place     = flow/config.mk flow/place.mk sdc/ddp.sdc flow/place.tcl \
 	flow/macro_pins.tcl flow/chains.tcl $(RESULTS)/2_floorplan.odb
 INPUTS_repair    = sdc/ddp.sdc flow/repair.tcl $(RESULTS)/3_5_place_dp.odb
+INPUTS_cts       = flow/config.mk flow/cts.mk sdc/ddp.sdc flow/padding.tcl flow/clock_balance.tcl flow/cts.tcl $(PLACED)
+INPUTS_grt       = flow/config.mk flow/route.mk flow/global_route.tcl flow/antenna.tcl sdc/ddp.sdc \
+	$(RESULTS)/4_cts.odb
+INPUTS_route     = flow/config.mk flow/route.mk $(RESULTS)/5_1_grt.odb
+INPUTS_final     = flow/config.mk flow/route.mk $(RESULTS)/5_route.odb
 INPUTS_place_checks = sdc/ddp.sdc flow/checks.tcl flow/report.tcl flow/utilization.tcl flow/image.tcl \
 	$(PLACED)
 
@@ -44,6 +49,10 @@ $(STAMPS)/floorplan_checks.sum: $(STAMPS)/floorplan.done
 $(STAMPS)/place.sum: $(STAMPS)/floorplan_checks.done
 $(STAMPS)/repair.sum: $(STAMPS)/place.done
 $(STAMPS)/place_checks.sum: $(STAMPS)/repair.done
+$(STAMPS)/cts.sum: $(STAMPS)/repair.done
+$(STAMPS)/grt.sum: $(STAMPS)/cts.done
+$(STAMPS)/route.sum: $(STAMPS)/grt.done
+$(STAMPS)/final.sum: $(STAMPS)/route.done
 
 # VIEWS
 views: $(STAMPS)/views.done
@@ -104,6 +113,43 @@ $(STAMPS)/place_checks.done: $(STAMPS)/place_checks.sum
 	DB=$(PLACED) IMAGE=$(WORK)/ddp_$(VARIANT)_placed.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) flow/image.tcl > $(LOGS)/3_image.log
 	touch $@
+
+# CLOCK TREE
+# The tree is built, its branches and the two clocks are balanced, and setup
+# and hold are repaired at both corners with the tree's SDC.
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.done: $(STAMPS)/cts.sum
+	cp $(PLACED) $(RESULTS)/3_place.odb
+	cp sdc/ddp.sdc $(RESULTS)/3_place.sdc
+	$(ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+# ROUTING
+# Global routing with repair of slew, setup and hold on its parasitics and
+# antenna diodes, then detailed routing and filler cells.
+grt: $(STAMPS)/grt.done
+$(STAMPS)/grt.done: $(STAMPS)/grt.sum
+	$(ORFS) do-5_1_grt
+	touch $@
+
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/route.sum
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# FINAL DATABASE
+# Extracted parasitics, the final netlist and the GDS with the SRAM layouts.
+final: $(STAMPS)/final.done
+$(STAMPS)/final.done: $(STAMPS)/final.sum
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	test -s $(RESULTS)/6_final.gds
+	touch $@
+
+# SIGN-OFF
+# The whole sign-off of the final database: the sign-off command and the
+# project's own scripts, with every miss listed in signoff/pending.
+signoff: $(STAMPS)/final.done
+	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
 
 # CI
 check: $(STAMPS)/place_checks.done

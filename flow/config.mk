@@ -25,6 +25,6 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIO
 export SKIP_REPORT_METRICS = 1
 
 # STAGES
-include $(DDP_ROOT)/flow/synth.mk
-include $(DDP_ROOT)/flow/floorplan.mk
-include $(DDP_ROOT)/flow/place.mk
+# Each stage's settings stand in a file of their own, so that a stage runs
+# again only when its own settings change.
+include $(filter-out %/config.mk,$(sort $(wildcard $(DDP_ROOT)/flow/*.mk)))

@@ -1,7 +1,7 @@
 # MODE
 # Sign-off sets SIGNOFF_MODE to func or shift. The implementation flow sets
-# neither and times the functional clocks with scan_en and test_mode free, so
-# that the shift paths get hold repair as well.
+# neither and times the functional clocks with scan_en free, so that the shift
+# paths get hold repair as well.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
   set mode $::env(SIGNOFF_MODE)
@@ -37,6 +37,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # inputs of every flip-flop and the reset bypass of ddp_reset_sync.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# The flow holds test_mode low as well. It is static during a test, and left
+# free it would time the reset bypass as an 80 MHz path from the pins to every
+# flip-flop's clear and to the clock gate enables. Shift mode times the bypass
+# at the tester's rate.
+if {$mode eq "flow"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
@@ -141,6 +149,13 @@ if {$mode eq "shift"} {
   set_input_delay {*}$at_aclk -min 0.0 [get_ports scan_in[0]]
   set_output_delay {*}$at_clk -max [expr {$clk_period / 2}] $test_outputs
   set_output_delay {*}$at_clk -min 0.0 $test_outputs
+
+  # The flow leaves scan_en free only so that the shift paths get hold repair.
+  # Its setup to every flip-flop and clock gate is a tester-rate path, which
+  # shift mode times at 20 MHz, so the flow does not repair it at 80 MHz.
+  if {$mode eq "flow"} {
+    set_false_path -setup -from [get_ports scan_en]
+  }
 
   # RESETS
   # rst_n and aresetn are asynchronous to the block and reach only the first
