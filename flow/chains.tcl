@@ -45,9 +45,11 @@ proc is_buffer {inst} {
 }
 
 # DOMAINS
+# Names are compared as the database spells them, since the timer's names
+# drop the escapes of bus indices.
 set aclk_names [dict create]
 foreach cell [all_registers -clock aclk -edge_triggered] {
-  dict set aclk_names [get_full_name $cell] 1
+  dict set aclk_names [[sta::sta_to_db_inst $cell] getName] 1
 }
 set aclk_flops {}
 set clk_flops {}
@@ -60,6 +62,9 @@ foreach inst [$block getInsts] {
   } else {
     lappend clk_flops $inst
   }
+}
+if {[llength $aclk_flops] != [dict size $aclk_names]} {
+  error "chains.tcl: [dict size $aclk_names] aclk flip-flops in the timer, [llength $aclk_flops] found in the database"
 }
 
 # First stages of the reset synchronizers take D from a reset port, directly
