@@ -134,3 +134,27 @@ Second review
      - Reset assertion synchronized in each domain, settings cleared synchronously, ports and logic enter reset at
        one edge.
      - bench run ``axi_reset`` (seven AXI resets, some 1 to 17 cycles from a line start)
+
+Changes from the layout runs
+----------------------------
+
+These rows come from the first layout runs, each from a measured figure. The plan was changed as the fix says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Unit clock gates locked next to the clock entry start each gated branch with a trunk of up to 1.5 mm. The
+       branches reached 10.1 to 10.6 ns of mean insertion delay at ss, against 5.2 to 6.4 ns with each gate at the
+       root of its branch, and paths between units would carry about 0.4 ns more of on-chip variation.
+     - medium
+     - Each unit gate stands at the root of its own branch. A script balances the branch means to 0.1 ns with
+       clock delay cells at the branch entries and matches ``aclk`` to ``clk`` the same way. The idle power that the
+       longer ungated trunk costs is measured.
+     - runs cts-5 and cts-8; ``scripts/clock_tree.tcl`` and the idle-power script in ``make signoff``

@@ -48,9 +48,10 @@ that the chip leaves adds to the clock uncertainty of those paths and must come 
 The SRAMs give their read data after the falling edge of ``clk`` and the wrappers take it at the next rising edge,
 so the duty cycle of ``clk`` enters those paths. The block is signed off at 50%.
 
-Both clocks enter on the south edge in one gap between the macros and reach the clock gates of the units first.
-While the link is idle and the bus quiet, only the register block's handshake flops, the pixel input flops and the
-trunk up to the gates toggle.
+Both clocks enter on the south edge in one gap between the macros. The ungated trunk runs to the unit clock gates,
+each at the root of its own branch, and to the few free registers. While the link is idle and the bus quiet, only the
+register block's handshake flops, the pixel input flops and that trunk toggle. The mean insertion delay of both trees
+is about 6.4 ns at the slow corner, and every port budget counts from it.
 
 Resets
 ------
@@ -76,6 +77,8 @@ Power
 
 The block uses met1 to met4 for signals and leaves met5 to the chip's power grid. Its own met5 straps are placed at
 the pitch of the chip grid so that the two connect. We analyse static IR drop with the chip grid's feed points on the
-block edge, where the chip's met5 grid meets the block, and not with every strap fed along its length. The block's
+block edge, where the chip's met5 grid meets the block, and not with every strap fed along its length. Each of the
+block's met5 straps runs east to west across the core and is fed at its two ends (``[power]`` sources in
+``signoff/ddp.toml``, written by ``scripts/power_sources.tcl``). The block's
 limit is 3% per rail from those points inward. The drop of the chip grid up to the block edge adds to it and must be
 budgeted at chip level.

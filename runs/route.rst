@@ -1,0 +1,37 @@
+Global routing runs grt-1 and grt-2
+===================================
+
+Both runs routed the clock-tree database of run cts-8 globally on met1 to met4.
+
+Run grt-1 reserved 50% of met1, 30% of met2, 20% of met3 and 30% of met4 (``flow/global_route.tcl`` of commit
+0fcac57) and did not converge. After 20 of its 30 extra iterations the congestion report still held 5,767 cells
+with a total overflow of 6,793, and we stopped it:
+
+.. code-block:: text
+
+   met1       Horizontal     668429        324572          51.44%
+   met2       Vertical       606424        398683          34.26%
+   met3       Horizontal     447842        350310          21.78%
+   met4       Vertical       294402        182234          38.10%
+
+   overflow by region: band A 2,865, over the feature SRAMs 2,806 (2,800 of it on edges of capacity 0),
+   band B 475, elsewhere 647
+
+The overflow over the SRAMs comes from nets that cross the feature row. The scoring pipeline is spread over band A
+(14,064 cells), band B (8,713) and the east bay beside the feature row (15,030), because band A holds 519,000 um² of
+the 768,000 um² netlist area in its 813,000 um² (64%, against 34% in band B), more than the placement density of
+0.5 lets the placer put there.
+
+Run grt-2 kept 30% of met1 and 15% of the other layers free. It routed with no overflow in 2.5 minutes:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            447189        268355           60.01%             0 /  0 /  0
+   met2            490303        243482           49.66%             0 /  0 /  0
+   met3            354439        177001           49.94%             0 /  0 /  0
+   met4            228010         52778           23.15%             0 /  0 /  0
+   Total wirelength: 7060500 um
+
+We keep these settings. The split of the logic between the bands remains a weakness of the floorplan: band A is
+sized as what is left after band B, and the design is 2.7 times the planned size.
