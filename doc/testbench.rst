@@ -306,7 +306,118 @@ Limits
   saturation in the events run.
 - In the overflow run, the 65,216 records closed at the ends of lines 8 to 4,083 of the long swath (counted from
   0) are counted but not compared.
-- Scan shift and test mode are not exercised here. ``scan_en`` and ``test_mode`` stay 0.
+- Scan shift and test mode are not exercised here. ``scan_en`` and ``test_mode`` stay 0. The scan shift
+  simulation below covers shift mode on the gate-level netlist.
 - The AXI-reset cases vary only DETECT_THRESHOLD between the old settings and the defaults, because a change of
   the other settings would alter the background and every later record. Whole-register copies of the other
   settings are tested by writes that land between lines.
+
+Scan shift simulation
+---------------------
+
+``tests/scan/run.sh NETLIST [OUT]`` shifts patterns through the eight scan chains of a gate-level netlist written
+from a placed or routed database (``scripts/write_netlist.tcl``). It ends with ``SCAN PASS``, or with ``SCAN FAIL``
+and the reasons. A missing tool, file or cell model, a failed build, a time-out and a simulation without a result
+all end in ``SCAN FAIL``.
+
+The netlist runs in Verilator (``--binary --timing``). Yosys writes the cell models at run time from the functions in
+the kit's tt Liberty. Their flip-flops sample through non-blocking assignments, so the clock buffers and gates in
+front of a flip-flop cannot race its data in zero-delay simulation. The Liberty gives ``sdlclkp`` no function, and
+``tests/scan/cells.v`` models it. The SRAMs use the kit's OpenRAM models.
+
+The bench holds ``scan_en``, ``test_mode``, ``rst_n`` and ``aresetn`` at 1 and runs both clocks at 50 ns from random
+flip-flop values. In each pass all eight chains take a flush of 0011 for L cycles, a pseudo-random stretch of
+2L + 1 bits and a second flush, where L is twice the mean chain length. For each chain the bench looks for the delay
+at which ``scan_out`` repeats ``scan_in`` bit for bit over the whole pass, and exactly one delay must match. In the
+first pass both clocks rise together, as the tester drives them. In two more passes first ``clk`` and then ``aclk``
+is 12.5 ns late. Only the lockup latch carries a bit from an ``aclk`` flip-flop to a ``clk`` one in both passes, so a
+chain that changes clock without it loses or gains a bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - check
+     - rule
+   * - shift
+     - in every pass, each chain repeats its whole pattern at exactly one delay
+   * - coverage
+     - the lengths add up to the scan flip-flops of the netlist, and the netlist has no other flip-flop
+   * - balance
+     - each length lies within 5% of the mean
+   * - lockup
+     - one ``dlxtn`` named ``scan_lockup_latch`` and no other latch outside the clock gates, and every chain keeps
+       its length with either clock late
+   * - SRAMs
+     - the OpenRAM models report no read or write, so every chip select stays inactive in test mode
+
+On the netlist of run place-5 the check failed. The chains held all 10,067 scan flip-flops, but 155 of the 167
+``aclk`` flip-flops lay inside chains 4, 5 and 7, and those chains lost up to 12 bits with a clock late. The chain
+stitching had compared the timer's names with the database's, which escape the brackets of a bus index (fixed in
+commit 347be7d). On the netlist of run place-6 it passes in 133 s (128 s of it the Verilator build):
+
+.. code-block:: text
+
+   SCAN chain  length  clk late  aclk late
+   SCAN     0    1258      1258       1258
+   SCAN     2    1259      1259       1259
+   SCAN chains hold 10067 flip-flops, the netlist 10067, a chain 1258.4 on average, skew 12.5 ns
+   SCAN PASS
+
+It was seen to fail on changed copies of a passing netlist: a chain cut at its 601st flip-flop, the scan inputs of
+two flip-flops exchanged, the lockup latch bypassed, one SRAM chip select tied active, one flip-flop without scan
+and the lockup latch renamed.
+
+Its limits: the simulation has no delays, so the skew passes show only where a chain changes clock; Verilator has
+two states; there is no reference chain order, so a consistent reordering passes; the clock gates' own enables are
+not exercised, because ``scan_en`` holds every gate open.
+
+Idle power ratio
+----------------
+
+The specification limits the standard-cell power in idle (clocks running, no pixels, bus quiet) to 15% of the
+power at full load, clock tree included, with the testbench's activity. The sign-off power check measures one
+window and does not judge the ratio, so ``scripts/idle_power.sh NETLIST SPEF [OUT]`` measures both windows of the
+workload run. ``scripts/idle_power.sh --estimate ODB [OUT]`` estimates parasitics from placement instead, for use
+before routing. The last line is ``IDLE POWER PASS ratio=R`` or ``IDLE POWER FAIL ratio=R``.
+
+- Yosys writes cell models without delays from the typical Liberty, and ``scripts/idle_power_cells.v`` supplies the
+  clock gate and the lockup latch. The SRAMs use the kit's models.
+- Verilator builds the testbench with the netlist in place of the RTL and traces only the nets of ``ddp``.
+- A first run of ``+test=workload`` must pass, and its ``FIGURE`` lines give the window edges. Verilator writes its
+  SAIF only at the end of a run, so four more runs stop at the four edges, and ``scripts/idle_power_saif.py`` takes
+  each window as the difference of two dumps.
+- OpenROAD (``scripts/idle_power.tcl``) reads the typical Liberty (``tt_025C_1v80``), the netlist, ``sdc/ddp.sdc`` in
+  mode ``func`` with propagated clocks, the SPEF and each window's activity, and sums the clock, sequential and
+  combinational groups. The SRAMs form the macro group and are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - ``FIGURE`` lines
+     - length
+     - activity
+   * - load
+     - ``load_start_ns`` to ``load_end_ns``
+     - 32,768 ``clk`` cycles
+     - 16 lines back to back at one pixel per clock
+   * - idle
+     - ``idle_start_ns`` to ``idle_end_ns``
+     - 4,000 ``clk`` cycles
+     - clocks running, no pixels, bus quiet
+
+The check fails when fewer than 90% of the pins carry activity in a window, when the two windows annotate different
+pins, when the macro group differs from the SRAMs' own power, and when the ratio exceeds 0.15 (``IDLE_POWER_LIMIT``
+sets another limit, which we use only to see the check fail). It was seen to fail with a limit of 0.010, with
+activity whose instance names the netlist does not have (4.0% of pins annotated) and with a missing SPEF.
+
+On the clock-tree database of run cts-8 with parasitics estimated from placement the ratio is 0.018 (1.954 mW
+against 110.024 mW), in about 6 minutes. All 19 clock gates stay closed through the idle window, so the idle power is
+the ungated trunk: 1.040 mW in the 44 clock buffers from the roots to the gates and the free flip-flops, 0.715 mW in
+the 38 ``clkbuf_16`` delay buffers that the tree builder placed ahead of the gates, 0.181 mW in the 54 flip-flops and
+the latch on ungated clocks, and 0.016 mW in the gates. The figure on the routed netlist is in the README.
+
+Its limits: no delays, so glitches are not counted (they would add to the load window, so the ratio errs high);
+only the typical corner; each window edge is the stop time of a run of its own and can gain or lose one clock edge.
+

@@ -1,5 +1,7 @@
-# flow/outline.tcl sizes the die from the netlist until the RTL freezes. The
-# frozen outline then goes here as DIE_AREA and CORE_AREA.
+# Outline frozen with the RTL of commit beb0778, as flow/outline.tcl sized it
+# from that netlist at 42% starting utilization and 1.6 to 1.
+export DIE_AREA          = 0 0 2477.10 1561.28
+export CORE_AREA         = 10.12 19.04 2466.98 1555.84
 export PRE_FLOORPLAN_TCL = $(DDP_ROOT)/flow/outline.tcl
 export FOOTPRINT_TCL     = $(DDP_ROOT)/flow/floorplan.tcl
 export TAPCELL_TCL       = $(DDP_ROOT)/flow/tapcell.tcl

@@ -4,11 +4,11 @@ source $::env(DDP_ROOT)/flow/scan.tcl
 eliminate_dead_logic
 
 # OUTLINE
-# Until the RTL freezes, the core is sized from the netlist at 42% starting
+# Without CORE_AREA, the core is sized from the netlist at 42% starting
 # utilization and 1.6 to 1. The SRAM keep-outs follow the rows that
 # flow/floorplan.tcl places: both rows flush west, the south row flush south
-# and east, 30 um halos cut off where a row meets the core edge. A frozen
-# outline comes from DIE_AREA and CORE_AREA in flow/floorplan.mk.
+# and east, 30 um halos cut off where a row meets the core edge. The frozen
+# outline in flow/floorplan.mk is what this sizing gave for the RTL freeze.
 if {![info exists ::env(CORE_AREA)] || $::env(CORE_AREA) eq ""} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

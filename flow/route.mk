@@ -1,4 +1,9 @@
 export PRE_GLOBAL_ROUTE_TCL  = $(DDP_ROOT)/flow/global_route.tcl
+
+# The flow's repair on global-route parasitics ran for over 40 minutes on 703
+# failing endpoints in this pass. It is left out, and the setup that it would
+# mend is measured on the extracted layout instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(DDP_ROOT)/flow/antenna.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
