@@ -8,12 +8,9 @@ REPORTS := $(WORK)/reports/sky130hd/ddp/$(VARIANT)
 LOGS    := $(WORK)/logs/sky130hd/ddp/$(VARIANT)
 STAMPS  := $(WORK)/stamps/$(VARIANT)
 
-# CI places without timing-driven weighting, which takes most of the time of
-# placement. Everything else is the flow that make signoff runs.
-ORFS_ARGS_ci = GPL_TIMING_DRIVEN=0
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(WORK) \
-	FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) $(ORFS_ARGS_$(VARIANT))
+	FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 SLOW_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	$(wildcard $(WORK)/views/*.lib)
@@ -160,7 +157,6 @@ check: $(STAMPS)/place_checks.done
 
 # The sign-off function checks run beside the flow, since neither needs the
 # other's results.
-CI = $(WORK)/results/sky130hd/ddp/ci
 ci:
 	@mkdir -p build/ci
 	python3 tests/test_model_background.py
@@ -168,11 +164,11 @@ ci:
 	signoff run signoff/ddp.toml --only lock,design,bench,mutants,coverage --out build/ci/function \
 		> build/ci/function.log 2>&1 & \
 	function=$$!; \
-	$(MAKE) check VARIANT=ci && \
-	DB=$(CI)/3_6_place_repaired.odb OUT=build/ci/placed.v $(OPENROAD) scripts/write_netlist.tcl && \
+	$(MAKE) check && \
+	DB=$(PLACED) OUT=build/ci/placed.v $(OPENROAD) scripts/write_netlist.tcl && \
 	tests/scan/run.sh build/ci/placed.v build/ci/scan && \
-	tests/xcheck/run.sh $(CI)/1_2_yosys.v build/ci/xcheck && \
-	signoff run signoff/ddp.toml --early $(CI)/3_6_place_repaired.odb --out build/ci/early; \
+	tests/xcheck/run.sh $(RESULTS)/1_2_yosys.v build/ci/xcheck && \
+	signoff run signoff/ddp.toml --early $(PLACED) --out build/ci/early; \
 	flow=$$?; \
 	wait $$function; \
 	checks=$$?; \

@@ -1,7 +1,8 @@
-Global routing runs grt-1 and grt-2
-===================================
+Global routing runs grt-1 to grt-4
+==================================
 
-Both runs routed the clock-tree database of run cts-8 globally on met1 to met4.
+Runs grt-1 and grt-2 routed the clock-tree database of run cts-8 globally on met1 to met4, grt-3 and grt-4 that of
+run cts-9 (placement of run place-6).
 
 Run grt-1 reserved 50% of met1, 30% of met2, 20% of met3 and 30% of met4 (``flow/global_route.tcl`` of commit
 0fcac57) and did not converge. After 20 of its 30 extra iterations the congestion report still held 5,767 cells
@@ -35,3 +36,25 @@ Run grt-2 kept 30% of met1 and 15% of the other layers free. It routed with no o
 
 We keep these settings. The split of the logic between the bands remains a weakness of the floorplan: band A is
 sized as what is left after band B, and the design is 2.7 times the planned size.
+
+Runs grt-3 and grt-4
+--------------------
+
+With those settings the database of run cts-9 also routed without overflow (47.57% of the resources used), but its
+setup on global-route parasitics read far worse than on placement estimates, in a scratch session on the same
+database:
+
+.. code-block:: text
+
+   worst slack max 0.09      (placement estimate, after the tree)
+   worst slack max -2.43     (global-route estimate)
+   tns max -337.22
+   u_factor/set_p[64]$_DFFE_PN0P_/D (sky130_fd_sc_hd__sdfrtp_2)   17.88   20.32   -2.43 (VIOLATED)
+   u_factor/u_mult0/product_sum[23]$_DFF_PN0_/D (sky130_fd_sc_hd__sdfrtp_1)   18.05   20.03   -1.98 (VIOLATED)
+
+Every failing path lies in the factorization unit, the densest part of band A. Run grt-3 ran the flow's repair on
+these parasitics and was stopped after 40 minutes, with 703 endpoints still failing in a preview of the same step on
+the older placement. Run grt-4 leaves that repair out (``SKIP_INCREMENTAL_REPAIR``), so that this pass reaches the
+routed layout, and repairs antennas, which took 724 violations down to 7 with diodes and jumpers before detailed routing. The
+setup miss is measured on the extracted layout and stands as an open item, with the band split as its cause.
+

@@ -2,7 +2,8 @@ Runs of ddp
 ===========
 
 One row per run that decided something. Slack is at ss (1.60 V, 100 C) with 5% OCV and 375 ps of setup
-uncertainty; "area" is standard-cell area from the netlist or database the stage left, macros excluded.
+uncertainty; "cells" and "area" count the standard cells of the netlist (synthesis) or of the database the stage
+left (taps and fill excluded), macros excluded.
 
 .. list-table::
    :header-rows: 1
@@ -65,8 +66,8 @@ uncertainty; "area" is standard-cell area from the netlist or database the stage
    * - place-4
      - beb0778 (flow e561d53, repair 86a3dc7)
      - placement, slew repair, legalization, setup repair
-     - 103,779
-     - 0.768
+     - 121,944
+     - 0.977
      - -0.567
      - -1.07
      - not run
@@ -76,16 +77,85 @@ uncertainty; "area" is standard-cell area from the netlist or database the stage
    * - place-5
      - beb0778 (flow 211f48f)
      - placement, slew repair, legalization, setup repair, from ``make place``
-     - 103,779
-     - 0.768
+     - 121,944
+     - 0.977
      - -0.567
      - -1.07
      - not run
      - not run
      - n/a
      - `place-5`_
+   * - place-6
+     - beb0778 (flow 347be7d)
+     - placement, slew repair, legalization, setup repair, from ``make place``
+     - 121,864
+     - 0.972
+     - +0.060
+     - 0.00
+     - not run
+     - not run
+     - n/a
+     - `place-6`_
+   * - cts-8
+     - beb0778 (flow 0fcac57, placement of place-5)
+     - clock tree, branch balancing, repair at ss and ff
+     - 124,906
+     - 1.028
+     - -0.04
+     - -0.04
+     - +0.10
+     - not run
+     - n/a
+     - `cts`_
+   * - cts-9
+     - beb0778 (flow 27a823b)
+     - clock tree, branch balancing, repair at ss and ff
+     - 124,804
+     - 1.023
+     - +0.09
+     - 0.00
+     - +0.10
+     - not run
+     - n/a
+     - `cts`_
+   * - grt-1
+     - beb0778 (database of cts-8)
+     - global routing, 50/30/20/30% reserved, stopped
+     - 124,906
+     - 1.028
+     - not run
+     - not run
+     - not run
+     - 6,793 after 20 iterations
+     - n/a
+     - `route`_
+   * - grt-2
+     - beb0778 (database of cts-8)
+     - global routing, 30/15/15/15% reserved
+     - 124,906
+     - 1.028
+     - not run
+     - not run
+     - not run
+     - 0
+     - n/a
+     - `route`_
+   * - grt-4
+     - beb0778 (flow 5ae5a2b, database of cts-9)
+     - global routing, antenna repair, no timing repair
+     - 128,124
+     - 1.031
+     - -2.43 (global-route estimate)
+     - -337.2
+     - not run
+     - 0
+     - n/a
+     - `route`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
 .. _place-4: place-4.rst
 .. _place-5: place-5.rst
+.. _place-6: place-6.rst
+.. _cts: cts.rst
+.. _route: route.rst

@@ -16,7 +16,12 @@ for file in $results/6_final.odb $results/6_final.gds $results/6_final.v $result
   test -s $file || { echo "missing $file"; exit 1; }
 done
 
-signoff run signoff/ddp.toml --out $out/ddp > $out/ddp.log 2>&1 &
+# RECORD=1 renews runs/signoff.csv, after a change that moves the figures.
+record=""
+if [ "${RECORD:-0}" = 1 ]; then
+  record=--record
+fi
+signoff run signoff/ddp.toml --out $out/ddp $record > $out/ddp.log 2>&1 &
 command=$!
 
 failed=()
