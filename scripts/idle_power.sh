@@ -1,6 +1,9 @@
 #!/bin/bash
 set -euo pipefail
 
+# Verilator's generated makefile links whatever LIBS names.
+unset LIBS
+
 usage="usage: scripts/idle_power.sh NETLIST SPEF [OUT]
        scripts/idle_power.sh --estimate ODB [OUT]"
 

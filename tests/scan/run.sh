@@ -1,6 +1,9 @@
 #!/bin/bash
 set -euo pipefail
 
+# Verilator's generated makefile links whatever LIBS names.
+unset LIBS
+
 # Whatever stops the script early is a failure with its own last line.
 result=""
 trap 'status=$?; [ -n "$result" ] || echo "SCAN FAIL stopped with status $status"' EXIT
