@@ -58,3 +58,17 @@ the older placement. Run grt-4 leaves that repair out (``SKIP_INCREMENTAL_REPAIR
 routed layout, and repairs antennas, which took 724 violations down to 7 with diodes and jumpers before detailed routing. The
 setup miss is measured on the extracted layout and stands as an open item, with the band split as its cause.
 
+
+Detailed routing, run route-1
+-----------------------------
+
+Run route-1 routed the database of run grt-4 in detail (commit 5ae5a2b, eight threads). The violations fell slowly
+for three passes and then fast, and the router ended clean after 4,881 s:
+
+.. code-block:: text
+
+   pass    0      1      2      3     4     5    6    7    8    9   10 ...
+   left 93,408 67,989 64,908 17,731 4,466 1,341 552  308  233  199  95, 50, 31, 27, 27, 27, 0
+
+The first passes were slow because band A is dense (about 20 minutes a pass). The antenna check after routing found
+134 violations, and the flow inserted 198 diodes and routed again.

@@ -28,7 +28,7 @@ estimated from placement, "global-route estimate" those of the global routes.
 | scan shift, both clocks | 50 ns | WNS +16.3 ns after placement | place-6, 347be7d |
 | clock tree | aclk matched to clk | branch means within 0.111 ns; mean insertion 6.66 ns (clk) and 6.65 ns (aclk) at ss, 2.63 and 2.54 ns at ff; clk skew 1.28 ns at ss, 0.60 ns at ff (`scripts/clock_tree.tcl`, placement estimate) | cts-9 |
 | scan chains | 8, balanced within 5% | 1,258 to 1,259 flip-flops each, all 10,067 in chains, 167 aclk flip-flops and the lockup latch at the head of chain 0 (`tests/scan/run.sh`) | place-6 |
-| idle power | at most 15% of full load | 1.8% (1.954 mW against 110.024 mW, clock-tree database with placement estimate) | cts-8, 27a823b |
+| idle power | at most 15% of full load | 1.8% (2.027 mW against 109.727 mW at tt, clock-tree database with placement estimate, `scripts/idle_power.sh --estimate`) | cts-9, c450ed3 |
 | line acceptance | at most 2,064 cycles | 2,048 cycles (`FIGURE line_cycles`) | bench `workload`, beb0778 |
 | standard cells | about 38,000 (estimate); sign-off bar 114,000 logic cells | 103,779 in synthesis, 98,900 without buffers and ties; 128,124 after global routing (taps excluded) | synthesis of place-5; grt-4 |
 | starting utilization | 42% | 41.93% | place-6 |
