@@ -158,3 +158,12 @@ These rows come from the first layout runs, each from a measured figure. The pla
        clock delay cells at the branch entries and matches ``aclk`` to ``clk`` the same way. The idle power that the
        longer ungated trunk costs is measured.
      - runs cts-5 and cts-8; ``scripts/clock_tree.tcl`` and the idle-power script in ``make signoff``
+   * - L2
+     - The plan sizes band B for the labeler at 48% plus the strip and gives band A the rest. At 2.7 times the
+       estimated size, band A carries 519,000 um² of netlist cells in 813,000 um² (64%, against 34% in band B),
+       the scoring pipeline spreads over band A, band B and the east bay, and setup misses by 3.58 ns after
+       routing, all in the factorization unit.
+     - high
+     - None yet. The band split, or the size of the design, has to change, and the reduced outline has to be
+       planned with it.
+     - open: sign-off run signoff-1 (``runs/signoff-1.rst``)

@@ -71,4 +71,5 @@ for three passes and then fast, and the router ended clean after 4,881 s:
    left 93,408 67,989 64,908 17,731 4,466 1,341 552  308  233  199  95, 50, 31, 27, 27, 27, 0
 
 The first passes were slow because band A is dense (about 20 minutes a pass). The antenna check after routing found
-134 violations, and the flow inserted 198 diodes and routed again.
+134 violations. Three rounds of diodes (198, 5 and 1) and routing left none (``ANT-0002 Found 0 net violations``),
+and the whole step with its antenna rounds ended at about 100 minutes.

@@ -151,6 +151,28 @@ left (taps and fill excluded), macros excluded.
      - 0
      - n/a
      - `route`_
+   * - route-1
+     - beb0778 (flow 5ae5a2b, database of grt-4)
+     - detailed routing, antenna repair, filler cells, extraction, GDS
+     - 128,328
+     - 1.032
+     - not measured by the flow
+     - not measured by the flow
+     - not measured by the flow
+     - 0
+     - 0 router violations
+     - `route`_
+   * - signoff-1
+     - beb0778 (database of route-1)
+     - full sign-off run and the project's scripts
+     - 128,328
+     - 1.032
+     - -3.577
+     - -407.1
+     - -0.379 (ss), -0.222 (ff)
+     - 0
+     - see the record
+     - `signoff-1`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -159,3 +181,4 @@ left (taps and fill excluded), macros excluded.
 .. _place-6: place-6.rst
 .. _cts: cts.rst
 .. _route: route.rst
+.. _signoff-1: signoff-1.rst

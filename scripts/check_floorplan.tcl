@@ -163,12 +163,13 @@ foreach bterm [$block getBTerms] {
 # SCAN CHAINS
 # Each chain runs from scan_in[k] through port buffers, scan flip-flops and
 # the lockup latch to scan_out[k].
+# Hold repair puts delay cells on the chains as well, all with pins A and X.
 proc is_buffer {inst} {
-  regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]
+  regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]
 }
 
 # The next scan input or lockup latch on a net, through any tree of buffers
-# that repair has put on it.
+# and delay cells that repair has put on it.
 proc next_stage {net {depth 0}} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]

@@ -49,6 +49,18 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 32-bit words, so the byte offset within a word is ignored"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rdata[24]", "s_axi_rdata[25]", "s_axi_rdata[26]", "s_axi_rdata[27]",
+         "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[30]", "s_axi_rdata[31]"]
+reason = "no register has a field in bits 31 to 24, and the interface chapter's register map reads unlisted bits as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+         "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "no register has a field in bits 31 to 24, so writes to that byte and its strobe are ignored, as the interface chapter says"
+
 [power]
 workload = "test=workload"
 from_ns = "load_start_ns"

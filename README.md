@@ -6,7 +6,7 @@ pixels into 8-connected defects and queues one 64-bit record per defect for the 
 32-bit AXI4-Lite slave. The block is built in sky130hd (sky130_fd_sc_hd and seven of the kit's SRAM macros) for
 80 MHz, to be signed off at ss, 1.60 V, 100 C with 5% OCV.
 
-![layout after clock tree synthesis, run cts-9](runs/ddp_cts.png)
+![routed layout, run route-1](runs/ddp_routed.png)
 
 ## RTL freeze
 
@@ -16,30 +16,30 @@ netlist of that commit a starting utilization of 41.93%.
 
 ## Targets and results
 
-The RTL and testbench are those of commit beb0778. Flow figures come from the runs named in the last column
-(`runs/runs.rst`), made from the flow of the commit given there. Timing is at ss (1.60 V, 100 C) with 5% OCV,
-375 ps of setup uncertainty and scan flip-flops, in the flow's own mode; "placement estimate" means parasitics
-estimated from placement, "global-route estimate" those of the global routes.
+The RTL and testbench are those of commit beb0778. Layout figures come from the runs named in the last column
+(`runs/runs.rst`); sign-off run signoff-1 judged the routed database of run route-1, made by the flow of commit
+5ae5a2b. Timing is at ss (1.60 V, 100 C) with 5% OCV and 375 ps of setup uncertainty unless a corner is named.
 
-| target (specification) | limit | measured | run, commit |
+| target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock `clk`, setup | 12.5 ns | +0.09 ns after the clock tree (placement estimate); -2.43 ns, TNS -337 ns on the global-route estimate of the same database, all in the factorization unit | cts-9, 27a823b; `runs/route.rst` |
-| hold, ss and ff | 50 ps uncertainty | +0.10 ns after the clock tree (placement estimate, repair margin 0.1 ns) | cts-9, 27a823b |
-| scan shift, both clocks | 50 ns | WNS +16.3 ns after placement | place-6, 347be7d |
-| clock tree | aclk matched to clk | branch means within 0.111 ns; mean insertion 6.66 ns (clk) and 6.65 ns (aclk) at ss, 2.63 and 2.54 ns at ff; clk skew 1.28 ns at ss, 0.60 ns at ff (`scripts/clock_tree.tcl`, placement estimate) | cts-9 |
-| scan chains | 8, balanced within 5% | 1,258 to 1,259 flip-flops each, all 10,067 in chains, 167 aclk flip-flops and the lockup latch at the head of chain 0 (`tests/scan/run.sh`) | place-6 |
-| idle power | at most 15% of full load | 1.8% (2.027 mW against 109.727 mW at tt, clock-tree database with placement estimate, `scripts/idle_power.sh --estimate`) | cts-9, c450ed3 |
+| core clock `clk`, setup | 12.5 ns | -3.577 ns after routing, 614 of 22,886 endpoints, all in the factorization unit (+0.09 ns after the clock tree on placement estimates) | signoff-1 (cts-9) |
+| hold, every corner | 50 ps uncertainty | -0.379 ns at ss, -0.324 ns at tt, -0.222 ns at ff, 14 to 78 endpoints | signoff-1 |
+| scan shift, both clocks | 50 ns | setup met in shift mode; the hold misses above show in shift mode too | signoff-1 |
+| clock tree | aclk matched to clk | clk 7.200 ns, aclk 6.467 ns mean insertion at ss after routing (0.733 ns apart, 0.11 ns after the tree on placement estimates); clk skew 1.640 ns at ss, 0.909 ns at ff (`scripts/clock_tree.tcl`) | signoff-1 (cts-9) |
+| port registers near the mean arrival | 0.5 ns | 0.654 ns at the pixel input registers | signoff-1 |
+| slew and capacitance | Liberty and 0.5 ns | 5,457 pins over the slew limit at ss, 47 over their capacitance | signoff-1 |
+| scan chains | 8, balanced within 5% | 1,258 to 1,259 flip-flops each, all 10,067 in chains, the aclk flip-flops and the lockup latch at the head of chain 0 (`tests/scan/run.sh` on the final netlist) | signoff-1 |
+| static IR drop | 3% per rail | 0.49% on VDD, 0.48% on VSS, fed at both ends of every met5 strap | signoff-1 |
+| idle power | at most 15% of full load | 1.9% (2.191 mW against 113.257 mW at tt, routed netlist with extracted parasitics) | signoff-1 |
 | line acceptance | at most 2,064 cycles | 2,048 cycles (`FIGURE line_cycles`) | bench `workload`, beb0778 |
 | standard cells | about 38,000 (estimate); sign-off bar 114,000 logic cells | 103,779 in synthesis, 98,900 without buffers and ties; 128,124 after global routing (taps excluded) | synthesis of place-5; grt-4 |
-| starting utilization | 42% | 41.93% | place-6 |
-| outline | about 1.6 to 1 | see RTL freeze | |
-| global routing on met1 to met4 | no overflow | 0 overflow, 47.6% of resources used | grt-4 |
-| detailed routing | no violation | not finished: 93,408 violations after the first pass, 64,908 after the third | route-1 |
-| testbench | 12 runs pass | passes, 16 of 16 items | `signoff --only bench`, CI of 27a823b |
-| coverage | 90% lines and branches | 99.6% lines, 97.6% branches | `signoff --only coverage`, beb0778 |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | `signoff --only mutants`, beb0778 |
-| four-state reset check | no control output unknown after reset | passes on the synthesized netlist | CI of 27a823b |
-| IR drop (3%), DRC, LVS, antennas, routed timing and power | see the specification | not measured: no routed database yet | |
+| starting utilization | 42% | 41.93% | place-6, signoff-1 |
+| routing on met1 to met4 | no violation | global routing without overflow, detailed routing and antennas clean; sign-off's routing and antenna checks pass | grt-4, route-1, signoff-1 |
+| testbench, gate-level runs | 12 runs pass | bench passes; all 24 gate-level items pass on the synthesized and the final netlist | signoff-1 |
+| coverage | 90% lines and branches | 99.6% lines, 97.6% branches | `signoff --only coverage`, beb0778; passes in signoff-1 |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | `signoff --only mutants`, beb0778; passes in signoff-1 |
+| four-state reset check | no control output unknown after reset | passes on the final netlist | signoff-1 |
+| DRC, LVS | no marker | see `runs/signoff-1.rst` | signoff-1 |
 | reduced outline (48%) | | not built | |
 
 ## Status
@@ -48,36 +48,38 @@ Closed:
 
 - Specification (`doc/spec.rst` with its chapters), interface (`doc/interface.rst`), integration notes and the
   review table (`doc/design_review.rst`), bit-exact reference models with their self-tests.
-- The whole RTL at full size with all seven SRAMs, and the top-level testbench: `signoff run signoff/ddp.toml
-  --only lock,design,bench,coverage,mutants` passes, and so do `size` and the synthesized part of `gatesim`.
-- RTL freeze and the frozen outline.
-- The flow to global routing: placement with chains stitched in placement order, clock trees with the unit gates at
-  the roots of their branches and balanced branches, repair of setup and hold at both corners, global routing
-  without overflow and antenna repair. `signoff run --early` on the globally routed database passes (lock,
-  placement, exceptions, constrained, sdc).
+- The whole RTL at full size with all seven SRAMs, and the top-level testbench, frozen at beb0778.
+- The flow from RTL to GDS (`make final`): placement with chains stitched in placement order, clock trees with
+  balanced branches, repair of setup and hold at both corners after the tree, global and detailed routing on met1
+  to met4 with antenna repair, filler cells, extraction and the GDS with the SRAM layouts.
+- A full `signoff run` of the routed layout in both modes (run signoff-1). Bench, gate-level simulation, coverage,
+  mutants, equivalence, crossings, placement, macros, grid, routing, antennas, power, IR drop and the constraint
+  checks pass.
 - The project's own sign-off scripts, each seen to fail on a bad input: scan shift through every chain
   (`tests/scan/run.sh`), four-state reset check (`tests/xcheck/run.sh`), idle-power ratio
   (`scripts/idle_power.sh`), clock skew and insertion delay (`scripts/clock_tree.tcl`), utilization and pins
-  (`scripts/check_floorplan.tcl`). `make signoff` (`scripts/signoff.sh`) runs them beside the full sign-off run.
+  (`scripts/check_floorplan.tcl`). `make signoff` (`scripts/signoff.sh`) runs them beside the sign-off command.
 
-Open:
+Open (each failure stands in `signoff/pending` with its figure and cause):
 
-- Not signed off. Detailed routing of run route-1 had not converged when these figures were taken, so there is no
-  GDS and no full `signoff run` yet, and IR drop, DRC, LVS, routed timing and power are unmeasured.
-- Setup fails by 2.43 ns on the global-route estimate, all in the factorization unit. Band A, north of the feature
-  row, holds 64% of its area in netlist cells against 34% in band B, and the scoring pipeline spreads over band A,
-  band B and the east bay, so hundreds of nets cross the feature row (`runs/route.rst`). The band split, or the size
-  of the design, has to change before the timing can close.
-- The design is 2.7 times the requirements' estimate of about 38,000 cells (`signoff/pending`, `size-estimate`).
+- Not signed off. Setup misses by 3.58 ns, all in the factorization unit. Band A, north of the feature row, holds
+  64% of its area in netlist cells against 34% in band B, and the scoring pipeline spreads over band A, band B and
+  the east bay (review row L2, `runs/route.rst`). The band split, or the size of the design, has to change before
+  timing can close.
+- Hold, slew, capacitance, clock-pin slew, port skew and the `aclk` match miss after routing: the flow's repair on
+  global-route parasitics was skipped in this pass, and the branches were balanced on placement parasitics. A
+  scripted repair round on the routed database is the next step.
+- The design is 2.7 times the requirements' estimate of about 38,000 cells (`size-estimate`).
 - The merge stages of the feature memories are placed by timing, not along their port-0 edges as the plan says
-  (`signoff/pending`, `merge-stages`).
+  (`merge-stages`).
 - The unit clock gates sit at the roots of their branches, not next to the clock entry as the plan says: locked
   there, the branches took 10.1 to 10.6 ns of insertion delay (review row L1, `runs/cts.rst`).
+- The reduced outline is not built, and no hand-off views (LEF, Liberty) are written yet.
 - One labeler unit-bench case (short lines under heavy label exhaustion) differs from the model, only on lines cut
   short by marker errors; it is listed in the labeler chapter.
-- `make ci` takes about 50 minutes, most of it in timing-driven global placement, against an aim of 20. A run that
-  placed without timing-driven weighting took 65 minutes, because the resize step then did 53 minutes of slew
-  repair.
+- `make ci` took 57 minutes on a clean clone of commit c450ed3 with an empty HOME, at four threads beside other
+  runs (exit 0), most of it in timing-driven global placement, against an aim of 20. A run that placed without
+  timing-driven weighting took 65 minutes, because the resize step then did 53 minutes of slew repair.
 
 ## Using the repository
 
