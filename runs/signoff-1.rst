@@ -17,8 +17,9 @@ Results of the sign-off command
      - result
    * - lock, design, bench, size, coverage, mutants, gatesim (synthesized and final netlist, 24 of 24)
      - pass
-   * - equiv, crossings, placement, macros, grid, antenna, routing, power, ir, parasitics, corners, exceptions,
-       constrained, sdc
+   * - equiv, rtl, crossings, placement, macros, grid, antenna, routing, power (156.0 mW over the workload's
+       load window), ir, lvs, drc (2,136 s; the SRAMs as the kit's black boxes, density not checked), parasitics,
+       corners, exceptions, constrained, sdc, goals
      - pass
    * - structure
      - fail: 8 constant outputs (``s_axi_rdata[31:24]``) and 9 unread inputs (``s_axi_wdata[31:24]`` and one more)
@@ -37,7 +38,20 @@ Results of the sign-off command
    * - ir
      - pass: 0.49% on VDD (8.89 mV) and 0.48% on VSS (8.61 mV), fed at both ends of every met5 strap
 
-The worst path of each group, per mode and corner, is in ``runs/excerpts/signoff-1.txt``.
+The run ended ``SIGNOFF FAIL ddp (not signed off): 25 passed; failed: structure, slack, clocks, electrical``, because
+the rows for slack, clocks and electrical went into ``signoff/pending`` while it ran, and structure had none. It
+wrote its 18 main figures to ``runs/signoff.csv``. A run of the four failed checks alone, with the final pending rows
+and the ``[[allow]]`` entries, gave:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 38 s
+   OPEN  electrical   7 of 19 items passed, 297 s
+   OPEN  slack        40 of 48 items passed, 298 s
+   OPEN  clocks       13 of 16 items passed, 466 s
+
+ The worst path of each group, per mode and corner, is in
+``runs/excerpts/signoff-1.txt``.
 
 Results of the project's own scripts
 ------------------------------------

@@ -39,7 +39,8 @@ The RTL and testbench are those of commit beb0778. Layout figures come from the 
 | coverage | 90% lines and branches | 99.6% lines, 97.6% branches | `signoff --only coverage`, beb0778; passes in signoff-1 |
 | mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | `signoff --only mutants`, beb0778; passes in signoff-1 |
 | four-state reset check | no control output unknown after reset | passes on the final netlist | signoff-1 |
-| DRC, LVS | no marker | see `runs/signoff-1.rst` | signoff-1 |
+| LVS | every pin on its net | passes (Magic extraction, SRAMs as black boxes) | signoff-1 |
+| DRC | no marker | passes (the kit's KLayout deck; SRAMs as the kit's black boxes, density not checked) | signoff-1 |
 | reduced outline (48%) | | not built | |
 
 ## Status
@@ -53,8 +54,9 @@ Closed:
   balanced branches, repair of setup and hold at both corners after the tree, global and detailed routing on met1
   to met4 with antenna repair, filler cells, extraction and the GDS with the SRAM layouts.
 - A full `signoff run` of the routed layout in both modes (run signoff-1). Bench, gate-level simulation, coverage,
-  mutants, equivalence, crossings, placement, macros, grid, routing, antennas, power, IR drop and the constraint
-  checks pass.
+  mutants, equivalence with the synthesized netlist and the RTL, crossings, placement, macros, grid, routing,
+  antennas, power, IR drop, DRC, LVS and the constraint checks pass. The run ended SIGNOFF FAIL because the rows
+  for its misses went into `signoff/pending` while it ran (`runs/signoff-1.rst`).
 - The project's own sign-off scripts, each seen to fail on a bad input: scan shift through every chain
   (`tests/scan/run.sh`), four-state reset check (`tests/xcheck/run.sh`), idle-power ratio
   (`scripts/idle_power.sh`), clock skew and insertion delay (`scripts/clock_tree.tcl`), utilization and pins
