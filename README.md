@@ -25,7 +25,7 @@ The RTL and testbench are those of commit beb0778. Layout figures come from the 
 | core clock `clk`, setup | 12.5 ns | -3.577 ns after routing, 614 of 22,886 endpoints, all in the factorization unit (+0.09 ns after the clock tree on placement estimates) | signoff-1 (cts-9) |
 | hold, every corner | 50 ps uncertainty | -0.379 ns at ss, -0.324 ns at tt, -0.222 ns at ff, 14 to 78 endpoints | signoff-1 |
 | scan shift, both clocks | 50 ns | setup met in shift mode; the hold misses above show in shift mode too | signoff-1 |
-| clock tree | aclk matched to clk | clk 7.200 ns, aclk 6.467 ns mean insertion at ss after routing (0.733 ns apart, 0.11 ns after the tree on placement estimates); clk skew 1.640 ns at ss, 0.909 ns at ff (`scripts/clock_tree.tcl`) | signoff-1 (cts-9) |
+| clock tree | aclk matched to clk | clk 7.200 ns, aclk 6.467 ns mean insertion at ss after routing (0.733 ns apart, against 0.011 ns after the tree on placement estimates); clk skew 1.640 ns at ss, 0.909 ns at ff (`scripts/clock_tree.tcl`) | signoff-1 (cts-9) |
 | port registers near the mean arrival | 0.5 ns | 0.654 ns at the pixel input registers | signoff-1 |
 | slew and capacitance | Liberty and 0.5 ns | 5,457 pins over the slew limit at ss, 47 over their capacitance | signoff-1 |
 | scan chains | 8, balanced within 5% | 1,258 to 1,259 flip-flops each, all 10,067 in chains, the aclk flip-flops and the lockup latch at the head of chain 0 (`tests/scan/run.sh` on the final netlist) | signoff-1 |
