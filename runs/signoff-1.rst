@@ -71,6 +71,13 @@ shift simulation had passed on the same netlist. The two clock-tree misses are r
 placement parasitics, and after routing the ``clk`` branches are slower than the ``aclk`` ones. They stand in
 ``signoff/pending``.
 
+A second full run (signoff-2, commit f6daaa6, same database) ended:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF OPEN ddp (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
 What follows
 ------------
 
