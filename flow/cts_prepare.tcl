@@ -2,6 +2,15 @@
 # free on either side at every legalization from here on.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# WIRE ESTIMATE
+# The tree builder buffers its long segments by the clock wire estimate, and
+# the platform's met3 value has 0.57 of the resistance that routing gives
+# (flow/wire_rc.tcl). Its segments aim at 0.35 ns, given in seconds, so that
+# the routed tree stays within the SDC's 0.5 ns at the slow corner (trunk nets
+# of run signoff-3 had 0.5 to 1.7 ns).
+source $::env(DDP_ROOT)/flow/wire_rc.tcl
+configure_cts_characterization -max_slew 0.35e-9
+
 # UNIT CLOCK GATES
 # Each gate drives the root of its own branch, so it takes the strongest clock
 # gate of the kit and stands at the centroid of its registers, where the tree
