@@ -19,13 +19,13 @@ SLOW_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss
 	$(wildcard $(WORK)/views/*.lib)
 MODES = flow func shift
 
-.PHONY: all views synth floorplan place cts grt route final eco handoff outline signoff check ci clean FORCE
+.PHONY: all macros synth floorplan place cts grt route final eco views outline signoff check ci clean FORCE
 FORCE:
 all: place
 
 # STAGE INPUTS
 # A stage runs again when the content of its inputs changes, never for a date.
-INPUTS_views     = flow/setup.tcl
+INPUTS_macros    = flow/setup.tcl
 INPUTS_synth     = flow/config.mk flow/synth.mk rtl/*.sv $(WORK)/views/*
 INPUTS_floorplan = $(STRIP_CONFIG) flow/config.mk flow/floorplan.mk sdc/ddp.sdc flow/outline.tcl flow/scan.tcl \
 	flow/floorplan.tcl flow/ddp.pins flow/utilization.tcl flow/tapcell.tcl flow/pdn.tcl \
@@ -34,7 +34,7 @@ INPUTS_floorplan_checks = sdc/ddp.sdc flow/checks.tcl $(RESULTS)/2_floorplan.odb
 INPUTS_place     = $(STRIP_CONFIG) flow/config.mk flow/place.mk sdc/ddp.sdc flow/place.tcl \
 	flow/macro_pins.tcl flow/chains.tcl $(RESULTS)/2_floorplan.odb
 INPUTS_repair    = sdc/ddp.sdc flow/repair.tcl flow/wire_rc.tcl $(RESULTS)/3_5_place_dp.odb
-INPUTS_cts       = $(STRIP_CONFIG) flow/config.mk flow/cts.mk sdc/ddp.sdc flow/cts_prepare.tcl flow/clock_balance.tcl flow/cts.tcl $(PLACED)
+INPUTS_cts       = $(STRIP_CONFIG) flow/config.mk flow/cts.mk sdc/ddp.sdc flow/cts_prepare.tcl flow/wire_rc.tcl flow/clock_balance.tcl flow/cts.tcl $(PLACED)
 INPUTS_grt       = $(STRIP_CONFIG) flow/config.mk flow/route.mk flow/global_route.tcl flow/antenna.tcl sdc/ddp.sdc \
 	$(RESULTS)/4_cts.odb
 INPUTS_route     = $(STRIP_CONFIG) flow/config.mk flow/route.mk $(RESULTS)/5_1_grt.odb
@@ -47,7 +47,7 @@ $(STAMPS)/%.sum: FORCE
 	@sha256sum $(INPUTS_$*) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
-$(STAMPS)/synth.sum: $(STAMPS)/views.done
+$(STAMPS)/synth.sum: $(STAMPS)/macros.done
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.done
 $(STAMPS)/floorplan_checks.sum: $(STAMPS)/floorplan.done
 $(STAMPS)/place.sum: $(STAMPS)/floorplan_checks.done
@@ -58,9 +58,10 @@ $(STAMPS)/grt.sum: $(STAMPS)/cts.done
 $(STAMPS)/route.sum: $(STAMPS)/grt.done
 $(STAMPS)/final.sum: $(STAMPS)/route.done
 
-# VIEWS
-views: $(STAMPS)/views.done
-$(STAMPS)/views.done: $(STAMPS)/views.sum
+# MACRO VIEWS
+# Run-time copies of the SRAMs' Liberty and LEF for the flow.
+macros: $(STAMPS)/macros.done
+$(STAMPS)/macros.done: $(STAMPS)/macros.sum
 	tclsh flow/setup.tcl $(WORK)/views
 	touch $@
 
@@ -69,7 +70,7 @@ $(STAMPS)/views.done: $(STAMPS)/views.sum
 # synthesis, eco/strip.tcl takes the base's netlist without its clock tree and
 # physical cells, its pins and its outline, and the stages from the
 # floorplan on run again with eco/strip.mk.
-BASE_FINAL ?= $(WORK)/results/sky130hd/ddp/base/6_final.odb
+BASE_FINAL ?= $(WORK)/results/sky130hd/ddp/base_eco/6_final.odb
 
 synth: $(STAMPS)/synth.done
 ifeq ($(VARIANT),strip)
@@ -168,12 +169,12 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum
 # A repair round on the final database, measured before and after with
 # parasitics extracted at the three corners: slew, capacitance, clock leaves,
 # the aclk match, setup and hold, then routing of the changed nets and the
-# flow's final report and GDS steps as variant eco. Detailed routing in a new
-# session routes the whole block again, so a round takes about as long as the
-# routing stage.
-ECO         := build/eco
+# flow's final report and GDS steps as a variant of its own. The router keeps
+# every net that still has its wires and routes the changed ones. The round's
+# result is the outline's signed-off database.
+ECO         := build/eco/$(VARIANT)
 ECO_DB      := $(ECO)/ddp_eco.odb
-ECO_RESULTS := $(WORK)/results/sky130hd/ddp/eco
+ECO_RESULTS := $(WORK)/results/sky130hd/ddp/$(VARIANT)_eco
 ECO_ENV      = SRAM_LIBS="$(wildcard $(WORK)/views/*.lib)" FLOW_HOME=$(FLOW_HOME) ECO_DIR=$(ECO)
 INPUTS_eco   = sdc/ddp.sdc flow/eco.tcl flow/eco_extract.tcl flow/global_route.tcl $(RESULTS)/6_final.odb
 
@@ -181,6 +182,7 @@ $(STAMPS)/eco.sum: $(STAMPS)/final.done
 
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
+	rm -rf $(ECO) $(ECO_RESULTS)
 	mkdir -p $(ECO) $(ECO_RESULTS)
 	$(ECO_ENV) DB=$(RESULTS)/6_final.odb ECO_OUT=$(ECO_DB) $(OPENROAD) flow/eco.tcl \
 		> $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }
@@ -190,30 +192,35 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	cp $(ECO_DB) $(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(VARIANT)_eco do-6_report do-gds
 	test -s $(ECO_RESULTS)/6_final.gds
 	touch $@
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, timing views and parasitics at three corners, both
-# netlists and the SDC of both modes, from the final database.
-handoff: $(STAMPS)/final.done
-	scripts/views.sh $(RESULTS) build/handoff/$(VARIANT)
+# netlists and the SDC of both modes, from the signed-off database.
+views: $(STAMPS)/eco.done
+	scripts/views.sh $(ECO_RESULTS) build/handoff/$(VARIANT)
 
 # REDUCED OUTLINE CHECK
 # North, east and west pins, the south pin order, the strip depth, the met5
 # straps and the starting utilization of both outlines.
-OUTLINE_STAGE ?= 6_final
+OUTLINE_DBS ?= base_eco/6_final strip_eco/6_final
 outline:
-	BASE=$(WORK)/results/sky130hd/ddp/base/$(OUTLINE_STAGE).odb \
-	REDUCED=$(WORK)/results/sky130hd/ddp/strip/$(OUTLINE_STAGE).odb \
+	BASE=$(WORK)/results/sky130hd/ddp/$(word 1,$(OUTLINE_DBS)).odb \
+	REDUCED=$(WORK)/results/sky130hd/ddp/$(word 2,$(OUTLINE_DBS)).odb \
 		$(OPENROAD) scripts/check_outline.tcl
 
 # SIGN-OFF
-# The whole sign-off of the final database: the sign-off command and the
-# project's own scripts, with every miss listed in signoff/pending.
-signoff: $(STAMPS)/final.done
-	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
+# Both outlines from the flow through the ECO round and their hand-off views,
+# then the sign-off command and the project's own scripts on each, with every
+# miss listed in signoff/pending.
+signoff:
+	$(MAKE) --no-print-directory VARIANT=base eco views
+	$(MAKE) --no-print-directory VARIANT=strip eco views
+	NUM_CORES=$(NUM_CORES) scripts/signoff.sh base; base=$$?; \
+	NUM_CORES=$(NUM_CORES) scripts/signoff.sh strip; strip=$$?; \
+	test $$base -eq 0 && test $$strip -eq 0
 
 # CI
 # CI takes the flow through global placement only, in a variant of its own,

@@ -110,7 +110,7 @@ them.
 Timing views
 ------------
 
-``make handoff`` writes, for either outline, the GDS, an abstract LEF, the netlist with and without supply pins,
+``make views`` writes, for either outline, the GDS, an abstract LEF, the netlist with and without supply pins,
 SPEF and a Liberty timing view at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and the SDC of both modes. Each
 timing view is written in a session of its own with only its corner loaded, from constraints without the ports'
 driving cell, so that the chip's own drivers are counted once. The views carry neither the 5% on-chip variation nor

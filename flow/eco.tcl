@@ -340,8 +340,6 @@ proc step_report {step} {
     [llength [concat {*}[dict values [slow_clock_pins 0.150]]]] [elapsed]]
 }
 
-global_route -start_incremental
-
 # SIGNAL NETS
 # The resizer leaves nets alone that case analysis holds constant, and func
 # mode holds scan_en and test_mode, whose trees carry some of the worst slews.
@@ -640,7 +638,11 @@ foreach net [$block getNets] {
   }
 }
 puts "$rerouted routed nets lost their wires"
-global_route -end_incremental
+
+# The resizer stopped with GRT-0703 inside an incremental global routing
+# session (run eco-2), so the block is routed globally once more after the
+# edits. Only the nets without wires follow the new guides.
+global_route -allow_congestion -verbose
 puts "global routing done after [elapsed] s"
 
 # DETAILED ROUTING

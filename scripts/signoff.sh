@@ -12,7 +12,7 @@ case $outline in
   strip) config=ddp_strip; prefix="strip-"; utilization=48 ;;
   *) echo "usage: scripts/signoff.sh [base|strip]"; exit 2 ;;
 esac
-results=build/flow/results/sky130hd/ddp/$outline
+results=build/flow/results/sky130hd/ddp/${outline}_eco
 out=build/signoff/$outline
 threads=${NUM_CORES:-8}
 libs=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -57,7 +57,7 @@ run clock-tree-slow env LIBS="$libs/sky130_fd_sc_hd__ss_100C_1v60.lib $views" DB
 run clock-tree-fast env LIBS="$libs/sky130_fd_sc_hd__ff_n40C_1v95.lib $views" DB=$results/6_final.odb \
   SPEF=$results/6_final.spef MAX_GAP_NS=0.15 $openroad scripts/clock_tree.tcl
 if [ $outline = strip ]; then
-  run outline env BASE=build/flow/results/sky130hd/ddp/base/6_final.odb REDUCED=$results/6_final.odb \
+  run outline env BASE=build/flow/results/sky130hd/ddp/base_eco/6_final.odb REDUCED=$results/6_final.odb \
     $openroad scripts/check_outline.tcl
 fi
 

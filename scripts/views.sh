@@ -29,7 +29,7 @@ for corner in $corners; do
 done
 srams=$(ls build/flow/views/*.lib 2> /dev/null | tr '\n' ' ' || true)
 if (( $(wc -w <<< "$srams") != 2 )); then
-  echo "views: expected two SRAM Liberty files in build/flow/views (make views), found: $srams" >&2
+  echo "views: expected two SRAM Liberty files in build/flow/views (make macros), found: $srams" >&2
   missing=1
 fi
 for tool in openroad sha256sum; do

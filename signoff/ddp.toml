@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/sky130hd/ddp/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/ddp/base/6_final.odb"
-gds = "build/flow/results/sky130hd/ddp/base/6_final.gds"
+odb = "build/flow/results/sky130hd/ddp/base_eco/6_final.odb"
+gds = "build/flow/results/sky130hd/ddp/base_eco/6_final.gds"
 
 [[mode]]
 name = "func"

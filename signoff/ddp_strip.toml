@@ -4,14 +4,14 @@ patience = 4
 
 [files]
 synth = "build/flow/results/sky130hd/ddp/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/ddp/strip/6_final.odb"
-gds = "build/flow/results/sky130hd/ddp/strip/6_final.gds"
+odb = "build/flow/results/sky130hd/ddp/strip_eco/6_final.odb"
+gds = "build/flow/results/sky130hd/ddp/strip_eco/6_final.gds"
 
 # The reduced outline is an ECO on the base's final database: its logic and
 # pin order stay as they are, while buffering, sizing, placement, clock tree
 # and routing are redone.
 [frozen]
-start = "build/flow/results/sky130hd/ddp/base/6_final.odb"
+start = "build/flow/results/sky130hd/ddp/base_eco/6_final.odb"
 keep = ["logic", "pin_order"]
 reason = "the south neighbour takes a strip along the south edge after the netlist freeze; the logic is frozen"
 

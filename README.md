@@ -65,7 +65,7 @@ Closed:
 - The reduced outline's ECO scripts (`eco/strip.tcl`, `eco/strip.mk`), its sign-off configuration
   (`signoff/ddp_strip.toml` with `[frozen]` logic and pin order), and the outline check (`make outline`), which
   passes on the reduced floorplan and was seen to fail on a moved pin and on a strip of the wrong depth.
-- Hand-off views (`make handoff`), written and read back on the first routed database in 203 s.
+- Hand-off views (`make views`), written and read back on the first routed database in 203 s.
 - The idle-power check now prints its breakdown and fails unless the clocks toggle in the idle window
   (`runs/idle-power-route-1.rst`).
 - `make ci` on a clean clone of commit b44b42d with an empty HOME: exit 0 in 1,072 s (17.9 minutes) at four threads,
@@ -96,7 +96,7 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
 | `make ci` | the test command: model self-tests, the sign-off function checks (lock, design, bench, mutants, coverage), the flow through global placement (without timing-driven weighting or repair) with its checks, the scan shift simulation and the four-state check on the placed netlist, `signoff run --early` on the placed database, and on the synthesized netlist for the reduced outline |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages of the base outline; each reruns when the content of its inputs changes |
 | `make final VARIANT=strip` | the reduced outline: `eco/strip.tcl` takes the base's final database (`BASE_FINAL`) and the same stages run with `eco/strip.mk` |
-| `make handoff` (`VARIANT=strip`) | GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supply pins, SPEF per corner and SDC per mode (`scripts/views.sh`) into `build/handoff/` |
+| `make views` (`VARIANT=strip`) | GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supply pins, SPEF per corner and SDC per mode (`scripts/views.sh`) into `build/handoff/` |
 | `make outline` | the reduced outline's pins, strip depth, met5 straps and utilization against the base (`scripts/check_outline.tcl`) |
 | `make signoff` | the final database, then `signoff run signoff/ddp.toml` and the project's own scripts (`scripts/signoff.sh`); `RECORD=1` renews `runs/signoff.csv` |
 | `tests/scan/run.sh NETLIST` | scan shift simulation through every chain of a gate-level netlist |
