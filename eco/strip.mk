@@ -5,6 +5,10 @@ include $(WORK_HOME)/results/sky130hd/ddp/strip/strip.mk
 
 export STARTING_UTILIZATION = 0.48
 
+# At 48% the bands come to about 0.62 with the repair buffers, so the placer's
+# target rises with them and the labeler stays south of the feature row.
+export PLACE_DENSITY = 0.66
+
 # The base's chains and lockup latches stay as they are.
 export SCAN_STITCHED = 1
 

@@ -64,6 +64,41 @@ foreach inst $buffers {
 }
 puts "strip: [llength $buffers] clock tree buffers removed"
 
+# BUFFERS
+# The base's repair, hold and SRAM pin buffers were placed for the base's
+# layout and would string the reduced outline's nets along the base's paths
+# (run strip-3 had half again the base's wire between units), so they go as
+# well and the reduced outline is buffered again. A buffer that drives a port
+# stays.
+set removed 0
+set removed_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} [$master getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  if {$input eq "NULL" || ($output ne "NULL" && [llength [$output getBTerms]])} {
+    continue
+  }
+  if {$output ne "NULL"} {
+    foreach iterm [$output getITerms] {
+      if {$iterm ne [$inst findITerm X]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+  }
+  set removed_area [expr {$removed_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL"} {
+    odb::dbNet_destroy $output
+  }
+  incr removed
+}
+puts [format "strip: %d buffers removed, %.0f um2" $removed $removed_area]
+
 # NETLIST
 # The database keeps the base's instance and net names, which a flat Verilog
 # netlist would escape. Wires, rows, the grid and blockages go, and every
