@@ -681,7 +681,10 @@ proc route {} {
       error "eco: detailed routing failed: $message"
     }
     foreach {match pin} $pins {
-      set iterm [$block findITerm [string map {\\ {}} $pin]]
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+      }
       if {$iterm eq "NULL"} {
         error "eco: detailed routing failed at pin $pin, which is not in the database"
       }
