@@ -131,6 +131,7 @@ set means [branch_means $branches]
 report_branches $means $branches
 set count 0
 set target [tcl::mathfunc::max {*}[dict values $means]]
+set refused {}
 for {set round 0} {$round < 16} {incr round} {
   set changed {}
   dict for {entry mean} $means {
@@ -140,7 +141,7 @@ for {set round 0} {$round < 16} {incr round} {
     }
     set choice ""
     dict for {cell delay} $expected {
-      if {$delay <= $gap + $tolerance / 2} {
+      if {$delay <= $gap + $tolerance / 2 && [list $entry $cell] ni $refused} {
         set choice $cell
         break
       }
@@ -156,18 +157,43 @@ for {set round 0} {$round < 16} {incr round} {
       -location [list [expr {[lindex $location 0] / double([$block getDbUnitsPerMicron])}] \
                       [expr {[lindex $location 1] / double([$block getDbUnitsPerMicron])}]] \
       -buffer_name $name -net_name ${name}_net
-    dict set changed $entry [list $choice $mean]
+    dict set changed $entry [list $choice $mean $name]
   }
   if {[dict size $changed] == 0} {
     break
   }
   set means [branch_means $branches]
+
+  # A cell's delay depends on the branch that it drives, so a cell that takes
+  # its branch past the target comes out again, and that branch does not get
+  # that kind of cell again.
+  set removed 0
   dict for {entry used} $changed {
-    lassign $used cell before
-    dict set expected $cell [expr {[dict get $means $entry] - $before}]
+    lassign $used cell before name
+    if {[dict get $means $entry] - $target <= $tolerance} {
+      dict set expected $cell [expr {[dict get $means $entry] - $before}]
+      continue
+    }
+    set inst [[driver_of [$entry getNet]] getInst]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    lappend refused [list $entry $cell]
+    puts [format "round %d: %s overshoots by %.3f ns, removed" $round $name [expr {[dict get $means $entry] - $target}]]
+    incr removed
   }
-  puts "round $round: [dict size $changed] branches changed"
+  if {$removed} {
+    set means [branch_means $branches]
+  }
+  puts "round $round: [dict size $changed] branches changed, $removed cells removed"
 }
 report_branches $means $branches
 set spread [expr {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]]}]
-puts [format "clock balancing: %d delay cells, branch means within %.3f ns" $count $spread]
+puts [format "clock balancing: %d delay cells, branch means within %.3f ns" [expr {$count - [llength $refused]}] $spread]
