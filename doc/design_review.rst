@@ -181,9 +181,12 @@ These rows come from the first layout runs, each from a measured figure. The pla
      - Nothing repaired hold, slew, capacitance, clock-pin slew or the ``aclk`` match on routed wiring, and the
        flow's repair on global-route parasitics stops with DRT-9419.
      - high
-     - A post-route repair round (``make eco``). Its detailed routing in a new session routes the whole block again,
-       so the repairs have to move into the routing stage.
-     - runs grt-6, eco-1; open
+     - A post-route repair round (``make eco``) on extracted parasitics. The detailed router keeps every net that
+       still has its wires and routes only the others, also in a new session. Round eco-1 took wires off 44,491
+       nets and routed slowly; round eco-2 takes them off the 12,624 nets whose pins changed, routes the block
+       globally once after the edits (the resizer stopped with GRT-0703 inside an incremental global routing
+       session) and clears the wires around a pin that the router finds without access (DRT-1231).
+     - runs grt-6, eco-1, eco-2
    * - L5
      - The unit gates were the kit's smallest clock gate, away from their branches' roots, and took up to 2.1 ns;
        ``aclk`` was 0.73 ns off ``clk`` after routing.
@@ -207,9 +210,35 @@ These rows come from the first layout runs, each from a measured figure. The pla
        feature row that leaves only three 60 um gaps, the east bay and met4: global routing overflowed by 3,685
        edges, and by 60,502 in the placer's routability mode.
      - high
-     - None yet. A labeler region in the reduced outline, wider gaps in the feature row or another band
-       assignment for the merge stages are the candidates.
-     - runs strip-1 and strip-2; open
+     - Not fixed. A placement density of 0.66 (strip-3, 6,856 edges) and the removal of the base's buffers
+       (strip-4, 6,911 edges) did not help: the labeler needs about twice the area between the rows and sits on
+       both sides of the feature row. The reduced outline needs another arrangement of the feature memories.
+     - runs strip-1 to strip-4; open
+   * - L9
+     - The placer's target density of 0.50 lay below the bands' own density with the placer's buffers (0.536 and
+       0.556), so the placer spilled the reciprocal unit into the east bay and long nets crossed the feature row
+       (up to 1,080 um, 56 antenna diodes on one net).
+     - medium
+     - Target density 0.60 in the base outline. The factorization unit stays in band A. The labeler keeps 45% of
+       its cells in band A at either density.
+     - runs place-10 and grt-8 (41% of the tracks, no overflow, setup -0.61 ns on global-route parasitics against
+       -1.13 ns)
+   * - L10
+     - The flow holds ``test_mode`` by case analysis, so the resizer left its tree to every reset mux and clock gate
+       unrepaired (2.83 ns of slew), and 6,414 pins in all exceeded 0.5 ns after routing.
+     - medium
+     - Slew and load are repaired on the calibrated estimate before the tree with the case analysis lifted, and
+       again in the ECO round on extracted parasitics.
+     - runs place-10, eco-2 and the next full sign-off run
+   * - L11
+     - The clock balance script sized a branch's delay cell from another branch's result, and one branch ended
+       1.2 ns after the others.
+     - low
+     - A cell that takes its branch past the target is removed again and not used on that branch, and the free
+       registers' entry, which lies on the trunk that feeds the gates too (in strip-4 three large delay cells there
+       moved every branch), gets no delay cell. In a tree session on place-10's placement the gated branches then
+       ended within 0.14 ns, while 12 free registers stayed 1.0 ns early.
+     - run cts-13, strip-4, a tree session on place-10's placement; the free registers are open
 
 Review of the band floorplan
 ----------------------------

@@ -2,8 +2,10 @@
 # The tree builder balances the branches behind the unit gates only coarsely,
 # and aclk and clk are timed against each other. Each branch is entered either
 # at a unit gate's clock pin or at a pin on a clock port's net (the free
-# registers), and gets clock delay cells at its entry until its mean insertion
-# delay at the slow corner is within 0.1 ns of the latest branch's. A cell is
+# registers). A gated branch gets clock delay cells at its entry until its mean
+# insertion delay at the slow corner is within 0.1 ns of the latest branch's.
+# The free registers' entry lies on the trunk that feeds the gates as well, so
+# a delay there would move every branch (run strip-4), and it gets none. A cell is
 # chosen from what the last one of its kind gave. The large delay cell serves
 # only gaps of 1.5 ns and more, because its delay varies most with its load.
 set block [ord::get_db_block]
@@ -136,7 +138,7 @@ for {set round 0} {$round < 16} {incr round} {
   set changed {}
   dict for {entry mean} $means {
     set gap [expr {$target - $mean}]
-    if {$gap < $tolerance} {
+    if {$gap < $tolerance || ![string match sky130_fd_sc_hd__sdlclkp_* [[[$entry getInst] getMaster] getName]]} {
       continue
     }
     set choice ""
