@@ -181,12 +181,12 @@ These rows come from the first layout runs, each from a measured figure. The pla
      - Nothing repaired hold, slew, capacitance, clock-pin slew or the ``aclk`` match on routed wiring, and the
        flow's repair on global-route parasitics stops with DRT-9419.
      - high
-     - A post-route repair round (``make eco``) on extracted parasitics. The detailed router keeps every net that
-       still has its wires and routes only the others, also in a new session. Round eco-1 took wires off 44,491
-       nets and routed slowly; round eco-2 takes them off the 12,624 nets whose pins changed, routes the block
-       globally once after the edits (the resizer stopped with GRT-0703 inside an incremental global routing
-       session) and clears the wires around a pin that the router finds without access (DRT-1231).
-     - runs grt-6, eco-1, eco-2
+     - A post-route repair round (``make eco``) on extracted parasitics. The detailed router keeps the nets that
+       still have wires, also in a new session, but the 12,624 nets whose pins changed in round eco-2 still had
+       102,524 violations after five iterations among the kept wires, and the router stopped five times on a
+       reset pin without an access point. The round now routes the block afresh on the repaired placement, at the
+       cost of a routing stage.
+     - runs grt-6, eco-1, eco-2; open until a round finishes
    * - L5
      - The unit gates were the kit's smallest clock gate, away from their branches' roots, and took up to 2.1 ns;
        ``aclk`` was 0.73 ns off ``clk`` after routing.

@@ -625,23 +625,27 @@ if {[llength $blocked]} {
   error "eco: [llength $blocked] pins still have no access point"
 }
 
-# NETS TO REROUTE
-set rerouted 0
+# ROUTING AGAIN
+# Every signal net loses its wires, not only the 12,624 whose pins changed.
+# Routed among the kept wires, those nets still had 102,524 violations after
+# five iterations, and the router stopped five times on a reset pin without
+# an access point (run eco-2), so the round routes the block afresh on the
+# repaired placement. The resizer stopped with GRT-0703 inside an incremental
+# global routing session, so global routing also runs in full.
+set changed 0
+set cleared 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  if {[$net getWire] ne "NULL" && [info exists original_pins($name)] && [net_pins $net] ne $original_pins($name)} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  if {[info exists original_pins($name)] && [net_pins $net] ne $original_pins($name)} {
+    incr changed
   }
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
 }
-puts "$rerouted routed nets lost their wires"
-
-# The resizer stopped with GRT-0703 inside an incremental global routing
-# session (run eco-2), so the block is routed globally once more after the
-# edits. Only the nets without wires follow the new guides.
+puts "$changed nets changed their pins, $cleared nets lost their wires"
 global_route -allow_congestion -verbose
 puts "global routing done after [elapsed] s"
 
