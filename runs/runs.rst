@@ -338,6 +338,50 @@ left (taps and fill excluded), macros excluded.
      - 60,502
      - n/a
      - `strip-1`_
+   * - eco-2
+     - beb0778 (flow d629e28, on route-2)
+     - ECO repairs done, stopped in detailed routing among the kept wires
+     - n/a
+     - n/a
+     - -0.018 (estimates on edited nets)
+     - n/a
+     - +0.051 (ff, estimates)
+     - n/a
+     - 102,524 after iteration 3
+     - `eco-2`_
+   * - place-10, cts-13, grt-8
+     - beb0778 (flow 37d2e3f, density 0.60)
+     - global routing
+     - n/a
+     - n/a
+     - -0.606 (global-route parasitics)
+     - -17.0
+     - +0.104
+     - 0
+     - n/a
+     - `place-10`_
+   * - strip-3
+     - beb0778 (flow 37d2e3f, density 0.66)
+     - reduced outline: global routing stopped on congestion
+     - n/a
+     - n/a
+     - -0.69 (after the tree, estimates)
+     - -7.1
+     - +0.10
+     - 6,856
+     - n/a
+     - `strip-3`_
+   * - strip-4
+     - beb0778 (flow f11d99e, the base's buffers removed)
+     - reduced outline: global routing stopped on congestion
+     - n/a
+     - n/a
+     - -1.10 (after the tree, estimates)
+     - -159.2
+     - +0.10
+     - 6,911
+     - n/a
+     - `strip-3`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -357,3 +401,6 @@ left (taps and fill excluded), macros excluded.
 .. _signoff-3: signoff-3.rst
 .. _eco-1: eco-1.rst
 .. _strip-1: strip-1.rst
+.. _strip-3: strip-3.rst
+.. _eco-2: eco-2.rst
+.. _place-10: place-10.rst

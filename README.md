@@ -95,10 +95,12 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
 |---|---|
 | `make ci` | the test command: model self-tests, the sign-off function checks (lock, design, bench, mutants, coverage), the flow through global placement (without timing-driven weighting or repair) with its checks, the scan shift simulation and the four-state check on the placed netlist, `signoff run --early` on the placed database, and on the synthesized netlist for the reduced outline |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages of the base outline; each reruns when the content of its inputs changes |
-| `make final VARIANT=strip` | the reduced outline: `eco/strip.tcl` takes the base's final database (`BASE_FINAL`) and the same stages run with `eco/strip.mk` |
-| `make views` (`VARIANT=strip`) | GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supply pins, SPEF per corner and SDC per mode (`scripts/views.sh`) into `build/handoff/` |
+| `make eco` | the post-route repair round on the final database (`flow/eco.tcl`): extraction at three corners, slew, load, clock-leaf, `aclk`, setup and hold repair, then routing afresh, into `build/flow/results/sky130hd/ddp/base_eco` |
+| `make final VARIANT=strip`, `make eco VARIANT=strip` | the reduced outline: `eco/strip.tcl` takes the base's ECO result (`BASE_FINAL`) without its clock tree and buffers, and the same stages run with `eco/strip.mk` |
+| `make views` (`VARIANT=strip`) | GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supply pins, SPEF per corner and SDC per mode (`scripts/views.sh`) from the ECO result into `build/handoff/` |
+| `make macros` | the run-time copies of the SRAMs' Liberty and LEF that the flow reads |
 | `make outline` | the reduced outline's pins, strip depth, met5 straps and utilization against the base (`scripts/check_outline.tcl`) |
-| `make signoff` | the final database, then `signoff run signoff/ddp.toml` and the project's own scripts (`scripts/signoff.sh`); `RECORD=1` renews `runs/signoff.csv` |
+| `make signoff` | both outlines through the ECO round and their views, then `signoff run` of `signoff/ddp.toml` and `signoff/ddp_strip.toml` and the project's own scripts (`scripts/signoff.sh`); `RECORD=1` renews `runs/signoff.csv` |
 | `tests/scan/run.sh NETLIST` | scan shift simulation through every chain of a gate-level netlist |
 | `tests/xcheck/run.sh NETLIST` | four-state reset simulation in Icarus on a gate-level netlist |
 | `scripts/idle_power.sh NETLIST SPEF` | idle-power ratio from the workload run on a gate-level netlist, with its breakdown and the clock toggles of each window |
