@@ -61,7 +61,11 @@ Global routing (grt-8, the reserve of grt-7) ended without overflow at 41.0% use
 Antenna repair inserted 41, 5 and 2 diodes in its three rounds. On global-route parasitics at ss with OCV, setup
 missed by 0.606 ns (TNS -17.0 ns, 92 endpoints), against 1.133 ns (TNS -97, 350 endpoints) in grt-7. The worst
 paths end in ``u_factor/u_mult0`` (``product_sum`` and ``product_carry``) and in ``u_score/term_high``. Hold met by
-0.104 ns. Detailed routing of this database is run route-3.
+0.104 ns.
+
+Detailed routing of this database (route-3, six threads) reached no violation after its 22nd iteration, 2 hours
+45 minutes in (101,505 violations after the first). Antenna checking then found 181 violations, and the first repair
+round's routing still had 684 violations after eight iterations, 40 minutes later, when this record was written.
 
 The clock balance script overshot the register block's branch: a delay cell sized from another branch's result took
 it from 5.55 to 7.51 ns, 1.2 ns after the others. This was seen after the run and is not fixed in it.

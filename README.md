@@ -52,40 +52,48 @@ Closed:
 
 - Specification (`doc/spec.rst` with its chapters), interface (`doc/interface.rst`), integration notes for both
   outlines (`doc/integration.rst`) and the review table (`doc/design_review.rst`, with the review of the band
-  floorplan, rows F1 to F7), bit-exact reference models with their self-tests.
+  floorplan, rows F1 to F7, and the rows L1 to L11 from the layout runs), bit-exact reference models with their
+  self-tests.
 - The whole RTL at full size with all seven SRAMs, and the top-level testbench, frozen at beb0778.
 - The flow from RTL to GDS (`make final`) on the band floorplan: bands sized from their own logic, pins from
   `flow/ddp.pins`, chains ordered by clock branch with lockup latches between branches, unit clock gates sized up
-  and placed at their registers' centroid, setup repair before the tree on the wire estimate calibrated against
-  global routing (`flow/wire_rc.tcl`), global routing without overflow, detailed routing and antenna repair (run
-  route-2). Against the first routed pass, setup went from -3.58 to -1.90 ns with half the failing endpoints, the
-  `aclk` tree now matches `clk` after routing (0.034 ns at ss), and removal and the functional port skew pass.
+  and placed at their registers' centroid, a placement density above the bands' own density (run place-10), slew,
+  load and setup repair before the tree on the wire estimate calibrated against global routing
+  (`flow/wire_rc.tcl`), the tree built on the calibrated clock wire, global routing without overflow, detailed
+  routing and antenna repair.
 - The diagnosis of the first routed pass (`runs/diagnosis-route-1.rst`): three factorization nets that the global
   router took out of band A set its worst paths, not the wire estimate or the clock.
 - The reduced outline's ECO scripts (`eco/strip.tcl`, `eco/strip.mk`), its sign-off configuration
   (`signoff/ddp_strip.toml` with `[frozen]` logic and pin order), and the outline check (`make outline`), which
   passes on the reduced floorplan and was seen to fail on a moved pin and on a strip of the wrong depth.
 - Hand-off views (`make views`), written and read back on the first routed database in 203 s.
-- The idle-power check now prints its breakdown and fails unless the clocks toggle in the idle window
+- The idle-power check prints its breakdown and fails unless the clocks toggle in the idle window
   (`runs/idle-power-route-1.rst`).
-- `make ci` on a clean clone of commit b44b42d with an empty HOME: exit 0 in 1,072 s (17.9 minutes) at four threads,
-  beside two flow runs of eight and four threads.
+- `make ci` on a clean clone of commit d178ec9 with an empty HOME: 17 minutes 17 seconds at four threads, beside a
+  detailed routing run of six threads; every check in its log passed.
 
 Open (each failure stands in `signoff/pending` with its figure and cause):
 
-- Not signed off. Setup (-1.90 ns), hold (-0.39 ns), slew, capacitance, clock-pin slew and the port skew in shift
-  mode miss on the routed database (signoff-3). The post-route repair stage (`make eco`, `flow/eco.tcl`) repairs
-  them on estimates (run eco-1 on route-1: setup +0.013 ns, hold +0.05 ns before routing), but its detailed routing
-  in a new session routes the whole block again, and no round has finished; the repairs have to move inside the
-  routing stage. DRC and the gate-level runs were not run on route-2.
-- The reduced outline does not route: global routing overflowed by 3,685 edges across the feature row (strip-1),
-  and by 60,502 with the placer's routability mode (strip-2, `runs/strip-1.rst`). Band B is 94 um high at 48%, and
-  the feature row leaves only its gaps, the east bay and met4 for vertical wires.
-- `make signoff` runs the base outline only, since the reduced outline does not build. Release 1.0 is not tagged.
-- The clock trees' mean insertion delay is about 6 ns at ss, not the 4.5 ns aimed at (`runs/cts-10.rst`).
+- Not signed off. The figures in the table are still those of signoff-3 on route-2: setup (-1.90 ns), hold
+  (-0.39 ns), slew, capacitance, clock-pin slew and the port skew in shift mode miss (signoff-3). Its successor,
+  route-3 from the placement of place-10 (setup -0.61 ns on global-route parasitics against -1.13 ns), routed clean
+  in 2 hours 45 minutes and was in its first antenna repair round when this commit was made, so it has no sign-off
+  figures yet. DRC and the gate-level runs were not run on route-2.
+- The post-route repair round (`make eco`) has not finished. Round eco-2 on route-2 took setup from -1.899 to
+  -0.018 ns, hold to +0.051 ns and slew misses from 6,410 to 519 pins on estimates, but routing the 12,624 changed
+  nets among the kept wires did not converge (102,524 violations after five iterations, five stops on reset pins
+  without access). The round now routes the block afresh, at the cost of a routing stage (`runs/eco-2.rst`).
+- The reduced outline does not route. Global routing overflowed by 3,685 edges at a placement density of 0.50
+  (strip-1), 6,856 at 0.66 (strip-3) and 6,911 with the base's buffers removed (strip-4). At 48% the band between
+  the macro rows is 100 um high and the labeler, which needs about twice that, sits on both sides of the feature
+  row. It needs another arrangement of the feature memories (`runs/strip-3.rst`).
+- `make signoff` now builds both outlines through the ECO round, so it stops where the reduced outline fails global
+  routing. Release 1.0 is not tagged.
+- The clock trees' mean insertion delay is about 6.5 ns at ss, not the 4.5 ns aimed at (`runs/cts-10.rst`). The
+  balance script leaves the free registers on the trunk unbalanced (review row L11).
 - The flow's own repair on global-route parasitics stops with DRT-9419 and stays off (`runs/grt-6.rst`).
 - The design is 2.7 times the requirements' estimate of about 38,000 cells (`size-estimate`).
-- The sum merge stage lies south of its macro, not along its port-0 edge (`merge-stages`).
+- The peak and sum merge stages lie away from their port-0 edges (`merge-stages`, CI's placement check).
 - One labeler unit-bench case (short lines under heavy label exhaustion) differs from the model, only on lines cut
   short by marker errors; it is listed in the labeler chapter.
 
