@@ -69,8 +69,8 @@ Closed:
 - Hand-off views (`make views`), written and read back on the first routed database in 203 s.
 - The idle-power check prints its breakdown and fails unless the clocks toggle in the idle window
   (`runs/idle-power-route-1.rst`).
-- `make ci` on a clean clone of commit d178ec9 with an empty HOME: 17 minutes 17 seconds at four threads, beside a
-  detailed routing run of six threads; every check in its log passed.
+- `make ci` on a clean clone of commit d14ea99 with an empty HOME: exit 0 in 998 s (16.6 minutes) at four threads,
+  beside a detailed routing run of six threads.
 
 Open (each failure stands in `signoff/pending` with its figure and cause):
 
