@@ -64,10 +64,59 @@ paths end in ``u_factor/u_mult0`` (``product_sum`` and ``product_carry``) and in
 0.104 ns.
 
 Detailed routing of this database (route-3, six threads) reached no violation after its 22nd iteration, 2 hours
-45 minutes in (101,505 violations after the first). Antenna checking then found 181 violations, and the first repair
-round's routing still had 684 violations after eight iterations, 40 minutes later, when this record was written.
+45 minutes in (101,505 violations after the first). Two antenna repair rounds followed (181 and 19 violations),
+each with its own routing, and the stage ended clean after 4 hours 47 minutes. The flow's final steps wrote the
+database, its parasitics and the GDS.
+
+Run signoff-4 judged that database with the sign-off command's timing checks only (``--only timing``, a
+configuration that differs from ``signoff/ddp.toml`` only in its file paths):
+
+.. code-block:: text
+
+   FAIL  slack   setup/func/ss_100C_1v60: -1.131 ns, u_label/feature_addr[2] to u_label/feature_select;
+                 10 of 22895 endpoints miss, by 3.333 ns in all
+                 hold/shift/ss_100C_1v60: -0.34148 ns, rst_n to u_core_reset/first_stage (also tt, ff)
+   FAIL  clocks  port_skew/func/ss_100C_1v60/aclk: 1.1866 ns (at most 0.75), u_regs/ar_full at 5.501, mean 6.687
+                 slew/func/tt_025C_1v80: 760.67 ps (at most 150); 28 of 10076 pins over
+   FAIL  electrical  slew/func/ss_100C_1v60: 1247 pins over; worst ANTENNA_848/DIODE 2.854 ns
+                 capacitance/func/ss_100C_1v60: 7 pins over; worst u_queue_lo dout0[31] 120.3 fF (at most 27.56)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-2 (signoff-3)
+     - route-3 (signoff-4)
+   * - setup at ss
+     - -1.899 ns, 297 endpoints, TNS -134.7 ns
+     - -1.131 ns, 10 endpoints, TNS -3.3 ns
+   * - hold, func mode
+     - -0.391 / -0.335 / -0.198 ns (ss / tt / ff)
+     - met at every corner
+   * - hold, shift mode
+     - the same scan paths
+     - rst_n to the reset synchronizer, -0.341 ns at ss
+   * - pins over the slew limit at ss
+     - 6,414
+     - 1,247
+   * - pins over their capacitance at ss
+     - 59
+     - 7
+   * - clock pins over 150 ps at tt
+     - 57 (1,127 ps)
+     - 28 (761 ps)
+   * - port skew
+     - shift mode 1.539 ns (1.5)
+     - ``aclk`` func 1.187 ns (0.75)
+
+The worst setup path is still inside the labeler, whose cells sit on both sides of the feature row. The ``aclk``
+port skew is new: four AXI port registers hang on the ``aclk`` trunk as free registers and arrive 1.2 ns before the
+mean, which the clock balance script of this run did not treat (review row L11). Layout, LVS, DRC, the own scripts
+and the function checks were not run on route-3.
 
 The clock balance script overshot the register block's branch: a delay cell sized from another branch's result took
 it from 5.55 to 7.51 ns, 1.2 ns after the others. This was seen after the run and is not fixed in it.
 
 .. image:: place-10_placed.png
+
+.. image:: route-3_routed.png

@@ -382,6 +382,17 @@ left (taps and fill excluded), macros excluded.
      - 6,911
      - n/a
      - `strip-3`_
+   * - route-3, signoff-4
+     - beb0778 (flow 37d2e3f)
+     - routed, antennas clean; timing checks of the sign-off command
+     - n/a
+     - n/a
+     - -1.131 (extracted)
+     - -3.3
+     - -0.341 (shift mode, reset pin)
+     - 0
+     - 0 (router)
+     - `place-10`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
