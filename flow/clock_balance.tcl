@@ -2,12 +2,14 @@
 # The tree builder balances the branches behind the unit gates only coarsely,
 # and aclk and clk are timed against each other. Each branch is entered either
 # at a unit gate's clock pin or at a pin on a clock port's net (the free
-# registers). A gated branch gets clock delay cells at its entry until its mean
+# registers). A branch gets clock delay cells at its entry until its mean
 # insertion delay at the slow corner is within 0.1 ns of the latest branch's.
 # The free registers' entry lies on the trunk that feeds the gates as well, so
-# a delay there would move every branch (run strip-4), and it gets none. A cell is
-# chosen from what the last one of its kind gave. The large delay cell serves
-# only gaps of 1.5 ns and more, because its delay varies most with its load.
+# a delay there would move every branch (run strip-4). The early free
+# registers of each leaf net therefore get a clock buffer of their own first,
+# and their delay cells go ahead of that buffer. A cell is chosen from what the
+# last one of its kind gave. The large delay cell serves only gaps of 1.5 ns
+# and more, because its delay varies most with its load.
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -131,14 +133,60 @@ set expected [dict create \
 set tolerance 0.1
 set means [branch_means $branches]
 report_branches $means $branches
-set count 0
 set target [tcl::mathfunc::max {*}[dict values $means]]
+
+# FREE REGISTERS
+proc is_gate {entry} {
+  return [string match sky130_fd_sc_hd__sdlclkp_* [[[$entry getInst] getMaster] getName]]
+}
+
+set movable {}
+set splits 0
+foreach entry [dict keys $means] {
+  if {[is_gate $entry]} {
+    lappend movable $entry
+    continue
+  }
+  if {$target - [dict get $means $entry] < $tolerance} {
+    continue
+  }
+  set leaves {}
+  foreach pin [dict get $branches $entry] {
+    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+  }
+  dict unset branches $entry
+  dict for {net pins} $leaves {
+    set x 0
+    set y 0
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set name clock_free_$splits
+    incr splits
+    insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
+      -location [list [expr {$x / [llength $pins] / double($dbu)}] [expr {$y / [llength $pins] / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net
+    set split_entry [[[driver_of [[sta::sta_to_db_pin [lindex $pins 0]] getNet]] getInst] findITerm A]
+    dict set branches $split_entry $pins
+    lappend movable $split_entry
+  }
+}
+if {$splits} {
+  puts "free registers: $splits leaf groups on clock buffers of their own"
+  set means [branch_means $branches]
+  report_branches $means $branches
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+}
+
+set count 0
 set refused {}
 for {set round 0} {$round < 16} {incr round} {
   set changed {}
   dict for {entry mean} $means {
     set gap [expr {$target - $mean}]
-    if {$gap < $tolerance || ![string match sky130_fd_sc_hd__sdlclkp_* [[[$entry getInst] getMaster] getName]]} {
+    if {$gap < $tolerance || $entry ni $movable} {
       continue
     }
     set choice ""
