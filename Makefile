@@ -9,7 +9,8 @@ LOGS    := $(WORK)/logs/sky130hd/ddp/$(VARIANT)
 STAMPS  := $(WORK)/stamps/$(VARIANT)
 
 CONFIG := $(if $(filter strip,$(VARIANT)),eco/strip.mk,flow/config.mk)
-STRIP_CONFIG = $(filter-out flow/config.mk,$(CONFIG)) $(wildcard $(RESULTS)/strip.mk)
+STRIP_CONFIG = $(filter-out flow/config.mk,$(CONFIG)) $(wildcard $(RESULTS)/strip.mk) \
+	$(if $(filter strip,$(VARIANT)),eco/strip_floorplan.tcl)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(CURDIR)/$(WORK) \

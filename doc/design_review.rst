@@ -234,11 +234,12 @@ These rows come from the first layout runs, each from a measured figure. The pla
      - The clock balance script sized a branch's delay cell from another branch's result, and one branch ended
        1.2 ns after the others.
      - low
-     - A cell that takes its branch past the target is removed again and not used on that branch, and the free
-       registers' entry, which lies on the trunk that feeds the gates too (in strip-4 three large delay cells there
-       moved every branch), gets no delay cell. In a tree session on place-10's placement the gated branches then
-       ended within 0.14 ns, while 12 free registers stayed 1.0 ns early.
-     - run cts-13, strip-4, a tree session on place-10's placement; the free registers are open
+     - A cell that takes its branch past the target is removed again and not used on that branch. The free
+       registers' entry lies on the trunk that feeds the gates too (in strip-4 three large delay cells there moved
+       every branch), so the early free registers of each leaf net get a clock buffer of their own, and their
+       delay cells go ahead of it. The 12 AXI port registers on the trunk had been 1.0 ns early. In run cts-14 on
+       place-10's placement every branch, the three new ones included, ends within 0.158 ns on placement estimates.
+     - runs cts-13, strip-4, cts-14; on routed parasitics open until the next full sign-off run
 
 Review of the band floorplan
 ----------------------------

@@ -9,6 +9,9 @@ export STARTING_UTILIZATION = 0.48
 # target rises with them and the labeler stays south of the feature row.
 export PLACE_DENSITY = 0.66
 
+# The feature row spreads over the core, with wide gaps (eco/strip_floorplan.tcl).
+export FOOTPRINT_TCL = $(DDP_ROOT)/eco/strip_floorplan.tcl
+
 # The base's chains and lockup latches stay as they are.
 export SCAN_STITCHED = 1
 

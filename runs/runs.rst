@@ -393,6 +393,28 @@ left (taps and fill excluded), macros excluded.
      - 0
      - 0 (router)
      - `place-10`_
+   * - eco-3
+     - beb0778 (flow d178ec9, on route-3)
+     - ECO repairs and global routing done, stopped in detailed routing by a machine shutdown
+     - n/a
+     - n/a
+     - +0.054 (estimates on edited nets)
+     - n/a
+     - +0.051 (ff, estimates)
+     - 0
+     - n/a
+     - `eco-3`_
+   * - cts-14, grt-9, route-4
+     - beb0778 (flow 9468749, place-10's placement)
+     - global routing; detailed routing stopped in its first iteration by a machine shutdown
+     - n/a
+     - n/a
+     - -0.12 (after the tree, estimates)
+     - n/a
+     - +0.10
+     - 0
+     - n/a
+     - `cts-14`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -415,3 +437,5 @@ left (taps and fill excluded), macros excluded.
 .. _strip-3: strip-3.rst
 .. _eco-2: eco-2.rst
 .. _place-10: place-10.rst
+.. _eco-3: eco-3.rst
+.. _cts-14: cts-14.rst

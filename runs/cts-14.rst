@@ -1,0 +1,38 @@
+cts-14, grt-9 and route-4: the free registers balanced
+=====================================================
+
+Run cts-14 built the clock trees again on place-10's placement (RTL beb0778) with the balance script of commit
+9468749, at eight threads, and continued through global routing (grt-9) into detailed routing (route-4).
+
+In cts-13 the gated branches ended within 0.14 ns of each other, but 12 free registers on the trunk, most of them
+the AXI port registers, got their clock 1.0 ns early. They hang on the trunk nets that also feed the unit gates,
+so a delay cell on their entry would have moved every branch (as it did in strip-4). The script now takes the
+early free registers of each leaf net onto a clock buffer of their own at their centroid (``clock_free_N``) and
+puts the delay cells ahead of that buffer, so the trunk is not touched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (placement estimates, ss)
+     - cts-13
+     - cts-14
+   * - delay cells added by the balance script
+     - 15
+     - 24
+   * - spread of the branch means
+     - 1.200 ns (free registers 1.0 ns early)
+     - 0.158 ns
+   * - free register groups (5, 6 and 1 sinks)
+     - on the trunk
+     - own buffer, 6.44 to 6.58 ns against branch means of about 6.5 ns
+   * - setup / hold after the tree and its repair
+     - -0.12 / +0.10 ns
+     - -0.12 / +0.10 ns
+
+Global routing (grt-9) ended without overflow at 40.94% of the resources (grt-8: 40.99%). The antenna repair of the
+stage went from 562 to 465, 32 and 29 nets over its rounds.
+
+Detailed routing (route-4) was in its first iteration, about 24,000 violations at half of it, when the machine
+was shut down. The run did not leave a database, so the clocks on routed parasitics (the ``aclk`` port skew and
+the hold at the reset pin in shift mode, both caused by the early trunk registers) stay open until the next full
+sign-off run. Review row L11 carries the fix.
