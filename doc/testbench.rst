@@ -136,6 +136,8 @@ Runs
    * - ``+test=gaps``
      - The same six lines twice, the second time with 40-cycle gaps at columns 64, 1,056 and 1,030 and between
        lines, must give the same records. A defect in bin 2 of line 0 must not be detected. Then random stalls.
+       Last, a swath in which three lines have a one-pixel defect at column 0 and take column 1 after a gap of
+       1, 2 or 40 cycles.
      - S2
    * - ``+test=core_reset``
      - A core reset in mid-line with records in the queue, the sink taking some and clipped pixels in the
@@ -164,7 +166,9 @@ Runs
        with a defect between its arms, nested arches and a comb of 30 teeth that merge in one line; fields that
        saturate (width, area, a defect 70 lines tall); MIN_AREA. In a second swath, codes 1 to 254 are all
        allocated, codes 128 to 254 to the left of the others, and a bar led by code 128 takes in the other 253 in
-       one line. Then all 254 codes are allocated again and merged in pairs of neighbours.
+       one line. Then all 254 codes are allocated again and merged in pairs of neighbours. In a last swath,
+       160 defects three lines tall hold codes 1 to 160 while the last pixel of one line and the first pixel
+       of the next each take a new code, in consecutive decisions.
      - R8, S3
    * - ``+test=overflow``
      - Five rows of 128 defects with the sink stopped: 512 queued, 128 dropped, STATUS level 512, the flag and
@@ -218,22 +222,22 @@ Results
 
 All twelve runs pass on the RTL as it stands, from seeds 1 to 5 and, in a build without assertions, from random
 and all-ones starts of every register. The sign-off bench check passes with all twelve, in 7.6 s of processor
-time together (``rtl_simulation_s``), of which the overflow run takes about a third. The workload reports
-``line_cycles`` 2,048. On this RTL the measured latency from the pixel port to COUNT_LINES, COUNT_MARKER and the
-marker_error flag is 2 ``clk`` edges. Of the AXI resets, the line used the defaults after resets 1, 2, 6 and 7 and
-the old settings after 3, 4 and 5, which includes a line whose first pixel was taken at the very edge at which the
-settings cleared.
+time together (``rtl_simulation_s``), of which the overflow run takes about a third. The scenes added later
+against the labeler mutants lengthen the gaps run by 14,400 cycles and the labels run by 11,000 cycles, which
+adds about 0.7 s of processor time. The workload reports ``line_cycles`` 2,048. On this RTL the measured latency
+from the pixel port to COUNT_LINES, COUNT_MARKER and the marker_error flag is 2 ``clk`` edges. Of the AXI resets,
+the line used the defaults after resets 1, 2, 6 and 7 and the old settings after 3, 4 and 5, which includes a
+line whose first pixel was taken at the very edge at which the settings cleared.
 
-The sign-off coverage check reaches 99.6% of lines (1,636 of 1,642) and 97.6% of branches (613 of 628). Apart
+The sign-off coverage check reaches 99.6% of lines (1,677 of 1,683) and 97.6% of branches (611 of 626). Apart
 from the synchronizer's test-mode arm (``test_mode`` stays 0), the branches left are saturation and range arms
 that no scene drives: in the factor (mantissas, 22-bit products, Σᵢⱼ′ below its range, the state mean at its
 limits), the multiplier's negative limit, a negative square saturated at the hand-over, a negative residual that
 clips, the reciprocal's upper range, and in the merge stage the third history register (three writes in three
 cycles need one-pixel lines with detections) and the saturated feature sum.
 
-The sign-off mutant check catches 26 of 30 mutants over all modules and 15 of 20 in control logic, against bars
-of 26 and 14. The labeler is still being reworked, so its part of the draw will change. The runs answer the
-survivors of the previous check as follows:
+The sign-off mutant check on the frozen RTL catches 28 of 30 mutants over all modules and 15 of 20 in control
+logic, against bars of 26 and 14. The runs answer the survivors of earlier checks as follows:
 
 .. list-table::
    :header-rows: 1
@@ -267,9 +271,33 @@ survivors of the previous check as follows:
        the copy holds the value of the edge at which that pixel left the input register, however often it is
        taken otherwise. The AXI-reset cases move a settings change across 1 to 17 cycles around line starts. We
        did not add a sweep of register writes across those cycles.
-   * - labeler mutants (equivalence table, allocation, code 255 write, record merge, retirement state)
-     - Left for the rework. The labels run now allocates every code from 1 to 254 and merges 253 labels into
-       code 128 in one line, then allocates every code again and merges neighbours in pairs.
+   * - ``s1_valid`` stuck at 0 where the early decision enable picks the line end (``eol_next`` in
+       ``ddp_label``)
+     - Caught by the gaps run. When the input stage holds a pixel with nothing behind it, the enable then looks
+       at the line end of the decision stage, which after a line end still belongs to the old line. Column 0 of
+       the next line is decided before column 1 arrives, its run end is judged from its own detect bit, which
+       the input stage still holds, and a defect alone at column 0 is never written to the feature memories.
+       The gaps run now gives such a defect on three lines and holds column 1 back by 1, 2 and 40 cycles.
+   * - the second-found flag of the free-label tree inverted at its node for codes 148 to 151 (``free_pair``
+       in ``ddp_label``)
+     - Caught by the labels run. The flag reaches the design only through the second lowest free code, which is
+       used only when allocations fall in consecutive decisions, as at the last pixel of one line and the first
+       of the next. With codes 1 to 160 in use, the mutant reports code 151 as the second free code, so the
+       second allocation takes the code of a live defect. That defect's record then comes out wrong and the
+       record of the single pixel never arrives. The labels run now has this case in its last swath.
+   * - ``wr_select`` of the d² sum memory's merge stage stuck at 1 (``ddp_label_merge``)
+     - Cannot be caught at the ports. The write address and data registers change only together, at a real
+       write, and the macro stores that pair at the next edge. Every extra write stores again the word that the
+       addressed location already holds, and after a core reset it writes 0 to word 0, which no code reads. On
+       silicon the extra writes would meet reads of the last label written at the same edge, which the
+       macro does not allow. The kit's model only prints a warning (78 times in the labels run) and returns the
+       same data.
+   * - ``label != 8'd255`` stuck at 1 in the run-end write enable (``write`` in ``ddp_label``)
+     - Cannot be caught at the ports. The mutant adds a write to word 255 of the four feature memories at the
+       end of every run without a label. Feature reads address a label from 1 to 254 only, so word 255 is never
+       read. The extra write also takes a slot in the recent-write bypass and moves the merge stages' history
+       registers along, but both follow the same enable, so every bypassed read still finds its own word. In
+       the labels run 135 runs end without a label, and the mutant survives them.
 
 The answers that say a mutant cannot be caught come from reading the RTL around it, not from a proof. A counted
 entry was checked by raising its count by one, which fails at the record after the window.
@@ -300,6 +328,8 @@ Limits
 
 - The bench cannot see the line-end hold inside the block. The settings rule for an AXI reset assumes that the
   first pixel of a line leaves the input register one edge after its transfer, which holds at the sustained rate.
+- In the random-stalls part of the gaps run, the scene places a defect on line 14, but that part draws lines 6
+  to 11 only, so that defect is never drawn.
 - Record fields come from one model that the labeler's author wrote. A fault shared by the model and the RTL passes.
 - COUNT_DROPPED, COUNT_EXHAUSTED and COUNT_FORCED stop at 65,535, and no run reaches that. COUNT_RECORDS
   saturation and the y_min wrap at 4,096 lines are tested in the overflow run, and COUNT_LINES and COUNT_MARKER

@@ -778,6 +778,18 @@ def gaps():
     case.drive(6, eos_last=True)
     case.stalls(0)
     case.sink(100)
+
+    # A defect alone at column 0 with column 1 late. The previous line's end is still in the labeler's decision
+    # stage, and column 0 must wait for column 1 all the same.
+    case.wait_driver()
+    case.clear_defects()
+    line = case.scene_line
+    case.defect(line + 1, 1, 0, 1, STRONG, line_pitch=2, line_repeat=3)
+    case.drive(1)
+    for cycles in (1, 2, 40):
+        case.line_gap(1, cycles)
+        case.drive(1)
+        case.drive(1, eos_last=cycles == 40)
     finish(case)
     case.same_batches = (0, 6, 6, 12)
     return case
@@ -968,7 +980,7 @@ def events():
 
 
 def labels():
-    case = Case("labels", 200, "label exhaustion, arches and combs that merge, minimum area, saturated fields")
+    case = Case("labels", 230, "label exhaustion, arches and combs that merge, minimum area, saturated fields")
     standard_scene(case, 0x5EED0007)
     # more than 254 live components, then a bar that meets labelled and unlabelled ones
     case.defect(2, 2, 100, 2, STRONG, pitch=6, repeat=300)
@@ -1018,6 +1030,17 @@ def labels():
     case.defect(line + 7, 2, 14, 2, STRONG, pitch=8, repeat=254)
     case.defect(line + 9, 1, 14, 10, STRONG, pitch=16, repeat=127)
     case.drive(12, eos_last=True)
+    finish(case)
+
+    # Codes 1 to 160 held by tall defects while the last pixel of one line and the first of the next each
+    # allocate a code, in consecutive decisions. The second allocation takes the second lowest free code that
+    # the tree found one cycle earlier, which must skip every code in use.
+    case.clear_defects()
+    line = case.scene_line
+    case.defect(line + 1, 3, 40, 2, STRONG, pitch=12, repeat=160)
+    case.defect(line + 2, 1, 2047, 1, STRONG)
+    case.defect(line + 3, 1, 0, 1, STRONG)
+    case.drive(5, eos_last=True)
     finish(case)
     return case
 
