@@ -212,8 +212,10 @@ These rows come from the first layout runs, each from a measured figure. The pla
      - high
      - Not fixed. A placement density of 0.66 (strip-3, 6,856 edges) and the removal of the base's buffers
        (strip-4, 6,911 edges) did not help: the labeler needs about twice the area between the rows and sits on
-       both sides of the feature row. The reduced outline needs another arrangement of the feature memories.
-     - runs strip-1 to strip-4; open
+       both sides of the feature row. Spreading the feature row over the core with three 159 um gaps (strip-5)
+       brought the overflow down to 2,510 edges. The labeler still keeps a third of its cells in band A, beside
+       the factorization unit, where the overflow now lies.
+     - runs strip-1 to strip-5; open
    * - L9
      - The placer's target density of 0.50 lay below the bands' own density with the placer's buffers (0.536 and
        0.556), so the placer spilled the reciprocal unit into the east bay and long nets crossed the feature row

@@ -415,6 +415,17 @@ left (taps and fill excluded), macros excluded.
      - 0
      - n/a
      - `cts-14`_
+   * - strip-5
+     - beb0778 (flow 7365f2b, feature row spread with 159 um gaps)
+     - reduced outline: global routing stopped on congestion
+     - n/a
+     - n/a
+     - -0.114 (after the tree, estimates)
+     - n/a
+     - +0.100
+     - 2,510
+     - n/a
+     - `strip-5`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -439,3 +450,4 @@ left (taps and fill excluded), macros excluded.
 .. _place-10: place-10.rst
 .. _eco-3: eco-3.rst
 .. _cts-14: cts-14.rst
+.. _strip-5: strip-5.rst
