@@ -16,7 +16,7 @@ netlist of that commit a starting utilization of 41.93%.
 
 ## Targets and results
 
-The RTL and testbench are those of commit beb0778. Layout figures come from the runs named in the last column
+The RTL is that of commit beb0778, and the testbench's cases those of commit 5b753c2. Layout figures come from the runs named in the last column
 (`runs/runs.rst`). Route-2 is the band floorplan made by the flow of commit 74c8a0c, which run signoff-3 judged with
 the logic, layout, LVS and timing checks. Route-3 is the same floorplan placed at density 0.60 by the flow of commit
 37d2e3f (runs place-10 and route-3), which run signoff-4 judged with the timing checks only, so the rows without a
@@ -42,10 +42,10 @@ Timing is at ss (1.60 V, 100 C) with 5% OCV and 375 ps of setup uncertainty unle
 | LVS | every pin on its net | passes (Magic extraction, SRAMs as black boxes) | signoff-3 |
 | DRC | no marker | passed on route-1 (signoff-1); not run on route-2 | signoff-1 |
 | testbench, gate-level runs | 12 runs pass | bench passes in CI; gate-level runs passed on route-1's netlist, not run on route-2's | CI, signoff-1 |
-| coverage | 90% lines and branches | passes (99.6% lines, 97.6% branches) | CI, commit b44b42d |
-| mutants | 26 of 30, 14 of 20 | passes | CI, commit b44b42d |
+| coverage | 90% lines and branches | passes (99.6% lines, 1,677 of 1,683; 97.6% branches, 611 of 626) | coverage check on the work tree of commit 5b753c2 |
+| mutants | 26 of 30, 14 of 20 | passes, 28 of 30 and 15 of 20; the four survivors in control logic and two elsewhere are answered in `doc/testbench.rst` | mutant check on the work tree of commit 5b753c2 |
 | four-state reset check | no control output unknown after reset | passes on the final netlist | signoff-3 |
-| reduced outline (48%) | signed off against the same targets | does not route: global routing overflows across the feature row | strip-1, strip-2 |
+| reduced outline (48%) | signed off against the same targets | does not route: global routing overflows by 2,510 edges at best (53.2% use), with the feature row spread over the core | strip-5 (strip-1 to strip-4 before) |
 
 ## Status
 
@@ -84,14 +84,25 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   -0.018 ns, hold to +0.051 ns and slew misses from 6,410 to 519 pins on estimates, but routing the 12,624 changed
   nets among the kept wires did not converge (102,524 violations after five iterations, five stops on reset pins
   without access). The round now routes the block afresh, at the cost of a routing stage (`runs/eco-2.rst`).
-- The reduced outline does not route. Global routing overflowed by 3,685 edges at a placement density of 0.50
-  (strip-1), 6,856 at 0.66 (strip-3) and 6,911 with the base's buffers removed (strip-4). At 48% the band between
-  the macro rows is 100 um high and the labeler, which needs about twice that, sits on both sides of the feature
-  row. It needs another arrangement of the feature memories (`runs/strip-3.rst`).
+  Round eco-3 on route-3 took, on estimates for the edited nets, setup from -1.131 to +0.054 ns, ff hold to
+  +0.051 ns, the clock pins over 150 ps from 33 to 5 and the `aclk` gap at ss from 0.929 to 0.015 ns, and its
+  global routing ended without overflow. It was cut by a machine shutdown in detailed routing (`runs/eco-3.rst`). 403 pins over the
+  slew limit after its slew repair are not explained yet.
+- The reduced outline does not route after five attempts. Global routing overflowed by 3,685 edges at a
+  placement density of 0.50 (strip-1), 60,502 in the placer's routability mode (strip-2), 6,856 at 0.66
+  (strip-3), 6,911 with the base's buffers removed (strip-4) and 2,510 with the feature row spread over the core
+  in three 159 um gaps (strip-5). At 48% the cells fill the block at about the placer's target everywhere, the
+  labeler keeps a third of its cells in band A, and the block needs 17% more wire than the base on 11% fewer
+  routing resources (`runs/strip-5.rst`). It stays open as `ddp_strip:*` in `signoff/pending`, so its sign-off,
+  idle power and hand-off views do not exist.
 - `make signoff` now builds both outlines through the ECO round, so it stops where the reduced outline fails global
   routing. Release 1.0 is not tagged.
-- The clock trees' mean insertion delay is about 6.5 ns at ss, not the 4.5 ns aimed at (`runs/cts-10.rst`). The
-  balance script leaves the free registers on the trunk unbalanced (review row L11).
+- The clock trees' mean insertion delay is about 6.5 ns at ss, not the 4.5 ns aimed at (`runs/cts-10.rst`). Since
+  commit 9468749 the balance script gives the early free registers on the trunk a buffer of their own with delay
+  cells ahead of it, and every branch ends within 0.158 ns on placement estimates (run cts-14, review row L11). No
+  routed database has these trees yet: route-4 was cut by a machine shutdown, and its repeat from a clean build
+  was still in detailed routing at the commit of this README. The `aclk` port skew and the shift-mode hold at
+  the reset pin, both caused by the early trunk registers, stay open until it is measured.
 - The flow's own repair on global-route parasitics stops with DRT-9419 and stays off (`runs/grt-6.rst`).
 - The design is 2.7 times the requirements' estimate of about 38,000 cells (`size-estimate`).
 - The peak and sum merge stages lie away from their port-0 edges (`merge-stages`, CI's placement check).
