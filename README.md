@@ -43,7 +43,7 @@ Timing is at ss (1.60 V, 100 C) with 5% OCV and 375 ps of setup uncertainty unle
 | DRC | no marker | passed on route-1 (signoff-1); not run on route-2 | signoff-1 |
 | testbench, gate-level runs | 12 runs pass | bench passes in CI; gate-level runs passed on route-1's netlist, not run on route-2's | CI, signoff-1 |
 | coverage | 90% lines and branches | passes (99.6% lines, 1,677 of 1,683; 97.6% branches, 611 of 626) | coverage check on the work tree of commit 5b753c2 |
-| mutants | 26 of 30, 14 of 20 | passes, 28 of 30 and 15 of 20; the four survivors in control logic and two elsewhere are answered in `doc/testbench.rst` | mutant check on the work tree of commit 5b753c2 |
+| mutants | 26 of 30, 14 of 20 | passes, 28 of 30 and 15 of 20; the four survivors in control logic and two elsewhere are answered in `doc/testbench.rst` | CI, commit afeec17 |
 | four-state reset check | no control output unknown after reset | passes on the final netlist | signoff-3 |
 | reduced outline (48%) | signed off against the same targets | does not route: global routing overflows by 2,510 edges at best (53.2% use), with the feature row spread over the core | strip-5 (strip-1 to strip-4 before) |
 
@@ -70,8 +70,9 @@ Closed:
 - Hand-off views (`make views`), written and read back on the first routed database in 203 s.
 - The idle-power check prints its breakdown and fails unless the clocks toggle in the idle window
   (`runs/idle-power-route-1.rst`).
-- `make ci` on a clean clone of commit d14ea99 with an empty HOME: exit 0 in 998 s (16.6 minutes) at four threads,
-  beside a detailed routing run of six threads.
+- `make ci` on a clean clone of commit afeec17 with an empty HOME: exit 0 in 1,343 s (22.4 minutes) at four
+  threads, beside a detailed routing run of eleven threads (998 s on commit d14ea99 beside six). The mutant check in
+  it left the seven survivors 19, 26, 90, 92, 96, 101 and 108.
 
 Open (each failure stands in `signoff/pending` with its figure and cause):
 
