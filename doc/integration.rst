@@ -127,10 +127,15 @@ block to its density rules.
 Reduced outline
 ---------------
 
-The reduced outline was made as an ECO on the base's final database (``eco/strip.tcl``). Its logic and chains are
-the base's, and equivalence with the base's netlist is part of its sign-off. Only buffering and sizing changed, and
-placement, the clock tree and routing were redone. Both macro rows moved north, and its bands are sized for 48%
-starting utilization. Its pins and met5 straps are those of the base, as above.
+The reduced outline is made as an ECO on the base's final database (``eco/strip.tcl``). Its logic and chains are
+the base's, and equivalence with the base's netlist is part of its sign-off. Only buffering and sizing change, and
+placement, the clock tree and routing are redone. Both macro rows move north with the core, the bands are sized for
+48% starting utilization, and the feature row spreads over the core width with three gaps of 159.25 um, its east
+end 60 um short of the core edge beside the record pins. Its pins and met5 straps are those of the base, as above.
+
+The reduced outline does not route yet: global routing overflows in every layout made so far (2,510 edges at best,
+run strip-5), so no database, timing view or GDS of it can be handed over. Its pin positions and strip depth are
+final, since they follow from the base's floorplan and ``flow/ddp.pins``.
 
 Open items
 ----------
