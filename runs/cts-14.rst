@@ -32,6 +32,10 @@ puts the delay cells ahead of that buffer, so the trunk is not touched.
 Global routing (grt-9) ended without overflow at 40.94% of the resources (grt-8: 40.99%). The antenna repair of the
 stage went from 562 to 465, 32 and 29 nets over its rounds.
 
+A clean build of commit 7365f2b (``make final`` from synthesis, eight threads up to global routing) gave the same
+figures: 24 delay cells with the branch means within 0.158 ns, setup 219 endpoints before the placement repair,
+and global routing without overflow at 40.94% (658,028 of 1,607,353, 6,441,067 um of wire).
+
 Detailed routing (route-4) was in its first iteration, about 24,000 violations at half of it, when the machine
 was shut down. The run did not leave a database, so the clocks on routed parasitics (the ``aclk`` port skew and
 the hold at the reset pin in shift mode, both caused by the early trunk registers) stay open until the next full

@@ -25,6 +25,10 @@ on this run.
    clock balancing: 26 delay cells, branch means within 0.163 ns
    after the tree and its repair: setup -0.114 ns (worst u_label/ahead[3]), hold +0.100 ns
 
+The outline check (``make outline`` on the floorplans of this run and of the base build of the same commit) passed:
+204 north, east and west pins in place, 23 south pins in order, a strip of 94.52 um and a starting utilization of
+48.06%.
+
 Setup after the tree is the best of the reduced outline's runs (-1.10 ns in strip-4). Global routing still
 overflowed:
 
