@@ -36,7 +36,19 @@ A clean build of commit 7365f2b (``make final`` from synthesis, eight threads up
 figures: 24 delay cells with the branch means within 0.158 ns, setup 219 endpoints before the placement repair,
 and global routing without overflow at 40.94% (658,028 of 1,607,353, 6,441,067 um of wire).
 
-Detailed routing (route-4) was in its first iteration, about 24,000 violations at half of it, when the machine
-was shut down. The run did not leave a database, so the clocks on routed parasitics (the ``aclk`` port skew and
-the hold at the reset pin in shift mode, both caused by the early trunk registers) stay open until the next full
-sign-off run. Review row L11 carries the fix.
+Detailed routing (route-4) of the first build was in its first iteration, about 24,000 violations at half of it,
+when the machine was shut down. The clean build routed again from its own global routing, at eleven threads:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 113096.     (iteration 0)
+   [INFO DRT-0199]   Number of violations = 77525.      (iteration 1)
+   [INFO DRT-0199]   Number of violations = 55.         (iteration 20)
+   [INFO DRT-0199]   Number of violations = 7.          (from iteration 28 on)
+
+Route-3 had reached no violation after its 22nd iteration. This run kept 7 violations through every iteration
+from the 28th on, and was still routing when this record was written, about 3 hours 30 minutes in and before its
+antenna rounds. It ends with the session and leaves no database, so the clocks on routed parasitics (the ``aclk`` port skew and the hold at the
+reset pin in shift mode, both caused by the early trunk registers) stay open until the next full sign-off run.
+What the 7 violations are was not read, because the router reports them only at the end of the stage. Review row
+L11 carries the fix.
