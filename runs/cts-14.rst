@@ -44,11 +44,14 @@ when the machine was shut down. The clean build routed again from its own global
    [INFO DRT-0199]   Number of violations = 113096.     (iteration 0)
    [INFO DRT-0199]   Number of violations = 77525.      (iteration 1)
    [INFO DRT-0199]   Number of violations = 55.         (iteration 20)
-   [INFO DRT-0199]   Number of violations = 7.          (from iteration 28 on)
+   [INFO DRT-0199]   Number of violations = 7.          (iterations 28 to 31)
+   [INFO DRT-0199]   Number of violations = 0.          (iteration 35)
+   Took 13079 seconds: detailed_route ... -droute_end_iter 64
+   [INFO GRT-0012] Found 188 antenna violations.
+   [INFO GRT-0015] Inserted 330 diodes.
 
-Route-3 had reached no violation after its 22nd iteration. This run kept 7 violations through every iteration
-from the 28th on, and was still routing when this record was written, about 3 hours 30 minutes in and before its
-antenna rounds. It ends with the session and leaves no database, so the clocks on routed parasitics (the ``aclk`` port skew and the hold at the
+Route-3 had reached no violation after its 22nd iteration, this run after its 35th, in 3 hours 38 minutes. Its
+first antenna round (188 violations, route-3 had 181) was routing again when this record was written. The run
+ends with the session and leaves no database, so the clocks on routed parasitics (the ``aclk`` port skew and the hold at the
 reset pin in shift mode, both caused by the early trunk registers) stay open until the next full sign-off run.
-What the 7 violations are was not read, because the router reports them only at the end of the stage. Review row
-L11 carries the fix.
+Review row L11 carries the fix.

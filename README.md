@@ -102,8 +102,8 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   commit 9468749 the balance script gives the early free registers on the trunk a buffer of their own with delay
   cells ahead of it, and every branch ends within 0.158 ns on placement estimates (run cts-14, review row L11). No
   routed database has these trees yet: route-4 was cut by a machine shutdown, and its repeat from a clean build
-  was still in detailed routing at the commit of this README, with 7 violations left after 31 iterations
-  (`runs/cts-14.rst`). The `aclk` port skew and the shift-mode hold at
+  reached no violation after 35 iterations (3 hours 38 minutes at eleven threads) and was in its first antenna
+  round at the commit of this README (`runs/cts-14.rst`). The `aclk` port skew and the shift-mode hold at
   the reset pin, both caused by the early trunk registers, stay open until it is measured.
 - The flow's own repair on global-route parasitics stops with DRT-9419 and stays off (`runs/grt-6.rst`).
 - The design is 2.7 times the requirements' estimate of about 38,000 cells (`size-estimate`).
