@@ -170,9 +170,10 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum
 # A repair round on the final database, measured before and after with
 # parasitics extracted at the three corners: slew, capacitance, clock leaves,
 # the aclk match, setup and hold, then routing of the changed nets and the
-# flow's final report and GDS steps as a variant of its own. The block is
-# routed afresh on the repaired placement, which takes as long as the routing
-# stage. The round's result is the outline's signed-off database.
+# flow's final report and GDS steps as a variant of its own. Only the changed
+# nets are routed again, unless global routing among the kept wires overflows,
+# in which case the block is routed afresh. The round's result is the
+# outline's signed-off database.
 ECO         := build/eco/$(VARIANT)
 ECO_DB      := $(ECO)/ddp_eco.odb
 ECO_RESULTS := $(WORK)/results/sky130hd/ddp/$(VARIANT)_eco

@@ -626,27 +626,63 @@ if {[llength $blocked]} {
 }
 
 # ROUTING AGAIN
-# Every signal net loses its wires, not only the 12,624 whose pins changed.
-# Routed among the kept wires, those nets still had 102,524 violations after
-# five iterations, and the router stopped five times on a reset pin without
-# an access point (run eco-2), so the round routes the block afresh on the
-# repaired placement. The resizer stopped with GRT-0703 inside an incremental
-# global routing session, so global routing also runs in full.
-set changed 0
-set cleared 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
+# Only the nets whose pins changed lose their wires. Global routing takes the
+# kept wires as obstacles and routes only the nets without wires, and the
+# detailed router keeps the wired nets. Should that global routing overflow,
+# every signal net loses its wires and the block is routed afresh: the 12,624
+# nets changed in run eco-2 left 6,386 edges over capacity among the kept
+# wires and 102,524 violations after five iterations. The resizer stopped with
+# GRT-0703 inside an incremental global routing session (run eco-2), so no
+# such session is opened.
+proc clear_wires {nets} {
+  set cleared 0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
   }
-  if {[info exists original_pins($name)] && [net_pins $net] ne $original_pins($name)} {
-    incr changed
-  }
-  odb::dbWire_destroy [$net getWire]
-  incr cleared
+  return $cleared
 }
-puts "$changed nets changed their pins, $cleared nets lost their wires"
-global_route -allow_congestion -verbose
+
+proc signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Overflowed edges from the last line of the router's resource table
+proc global_route_overflow {} {
+  tee -variable log {global_route -allow_congestion -verbose}
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
+    error "eco: no resource table in the global router's output"
+  }
+  return $overflow
+}
+
+set changed {}
+foreach net [signal_nets] {
+  set name [$net getName]
+  if {![info exists original_pins($name)] || [net_pins $net] ne $original_pins($name)} {
+    lappend changed $net
+  }
+}
+set cleared [clear_wires $changed]
+puts "[llength $changed] nets changed their pins, $cleared of them lost their wires"
+set routing [expr {[llength $changed] > 0}]
+if {$routing} {
+  set overflow [global_route_overflow]
+  puts "global routing among the kept wires: $overflow edges over capacity"
+  if {$overflow > 0} {
+    puts "routing afresh: [clear_wires [signal_nets]] nets lost their wires"
+    set overflow [global_route_overflow]
+    puts "global routing of the whole block: $overflow edges over capacity"
+  }
+}
 puts "global routing done after [elapsed] s"
 
 # DETAILED ROUTING
@@ -710,11 +746,13 @@ proc route {} {
   }
   error "eco: detailed routing still fails after $attempt attempts"
 }
-route
-puts "detailed routing done after [elapsed] s"
+if {$routing} {
+  route
+  puts "detailed routing done after [elapsed] s"
+}
 
 # ANTENNAS
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$routing && $round < 3} {incr round} {
   if {![check_antennas]} {
     break
   }
