@@ -184,8 +184,9 @@ These rows come from the first layout runs, each from a measured figure. The pla
      - A post-route repair round (``make eco``) on extracted parasitics. The detailed router keeps the nets that
        still have wires, also in a new session, but the 12,624 nets whose pins changed in round eco-2 still had
        102,524 violations after five iterations among the kept wires, and the router stopped five times on a
-       reset pin without an access point. The round now routes the block afresh on the repaired placement, at the
-       cost of a routing stage.
+       reset pin without an access point. The round routes only the changed nets among the kept wires, which
+       global routing reads as obstacles, and routes the block afresh when that global routing overflows (as the
+       12,624 nets of eco-2 did by 6,386 edges).
      - runs grt-6, eco-1, eco-2; open until a round finishes
    * - L5
      - The unit gates were the kit's smallest clock gate, away from their branches' roots, and took up to 2.1 ns;

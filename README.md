@@ -84,7 +84,10 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
 - The post-route repair round (`make eco`) has not finished. Round eco-2 on route-2 took setup from -1.899 to
   -0.018 ns, hold to +0.051 ns and slew misses from 6,410 to 519 pins on estimates, but routing the 12,624 changed
   nets among the kept wires did not converge (102,524 violations after five iterations, five stops on reset pins
-  without access). The round now routes the block afresh, at the cost of a routing stage (`runs/eco-2.rst`).
+  without access, `runs/eco-2.rst`). Since commit f30ced0 the round routes only the changed nets among the kept
+  wires, and routes the block afresh only when that global routing overflows, as it did in eco-2. This mode has
+  been tried only on the gcd example design of OpenROAD-flow-scripts (144 changed nets, clean after four
+  iterations), not yet on this design.
   Round eco-3 on route-3 took, on estimates for the edited nets, setup from -1.131 to +0.054 ns, ff hold to
   +0.051 ns, the clock pins over 150 ps from 33 to 5 and the `aclk` gap at ss from 0.929 to 0.015 ns, and its
   global routing ended without overflow. It was cut by a machine shutdown in detailed routing (`runs/eco-3.rst`). 403 pins over the
@@ -117,7 +120,7 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
 |---|---|
 | `make ci` | the test command: model self-tests, the sign-off function checks (lock, design, bench, mutants, coverage), the flow through global placement (without timing-driven weighting or repair) with its checks, the scan shift simulation and the four-state check on the placed netlist, `signoff run --early` on the placed database, and on the synthesized netlist for the reduced outline |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages of the base outline; each reruns when the content of its inputs changes |
-| `make eco` | the post-route repair round on the final database (`flow/eco.tcl`): extraction at three corners, slew, load, clock-leaf, `aclk`, setup and hold repair, then routing afresh, into `build/flow/results/sky130hd/ddp/base_eco` |
+| `make eco` | the post-route repair round on the final database (`flow/eco.tcl`): extraction at three corners, slew, load, clock-leaf, `aclk`, setup and hold repair, then routing of the changed nets (of the whole block if that overflows), into `build/flow/results/sky130hd/ddp/base_eco` |
 | `make final VARIANT=strip`, `make eco VARIANT=strip` | the reduced outline: `eco/strip.tcl` takes the base's ECO result (`BASE_FINAL`) without its clock tree and buffers, and the same stages run with `eco/strip.mk` |
 | `make views` (`VARIANT=strip`) | GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supply pins, SPEF per corner and SDC per mode (`scripts/views.sh`) from the ECO result into `build/handoff/` |
 | `make macros` | the run-time copies of the SRAMs' Liberty and LEF that the flow reads |
