@@ -426,6 +426,17 @@ left (taps and fill excluded), macros excluded.
      - 2,510
      - n/a
      - `strip-5`_
+   * - strip-6
+     - beb0778 (flow bb72189, placer repairs virtual only)
+     - reduced outline: stopped in the placement repair
+     - n/a
+     - 0.929 (after detailed placement)
+     - -2.284 (placement repair, second pass)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `strip-6`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -451,3 +462,4 @@ left (taps and fill excluded), macros excluded.
 .. _eco-3: eco-3.rst
 .. _cts-14: cts-14.rst
 .. _strip-5: strip-5.rst
+.. _strip-6: strip-6.rst
