@@ -97,8 +97,11 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   (strip-3), 6,911 with the base's buffers removed (strip-4) and 2,510 with the feature row spread over the core
   in three 159 um gaps (strip-5). At 48% the cells fill the block at about the placer's target everywhere, the
   labeler keeps a third of its cells in band A, and the block needs 17% more wire than the base on 11% fewer
-  routing resources (`runs/strip-5.rst`). It stays open as `ddp_strip:*` in `signoff/pending`, so its sign-off,
-  idle power and hand-off views do not exist.
+  routing resources (`runs/strip-5.rst`). A sixth attempt kept the placer's timing-driven repairs virtual, which
+  saved 4.9% of cell area but left setup 2.28 ns short in the placement repair (`runs/strip-6.rst`). It stays
+  open as `ddp_strip:*` in `signoff/pending`, so its sign-off, idle power and hand-off views do not exist. Since
+  this commit the reduced outline's flow takes strip-5's placement on to detailed routing with its congestion
+  (`eco/strip.mk`).
 - `make signoff` now builds both outlines through the ECO round, so it stops where the reduced outline fails global
   routing. Release 1.0 is not tagged.
 - The clock trees' mean insertion delay is about 6.5 ns at ss, not the 4.5 ns aimed at (`runs/cts-10.rst`). Since
