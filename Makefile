@@ -10,7 +10,7 @@ STAMPS  := $(WORK)/stamps/$(VARIANT)
 
 CONFIG := $(if $(filter strip,$(VARIANT)),eco/strip.mk,flow/config.mk)
 STRIP_CONFIG = $(filter-out flow/config.mk,$(CONFIG)) $(wildcard $(RESULTS)/strip.mk) \
-	$(if $(filter strip,$(VARIANT)),eco/strip_floorplan.tcl)
+	$(if $(filter strip,$(VARIANT)),eco/strip_floorplan.tcl eco/strip_global_route.tcl)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(CONFIG) WORK_HOME=$(CURDIR)/$(WORK) \

@@ -20,3 +20,4 @@ export SCAN_STITCHED = 1
 # them, strip-5 with 2,510 edges over capacity, goes on to detailed routing
 # with its congestion.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(DDP_ROOT)/eco/strip_global_route.tcl

@@ -328,6 +328,17 @@ foreach {check cells} [placement_misses] {
 }
 puts "placement of the input: [llength $padding_misses] tie cells closer than their padding"
 
+# ANTENNAS OF THE ROUTED WIRES
+# The routing stage ends after detailed routing. Diodes for its antenna
+# violations go in here, so that one routing of the changed nets below serves
+# them and the other edits together. In route-4 the first antenna round of the
+# routing stage took longer than an hour of detailed routing for 330 diodes.
+set antenna_nets [check_antennas]
+puts "antennas of the input: $antenna_nets nets over the ratio"
+if {$antenna_nets} {
+  repair_antennas -iterations 5 -ratio_margin 30
+}
+
 # Figures on the edits so far, with estimates on the edited nets
 proc step_report {step} {
   sta::worst_slack_cmd max
