@@ -329,10 +329,10 @@ foreach {check cells} [placement_misses] {
 puts "placement of the input: [llength $padding_misses] tie cells closer than their padding"
 
 # ANTENNAS OF THE ROUTED WIRES
-# The routing stage ends after detailed routing. Diodes for its antenna
-# violations go in here, so that one routing of the changed nets below serves
-# them and the other edits together. In route-4 the first antenna round of the
-# routing stage took longer than an hour of detailed routing for 330 diodes.
+# Diodes for the antenna violations of the routed wires go in here, so that
+# one routing of the changed nets below serves them and the other edits
+# together. Each antenna round of its own costs a routing pass, which took
+# over an hour for the 330 diodes of route-4's first round.
 set antenna_nets [check_antennas]
 puts "antennas of the input: $antenna_nets nets over the ratio"
 if {$antenna_nets} {
