@@ -51,7 +51,29 @@ when the machine was shut down. The clean build routed again from its own global
    [INFO GRT-0015] Inserted 330 diodes.
 
 Route-3 had reached no violation after its 22nd iteration, this run after its 35th, in 3 hours 38 minutes. Its
-first antenna round (188 violations, route-3 had 181) was routing again when this record was written. The run
-ends with the session and leaves no database, so the clocks on routed parasitics (the ``aclk`` port skew and the hold at the
-reset pin in shift mode, both caused by the early trunk registers) stay open until the next full sign-off run.
-Review row L11 carries the fix.
+first antenna round (188 violations, route-3 had 181) was routing again when the session ended, and the run left
+no database.
+
+The next session routed the same global routing again at eleven threads (flow of commit 95986f9, the same stage
+inputs). The router's sequence of violation counts was the same, iteration by iteration, and it reached no
+violation after the 35th iteration in 12,580 s. The antenna check again found 188 violations, and 330 diodes went
+in, 113 cells moving to make room. The router then worked on the routed block, keeping the wires of unchanged
+nets:
+
+.. code-block:: text
+
+   pin access of the changed cells                     8 min 26 s
+   iteration 0    13,553 violations                    3 min 54 s
+   iteration 1     5,577                               3 min 20 s
+   iteration 5     1,546                               4 min 5 s
+   iteration 13      161                               2 min 56 s
+
+Each of these iterations took 2 to 7 minutes, against 21 to 25 minutes for each of the first four iterations of
+the whole block. The count falls about as slowly as in the full routing, though, so one antenna round costs
+more than an hour. The ECO round of commit f30ced0 relies on this: it routes only the nets that its edits
+changed, among the kept wires, and since commit 58d1adb it puts the diodes for the routed wires in together with
+its other edits, so that a single routing pass serves both.
+
+The clocks on routed parasitics (the ``aclk`` port skew and the hold at the reset pin in shift mode, both caused by
+the early trunk registers) stay open until a routed database with these trees exists. Review row L11 carries the
+fix.

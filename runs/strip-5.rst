@@ -87,3 +87,21 @@ the block needs 17% more wire than the base.
 Result: the fifth attempt (after strip-1 at density 0.50, strip-2 in the routability mode, strip-3 at 0.66 and
 strip-4 without the base's buffers) also fails global routing. The reduced outline stays open with this run's
 figure, and ``signoff/pending`` lists it.
+
+Going on with the congestion
+----------------------------
+
+After strip-6 (``runs/strip-6.rst``) the reduced outline's flow takes this placement on to detailed routing with
+its congestion (commit b38a977, ``GLOBAL_ROUTE_ARGS`` with ``-allow_congestion`` in ``eco/strip.mk``). The
+repeat at four threads from the floorplan on gave the same placement and the same global routing, 2,510 edges
+over capacity and 7,516,804 um of wire. The stage still stopped:
+
+.. code-block:: text
+
+   global_route -start_incremental
+   global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The flow's incremental calls after its repairs take no arguments from ``GLOBAL_ROUTE_ARGS``. Since commit 58d1adb
+the reduced outline's hook (``eco/strip_global_route.tcl``) adds ``-allow_congestion`` to every call of
+``global_route``.
