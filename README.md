@@ -45,7 +45,7 @@ Timing is at ss (1.60 V, 100 C) with 5% OCV and 375 ps of setup uncertainty unle
 | coverage | 90% lines and branches | passes (99.6% lines, 1,677 of 1,683; 97.6% branches, 611 of 626) | coverage check on the work tree of commit 5b753c2 |
 | mutants | 26 of 30, 14 of 20 | passes, 28 of 30 and 15 of 20; the four survivors in control logic and two elsewhere are answered in `doc/testbench.rst` | CI, commit afeec17 |
 | four-state reset check | no control output unknown after reset | passes on the final netlist | signoff-3 |
-| reduced outline (48%) | signed off against the same targets | does not route: global routing overflows by 2,510 edges at best (53.2% use), with the feature row spread over the core | strip-5 (strip-1 to strip-4 before) |
+| reduced outline (48%) | signed off against the same targets | does not route: global routing overflows by 2,510 edges at best (53.2% use), with the feature row spread over the core | strip-5 (strip-1 to strip-4 before, strip-6 after) |
 
 ## Status
 
@@ -107,10 +107,11 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
 - The clock trees' mean insertion delay is about 6.5 ns at ss, not the 4.5 ns aimed at (`runs/cts-10.rst`). Since
   commit 9468749 the balance script gives the early free registers on the trunk a buffer of their own with delay
   cells ahead of it, and every branch ends within 0.158 ns on placement estimates (run cts-14, review row L11). No
-  routed database has these trees yet: route-4 was cut by a machine shutdown, and its repeat from a clean build
-  reached no violation after 35 iterations (3 hours 38 minutes at eleven threads) and was in its first antenna
-  round at the commit of this README (`runs/cts-14.rst`). The `aclk` port skew and the shift-mode hold at
-  the reset pin, both caused by the early trunk registers, stay open until it is measured.
+  routed database has these trees yet. Route-4 was cut twice by the end of a session in its first antenna round,
+  after reaching no violation in the 35th iteration both times (12,580 s at eleven threads the second time, with
+  the same count in every iteration). Each antenna round routes among the kept wires at 2 to 7 minutes an
+  iteration but still takes more than an hour (`runs/cts-14.rst`). The `aclk` port skew and the shift-mode hold
+  at the reset pin, both caused by the early trunk registers, stay open until it is measured.
 - The flow's own repair on global-route parasitics stops with DRT-9419 and stays off (`runs/grt-6.rst`).
 - The design is 2.7 times the requirements' estimate of about 38,000 cells (`size-estimate`).
 - The peak and sum merge stages lie away from their port-0 edges (`merge-stages`, CI's placement check).
