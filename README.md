@@ -107,10 +107,10 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
 - The clock trees' mean insertion delay is about 6.5 ns at ss, not the 4.5 ns aimed at (`runs/cts-10.rst`). Since
   commit 9468749 the balance script gives the early free registers on the trunk a buffer of their own with delay
   cells ahead of it, and every branch ends within 0.158 ns on placement estimates (run cts-14, review row L11). No
-  routed database has these trees yet. Route-4 was cut twice by the end of a session in its first antenna round,
-  after reaching no violation in the 35th iteration both times (12,580 s at eleven threads the second time, with
-  the same count in every iteration). Each antenna round routes among the kept wires at 2 to 7 minutes an
-  iteration but still takes more than an hour (`runs/cts-14.rst`). The `aclk` port skew and the shift-mode hold
+  routed database has these trees yet. Route-4 was cut by the end of a session in its first antenna round, after
+  reaching no violation in the 35th iteration. Its repeat went through the same count in every iteration (12,580 s
+  at eleven threads) and was in its first antenna round at the commit of this README. That round routes among the
+  kept wires at 2 to 7 minutes an iteration but takes more than an hour (`runs/cts-14.rst`). The `aclk` port skew and the shift-mode hold
   at the reset pin, both caused by the early trunk registers, stay open until it is measured.
 - The flow's own repair on global-route parasitics stops with DRT-9419 and stays off (`runs/grt-6.rst`).
 - The design is 2.7 times the requirements' estimate of about 38,000 cells (`size-estimate`).
