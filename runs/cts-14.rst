@@ -74,6 +74,36 @@ more than an hour. The ECO round of commit f30ced0 relies on this: it routes onl
 changed, among the kept wires, and since commit 58d1adb it puts the diodes for the routed wires in together with
 its other edits, so that a single routing pass serves both.
 
-The clocks on routed parasitics (the ``aclk`` port skew and the hold at the reset pin in shift mode, both caused by
-the early trunk registers) stay open until a routed database with these trees exists. Review row L11 carries the
-fix.
+This time the stage ran to its end. The first antenna round reached no violation after its 22nd iteration, the
+second round found 24 antenna violations and put in 45 diodes, the third found 3 and put in 3, and the final check
+found none:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 24 antenna violations.
+   [INFO GRT-0015] Inserted 45 diodes.
+   [INFO GRT-0012] Found 3 antenna violations.
+   [INFO GRT-0015] Inserted 3 diodes.
+   [INFO ANT-0002] Found 0 net violations.
+   Elapsed time: 5:40:56[h:]min:sec. CPU time: user 130227.97 sys 271.38 (637%).
+
+The routing stage took 5 hours 41 minutes, of which the three antenna rounds took about 2 hours 10 minutes. The
+final stage then wrote the database, its SPEF and its GDS. ``scripts/clock_tree.tcl`` on that database with the
+flow's SPEF at ss:
+
+.. code-block:: text
+
+   clock    sinks    min ns   mean ns    max ns   skew ns
+   clk       9918     5.355     6.014     6.575     1.220   (3 tied clock pins left out)
+   aclk       169     6.059     6.075     6.285     0.226   (0 tied clock pins left out)
+   mean clk - mean aclk: -0.062 ns
+
+``aclk`` lies within 0.062 ns of ``clk`` at ss, inside the 0.15 ns aimed at. The mean insertion delay (6.0 ns)
+and the skew of ``clk`` (1.22 ns) stay above the aims of 4.5 and 0.4 ns. The sign-off timing checks on this
+database had not finished when this record was written.
+
+.. image:: route-4_routed.png
+   :alt: cells of route-4's routed database
+
+The ``aclk`` port skew and the hold at the reset pin in shift mode, both caused by the early trunk registers, are
+judged by the sign-off timing checks on this database. Review row L11 carries the fix.

@@ -406,14 +406,14 @@ left (taps and fill excluded), macros excluded.
      - `eco-3`_
    * - cts-14, grt-9, route-4
      - beb0778 (flow 9468749, place-10's placement)
-     - detailed routing of the clean build clean after 35 iterations, in its first antenna round at hand-in
+     - final database: detailed routing clean after 35 iterations, three antenna rounds (378 diodes), no antenna violation left
      - n/a
      - n/a
      - -0.12 (after the tree, estimates)
      - n/a
      - +0.10
      - 0
-     - 0 (router, before the antenna rounds)
+     - 0 (router)
      - `cts-14`_
    * - strip-5
      - beb0778 (flow 7365f2b, feature row spread with 159 um gaps)

@@ -107,11 +107,13 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
 - The clock trees' mean insertion delay is about 6.5 ns at ss, not the 4.5 ns aimed at (`runs/cts-10.rst`). Since
   commit 9468749 the balance script gives the early free registers on the trunk a buffer of their own with delay
   cells ahead of it, and every branch ends within 0.158 ns on placement estimates (run cts-14, review row L11). No
-  routed database has these trees yet. Route-4 was cut by the end of a session in its first antenna round, after
-  reaching no violation in the 35th iteration. Its repeat went through the same count in every iteration (12,580 s
-  at eleven threads) and was in its first antenna round at the commit of this README. That round routes among the
-  kept wires at 2 to 7 minutes an iteration but takes more than an hour (`runs/cts-14.rst`). The `aclk` port skew and the shift-mode hold
-  at the reset pin, both caused by the early trunk registers, stay open until it is measured.
+  Route-4, the first routed database with these trees, was cut once by the end of a session. Its repeat went
+  through the same violation count in every iteration, reached no violation in the 35th (12,580 s at eleven
+  threads), needed three antenna rounds (378 diodes, about 2 hours 10 minutes) and wrote the final database after
+  5 hours 41 minutes of routing. On it `scripts/clock_tree.tcl` at ss gives `clk` a mean insertion of 6.014 ns
+  with 1.220 ns of skew and `aclk` 0.062 ns from `clk` (`runs/cts-14.rst`). Its sign-off timing run had not
+  finished at the commit of this README, so the `aclk` port skew and the shift-mode hold at the reset pin stay
+  open until then.
 - The flow's own repair on global-route parasitics stops with DRT-9419 and stays off (`runs/grt-6.rst`).
 - The design is 2.7 times the requirements' estimate of about 38,000 cells (`size-estimate`).
 - The peak and sum merge stages lie away from their port-0 edges (`merge-stages`, CI's placement check).
