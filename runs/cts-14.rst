@@ -98,7 +98,10 @@ flow's SPEF at ss:
    aclk       169     6.059     6.075     6.285     0.226   (0 tied clock pins left out)
    mean clk - mean aclk: -0.062 ns
 
-``aclk`` lies within 0.062 ns of ``clk`` at ss, inside the 0.15 ns aimed at. The mean insertion delay (6.0 ns)
+At ff the same script gives ``clk`` 2.358 ns mean insertion with 0.556 ns of skew and ``aclk`` 2.286 ns (0.139 ns
+of skew), 0.073 ns from ``clk``.
+
+``aclk`` lies within 0.062 ns of ``clk`` at ss and 0.073 ns at ff, inside the 0.15 ns aimed at. The mean insertion delay (6.0 ns)
 and the skew of ``clk`` (1.22 ns) stay above the aims of 4.5 and 0.4 ns. The sign-off timing checks on this
 database had not finished when this record was written.
 
