@@ -437,7 +437,17 @@ left (taps and fill excluded), macros excluded.
      - n/a
      - n/a
      - `strip-6`_
-
+   * - signoff-5
+     - beb0778 (flow 95986f9, on route-4)
+     - timing checks only
+     - n/a
+     - n/a
+     - -0.554
+     - -2.389
+     - -0.084 (ff, shift mode)
+     - n/a
+     - n/a
+     - `signoff-5`_
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
 .. _place-4: place-4.rst
@@ -463,3 +473,4 @@ left (taps and fill excluded), macros excluded.
 .. _cts-14: cts-14.rst
 .. _strip-5: strip-5.rst
 .. _strip-6: strip-6.rst
+.. _signoff-5: signoff-5.rst

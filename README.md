@@ -6,7 +6,7 @@ pixels into 8-connected defects and queues one 64-bit record per defect for the 
 32-bit AXI4-Lite slave. The block is built in sky130hd (sky130_fd_sc_hd and seven of the kit's SRAM macros) for
 80 MHz, to be signed off at ss, 1.60 V, 100 C with 5% OCV.
 
-![routed layout of the band floorplan, run route-3](runs/route-3_routed.png)
+![cells of the routed band floorplan, run route-4](runs/route-4_routed.png)
 
 ## RTL freeze
 
@@ -19,19 +19,21 @@ netlist of that commit a starting utilization of 41.93%.
 The RTL is that of commit beb0778, and the testbench's cases those of commit 5b753c2. Layout figures come from the runs named in the last column
 (`runs/runs.rst`). Route-2 is the band floorplan made by the flow of commit 74c8a0c, which run signoff-3 judged with
 the logic, layout, LVS and timing checks. Route-3 is the same floorplan placed at density 0.60 by the flow of commit
-37d2e3f (runs place-10 and route-3), which run signoff-4 judged with the timing checks only, so the rows without a
-route-3 figure still come from route-2. DRC, the RTL checks and gate-level simulation were left out of both runs.
+37d2e3f (runs place-10 and route-3), which run signoff-4 judged with the timing checks only. Route-4 is that
+placement with the clock trees of commit 9468749, routed by the flow of commit 95986f9, which run signoff-5 judged
+with the timing checks only. Rows without a route-3 or route-4 figure still come from route-2. DRC, the RTL checks
+and gate-level simulation were left out of these runs.
 Timing is at ss (1.60 V, 100 C) with 5% OCV and 375 ps of setup uncertainty unless a corner is named.
 
 | target (specification) | limit | measured, base outline | run |
 |---|---|---|---|
-| core clock `clk`, setup | 12.5 ns | -1.131 ns after routing, 10 of 22,895 endpoints (TNS -3.3 ns), worst inside the labeler; route-2 had -1.899 ns on 297 endpoints | signoff-4 on route-3 (signoff-3) |
-| hold, every corner | 50 ps uncertainty | met in func mode at every corner; in shift mode `rst_n` to the reset synchronizer misses by 0.341 ns at ss, 0.295 ns at tt, 0.243 ns at ff | signoff-4 on route-3 |
+| core clock `clk`, setup | 12.5 ns | -0.554 ns after routing, 20 of 22,895 endpoints (TNS -2.389 ns), worst inside the labeler; route-3 had -1.131 ns on 10 endpoints | signoff-5 on route-4 (signoff-4) |
+| hold, every corner | 50 ps uncertainty | met in func mode at every corner; in shift mode `rst_n` to the reset synchronizer misses by 0.064 ns at tt and 0.084 ns at ff (route-3: 0.341 ns at ss) | signoff-5 on route-4 |
 | scan shift, both clocks | 50 ns | setup met in shift mode; the hold misses above show in shift mode too | signoff-3 |
-| clock tree | aclk matched to clk | clk 6.227 ns, aclk 6.193 ns mean insertion at ss after routing (0.034 ns apart), 2.451 and 2.365 ns at ff (0.086 ns); clk skew 1.629 ns at ss, 0.925 ns at ff (`scripts/clock_tree.tcl`) | signoff-3 |
-| port registers near the mean arrival | 0.5 ns (`clk`, func), 0.75 ns (`aclk`, func), 1.5 ns (shift) | `clk` met in both modes; `aclk` 1.187 ns in func mode (4 of 72 AXI port registers early) | signoff-4 on route-3 |
-| clock-pin slew at tt | 150 ps | 761 ps on 28 of 10,076 clock pins (route-2: 1,127 ps on 57) | signoff-4 on route-3 |
-| slew and capacitance | Liberty and 0.5 ns | 1,247 pins over the slew limit at ss (worst 2.85 ns at antenna diodes), 7 over their capacitance (route-2: 6,414 and 59) | signoff-4 on route-3 |
+| clock tree | aclk matched to clk | clk 6.014 ns, aclk 6.075 ns mean insertion at ss after routing (0.062 ns apart), 2.358 and 2.286 ns at ff (0.073 ns); clk skew 1.220 ns at ss, 0.556 ns at ff (`scripts/clock_tree.tcl` with the flow's SPEF) | route-4 |
+| port registers near the mean arrival | 0.5 ns (`clk`, func), 0.75 ns (`aclk`, func), 1.5 ns (shift) | met for both clocks in both modes (route-3: `aclk` 1.187 ns in func mode) | signoff-5 on route-4 |
+| clock-pin slew at tt | 150 ps | 594 ps on 29 of 10,076 clock pins, worst `u_regs/ar_full` (route-3: 761 ps on 28) | signoff-5 on route-4 |
+| slew and capacitance | Liberty and 0.5 ns | 1,242 pins over the slew limit at ss (worst 2.911 ns at antenna diodes), 4 over their capacitance (route-3: 1,247 and 7) | signoff-5 on route-4 |
 | scan chains | 8, balanced within 5% | 1,258 to 1,259 flip-flops each, all 10,067 in chains, ordered by clock branch with nine lockup latches (`tests/scan/run.sh` on the final netlist) | signoff-3 |
 | static IR drop | 3% per rail | 0.47% (8.5 mV), fed at both ends of every met5 strap | signoff-3 |
 | idle power | at most 15% of full load | 2.0% (2.150 mW against 108.559 mW at tt, routed netlist with extracted parasitics; the clocks toggle 8,000 and 4,000 times in the idle window, no unit gate runs, the ungated trunk is 1.949 mW) | signoff-3 |
@@ -76,10 +78,10 @@ Closed:
 
 Open (each failure stands in `signoff/pending` with its figure and cause):
 
-- Not signed off. On route-3 (signoff-4, timing checks only) setup misses by 1.13 ns on 10 endpoints inside the
-  labeler, hold in shift mode at the reset pin, and slew (1,247 pins), capacitance (7), clock-pin slew (28 pins) and
-  the `aclk` port skew (1.19 ns) miss. Against route-2 the failing setup endpoints fell from 297 to 10 and func-mode
-  hold now passes. Route-3 took 4 hours 47 minutes to route, two antenna rounds included. DRC, LVS and the
+- Not signed off. On route-4 (signoff-5, timing checks only, before any ECO round) setup misses by 0.554 ns on 20
+  endpoints inside the labeler, hold in shift mode at the reset pin by 0.084 ns, and slew (1,242 pins),
+  capacitance (4) and clock-pin slew (29 pins) miss. The port skew of both clocks now passes, and its two pending
+  rows are removed (`runs/signoff-5.rst`). Route-3 took 4 hours 47 minutes to route, two antenna rounds included. DRC, LVS and the
   gate-level runs were not run on route-3, and DRC and gate-level runs not on route-2.
 - The post-route repair round (`make eco`) has not finished. Round eco-2 on route-2 took setup from -1.899 to
   -0.018 ns, hold to +0.051 ns and slew misses from 6,410 to 519 pins on estimates, but routing the 12,624 changed
@@ -111,9 +113,8 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   through the same violation count in every iteration, reached no violation in the 35th (12,580 s at eleven
   threads), needed three antenna rounds (378 diodes, about 2 hours 10 minutes) and wrote the final database after
   5 hours 41 minutes of routing. On it `scripts/clock_tree.tcl` at ss gives `clk` a mean insertion of 6.014 ns
-  with 1.220 ns of skew and `aclk` 0.062 ns from `clk` (`runs/cts-14.rst`). Its sign-off timing run had not
-  finished at the commit of this README, so the `aclk` port skew and the shift-mode hold at the reset pin stay
-  open until then.
+  with 1.220 ns of skew and `aclk` 0.062 ns from `clk` (`runs/cts-14.rst`), so insertion and skew still miss
+  their aims.
 - The flow's own repair on global-route parasitics stops with DRT-9419 and stays off (`runs/grt-6.rst`).
 - The design is 2.7 times the requirements' estimate of about 38,000 cells (`size-estimate`).
 - The peak and sum merge stages lie away from their port-0 edges (`merge-stages`, CI's placement check).
