@@ -242,7 +242,7 @@ These rows come from the first layout runs, each from a measured figure. The pla
        every branch), so the early free registers of each leaf net get a clock buffer of their own, and their
        delay cells go ahead of it. The 12 AXI port registers on the trunk had been 1.0 ns early. In run cts-14 on
        place-10's placement every branch, the three new ones included, ends within 0.158 ns on placement estimates.
-     - runs cts-13, strip-4, cts-14; on routed parasitics open until the next full sign-off run
+     - runs cts-13, strip-4, cts-14, signoff-5 (port skew of both clocks met on route-4 after routing)
 
 Review of the band floorplan
 ----------------------------

@@ -50,3 +50,25 @@ The balanced free registers of commit 9468749 cleared the ``aclk`` port skew and
 their two pending rows were removed. The hold miss at the reset synchronizer fell from 0.341 to 0.084 ns. Setup
 is still missed inside the labeler, whose cells sit on both sides of the feature row, and the slew misses are the
 antenna diodes on long nets. All of these are the ECO round's work, which has not run on route-4.
+
+Idle power
+----------
+
+``scripts/idle_power.sh`` on route-4's netlist and the flow's SPEF, with the workload's activity, gave 2.210 mW
+of standard-cell power in the idle window against 106.837 mW in the load window, a ratio of 2.1% against the limit
+of 15%:
+
+.. code-block:: text
+
+   idle window: 412606.250 to 462606.250 ns, 50000.000 ns, 4000 clk cycles, 2000 aclk cycles
+     clock network                     2213     2.026
+     sequential                       10076     0.184
+     combinational                   111233     0.000
+     standard cells                  123522     2.210
+     ungated trunk                      106     2.007
+     clk_pin          clk                                  8000      8000      8000 clock
+     aclk_pin         aclk                                 4000      4000      4000 clock
+     unit gates running: 0 of 9
+   IDLE POWER PASS ratio=0.021
+
+Both clocks toggle through the idle window, no unit gate runs, and the ungated trunk takes 2.007 mW of it.

@@ -36,7 +36,7 @@ Timing is at ss (1.60 V, 100 C) with 5% OCV and 375 ps of setup uncertainty unle
 | slew and capacitance | Liberty and 0.5 ns | 1,242 pins over the slew limit at ss (worst 2.911 ns at antenna diodes), 4 over their capacitance (route-3: 1,247 and 7) | signoff-5 on route-4 |
 | scan chains | 8, balanced within 5% | 1,258 to 1,259 flip-flops each, all 10,067 in chains, ordered by clock branch with nine lockup latches (`tests/scan/run.sh` on the final netlist) | signoff-3 |
 | static IR drop | 3% per rail | 0.47% (8.5 mV), fed at both ends of every met5 strap | signoff-3 |
-| idle power | at most 15% of full load | 2.0% (2.150 mW against 108.559 mW at tt, routed netlist with extracted parasitics; the clocks toggle 8,000 and 4,000 times in the idle window, no unit gate runs, the ungated trunk is 1.949 mW) | signoff-3 |
+| idle power | at most 15% of full load | 2.1% (2.210 mW against 106.837 mW at tt, routed netlist with the flow's SPEF; the clocks toggle 8,000 and 4,000 times in the idle window, no unit gate runs, the ungated trunk is 2.007 mW) | route-4 (`runs/signoff-5.rst`) |
 | line acceptance | at most 2,064 cycles | 2,048 cycles (`FIGURE line_cycles`) | CI bench run, commit b44b42d |
 | standard cells | about 38,000 (estimate); sign-off bar 114,000 logic cells | 103,779 in synthesis, 98,900 without buffers and ties; 129,482 in the final database (taps and fill excluded) | synthesis of place-5; route-2 |
 | starting utilization | 42% | 41.93% | place-7 |
