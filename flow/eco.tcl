@@ -515,6 +515,12 @@ step_report repair_setup
 # The hold misses are scan paths into the SCD pins of the scan flip-flops,
 # worst at the fast corner. What the resizer leaves gets a delay gate of its
 # own at the endpoint.
+#
+# Shift mode checks hold from rst_n and aresetn into the synchronizers' first
+# stages, which the functional constraints exempt because those inputs are
+# asynchronous there. The exemption is dropped here so that the repair meets
+# the shift-mode check as well.
+unset_path_exceptions -hold -from [get_ports {rst_n aresetn}]
 repair_timing -hold -hold_margin 0.05
 sta::worst_slack_cmd max
 set left {}
