@@ -645,12 +645,15 @@ if {[llength $blocked]} {
 # ROUTING AGAIN
 # Only the nets whose pins changed lose their wires. Global routing takes the
 # kept wires as obstacles and routes only the nets without wires, and the
-# detailed router keeps the wired nets. Should that global routing overflow,
-# every signal net loses its wires and the block is routed afresh: the 12,624
-# nets changed in run eco-2 left 6,386 edges over capacity among the kept
-# wires and 102,524 violations after five iterations. The resizer stopped with
-# GRT-0703 inside an incremental global routing session (run eco-2), so no
-# such session is opened.
+# detailed router keeps the wired nets. That global routing counts a kept wire
+# against the whole edge it crosses, so it can report overflow where the
+# detailed router still finds tracks. An overflow therefore does not stop the
+# round: the detailed router gets a fixed number of iterations among the kept
+# wires, and only if violations remain does every signal net lose its wires
+# and the block get routed afresh. The 12,624 nets changed in run eco-2 left
+# 6,386 edges over capacity among the kept wires and 102,524 violations after
+# five iterations. The resizer stopped with GRT-0703 inside an incremental
+# global routing session (run eco-2), so no such session is opened.
 proc clear_wires {nets} {
   set cleared 0
   foreach net $nets {
@@ -694,11 +697,6 @@ set routing [expr {[llength $changed] > 0}]
 if {$routing} {
   set overflow [global_route_overflow]
   puts "global routing among the kept wires: $overflow edges over capacity"
-  if {$overflow > 0} {
-    puts "routing afresh: [clear_wires [signal_nets]] nets lost their wires"
-    set overflow [global_route_overflow]
-    puts "global routing of the whole block: $overflow edges over capacity"
-  }
 }
 puts "global routing done after [elapsed] s"
 
@@ -706,7 +704,7 @@ puts "global routing done after [elapsed] s"
 # The flow's settings, on the layers set for global routing above. Should the
 # router still stop at a pin without an access point (DRT-1231), the nets of
 # the cells around that pin lose their wires and the router runs again.
-set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $stem.drc.rpt]
+set route_args [list -verbose 1 -output_drc $stem.drc.rpt]
 
 # The cell and every cell that comes within 2 um of it
 proc neighbours {inst} {
@@ -727,11 +725,17 @@ proc neighbours {inst} {
   return $found
 }
 
-proc route {} {
+# Routes with at most the given number of iterations and returns the
+# violations of the last one.
+proc route {{iterations 64}} {
   global block route_args
   for {set attempt 0} {$attempt < 4} {incr attempt} {
-    if {![catch {tee -variable log [list detailed_route {*}$route_args]} message]} {
-      return
+    if {![catch {tee -variable log [list detailed_route -droute_end_iter $iterations {*}$route_args]} message]} {
+      set counts [regexp -all -inline {DRT-0199\]\s+Number of violations = (\d+)} $log]
+      if {![llength $counts]} {
+        error "eco: no violation count in the detailed router's output"
+      }
+      return [lindex $counts end]
     }
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
     if {![llength $pins]} {
@@ -764,8 +768,15 @@ proc route {} {
   error "eco: detailed routing still fails after $attempt attempts"
 }
 if {$routing} {
-  route
-  puts "detailed routing done after [elapsed] s"
+  set violations [route [expr {$overflow > 0 ? 20 : 64}]]
+  puts "detailed routing among the kept wires: $violations violations after [elapsed] s"
+  if {$violations > 0} {
+    puts "routing afresh: [clear_wires [signal_nets]] nets lost their wires"
+    set overflow [global_route_overflow]
+    puts "global routing of the whole block: $overflow edges over capacity"
+    set violations [route]
+  }
+  puts "detailed routing done with $violations violations after [elapsed] s"
 }
 
 # ANTENNAS
@@ -776,7 +787,10 @@ for {set round 0} {$routing && $round < 3} {incr round} {
   if {![repair_antennas -iterations 5 -ratio_margin 30]} {
     break
   }
-  route
+  set violations [route]
+}
+if {$routing && $violations > 0} {
+  error "eco: detailed routing ends with $violations violations"
 }
 if {[check_antennas -report_file $stem.antenna.rpt]} {
   puts "antenna violations remain, see $stem.antenna.rpt"
