@@ -645,15 +645,14 @@ if {[llength $blocked]} {
 # ROUTING AGAIN
 # Only the nets whose pins changed lose their wires. Global routing takes the
 # kept wires as obstacles and routes only the nets without wires, and the
-# detailed router keeps the wired nets. That global routing counts a kept wire
-# against the whole edge it crosses, so it can report overflow where the
-# detailed router still finds tracks. An overflow therefore does not stop the
-# round: the detailed router gets a fixed number of iterations among the kept
-# wires, and only if violations remain does every signal net lose its wires
-# and the block get routed afresh. The 12,624 nets changed in run eco-2 left
-# 6,386 edges over capacity among the kept wires and 102,524 violations after
-# five iterations. The resizer stopped with GRT-0703 inside an incremental
-# global routing session (run eco-2), so no such session is opened.
+# detailed router keeps the wired nets. Should that global routing overflow,
+# every signal net loses its wires and the block is routed afresh, before the
+# detailed router first runs in this session. Among kept wires with overflow
+# the detailed router stalled in runs eco-2 (102,524 violations) and eco-4
+# (22,847), and a second detailed routing in the same session started again
+# from the first one's result (eco-4). The resizer stopped with GRT-0703 inside
+# an incremental global routing session (run eco-2), so no such session is
+# opened.
 proc clear_wires {nets} {
   set cleared 0
   foreach net $nets {
@@ -697,6 +696,11 @@ set routing [expr {[llength $changed] > 0}]
 if {$routing} {
   set overflow [global_route_overflow]
   puts "global routing among the kept wires: $overflow edges over capacity"
+  if {$overflow > 0} {
+    puts "routing afresh: [clear_wires [signal_nets]] nets lost their wires"
+    set overflow [global_route_overflow]
+    puts "global routing of the whole block: $overflow edges over capacity"
+  }
 }
 puts "global routing done after [elapsed] s"
 
@@ -768,14 +772,7 @@ proc route {{iterations 64}} {
   error "eco: detailed routing still fails after $attempt attempts"
 }
 if {$routing} {
-  set violations [route [expr {$overflow > 0 ? 20 : 64}]]
-  puts "detailed routing among the kept wires: $violations violations after [elapsed] s"
-  if {$violations > 0} {
-    puts "routing afresh: [clear_wires [signal_nets]] nets lost their wires"
-    set overflow [global_route_overflow]
-    puts "global routing of the whole block: $overflow edges over capacity"
-    set violations [route]
-  }
+  set violations [route]
   puts "detailed routing done with $violations violations after [elapsed] s"
 }
 

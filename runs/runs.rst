@@ -415,6 +415,17 @@ left (taps and fill excluded), macros excluded.
      - 0
      - 0 (router)
      - `cts-14`_
+   * - eco-4
+     - beb0778 (flow 0e9eb71, on route-4)
+     - ECO repairs done; detailed routing among kept wires stuck at 22,847 violations, the fresh route in the same session did not restart; stopped
+     - n/a
+     - n/a
+     - +0.059 (estimates on edited nets)
+     - n/a
+     - +0.051 (ff, estimates)
+     - 1,129 (among kept wires)
+     - 22,847 (router)
+     - `eco-4`_
    * - strip-5
      - beb0778 (flow 7365f2b, feature row spread with 159 um gaps)
      - reduced outline: global routing stopped on congestion
@@ -474,3 +485,4 @@ left (taps and fill excluded), macros excluded.
 .. _strip-5: strip-5.rst
 .. _strip-6: strip-6.rst
 .. _signoff-5: signoff-5.rst
+.. _eco-4: eco-4.rst

@@ -87,9 +87,13 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   -0.018 ns, hold to +0.051 ns and slew misses from 6,410 to 519 pins on estimates, but routing the 12,624 changed
   nets among the kept wires did not converge (102,524 violations after five iterations, five stops on reset pins
   without access, `runs/eco-2.rst`). Since commit f30ced0 the round routes only the changed nets among the kept
-  wires, and routes the block afresh only when that global routing overflows, as it did in eco-2. This mode has
-  been tried only on the gcd example design of OpenROAD-flow-scripts (144 changed nets, clean after four
-  iterations), not yet on this design.
+  wires, and routes the block afresh only when that global routing overflows, as it did in eco-2. On this
+  design it was tried in round eco-4 on route-4 (commit 0e9eb71): the repairs reached setup +0.059 ns and ff hold
+  +0.051 ns on estimates, but global routing among the kept wires overflowed on 1,129 edges, the detailed router
+  among them stalled at 22,847 violations, and the fresh route that followed in the same session did not restart
+  the router, so no database came out (`runs/eco-4.rst`). The round now routes afresh as soon as that global
+  routing overflows, before the detailed router first runs; this has not run yet. Routing afresh costs about
+  3.5 hours plus antenna rounds, which does not leave room for the sign-off run in one session.
   Round eco-3 on route-3 took, on estimates for the edited nets, setup from -1.131 to +0.054 ns, ff hold to
   +0.051 ns, the clock pins over 150 ps from 33 to 5 and the `aclk` gap at ss from 0.929 to 0.015 ns, and its
   global routing ended without overflow. It was cut by a machine shutdown in detailed routing (`runs/eco-3.rst`). 403 pins over the
