@@ -38,6 +38,7 @@ INPUTS_repair    = sdc/ddp.sdc flow/repair.tcl flow/wire_rc.tcl $(RESULTS)/3_5_p
 INPUTS_cts       = $(STRIP_CONFIG) flow/config.mk flow/cts.mk sdc/ddp.sdc flow/cts_prepare.tcl flow/wire_rc.tcl flow/clock_balance.tcl flow/cts.tcl $(PLACED)
 INPUTS_grt       = $(STRIP_CONFIG) flow/config.mk flow/route.mk flow/global_route.tcl flow/antenna.tcl sdc/ddp.sdc \
 	$(RESULTS)/4_cts.odb
+INPUTS_grt_repair = sdc/ddp.sdc flow/eco.tcl $(GRT_TCL) $(RESULTS)/5_1_grt_unrepaired.odb
 INPUTS_route     = $(STRIP_CONFIG) flow/config.mk flow/route.mk $(RESULTS)/5_1_grt.odb
 INPUTS_final     = $(STRIP_CONFIG) flow/config.mk flow/route.mk $(RESULTS)/5_route.odb
 INPUTS_place_checks = sdc/ddp.sdc flow/checks.tcl flow/report.tcl flow/utilization.tcl flow/image.tcl \
@@ -56,7 +57,8 @@ $(STAMPS)/repair.sum: $(STAMPS)/place.done
 $(STAMPS)/place_checks.sum: $(STAMPS)/repair.done
 $(STAMPS)/cts.sum: $(STAMPS)/repair.done
 $(STAMPS)/grt.sum: $(STAMPS)/cts.done
-$(STAMPS)/route.sum: $(STAMPS)/grt.done
+$(STAMPS)/grt_repair.sum: $(STAMPS)/grt.done
+$(STAMPS)/route.sum: $(STAMPS)/grt_repair.done
 $(STAMPS)/final.sum: $(STAMPS)/route.done
 
 # MACRO VIEWS
@@ -146,11 +148,27 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sum
 	touch $@
 
 # ROUTING
-# Global routing with repair of slew, setup and hold on its parasitics and
-# antenna diodes, then detailed routing and filler cells.
-grt: $(STAMPS)/grt.done
+# Global routing with antenna diodes, then a repair round on its parasitics
+# (flow/eco.tcl as its grt stage: slew, capacitance, clock leaves, the aclk
+# match, setup and hold at every corner, global routing of the repaired
+# netlist and its diodes), then detailed routing and filler cells.
+GRT_TCL = $(if $(filter strip,$(VARIANT)),eco/strip_global_route.tcl,flow/global_route.tcl)
+GRT_ECO = build/eco/$(VARIANT)_grt
+
+grt: $(STAMPS)/grt_repair.done
 $(STAMPS)/grt.done: $(STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt
+	mv $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_unrepaired.odb
+	touch $@
+
+$(STAMPS)/grt_repair.done: $(STAMPS)/grt_repair.sum
+	rm -rf $(GRT_ECO)
+	mkdir -p $(GRT_ECO)
+	SRAM_LIBS="$(wildcard $(WORK)/views/*.lib)" FLOW_HOME=$(FLOW_HOME) ECO_DIR=$(GRT_ECO) ECO_STAGE=grt \
+		GRT_TCL=$(GRT_TCL) DDP_ROOT=$(CURDIR) ALLOW_OVERFLOW=$(if $(filter strip,$(VARIANT)),1,0) \
+		DB=$(RESULTS)/5_1_grt_unrepaired.odb ECO_OUT=$(RESULTS)/5_1_grt.odb \
+		$(OPENROAD) flow/eco.tcl > $(GRT_ECO)/eco.log 2>&1 || { tail -20 $(GRT_ECO)/eco.log; exit 1; }
+	cat $(GRT_ECO)/*.summary.log
 	touch $@
 
 route: $(STAMPS)/route.done
@@ -177,8 +195,9 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum
 ECO         := build/eco/$(VARIANT)
 ECO_DB      := $(ECO)/ddp_eco.odb
 ECO_RESULTS := $(WORK)/results/sky130hd/ddp/$(VARIANT)_eco
-ECO_ENV      = SRAM_LIBS="$(wildcard $(WORK)/views/*.lib)" FLOW_HOME=$(FLOW_HOME) ECO_DIR=$(ECO)
-INPUTS_eco   = sdc/ddp.sdc flow/eco.tcl flow/eco_extract.tcl flow/global_route.tcl $(RESULTS)/6_final.odb
+ECO_ENV      = SRAM_LIBS="$(wildcard $(WORK)/views/*.lib)" FLOW_HOME=$(FLOW_HOME) ECO_DIR=$(ECO) \
+	GRT_TCL=$(GRT_TCL) DDP_ROOT=$(CURDIR)
+INPUTS_eco   = sdc/ddp.sdc flow/eco.tcl flow/eco_extract.tcl flow/global_route.tcl $(GRT_TCL) $(RESULTS)/6_final.odb
 
 $(STAMPS)/eco.sum: $(STAMPS)/final.done
 

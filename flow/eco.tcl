@@ -9,6 +9,24 @@ if {[info exists ::env(ECO_OUT)]} {
   set eco_out $::env(ECO_OUT)
 }
 
+# The round runs on a routed database (stage route, the default), with
+# parasitics extracted at each corner, or on a globally routed one (stage
+# grt), with the global router's parasitics, before detailed routing. The
+# repairs are the same. The grt round ends with global routing of the repaired
+# netlist and its antenna diodes, and leaves detailed routing to the flow.
+set stage route
+if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) ne ""} {
+  set stage $::env(ECO_STAGE)
+}
+if {$stage ni {route grt}} {
+  error "eco: ECO_STAGE is $stage, not route or grt"
+}
+# Routing resources of the outline
+set grt_tcl flow/global_route.tcl
+if {[info exists ::env(GRT_TCL)] && $::env(GRT_TCL) ne ""} {
+  set grt_tcl $::env(GRT_TCL)
+}
+
 # Each corner with its Liberty and its OpenRCX rules. The SRAMs have one
 # typical view, which serves all three corners.
 set corners {
@@ -18,7 +36,7 @@ set corners {
 }
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-set inputs [list $::env(DB) sdc/ddp.sdc flow/eco_extract.tcl {*}$::env(SRAM_LIBS)]
+set inputs [list $::env(DB) sdc/ddp.sdc flow/eco_extract.tcl $grt_tcl {*}$::env(SRAM_LIBS)]
 foreach {corner name model} $corners {
   lappend inputs $cell_libs/sky130_fd_sc_hd__$name.lib $rules.$model.calibre
 }
@@ -56,22 +74,24 @@ proc check_report {file} {
 # PARASITICS
 # The three corners are extracted in processes of their own, two threads each,
 # before this session reads the layout.
-set pipes {}
-foreach {corner name model} $corners {
-  set spef $stem.$name.spef
-  file delete $spef
-  lappend pipes [open "|[list env DB=$::env(DB) RULES=$rules.$model.calibre SPEF=$spef \
-    openroad -no_init -no_splash -threads 2 -exit flow/eco_extract.tcl] >& $stem.$name.extract.log" w]
-}
-foreach pipe $pipes {
-  if {[catch {close $pipe} message]} {
-    error "eco: extraction failed ($message), see $stem.*.extract.log"
+if {$stage eq "route"} {
+  set pipes {}
+  foreach {corner name model} $corners {
+    set spef $stem.$name.spef
+    file delete $spef
+    lappend pipes [open "|[list env DB=$::env(DB) RULES=$rules.$model.calibre SPEF=$spef \
+      openroad -no_init -no_splash -threads 2 -exit flow/eco_extract.tcl] >& $stem.$name.extract.log" w]
   }
+  foreach pipe $pipes {
+    if {[catch {close $pipe} message]} {
+      error "eco: extraction failed ($message), see $stem.*.extract.log"
+    }
+  }
+  foreach {corner name model} $corners {
+    check_report $stem.$name.spef
+  }
+  puts "extraction done after [elapsed] s"
 }
-foreach {corner name model} $corners {
-  check_report $stem.$name.spef
-}
-puts "extraction done after [elapsed] s"
 
 # DESIGN
 define_corners {*}[lmap {corner name model} $corners {set corner}]
@@ -85,9 +105,29 @@ read_db $::env(DB)
 set block [ord::get_db_block]
 
 # The SDC asks for the mean clock arrival, so the parasitics are in place
-# before it is read.
-foreach {corner name model} $corners {
-  read_spef -corner $corner $stem.$name.spef
+# before it is read. In the grt round the global router runs again on the
+# input's netlist, with the outline's routing resources, to give them.
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set_routing_layers -signal met1-met4 -clock met3-met4
+source $grt_tcl
+
+# Overflowed edges from the last line of the router's resource table
+proc global_route_overflow {} {
+  tee -variable log {global_route -allow_congestion -verbose}
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
+    error "eco: no resource table in the global router's output"
+  }
+  return $overflow
+}
+
+if {$stage eq "route"} {
+  foreach {corner name model} $corners {
+    read_spef -corner $corner $stem.$name.spef
+  }
+} else {
+  set overflow [global_route_overflow]
+  puts "global routing of the input: $overflow edges over capacity"
+  estimate_parasitics -global_routing
 }
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
@@ -260,7 +300,7 @@ proc figures {} {
   }
 }
 
-summary "figures of $::env(DB) with extracted parasitics"
+summary "figures of $::env(DB) with [expr {$stage eq "route" ? "extracted parasitics" : "global-route parasitics"}]"
 figures
 puts "figures done after [elapsed] s"
 
@@ -270,13 +310,10 @@ if {$eco_out eq ""} {
 
 # EDIT SETUP
 # Edited and new nets get placement estimates, every other net keeps its
-# extracted parasitics.
+# extracted or global-route parasitics.
 remove_fillers
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 est::set_parasitics_src placement
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
-set_routing_layers -signal met1-met4 -clock met3-met4
-source flow/global_route.tcl
 
 # Pins of every signal net and the master of every cell, to find later the
 # nets that need new wires and the cells that may move
@@ -299,8 +336,10 @@ foreach net [$block getNets] {
   }
 }
 array set original_master {}
+array set original_place {}
 foreach inst [$block getInsts] {
   set original_master([$inst getName]) [[$inst getMaster] getName]
+  set original_place([$inst getName]) [list [$inst getLocation] [$inst getOrient]]
 }
 
 # Failed placement checks of the input: {check {cell ...}}
@@ -333,10 +372,12 @@ puts "placement of the input: [llength $padding_misses] tie cells closer than th
 # one routing of the changed nets below serves them and the other edits
 # together. Each antenna round of its own costs a routing pass, which took
 # over an hour for the 330 diodes of route-4's first round.
-set antenna_nets [check_antennas]
-puts "antennas of the input: $antenna_nets nets over the ratio"
-if {$antenna_nets} {
-  repair_antennas -iterations 5 -ratio_margin 30
+if {$stage eq "route"} {
+  set antenna_nets [check_antennas]
+  puts "antennas of the input: $antenna_nets nets over the ratio"
+  if {$antenna_nets} {
+    repair_antennas -iterations 5 -ratio_margin 30
+  }
 }
 
 # Figures on the edits so far, with estimates on the edited nets
@@ -391,9 +432,12 @@ dict for {name pins} [slow_clock_pins 0.150] {
 }
 
 set dbu [$block getDbUnitsPerMicron]
-set reach [expr {150 * $dbu}]
-set splits 0
-dict for {name pins} [slow_clock_pins 0.150] {
+
+# Pins grouped with the first pin of their group within the reach (Manhattan),
+# each group as {x y {pin ...}} at its centre in microns
+proc pin_groups {pins {reach_um 150}} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach [expr {$reach_um * $dbu}]
   set groups {}
   foreach pin $pins {
     lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
@@ -410,6 +454,7 @@ dict for {name pins} [slow_clock_pins 0.150] {
       lappend groups [list [list $x $y] [list [list $pin $x $y]]]
     }
   }
+  set centred {}
   foreach group $groups {
     set members [lindex $group 1]
     set sum_x 0
@@ -419,9 +464,23 @@ dict for {name pins} [slow_clock_pins 0.150] {
       set sum_y [expr {$sum_y + [lindex $member 2]}]
     }
     set count [llength $members]
-    set cell [expr {$count > 4 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}]
-    insert_buffer -load_pins [lmap member $members {lindex $member 0}] -buffer_cell $cell \
-      -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+    lappend centred [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}] \
+      [lmap member $members {lindex $member 0}]]
+  }
+  return $centred
+}
+
+# The split waits for routed wires. Before detailed routing the buffers' nets
+# have only placement estimates, and hold on the split leaves came out 0.4 to
+# 0.8 ns worse once they were routed globally (run grt-11).
+set splits 0
+set slow_leaves [expr {$stage eq "route" ? [slow_clock_pins 0.150] : {}}]
+dict for {name pins} $slow_leaves {
+  set groups [pin_groups $pins]
+  foreach group $groups {
+    lassign $group x y members
+    set cell [expr {[llength $members] > 4 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}]
+    insert_buffer -load_pins $members -buffer_cell $cell -location [list $x $y] \
       -buffer_name clock_slew_$splits -net_name clock_slew_${splits}_net
     incr splits
   }
@@ -429,6 +488,77 @@ dict for {name pins} [slow_clock_pins 0.150] {
 }
 puts "clock leaves: $upsized drivers upsized, $splits buffers inserted"
 step_report clock_leaves
+
+# SLOW NETS
+# Some nets keep their slew after repair_design: clock nets above the leaves,
+# which the resizer leaves alone, the scan enables of the unit clock gates and
+# long gate-enable nets with many antenna diodes (runs signoff-5 and eco-4).
+# On a signal net each pin over the limit at ss is split off with its
+# neighbours to a buffer at their centre. A driver pin over the limit stands
+# for every load of its net. Clock nets are left as they are: a buffer in
+# series delayed its branch by 1.2 ns, and copies of the driver beside their
+# loads moved the mean clk arrival by 0.35 ns once routed (run grt-11).
+proc clock_net {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return 0
+  }
+  return [sta::is_clock [sta::find_pin [$driver getName]]]
+}
+
+set ss [list [scene ss]]
+report_check_types -max_slew -violators -scenes $ss -no_line_splits -digits 4 > $stem.slow_nets.rpt
+set slow_loads {}
+set violators [read_check_types $stem.slow_nets.rpt]
+if {[dict exists $violators slew]} {
+  foreach entry [dict get $violators slew] {
+    lassign $entry name value status
+    if {$status ne "VIOLATED"} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      set pin [sta::find_pin [string map {\\ {}} $name]]
+    }
+    if {$pin eq "NULL" || [$pin is_top_level_port]} {
+      puts "slow nets: $name left as it is"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [tied_off $pin]} {
+      continue
+    }
+    set loads [list $pin]
+    if {[$pin is_driver]} {
+      set loads {}
+      foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+        if {[$other is_load]} {
+          lappend loads $other
+        }
+      }
+    }
+    foreach load $loads {
+      dict set slow_loads [$net getName] [get_full_name $load] $load
+    }
+  }
+}
+set slow_splits 0
+dict for {name loads} $slow_loads {
+  set net [$block findNet $name]
+  if {![clock_net $net]} {
+    foreach group [pin_groups [dict values $loads]] {
+      lassign $group x y members
+      insert_buffer -load_pins $members -buffer_cell sky130_fd_sc_hd__buf_8 -location [list $x $y] \
+        -buffer_name slow_net_$slow_splits -net_name slow_net_${slow_splits}_net
+      incr slow_splits
+    }
+    continue
+  }
+  puts "slow nets: clock net $name left as it is"
+}
+puts "slow nets: [dict size $slow_loads] nets, $slow_splits buffers on signal nets"
+step_report slow_nets
 
 # CLOCK MATCH
 # The trunk of each clock is the last cell before its root net fans out to
@@ -642,6 +772,52 @@ if {[llength $blocked]} {
   error "eco: [llength $blocked] pins still have no access point"
 }
 
+# GLOBAL ROUTING OF THE REPAIRED NETLIST (grt round)
+# The whole block is routed globally again, which takes minutes before
+# detailed routing. Antenna diodes follow with the flow's margin, and the
+# figures are taken again on the new routes. An overflow fails the round, as
+# it fails the flow's own global routing, unless the outline goes on with its
+# congestion (ALLOW_OVERFLOW=1, the reduced outline).
+set allow_overflow [expr {[info exists ::env(ALLOW_OVERFLOW)] && $::env(ALLOW_OVERFLOW) eq "1"}]
+proc route_globally {} {
+  global allow_overflow
+  set overflow [global_route_overflow]
+  puts "global routing of the repaired netlist: $overflow edges over capacity"
+  if {$overflow > 0 && !$allow_overflow} {
+    error "eco: global routing of the repaired netlist overflows on $overflow edges"
+  }
+  repair_antennas -iterations 5 -ratio_margin 30
+  foreach {check cells} [placement_misses] {
+    if {$check ne "Padding"} {
+      error "eco: the $check check of the placement fails after the antenna repair"
+    }
+    puts "antenna repair: [llength $cells] cells closer to a tie cell than its padding: $cells"
+  }
+  set antenna_nets [check_antennas]
+  puts "antennas after the repair: $antenna_nets nets over the ratio"
+}
+
+if {$stage eq "grt"} {
+  route_globally
+
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+  }
+  global_connect
+  est::set_parasitics_src global_routing
+  estimate_parasitics -global_routing
+  set label [file rootname [file tail $eco_out]]
+  set stem [file join $::env(ECO_DIR) $label]
+  set summary $stem.summary.log
+  file delete $summary
+  summary "figures of the repaired netlist with global-route parasitics"
+  figures
+  write_db $eco_out
+  check_report $eco_out
+  puts "written $eco_out after [elapsed] s"
+  exit 0
+}
+
 # ROUTING AGAIN
 # Only the nets whose pins changed lose their wires. Global routing takes the
 # kept wires as obstacles and routes only the nets without wires, and the
@@ -674,15 +850,6 @@ proc signal_nets {} {
   return $nets
 }
 
-# Overflowed edges from the last line of the router's resource table
-proc global_route_overflow {} {
-  tee -variable log {global_route -allow_congestion -verbose}
-  if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
-    error "eco: no resource table in the global router's output"
-  }
-  return $overflow
-}
-
 set changed {}
 foreach net [signal_nets] {
   set name [$net getName]
@@ -692,6 +859,85 @@ foreach net [signal_nets] {
 }
 set cleared [clear_wires $changed]
 puts "[llength $changed] nets changed their pins, $cleared of them lost their wires"
+
+# Kept wires over a new, resized or moved cell would block the access to its
+# pins, so the nets whose wires on li1, mcon, met1 or via come within 0.5 um
+# of such a cell lose their wires as well. The cells' boxes are binned on a
+# 10 um grid, and each wire shape is tested against the boxes of the bins
+# that it touches.
+proc cleared_over_cells {} {
+  global original_master original_place
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {$dbu / 2}]
+  set bin [expr {10 * $dbu}]
+  array set bins {}
+  set cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists original_master($name)] && $original_master($name) eq [[$inst getMaster] getName]
+        && $original_place($name) eq [list [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+        lappend bins($i,$j) [list $x0 $y0 $x1 $y1]
+      }
+    }
+    incr cells
+  }
+  set layers {li1 mcon met1 via}
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set cleared 0
+  foreach net [signal_nets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set itr [odb::dbWirePathItr]
+    $itr begin $wire
+    set hit 0
+    while {!$hit && [$itr getNextPath $path]} {
+      while {!$hit && [$itr getNextShape $shape]} {
+        if {[[$shape cget -layer] getName] ni $layers} {
+          continue
+        }
+        set rect [$shape cget -shape]
+        set sx0 [$rect xMin]
+        set sy0 [$rect yMin]
+        set sx1 [$rect xMax]
+        set sy1 [$rect yMax]
+        for {set i [expr {$sx0 / $bin}]} {!$hit && $i <= $sx1 / $bin} {incr i} {
+          for {set j [expr {$sy0 / $bin}]} {!$hit && $j <= $sy1 / $bin} {incr j} {
+            if {![info exists bins($i,$j)]} {
+              continue
+            }
+            foreach box $bins($i,$j) {
+              lassign $box x0 y0 x1 y1
+              if {$sx1 > $x0 && $sx0 < $x1 && $sy1 > $y0 && $sy0 < $y1} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "kept wires over the $cells new, resized or moved cells: $cleared nets lost their wires"
+  return $cleared
+}
+set cleared_over [cleared_over_cells]
 set routing [expr {[llength $changed] > 0}]
 if {$routing} {
   set overflow [global_route_overflow]
