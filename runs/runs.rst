@@ -459,6 +459,39 @@ left (taps and fill excluded), macros excluded.
      - n/a
      - n/a
      - `signoff-5`_
+   * - grt-10
+     - beb0778 (flow cc7ef80, rebuilt clock-tree database)
+     - global routing with three sets of reserves, no repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (flow's reserves), 3,593 (0.45 / 0.20 / 0.15 / 0.10)
+     - n/a
+     - `grt-10`_
+   * - grt-11
+     - beb0778 (flow e4718c1)
+     - global routing, repair on its parasitics, global routing again and antenna repair
+     - 126,541
+     - 1.033
+     - -0.368 (global-route estimate)
+     - -5.363
+     - +0.046 (ff)
+     - 0
+     - n/a
+     - `grt-11`_
+   * - strip-7
+     - beb0778 (flow e4718c1, base global placement)
+     - global routing with congestion, antenna repair not finished
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,510
+     - n/a
+     - `strip-7`_
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
 .. _place-4: place-4.rst
@@ -486,3 +519,6 @@ left (taps and fill excluded), macros excluded.
 .. _strip-6: strip-6.rst
 .. _signoff-5: signoff-5.rst
 .. _eco-4: eco-4.rst
+.. _grt-10: grt-10.rst
+.. _grt-11: grt-11.rst
+.. _strip-7: strip-7.rst
