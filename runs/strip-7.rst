@@ -2,8 +2,9 @@ strip-7: the reduced outline's global routing with its congestion
 ==================================================================
 
 The reduced outline's flow ran from the rebuilt base's global placement (``BASE_FINAL`` set to that database,
-RTL beb0778, flow of commit e4718c1, four threads), beside the base's routing runs. Its floorplan, placement and
-tree came out as in strip-5 (setup after the tree as there), and global routing gave the same result:
+RTL beb0778, flow of commit e4718c1, four threads), beside the base's routing runs. Its floorplan and placement came
+out as in strip-5, as far as global routing shows. After the tree and its repair setup missed by 0.19 ns on placement estimates (TNS -1.02 ns)
+and hold was met by 0.10 ns. Global routing gave strip-5's result:
 
 .. code-block:: text
 
