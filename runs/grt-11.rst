@@ -92,4 +92,8 @@ jumpers. Setup lost 0.37 ns against the estimates, and the diodes brought slew b
 What is left for the post-route round: setup on 43 endpoints, slew at the diodes, the SRAM read-data loads, the
 clock leaves and the clock nets above them. The leaf split stays in the post-route round, where its buffers' nets
 are extracted. The clock nets above the leaves (a clock buffer driving up to 25 leaf buffers over about 950 um)
-need a tree built with a slew limit. That is not done.
+need a tree built with a slew limit. On the tree's database with the calibrated placement estimate, 592 load pins
+of 45 clock nets exceed 0.45 ns at ss, mostly ``clkbuf_16`` cells driving 10 to 24 leaf buffers of the labeler,
+score and moment branches. A scratch tree with ``-distance_between_buffers 200`` left 549 pins on 42 nets, and
+``repair_clock_nets`` with a wire limit of 300 or 600 um (81 and 22 nets buffered) left 590. The fanout of the
+upper tree levels, not wire length alone, sets these slews. That is not fixed.
