@@ -187,7 +187,9 @@ These rows come from the first layout runs, each from a measured figure. The pla
        reset pin without an access point. The round routes only the changed nets among the kept wires, which
        global routing reads as obstacles, and routes the block afresh when that global routing overflows (as the
        12,624 nets of eco-2 did by 6,386 edges).
-     - runs grt-6, eco-1, eco-2; open until a round finishes
+     - runs grt-6, eco-1, eco-2, eco-4, grt-11; open until a round finishes. Since run grt-11 the same repairs run
+       first on global-route parasitics before detailed routing (``make grt``), which met hold at every corner
+       there and left setup 0.37 ns short, so that the post-route round has less to route.
    * - L5
      - The unit gates were the kit's smallest clock gate, away from their branches' roots, and took up to 2.1 ns;
        ``aclk`` was 0.73 ns off ``clk`` after routing.
@@ -243,6 +245,15 @@ These rows come from the first layout runs, each from a measured figure. The pla
        delay cells go ahead of it. The 12 AXI port registers on the trunk had been 1.0 ns early. In run cts-14 on
        place-10's placement every branch, the three new ones included, ends within 0.158 ns on placement estimates.
      - runs cts-13, strip-4, cts-14, signoff-5 (port skew of both clocks met on route-4 after routing)
+   * - L12
+     - Clock nets above the leaves break the 0.5 ns slew limit: a ``clkbuf_16`` of the tree drives 10 to 24 leaf
+       buffers (592 load pins on 45 nets at ss on the tree's database). The resizer leaves clock nets alone, a
+       buffer in series at the far loads delayed one branch by 1.2 ns, and copies of the driver beside the far
+       loads moved the mean ``clk`` arrival by 0.35 ns once routed.
+     - medium
+     - Not fixed. A tree with buffers every 200 um and a repair of long clock wires left 549 and 590 pins, so the
+       fanout of the upper levels has to be limited when the tree is built.
+     - runs grt-11, signoff-5; open
 
 Review of the band floorplan
 ----------------------------
