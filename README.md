@@ -83,21 +83,13 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   capacitance (4) and clock-pin slew (29 pins) miss. The port skew of both clocks now passes, and its two pending
   rows are removed (`runs/signoff-5.rst`). Route-3 took 4 hours 47 minutes to route, two antenna rounds included. DRC, LVS and the
   gate-level runs were not run on route-3, and DRC and gate-level runs not on route-2.
-- The post-route repair round (`make eco`) has not finished. Round eco-2 on route-2 took setup from -1.899 to
-  -0.018 ns, hold to +0.051 ns and slew misses from 6,410 to 519 pins on estimates, but routing the 12,624 changed
-  nets among the kept wires did not converge (102,524 violations after five iterations, five stops on reset pins
-  without access, `runs/eco-2.rst`). Since commit f30ced0 the round routes only the changed nets among the kept
-  wires, and routes the block afresh only when that global routing overflows, as it did in eco-2. On this
-  design it was tried in round eco-4 on route-4 (commit 0e9eb71): the repairs reached setup +0.059 ns and ff hold
-  +0.051 ns on estimates, but global routing among the kept wires overflowed on 1,129 edges, the detailed router
-  among them stalled at 22,847 violations, and the fresh route that followed in the same session did not restart
-  the router, so no database came out (`runs/eco-4.rst`). The round now routes afresh as soon as that global
-  routing overflows, before the detailed router first runs; this has not run yet. Routing afresh costs about
-  3.5 hours plus antenna rounds, which does not leave room for the sign-off run in one session.
-  Round eco-3 on route-3 took, on estimates for the edited nets, setup from -1.131 to +0.054 ns, ff hold to
-  +0.051 ns, the clock pins over 150 ps from 33 to 5 and the `aclk` gap at ss from 0.929 to 0.015 ns, and its
-  global routing ended without overflow. It was cut by a machine shutdown in detailed routing (`runs/eco-3.rst`). 403 pins over the
-  slew limit after its slew repair are not explained yet.
+- The post-route repair round (`make eco`) has not finished on any database. Rounds eco-2 and eco-4 met setup and
+  hold on their estimates but could not route their changed nets (12,624 and 2,826) among the kept wires
+  (`runs/eco-2.rst`, `runs/eco-4.rst`). Since commit e4718c1 the repairs that change most nets run first on
+  global-route parasitics, before detailed routing (`make grt`, run grt-11): on the rebuilt base they met hold at
+  every corner (+0.046 ns at ff) and left setup 0.368 ns short on 43 endpoints, 446 pins over the slew limit (most
+  at antenna diodes) and 43 clock pins over 150 ps, whose split waits for routed wires. The post-route round now
+  also clears kept wires that pass over a new, resized or moved cell. It has not run on the new routing yet.
 - The reduced outline does not route after five attempts. Global routing overflowed by 3,685 edges at a
   placement density of 0.50 (strip-1), 60,502 in the placer's routability mode (strip-2), 6,856 at 0.66
   (strip-3), 6,911 with the base's buffers removed (strip-4) and 2,510 with the feature row spread over the core
@@ -105,21 +97,26 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   labeler keeps a third of its cells in band A, and the block needs 17% more wire than the base on 11% fewer
   routing resources (`runs/strip-5.rst`). A sixth attempt kept the placer's timing-driven repairs virtual, which
   saved 4.9% of cell area but left setup 2.28 ns short in the placement repair (`runs/strip-6.rst`). It stays
-  open as `ddp_strip:*` in `signoff/pending`, so its sign-off, idle power and hand-off views do not exist. Since
-  this commit the reduced outline's flow takes strip-5's placement on to detailed routing with its congestion
-  (`eco/strip.mk`).
+  open as `ddp_strip:*` in `signoff/pending`, so its sign-off, idle power and hand-off views do not exist. The
+  flow takes strip-5's placement on with its congestion (`eco/strip.mk`), but in run strip-7 the antenna repair
+  after global routing wrote nothing for 1 hour 40 minutes among the congestion and was stopped
+  (`runs/strip-7.rst`). The reduced outline needs a floorplan that routes globally without overflow.
 - `make signoff` now builds both outlines through the ECO round, so it stops where the reduced outline fails global
   routing. Release 1.0 is not tagged.
 - The clock trees' mean insertion delay is about 6.5 ns at ss, not the 4.5 ns aimed at (`runs/cts-10.rst`). Since
   commit 9468749 the balance script gives the early free registers on the trunk a buffer of their own with delay
-  cells ahead of it, and every branch ends within 0.158 ns on placement estimates (run cts-14, review row L11). No
+  cells ahead of it, and every branch ends within 0.158 ns on placement estimates (run cts-14, review row L11).
   Route-4, the first routed database with these trees, was cut once by the end of a session. Its repeat went
   through the same violation count in every iteration, reached no violation in the 35th (12,580 s at eleven
   threads), needed three antenna rounds (378 diodes, about 2 hours 10 minutes) and wrote the final database after
   5 hours 41 minutes of routing. On it `scripts/clock_tree.tcl` at ss gives `clk` a mean insertion of 6.014 ns
   with 1.220 ns of skew and `aclk` 0.062 ns from `clk` (`runs/cts-14.rst`), so insertion and skew still miss
   their aims.
-- The flow's own repair on global-route parasitics stops with DRT-9419 and stays off (`runs/grt-6.rst`).
+- The flow's own repair on global-route parasitics stops with DRT-9419 and stays off (`runs/grt-6.rst`). The grt
+  stage of `flow/eco.tcl` repairs on those parasitics instead and routes the repaired netlist globally again.
+- Clock nets above the leaves break the slew limit (review row L12): `clkbuf_16` cells of the tree drive 10 to 24
+  leaf buffers. Neither buffers every 200 um in the tree nor a repair of long clock wires fixed them in scratch
+  runs (`runs/grt-11.rst`).
 - The design is 2.7 times the requirements' estimate of about 38,000 cells (`size-estimate`).
 - The peak and sum merge stages lie away from their port-0 edges (`merge-stages`, CI's placement check).
 - One labeler unit-bench case (short lines under heavy label exhaustion) differs from the model, only on lines cut
@@ -130,7 +127,7 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-tests, the sign-off function checks (lock, design, bench, mutants, coverage), the flow through global placement (without timing-driven weighting or repair) with its checks, the scan shift simulation and the four-state check on the placed netlist, `signoff run --early` on the placed database, and on the synthesized netlist for the reduced outline |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages of the base outline; each reruns when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages of the base outline; each reruns when the content of its inputs changes; `make grt` includes the repair round on global-route parasitics (`flow/eco.tcl` with `ECO_STAGE=grt`) |
 | `make eco` | the post-route repair round on the final database (`flow/eco.tcl`): extraction at three corners, slew, load, clock-leaf, `aclk`, setup and hold repair, then routing of the changed nets (of the whole block if that overflows), into `build/flow/results/sky130hd/ddp/base_eco` |
 | `make final VARIANT=strip`, `make eco VARIANT=strip` | the reduced outline: `eco/strip.tcl` takes the base's ECO result (`BASE_FINAL`) without its clock tree and buffers, and the same stages run with `eco/strip.mk` |
 | `make views` (`VARIANT=strip`) | GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supply pins, SPEF per corner and SDC per mode (`scripts/views.sh`) from the ECO result into `build/handoff/` |
