@@ -492,6 +492,17 @@ left (taps and fill excluded), macros excluded.
      - 2,510
      - n/a
      - `strip-7`_
+   * - route-5
+     - beb0778 (flow e4718c1, database of grt-11)
+     - detailed routing without violation, one antenna round (270 diodes) not finished at the time of this record
+     - n/a
+     - n/a
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 0 router violations before the antenna round
+     - `route-5`_
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
 .. _place-4: place-4.rst
@@ -522,3 +533,4 @@ left (taps and fill excluded), macros excluded.
 .. _grt-10: grt-10.rst
 .. _grt-11: grt-11.rst
 .. _strip-7: strip-7.rst
+.. _route-5: route-5.rst
