@@ -20,5 +20,40 @@ Detailed routing reached no violation after its 40th iteration in 1 hour 35 minu
 needed 35 iterations and 3.5 hours on the slower machine at the same count). One violation stayed from the 27th
 to the 39th iteration. The first four iterations took about 10 minutes each and the later ones 1 to 2 minutes.
 
-The antenna round was still routing (48 violations) when this record was written, so there is no final database,
-no extraction and no timing of route-5 yet. The ECO round is to run on its final database next.
+The antenna round routed its 270 diodes to no violation, and 11 nets (15 pins) stay over the antenna ratio for the
+ECO round. The routing stage took 2 hours 15 minutes in all. The flow's final steps wrote the database and its GDS.
+
+The ECO round (``make eco``, flow e4718c1) measured the final database before its repairs, with parasitics
+extracted at three corners by OpenRCX from the kit's rules. These are not sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-4 (eco-4's input)
+     - route-5
+   * - setup ss
+     - -0.554 ns, 20 endpoints
+     - -0.622 ns, 15 endpoints (TNS -2.513 ns)
+   * - hold ss / tt / ff
+     - +0.259 / +0.057 / +0.010 ns
+     - +0.080 / -0.052 / -0.042 ns (1 and 2 endpoints)
+   * - slew pins over the limit (ss)
+     - 1,238
+     - 826, worst 1.615 ns at ``u_core_reset/second_stage`` ``CLK``
+   * - capacitance pins over the limit (ss)
+     - 4
+     - 2
+   * - clock pins over 150 ps (tt)
+     - 34
+     - 33 on 9 nets, worst 1,103 ps
+   * - ``clk`` - ``aclk`` mean arrival, ss / ff
+     - -0.005 / +0.053 ns
+     - -0.032 / +0.042 ns
+
+The repairs before detailed routing halved the slew misses and the setup endpoints, but setup is still 0.62 ns
+short, and hold at tt and ff now misses on three endpoints. The ECO round on this database was running when this
+record was written.
+
+.. image:: route-5_routed.png
+   :alt: cells of route-5

@@ -494,14 +494,14 @@ left (taps and fill excluded), macros excluded.
      - `strip-7`_
    * - route-5
      - beb0778 (flow e4718c1, database of grt-11)
-     - detailed routing without violation, one antenna round (270 diodes) not finished at the time of this record
+     - detailed routing, one antenna round (270 diodes, 11 nets left), final database and GDS
      - n/a
      - n/a
-     - not measured
-     - not measured
-     - not measured
+     - -0.622 (OpenRCX, ECO round's measurement)
+     - -2.513
+     - -0.052 (tt), -0.042 (ff)
      - 0
-     - 0 router violations before the antenna round
+     - 0 router violations
      - `route-5`_
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst

@@ -89,7 +89,11 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   global-route parasitics, before detailed routing (`make grt`, run grt-11): on the rebuilt base they met hold at
   every corner (+0.046 ns at ff) and left setup 0.368 ns short on 43 endpoints, 446 pins over the slew limit (most
   at antenna diodes) and 43 clock pins over 150 ps, whose split waits for routed wires. The post-route round now
-  also clears kept wires that pass over a new, resized or moved cell. It has not run on the new routing yet.
+  also clears kept wires that pass over a new, resized or moved cell. Route-5, the detailed routing of that
+  database, reached no violation in 1 hour 35 minutes. Measured with OpenRCX before any post-route repair, setup
+  misses by 0.622 ns on 15 endpoints, hold by 0.052 ns at tt and 0.042 ns at ff on three endpoints, and 826 pins
+  exceed the slew limit (`runs/route-5.rst`, flow of commit e4718c1). The post-route round on route-5 had not
+  finished at this commit.
 - The reduced outline does not route after five attempts. Global routing overflowed by 3,685 edges at a
   placement density of 0.50 (strip-1), 60,502 in the placer's routability mode (strip-2), 6,856 at 0.66
   (strip-3), 6,911 with the base's buffers removed (strip-4) and 2,510 with the feature row spread over the core
