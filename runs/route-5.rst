@@ -52,8 +52,22 @@ extracted at three corners by OpenRCX from the kit's rules. These are not sign-o
      - -0.032 / +0.042 ns
 
 The repairs before detailed routing halved the slew misses and the setup endpoints, but setup is still 0.62 ns
-short, and hold at tt and ff now misses on three endpoints. The ECO round on this database was running when this
-record was written.
+short, and hold at tt and ff now misses on three endpoints.
+
+The ECO round on this database (flow e4718c1) reached, on its estimates for the edited nets, setup +0.056 ns,
+hold +0.195 / +0.095 / +0.051 ns, 366 slew pins and 5 clock pins over 150 ps (13 leaf buffers), and then stopped
+in placement:
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 2 instances:
+   [INFO DPL-0035]  u_label/eq\[251\]\[1\]$_DFFE_PP_
+   [INFO DPL-0035]  u_label/eq\[33\]\[1\]$_DFFE_PP_
+   [ERROR DPL-0036] Detailed placement failed.
+
+Two resized flip-flops found no room among their locked neighbours. A retry that let the cells within 20 um move
+did not find those cells among the placement check's failures and stopped in the same way, so it was not kept.
+The round wrote no database.
 
 .. image:: route-5_routed.png
    :alt: cells of route-5

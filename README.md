@@ -92,8 +92,9 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   also clears kept wires that pass over a new, resized or moved cell. Route-5, the detailed routing of that
   database, reached no violation in 1 hour 35 minutes. Measured with OpenRCX before any post-route repair, setup
   misses by 0.622 ns on 15 endpoints, hold by 0.052 ns at tt and 0.042 ns at ff on three endpoints, and 826 pins
-  exceed the slew limit (`runs/route-5.rst`, flow of commit e4718c1). The post-route round on route-5 had not
-  finished at this commit.
+  exceed the slew limit (`runs/route-5.rst`, flow of commit e4718c1). The post-route round on route-5 met setup and
+  hold on its estimates and then stopped in placement, where two resized flip-flops found no room among their
+  locked neighbours (DPL-0036).
 - The reduced outline does not route after five attempts. Global routing overflowed by 3,685 edges at a
   placement density of 0.50 (strip-1), 60,502 in the placer's routability mode (strip-2), 6,856 at 0.66
   (strip-3), 6,911 with the base's buffers removed (strip-4) and 2,510 with the feature row spread over the core
