@@ -1,9 +1,12 @@
 # ROUTING AGAIN
-# Only the nets whose pins changed lose their wires. Global routing takes the
-# kept wires as obstacles and routes only the nets without wires. Should that
-# global routing overflow, every signal net loses its wires and the block is
-# routed afresh. The resizer stopped with GRT-0703 inside an incremental global
-# routing session (run eco-2), so no such session is opened.
+# Every signal net loses its wires, the block is routed globally afresh, and
+# the detailed router follows the new guides. On an empty layout the global
+# router gives the unchanged nets nearly the guides of the flow's own run.
+# Global routing among the kept wires had to detour the nets that it routed
+# again: in run eco-7 a net between two pins 197 um apart in band B went up
+# through the feature row to y = 1,145 um and carried 415 fF, and setup at ss
+# fell from -0.308 to -1.719 ns. The detailed router had stalled among kept
+# wires in runs eco-2, eco-4 and eco-6.
 proc clear_wires {nets} {
   set cleared 0
   foreach net $nets {
@@ -25,158 +28,25 @@ proc signal_nets {} {
   return $nets
 }
 
-set changed {}
+set changed 0
 foreach net [signal_nets] {
   set name [$net getName]
   if {![info exists original_pins($name)] || [net_pins $net] ne $original_pins($name)} {
-    lappend changed $net
+    incr changed
   }
 }
-set cleared [clear_wires $changed]
-puts "[llength $changed] nets changed their pins, $cleared of them lost their wires"
+puts "$changed nets changed their pins"
 
-# Nets whose wires on the given layers overlap one of the boxes lose their
-# wires. The boxes are binned on a 10 um grid, and each wire shape is tested
-# against the boxes of the bins that it touches.
-proc clear_wires_over {boxes layers} {
-  set bin [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  array set bins {}
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
-      for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
-        lappend bins($i,$j) $box
-      }
-    }
-  }
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  set cleared 0
-  foreach net [signal_nets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set itr [odb::dbWirePathItr]
-    $itr begin $wire
-    set hit 0
-    while {!$hit && [$itr getNextPath $path]} {
-      while {!$hit && [$itr getNextShape $shape]} {
-        if {[[$shape cget -layer] getName] ni $layers} {
-          continue
-        }
-        set rect [$shape cget -shape]
-        set sx0 [$rect xMin]
-        set sy0 [$rect yMin]
-        set sx1 [$rect xMax]
-        set sy1 [$rect yMax]
-        for {set i [expr {$sx0 / $bin}]} {!$hit && $i <= $sx1 / $bin} {incr i} {
-          for {set j [expr {$sy0 / $bin}]} {!$hit && $j <= $sy1 / $bin} {incr j} {
-            if {![info exists bins($i,$j)]} {
-              continue
-            }
-            foreach box $bins($i,$j) {
-              lassign $box x0 y0 x1 y1
-              if {$sx1 > $x0 && $sx0 < $x1 && $sy1 > $y0 && $sy0 < $y1} {
-                set hit 1
-                break
-              }
-            }
-          }
-        }
-      }
-    }
-    if {$hit} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  return $cleared
-}
-
-# Kept wires over a new, resized or moved cell would block the access to its
-# pins, so the nets whose wires on li1, mcon, met1 or via come within 0.5 um
-# of such a cell lose their wires as well.
-set margin [expr {$dbu / 2}]
-set boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists original_master($name)] && $original_master($name) eq [[$inst getMaster] getName]
-      && $original_place($name) eq [list [$inst getLocation] [$inst getOrient]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-}
-set cleared [clear_wires_over $boxes {li1 mcon met1 via}]
-puts "kept wires over the [llength $boxes] new, resized or moved cells: $cleared nets lost their wires"
-
-# Boxes of the overflowed edges in the router's congestion report, in DBU
-proc congested_boxes {report} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set boxes {}
-  set entries 0
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if {[string match "violation type:*" $line]} {
-      incr entries
-    } elseif {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-      lappend boxes [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-    }
-  }
-  close $file
-  if {[llength $boxes] != $entries} {
-    error "eco: [llength $boxes] boxes for $entries entries in $report"
-  }
-  return $boxes
-}
-
-# Global routing among the kept wires overflowed by 3,732 edges in run eco-5,
-# and routing the block afresh undid the repairs: setup went from -0.622 to
-# -1.237 ns on the new routes. So the kept nets through the overflowed edges
-# lose their wires first, for up to three rounds, and only then is the block
-# routed afresh.
-set routing [expr {[llength $changed] > 0}]
+# Global routing and its antenna diodes as in the grt round
+set routing [expr {$changed > 0}]
 if {$routing} {
-  set report $stem.congestion.rpt
-  for {set round 0} {$round < 4} {incr round} {
-    file delete $report
-    tee -variable log [list global_route -allow_congestion -verbose -congestion_report_file $report]
-    if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
-      error "eco: no resource table in the global router's output"
-    }
-    puts "global routing among the kept wires, round $round: $overflow edges over capacity"
-    if {$overflow == 0 || $round == 3} {
-      break
-    }
-    set boxes [congested_boxes $report]
-    if {![llength $boxes]} {
-      error "eco: $overflow edges over capacity but no box in $report"
-    }
-    set cleared [clear_wires_over $boxes {met1 via met2 via2 met3 via3 met4}]
-    puts "  $cleared kept nets through [llength $boxes] overflowed edges lost their wires"
-    if {!$cleared} {
-      break
-    }
-  }
-  if {$overflow > 0} {
-    puts "routing afresh: [clear_wires [signal_nets]] nets lost their wires"
-    set overflow [global_route_overflow]
-    puts "global routing of the whole block: $overflow edges over capacity"
-  }
+  puts "routing afresh: [clear_wires [signal_nets]] nets lost their wires"
+  route_globally
+  est::set_parasitics_src global_routing
+  estimate_parasitics -global_routing
+  step_report global_route
 }
 puts "global routing done after [elapsed] s"
-
-# The detailed router stalled among kept wires in runs eco-2 (102,524
-# violations), eco-4 (22,847) and eco-6 (39,602 after 16 iterations, with 4,216
-# recheck markers unchanged from the first optimization iteration on). So every
-# signal net now loses its wires and is routed again in detail along its guide.
-# The kept nets hold their guides, so that their routes change little.
-if {$routing} {
-  puts "detailed routing along the guides: [clear_wires [signal_nets]] nets lost their wires"
-}
 
 # DETAILED ROUTING
 # The flow's settings, on the layers set for global routing above. Should the
