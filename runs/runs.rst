@@ -668,6 +668,17 @@ left (taps and fill excluded), macros excluded.
      - 3,957, 384, then 0 among kept wires
      - 0
      - `eco-7`_
+   * - signoff-8
+     - beb0778 (work tree of 7e5c3db, on eco-7)
+     - full sign-off: DRC, LVS, routing, IR, gate-level runs, antennas, clock-pin slew and own scripts pass; SIGNOFF FAIL on detoured guides
+     - n/a
+     - n/a
+     - -1.719
+     - -155.96
+     - -0.872 (ss)
+     - n/a
+     - DRC passes
+     - `signoff-8`_
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
 .. _place-4: place-4.rst
@@ -713,3 +724,4 @@ left (taps and fill excluded), macros excluded.
 .. _strip-13: strip-13.rst
 .. _strip-14: strip-14.rst
 .. _eco-7: eco-7.rst
+.. _signoff-8: signoff-8.rst
