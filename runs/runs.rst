@@ -679,6 +679,17 @@ left (taps and fill excluded), macros excluded.
      - n/a
      - DRC passes
      - `signoff-8`_
+   * - strip-15
+     - beb0778 (commit e2af4d4, strip-14's tree database)
+     - reduced outline: global routing probes on the horizontal layers (met1 reserve 60%, signals on met2 to met4)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 280 (reference), 25,268, 140,120
+     - n/a
+     - `strip-15`_
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
 .. _place-4: place-4.rst
@@ -725,3 +736,4 @@ left (taps and fill excluded), macros excluded.
 .. _strip-14: strip-14.rst
 .. _eco-7: eco-7.rst
 .. _signoff-8: signoff-8.rst
+.. _strip-15: strip-15.rst
