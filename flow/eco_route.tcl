@@ -37,7 +37,20 @@ foreach net [signal_nets] {
 }
 puts "$changed nets changed their pins"
 
-# Global routing and its antenna diodes as in the grt round
+# Global routing and its antenna diodes as in the grt round, with the 30% of
+# nets of worst slack routed first. Routed afresh without that preference
+# (probe of run eco-8), the inverter output u_label/_21793_/Y, which reaches
+# band A through a feature-row gap, went around for 0.568 pF and setup fell to
+# -1.216 ns on global-route parasitics; route-6's guide for it ran straight
+# through the gap. The grt round keeps the flow's plain call.
+proc global_route_overflow {} {
+  tee -variable log {global_route -allow_congestion -verbose -critical_nets_percentage 30}
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
+    error "eco: no resource table in the global router's output"
+  }
+  return $overflow
+}
+
 set routing [expr {$changed > 0}]
 if {$routing} {
   puts "routing afresh: [clear_wires [signal_nets]] nets lost their wires"
