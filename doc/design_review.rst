@@ -268,6 +268,15 @@ These rows come from the first layout runs, each from a measured figure. The pla
        48.07% (``eco/strip.tcl``, specification, outline change). The tile edges along the south row's pin edge
        keep a capacity of 0 or 1 at the base's offset too, so the offset was not the cause of their overflow.
      - runs strip-13, strip-14
+   * - L14
+     - The post-route round routed the nets it had cleared among route-6's kept wires, which left little room in
+       band B, so their guides went far around. A net between two pins 197 um apart reached y = 1,145 um and carried
+       415 fF, a clock leaf net grew from 0.3 to 0.8 pF, and setup fell to -1.719 ns and hold to -0.872 ns at ss.
+     - high
+     - The round now clears every signal wire and routes the block globally afresh before detailed routing
+       (setup -0.314 ns, hold -0.499 ns at ss on eco-8), and gives the 30% of nets of worst slack preference in
+       that global routing (eco-9).
+     - runs signoff-8, eco-8, eco-9
 
 Review of the band floorplan
 ----------------------------
