@@ -690,6 +690,28 @@ left (taps and fill excluded), macros excluded.
      - 280 (reference), 25,268, 140,120
      - n/a
      - `strip-15`_
+   * - eco-8
+     - beb0778 (flow 0071ac5, on route-6)
+     - post-route round routing the block afresh after the repairs: 0 detailed-routing violations, three antenna rounds (517 diodes), 1 antenna net left, final database and GDS
+     - n/a
+     - n/a
+     - -0.314 (extracted)
+     - -6.04
+     - -0.499 (ss, extracted)
+     - 0 afresh
+     - 0
+     - `eco-8`_
+   * - signoff-9
+     - beb0778 (work tree of 394aa1f, on eco-8)
+     - full sign-off: DRC, LVS, routing, IR, equivalence, gate-level runs, clocks and own scripts pass; SIGNOFF FAIL only on two pending rows left empty
+     - n/a
+     - n/a
+     - -0.314
+     - -6.04
+     - -0.499 (ss)
+     - n/a
+     - DRC passes
+     - `signoff-9`_
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
 .. _place-4: place-4.rst
@@ -737,3 +759,5 @@ left (taps and fill excluded), macros excluded.
 .. _eco-7: eco-7.rst
 .. _signoff-8: signoff-8.rst
 .. _strip-15: strip-15.rst
+.. _eco-8: eco-8.rst
+.. _signoff-9: signoff-9.rst
