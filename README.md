@@ -6,7 +6,7 @@ pixels into 8-connected defects and queues one 64-bit record per defect for the 
 32-bit AXI4-Lite slave. The block is built in sky130hd (sky130_fd_sc_hd and seven of the kit's SRAM macros) for
 80 MHz, to be signed off at ss, 1.60 V, 100 C with 5% OCV.
 
-![cells of the routed band floorplan, run route-5](runs/route-5_routed.png)
+![cells of the routed band floorplan after the post-route round, run eco-8](runs/eco-8_routed.png)
 
 ## RTL freeze
 
@@ -17,34 +17,34 @@ netlist of that commit a starting utilization of 41.93%.
 ## Targets and results
 
 The RTL is that of commit beb0778, and the testbench's cases those of commit 5b753c2. Layout figures come from the
-runs named in the last column (`runs/runs.rst`). The latest full sign-off runs are signoff-6 and signoff-7 (the same figures, with the record): `scripts/signoff.sh
-base` on the checkouts of commits 77467fb and 6b19c30, judging eco-5, the post-route round of commit c50ef4b's flow on route-5
-(`runs/signoff-6.rst`). Rows without a signoff-6 figure come from the runs they name.
+runs named in the last column (`runs/runs.rst`). The latest full sign-off run is signoff-9: `RECORD=1
+scripts/signoff.sh base` on the work tree of commit 394aa1f, judging eco-8, route-6 after the post-route round of
+commit 0071ac5's flow (`runs/signoff-9.rst`). Rows without a signoff-9 figure come from the runs they name.
 Timing is at ss (1.60 V, 100 C) with 5% OCV and 375 ps of setup uncertainty unless a corner is named.
 
 | target (specification) | limit | measured, base outline | run |
 |---|---|---|---|
-| core clock `clk`, setup | 12.5 ns | -1.237 ns on 68 of 22,898 endpoints (TNS -13.04 ns), worst inside the labeler through a net that the ECO round's fresh routing took far around; -0.622 ns on 15 endpoints on route-5 before that round | signoff-6 on eco-5 |
-| hold, every corner | 50 ps uncertainty | -0.157 ns at ss, -0.083 ns at tt, -0.022 ns at ff on 4 endpoints in both modes, at SRAM address pins (typical timing view only) | signoff-6 on eco-5 |
-| scan shift, both clocks | 50 ns | setup met in shift mode; the hold misses above show in shift mode too | signoff-6 on eco-5 |
-| clock tree | aclk matched to clk | `clk` 6.156 ns, `aclk` 6.119 ns mean insertion at ss (0.037 ns apart), 2.421 and 2.303 ns at ff (0.118 ns); `clk` skew 2.303 ns at ss, 0.875 ns at ff (`scripts/clock_tree.tcl` on the round's SPEF) | signoff-6 on eco-5 |
-| port registers near the mean arrival | 0.5 ns (`clk`, func), 0.75 ns (`aclk`, func), 1.5 ns (shift) | `clk` in func mode misses, 0.784 ns on 15 of 122 port registers (pixel input); the rest met (route-4 met all) | signoff-6 on eco-5 |
-| clock-pin slew at tt | 150 ps | 179 ps on 17 of 10,076 clock pins (route-4: 594 ps on 29) | signoff-6 on eco-5 |
-| slew and capacitance | Liberty and 0.5 ns | 1,007 pins over the slew limit at ss (worst 2.19 ns on the far-routed net, then clock nets above the leaves), 4 SRAM read-data pins over their capacitance limit | signoff-6 on eco-5 |
-| antennas | no net over the ratio | 2 nets over (ratios 413 and 619 against 400) | signoff-6 on eco-5 |
-| scan chains | 8, balanced within 5% | 1,258 to 1,259 flip-flops each, all 10,067 in chains, ordered by clock branch with nine lockup latches (`tests/scan/run.sh` on the final netlist) | signoff-6 on eco-5 |
-| static IR drop | 3% per rail | passes | signoff-6 on eco-5 |
-| idle power | at most 15% of full load | 2.2% (2.382 mW against 107.824 mW at tt, routed netlist with the round's SPEF; both clocks toggle through the idle window, no unit gate runs, the ungated trunk is 2.180 mW) | signoff-6 on eco-5 |
+| core clock `clk`, setup | 12.5 ns | -0.314 ns on 56 of 22,897 endpoints (TNS -6.04 ns), the worst inside the labeler (`u_label/allocated` to `recent_valid` and `ending`); route-6 had -0.308 ns on 9 before the round | signoff-9 on eco-8 |
+| hold, every corner | 50 ps uncertainty | -0.499 ns at ss, -0.272 ns at tt, -0.162 ns at ff in func mode, worst into the `u_feat_area` SRAM's `csb0` (typical timing view only); in shift mode -0.198 ns at tt on labeler scan paths | signoff-9 on eco-8 |
+| scan shift, both clocks | 50 ns | setup met in shift mode; the hold misses above show in shift mode too | signoff-9 on eco-8 |
+| clock tree | aclk matched to clk | `clk` 6.844 ns, `aclk` 6.868 ns mean insertion at ss (0.024 ns apart), 2.689 and 2.594 ns at ff (0.096 ns); `clk` skew 2.670 ns at ss, 1.135 ns at ff (`scripts/clock_tree.tcl` on the round's SPEF) | signoff-9 on eco-8 |
+| port registers near the mean arrival | 0.5 ns (`clk`, func), 0.75 ns (`aclk`, func), 1.5 ns (shift) | met: 0.350 ns (`clk`), 0.157 ns (`aclk`) at ss in func mode, 1.163 ns in shift mode | signoff-9 on eco-8 |
+| clock-pin slew at tt | 150 ps | met, 145.5 ps on the worst of 10,076 clock pins | signoff-9 on eco-8 |
+| slew and capacitance | Liberty and 0.5 ns | 930 pins over the slew limit at ss (worst 1.686 ns at antenna diodes added after detailed routing), 8 SRAM read-data pins of the record queue over their capacitance limit | signoff-9 on eco-8 |
+| antennas | no net over the ratio | 1 net over (ratio 797 against 400); eco-7 left none | signoff-9 on eco-8 |
+| scan chains | 8, balanced within 5% | 1,258 to 1,259 flip-flops each, all 10,067 in chains, ordered by clock branch with nine lockup latches (`tests/scan/run.sh` on the final netlist) | signoff-9 on eco-8 |
+| static IR drop | 3% per rail | 0.516% on VDD, 0.507% on VSS | signoff-9 on eco-8 |
+| idle power | at most 15% of full load | 2.7% (2.978 mW against 111.518 mW at tt, routed netlist with the round's SPEF; both clocks toggle through the idle window, no unit gate runs, the ungated trunk is 2.775 mW) | signoff-9 on eco-8 |
 | line acceptance | at most 2,064 cycles | 2,048 cycles (`FIGURE line_cycles`) | CI bench run, commit b44b42d |
 | standard cells | about 38,000 (estimate); sign-off bar 114,000 logic cells | 103,779 in synthesis, 98,900 without buffers and ties; 123,910 in the final database (taps, fill and diodes excluded) | synthesis of place-5; signoff-6 |
 | starting utilization | 42% | 41.93% | place-7 |
-| routing on met1 to met4 | no violation | routing checks pass | signoff-6 on eco-5 |
-| LVS | every pin on its net | passes (SRAMs as black boxes) | signoff-6 on eco-5 |
-| DRC | no marker | passes (SRAMs as black boxes, density not checked) | signoff-6 on eco-5 |
-| testbench, gate-level runs | 12 runs pass | bench and all 24 gate-level items pass | signoff-6 on eco-5 |
+| routing on met1 to met4 | no violation | routing checks pass | signoff-9 on eco-8 |
+| LVS | every pin on its net | passes (SRAMs as black boxes) | signoff-9 on eco-8 |
+| DRC | no marker | passes (SRAMs as black boxes, density not checked) | signoff-9 on eco-8 |
+| testbench, gate-level runs | 12 runs pass | bench and all 24 gate-level items pass | signoff-9 on eco-8 |
 | coverage | 90% lines and branches | passes (99.6% lines, 1,677 of 1,683; 97.6% branches, 611 of 626) | coverage check on the work tree of commit 5b753c2 |
 | mutants | 26 of 30, 14 of 20 | passes; the survivors are answered in `doc/testbench.rst` | signoff-6 |
-| four-state reset check | no control output unknown after reset | passes on the final netlist | signoff-6 on eco-5 |
+| four-state reset check | no control output unknown after reset | passes on the final netlist | signoff-9 on eco-8 |
 | reduced outline (48%) | signed off against the same targets | 48.07% on a strip of 89.76 um (`make outline` passes on its floorplan); does not route yet: global routing overflows by 183 edges, mostly met3 over band B (49.36% use) | strip-14 (strip-1 to strip-13 before) |
 
 ## Status
@@ -80,35 +80,29 @@ Closed:
 
 Open (each failure stands in `signoff/pending` with its figure and cause):
 
-- Not signed off. Runs signoff-6 and signoff-7 judged eco-5, the first database that the post-route round
-  (`make eco`) wrote, and signoff-7 ends SIGNOFF OPEN with every miss listed.
-  Setup misses by 1.237 ns on 68 endpoints, hold by up to 0.157 ns on 4 SRAM address pins, 1,007 pins exceed the
-  slew limit, 4 SRAM read-data pins their capacitance limit, 17 clock pins the 150 ps at tt and 2 nets the antenna
-  ratio, and the pixel input registers sit 0.784 ns from the mean `clk` arrival (`runs/signoff-6.rst`).
-- The post-route round made route-5 worse. Its repairs met setup (+0.056 ns) and hold (+0.051 ns at ff) on their
-  estimates, but global routing among the kept wires overflowed by 3,732 edges, so the round routed the block
-  afresh, and the new wires undid the repairs (`runs/eco-5.rst`). Since commit d4b9063 the round first clears the
-  kept nets through the overflowed edges, for up to three rounds, before it routes afresh.
-- On route-6 that clearing brought global routing among the kept wires to no overflow (eco-6), but the detailed
-  router then stalled among the kept wires at 39,602 violations, with the same recheck markers in every iteration,
-  as in eco-2 and eco-4 (`runs/eco-6.rst`). Since commit 734b635 every net is routed again in detail along its
-  guide, the kept nets along the guides of route-6. Run eco-7 did so on route-6: detailed routing converged to 0
-  violations in 25 iterations, three antenna rounds left no antenna violation, and the round wrote its final
-  database and GDS (`runs/eco-7.rst`). Run signoff-8 on it ends SIGNOFF FAIL with DRC, LVS, routing, IR,
-  equivalence, gate-level runs and every own script passing, but timing worse than eco-5: setup -1.719 ns, hold
-  -0.872 ns at ss, port registers 2.298 ns from the mean, clock skew 2.911 ns, and one antenna item
-  (`runs/signoff-8.rst`). The cause is not yet read. The table above still holds signoff-6's figures.
-- The clock trees are now built under a fanout limit of 8, with the free registers clustered behind `clkbuf_16`
-  cells (commit 9b19f0d, runs cts-15, grt-12 and route-6, review row L12). Route-6, routed with them, measured
-  setup -0.308 ns on 9 endpoints, hold -0.194 ns at tt, 637 slew pins and 10 clock pins over 150 ps on OpenRCX
-  parasitics before any post-route repair (route-5: -0.622 ns, 826 and 33). Its post-route round met setup
-  (+0.051 ns) and hold (+0.050 ns at ff) on its estimates (eco-6, eco-7).
+- Not signed off. Run signoff-9 judged eco-8 and ends SIGNOFF FAIL only on two pending rows that nothing fails
+  under any more (clock-pin slew and the `clk` port registers, both now met). With those rows removed every miss is
+  listed, and signoff-10 repeats the run. Setup misses by 0.314 ns on 56 endpoints, hold by up to 0.499 ns at ss
+  into the `u_feat_area` SRAM, 930 pins exceed the slew limit at ss, 8 SRAM read-data pins their capacitance limit,
+  and 1 net the antenna ratio (`runs/signoff-9.rst`).
+- The post-route round (`make eco`) took four routing schemes to reach this. Routing the block afresh only after
+  global routing among the kept wires overflowed undid the repairs (eco-5, setup -1.237 ns). Detailed routing among
+  the kept wires stalled (eco-2, eco-4, eco-6). Routing every net again in detail along guides made among the kept
+  wires converged, but those guides sent the nets routed again far around (eco-7, setup -1.719 ns, hold -0.872 ns,
+  `runs/signoff-8.rst`). Since commit 0071ac5 the round clears every wire and routes the block globally afresh
+  before detailed routing (eco-8, `runs/eco-8.rst`). Since commit 394aa1f that global routing gives the 30% of nets
+  of worst slack preference, because without it a labeler net across a feature-row gap went around for 0.568 pF on
+  global-route parasitics. Run eco-9 tests it: on global-route parasitics setup came to -0.372 ns against eco-8's
+  -1.216 ns, with hold at -0.287 ns at ff. Its detailed routing was still running at the end of this session, and
+  the committed flow is therefore one step ahead of the database that signoff-9 judged.
+- The round's repairs met setup (+0.051 ns) and hold (+0.050 ns at ff) on their estimates, and the routing then
+  loses some of that. The antenna rounds after detailed routing add diodes to long nets (517 in eco-8), which no
+  repair follows, and these are the worst slew pins.
 - The read data of `u_queue_lo` exceed the SRAM's 27.56 fF because their wires detour around the taken tracks at
   the south row's pin edge (629 um to a buffer 50 um away on route-6), which the load repair cannot change.
-- The pixel input registers sat 0.784 ns from the mean `clk` arrival on eco-5. Nothing in the flow repairs the
-  port registers' spread yet.
-- The mean insertion delay is about 6.9 ns at ss (route-6), not the 4.5 ns aimed at, and the skew about 1.1 ns on
-  placement estimates. That needs a trunk of its own design.
+- The mean insertion delay is 6.84 ns at ss, not the 4.5 ns aimed at, and the `clk` skew 2.67 ns at ss and
+  1.14 ns at ff after routing (signoff-9). The `clk_regs` trunk alone carries sixteen delay buffers. That needs a
+  trunk of its own design.
 - The reduced outline does not route yet. Moving the feature row flush east and opening a 298 um bay at the west
   edge brought global routing from 2,510 edges over capacity (strip-5, strip-7) to 240 at 49.75% of the
   resources, with the factorization unit and the scoring pipeline in band A without any region (run strip-12,
@@ -117,7 +111,9 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   now the shallowest whole number of rows that reaches 48% on the reduced floorplan's own keep-outs: 89.76 um,
   48.07% (commit b4a2405, `make outline` passes on the new floorplan and fails on the 95.20 um one). Placed with
   it, run strip-14 ends global routing 183 edges over capacity, almost all met3 in layer assignment over band B
-  above `u_queue_lo`, with 5 edges left in the two-dimensional routing. The floorplan had its review by a reviewer who read only the requirements and the floorplan chapter
+  above `u_queue_lo`, with 5 edges left in the two-dimensional routing. Global routing probes on its database
+  (strip-15) showed met1 carrying 58.6% of its capacity as routing, so a larger met1 reserve or signals above met1
+  only make the overflow far worse. Band B's horizontal demand has to come down. The floorplan had its review by a reviewer who read only the requirements and the floorplan chapter
   (rows S1 to S8 of `doc/design_review.rst`). It stays open as `ddp_strip:*`, so its sign-off, idle power and
   hand-off views do not exist, and `make signoff` stops at it. Release 1.0 is not tagged.
 - The flow's own repair on global-route parasitics stops with DRT-9419 and stays off (`runs/grt-6.rst`). The grt
@@ -133,7 +129,7 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
 |---|---|
 | `make ci` | the test command: model self-tests, the sign-off function checks (lock, design, bench, mutants, coverage), the flow through global placement (without timing-driven weighting or repair) with its checks, the scan shift simulation and the four-state check on the placed netlist, `signoff run --early` on the placed database, and on the synthesized netlist for the reduced outline |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages of the base outline; each reruns when the content of its inputs changes; `make grt` includes the repair round on global-route parasitics (`flow/eco.tcl` with `ECO_STAGE=grt`) |
-| `make eco` | the post-route repair round on the final database (`flow/eco.tcl`): extraction at three corners, slew, load, clock-leaf, `aclk`, setup and hold repair, then global routing of the changed nets among the kept wires (`flow/eco_route.tcl`; kept nets through overflowed edges are cleared first, and the block is routed afresh only if that still overflows) and detailed routing of every net along its guide, into `build/flow/results/sky130hd/ddp/base_eco` |
+| `make eco` | the post-route repair round on the final database (`flow/eco.tcl`): extraction at three corners, slew, load, clock-leaf, `aclk`, setup and hold repair, then global routing of the whole block afresh with the nets of worst slack first, antenna diodes, and detailed routing along the new guides (`flow/eco_route.tcl`), into `build/flow/results/sky130hd/ddp/base_eco` |
 | `make final VARIANT=strip`, `make eco VARIANT=strip` | the reduced outline: `eco/strip.tcl` takes the base's ECO result (`BASE_FINAL`) without its clock tree and buffers, and the same stages run with `eco/strip.mk` |
 | `make views` (`VARIANT=strip`) | GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supply pins, SPEF per corner and SDC per mode (`scripts/views.sh`) from the ECO result into `build/handoff/` |
 | `make macros` | the run-time copies of the SRAMs' Liberty and LEF that the flow reads |
