@@ -67,9 +67,10 @@ Closed:
 - The reduced outline's ECO scripts (`eco/strip.tcl`, `eco/strip.mk`), its sign-off configuration
   (`signoff/ddp_strip.toml` with `[frozen]` logic and pin order), and the outline check (`make outline`), which
   passes on the reduced floorplan and was seen to fail on a moved pin and on a strip of the wrong depth.
-- The post-route round (`make eco`) runs through to a routed database with its GDS (eco-5). On that database
-  run signoff-6 passes LVS, the routing checks, IR drop, equivalence, the gate-level runs, power and the project's
-  own scan, four-state, idle-power, floorplan and clock-tree scripts.
+- The post-route round (`make eco`) runs through to a routed database with its GDS (eco-8, 2 hours 25 minutes at
+  14 threads). On that database run signoff-9 passes DRC, LVS, the routing checks, IR drop, equivalence, the
+  gate-level runs, power, the clock checks and the project's own scan, four-state, idle-power, floorplan and
+  clock-tree scripts.
 - Hand-off views (`make views`), written and read back on the first routed database in 203 s.
 - The idle-power check prints its breakdown and fails unless the clocks toggle in the idle window
   (`runs/idle-power-route-1.rst`).
