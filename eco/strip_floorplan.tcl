@@ -36,13 +36,3 @@ for {set i 1} {$i < [llength $features]} {incr i} {
   set right [expr {[[[lindex $features $i] getBBox] xMin] / double($dbu)}]
   create_blockage -soft -region [list $left $feature_y $right $feature_top]
 }
-
-# BAND B OVER THE RECORD QUEUE
-# Global routing overflowed on met3 in band B above u_queue_lo (run strip-14),
-# where the record queue's control and the labeler's queue side crowd between
-# the south row's pin edge and the feature row. The placer keeps half density
-# there, so that these cells spread along the band.
-set queue [[$block findInst u_record_queue/u_queue_lo/u_macro] getBBox]
-lassign [dict get $rows band_b] band_b_bottom band_b_top
-create_blockage -max_density 50 -region [list [expr {[$queue xMin] / double($dbu)}] $band_b_bottom \
-  [expr {[$queue xMax] / double($dbu)}] $band_b_top]
