@@ -712,6 +712,28 @@ left (taps and fill excluded), macros excluded.
      - n/a
      - DRC passes
      - `signoff-9`_
+   * - signoff-10
+     - beb0778 (commit 2c08171, on eco-8)
+     - signoff-9 repeated without the two empty pending rows; SIGNOFF OPEN, every miss listed
+     - n/a
+     - n/a
+     - -0.314
+     - -6.04
+     - -0.499 (ss)
+     - n/a
+     - DRC passes
+     - `signoff-10`_
+   * - strip-16
+     - beb0778 (commit 2ab49a2, eco-8 netlist)
+     - reduced outline with band B over u_queue_lo at half density: detailed placement fails on 1,191 cells
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `strip-16`_
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
 .. _place-4: place-4.rst
@@ -761,3 +783,5 @@ left (taps and fill excluded), macros excluded.
 .. _strip-15: strip-15.rst
 .. _eco-8: eco-8.rst
 .. _signoff-9: signoff-9.rst
+.. _signoff-10: signoff-10.rst
+.. _strip-16: strip-16.rst

@@ -17,7 +17,7 @@ netlist of that commit a starting utilization of 41.93%.
 ## Targets and results
 
 The RTL is that of commit beb0778, and the testbench's cases those of commit 5b753c2. Layout figures come from the
-runs named in the last column (`runs/runs.rst`). The latest full sign-off run is signoff-9: `RECORD=1
+runs named in the last column (`runs/runs.rst`). The latest full sign-off runs are signoff-9 and signoff-10 (the same figures, SIGNOFF OPEN in the second). Signoff-9 is `RECORD=1
 scripts/signoff.sh base` on the work tree of commit 394aa1f, judging eco-8, route-6 after the post-route round of
 commit 0071ac5's flow (`runs/signoff-9.rst`). Rows without a signoff-9 figure come from the runs they name.
 Timing is at ss (1.60 V, 100 C) with 5% OCV and 375 ps of setup uncertainty unless a corner is named.
@@ -81,9 +81,9 @@ Closed:
 
 Open (each failure stands in `signoff/pending` with its figure and cause):
 
-- Not signed off. Run signoff-9 judged eco-8 and ends SIGNOFF FAIL only on two pending rows that nothing fails
-  under any more (clock-pin slew and the `clk` port registers, both now met). With those rows removed every miss is
-  listed, and signoff-10 repeats the run. Setup misses by 0.314 ns on 56 endpoints, hold by up to 0.499 ns at ss
+- Not signed off. Run signoff-9 judged eco-8 and ended SIGNOFF FAIL only on two pending rows that nothing failed
+  under any more (clock-pin slew and the `clk` port registers, both now met). With those rows removed, signoff-10
+  on commit 2c08171 ends SIGNOFF OPEN with every miss listed (`runs/signoff-10.rst`). Setup misses by 0.314 ns on 56 endpoints, hold by up to 0.499 ns at ss
   into the `u_feat_area` SRAM, 930 pins exceed the slew limit at ss, 8 SRAM read-data pins their capacitance limit,
   and 1 net the antenna ratio (`runs/signoff-9.rst`).
 - The post-route round (`make eco`) took four routing schemes to reach this. Routing the block afresh only after
@@ -114,7 +114,9 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   it, run strip-14 ends global routing 183 edges over capacity, almost all met3 in layer assignment over band B
   above `u_queue_lo`, with 5 edges left in the two-dimensional routing. Global routing probes on its database
   (strip-15) showed met1 carrying 58.6% of its capacity as routing, so a larger met1 reserve or signals above met1
-  only make the overflow far worse. Band B's horizontal demand has to come down. The floorplan had its review by a reviewer who read only the requirements and the floorplan chapter
+  only make the overflow far worse. Half placement density in band B over `u_queue_lo` (strip-16, from eco-8's
+  database) left 1,191 cells that detailed placement could not place, and was reverted. Band B's horizontal demand
+  has to come down by moving traffic out of the band. The floorplan had its review by a reviewer who read only the requirements and the floorplan chapter
   (rows S1 to S8 of `doc/design_review.rst`). It stays open as `ddp_strip:*`, so its sign-off, idle power and
   hand-off views do not exist, and `make signoff` stops at it. Release 1.0 is not tagged.
 - The flow's own repair on global-route parasitics stops with DRT-9419 and stays off (`runs/grt-6.rst`). The grt
