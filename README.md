@@ -71,7 +71,7 @@ Closed:
   14 threads). On that database run signoff-9 passes DRC, LVS, the routing checks, IR drop, equivalence, the
   gate-level runs, power, the clock checks and the project's own scan, four-state, idle-power, floorplan and
   clock-tree scripts.
-- Hand-off views (`make views`), written and read back on the first routed database in 203 s.
+- Hand-off views (`make views`), written and read back on eco-8's database in 223 s (`scripts/views.sh` run by hand at six threads, since the committed round is one step ahead of that database).
 - The idle-power check prints its breakdown and fails unless the clocks toggle in the idle window
   (`runs/idle-power-route-1.rst`).
 - CI (`.ci/run` on a clean clone) passed in 568 s on commit 479c0df.
