@@ -734,6 +734,17 @@ left (taps and fill excluded), macros excluded.
      - n/a
      - n/a
      - `strip-16`_
+   * - eco-9
+     - beb0778 (flow 394aa1f, on route-6)
+     - post-route round with the nets of worst slack first in global routing: 0 detailed-routing violations, no antenna net left; not signed off
+     - n/a
+     - n/a
+     - -0.436 (extracted)
+     - -2.74
+     - -0.604 (ss, extracted)
+     - 0 afresh
+     - 0
+     - `eco-9`_
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
 .. _place-4: place-4.rst
@@ -785,3 +796,4 @@ left (taps and fill excluded), macros excluded.
 .. _signoff-9: signoff-9.rst
 .. _signoff-10: signoff-10.rst
 .. _strip-16: strip-16.rst
+.. _eco-9: eco-9.rst

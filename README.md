@@ -93,9 +93,11 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   `runs/signoff-8.rst`). Since commit 0071ac5 the round clears every wire and routes the block globally afresh
   before detailed routing (eco-8, `runs/eco-8.rst`). Since commit 394aa1f that global routing gives the 30% of nets
   of worst slack preference, because without it a labeler net across a feature-row gap went around for 0.568 pF on
-  global-route parasitics. Run eco-9 tests it: on global-route parasitics setup came to -0.372 ns against eco-8's
-  -1.216 ns, with hold at -0.287 ns at ff. Its detailed routing was still running at the end of this session, and
-  the committed flow is therefore one step ahead of the database that signoff-9 judged.
+  global-route parasitics. Run eco-9 tested it, by hand in a scratch folder: on global-route parasitics setup came to -0.372 ns
+  against eco-8's -1.216 ns, and after routing to -0.436 ns on 14 endpoints (eco-8: -0.314 ns on 56), with hold
+  -0.604 ns at ss and no antenna net left (`runs/eco-9.rst`, the round's own figures, not signed off). Neither
+  database dominates. Eco-8 stays in `build/`, so the committed flow is one step ahead of the database that
+  signoff-10 judged.
 - The round's repairs met setup (+0.051 ns) and hold (+0.050 ns at ff) on their estimates, and the routing then
   loses some of that. The antenna rounds after detailed routing add diodes to long nets (517 in eco-8), which no
   repair follows, and these are the worst slew pins.
