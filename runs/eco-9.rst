@@ -47,7 +47,7 @@ judged it.
 The preference removed the detour on global-route parasitics and cut the failing endpoints to a quarter, but the
 worst setup path (``u_label/feature_addr[2]`` to ``feature_select``, -0.436 ns) and hold at every corner came out
 worse after detailed routing, and the round took 4 hours at eight threads. Neither database dominates. Eco-8 keeps
-the better worst slack and stays the signed-off candidate (signoff-10). Eco-9's database stays in scratch and is
+the better worst slack and stays the database that the sign-off runs judge (signoff-10). Eco-9's database stays in scratch and is
 not in ``build/``.
 
 The worst hold paths are now scan paths inside the labeler (``u_label/owner[102]`` to ``touched[230]``,
