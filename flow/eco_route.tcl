@@ -1,7 +1,8 @@
 # ROUTING AGAIN
-# Every signal net loses its wires, the block is routed globally afresh, and
-# the detailed router follows the new guides. On an empty layout the global
-# router gives the unchanged nets nearly the guides of the flow's own run.
+# In the first round every signal net loses its wires, the block is routed
+# globally afresh, and the detailed router follows the new guides. On an
+# empty layout the global router gives the unchanged nets nearly the guides
+# of the flow's own run.
 # Global routing among the kept wires had to detour the nets that it routed
 # again: in run eco-7 a net between two pins 197 um apart in band B went up
 # through the feature row to y = 1,145 um and carried 415 fF, and setup at ss
@@ -28,14 +29,14 @@ proc signal_nets {} {
   return $nets
 }
 
-set changed 0
+set changed {}
 foreach net [signal_nets] {
   set name [$net getName]
   if {![info exists original_pins($name)] || [net_pins $net] ne $original_pins($name)} {
-    incr changed
+    lappend changed $net
   }
 }
-puts "$changed nets changed their pins"
+puts "[llength $changed] nets changed their pins"
 
 # Global routing and its antenna diodes as in the grt round, with the 30% of
 # nets of worst slack routed first. Routed afresh without that preference
@@ -50,16 +51,6 @@ proc global_route_overflow {} {
   }
   return $overflow
 }
-
-set routing [expr {$changed > 0}]
-if {$routing} {
-  puts "routing afresh: [clear_wires [signal_nets]] nets lost their wires"
-  route_globally
-  est::set_parasitics_src global_routing
-  estimate_parasitics -global_routing
-  step_report global_route
-}
-puts "global routing done after [elapsed] s"
 
 # DETAILED ROUTING
 # The flow's settings, on the layers set for global routing above. Should the
@@ -128,7 +119,31 @@ proc route {{iterations 64}} {
   }
   error "eco: detailed routing still fails after $attempt attempts"
 }
-if {$routing} {
+
+# The second round (ECO_ROUTING=changed) routes only the nets that it changed
+# (flow/eco_reroute.tcl) and falls back to routing afresh.
+set routing [expr {[llength $changed] > 0}]
+set rerouting afresh
+if {[info exists ::env(ECO_ROUTING)] && $::env(ECO_ROUTING) ne ""} {
+  set rerouting $::env(ECO_ROUTING)
+}
+if {$rerouting ni {afresh changed}} {
+  error "eco: ECO_ROUTING is $rerouting, not afresh or changed"
+}
+if {$routing && $rerouting eq "changed"} {
+  source $::env(DDP_ROOT)/flow/eco_reroute.tcl
+}
+
+if {$routing && $rerouting eq "afresh"} {
+  puts "routing afresh: [clear_wires [signal_nets]] nets lost their wires"
+  route_globally
+  est::set_parasitics_src global_routing
+  estimate_parasitics -global_routing
+  step_report global_route
+}
+puts "global routing done after [elapsed] s"
+
+if {$routing && $rerouting eq "afresh"} {
   set violations [route]
   puts "detailed routing done with $violations violations after [elapsed] s"
 }
