@@ -745,6 +745,40 @@ left (taps and fill excluded), macros excluded.
      - 0 afresh
      - 0
      - `eco-9`_
+   * - strip-17
+     - beb0778 (flow c98cc05, rebuilt base's placement netlist)
+     - reduced outline with band B at the base's height and the west bay: global routing overflows
+     - n/a
+     - n/a
+     - -0.97 (after the tree, estimates)
+     - n/a
+     - n/a
+     - 287
+     - n/a
+     - `strip-17`_
+   * - strip-17b
+     - beb0778 (flow c98cc05, as strip-17)
+     - as strip-17 with the feature row flush west: global routing overflows
+     - n/a
+     - n/a
+     - -0.87 (after the tree, estimates)
+     - n/a
+     - n/a
+     - 5,011
+     - n/a
+     - `strip-17`_
+   * - strip-17c
+     - beb0778 (flow c98cc05, as strip-17)
+     - control: strip-14's floorplan on strip-17's netlist: global routing overflows
+     - n/a
+     - n/a
+     - -0.22 (after the tree, estimates)
+     - n/a
+     - n/a
+     - 316
+     - n/a
+     - `strip-17`_
+
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
 .. _place-4: place-4.rst
@@ -797,3 +831,4 @@ left (taps and fill excluded), macros excluded.
 .. _signoff-10: signoff-10.rst
 .. _strip-16: strip-16.rst
 .. _eco-9: eco-9.rst
+.. _strip-17: strip-17.rst

@@ -117,8 +117,11 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   above `u_queue_lo`, with 5 edges left in the two-dimensional routing. Global routing probes on its database
   (strip-15) showed met1 carrying 58.6% of its capacity as routing, so a larger met1 reserve or signals above met1
   only make the overflow far worse. Half placement density in band B over `u_queue_lo` (strip-16, from eco-8's
-  database) left 1,191 cells that detailed placement could not place, and was reverted. Band B's horizontal demand
-  has to come down by moving traffic out of the band. The floorplan had its review by a reviewer who read only the requirements and the floorplan chapter
+  database) left 1,191 cells that detailed placement could not place, and was reverted. Band B at the base's height
+  (strip-17, on the rebuilt base's placement netlist) gave 287 edges against 316 for the committed floorplan on the
+  same netlist, pushed the reciprocal unit into band B and cost 0.75 ns of setup after the tree, so it was dropped.
+  The overflow follows the netlist that the base hands over (183 edges from route-6's, 316 from the placement's)
+  about as much as the bands. The floorplan had its review by a reviewer who read only the requirements and the floorplan chapter
   (rows S1 to S8 of `doc/design_review.rst`). It stays open as `ddp_strip:*`, so its sign-off, idle power and
   hand-off views do not exist, and `make signoff` stops at it. Release 1.0 is not tagged.
 - The flow's own repair on global-route parasitics stops with DRT-9419 and stays off (`runs/grt-6.rst`). The grt
@@ -134,7 +137,7 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
 |---|---|
 | `make ci` | the test command: model self-tests, the sign-off function checks (lock, design, bench, mutants, coverage), the flow through global placement (without timing-driven weighting or repair) with its checks, the scan shift simulation and the four-state check on the placed netlist, `signoff run --early` on the placed database, and on the synthesized netlist for the reduced outline |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages of the base outline; each reruns when the content of its inputs changes; `make grt` includes the repair round on global-route parasitics (`flow/eco.tcl` with `ECO_STAGE=grt`) |
-| `make eco` | the post-route repair round on the final database (`flow/eco.tcl`): extraction at three corners, slew, load, clock-leaf, `aclk`, setup and hold repair, then global routing of the whole block afresh with the nets of worst slack first, antenna diodes, and detailed routing along the new guides (`flow/eco_route.tcl`), into `build/flow/results/sky130hd/ddp/base_eco` |
+| `make eco` | two post-route repair rounds on the final database (`flow/eco.tcl`), each with extraction at three corners and slew, load, clock-leaf, `aclk`, setup and hold repair. The first routes the whole block afresh (global routing with the nets of worst slack first, antenna diodes, detailed routing along the new guides, `flow/eco_route.tcl`). The second repairs on the first round's wires and routes only the nets it changed (`flow/eco_reroute.tcl`). The result goes into `build/flow/results/sky130hd/ddp/base_eco` |
 | `make final VARIANT=strip`, `make eco VARIANT=strip` | the reduced outline: `eco/strip.tcl` takes the base's ECO result (`BASE_FINAL`) without its clock tree and buffers, and the same stages run with `eco/strip.mk` |
 | `make views` (`VARIANT=strip`) | GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supply pins, SPEF per corner and SDC per mode (`scripts/views.sh`) from the ECO result into `build/handoff/` |
 | `make macros` | the run-time copies of the SRAMs' Liberty and LEF that the flow reads |
