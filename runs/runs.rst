@@ -778,6 +778,28 @@ left (taps and fill excluded), macros excluded.
      - 316
      - n/a
      - `strip-17`_
+   * - route-7
+     - beb0778 (flow c98cc05, clean checkout)
+     - the base rebuilt from synthesis to the final GDS with ``make final``: route-6's figures throughout
+     - n/a
+     - n/a
+     - -0.308 (OpenRCX, ECO round's measurement)
+     - -1.002
+     - -0.194 (tt)
+     - 0
+     - n/a
+     - `route-7`_
+   * - reroute-1
+     - beb0778 (flow fb9dbb7, on route-7)
+     - second-round routing of the changed nets among kept wires: global routing overflows by 3,821 edges, falls back to routing afresh, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,821
+     - n/a
+     - `reroute-1`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -832,3 +854,5 @@ left (taps and fill excluded), macros excluded.
 .. _strip-16: strip-16.rst
 .. _eco-9: eco-9.rst
 .. _strip-17: strip-17.rst
+.. _route-7: route-7.rst
+.. _reroute-1: reroute-1.rst

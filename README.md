@@ -67,6 +67,8 @@ Closed:
 - The reduced outline's ECO scripts (`eco/strip.tcl`, `eco/strip.mk`), its sign-off configuration
   (`signoff/ddp_strip.toml` with `[frozen]` logic and pin order), and the outline check (`make outline`), which
   passes on the reduced floorplan and was seen to fail on a moved pin and on a strip of the wrong depth.
+- `make final` on a clean checkout of commit c98cc05 rebuilt the base's routed database with route-6's figures
+  throughout, in 4 hours 15 minutes (run route-7, `runs/route-7.rst`).
 - The post-route round (`make eco`) runs through to a routed database with its GDS (eco-8, 2 hours 25 minutes at
   14 threads). On that database run signoff-9 passes DRC, LVS, the routing checks, IR drop, equivalence, the
   gate-level runs, power, the clock checks and the project's own scan, four-state, idle-power, floorplan and
@@ -96,8 +98,12 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   global-route parasitics. Run eco-9 tested it, by hand in a scratch folder: on global-route parasitics setup came to -0.372 ns
   against eco-8's -1.216 ns, and after routing to -0.436 ns on 14 endpoints (eco-8: -0.314 ns on 56), with hold
   -0.604 ns at ss and no antenna net left (`runs/eco-9.rst`, the round's own figures, not signed off). Neither
-  database dominates. Eco-8 stays in `build/`, so the committed flow is one step ahead of the database that
-  signoff-10 judged.
+  database dominates. Neither database survived the replacement of the machine that held `build/`. Since commit
+  fb9dbb7 `make eco` runs two rounds. The first is the round of eco-9. The second repairs on the first round's
+  wires and routes only the nets it changed, falling back to routing afresh. Its routing, tried on route-7
+  (reroute-1, `runs/reroute-1.rst`), cleared 6,955 nets, and global routing among the kept wires overflowed by
+  3,821 edges, so it fell back. The second round has to change far fewer nets before it can keep the first
+  round's wires. The first round of `make eco` on route-7 was running when these figures were written.
 - The round's repairs met setup (+0.051 ns) and hold (+0.050 ns at ff) on their estimates, and the routing then
   loses some of that. The antenna rounds after detailed routing add diodes to long nets (517 in eco-8), which no
   repair follows, and these are the worst slew pins.
