@@ -34,6 +34,12 @@ So the changed nets of a full repair round are too many for global routing among
 the clearing around moved cells and the overflow test worked as intended. Detailed routing among kept wires was
 not reached and stays untried.
 
+Beside it, the grt round (``flow/eco.tcl`` with ``ECO_STAGE=grt``) was run again by hand on route-7's
+``5_1_grt_unrepaired.odb`` at ten threads, the count of the rebuild. Its ``5_1_grt.odb`` has the same SHA-256 as
+the rebuild's (``beb5a6df...``), so an edit of ``flow/eco.tcl`` that leaves the grt round as it is reruns that
+round (13 to 19 minutes) but not detailed routing, whose stamp reads the database's content. Both ECO rounds read
+``flow/eco.tcl`` and would run again.
+
 Next: the second round must change far fewer nets (hold buffers and the nets of the slow pins only, without the
 wide slew, load and setup repair), or its global routing must start from the whole block's guides with only the
 changed nets cleared, before it can keep the first round's wires.
