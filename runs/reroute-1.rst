@@ -43,3 +43,24 @@ round (13 to 19 minutes) but not detailed routing, whose stamp reads the databas
 Next: the second round must change far fewer nets (hold buffers and the nets of the slow pins only, without the
 wide slew, load and setup repair), or its global routing must start from the whole block's guides with only the
 changed nets cleared, before it can keep the first round's wires.
+
+reroute-2: guides from an emptied copy
+--------------------------------------
+
+A second probe (not committed) kept the same clearing but took the guides from a global routing of an emptied copy
+of the repaired block, run in a process of its own (``write_guides``, then ``read_guides`` in the round), so that
+the cleared nets did not route around the kept wires. It ran on route-7's final database at four threads beside
+the first round of ``make eco``.
+
+.. code-block:: text
+
+   eco_guides: 116294 nets lost their wires
+   Total          1606756        682524           42.48%             0 /  0 /  0
+   guides of the emptied copy read after 1658 s
+   [INFO DRT-0199]   Number of violations = 59981.
+   [INFO DRT-0199]   Number of violations = 101923.
+
+The guides had no overflow, but detailed routing among the kept wires went from 59,981 to 101,923 violations in
+its second iteration, as in eco-2, eco-4 and eco-6, and we stopped it. With thousands of nets to route again,
+the detailed router does not converge among kept wires, whatever guides it gets. The second round therefore has to
+change far fewer nets.
