@@ -800,6 +800,17 @@ left (taps and fill excluded), macros excluded.
      - 3,821
      - n/a
      - `reroute-1`_
+   * - reroute-2
+     - beb0778 (flow fb9dbb7 with guides from an emptied copy, on route-7)
+     - second-round detailed routing among kept wires: diverges (59,981 then 101,923 violations), stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 101,923
+     - `reroute-1`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
