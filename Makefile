@@ -184,45 +184,35 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum
 	test -s $(RESULTS)/6_final.gds
 	touch $@
 
-# ECO ROUNDS
-# Two repair rounds on the final database, each measured with parasitics
-# extracted at the three corners: slew, capacitance, clock leaves, the aclk
-# match, setup and hold. The first routes the block afresh after its repairs.
-# The second repairs on the first round's wires and routes only the nets that
-# it changed, unless global routing among the kept wires overflows or the
-# detailed router does not converge among them. Then the flow's final report
-# and GDS steps run as a variant of their own, and the second round's result
-# is the outline's signed-off database.
+# ECO ROUND
+# One repair round on the final database, measured with parasitics extracted
+# at the three corners: antenna diodes, slew and capacitance (at a margin of
+# 10%), clock leaves, the aclk match, setup and hold. Only the nets that the
+# round changes lose their wires and are routed again, among the wires that
+# the repairs were judged on (ECO_ROUTING=changed). The round's result is
+# measured again in a session of its own, then the flow's final report and GDS
+# steps run as a variant of their own, and that variant's final database is
+# the outline's signed-off database.
 ECO         := build/eco/$(VARIANT)
 ECO_DB      := $(ECO)/ddp_eco.odb
-ECO_DB2     := $(ECO)/ddp_eco2.odb
 ECO_RESULTS := $(WORK)/results/sky130hd/ddp/$(VARIANT)_eco
 ECO_ENV      = SRAM_LIBS="$(wildcard $(WORK)/views/*.lib)" FLOW_HOME=$(FLOW_HOME) ECO_DIR=$(ECO) \
 	GRT_TCL=$(GRT_TCL) DDP_ROOT=$(CURDIR)
-INPUTS_eco1  = sdc/ddp.sdc flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl flow/global_route.tcl $(GRT_TCL) $(RESULTS)/6_final.odb
-INPUTS_eco   = sdc/ddp.sdc flow/eco.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_extract.tcl flow/global_route.tcl $(GRT_TCL) $(ECO_DB)
+INPUTS_eco   = sdc/ddp.sdc flow/eco.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_extract.tcl \
+	flow/global_route.tcl $(GRT_TCL) $(RESULTS)/6_final.odb
 
-$(STAMPS)/eco1.sum: $(STAMPS)/final.done
-$(STAMPS)/eco.sum: $(STAMPS)/eco1.done
-
-$(STAMPS)/eco1.done: $(STAMPS)/eco1.sum
-	rm -rf $(ECO) $(ECO_RESULTS)
-	mkdir -p $(ECO)
-	$(ECO_ENV) DB=$(RESULTS)/6_final.odb ECO_OUT=$(ECO_DB) $(OPENROAD) flow/eco.tcl \
-		> $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }
-	cat $(ECO)/6_final.summary.log
-	touch $@
+$(STAMPS)/eco.sum: $(STAMPS)/final.done
 
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
-	rm -rf $(ECO_RESULTS) $(ECO)/ddp_eco2.* $(ECO)/eco2*.log
-	mkdir -p $(ECO_RESULTS)
-	$(ECO_ENV) ECO_ROUTING=changed DB=$(ECO_DB) ECO_OUT=$(ECO_DB2) $(OPENROAD) flow/eco.tcl \
-		> $(ECO)/eco2.log 2>&1 || { tail -20 $(ECO)/eco2.log; exit 1; }
-	$(ECO_ENV) DB=$(ECO_DB2) $(OPENROAD) flow/eco.tcl \
-		> $(ECO)/eco2_result.log 2>&1 || { tail -20 $(ECO)/eco2_result.log; exit 1; }
-	cat $(ECO)/ddp_eco.summary.log $(ECO)/ddp_eco2.summary.log
-	cp $(ECO_DB2) $(ECO_RESULTS)/6_1_fill.odb
+	rm -rf $(ECO) $(ECO_RESULTS)
+	mkdir -p $(ECO) $(ECO_RESULTS)
+	$(ECO_ENV) ECO_ROUTING=changed ECO_DESIGN_MARGIN=10 DB=$(RESULTS)/6_final.odb ECO_OUT=$(ECO_DB) \
+		$(OPENROAD) flow/eco.tcl > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }
+	$(ECO_ENV) DB=$(ECO_DB) $(OPENROAD) flow/eco.tcl \
+		> $(ECO)/eco_result.log 2>&1 || { tail -20 $(ECO)/eco_result.log; exit 1; }
+	cat $(ECO)/6_final.summary.log $(ECO)/ddp_eco.summary.log
+	cp $(ECO_DB) $(ECO_RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(VARIANT)_eco do-6_report do-gds

@@ -21,6 +21,25 @@ if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) ne ""} {
 if {$stage ni {route grt}} {
   error "eco: ECO_STAGE is $stage, not route or grt"
 }
+# Routing after the edits of a post-route round: afresh, where every signal
+# net loses its wires and the block is routed again, or changed, where only
+# the nets that the round changed lose them (flow/eco_reroute.tcl).
+set rerouting afresh
+if {[info exists ::env(ECO_ROUTING)] && $::env(ECO_ROUTING) ne ""} {
+  set rerouting $::env(ECO_ROUTING)
+}
+if {$rerouting ni {afresh changed}} {
+  error "eco: ECO_ROUTING is $rerouting, not afresh or changed"
+}
+# Margin of the slew and capacitance repair, in percent of the limits. The
+# estimates of the edited nets stand against routed wires.
+set design_margin 20
+if {[info exists ::env(ECO_DESIGN_MARGIN)] && $::env(ECO_DESIGN_MARGIN) ne ""} {
+  set design_margin $::env(ECO_DESIGN_MARGIN)
+}
+if {![string is integer -strict $design_margin] || $design_margin < 0 || $design_margin > 50} {
+  error "eco: ECO_DESIGN_MARGIN is $design_margin, not a whole percentage from 0 to 50"
+}
 # Routing resources of the outline
 set grt_tcl flow/global_route.tcl
 if {[info exists ::env(GRT_TCL)] && $::env(GRT_TCL) ne ""} {
@@ -309,6 +328,12 @@ if {$eco_out eq ""} {
 }
 
 # EDIT SETUP
+# Where only the changed nets are routed again, the global router takes the
+# database's guides as its routing, before the first edit, so that it routes
+# again only the nets that the edits change.
+if {$stage eq "route" && $rerouting eq "changed"} {
+  global_route -start_incremental
+}
 # Edited and new nets get placement estimates, every other net keeps its
 # extracted or global-route parasitics.
 remove_fillers
@@ -395,10 +420,11 @@ proc step_report {step} {
 # SIGNAL NETS
 # The resizer leaves nets alone that case analysis holds constant, and func
 # mode holds scan_en and test_mode, whose trees carry some of the worst slews.
-# The case analysis is lifted for this repair. The 20% margins cover the gap
-# between the estimates of the edited nets and their routed wires.
+# The case analysis is lifted for this repair. The margins (ECO_DESIGN_MARGIN,
+# 20% by default) cover the gap between the estimates of the edited nets and
+# their routed wires.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 step_report repair_design
 

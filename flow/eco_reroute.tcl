@@ -1,10 +1,18 @@
 # ROUTING THE CHANGED NETS
-# The second round repairs on the first round's routed wires, so only the
-# nets that it changed lose their wires and the rest keep the wires that the
-# repairs were judged on. Routed afresh, the first round's repairs had met
-# setup and hold on their estimates and lost both on the new wires (eco-8:
-# hold -0.499 ns at ss, 926 pins over the slew limit, the worst at diodes
-# added after detailed routing).
+# The round repairs on the routed wires of its input, so only the nets that it
+# changed lose their wires and the rest keep the wires that the repairs were
+# judged on. Routed afresh, the repairs of runs eco-8 and eco-9 had met setup
+# and hold on their estimates and lost both on the new wires (eco-9: hold
+# -0.604 ns at ss, 940 pins over the slew limit, against -0.172 ns and 637 pins
+# on its input).
+#
+# The global router started incrementally before the first edit (flow/eco.tcl)
+# and now routes only the nets that the edits changed. The detailed router
+# keeps the wires that are left. Global routing among kept wires taken as
+# obstacles had overflowed by 3,821 edges on 6,955 cleared nets (run
+# reroute-1), and the detailed router had stalled among kept wires in runs
+# eco-2, eco-4 and eco-6 with thousands of nets to route again; a round that
+# routes only what it changed has to change few nets.
 proc nets_over {boxes layers} {
   set bin [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   array set bins {}
@@ -75,22 +83,21 @@ foreach inst [$block getInsts] {
 set crossing [nets_over $boxes {li1 mcon met1 via}]
 puts "kept wires over the [llength $boxes] new, resized or moved cells: [clear_wires $crossing] nets lost their wires"
 
-# Global routing takes the kept wires as obstacles and routes the nets
-# without wires. On an overflow the block is routed afresh.
-set overflow [global_route_overflow]
-puts "global routing among the kept wires: $overflow edges over capacity"
-if {$overflow > 0} {
-  set rerouting afresh
-  return
+# New guides for the changed nets. The nets that lost their wires only for
+# the access to a new cell keep their guides.
+tee -variable log {global_route -end_incremental -verbose}
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
+  error "eco: no resource table in the incremental global routing's output"
 }
-repair_antennas -iterations 5 -ratio_margin 30
-puts "antennas after the repair: [check_antennas] nets over the ratio"
+if {$overflow > 0} {
+  error "eco: incremental global routing of the changed nets overflows on $overflow edges"
+}
+puts "incremental global routing done after [elapsed] s"
 
-# Among kept wires the detailed router stalled in runs eco-2, eco-4 and
-# eco-6, each with thousands of nets to route again. Should it not converge
-# within 20 iterations here, the block is routed afresh.
-set violations [route 20]
+# Detailed routing among the kept wires. A round that does not converge here
+# fails; routing afresh would give up the wires that the repairs were judged on.
+set violations [route]
 puts "detailed routing among the kept wires: $violations violations after [elapsed] s"
 if {$violations > 0} {
-  set rerouting afresh
+  error "eco: detailed routing among the kept wires ends with $violations violations"
 }

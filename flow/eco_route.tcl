@@ -120,16 +120,9 @@ proc route {{iterations 64}} {
   error "eco: detailed routing still fails after $attempt attempts"
 }
 
-# The second round (ECO_ROUTING=changed) routes only the nets that it changed
-# (flow/eco_reroute.tcl) and falls back to routing afresh.
+# With ECO_ROUTING=changed only the nets that the round changed are routed
+# again (flow/eco_reroute.tcl).
 set routing [expr {[llength $changed] > 0}]
-set rerouting afresh
-if {[info exists ::env(ECO_ROUTING)] && $::env(ECO_ROUTING) ne ""} {
-  set rerouting $::env(ECO_ROUTING)
-}
-if {$rerouting ni {afresh changed}} {
-  error "eco: ECO_ROUTING is $rerouting, not afresh or changed"
-}
 if {$routing && $rerouting eq "changed"} {
   source $::env(DDP_ROOT)/flow/eco_reroute.tcl
 }
