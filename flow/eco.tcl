@@ -396,12 +396,18 @@ puts "placement of the input: [llength $padding_misses] tie cells closer than th
 # Diodes for the antenna violations of the routed wires go in here, so that
 # one routing of the changed nets below serves them and the other edits
 # together. Each antenna round of its own costs a routing pass, which took
-# over an hour for the 330 diodes of route-4's first round.
+# over an hour for the 330 diodes of route-4's first round. Where only the
+# changed nets are routed again, the diodes wait for the antenna rounds after
+# detailed routing: with the global router started incrementally, the repair
+# routed every net globally again on an empty grid (123,565 nets, 0.52% of the
+# resources), and every net would have lost the guides of its input.
 if {$stage eq "route"} {
   set antenna_nets [check_antennas]
   puts "antennas of the input: $antenna_nets nets over the ratio"
-  if {$antenna_nets} {
+  if {$antenna_nets && $rerouting eq "afresh"} {
     repair_antennas -iterations 5 -ratio_margin 30
+  } elseif {$antenna_nets} {
+    puts "antennas of the input: left to the antenna rounds after detailed routing"
   }
 }
 

@@ -92,6 +92,18 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*
 if {$overflow > 0} {
   error "eco: incremental global routing of the changed nets overflows on $overflow edges"
 }
+# Only the changed nets may get new guides. More would mean that the router
+# routed the kept nets again as well, on a grid that knew nothing of them.
+if {![regexp {GRT-0014\] Routed nets: (\d+)} $log -> rerouted]} {
+  set rerouted 0
+  if {![regexp {GRT-0009\] rerouting (\d+) nets} $log -> rerouted]} {
+    error "eco: no count of routed nets in the incremental global routing's output"
+  }
+}
+if {$rerouted > [llength $changed]} {
+  error "eco: incremental global routing routed $rerouted nets, more than the [llength $changed] that changed"
+}
+puts "incremental global routing: $rerouted of [llength $changed] changed nets routed"
 puts "incremental global routing done after [elapsed] s"
 
 # Detailed routing among the kept wires. A round that does not converge here

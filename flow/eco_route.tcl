@@ -81,7 +81,7 @@ proc neighbours {inst} {
 # violations of the last one.
 proc route {{iterations 64}} {
   global block route_args
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
+  for {set attempt 0} {$attempt < 10} {incr attempt} {
     if {![catch {tee -variable log [list detailed_route -droute_end_iter $iterations {*}$route_args]} message]} {
       set counts [regexp -all -inline {DRT-0199\]\s+Number of violations = (\d+)} $log]
       if {![llength $counts]} {
