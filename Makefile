@@ -280,6 +280,7 @@ ci:
 	@mkdir -p build/ci
 	python3 tests/test_model_background.py
 	python3 tests/test_model_labeler.py
+	tests/eco/run.sh build/ci/eco
 	signoff run signoff/ddp.toml --only lock,design,bench,mutants,coverage --out build/ci/function \
 		> build/ci/function.log 2>&1 & \
 	function=$$!; \
