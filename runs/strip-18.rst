@@ -1,0 +1,74 @@
+strip-18: a 20% met1 reserve in the reduced outline
+===================================================
+
+Strip-15 had found the reduced outline's horizontal tracks binding: met1 carries 58.6% of its capacity as
+routing, and a larger met1 reserve (60%) or signals above met1 moved the load onto met3, which could not hold it,
+while met4 stayed near 20% used. The opposite step had not been tried: a smaller met1 reserve gives the horizontal
+layers more capacity in the two-dimensional routing and in layer assignment alike, where strip-13 and strip-14
+had placed the overflow (153 of strip-14's 183 edges on met3).
+
+Probes
+------
+
+Three global routings of strip-17c's tree database (``4_cts.odb`` of the committed reduced floorplan on the rebuilt
+base's placement netlist, RTL beb0778, flow c98cc05), run from a scratch script at one and two threads: read the
+database, set the flow's routing layers, the reserves below, find the access points and run ``global_route
+-congestion_iterations 30 -allow_congestion``. No SDC is read, so the clock nets route as signals, as in strip-15's
+probes. Only the met1 and met3 reserves differ; met2 keeps 10% and met4 5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - met1 / met3 reserve
+     - overflow (met2 / met3 / met4)
+     - use of resources
+     - wirelength
+   * - b (the flow's reserves, control)
+     - 30% / 10%
+     - 388 (23 / 260 / 105)
+     - 50.64%
+     - 7,083,533 um
+   * - a
+     - 20% / 10%
+     - 0
+     - 45.28%
+     - 6,680,290 um
+   * - c
+     - 20% / 0%
+     - 0
+     - 43.16%
+     - 6,573,195 um
+
+The control gives 388 edges where the flow's own stage had given 316 on the same database (strip-17c), much as
+strip-15's control read 280 where the flow had read 183, so the probes compare with one another, not with the
+flow. With 20% on met1 the router finds
+no overflow at all and 6% less wire, since it no longer detours the horizontal load. met1 then carries 54.95% of
+its reduced capacity. Probe a keeps the met3 reserve and is the one taken into the flow: ``eco/strip_global_route.tcl``
+now sets met1 to 0.2 after the base's reserves, for the reduced outline only.
+
+Flow run
+--------
+
+``make VARIANT=strip NUM_CORES=4 grt`` in a clean clone of commit 4ab0ee0 with that one change, into a scratch
+build folder, with ``BASE_FINAL`` route-7's ``6_final.odb`` (the base's ECO round was running, so no
+``base_eco`` database existed). The strip, floorplan and placement are the committed ones.
+
+.. code-block:: text
+
+   [INFO GPL-1014] Final placement area: 1057916.07 (+17.04%)
+   clock balancing: 40 delay cells, branch means within 0.160 ns
+   worst slack max -0.25
+   worst slack min 0.09
+   met1            460217        257527           55.96%             0 /  0 /  0
+   met2            464379        210115           45.25%             0 /  0 /  0
+   met3            357206        174043           48.72%             0 /  0 /  0
+   met4            224104         39148           17.47%             0 /  0 /  0
+   Total          1505906        680833           45.21%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 6672596 um
+
+For the first time in eighteen runs the reduced outline's global routing ends without overflow, on the flow's own
+stage, with setup after the tree at -0.25 ns on placement estimates (strip-14: -0.37 ns).
+
+Whether the detailed router copes with the busier met1 (the base keeps 30% for pin access beside the rails) is
+still open.
