@@ -85,3 +85,27 @@ the round leaves as they are.
 The detailed router did not keep the wires that were left: its first iteration again counted 27,046 violations
 at 30% of the block, as in the first start, so in a session that reads the routed database it routes every net
 again, now along the kept guides of route-7 for the unchanged nets and the new guides for the changed ones.
+
+.. code-block:: text
+
+   iteration      0        1       2       3       4      ...   16     17     ...   22    23    24
+   eco-10     123,602  84,949  83,071  33,853  16,405   ...  1,054  2,981  ...  666   666   629
+   route-7    114,273  76,140  73,028  25,777  10,179   ...  (0 at the end of the stage, 8,078 s at eight threads)
+
+Each iteration takes 4 to 5 minutes at ten threads. The router converges more slowly than route-7's own
+detailed routing, probably on the changed nets, whose new guides come from a grid that held no other net. At
+landing (08:30 UTC) it was in iteration 26, started at 05:00 UTC; the antenna rounds, the measurement on
+extracted wires and the GDS were not reached, and no sign-off run has judged the round. The round keeps running
+and its figures go into the next record.
+
+Findings
+--------
+
+- In a session that reads a routed database, the detailed router routes every net again, along the guides it
+  finds, also when most nets keep their wires (eco-1 had said as much). Clearing only the changed nets saves
+  nothing in detailed routing; what the round keeps is route-7's global routing for the unchanged nets.
+- A repair that calls the global router after ``global_route -start_incremental`` (here ``repair_antennas``)
+  routes every net again on an empty grid. The guard in ``flow/eco_reroute.tcl`` now stops such a round.
+- The repairs are small on route-7: 243 resized cells, 50 slew buffers, 6 clock-leaf buffers, 4 setup resizes
+  and 138 hold buffers. The slew pins left are on the clock tree's upper-level nets across the feature row,
+  which the round does not touch (about 125 pins on estimates).

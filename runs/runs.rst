@@ -811,6 +811,28 @@ left (taps and fill excluded), macros excluded.
      - 0
      - 101,923
      - `reroute-1`_
+   * - eco-10
+     - beb0778 (flow 56aa346, on route-7)
+     - one light round on route-7's extracted wires: 441 cells placed, 729 changed nets with new guides; setup +0.049 ns and hold +0.050 ns (ff) on estimates; detailed routing of the whole block along the kept guides still converging at landing (629 violations after iteration 25)
+     - n/a
+     - n/a
+     - +0.049 (estimates)
+     - n/a
+     - +0.050 (ff, estimates)
+     - 0
+     - 629 (running)
+     - `eco-10`_
+   * - strip-18
+     - beb0778 (flow 4ab0ee0 with the met1 reserve of 7365835, scratch clone, route-7's netlist)
+     - reduced outline with a 20% met1 reserve: global routing without overflow; grt round setup -0.701 ns; detailed routing at five threads running at landing (115,627 violations after iteration 1)
+     - n/a
+     - n/a
+     - -0.701 (global route)
+     - -14.27
+     - -0.161 (ff, global route)
+     - 0
+     - 115,627 (running)
+     - `strip-18`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -867,3 +889,5 @@ left (taps and fill excluded), macros excluded.
 .. _strip-17: strip-17.rst
 .. _route-7: route-7.rst
 .. _reroute-1: reroute-1.rst
+.. _eco-10: eco-10.rst
+.. _strip-18: strip-18.rst

@@ -72,3 +72,23 @@ stage, with setup after the tree at -0.25 ns on placement estimates (strip-14: -
 
 Whether the detailed router copes with the busier met1 (the base keeps 30% for pin access beside the rails) is
 still open.
+
+The grt round (``flow/eco.tcl``, ``ECO_STAGE=grt``) repaired setup from -1.011 to +0.048 ns on estimates and routed
+the repaired netlist globally again, still without overflow:
+
+.. code-block:: text
+
+   global routing of the repaired netlist: 0 edges over capacity
+   SUMMARY 5_1_grt setup ss WNS -0.701 ns TNS -14.272 ns failing endpoints 79
+   SUMMARY 5_1_grt hold ff WNS -0.161 ns failing endpoints 36
+   SUMMARY 5_1_grt slew ss 568 pins over the limit, worst 1.832 ns at u_record_queue/u_queue_lo/place105021/A
+   SUMMARY 5_1_grt capacitance ss 20 pins over the limit, worst 179.500 fF at u_record_queue/u_queue_hi/u_macro/dout0[3]
+   SUMMARY 5_1_grt clock_gap ss mean clk 6.778 ns, mean aclk 6.592 ns, difference 0.186 ns
+   antennas after the repair: 0 nets over the ratio
+
+Setup at -0.701 ns on global-route parasitics is 0.28 ns worse than the base's grt round (-0.426 ns), which came
+to -0.308 ns after detailed routing and extraction. Detailed routing (``make VARIANT=strip NUM_CORES=5 route``)
+started at 06:17 UTC beside the base's ECO round: 156,665 violations after iteration 0 (route-7: 114,273) and
+115,627 after iteration 1, each iteration taking about 28 minutes at five threads. At that pace it does not end
+within this session. Detailed routing of the reduced outline is therefore still unproven, and its database lives
+only in a scratch build folder.

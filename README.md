@@ -45,7 +45,7 @@ Timing is at ss (1.60 V, 100 C) with 5% OCV and 375 ps of setup uncertainty unle
 | coverage | 90% lines and branches | passes (99.6% lines, 1,677 of 1,683; 97.6% branches, 611 of 626) | coverage check on the work tree of commit 5b753c2 |
 | mutants | 26 of 30, 14 of 20 | passes; the survivors are answered in `doc/testbench.rst` | signoff-6 |
 | four-state reset check | no control output unknown after reset | passes on the final netlist | signoff-9 on eco-8 |
-| reduced outline (48%) | signed off against the same targets | 48.07% on a strip of 89.76 um (`make outline` passes on its floorplan); does not route yet: global routing overflows by 183 edges, mostly met3 over band B (49.36% use) | strip-14 (strip-1 to strip-13 before) |
+| reduced outline (48%) | signed off against the same targets | 48.07% on a strip of 89.76 um (`make outline` passes on its floorplan); global routing without overflow since met1 keeps a 20% reserve (0 edges, 45.21% use), setup -0.701 ns after the grt round on global-route parasitics; not yet detailed-routed | strip-18 (strip-1 to strip-17 overflowed) |
 
 ## Status
 
@@ -55,6 +55,8 @@ Closed:
   outlines (`doc/integration.rst`) and the review table (`doc/design_review.rst`, with the review of the band
   floorplan, rows F1 to F7, and the rows L1 to L12 from the layout runs), bit-exact reference models with their
   self-tests.
+- The ECO round's guard on its incremental global routing (`tests/eco/run.sh`, run by `make ci`) passes on a
+  router output that routed only the changed nets and stops the round on one that routed every net.
 - The whole RTL at full size with all seven SRAMs, and the top-level testbench, frozen at beb0778.
 - The flow from RTL to GDS (`make final`) on the band floorplan: bands sized from their own logic, pins from
   `flow/ddp.pins`, chains ordered by clock branch with lockup latches between branches, unit clock gates sized up
@@ -69,11 +71,12 @@ Closed:
   passes on the reduced floorplan and was seen to fail on a moved pin and on a strip of the wrong depth.
 - `make final` on a clean checkout of commit c98cc05 rebuilt the base's routed database with route-6's figures
   throughout, in 4 hours 15 minutes (run route-7, `runs/route-7.rst`).
-- The post-route round (`make eco`) runs through to a routed database with its GDS (eco-8, 2 hours 25 minutes at
-  14 threads). On that database run signoff-9 passes DRC, LVS, the routing checks, IR drop, equivalence, the
+- The post-route round of commit 0071ac5 ran through to a routed database with its GDS (eco-8, 2 hours 25 minutes
+  at 14 threads). On that database run signoff-9 passes DRC, LVS, the routing checks, IR drop, equivalence, the
   gate-level runs, power, the clock checks and the project's own scan, four-state, idle-power, floorplan and
   clock-tree scripts.
-- Hand-off views (`make views`), written and read back on eco-8's database in 223 s (`scripts/views.sh` run by hand at six threads, since the committed round is one step ahead of that database).
+- Hand-off views (`make views`), written and read back on eco-8's database in 223 s (`scripts/views.sh` run by
+  hand at six threads).
 - The idle-power check prints its breakdown and fails unless the clocks toggle in the idle window
   (`runs/idle-power-route-1.rst`).
 - CI (`.ci/run` on a clean clone) passed in 568 s on commit 479c0df.
@@ -83,53 +86,33 @@ Closed:
 
 Open (each failure stands in `signoff/pending` with its figure and cause):
 
-- Not signed off. Run signoff-9 judged eco-8 and ended SIGNOFF FAIL only on two pending rows that nothing failed
-  under any more (clock-pin slew and the `clk` port registers, both now met). With those rows removed, signoff-10
-  on commit 2c08171 ends SIGNOFF OPEN with every miss listed (`runs/signoff-10.rst`). Setup misses by 0.314 ns on 56 endpoints, hold by up to 0.499 ns at ss
-  into the `u_feat_area` SRAM, 930 pins exceed the slew limit at ss, 8 SRAM read-data pins their capacitance limit,
-  and 1 net the antenna ratio (`runs/signoff-9.rst`).
-- The post-route round (`make eco`) took four routing schemes to reach this. Routing the block afresh only after
-  global routing among the kept wires overflowed undid the repairs (eco-5, setup -1.237 ns). Detailed routing among
-  the kept wires stalled (eco-2, eco-4, eco-6). Routing every net again in detail along guides made among the kept
-  wires converged, but those guides sent the nets routed again far around (eco-7, setup -1.719 ns, hold -0.872 ns,
-  `runs/signoff-8.rst`). Since commit 0071ac5 the round clears every wire and routes the block globally afresh
-  before detailed routing (eco-8, `runs/eco-8.rst`). Since commit 394aa1f that global routing gives the 30% of nets
-  of worst slack preference, because without it a labeler net across a feature-row gap went around for 0.568 pF on
-  global-route parasitics. Run eco-9 tested it, by hand in a scratch folder: on global-route parasitics setup came to -0.372 ns
-  against eco-8's -1.216 ns, and after routing to -0.436 ns on 14 endpoints (eco-8: -0.314 ns on 56), with hold
-  -0.604 ns at ss and no antenna net left (`runs/eco-9.rst`, the round's own figures, not signed off). Neither
-  database dominates. Neither database survived the replacement of the machine that held `build/`. Since commit
-  fb9dbb7 `make eco` runs two rounds. The first is the round of eco-9. The second repairs on the first round's
-  wires and routes only the nets it changed, falling back to routing afresh. Its routing, tried on route-7
-  (reroute-1, `runs/reroute-1.rst`), cleared 6,955 nets, and global routing among the kept wires overflowed by
-  3,821 edges, so it fell back. The second round has to change far fewer nets before it can keep the first
-  round's wires. The first round of `make eco` on route-7 was running when these figures were written.
-- The round's repairs met setup (+0.051 ns) and hold (+0.050 ns at ff) on their estimates, and the routing then
-  loses some of that. The antenna rounds after detailed routing add diodes to long nets (517 in eco-8), which no
-  repair follows, and these are the worst slew pins.
+- Not signed off. The latest sign-off runs, signoff-9 and signoff-10, judged eco-8, whose database no longer
+  exists (the machine that held `build/` was replaced); the table above gives their figures. Signoff-10 ended
+  SIGNOFF OPEN with every miss listed: setup -0.314 ns on 56 endpoints, hold up to -0.499 ns at ss into the
+  `u_feat_area` SRAM, 930 slew pins at ss, 8 SRAM read-data pins over their capacitance limit, 1 antenna net
+  (`runs/signoff-9.rst`, `runs/signoff-10.rst`).
+- Since commit cbe6456 (with 56aa346) `make eco` is one light round on the final database in place of the two
+  rounds of fb9dbb7, because routing afresh after the repairs made hold and slew worse than the input (eco-9: hold
+  -0.604 ns and 940 slew pins at ss against route-7's -0.172 ns and 637). Route-7's own extracted figures are
+  setup -0.308 ns on 9 endpoints, hold -0.172/-0.194/-0.129 ns at ss/tt/ff, 637 slew pins and 5 capacitance pins
+  at ss. On them the round resized 243 cells and added 50 slew buffers, 6 clock-leaf buffers and 138 hold
+  buffers, and met setup (+0.049 ns) and hold (+0.050 ns at ff) on its estimates; only 729 changed nets got new
+  guides (run eco-10, `runs/eco-10.rst`). The detailed router nevertheless routes every net again in a new
+  session, along the kept guides, and converges more slowly than route-7's own routing: 629 violations after
+  iteration 25 (run eco-10, flow of commit 56aa346, at 08:30 UTC). Its result, antenna rounds, extracted figures and
+  sign-off are still to come.
+- The slew pins that the round leaves are on the clock tree's upper-level nets that cross the feature row (for
+  example a `clkbuf_16` at y = 590 um driving leaf buffers at y = 1,064 to 1,142 um), which the round does not
+  touch, about 125 pins on estimates. The mean insertion delay is about 6.9 ns at ss against the 4.5 ns aimed
+  at, and the `clk` skew 2.67 ns at ss on eco-8 (signoff-9). Both need a trunk of their own design.
 - The read data of `u_queue_lo` exceed the SRAM's 27.56 fF because their wires detour around the taken tracks at
-  the south row's pin edge (629 um to a buffer 50 um away on route-6), which the load repair cannot change.
-- The mean insertion delay is 6.84 ns at ss, not the 4.5 ns aimed at, and the `clk` skew 2.67 ns at ss and
-  1.14 ns at ff after routing (signoff-9). The `clk_regs` trunk alone carries sixteen delay buffers. That needs a
-  trunk of its own design.
-- The reduced outline does not route yet. Moving the feature row flush east and opening a 298 um bay at the west
-  edge brought global routing from 2,510 edges over capacity (strip-5, strip-7) to 240 at 49.75% of the
-  resources, with the factorization unit and the scoring pipeline in band A without any region (run strip-12,
-  `eco/strip_floorplan.tcl`). Probes on that database (strip-13) placed the rest in layer assignment and along the
-  south row's pin edge, which the strip's depth had moved 0.68 um against the global router's tiles. The depth is
-  now the shallowest whole number of rows that reaches 48% on the reduced floorplan's own keep-outs: 89.76 um,
-  48.07% (commit b4a2405, `make outline` passes on the new floorplan and fails on the 95.20 um one). Placed with
-  it, run strip-14 ends global routing 183 edges over capacity, almost all met3 in layer assignment over band B
-  above `u_queue_lo`, with 5 edges left in the two-dimensional routing. Global routing probes on its database
-  (strip-15) showed met1 carrying 58.6% of its capacity as routing, so a larger met1 reserve or signals above met1
-  only make the overflow far worse. Half placement density in band B over `u_queue_lo` (strip-16, from eco-8's
-  database) left 1,191 cells that detailed placement could not place, and was reverted. Band B at the base's height
-  (strip-17, on the rebuilt base's placement netlist) gave 287 edges against 316 for the committed floorplan on the
-  same netlist, pushed the reciprocal unit into band B and cost 0.75 ns of setup after the tree, so it was dropped.
-  The overflow follows the netlist that the base hands over (183 edges from route-6's, 316 from the placement's)
-  about as much as the bands. The floorplan had its review by a reviewer who read only the requirements and the floorplan chapter
-  (rows S1 to S8 of `doc/design_review.rst`). It stays open as `ddp_strip:*`, so its sign-off, idle power and
-  hand-off views do not exist, and `make signoff` stops at it. Release 1.0 is not tagged.
+  the south row's pin edge, which the load repair cannot change (5 pins on route-7).
+- The reduced outline has no routed database yet. Seventeen runs overflowed in global routing (strip-1 to
+  strip-17). With met1 keeping 20% of its tracks for pin access instead of the base's 30% (commit 7365835,
+  `eco/strip_global_route.tcl`), run strip-18 routed it globally without overflow, with setup at -0.701 ns after
+  the grt round; its detailed routing was in its second iteration (115,627 violations) at five threads at the
+  time of writing, in a scratch clone. Its sign-off, idle power and hand-off views do not exist, `make signoff`
+  stops at it, and release 1.0 is not tagged.
 - The flow's own repair on global-route parasitics stops with DRT-9419 and stays off (`runs/grt-6.rst`). The grt
   stage of `flow/eco.tcl` repairs on those parasitics instead.
 - The design is 2.7 times the requirements' estimate of about 38,000 cells (`size-estimate`).
@@ -143,7 +126,7 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
 |---|---|
 | `make ci` | the test command: model self-tests, the sign-off function checks (lock, design, bench, mutants, coverage), the flow through global placement (without timing-driven weighting or repair) with its checks, the scan shift simulation and the four-state check on the placed netlist, `signoff run --early` on the placed database, and on the synthesized netlist for the reduced outline |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages of the base outline; each reruns when the content of its inputs changes; `make grt` includes the repair round on global-route parasitics (`flow/eco.tcl` with `ECO_STAGE=grt`) |
-| `make eco` | two post-route repair rounds on the final database (`flow/eco.tcl`), each with extraction at three corners and slew, load, clock-leaf, `aclk`, setup and hold repair. The first routes the whole block afresh (global routing with the nets of worst slack first, antenna diodes, detailed routing along the new guides, `flow/eco_route.tcl`). The second repairs on the first round's wires and routes only the nets it changed (`flow/eco_reroute.tcl`). The result goes into `build/flow/results/sky130hd/ddp/base_eco` |
+| `make eco` | one post-route repair round on the final database (`flow/eco.tcl`): extraction at three corners, then slew and load repair at a 10% margin, clock leaves, the `aclk` match, setup and hold repair on the extracted wires; only the nets that the round changed get new guides (incremental global routing, `flow/eco_reroute.tcl`), detailed routing and antenna rounds follow (`flow/eco_route.tcl`), and the round is measured again in a session of its own. The result goes into `build/flow/results/sky130hd/ddp/base_eco` |
 | `make final VARIANT=strip`, `make eco VARIANT=strip` | the reduced outline: `eco/strip.tcl` takes the base's ECO result (`BASE_FINAL`) without its clock tree and buffers, and the same stages run with `eco/strip.mk` |
 | `make views` (`VARIANT=strip`) | GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supply pins, SPEF per corner and SDC per mode (`scripts/views.sh`) from the ECO result into `build/handoff/` |
 | `make macros` | the run-time copies of the SRAMs' Liberty and LEF that the flow reads |
@@ -151,6 +134,7 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
 | `make signoff` | both outlines through the ECO round and their views, then `signoff run` of `signoff/ddp.toml` and `signoff/ddp_strip.toml` and the project's own scripts (`scripts/signoff.sh`); `RECORD=1` renews `runs/signoff.csv` |
 | `tests/scan/run.sh NETLIST` | scan shift simulation through every chain of a gate-level netlist |
 | `tests/xcheck/run.sh NETLIST` | four-state reset simulation in Icarus on a gate-level netlist |
+| `tests/eco/run.sh` | the ECO round's guard on its incremental global routing, on a good and a bad router output |
 | `scripts/idle_power.sh NETLIST SPEF` | idle-power ratio from the workload run on a gate-level netlist, with its breakdown and the clock toggles of each window |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the reference models |
 
