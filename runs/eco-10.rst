@@ -109,3 +109,9 @@ Findings
 - The repairs are small on route-7: 243 resized cells, 50 slew buffers, 6 clock-leaf buffers, 4 setup resizes
   and 138 hold buffers. The slew pins left are on the clock tree's upper-level nets across the feature row,
   which the round does not touch (about 125 pins on estimates).
+
+Addendum, 10:23 UTC: after 38 iterations the detailed router stood at 372 violations (451, 422, 787, 659, 449 and
+372 over the last six), still without an end. The round is not converging as route-7's own routing did, which
+reached 0 with the same guides for all but the 729 changed nets. Before another attempt, the changed nets' guides
+should come from a grid that holds the other nets' usage (for example the emptied-copy guides of reroute-2 for the
+changed nets only), and the region of the stubborn violations should be read from the router's report.

@@ -813,25 +813,25 @@ left (taps and fill excluded), macros excluded.
      - `reroute-1`_
    * - eco-10
      - beb0778 (flow 56aa346, on route-7)
-     - one light round on route-7's extracted wires: 441 cells placed, 729 changed nets with new guides; setup +0.049 ns and hold +0.050 ns (ff) on estimates; detailed routing of the whole block along the kept guides still converging at landing (629 violations after iteration 25)
+     - one light round on route-7's extracted wires: 441 cells placed, 729 changed nets with new guides; setup +0.049 ns and hold +0.050 ns (ff) on estimates; detailed routing of the whole block along the kept guides not converging (372 violations after iteration 38, 10:23 UTC)
      - n/a
      - n/a
      - +0.049 (estimates)
      - n/a
      - +0.050 (ff, estimates)
      - 0
-     - 629 (running)
+     - 372 (not converged)
      - `eco-10`_
    * - strip-18
      - beb0778 (flow 4ab0ee0 with the met1 reserve of 7365835, scratch clone, route-7's netlist)
-     - reduced outline with a 20% met1 reserve: global routing without overflow; grt round setup -0.701 ns; detailed routing at five threads running at landing (115,627 violations after iteration 1)
+     - reduced outline with a 20% met1 reserve: global routing without overflow; grt round setup -0.701 ns; detailed routing at five threads converging (7,804 violations after iteration 9, 10:23 UTC), not finished
      - n/a
      - n/a
      - -0.701 (global route)
      - -14.27
      - -0.161 (ff, global route)
      - 0
-     - 115,627 (running)
+     - 7,804 (not finished)
      - `strip-18`_
 
 .. _synthesis: synthesis.rst

@@ -92,3 +92,7 @@ started at 06:17 UTC beside the base's ECO round: 156,665 violations after itera
 115,627 after iteration 1, each iteration taking about 28 minutes at five threads. At that pace it does not end
 within this session. Detailed routing of the reduced outline is therefore still unproven, and its database lives
 only in a scratch build folder.
+
+Addendum, 10:23 UTC: the reduced outline's detailed routing came down steadily, 156,665, 115,627, 110,882,
+53,522, 30,364, 19,171, 13,703, 11,405, 9,627 and 7,804 violations after iterations 0 to 9, about 25 minutes an
+iteration at five threads, a path like route-7's own (10,179 after iteration 4). It did not end within the session.
