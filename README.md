@@ -98,8 +98,8 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   at ss. On them the round resized 243 cells and added 50 slew buffers, 6 clock-leaf buffers and 138 hold
   buffers, and met setup (+0.049 ns) and hold (+0.050 ns at ff) on its estimates; only 729 changed nets got new
   guides (run eco-10, `runs/eco-10.rst`). The detailed router nevertheless routes every net again in a new
-  session, along the kept guides, and converges more slowly than route-7's own routing: 629 violations after
-  iteration 25 (run eco-10, flow of commit 56aa346, at 08:30 UTC). Its result, antenna rounds, extracted figures and
+  session, along the kept guides, and does not converge as route-7's own routing did: 372 violations after
+  iteration 38 (run eco-10, flow of commit 56aa346, at 10:23 UTC). Its result, antenna rounds, extracted figures and
   sign-off are still to come.
 - The slew pins that the round leaves are on the clock tree's upper-level nets that cross the feature row (for
   example a `clkbuf_16` at y = 590 um driving leaf buffers at y = 1,064 to 1,142 um), which the round does not
