@@ -110,8 +110,8 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
 - The reduced outline has no routed database yet. Seventeen runs overflowed in global routing (strip-1 to
   strip-17). With met1 keeping 20% of its tracks for pin access instead of the base's 30% (commit 7365835,
   `eco/strip_global_route.tcl`), run strip-18 routed it globally without overflow, with setup at -0.701 ns after
-  the grt round; its detailed routing was in its second iteration (115,627 violations) at five threads at the
-  time of writing, in a scratch clone. Its sign-off, idle power and hand-off views do not exist, `make signoff`
+  the grt round; its detailed routing, at five threads in a scratch clone, was converging (7,804 violations after
+  iteration 9 at 10:23 UTC) but did not finish within the session. Its sign-off, idle power and hand-off views do not exist, `make signoff`
   stops at it, and release 1.0 is not tagged.
 - The flow's own repair on global-route parasitics stops with DRT-9419 and stays off (`runs/grt-6.rst`). The grt
   stage of `flow/eco.tcl` repairs on those parasitics instead.
