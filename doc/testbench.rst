@@ -111,6 +111,16 @@ Checks in every run
      - ``pix_ready``, ``rec_valid``, the AXI controls, ``irq`` and every record are never X
    * - bus
      - responses are OKAY, and a response or read data holds until taken
+   * - line acceptance
+     - no line of 2,048 pixels has more than 16 cycles in which one of its pixels is offered and not taken, not
+       counting core reset and the first three edges after it
+
+The line acceptance check follows the specification's limit of 2,064 cycles for a line of 2,048 pixels, which
+holds whatever idle time, swath end or short line comes before the line. The pixel driver counts the cycles of
+back-pressure of each full line, including those on its first pixel, and the gaps run prints ``FIGURE
+line_cycles`` as 2,048 plus the most that any full line of the run saw. No other run prints it, so the sign-off
+takes the figure from the gaps run. The sign-off reads figures only from runs that pass, so a figure above 2,064
+shows only in the log of a failing run, which prints it also when its errors stop it early.
 
 Runs
 ----
@@ -123,9 +133,8 @@ Runs
      - what it checks
      - review case
    * - ``+test=workload``
-     - 16 lines back to back at one pixel per clock with the sink always ready, then 4,000 idle cycles. Prints
-       ``line_cycles`` (the most cycles any line took from its first pixel offered to its last taken) and the load
-       and idle windows (``load_start_ns``, ``load_end_ns``, ``idle_start_ns``, ``idle_end_ns``), and gives the
+     - 16 lines back to back at one pixel per clock with the sink always ready, then 4,000 idle cycles. Prints the
+       load and idle windows (``load_start_ns``, ``load_end_ns``, ``idle_start_ns``, ``idle_end_ns``) and gives the
        activity for power.
      - R1 (with the RTL's assertion)
    * - ``+test=swaths``
@@ -136,8 +145,12 @@ Runs
    * - ``+test=gaps``
      - The same six lines twice, the second time with 40-cycle gaps at columns 64, 1,056 and 1,030 and between
        lines, must give the same records. A defect in bin 2 of line 0 must not be detected. Then random stalls.
-       Last, a swath in which three lines have a one-pixel defect at column 0 and take column 1 after a gap of
-       1, 2 or 40 cycles.
+       Then a swath in which three lines have a one-pixel defect at column 0 and take column 1 after a gap of
+       1, 2 or 40 cycles. Last, on a flat background, 200 one-pixel defects at columns 4 to 1,596 of one line
+       close at the end of the next, 20 times. The line after the closing one follows at once or after 4 to 240
+       idle cycles (0, 4, 8, 12, 16, 24, 48, 96 and 240), with and without ``pix_eos`` on the closing line, or
+       behind a short line of 24 or 100 pixels, and must be taken within the line acceptance limit. Prints
+       ``line_cycles``.
      - S2
    * - ``+test=core_reset``
      - A core reset in mid-line with records in the queue, the sink taking some and clipped pixels in the

@@ -58,6 +58,7 @@ module ddp_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int BUS_TIMEOUT = 2000;
   localparam int MAX_EVENTS = 64;
+  localparam int HOLD_LIMIT = 16;  // cycles of back-pressure a full line may see, the specification's line-end hold
 
   // CLOCKS AND RESETS
   real period_ns = 12.5;
@@ -165,9 +166,20 @@ module ddp_tb;
   int error_count = 0;
   bit started = 1'b0;
   bit finishing = 1'b0;
+  bit line_figure_owed = 1'b0;  // the program prints line_cycles and has not reached that point yet
+  int lines_measured = 0;
+  int held_cycles_max = 0;  // most back-pressure cycles seen by one full line
+  int held_line = -1;
 
+  task automatic print_line_figure();
+    line_figure_owed = 1'b0;
+    $display("FIGURE line_cycles %0d", LINE_PIXELS + held_cycles_max);
+  endtask
+
+  // A run stopped by its errors still gives the figure, over the lines driven until then
   task automatic finish_run();
     finishing = 1'b1;
+    if (line_figure_owed) print_line_figure();
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -542,8 +554,6 @@ module ddp_tb;
   int line_mark_id = 0;
   int line_gap_column = -1;
   int line_gap_cycles = 0;
-  int line_cycles_max = 0;
-  int lines_measured = 0;
 
   function automatic logic [31:0] word(input int address);
     return program_memory[address];
@@ -566,8 +576,10 @@ module ddp_tb;
   // One line, with eol and eos on its last pixel as asked. A core reset that catches the line part way gives it up.
   task automatic drive_line(input int length, input bit eol, input bit eos);
     int column = 0;
-    longint first_offer = -1;
-    bit clean = 1'b1;
+    int line = scene_line;
+    int held = 0;
+    int longest_wait = 0;
+    int wait_column = 0;
     bit abandoned = 1'b0;
     bit pending = 1'b0;
     int waited = 0;
@@ -582,14 +594,12 @@ module ddp_tb;
       @(negedge clk);
       if (!pending && column == gap_column) begin
         pix_valid = 1'b0;
-        clean = 1'b0;
         gap_column = -1;
         repeat (line_gap_cycles) @(negedge clk);
       end
       // A pixel once offered stays offered until it is taken
       if (!pending && pixel_stall_percent > 0 && chance(pixel_stall_percent)) begin
         pix_valid = 1'b0;
-        clean = 1'b0;
       end else begin
         pending = 1'b1;
         pix_valid = 1'b1;
@@ -601,7 +611,6 @@ module ddp_tb;
       end
       @(posedge clk);
       if (!pix_valid) continue;
-      if (first_offer < 0) first_offer = cycle;
       if (pix_ready === 1'b1) begin
         if (column == 0) note_line_start();
         if (column == mark_column) begin
@@ -614,6 +623,14 @@ module ddp_tb;
         waited = 0;
       end else begin
         waited++;
+        // Cycles in core reset and before the fourth edge after it are the reset's, not the line-end hold's
+        if (rst_n && core_high_edges >= PORT_EDGES) begin
+          held++;
+          if (waited > longest_wait) begin
+            longest_wait = waited;
+            wait_column = column;
+          end
+        end
         if (!rst_n && core_low_edges >= PORT_EDGES && column > 0) abandoned = 1'b1;
         if (waited > 50000 && rst_n) begin
           report_error("watchdog: pix_ready stayed low for 50000 cycles");
@@ -621,9 +638,16 @@ module ddp_tb;
         end
       end
     end
-    if (!abandoned && clean && length == LINE_PIXELS) begin
+    if (!abandoned && length == LINE_PIXELS) begin
       lines_measured++;
-      if (int'(cycle - first_offer) + 1 > line_cycles_max) line_cycles_max = int'(cycle - first_offer) + 1;
+      if (held > held_cycles_max) begin
+        held_cycles_max = held;
+        held_line = line;
+      end
+      if (held > HOLD_LIMIT) begin
+        report_error($sformatf("scene line %0d: %0d cycles with a pixel offered and not taken, more than %0d (the longest wait %0d cycles, at column %0d)",
+                               line, held, HOLD_LIMIT, longest_wait, wait_column));
+      end
     end
   endtask
 
@@ -693,10 +717,7 @@ module ddp_tb;
           2: $display("FIGURE load_end_ns %0.3f", $realtime);
           3: $display("FIGURE idle_start_ns %0.3f", $realtime);
           4: $display("FIGURE idle_end_ns %0.3f", $realtime);
-          5: begin
-            $display("FIGURE line_cycles %0d", line_cycles_max);
-            $display("lines measured %0d", lines_measured);
-          end
+          5: print_line_figure();
           default: report_error($sformatf("unknown figure %0d", argument));
         endcase
       end
@@ -1120,6 +1141,15 @@ module ddp_tb;
                           OP_LINE_MARK, OP_WAIT_SINK, OP_FIGURE, OP_SCENE_LINE, OP_LINE_GAP};
   endfunction
 
+  function automatic bit prints_line_figure();
+    int address = 0;
+    while (address < PROGRAM_WORDS && word(address)[31:24] != OP_END) begin
+      if (word(address) == {OP_FIGURE, 24'd5}) return 1'b1;
+      address += operation_length(word(address)[31:24]);
+    end
+    return 1'b0;
+  endfunction
+
   task automatic wait_driver();
     while (driver_busy || driver_queue.size() > 0) @(posedge clk);
   endtask
@@ -1228,6 +1258,7 @@ module ddp_tb;
       finish_run();
     end
     $display("run %s, clk period %0.3f ns, seed %0d", test_name, period_ns, seed);
+    line_figure_owed = prints_line_figure();
 
     // Both resets are held for 9 clk cycles with the clocks running, and the port checks start once they have acted
     repeat (PORT_EDGES + 2) @(posedge clk);
@@ -1244,6 +1275,8 @@ module ddp_tb;
     check_all_records();
     $display("records received %0d of %0d expected entries, %0d pixels accepted, %0d lines", records_received,
              expected_count, pixels_accepted, scene_line);
+    $display("%0d full lines, the most back-pressure %0d cycles on scene line %0d", lines_measured, held_cycles_max,
+             held_line);
     finish_run();
   end
 

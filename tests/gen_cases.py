@@ -675,6 +675,7 @@ NOISE_MASKS = (63, 63, 31)
 NOISE_COUPLING = (0, 2, 1)
 STRONG = (300, 80, 0)
 MEDIUM = (200, 0, 40)
+BACKGROUND_D = (1200, 1800, 2400)
 OLD_DETECT = 0x000C80  # 200.0, far above the default 25.0
 NOISE_DETECT = 0x000080  # 8.0
 NOISE_EXCL = 0x000050  # 5.0
@@ -683,6 +684,15 @@ NOISE_EXCL = 0x000050  # 5.0
 def standard_scene(case, seed, levels=BACKGROUND_A):
     case.levels(levels)
     case.noise(seed, NOISE_MASKS, NOISE_COUPLING)
+
+
+def flat_scene(case, levels, force_fold=1 << 16):
+    """A background without noise, with forced folds off and every bin with a retained pixel folded."""
+    case.wait_driver()
+    case.write(FORCE_FOLD, force_fold)
+    case.clear_defects()
+    case.levels(levels)
+    case.noise(1, (0, 0, 0))
 
 
 def finish(case, level=0):
@@ -706,7 +716,6 @@ def workload():
     case.figure("load_start_ns")
     case.drive(16, eos_last=True)
     case.figure("load_end_ns")
-    case.figure("line_cycles")
     case.wait_sink(lambda case: case.records_through(len(case.lines)))
     case.gap(200)
     case.figure("idle_start_ns")
@@ -755,7 +764,7 @@ def swaths():
 
 
 def gaps():
-    case = Case("gaps", 200, "identical data with and without gaps in the pixel stream, then random stalls")
+    case = Case("gaps", 400, "identical data with and without gaps in the pixel stream, then random stalls")
     standard_scene(case, 0x5EED0003)
     # bin 2 of line 0 is scored before detection starts; bin 4 is the first that a wrongly early start would not change
     case.defect(0, 1, 70, 4, STRONG)
@@ -792,7 +801,35 @@ def gaps():
         case.drive(1, eos_last=cycles == 40)
     finish(case)
     case.same_batches = (0, 6, 6, 12)
+    line_acceptance(case, HOLD_TRIALS)
+    case.figure("line_cycles")
     return case
+
+
+# (idle cycles, swath end on the closing line, length of a short line before the measured one)
+HOLD_TRIALS = tuple((idle, False, None) for idle in (0, 4, 8, 12, 16, 24, 48, 96, 240)) + \
+    tuple((idle, True, None) for idle in (0, 4, 8, 12, 16, 24, 48, 96, 240)) + ((0, False, 24), (0, False, 100))
+
+
+def line_acceptance(case, trials):
+    """200 defects close at one line end, and the records are read while the next full line runs. That line must
+    be taken within the hold limit whatever idle time, swath end or short line comes before it."""
+    flat_scene(case, BACKGROUND_D)
+    case.drive(3)
+    for idle, swath_end, short in trials:
+        case.defect(case.scene_line, 1, 4, 1, (10, 0, 0), pitch=8, repeat=200)
+        case.drive(2, eos_last=swath_end)
+        if idle:
+            case.gap(idle)
+        if short:
+            case.drive(1, length=short)
+        case.drive(1)
+        # bins 0 to 2 of a new swath detect nothing, so the next defects wait one more line
+        if swath_end:
+            case.drive(1)
+    case.wait_driver()
+    case.write(FORCE_FOLD, DEFAULTS[FORCE_FOLD])
+    finish(case)
 
 
 def core_reset():
