@@ -195,8 +195,13 @@ Runs
        with retain_min 0, so that empty bins stay unfolded; a step of 2,100 LSB on channel 0 over 10-bit noise,
        which the forced fold takes in whole, so that the coarse mean offset needs all 17 bits and the spread
        product lies within a factor of four of its saturation; FORGET 0, which acts as 12, and a step with forced
-       folds off, after which the run of unfolded bins stops at 255.
-     - R4, S1
+       folds off, after which the run of unfolded bins stops at 255. Last, ten times a swath A whose last bin is
+       full (one line of 256 pixels ending with ``pix_eos``, or 32, 64, 2,048 or 2,080 pixels), a swath B of 1
+       to 4 pixels and a swath C of two full lines with defects, each in the cycle after the one before or after
+       one idle cycle. A lies 60 LSB above C on channel 0, so that a bin of C scored with a set of A that holds
+       two folds is detected whole. C's records are compared, and the RTL's assertion on the set number fails
+       when C's bin 2 is not scored with the set after C's bin 0.
+     - R4, R9, S1
    * - ``+test=noise +seed=3``
      - Three swaths on other backgrounds and noise shapes, one with strongly correlated channels, in which the noise
        itself is detected. DETECT_THRESHOLD (7.5 to 10.0), EXCL_THRESHOLD (4.5 to 6.5), FORGET, FORCE_FOLD and

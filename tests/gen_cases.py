@@ -676,6 +676,7 @@ NOISE_COUPLING = (0, 2, 1)
 STRONG = (300, 80, 0)
 MEDIUM = (200, 0, 40)
 BACKGROUND_D = (1200, 1800, 2400)
+BACKGROUND_E = (1000, 2000, 3000)
 OLD_DETECT = 0x000C80  # 200.0, far above the default 25.0
 NOISE_DETECT = 0x000080  # 8.0
 NOISE_EXCL = 0x000050  # 5.0
@@ -1124,7 +1125,7 @@ def overflow():
 
 
 def background_cases():
-    case = Case("background", 250, "flat channel, background that moves in 30 of 32 pixels, forced folds")
+    case = Case("background", 400, "flat channel, background that moves in 30 of 32 pixels, forced folds")
     # a flat third channel makes the covariance singular
     case.levels(BACKGROUND_A)
     case.noise(0x5EED0009, (63, 63, 0), (0, 2, 0))
@@ -1168,7 +1169,42 @@ def background_cases():
     case.levels((BACKGROUND_A[0] + 300, BACKGROUND_A[1], BACKGROUND_A[2]))
     case.drive(5, eos_last=True)
     finish(case)
+    short_swaths(case, SHORT_SWATHS)
     return case
+
+
+# (pixels of swath A, pixels of swath B, idle cycles before B, idle cycles before C)
+SHORT_SWATHS = ((256, 1, 0, 0), (256, 1, 1, 0), (256, 1, 0, 1), (32, 1, 0, 0), (64, 1, 0, 0), (2048, 1, 0, 0),
+                (2080, 1, 0, 0), (256, 2, 0, 0), (256, 3, 0, 0), (256, 4, 0, 0))
+
+
+def short_swaths(case, trials):
+    """Swath A ends with a full bin, swath B has a few pixels and swath C follows at once. A fold of A must not
+    land in C, and C's bins 0 to 2 are scored with C's own start-up set and first fold. A lies 60 LSB off C's
+    background on channel 0, so that a bin of C scored with a set of A that holds two folds is detected whole."""
+    case.wait_driver()
+    case.write(FORGET, DEFAULTS[FORGET])
+    case.write(FORCE_FOLD, DEFAULTS[FORCE_FOLD])
+    case.clear_defects()
+    case.noise(0x5EED0016, (7, 5, 15), (0, 1, 1))
+    shifted = (BACKGROUND_E[0] + 60, BACKGROUND_E[1], BACKGROUND_E[2])
+    for first, second, idle_before_second, idle_before_third in trials:
+        case.levels(shifted)
+        if first > LINE_PIXELS:
+            case.drive(1)
+            first -= LINE_PIXELS
+        case.drive(1, length=first, eol=False, eos_last=True)
+        if idle_before_second:
+            case.gap(1)
+        case.drive(1, length=second, eol=False, eos_last=True)
+        if idle_before_third:
+            case.gap(1)
+        line = case.scene_line
+        case.levels(BACKGROUND_E)
+        case.defect(line, 2, 100, 3, (20, 0, 0), pitch=150, repeat=12)
+        case.defect(line + 1, 1, 1000, 4, (0, 0, 30), pitch=200, repeat=5)
+        case.drive(2, eos_last=True)
+    finish(case)
 
 
 def low_thresholds(case):
