@@ -140,7 +140,11 @@ Runs
    * - ``+test=swaths``
      - A defect on a swath's last line, then 30,000 idle cycles: the records, STATUS bit 16, the swath_done flag and
        ``irq`` within 3,000 cycles. Then two swaths back to back with other backgrounds, and a swath whose first
-       pixel is a defect, so that its start-up mean lies 1,500 LSB from the background.
+       pixel is a defect, so that its start-up mean lies 1,500 LSB from the background. Last, on a flat
+       background, eleven swaths whose last line has 1, 2, 33, 34, 66, 97 or 1,025 pixels and ends with
+       ``pix_eos`` alone, with a defect of 9 LSB (d² 1,296) in its last bin of one or two pixels, and the next
+       swath in the next cycle (for 33 pixels also after one idle cycle). Each defect gives one record, and
+       COUNT_RECORDS counts them.
      - R3, R4 (swath start), R9
    * - ``+test=gaps``
      - The same six lines twice, the second time with 40-cycle gaps at columns 64, 1,056 and 1,030 and between

@@ -727,7 +727,7 @@ def workload():
 
 
 def swaths():
-    case = Case("swaths", 200, "defect on a swath's last line, idle gap, back-to-back swaths of other backgrounds")
+    case = Case("swaths", 300, "defect on a swath's last line, idle gap, back-to-back swaths of other backgrounds")
     case.write(IRQ_ENABLE, 0x01)
     standard_scene(case, 0x5EED0002)
     case.defect(2, 2, 400, 4, STRONG, pitch=300, repeat=5)
@@ -761,7 +761,29 @@ def swaths():
     case.defect(line + 3, 2, 600, 5, STRONG, pitch=300, repeat=4)
     case.drive(6, eos_last=True)
     finish(case)
+    short_last_bins(case, SHORT_LAST_BINS)
     return case
+
+
+# (length of a swath's last line, column of its defect, idle cycles before the next swath)
+SHORT_LAST_BINS = ((1, 0, 0), (2, 1, 0), (2, 0, 0), (33, 32, 0), (33, 32, 1), (34, 33, 0), (34, 32, 0), (66, 65, 0),
+                   (66, 64, 0), (97, 96, 0), (1025, 1024, 0))
+
+
+def short_last_bins(case, trials):
+    """A swath ends with pix_eos in a last bin of one or two pixels, one of them a defect, and the next swath
+    follows at once. The short bin is scored with the set of the next numbered bin."""
+    flat_scene(case, BACKGROUND_E)
+    for length, column, idle in trials:
+        case.defect(case.scene_line + 2, 1, column, 1, (9, 0, 0))
+        case.drive(2)
+        case.drive(1, length=length, eol=False, eos_last=True)
+        if idle:
+            case.gap(idle)
+    case.drive(1, eos_last=True)
+    case.wait_driver()
+    case.write(FORCE_FOLD, DEFAULTS[FORCE_FOLD])
+    finish(case)
 
 
 def gaps():
