@@ -185,7 +185,11 @@ Runs
        allocated, codes 128 to 254 to the left of the others, and a bar led by code 128 takes in the other 253 in
        one line. Then all 254 codes are allocated again and merged in pairs of neighbours. In a last swath,
        160 defects three lines tall hold codes 1 to 160 while the last pixel of one line and the first pixel
-       of the next each take a new code, in consecutive decisions.
+       of the next each take a new code, in consecutive decisions. Last, four swaths whose two-pixel defects
+       (39, 200, 120 and 39 of them) close at the ``pix_eos`` of a full line, during which MIN_AREA changes
+       from 1 to 4, 1 to 4, 2 to 3 and 4 to 1 for the short lines behind it (24 and 20 pixels, or one pixel
+       each). The records are judged by the closing line's MIN_AREA, so 39, 200, 120 and 0 are queued, and
+       COUNT_RECORDS and STATUS are read after each swath.
      - R8, S3
    * - ``+test=overflow``
      - Five rows of 128 defects with the sink stopped: 512 queued, 128 dropped, STATUS level 512, the flag and

@@ -1040,7 +1040,7 @@ def events():
 
 
 def labels():
-    case = Case("labels", 230, "label exhaustion, arches and combs that merge, minimum area, saturated fields")
+    case = Case("labels", 300, "label exhaustion, arches and combs that merge, minimum area, saturated fields")
     standard_scene(case, 0x5EED0007)
     # more than 254 live components, then a bar that meets labelled and unlabelled ones
     case.defect(2, 2, 100, 2, STRONG, pitch=6, repeat=300)
@@ -1102,7 +1102,33 @@ def labels():
     case.defect(line + 3, 1, 0, 1, STRONG)
     case.drive(5, eos_last=True)
     finish(case)
+    min_area_at_close(case, MIN_AREA_TRIALS)
     return case
+
+
+# (defects, MIN_AREA of the closing line, MIN_AREA written during it, lengths of the two lines behind it)
+MIN_AREA_TRIALS = ((39, 1, 4, (24, 20)), (200, 1, 4, (24, 20)), (120, 2, 3, (1, 1)), (39, 4, 1, (24, 20)))
+
+
+def min_area_at_close(case, trials):
+    """Defects of two pixels close at a swath end, and MIN_AREA changes for the short lines behind it. Every
+    record is judged by the MIN_AREA of the swath's last line, however late it is read."""
+    flat_scene(case, BACKGROUND_E)
+    for count, closing_area, later_area, lengths in trials:
+        case.wait_driver()
+        case.write(MIN_AREA, closing_area)
+        case.clear_counters()
+        case.defect(case.scene_line + 1, 1, 0, 2, (10, 0, 0), pitch=10, repeat=count)
+        case.drive(2)
+        change = case.line_mark(990)
+        case.drive(1, eos_last=True)
+        for length in lengths:
+            case.drive(1, length=length)
+        case.wait_mark(change)
+        case.write(MIN_AREA, later_area)
+        finish(case)
+    case.write(MIN_AREA, DEFAULTS[MIN_AREA])
+    case.write(FORCE_FOLD, DEFAULTS[FORCE_FOLD])
 
 
 def overflow():
