@@ -84,6 +84,7 @@ module ddp (
   logic        lq_valid;
   logic [63:0] lq_data;
   logic        line_hold;
+  logic        line_end_taken;
   logic [9:0]  queue_level;
 
   // REGISTER SETTINGS
@@ -192,6 +193,7 @@ module ddp (
     .pix_eol              (pix_eol),
     .pix_eos              (pix_eos),
     .line_hold            (line_hold),
+    .line_end_taken       (line_end_taken),
     .reg_excl_threshold   (reg_excl_threshold),
     .reg_detect_threshold (reg_detect_threshold),
     .reg_forget_shift     (reg_forget_shift),
@@ -259,7 +261,7 @@ module ddp (
   // swath start
   logic         start_valid;
   logic [35:0]  start_pixel;
-  logic         start_swath;
+  logic [2:0]   start_swath;
 
   // pixel in S5
   logic         mo_valid;
@@ -270,7 +272,7 @@ module ddp (
   logic         mo_line_end;
   logic         mo_sos;
   logic [11:0]  mo_scale;
-  logic         mo_swath;
+  logic [2:0]   mo_swath;
   logic [3:0]   mo_forget;
   logic [7:0]   mo_force_run;
   logic [5:0]   mo_retain_min;
@@ -283,7 +285,7 @@ module ddp (
   logic [11:0]  bin_scale;
   logic [3:0]   bin_forget;
   logic         bin_fold;
-  logic         bin_swath;
+  logic [2:0]   bin_swath;
 
   ddp_score u_score (
     .clk                  (score_clk),
@@ -400,6 +402,7 @@ module ddp (
     .sc_eos             (sc_eos),
     .cfg_min_area       (cfg_min_area),
     .line_hold          (line_hold),
+    .line_end_taken     (line_end_taken),
     .lq_valid           (lq_valid),
     .lq_data            (lq_data),
     .ev_label_exhausted (ev_label_exhausted),

@@ -8,7 +8,7 @@ module ddp_factor #(
   // SWATH START
   input  logic         start_valid,
   input  logic [35:0]  start_pixel,
-  input  logic         start_swath,
+  input  logic [2:0]   start_swath,
 
   // BIN SUMS
   input  logic         bin_valid,
@@ -18,7 +18,7 @@ module ddp_factor #(
   input  logic [11:0]  bin_scale,
   input  logic [3:0]   bin_forget,
   input  logic         bin_fold,
-  input  logic         bin_swath,
+  input  logic [2:0]   bin_swath,
 
   // SHADOW SET
   output logic [50:0]  set_mean,
@@ -63,7 +63,7 @@ module ddp_factor #(
   // CONTROL
   logic [LAST_STEP:0] phase;                       // one-hot step of a running fold
   logic               running;
-  logic               swath;
+  logic [2:0]         swath;
   logic               first;
   logic [1:0]         folds;
   logic [15:0]        tag;
@@ -199,6 +199,8 @@ module ddp_factor #(
   logic signed [5:0]  m1_shift_next;
   logic [5:0]         m1_width_next;
 
+  // A bin reaches the factor six cycles after its last pixel left S0, and at most six swaths can start in
+  // that time, so a bin of an earlier swath never carries the current swath number.
   assign bin_accepted = bin_valid && (bin_swath == swath) && !start_valid;
   assign fold_accepted = bin_accepted && bin_fold;
 
@@ -777,12 +779,25 @@ module ddp_factor #(
   endfunction
 
   // SEQUENCER AND STATE
-  assign busy = running || bin_valid || start_valid;
+  // S3 and S4 copy P, the exponent and the fold count at a bin end three and four cycles after S0, so
+  // pixels of the old swath that follow its last full bin still need the old values there. The start-up
+  // values replace them four cycles after the swath start, long before the new swath's first bin end.
+  logic [3:0] start_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_delay <= '0;
+    end else begin
+      start_delay <= {start_delay[2:0], start_valid};
+    end
+  end
+
+  assign busy = running || bin_valid || start_valid || start_delay != 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
-      swath <= 1'b0;
+      swath <= 3'd0;
       first <= 1'b1;
       folds <= '0;
       tag <= 16'hFFFF;
@@ -821,10 +836,11 @@ module ddp_factor #(
                    17'({1'b0, start_pixel[23:12], 4'd0}) - 17'sd8,
                    17'({1'b0, start_pixel[11:0], 4'd0}) - 17'sd8};
       set_scale <= {4'd4, 4'd4, 4'd4};
+      set_tag <= 16'hFFFF;
+    end else if (start_delay[3]) begin
       set_p <= '0;
       set_exponent <= 5'd24;
       set_folds <= '0;
-      set_tag <= 16'hFFFF;
     end else if (bin_accepted) begin
       tag <= tag + 16'd1;
       if (bin_fold) begin

@@ -13,6 +13,7 @@ module ddp_label (
   input  logic        sc_eos,
   input  logic [9:0]  cfg_min_area,
   output logic        line_hold,
+  output logic        line_end_taken,
   output logic        lq_valid,
   output logic [63:0] lq_data,
   output logic        ev_label_exhausted,
@@ -914,6 +915,7 @@ module ddp_label (
       ev_swath_done <= 1'b0;
       swath_pending <= 1'b0;
       line_hold <= 1'b0;
+      line_end_taken <= 1'b0;
     end else begin
       if (boundary) begin
         batch_min_area <= d_min_area;
@@ -926,11 +928,20 @@ module ddp_label (
       ev_swath_done <= swath_done;
       swath_pending <= (swath_pending && !swath_done) || (boundary && d_eos);
       line_hold <= closing_any || (boundary && (live_any || (d_eos && (seen_any || d_detect))));
+      line_end_taken <= boundary;
+    end
+  end
+
+  // Every record of a line end is read before the next line end is decided, so a record is judged with the
+  // minimum area of its own line.
+  always_ff @(posedge clk) begin
+    if (rst_n && boundary) begin
+      assert (!closing_any && !op_engine[0] && !op_engine[1]);
     end
   end
 
   // CLOCK ENABLE
-  assign busy = sc_valid || s1_valid || d_valid || swath_pending || line_hold ||
+  assign busy = sc_valid || s1_valid || d_valid || swath_pending || line_hold || line_end_taken ||
                 op_valid[0] || op_valid[1] || op_valid[2] || op_engine[0] || op_engine[1] || op_engine[2] ||
                 merge_pending || alloc_pending || reads_owed != 2'd0 || return_valid != 3'd0 || lm_select ||
                 feature_select || area_wr_select || lq_valid || ev_label_exhausted || ev_swath_done;

@@ -12,7 +12,7 @@ module ddp_moments (
   input  logic         mo_line_end,
   input  logic         mo_sos,
   input  logic [11:0]  mo_scale,
-  input  logic         mo_swath,
+  input  logic [2:0]   mo_swath,
   input  logic [3:0]   mo_forget,
   input  logic [7:0]   mo_force_run,
   input  logic [5:0]   mo_retain_min,
@@ -25,7 +25,7 @@ module ddp_moments (
   output logic [11:0]  bin_scale,
   output logic [3:0]   bin_forget,
   output logic         bin_fold,
-  output logic         bin_swath,
+  output logic [2:0]   bin_swath,
 
   output logic         ev_forced_fold,
   output logic         busy
@@ -151,7 +151,7 @@ module ddp_moments (
       bin_scale <= '0;
       bin_forget <= '0;
       bin_fold <= 1'b0;
-      bin_swath <= 1'b0;
+      bin_swath <= 3'd0;
       ev_forced_fold <= 1'b0;
     end else begin
       bin_valid <= 1'b0;

@@ -15,6 +15,7 @@ module ddp_pixel_in (
 
   // LABELER HOLD
   input  logic        line_hold,
+  input  logic        line_end_taken,
 
   // REGISTER SETTINGS
   input  logic [23:0] reg_excl_threshold,
@@ -74,6 +75,7 @@ module ddp_pixel_in (
   logic [15:0] line;
   logic        line_start;                        // next pixel out opens a line
   logic        swath_start;                       // next pixel out opens a swath
+  logic        end_in_flight;                     // a line end has left but not reached the labeler
   logic        px_marker_error;
 
   logic        take;
@@ -98,10 +100,12 @@ module ddp_pixel_in (
   assign head_marker = skid_valid ? (skid_eol || skid_eos) : (in_eol || in_eos);
   assign head_eos = skid_valid ? skid_eos : in_eos;
 
-  assign advance = head_valid && !(line_start && line_hold);
-
   assign last_column = (column == LAST_COLUMN);
   assign line_end = head_marker || last_column;
+
+  // The last pixel of a line waits until the previous line end has reached the labeler and its records
+  // have been read, so that one line end's reads never overlap the next. A full line never waits.
+  assign advance = head_valid && !(line_end && (end_in_flight || line_hold));
 
   // OCCUPANCY
   assign take = pix_valid && pix_ready;
@@ -169,6 +173,16 @@ module ddp_pixel_in (
     end
   end
 
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n) begin
+      end_in_flight <= 1'b0;
+    end else if (advance && line_end) begin
+      end_in_flight <= 1'b1;
+    end else if (line_end_taken) begin
+      end_in_flight <= 1'b0;
+    end
+  end
+
   // PIXEL STREAM OUT
   always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
@@ -217,6 +231,6 @@ module ddp_pixel_in (
   assign ev_line_done = px_valid && px_eol;
   assign ev_swath_end = px_valid && px_eos;
 
-  assign busy = in_valid || skid_valid || px_valid;
+  assign busy = in_valid || skid_valid || px_valid || end_in_flight;
 
 endmodule

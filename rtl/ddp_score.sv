@@ -32,7 +32,7 @@ module ddp_score (
   // SWATH START
   output logic         start_valid,
   output logic [35:0]  start_pixel,
-  output logic         start_swath,
+  output logic [2:0]   start_swath,
 
   // MOMENTS, ALIGNED WITH S5
   output logic         mo_valid,
@@ -43,7 +43,7 @@ module ddp_score (
   output logic         mo_line_end,
   output logic         mo_sos,
   output logic [11:0]  mo_scale,
-  output logic         mo_swath,
+  output logic [2:0]   mo_swath,
   output logic [3:0]   mo_forget,
   output logic [7:0]   mo_force_run,
   output logic [5:0]   mo_retain_min,
@@ -72,7 +72,7 @@ module ddp_score (
     logic        line_end;
     logic        eol;
     logic        eos;
-    logic        swath;
+    logic [2:0]  swath;
     logic [10:0] col;
     logic [15:0] line;
   } pixel_tag_t;
@@ -91,7 +91,7 @@ module ddp_score (
 
   // S0: SET COPY AND RESIDUAL
   logic               fresh;                       // first pixel after a core reset starts a swath
-  logic               swath;
+  logic [2:0]         swath;                       // swath number, modulo 8
   logic               s0_sos;
   logic signed [16:0] s0_mean [3];
   logic [3:0]         s0_scale [3];
@@ -148,12 +148,12 @@ module ddp_score (
 
   assign start_valid = s0_sos;
   assign start_pixel = {px_ch2, px_ch1, px_ch0};
-  assign start_swath = !swath;
+  assign start_swath = swath + 3'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fresh <= 1'b1;
-      swath <= 1'b0;
+      swath <= 3'd0;
       bin_number <= '0;
       bins_started <= '0;
       s0_tag <= 16'hFFFF;
@@ -164,7 +164,7 @@ module ddp_score (
     end else if (px_valid) begin
       fresh <= 1'b0;
       if (s0_sos) begin
-        swath <= !swath;
+        swath <= swath + 3'd1;
         bin_number <= '0;
         bins_started <= '0;
         s0_tag <= 16'hFFFF;
@@ -204,7 +204,7 @@ module ddp_score (
     tag_in.line_end = px_valid && (px_eol || px_eos) && px_col[4:0] != 5'd31;
     tag_in.eol = px_eol;
     tag_in.eos = px_eos;
-    tag_in.swath = s0_sos ? !swath : swath;
+    tag_in.swath = s0_sos ? swath + 3'd1 : swath;
     tag_in.col = px_col;
     tag_in.line = px_line;
   end
