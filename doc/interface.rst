@@ -154,9 +154,11 @@ Pixel link
 
 A pixel is transferred when ``pix_valid`` and ``pix_ready`` are both high at a rising edge of ``clk``. The block can
 take one pixel in every cycle. ``pix_ready`` is a flop that does not depend on ``pix_valid`` in the same cycle, and it
-is high whenever the block can take a pixel, including while the link is idle. It falls only while the labeler holds
-back the first pixel of a new line (the line-end hold, at most 16 cycles a line at sustained rate, so that a line of
-2,048 pixels is taken in at most 2,064 cycles). The labeler chapter of the specification gives the length of the hold.
+is high whenever the block can take a pixel, including while the link is idle. It falls only while the line-end hold keeps
+the last pixel of a line in the input register, until the previous line end has reached the labeler and the records
+of the defects that it closed have been read. A line of 2,048 pixels is never held, and every line is taken in at
+most 2,064 cycles. A shorter line (a marker error) can wait up to about 300 cycles, and lines of fewer than twelve
+pixels are taken at one every twelve cycles. The labeler chapter of the specification gives the length of the hold.
 The data and markers are sampled only at a transfer, so they may change freely while ``pix_valid`` is low.
 
 The block counts columns and lines itself. The column counter starts at 0 with the first pixel after a reset or a
@@ -336,11 +338,12 @@ Settings
 ~~~~~~~~
 
 The core takes a copy of EXCL_THRESHOLD, DETECT_THRESHOLD, FORGET, MIN_AREA and FORCE_FOLD when the first pixel of
-a line leaves the input register, one ``clk`` edge after its transfer or later under the line-end hold, and every unit
+a line leaves the input register, one ``clk`` edge after its transfer or later while the line-end hold keeps the
+previous line's last pixel ahead of it, and every unit
 uses that copy for the whole line. A setting written in mid-line therefore takes effect at the next line start. A
 write takes effect at the edge at which its ``s_axi_bvalid`` rises, and a line gets the new value if its first pixel
 is transferred at or after that edge. A line whose first pixel was transferred earlier gets the old value, unless the
-line-end hold keeps that pixel in the input register past the edge. Each register is copied whole, because it
+line-end hold keeps the previous line's last pixel, and so this pixel, in the input registers past the edge. Each register is copied whole, because it
 changes only at an ``aclk`` edge and the copy is taken at a ``clk`` edge on a timed path.
 
 Commands

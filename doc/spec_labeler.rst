@@ -5,7 +5,7 @@ Labeler and record queue
 their features in four per-label memories and closes a defect once a line passes without extending it. Each
 closed defect leaves as one 64-bit record through ``ddp_record_queue`` to the ``rec_`` port. The pixel link
 never waits for the record port. The labeler never stalls the detection stream and uses the line-end hold only
-to keep label reuse on its line schedule.
+to finish the record reads of one line end before the next line end arrives.
 
 We keep one label code per pixel of the previous line in ``u_line_labels``. A pixel is decided when the next
 pixel of its line has arrived (or when it is the last pixel of its line), so that the end of a run is known at
@@ -104,10 +104,8 @@ from the feature memories. Every line end does the following in this order:
 #. labels retired or closed one line end earlier become free;
 #. labels retired or closed at this line end wait for the next one.
 
-The free set grows only at line ends. A record read that is still pending at a line end holds its label back to
-a later line end. This happens only when lines are shorter than the latency from ``ddp_pixel_in`` to the
-labeler plus the time to read the line's closed defects, which takes a marker error. The reference model
-assumes that it never happens.
+The free set grows only at line ends. The line-end hold makes sure that no record read is pending when the next
+line end is decided, so every label follows this schedule, as in the reference model.
 
 Each label is in one of six states, held in three flags per label: ``owner`` (the label carries a component,
 open or closed), ``touched`` (extended or retired on this line) and ``ending`` (on its way back to the free set).
@@ -313,17 +311,28 @@ Read port budget
 The pixel path has priority on port 1. A line has at most 1,024 runs and at most 253 merges (each merge
 retires one of at most 254 labels in use), so it makes at most 1,277 reads in 2,048 cycles. The record reads of
 up to 254 closed defects fit in the 771 cycles left, and a line's records are queued before the next line ends.
-The line-end hold therefore costs no cycle at the sustained rate.
+A line of 2,048 pixels is therefore never held.
 
 Line-end hold
 ~~~~~~~~~~~~~
 
-``line_hold`` is high while closed defects wait to be read. ``ddp_pixel_in`` does not start a new line while it
-is high. It is formed from the state registers, so at a line end it counts every label that was live before
-the line end, and it can stay high one cycle too long after the last read or when the last pixel of a line
-extends the only such label. At the sustained rate the reads finish within the line (previous section), so the hold costs no cycle,
-well inside the specification's 16 cycles a line. After a short line it delays the next line until the records
-of the closed defects are read, which keeps label reuse on the schedule above.
+The records of a line end must all be read before the next line end is decided, because the free set and the
+minimum area (``cfg_min_area`` of the line at whose end a defect closed) are both kept per line end. ``ddp_pixel_in``
+therefore keeps the last pixel of a line in its input register while either of these holds:
+
+- the previous line end has left the input register but not yet reached the labeler's decision stage
+  (``end_in_flight``, cleared by ``line_end_taken`` in the cycle after that line end is decided);
+- ``line_hold`` is high, which the labeler sets while closed defects wait to be read.
+
+``line_hold`` is formed from the state registers, so at a line end it counts every label that was live before the
+line end, and it can stay high one cycle too long after the last read or when the last pixel of a line extends the
+only such label. A line end closes at most 254 defects, read one per cycle with one extra cycle for each group of
+eight labels, so the hold lasts at most about 300 cycles. It acts only on a line that is shorter than the reads of the
+previous line end, which takes a marker error. A line of 2,048 pixels is never held (previous section), so every
+line is accepted in at most 2,064 cycles. Lines of fewer than twelve pixels are accepted at one line end every twelve
+cycles, because each line end waits for the previous one to reach the labeler.
+
+An assertion in ``ddp_label`` checks at every line end that no record read is pending.
 
 Record queue
 ~~~~~~~~~~~~
