@@ -130,8 +130,37 @@ Error bounds
   is at 1,024 e′² loses up to 6 of those bits on the smaller entries.
 * The reciprocal is within 2⁻¹⁵ of 2²⁸/d in relative terms, plus one unit.
 
-On a background of three correlated channels (model test "d2 within 0.25 + 0.4%") the distance that the hardware
-reports stays within 0.25 + 0.4% of the exact quadratic form of the same set.
+We compare the distance that the hardware reports with the exact quadratic form eᵀΣ⁻¹e of the set's own mean and
+covariance. How far it strays depends on the determinant of the channels' correlation matrix. Sampled with the
+reference model's arithmetic over 40,000 random backgrounds (channel spreads of 2 to 128 LSB, random correlations,
+1.6 million pixels with an exact d² of 16 to 2,000), the error beyond 0.25 reached at most the following share of
+d²:
+
+.. list-table::
+   :header-rows: 1
+
+   * - determinant
+     - d² of 16 to 2,000
+     - d² of 1,000 to 2,000
+   * - 0.2 or more
+     - 3.2%
+     - 0.8%
+   * - 0.1 to 0.2
+     - 4.2%
+     - 1.4%
+   * - 0.05 to 0.1
+     - 16%
+     - 15%
+   * - below 0.05
+     - 88%
+     - 87%
+
+When the determinant is 0.2 or more, the distance stays within 0.25 + 3.2% of the exact quadratic form, and within
+0.25 + 0.8% from d² = 1,000 up. Near d² = 16 the rounding of the residual sets the error, and at large d² the 14-bit
+mantissas of P set it. Below a determinant of about 0.1 a pivot of the factorization can fall under the floor of
+16 e′², and the clamp then makes the hardware report d² too low, by up to 16% at 0.05 to 0.1 (11 of the 3,430
+backgrounds in that band) and by most of d² below 0.05. The model test "d2 within 0.25 + 0.4%" covers the
+background pixels of one set, whose determinant is about 0.7.
 
 Scoring stages
 ~~~~~~~~~~~~~~
