@@ -214,8 +214,9 @@ closes:
   255) grows by one;
 * otherwise the bin is folded and the run restarts at 0.
 
-When the run reaches R (FORCE_FOLD[7:0]) the next numbered bin is forced. R = 0 turns forced folds off. Because the
-next bin's first pixel reaches S5 at least one cycle after the bin closes, the accumulator knows the flag in time.
+When the run is R (FORCE_FOLD[7:0]) or more after a bin, the next numbered bin is forced. R = 0 turns forced folds
+off. Because the next bin's first pixel reaches S5 at least one cycle after the bin closes, the accumulator knows the
+flag in time.
 
 Each bin's sums carry the parity of their swath. When a new swath starts, the factor abandons a fold in progress and
 discards any later sums of the previous swath, so that a fold of the old swath never lands in the new one. Those
