@@ -100,7 +100,7 @@ rounding constant is added, and every saturation is to the signed (or unsigned) 
      - 30 bits unsigned (diagonal), 31 bits signed
      - factor state, 1/256 LSB²
    * - scaled covariance cᵢⱼ
-     - 16 bits signed
+     - 16 bits signed, saturated
      - Σᵢⱼ shifted right by aᵢ + aⱼ − 4 (left when negative), units 1/16 e′²
    * - reciprocal r
      - 21 bits unsigned
