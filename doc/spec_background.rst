@@ -316,7 +316,7 @@ With the scaled entries c₀₀ ... c₂₂ the chain is written with the square
    * - g₂₀
      - ((l₁₀·l₂₁) >> 16) − l₂₀, 22 bits saturated
    * - gg, ll, gl
-     - (g₂₀·g₂₀) >> 16, (l₂₁·l₂₁) >> 16, (g₂₀·l₂₁) >> 16, 24 bits saturated
+     - (g₂₀·g₂₀) >> 16, (l₂₁·l₂₁) >> 16, (g₂₀·l₂₁) >> 16, 24 bits signed, saturated
    * - P₀₀, P₁₁, P₂₂
      - a₀₀ + ((gg·r₂) >> 16), r₁ + ((ll·r₂) >> 16), r₂
    * - P₁₀, P₂₀, P₂₁
