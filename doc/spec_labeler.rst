@@ -245,10 +245,12 @@ count as handed over. ``ddp_events`` sets STATUS[16] from this pulse.
 Exhaustion
 ~~~~~~~~~~
 
-With more live components than labels, the runs that find no free label get code 255. Each such pixel is
-counted, the pixel link never waits, and the features of every labelled defect stay exact. A defect that touches
-a 255 pixel is reported with the incomplete bit, and the 255 pixels that never meet a label are lost. A run
-that starts without a label and later meets one keeps its earlier pixels in its features (review case R8).
+A run that finds no free label gets code 255. Labels closed or retired at a line end stay taken until the next
+line end, also across a swath end. After a swath that ends with 254 live defects, every run of the next swath's
+first line therefore gets code 255. Each 255 pixel is counted, the pixel link never waits, and the features of
+every labelled defect stay exact. A defect that touches a 255 pixel is reported with the incomplete bit, and the
+255 pixels that never meet a label are lost. A run that starts without a label and later meets one keeps its
+earlier pixels in its features (review case R8).
 
 Line memory
 ~~~~~~~~~~~
