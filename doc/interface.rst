@@ -140,9 +140,9 @@ Each reset passes a two-flop synchronizer in its own domain, so assertion and re
 the clock must run while a reset is low. Counting the rising edges of the domain's clock after the reset pin
 changes:
 
-- at the second edge the unit logic of the domain is cleared (or released);
-- at the third edge the port flops are cleared, so ``pix_ready``, ``rec_valid``, ``irq`` and every AXI ready and
-  valid output are 0 from the third edge after the reset pin falls;
+- at the second edge the unit logic of the ``clk`` domain is cleared (or released);
+- at the third edge the port flops and the whole ``aclk`` domain are cleared, so ``pix_ready``, ``rec_valid``,
+  ``irq`` and every AXI ready and valid output are 0 from the third edge after the reset pin falls;
 - after release the ports work normally from the third edge on. The earliest transfer is at the fourth edge.
 
 A reset pin must stay low for at least four cycles of its clock. A pixel transferred at or before the edge at which
