@@ -203,10 +203,10 @@ them are ignored, and every response is OKAY.
 
 - The slave raises a ready only after it has seen the matching valid, so each address or data transfer takes at least
   two ``aclk`` cycles from valid. AW and W may come in either order or together.
-- A write takes effect at the edge after both its address and its data have been transferred, once the previous
-  response has been taken. ``s_axi_bvalid`` rises at that edge and stays high until ``s_axi_bready``.
-- A read samples its register at the edge after its address transfer, once the previous read data has been taken.
-  ``s_axi_rvalid`` rises at that edge with the data and both stay until ``s_axi_rready``.
+- A write takes effect at the first ``aclk`` edge after the last of its address transfer, its data transfer and the
+  transfer of the previous response. ``s_axi_bvalid`` rises at that edge and stays high until ``s_axi_bready``.
+- A read samples its register at the first ``aclk`` edge after the later of its address transfer and the transfer of
+  the previous read data. ``s_axi_rvalid`` rises at that edge with the data and both stay until ``s_axi_rready``.
 - Byte strobes select the bytes written. Bytes that hold no field are ignored.
 
 Register map
