@@ -158,6 +158,7 @@ is high whenever the block can take a pixel, including while the link is idle. I
 back the first pixel of a new line (the line-end hold, at most 16 cycles a line at sustained rate, so that a line of
 2,048 pixels is taken in at most 2,064 cycles). The labeler chapter of the specification gives the length of the hold.
 The data and markers are sampled only at a transfer, so they may change freely while ``pix_valid`` is low.
+``pix_valid`` may fall without a transfer, and only transferred pixels count.
 
 The block counts columns and lines itself. The column counter starts at 0 with the first pixel after a reset or a
 line end, and the line counter starts at 0 with the first pixel after a reset or a swath end. A line ends at a pixel
