@@ -57,7 +57,7 @@ Ports
      - out
      - 8
      -
-     - scan chain outputs, 0 in functional mode
+     - scan chain outputs
    * - ``irq``
      - out
      - 1
@@ -405,6 +405,7 @@ taken normally, with its ready at the third ``aclk`` edge after ``aresetn`` rise
 Test ports
 ----------
 
-In functional mode ``scan_en`` and ``test_mode`` are held at 0 and ``scan_out`` reads 0. In scan shift both are 1
-and ``scan_in[7:0]`` to ``scan_out[7:0]`` are eight chains at 20 MHz on both clock ports. With ``test_mode`` high every
-SRAM chip select is inactive and the reset synchronizers pass ``rst_n`` and ``aresetn`` directly.
+In functional mode ``scan_en`` and ``test_mode`` are held at 0, and each ``scan_out`` follows the last flip-flop of
+its chain. In scan shift both are 1 and ``scan_in[7:0]`` to ``scan_out[7:0]`` are eight chains at 20 MHz on both
+clock ports. With ``test_mode`` high every SRAM chip select is inactive and the reset synchronizers pass ``rst_n``
+and ``aresetn`` directly.
