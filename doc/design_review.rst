@@ -318,7 +318,8 @@ The base areas, the strip depth, the pin fit and the track supply at the feature
      - open: placement records of both outlines
    * - F4
      - The reduced die starts 89.76 um higher (94.52 um when reviewed), which is not a whole number of met5
-       pitches (27.2 um). met5 straps laid from the reduced die's edge would miss the chip grid's straps by 8.16 um.
+       pitches (27.2 um, the block's choice). met5 straps laid from the reduced die's edge would stand 8.16 um off
+       the base's straps, so one chip grid could not join both outlines.
      - medium
      - The reduced outline's grid keeps the base's met5 strap positions in absolute coordinates.
      - open: the reduced outline's check compares the met5 straps of both outlines
@@ -382,7 +383,7 @@ the band areas, the pin spans, the track supply and the alignments and reported 
      - global and detailed routing of the reduced outline
    * - S4
      - The reduced die starts 89.76 um higher, 3 met5 pitches and 8.16 um. met5 straps laid from the new south edge
-       would miss the chip grid.
+       would stand 8.16 um off the base's straps, which the chip's met5 grid takes at the same pitch and phase.
      - medium
      - Already held (row F4): the straps keep their absolute positions. The specification now states it.
      - the reduced outline's pin check (met5 straps)

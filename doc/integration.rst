@@ -94,11 +94,12 @@ latches as they are.
 Power
 -----
 
-The block uses met1 to met4 for signals and leaves met5 to the chip's power grid. Its own met5 straps (1.6 um wide,
-at y = 32.64 + k x 27.2 um, VDD and VSS alternating) run east to west across the core at the pitch of the chip grid,
-and stand at the same coordinates in both outlines, so that the chip's straps land on them. The straps end 10.12 um
-inside the west and east die edges, and the abstract view obstructs met5 over the rest of the block, so the chip's
-grid must meet them from above, strap on strap.
+The block uses met1 to met4 for signals and met5 for supply only. Its met5 straps (1.6 um wide, at
+y = 32.64 + k x 27.2 um, VDD and VSS alternating) are its supply pins, at a pitch and phase chosen by the block. They
+run east to west across the core, end 10.12 um inside the west and east die edges and stand at the same coordinates
+in both outlines. met5 is the kit's top metal, and the abstract view obstructs it over the whole core, so the chip
+cannot reach the straps from above. The chip's met5 grid must take the same pitch, width and phase over the block
+and join the straps end to end at the block's west and east edges.
 
 We analyse static IR drop with the chip grid's feed points on the block edge, where the chip's met5 grid meets the
 block, and not with every strap fed along its length. Each met5 strap is fed at its two ends (``[power]`` sources in

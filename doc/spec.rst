@@ -211,10 +211,11 @@ record pins stand at 562.70 to 739.50 um on met3 tracks at a 2.72 um pitch, besi
 reduced outline the lowest 38 face band B, and the 28 above 663.6 um face the 60 um channel east of the feature
 row, through which their wires reach band B.
 
-The power grid has met1 rails, met4 straps at a 27.14 um pitch and met5 straps at the chip grid's 27.2 um pitch.
-met5 carries supply only and forms the block's supply pins, and its straps cross the macros and reach the met4
-sides of their rings. Signals stay on met1 to met4. In the reduced outline the met5 straps keep their absolute
-positions on the chip grid, which puts them 8.16 um off a whole pitch from the reduced die's south edge.
+The power grid has met1 rails, met4 straps at a 27.14 um pitch and met5 straps at a 27.2 um pitch. met5 carries
+supply only, and its straps are the block's supply pins, at a pitch and phase chosen by the block. They cross the
+macros and reach the met4 sides of their rings. Signals stay on met1 to met4. In the reduced outline the met5
+straps keep their absolute positions, which puts them 8.16 um off a whole pitch from the reduced die's south edge.
+The Power section of the integration notes gives their positions and how the chip's grid must join them.
 
 Outline change
 ~~~~~~~~~~~~~~
