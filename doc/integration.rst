@@ -130,13 +130,15 @@ Reduced outline
 
 The reduced outline is made as an ECO on the base's final database (``eco/strip.tcl``). Its logic and chains are
 the base's, and equivalence with the base's netlist is part of its sign-off. Only buffering and sizing change, and
-placement, the clock tree and routing are redone. Both macro rows move north with the core, the bands are sized for
-48% starting utilization, and the feature row spreads over the core width with three gaps of 159.25 um, its east
-end 60 um short of the core edge beside the record pins. Its pins and met5 straps are those of the base, as above.
+placement, the clock tree and routing are redone. Both macro rows move north with the core, and the bands are sized
+for 48% starting utilization. The feature row stands flush east with the base's 60 um channels between its macros,
+its east end 60 um short of the core edge beside the record pins, and the spare width forms one bay of about 298 um
+at the west edge, open from band B to band A. Its pins and met5 straps are those of the base, as above.
 
-The reduced outline does not route yet: global routing overflows in every layout made so far (2,510 edges at best,
-run strip-5), so no database, timing view or GDS of it can be handed over. Its pin positions and strip depth are
-final, since they follow from the base's floorplan and ``flow/ddp.pins``.
+Global routing of the reduced outline ends without overflow, with met1 keeping 20% of its tracks for pin access
+instead of the base's 30% (run strip-18). Its detailed routing has not finished (7,804 violations after iteration 9
+of run strip-18, still falling), so no database, timing view or GDS of it can be handed over yet. Its pin positions
+and strip depth are final, since they follow from the base's floorplan and ``flow/ddp.pins``.
 
 Open items
 ----------
