@@ -94,11 +94,12 @@ latches as they are.
 Power
 -----
 
-The block uses met1 to met4 for signals and leaves met5 to the chip's power grid. Its own met5 straps (1.6 um wide,
-at y = 32.64 + k x 27.2 um, VDD and VSS alternating) run east to west across the core at the pitch of the chip grid,
-and stand at the same coordinates in both outlines, so that the chip's straps land on them. The straps end 10.12 um
-inside the west and east die edges, and the abstract view obstructs met5 over the rest of the block, so the chip's
-grid must meet them from above, strap on strap.
+The block uses met1 to met4 for signals and met5 for supply only. Its met5 straps (1.6 um wide, at
+y = 32.64 + k x 27.2 um, VDD and VSS alternating) are its supply pins, at a pitch and phase chosen by the block. They
+run east to west across the core, end 10.12 um inside the west and east die edges and stand at the same coordinates
+in both outlines. met5 is the kit's top metal, and the abstract view obstructs it over the whole core, so the chip
+cannot reach the straps from above. The chip's met5 grid must take the same pitch, width and phase over the block
+and join the straps end to end at the block's west and east edges.
 
 We analyse static IR drop with the chip grid's feed points on the block edge, where the chip's met5 grid meets the
 block, and not with every strap fed along its length. Each met5 strap is fed at its two ends (``[power]`` sources in
@@ -129,13 +130,15 @@ Reduced outline
 
 The reduced outline is made as an ECO on the base's final database (``eco/strip.tcl``). Its logic and chains are
 the base's, and equivalence with the base's netlist is part of its sign-off. Only buffering and sizing change, and
-placement, the clock tree and routing are redone. Both macro rows move north with the core, the bands are sized for
-48% starting utilization, and the feature row spreads over the core width with three gaps of 159.25 um, its east
-end 60 um short of the core edge beside the record pins. Its pins and met5 straps are those of the base, as above.
+placement, the clock tree and routing are redone. Both macro rows move north with the core, and the bands are sized
+for 48% starting utilization. The feature row stands flush east with the base's 60 um channels between its macros,
+its east end 60 um short of the core edge beside the record pins, and the spare width forms one bay of about 298 um
+at the west edge, open from band B to band A. Its pins and met5 straps are those of the base, as above.
 
-The reduced outline does not route yet: global routing overflows in every layout made so far (2,510 edges at best,
-run strip-5), so no database, timing view or GDS of it can be handed over. Its pin positions and strip depth are
-final, since they follow from the base's floorplan and ``flow/ddp.pins``.
+Global routing of the reduced outline ends without overflow, with met1 keeping 20% of its tracks for pin access
+instead of the base's 30% (run strip-18). Its detailed routing has not finished (7,804 violations after iteration 9
+of run strip-18, still falling), so no database, timing view or GDS of it can be handed over yet. Its pin positions
+and strip depth are final, since they follow from the base's floorplan and ``flow/ddp.pins``.
 
 Open items
 ----------

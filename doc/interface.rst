@@ -57,7 +57,7 @@ Ports
      - out
      - 8
      -
-     - scan chain outputs, 0 in functional mode
+     - scan chain outputs
    * - ``irq``
      - out
      - 1
@@ -140,9 +140,9 @@ Each reset passes a two-flop synchronizer in its own domain, so assertion and re
 the clock must run while a reset is low. Counting the rising edges of the domain's clock after the reset pin
 changes:
 
-- at the second edge the unit logic of the domain is cleared (or released);
-- at the third edge the port flops are cleared, so ``pix_ready``, ``rec_valid``, ``irq`` and every AXI ready and
-  valid output are 0 from the third edge after the reset pin falls;
+- at the second edge the unit logic of the ``clk`` domain is cleared (or released);
+- at the third edge the port flops and the whole ``aclk`` domain are cleared, so ``pix_ready``, ``rec_valid``,
+  ``irq`` and every AXI ready and valid output are 0 from the third edge after the reset pin falls;
 - after release the ports work normally from the third edge on. The earliest transfer is at the fourth edge.
 
 A reset pin must stay low for at least four cycles of its clock. A pixel transferred at or before the edge at which
@@ -160,6 +160,7 @@ of the defects that it closed have been read. A line of 2,048 pixels is never he
 most 2,064 cycles. A shorter line (a marker error) can wait up to about 300 cycles, and lines of fewer than twelve
 pixels are taken at one every twelve cycles. The labeler chapter of the specification gives the length of the hold.
 The data and markers are sampled only at a transfer, so they may change freely while ``pix_valid`` is low.
+``pix_valid`` may fall without a transfer, and only transferred pixels count.
 
 The block counts columns and lines itself. The column counter starts at 0 with the first pixel after a reset or a
 line end, and the line counter starts at 0 with the first pixel after a reset or a swath end. A line ends at a pixel
@@ -205,10 +206,10 @@ them are ignored, and every response is OKAY.
 
 - The slave raises a ready only after it has seen the matching valid, so each address or data transfer takes at least
   two ``aclk`` cycles from valid. AW and W may come in either order or together.
-- A write takes effect at the edge after both its address and its data have been transferred, once the previous
-  response has been taken. ``s_axi_bvalid`` rises at that edge and stays high until ``s_axi_bready``.
-- A read samples its register at the edge after its address transfer, once the previous read data has been taken.
-  ``s_axi_rvalid`` rises at that edge with the data and both stay until ``s_axi_rready``.
+- A write takes effect at the first ``aclk`` edge after the last of its address transfer, its data transfer and the
+  transfer of the previous response. ``s_axi_bvalid`` rises at that edge and stays high until ``s_axi_bready``.
+- A read samples its register at the first ``aclk`` edge after the later of its address transfer and the transfer of
+  the previous read data. ``s_axi_rvalid`` rises at that edge with the data and both stay until ``s_axi_rready``.
 - Byte strobes select the bytes written. Bytes that hold no field are ignored.
 
 Register map
@@ -407,6 +408,7 @@ taken normally, with its ready at the third ``aclk`` edge after ``aresetn`` rise
 Test ports
 ----------
 
-In functional mode ``scan_en`` and ``test_mode`` are held at 0 and ``scan_out`` reads 0. In scan shift both are 1
-and ``scan_in[7:0]`` to ``scan_out[7:0]`` are eight chains at 20 MHz on both clock ports. With ``test_mode`` high every
-SRAM chip select is inactive and the reset synchronizers pass ``rst_n`` and ``aresetn`` directly.
+In functional mode ``scan_en`` and ``test_mode`` are held at 0, and each ``scan_out`` follows the last flip-flop of
+its chain. In scan shift both are 1 and ``scan_in[7:0]`` to ``scan_out[7:0]`` are eight chains at 20 MHz on both
+clock ports. With ``test_mode`` high every SRAM chip select is inactive and the reset synchronizers pass ``rst_n``
+and ``aresetn`` directly.

@@ -100,7 +100,7 @@ rounding constant is added, and every saturation is to the signed (or unsigned) 
      - 30 bits unsigned (diagonal), 31 bits signed
      - factor state, 1/256 LSB²
    * - scaled covariance cᵢⱼ
-     - 16 bits signed
+     - 16 bits signed, saturated
      - Σᵢⱼ shifted right by aᵢ + aⱼ − 4 (left when negative), units 1/16 e′²
    * - reciprocal r
      - 21 bits unsigned
@@ -130,8 +130,37 @@ Error bounds
   is at 1,024 e′² loses up to 6 of those bits on the smaller entries.
 * The reciprocal is within 2⁻¹⁵ of 2²⁸/d in relative terms, plus one unit.
 
-On a background of three correlated channels (model test "d2 within 0.25 + 0.4%") the distance that the hardware
-reports stays within 0.25 + 0.4% of the exact quadratic form of the same set.
+We compare the distance that the hardware reports with the exact quadratic form eᵀΣ⁻¹e of the set's own mean and
+covariance. How far it strays depends on the determinant of the channels' correlation matrix. Sampled with the
+reference model's arithmetic over 40,000 random backgrounds (channel spreads of 2 to 128 LSB, random correlations,
+1.6 million pixels with an exact d² of 16 to 2,000), the error beyond 0.25 reached at most the following share of
+d²:
+
+.. list-table::
+   :header-rows: 1
+
+   * - determinant
+     - d² of 16 to 2,000
+     - d² of 1,000 to 2,000
+   * - 0.2 or more
+     - 3.2%
+     - 0.8%
+   * - 0.1 to 0.2
+     - 4.2%
+     - 1.4%
+   * - 0.05 to 0.1
+     - 16%
+     - 15%
+   * - below 0.05
+     - 88%
+     - 87%
+
+When the determinant is 0.2 or more, the distance stays within 0.25 + 3.2% of the exact quadratic form, and within
+0.25 + 0.8% from d² = 1,000 up. Near d² = 16 the rounding of the residual sets the error, and at large d² the 14-bit
+mantissas of P set it. Below a determinant of about 0.1 a pivot of the factorization can fall under the floor of
+16 e′², and the clamp then makes the hardware report d² too low, by up to 16% at 0.05 to 0.1 (11 of the 3,430
+backgrounds in that band) and by most of d² below 0.05. The model test "d2 within 0.25 + 0.4%" covers the
+background pixels of one set, whose determinant is about 0.7.
 
 Scoring stages
 ~~~~~~~~~~~~~~
@@ -185,8 +214,9 @@ closes:
   255) grows by one;
 * otherwise the bin is folded and the run restarts at 0.
 
-When the run reaches R (FORCE_FOLD[7:0]) the next numbered bin is forced. R = 0 turns forced folds off. Because the
-next bin's first pixel reaches S5 at least one cycle after the bin closes, the accumulator knows the flag in time.
+When the run is R (FORCE_FOLD[7:0]) or more after a bin, the next numbered bin is forced. R = 0 turns forced folds
+off. Because the next bin's first pixel reaches S5 at least one cycle after the bin closes, the accumulator knows the
+flag in time.
 
 Each bin's sums carry the parity of their swath. When a new swath starts, the factor abandons a fold in progress and
 discards any later sums of the previous swath, so that a fold of the old swath never lands in the new one. Those
@@ -286,7 +316,7 @@ With the scaled entries c₀₀ ... c₂₂ the chain is written with the square
    * - g₂₀
      - ((l₁₀·l₂₁) >> 16) − l₂₀, 22 bits saturated
    * - gg, ll, gl
-     - (g₂₀·g₂₀) >> 16, (l₂₁·l₂₁) >> 16, (g₂₀·l₂₁) >> 16, 24 bits saturated
+     - (g₂₀·g₂₀) >> 16, (l₂₁·l₂₁) >> 16, (g₂₀·l₂₁) >> 16, 24 bits signed, saturated
    * - P₀₀, P₁₁, P₂₂
      - a₀₀ + ((gg·r₂) >> 16), r₁ + ((ll·r₂) >> 16), r₂
    * - P₁₀, P₂₀, P₂₁
