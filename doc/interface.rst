@@ -57,7 +57,7 @@ Ports
      - out
      - 8
      -
-     - scan chain outputs, 0 in functional mode
+     - scan chain outputs
    * - ``irq``
      - out
      - 1
@@ -140,9 +140,9 @@ Each reset passes a two-flop synchronizer in its own domain, so assertion and re
 the clock must run while a reset is low. Counting the rising edges of the domain's clock after the reset pin
 changes:
 
-- at the second edge the unit logic of the domain is cleared (or released);
-- at the third edge the port flops are cleared, so ``pix_ready``, ``rec_valid``, ``irq`` and every AXI ready and
-  valid output are 0 from the third edge after the reset pin falls;
+- at the second edge the unit logic of the ``clk`` domain is cleared (or released);
+- at the third edge the port flops and the whole ``aclk`` domain are cleared, so ``pix_ready``, ``rec_valid``,
+  ``irq`` and every AXI ready and valid output are 0 from the third edge after the reset pin falls;
 - after release the ports work normally from the third edge on. The earliest transfer is at the fourth edge.
 
 A reset pin must stay low for at least four cycles of its clock. A pixel transferred at or before the edge at which
@@ -154,10 +154,13 @@ Pixel link
 
 A pixel is transferred when ``pix_valid`` and ``pix_ready`` are both high at a rising edge of ``clk``. The block can
 take one pixel in every cycle. ``pix_ready`` is a flop that does not depend on ``pix_valid`` in the same cycle, and it
-is high whenever the block can take a pixel, including while the link is idle. It falls only while the labeler holds
-back the first pixel of a new line (the line-end hold, at most 16 cycles a line at sustained rate, so that a line of
-2,048 pixels is taken in at most 2,064 cycles). The labeler chapter of the specification gives the length of the hold.
+is high whenever the block can take a pixel, including while the link is idle. It falls only while the line-end hold keeps
+the last pixel of a line in the input register, until the previous line end has reached the labeler and the records
+of the defects that it closed have been read. A line of 2,048 pixels is never held, and every line is taken in at
+most 2,064 cycles. A shorter line (a marker error) can wait up to about 300 cycles, and lines of fewer than twelve
+pixels are taken at one every twelve cycles. The labeler chapter of the specification gives the length of the hold.
 The data and markers are sampled only at a transfer, so they may change freely while ``pix_valid`` is low.
+``pix_valid`` may fall without a transfer, and only transferred pixels count.
 
 The block counts columns and lines itself. The column counter starts at 0 with the first pixel after a reset or a
 line end, and the line counter starts at 0 with the first pixel after a reset or a swath end. A line ends at a pixel
@@ -203,10 +206,10 @@ them are ignored, and every response is OKAY.
 
 - The slave raises a ready only after it has seen the matching valid, so each address or data transfer takes at least
   two ``aclk`` cycles from valid. AW and W may come in either order or together.
-- A write takes effect at the edge after both its address and its data have been transferred, once the previous
-  response has been taken. ``s_axi_bvalid`` rises at that edge and stays high until ``s_axi_bready``.
-- A read samples its register at the edge after its address transfer, once the previous read data has been taken.
-  ``s_axi_rvalid`` rises at that edge with the data and both stay until ``s_axi_rready``.
+- A write takes effect at the first ``aclk`` edge after the last of its address transfer, its data transfer and the
+  transfer of the previous response. ``s_axi_bvalid`` rises at that edge and stays high until ``s_axi_bready``.
+- A read samples its register at the first ``aclk`` edge after the later of its address transfer and the transfer of
+  the previous read data. ``s_axi_rvalid`` rises at that edge with the data and both stay until ``s_axi_rready``.
 - Byte strobes select the bytes written. Bytes that hold no field are ignored.
 
 Register map
@@ -336,11 +339,12 @@ Settings
 ~~~~~~~~
 
 The core takes a copy of EXCL_THRESHOLD, DETECT_THRESHOLD, FORGET, MIN_AREA and FORCE_FOLD when the first pixel of
-a line leaves the input register, one ``clk`` edge after its transfer or later under the line-end hold, and every unit
+a line leaves the input register, one ``clk`` edge after its transfer or later while the line-end hold keeps the
+previous line's last pixel ahead of it, and every unit
 uses that copy for the whole line. A setting written in mid-line therefore takes effect at the next line start. A
 write takes effect at the edge at which its ``s_axi_bvalid`` rises, and a line gets the new value if its first pixel
 is transferred at or after that edge. A line whose first pixel was transferred earlier gets the old value, unless the
-line-end hold keeps that pixel in the input register past the edge. Each register is copied whole, because it
+line-end hold keeps the previous line's last pixel, and so this pixel, in the input registers past the edge. Each register is copied whole, because it
 changes only at an ``aclk`` edge and the copy is taken at a ``clk`` edge on a timed path.
 
 Commands
@@ -404,6 +408,7 @@ taken normally, with its ready at the third ``aclk`` edge after ``aresetn`` rise
 Test ports
 ----------
 
-In functional mode ``scan_en`` and ``test_mode`` are held at 0 and ``scan_out`` reads 0. In scan shift both are 1
-and ``scan_in[7:0]`` to ``scan_out[7:0]`` are eight chains at 20 MHz on both clock ports. With ``test_mode`` high every
-SRAM chip select is inactive and the reset synchronizers pass ``rst_n`` and ``aresetn`` directly.
+In functional mode ``scan_en`` and ``test_mode`` are held at 0, and each ``scan_out`` follows the last flip-flop of
+its chain. In scan shift both are 1 and ``scan_in[7:0]`` to ``scan_out[7:0]`` are eight chains at 20 MHz on both
+clock ports. With ``test_mode`` high every SRAM chip select is inactive and the reset synchronizers pass ``rst_n``
+and ``aresetn`` directly.
