@@ -246,14 +246,25 @@ at or after the first of these edges and before the second.
 Results
 -------
 
-All twelve runs pass on the RTL as it stands, from seeds 1 to 5 and, in a build without assertions, from random
-and all-ones starts of every register. The sign-off bench check passes with all twelve, in 7.6 s of processor
-time together (``rtl_simulation_s``), of which the overflow run takes about a third. The scenes added later
-against the labeler mutants lengthen the gaps run by 14,400 cycles and the labels run by 11,000 cycles, which
-adds about 0.7 s of processor time. The workload reports ``line_cycles`` 2,048. On this RTL the measured latency
-from the pixel port to COUNT_LINES, COUNT_MARKER and the marker_error flag is 2 ``clk`` edges. Of the AXI resets,
-the line used the defaults after resets 1, 2, 6 and 7 and the old settings after 3, 4 and 5, which includes a
-line whose first pixel was taken at the very edge at which the settings cleared.
+On the RTL as it stands, ten of the twelve runs pass the sign-off bench check. All twelve take 12.5 s of processor
+time together (``rtl_simulation_s``), of which the overflow run takes 2.7 s and the events run, stopped by its
+watchdog, 1.5 s. Two runs fail:
+
+- gaps: the full line behind the short line of 24 pixels sees 214 cycles of back-pressure, and the one behind the
+  line of 100 pixels 138, all on its column 1, while the line-end hold keeps the short line's last pixel in the
+  input register. The other 18 trials of line acceptance pass. The log gives ``line_cycles`` 2,262, and the
+  sign-off records no figure, because the run fails.
+- events: the one-pixel lines of the races are taken at about one every 11.4 cycles (the 40 line ends of the
+  first race span 446 edges), because each line end waits for the previous one to reach the labeler. The reads
+  after the races then find more events than the latency measured on single lines predicts (COUNT_MARKER and
+  COUNT_LINES 0x27 against 0x25 after the race of 40 lines and 0x13 against 0x12 after both alternate races, and
+  the marker_error flag set after 3 of the 13 flag races). The 65,540 one-pixel lines for saturation then
+  overrun the run's budget of 300,000 cycles. With a budget of 2,000,000 cycles the run ends after about 800,000
+  cycles with these nine errors only.
+
+The measured latency from the pixel port to COUNT_LINES, COUNT_MARKER and the marker_error flag of a single line is
+2 ``clk`` edges. Of the AXI resets, the line used the defaults after resets 1, 2, 6 and 7 and the old settings
+after 3, 4 and 5, which includes a line whose first pixel was taken at the very edge at which the settings cleared.
 
 The sign-off coverage check reaches 99.6% of lines (1,677 of 1,683) and 97.6% of branches (611 of 626). Apart
 from the synchronizer's test-mode arm (``test_mode`` stays 0), the branches left are saturation and range arms
