@@ -58,7 +58,7 @@ module ddp_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int BUS_TIMEOUT = 2000;
   localparam int MAX_EVENTS = 64;
-  localparam int HOLD_LIMIT = 16;  // cycles of back-pressure a full line may see, the specification's line-end hold
+  localparam int HOLD_LIMIT = 16;  // back-pressure cycles of a full line within the specification's 2,064 cycles
 
   // CLOCKS AND RESETS
   real period_ns = 12.5;
