@@ -246,7 +246,7 @@ at or after the first of these edges and before the second.
 Results
 -------
 
-On the RTL as it stands, ten of the twelve runs pass the sign-off bench check. All twelve take 12.5 s of processor
+On the RTL as it stands, ten of the twelve runs pass the sign-off bench check. All twelve take about 12 s of processor
 time together (``rtl_simulation_s``), of which the overflow run takes 2.7 s and the events run, stopped by its
 watchdog, 1.5 s. Two runs fail:
 
