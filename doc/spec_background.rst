@@ -132,7 +132,7 @@ Error bounds
 
 We compare the distance that the hardware reports with the exact quadratic form eᵀΣ⁻¹e of the set's own mean and
 covariance. How far it strays depends on the determinant of the channels' correlation matrix. Sampled with the
-reference model's arithmetic over 40,000 random backgrounds (channel spreads of 2 to 128 LSB, random correlations,
+reference model's arithmetic (``tests/d2_error.py``) over 40,000 random backgrounds (channel spreads of 2 to 128 LSB, random correlations,
 1.6 million pixels with an exact d² of 16 to 2,000), the error beyond 0.25 reached at most the following share of
 d²:
 
@@ -146,7 +146,7 @@ d²:
      - 3.2%
      - 0.8%
    * - 0.1 to 0.2
-     - 4.2%
+     - 4.3%
      - 1.4%
    * - 0.05 to 0.1
      - 16%

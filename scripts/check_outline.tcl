@@ -131,7 +131,7 @@ verdict [expr {$whole && $reduced_spare <= 0.005 && $reduced_spare > -2.72}] \
     $die_rise $core_rise $rows $reduced_spare]
 
 # MET5 STRAPS
-# The chip grid's met5 straps do not move, so every strap of REDUCED lies
+# The met5 supply pins do not move, so every strap of REDUCED lies
 # where BASE has one, and every strap of BASE inside REDUCED's core is there.
 proc straps_of {block} {
   set straps {}
