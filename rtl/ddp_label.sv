@@ -581,6 +581,11 @@ module ddp_label (
   logic         seen_any;
   logic [255:0] held_pending;
   logic         closing_any;
+  logic [255:0] old;            // held since an earlier line end than the other held labels
+  logic [255:0] old_next;
+  logic         old_waiting;    // some label is old
+  logic [255:0] read_set;
+  logic         new_any;
   logic [255:0] free_soon;
   logic [17:0]  free_pair;
   logic [31:0]  group_held;
@@ -617,20 +622,26 @@ module ddp_label (
     seen_any = |seen_now;
     held_pending = held_now & ~engine_hit;
     closing_any = |held_pending;
+
+    // Two line ends can have records to read. The older one is read first, and a line end that finds both
+    // still reading keeps its last pixel at the input, so a line end never meets old and newer labels.
+    old_next = LABELS & (boundary ? held_pending : (old & ~engine_hit));
+    read_set = old_waiting ? (old & ~engine_hit) : held_pending;
+    new_any = |(held_now & ~old);
     free_soon = boundary ? (free_now | waiting_now) : free_now;
     free_pair = first_two(free_soon);
 
     // Record reads go through the held labels group by group. The group is
     // registered, so a read never waits for the full search.
     for (int g = 0; g < 32; g++) begin
-      group_held[g] = |held_pending[g * 8 +: 8];
+      group_held[g] = |read_set[g * 8 +: 8];
     end
     for (int k = 0; k < 4; k++) begin
       group_lowest[k] = first_of8(group_held[k * 8 +: 8]);
     end
     quarter = first_of8({4'd0, group_lowest[3][3], group_lowest[2][3], group_lowest[1][3], group_lowest[0][3]});
     group_next = {quarter[3], quarter[1:0], group_lowest[quarter[1:0]][2:0]};
-    in_group = first_of8(held_pending[closing_group * 8 +: 8]);
+    in_group = first_of8(read_set[closing_group * 8 +: 8]);
   end
 
   // A record read retires its held label one cycle later, from the registered
@@ -648,6 +659,8 @@ module ddp_label (
       allocated <= 1'b0;
       closing_group <= 5'd0;
       closing_found <= 1'b0;
+      old <= 256'd0;
+      old_waiting <= 1'b0;
     end else begin
       owner <= owner_next;
       touched <= touched_next;
@@ -659,6 +672,8 @@ module ddp_label (
       allocated <= allocate;
       closing_group <= group_next[4:0];
       closing_found <= group_next[5];
+      old <= old_next;
+      old_waiting <= |old_next;
     end
   end
 
@@ -676,8 +691,14 @@ module ddp_label (
   logic [10:0] op_col [3];
   logic [15:0] op_line [3];
   logic        op_engine [3];
+  logic        op_old [3];     // record read of the older line end
   logic        feature_select;
   logic [7:0]  feature_addr;
+  logic        new_in_flight;  // record read of the newer line end in flight
+  logic        new_moving;     // this line end makes the newer labels the older ones
+
+  assign new_in_flight = (op_engine[0] && !op_old[0]) || (op_engine[1] && !op_old[1]);
+  assign new_moving = !old_waiting && (closing_any || new_in_flight);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -694,6 +715,7 @@ module ddp_label (
         op_col[k] <= 11'd0;
         op_line[k] <= 16'd0;
         op_engine[k] <= 1'b0;
+        op_old[k] <= 1'b0;
       end
       feature_select <= 1'b0;
       feature_addr <= 8'd0;
@@ -710,6 +732,8 @@ module ddp_label (
       op_col[0] <= d_col;
       op_line[0] <= d_line;
       op_engine[0] <= engine_go;
+      // At a line end the reads in flight belong to the line end that becomes the older one.
+      op_old[0] <= (engine_go && old_waiting) || (boundary && new_moving);
       for (int k = 1; k < 3; k++) begin
         op_valid[k] <= op_valid[k - 1];
         op_start[k] <= op_start[k - 1];
@@ -723,6 +747,7 @@ module ddp_label (
         op_col[k] <= op_col[k - 1];
         op_line[k] <= op_line[k - 1];
         op_engine[k] <= op_engine[k - 1];
+        op_old[k] <= op_old[k - 1] || (boundary && new_moving);
       end
       feature_select <= (read_pixel && pixel_tag == 3'd0) || engine_go;
       feature_addr <= read_pixel ? read_label : engine_label;
@@ -877,6 +902,7 @@ module ddp_label (
 
   // RECORD FORMAT
   logic [9:0]  batch_min_area;
+  logic [9:0]  old_min_area;
   logic [10:0] area;
   logic [15:0] y_min;
   logic        tall;
@@ -903,45 +929,53 @@ module ddp_label (
   // OUTPUTS
   logic swath_pending;
   logic swath_done;
+  logic records_pending;        // closed defects wait to be read
 
-  assign swath_done = swath_pending && !line_hold && !op_engine[0] && !op_engine[1] && !op_engine[2];
+  assign swath_done = swath_pending && !records_pending && !op_engine[0] && !op_engine[1] && !op_engine[2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       batch_min_area <= 10'd0;
+      old_min_area <= 10'd0;
       lq_valid <= 1'b0;
       lq_data <= 64'd0;
       ev_label_exhausted <= 1'b0;
       ev_swath_done <= 1'b0;
       swath_pending <= 1'b0;
+      records_pending <= 1'b0;
       line_hold <= 1'b0;
       line_end_taken <= 1'b0;
     end else begin
+      if (boundary && new_moving) begin
+        old_min_area <= batch_min_area;
+      end
       if (boundary) begin
         batch_min_area <= d_min_area;
       end
-      lq_valid <= op_engine[2] && area >= {1'b0, batch_min_area};
+      lq_valid <= op_engine[2] && area >= {1'b0, op_old[2] ? old_min_area : batch_min_area};
       if (op_engine[2]) begin
         lq_data <= record;
       end
       ev_label_exhausted <= decide && d_detect && label == 8'd255;
       ev_swath_done <= swath_done;
       swath_pending <= (swath_pending && !swath_done) || (boundary && d_eos);
-      line_hold <= closing_any || (boundary && (live_any || (d_eos && (seen_any || d_detect))));
+      records_pending <= closing_any || (boundary && (live_any || (d_eos && (seen_any || d_detect))));
+      line_hold <= old_waiting && new_any;
       line_end_taken <= boundary;
     end
   end
 
-  // Every record of a line end is read before the next line end is decided, so a record is judged with the
-  // minimum area of its own line.
+  // A line end never meets labels of two earlier line ends still to be read, so each record is judged with
+  // the minimum area of its own line.
   always_ff @(posedge clk) begin
     if (rst_n && boundary) begin
-      assert (!closing_any && !op_engine[0] && !op_engine[1]);
+      assert (!(old_waiting && (new_any || new_in_flight)));
+      assert (!(new_moving && ((op_engine[0] && op_old[0]) || (op_engine[1] && op_old[1]))));
     end
   end
 
   // CLOCK ENABLE
-  assign busy = sc_valid || s1_valid || d_valid || swath_pending || line_hold || line_end_taken ||
+  assign busy = sc_valid || s1_valid || d_valid || swath_pending || records_pending || line_hold || line_end_taken ||
                 op_valid[0] || op_valid[1] || op_valid[2] || op_engine[0] || op_engine[1] || op_engine[2] ||
                 merge_pending || alloc_pending || reads_owed != 2'd0 || return_valid != 3'd0 || lm_select ||
                 feature_select || area_wr_select || lq_valid || ev_label_exhausted || ev_swath_done;
