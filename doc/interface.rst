@@ -155,10 +155,12 @@ Pixel link
 A pixel is transferred when ``pix_valid`` and ``pix_ready`` are both high at a rising edge of ``clk``. The block can
 take one pixel in every cycle. ``pix_ready`` is a flop that does not depend on ``pix_valid`` in the same cycle, and it
 is high whenever the block can take a pixel, including while the link is idle. It falls only while the line-end hold keeps
-the last pixel of a line in the input register, until the previous line end has reached the labeler and the records
-of the defects that it closed have been read. A line of 2,048 pixels is never held, and every line is taken in at
-most 2,064 cycles. A shorter line (a marker error) can wait up to about 300 cycles, and lines of fewer than twelve
-pixels are taken at one every twelve cycles. The labeler chapter of the specification gives the length of the hold.
+the last pixel of a line in the input register. The hold keeps each line end until the previous one has reached the
+labeler, so lines of fewer than twelve pixels are taken at one every twelve cycles. It also keeps a line end while
+the records of two earlier line ends both wait to be read, which happens only after two short lines (marker errors)
+that both close defects, and then for at most about 300 cycles. Otherwise a line of 2,048 pixels is never held and
+is taken in 2,048 cycles, within the limit of 2,064. The labeler chapter of the specification gives the length of
+the hold.
 The data and markers are sampled only at a transfer, so they may change freely while ``pix_valid`` is low.
 ``pix_valid`` may fall without a transfer, and only transferred pixels count.
 

@@ -42,8 +42,9 @@ line and ``pix_eos`` on the last pixel of a swath. A line is 2,048 pixels. The u
      - wrappers for the macros, the kit's clock gate and the reset synchronizer
 
 The pixel link never stalls for the record port. The only back-pressure that the block applies is the line-end
-hold of the labeler, which never delays a line of 2,048 pixels and delays a shorter line by at most about 300
-cycles, so every line is accepted in at most 2,064 cycles (labeler chapter, section Line-end hold).
+hold of the labeler. It never delays a line of 2,048 pixels unless two short lines (marker errors) that both
+close defects come right before it, so a line is accepted in at most 2,064 cycles outside that case (labeler
+chapter, section Line-end hold).
 
 .. include:: spec_background.rst
 

@@ -104,8 +104,10 @@ from the feature memories. Every line end does the following in this order:
 #. labels retired or closed one line end earlier become free;
 #. labels retired or closed at this line end wait for the next one.
 
-The free set grows only at line ends. The line-end hold makes sure that no record read is pending when the next
-line end is decided, so every label follows this schedule, as in the reference model.
+The free set grows only at line ends. A record read that is still pending at a line end holds its label back to
+the line end after it. This happens only when a line is shorter than the reads of the previous line end, which
+takes a marker error, and it changes the outcome only when labels run out. The reference model assumes that it
+never happens.
 
 Each label is in one of six states, held in three flags per label: ``owner`` (the label carries a component,
 open or closed), ``touched`` (extended or retired on this line) and ``ending`` (on its way back to the free set).
@@ -318,23 +320,33 @@ A line of 2,048 pixels is therefore never held.
 Line-end hold
 ~~~~~~~~~~~~~
 
-The records of a line end must all be read before the next line end is decided, because the free set and the
-minimum area (``cfg_min_area`` of the line at whose end a defect closed) are both kept per line end. ``ddp_pixel_in``
-therefore keeps the last pixel of a line in its input register while either of these holds:
+The closed defects of two line ends can wait to be read at once. At a line end every held label that is still to
+be read is marked old (flag ``old``), and the record reads take the old labels first. Each record is compared
+with the minimum area of the line at whose end its defect closed: ``batch_min_area`` for the newer line end and
+``old_min_area`` for the older one, with a flag (``op_old``) that follows each read to the record. Records
+therefore leave line end by line end, and in label order within a line end.
+
+A third line end must not find both sets still waiting. ``ddp_pixel_in`` keeps the last pixel of a line in its
+input register while either of these holds:
 
 - the previous line end has left the input register but not yet reached the labeler's decision stage
   (``end_in_flight``, cleared by ``line_end_taken`` in the cycle after that line end is decided);
-- ``line_hold`` is high, which the labeler sets while closed defects wait to be read.
+- ``line_hold`` is high, which the labeler sets while both old and newer labels wait to be read.
 
-``line_hold`` is formed from the state registers, so at a line end it counts every label that was live before the
-line end, and it can stay high one cycle too long after the last read or when the last pixel of a line extends the
-only such label. A line end closes at most 254 defects, read one per cycle with one extra cycle for each group of
-eight labels, so the hold lasts at most about 300 cycles. It acts only on a line that is shorter than the reads of the
-previous line end, which takes a marker error. A line of 2,048 pixels is never held (previous section), so every
-line is accepted in at most 2,064 cycles. Lines of fewer than twelve pixels are accepted at one line end every twelve
-cycles, because each line end waits for the previous one to reach the labeler.
+A line end closes at most 254 defects, read one per cycle with one extra cycle for each group of eight labels, so
+the reads of a line end last at most about 300 cycles. The hold therefore acts only after two lines in a row that
+are shorter than that and both close defects, which takes two marker errors. Then the line behind them waits
+until the older reads are done, at most about 300 cycles, and a line of 2,048 pixels in that place can take up to
+about 2,350 cycles. In every other case a line of 2,048 pixels is never held (previous section) and is accepted
+in 2,048 cycles. Lines of fewer than twelve pixels are accepted at one line end every twelve cycles, because each
+line end waits for the previous one to reach the labeler.
 
-An assertion in ``ddp_label`` checks at every line end that no record read is pending.
+``records_pending``, formed from the state registers, is high while any closed defect waits to be read. At a line
+end it counts every label that was live before the line end, and it can stay high one cycle too long after the
+last read or when the last pixel of a line extends the only such label. The swath-complete flag waits for it.
+
+Assertions in ``ddp_label`` check at every line end that it does not find both sets waiting and that no read in
+flight changes its minimum area.
 
 Record queue
 ~~~~~~~~~~~~
