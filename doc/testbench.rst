@@ -115,9 +115,9 @@ Checks in every run
      - no line of 2,048 pixels has more than 16 cycles in which one of its pixels is offered and not taken, not
        counting core reset and the first three edges after it
 
-The line acceptance check follows the specification's limit of 2,064 cycles for a line of 2,048 pixels, which
-holds whatever idle time, swath end or short line comes before the line. The pixel driver counts the cycles of
-back-pressure of each full line, including those on its first pixel, and the gaps run prints ``FIGURE
+The line acceptance check holds every full line to 16 cycles of back-pressure, the margin between 2,048 and the
+specification's 2,064 cycles, whatever idle time, swath end or short line comes before it. The pixel driver counts
+the cycles of back-pressure of each full line, including those on its first pixel, and the gaps run prints ``FIGURE
 line_cycles`` as 2,048 plus the most that any full line of the run saw. No other run prints it, so the sign-off
 takes the figure from the gaps run. The sign-off reads figures only from runs that pass, so a figure above 2,064
 shows only in the log of a failing run, which prints it also when its errors stop it early.
@@ -246,21 +246,17 @@ at or after the first of these edges and before the second.
 Results
 -------
 
-On the RTL as it stands, ten of the twelve runs pass the sign-off bench check. All twelve take about 12 s of processor
-time together (``rtl_simulation_s``), of which the overflow run takes 2.7 s and the events run, stopped by its
-watchdog, 1.5 s. Two runs fail:
+On the RTL as it stands, eleven of the twelve runs pass the sign-off bench check, which records ``line_cycles``
+2,048 from the gaps run. All twelve take about 16 s of processor time together (``rtl_simulation_s``), of which the
+overflow run takes 4.0 s, the gaps run 2.5 s and the events run, stopped by its watchdog, 1.8 s.
 
-- gaps: the full line behind the short line of 24 pixels sees 214 cycles of back-pressure, and the one behind the
-  line of 100 pixels 138, all on its column 1, while the line-end hold keeps the short line's last pixel in the
-  input register. The other 18 trials of line acceptance pass. The log gives ``line_cycles`` 2,262, and the
-  sign-off records no figure, because the run fails.
-- events: the one-pixel lines of the races are taken at about one every 11.4 cycles (the 40 line ends of the
-  first race span 446 edges), because each line end waits for the previous one to reach the labeler. The reads
-  after the races then find more events than the latency measured on single lines predicts (COUNT_MARKER and
-  COUNT_LINES 0x27 against 0x25 after the race of 40 lines and 0x13 against 0x12 after both alternate races, and
-  the marker_error flag set after 3 of the 13 flag races). The 65,540 one-pixel lines for saturation then
-  overrun the run's budget of 300,000 cycles. With a budget of 2,000,000 cycles the run ends after about 800,000
-  cycles with these nine errors only.
+The events run fails. The one-pixel lines of its races are taken at about one every 11.4 cycles (the 40 line ends
+of the first race span 446 edges), because each line end waits for the previous one to reach the labeler. The
+reads after the races then find more events than the latency measured on single lines predicts (COUNT_MARKER and
+COUNT_LINES 0x27 against 0x25 after the race of 40 lines and 0x13 against 0x12 after both alternate races, and the
+marker_error flag set after 3 of the 13 flag races). The 65,540 one-pixel lines for saturation then overrun the
+run's budget of 300,000 cycles. With a budget of 2,000,000 cycles the run ends after about 800,000 cycles with
+these nine errors only.
 
 The measured latency from the pixel port to COUNT_LINES, COUNT_MARKER and the marker_error flag of a single line is
 2 ``clk`` edges. Of the AXI resets, the line used the defaults after resets 1, 2, 6 and 7 and the old settings
@@ -365,6 +361,8 @@ Limits
 
 - The bench cannot see the line-end hold inside the block. The settings rule for an AXI reset assumes that the
   first pixel of a line leaves the input register one edge after its transfer, which holds at the sustained rate.
+- The labeler chapter lets a full line wait up to about 300 cycles behind two short lines in a row that both close
+  defects, and the line acceptance check would fail such a line. No run has two such lines in a row.
 - In the random-stalls part of the gaps run, the scene places a defect on line 14, but that part draws lines 6
   to 11 only, so that defect is never drawn.
 - Record fields come from one model that the labeler's author wrote. A fault shared by the model and the RTL passes.
