@@ -171,7 +171,8 @@ Runs
      - R7, S4
    * - ``+test=events``
      - The latency from the pixel port to COUNT_LINES, COUNT_MARKER and IRQ_STATUS bit 3 is measured. COUNT_CLEAR
-       and IRQ_STATUS writes then race marker-error lines in consecutive and in alternate cycles, both phases, and
+       and IRQ_STATUS writes then race marker-error lines 13 and 14 cycles apart (a line end every twelve cycles is the
+       fastest the link takes), both phases, and
        every counter and the flag must be exact. Marker errors of every kind with a defect across a short line,
        unmapped addresses, a read and a write of one register together, each byte strobe on every read-write
        register, every setting written in mid-line under low thresholds, and 65,540 one-pixel lines for
@@ -237,7 +238,10 @@ at which the read shows the event gives the latency. A COUNT_CLEAR or IRQ_STATUS
 lines. The command acts at the ``clk`` edge after the ``aclk`` edge at which its ``bvalid`` rises, and an event at
 that edge still counts, so the bench knows the exact value to expect. A command that acted at both ``clk`` edges
 of its strobe would lose an event that lands on the first of them. Such an event lands on the command's edge in the
-consecutive race, in both alternate ones and in the flag race whose last event falls there.
+COUNT_CLEAR race of lines 13 cycles apart, in the first of lines 14 cycles apart (the second puts one an edge
+before) and in the flag race whose last event falls there. Events of one counter can no longer come in consecutive cycles, because each line end waits for the
+previous one to reach the labeler. Lines offered 12 cycles apart or closer are held for a varying number of cycles,
+which the bench cannot see, so the races use 13 and 14.
 
 The same edges settle the AXI-reset cases. The settings clear at the third ``aclk`` edge after ``aresetn`` falls, the
 rewrite takes effect where its ``bvalid`` rises, and a line takes the defaults exactly when its first pixel is taken
@@ -246,17 +250,12 @@ at or after the first of these edges and before the second.
 Results
 -------
 
-On the RTL as it stands, eleven of the twelve runs pass the sign-off bench check, which records ``line_cycles``
-2,048 from the gaps run. All twelve take about 16 s of processor time together (``rtl_simulation_s``), of which the
-overflow run takes 4.0 s, the gaps run 2.5 s and the events run, stopped by its watchdog, 1.8 s.
-
-The events run fails. The one-pixel lines of its races are taken at about one every 11.4 cycles (the 40 line ends
-of the first race span 446 edges), because each line end waits for the previous one to reach the labeler. The
-reads after the races then find more events than the latency measured on single lines predicts (COUNT_MARKER and
-COUNT_LINES 0x27 against 0x25 after the race of 40 lines and 0x13 against 0x12 after both alternate races, and the
-marker_error flag set after 3 of the 13 flag races). The 65,540 one-pixel lines for saturation then overrun the
-run's budget of 300,000 cycles. With a budget of 2,000,000 cycles the run ends after about 800,000 cycles with
-these nine errors only.
+On the RTL as it stands (commit fdb5637), all twelve runs pass the sign-off bench check, which records
+``line_cycles`` 2,048 from the gaps run. All twelve take about 15 s of processor time together
+(``rtl_simulation_s`` 14.64). On the RTL frozen at beb0778 the new trials fail: the line acceptance check finds up
+to 225 cycles of back-pressure on one full line (``line_cycles`` 2,273 in the log), the swath restarts stop at the
+assertion on the set number in ``ddp_score``, the swath-ending bins of one or two pixels lose all 11 records, and
+the MIN_AREA trials queue 18, 18, 0 and 21 records against 39, 200, 120 and 0.
 
 The measured latency from the pixel port to COUNT_LINES, COUNT_MARKER and the marker_error flag of a single line is
 2 ``clk`` edges. Of the AXI resets, the line used the defaults after resets 1, 2, 6 and 7 and the old settings

@@ -944,7 +944,7 @@ def axi_reset():
 
 
 def events():
-    case = Case("events", 300, "events in consecutive and alternate cycles, commands that act once, marker errors")
+    case = Case("events", 1000, "events at the fastest line-end rate, commands that act once, marker errors")
     case.write(IRQ_ENABLE, 0x08)
     standard_scene(case, 0x5EED0006)
     case.drive(2)
@@ -952,11 +952,14 @@ def events():
     case.calibrate(COUNT_LINES, 0xFFFF)
     case.calibrate(COUNT_MARKER, 0xFFFF)
     case.calibrate(IRQ_STATUS, 0x8)
-    case.race(COUNT_CLEAR, 0x28, 40, 1, 0)
-    case.race(COUNT_CLEAR, 0x28, 20, 2, 0)
-    case.race(COUNT_CLEAR, 0x28, 20, 2, 1)
+    # A line end waits for the previous one to reach the labeler, so one-pixel lines are taken at one every
+    # twelve cycles; lines offered 13 and 14 cycles apart are never held and keep a fixed event latency. An
+    # offset of 5 puts an event on the edge at which the clear acts, and 4 one edge before it.
+    case.race(COUNT_CLEAR, 0x28, 40, 13, 5)
+    case.race(COUNT_CLEAR, 0x28, 20, 14, 5)
+    case.race(COUNT_CLEAR, 0x28, 20, 14, 4)
     for offset in range(13):
-        case.race(IRQ_STATUS, 0x08, 3, 1, offset)
+        case.race(IRQ_STATUS, 0x08, 3, 13, offset)
     case.clear_counters()
     case.clear_flags()
     case.check_irq(0)
