@@ -413,3 +413,45 @@ the band areas, the pin spans, the track supply and the alignments and reported 
        of its target, and the strip the shallowest whole number of rows that reaches 48%. The outline check holds
        both.
      - the reduced outline's pin check
+
+Defects found after the RTL freeze
+----------------------------------
+
+Four defects of the RTL frozen at beb0778 were found at the ports with legal input, after the freeze. The fixes
+change the RTL (commits df67b4e and fdb5637), so the base is laid out again from the new netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - 200 defects close at a line end, then the source pauses 12 cycles or more, ends the swath or sends a short
+       line. The hold kept the next line's first pixel until every record was read, so a full line took up to
+       2,273 cycles.
+     - high
+     - The hold keeps a line's last pixel instead, and only while two earlier line ends both have records to read
+       or the previous line end has not reached the labeler. The labeler reads two line ends' records in order.
+     - bench run ``gaps`` (20 trials of line acceptance), the line acceptance check in every run
+   * - D2
+     - A swath of one to four pixels between two swaths. The old swath's last bin reached the factor with the
+       parity bit of the swath after next and was folded into it.
+     - medium
+     - Swaths are numbered modulo 8, and a bin can reach the factor only six cycles after its last pixel left S0.
+     - bench run ``background`` (10 trials), the assertion on the set number in ``ddp_score``
+   * - D3
+     - A swath ends with a short bin of one or two pixels that holds a defect. S3 and S4 copied the new swath's
+       start-up set for those pixels, so the defect was lost.
+     - medium
+     - The start-up P, exponent and fold count reach the shadow set four cycles after the swath start.
+     - bench run ``swaths`` (11 trials)
+   * - D4
+     - Records of a line end still being read when the next line end arrived were judged with the later line's
+       MIN_AREA (18 of 39 queued).
+     - medium
+     - The older line end's MIN_AREA travels with its reads (``old_min_area``, ``op_old``).
+     - bench run ``labels`` (4 trials), assertions in ``ddp_label``
