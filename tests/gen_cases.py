@@ -1106,6 +1106,7 @@ def labels():
     case.drive(5, eos_last=True)
     finish(case)
     min_area_at_close(case, MIN_AREA_TRIALS)
+    swath_complete_after_reads(case)
     return case
 
 
@@ -1132,6 +1133,20 @@ def min_area_at_close(case, trials):
         finish(case)
     case.write(MIN_AREA, DEFAULTS[MIN_AREA])
     case.write(FORCE_FOLD, DEFAULTS[FORCE_FOLD])
+
+
+def swath_complete_after_reads(case):
+    """200 defects of one pixel stay open into a swath's last line, which extends none of them, so all close at its
+    end. Their records take about 225 cycles to read, and STATUS[16] must stay 0 until the last is queued."""
+    case.wait_driver()
+    case.clear_counters()
+    case.defect(case.scene_line + 1, 1, 4, 1, (10, 0, 0), pitch=8, repeat=200)
+    case.drive(2)
+    case.drive(1, eos_last=True)
+    case.wait_driver()
+    case.wait_cycles(24)
+    case.read(STATUS, 0, 1 << 16)
+    finish(case)
 
 
 def overflow():
