@@ -261,15 +261,17 @@ The measured latency from the pixel port to COUNT_LINES, COUNT_MARKER and the ma
 2 ``clk`` edges. Of the AXI resets, the line used the defaults after resets 1, 2, 6 and 7 and the old settings
 after 3, 4 and 5, which includes a line whose first pixel was taken at the very edge at which the settings cleared.
 
-The sign-off coverage check reaches 99.6% of lines (1,677 of 1,683) and 97.6% of branches (611 of 626). Apart
+The sign-off coverage check reaches 99.7% of lines (1,711 of 1,717) and 97.7% of branches (624 of 639) in run
+func-1. Apart
 from the synchronizer's test-mode arm (``test_mode`` stays 0), the branches left are saturation and range arms
 that no scene drives: in the factor (mantissas, 22-bit products, Σᵢⱼ′ below its range, the state mean at its
 limits), the multiplier's negative limit, a negative square saturated at the hand-over, a negative residual that
 clips, the reciprocal's upper range, and in the merge stage the third history register (three writes in three
 cycles need one-pixel lines with detections) and the saturated feature sum.
 
-The sign-off mutant check on the frozen RTL catches 28 of 30 mutants over all modules and 15 of 20 in control
-logic, against bars of 26 and 14. The runs answer the survivors of earlier checks as follows:
+The sign-off mutant check on the RTL of commit fdb5637, with the cases of commit d72b0eb, catches 27 of 30 mutants
+over all modules and 15 of 20 in control logic, against bars of 26 and 14 (run func-1). The runs answer the
+survivors of that and earlier checks as follows:
 
 .. list-table::
    :header-rows: 1
@@ -286,6 +288,10 @@ logic, against bars of 26 and 14. The runs answer the survivors of earlier check
    * - bit 0 of the fold weight stuck at 0 for counts up to 11
      - Caught by the noise run. Only 3, 5 and 6 have odd weights in that range, and the swath with retain_min 1
        folds many such bins.
+   * - ``live_any`` stuck at 0 in ``records_pending`` (``ddp_label``)
+     - Caught by the labels run. At a swath end that closes only live defects, the mutant reports the swath
+       complete one cycle after the line end, while the records are still being read. The labels run now ends with
+       200 such defects and reads STATUS[16] about 30 cycles after the line end, where it must still be 0.
    * - COUNT_RECORDS kept counting past 65,535
      - Caught by the overflow run with 65,920 records.
    * - ``n != 0`` stuck at 1 in the fold decision for the count with the pixel
