@@ -34,7 +34,7 @@ proc unmet {key text} {
 source [file join [file dirname [info script]] .. flow utilization.tcl]
 set target [expr {[info exists ::env(UTILIZATION)] ? $::env(UTILIZATION) : 42.0}]
 if {abs($utilization - $target) > 1.0} {
-  fail [format "utilization %.2f%% is not %.0f%% +- 1" $utilization $target]
+  unmet utilization [format "utilization %.2f%% is not %.0f%% +- 1" $utilization $target]
 }
 
 # MACROS
