@@ -833,6 +833,17 @@ left (taps and fill excluded), macros excluded.
      - 0
      - 7,804 (not finished)
      - `strip-18`_
+   * - bench-1
+     - beb0778, df67b4e, fdb5637
+     - testbench with the trials of line acceptance, swath restarts, swath-ending bins and MIN_AREA at close line ends: every trial fails on beb0778, 10 of 12 runs pass on df67b4e, 12 of 12 on fdb5637 with the events run redrawn (line_cycles 2,048); function checks pass (run func-1)
+     - n/a
+     - 0.788 (synthesis)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `bench-1`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -891,3 +902,4 @@ left (taps and fill excluded), macros excluded.
 .. _reroute-1: reroute-1.rst
 .. _eco-10: eco-10.rst
 .. _strip-18: strip-18.rst
+.. _bench-1: bench-1.rst
