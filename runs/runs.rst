@@ -844,6 +844,17 @@ left (taps and fill excluded), macros excluded.
      - n/a
      - n/a
      - `bench-1`_
+   * - route-8
+     - fdb5637 (flow ab58bb1)
+     - base laid out again with the repaired RTL: global placement diverged and fell back (overflow 0.19), global routing without overflow, grt round setup -0.737 ns on 266 endpoints; detailed routing at fourteen threads started 20:35
+     - about 106,800 (synthesis)
+     - 0.788 (synthesis)
+     - -0.737 (global route)
+     - -58.04
+     - -0.389 (tt, global route)
+     - 0
+     - n/a (routing)
+     - `route-8`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -903,3 +914,4 @@ left (taps and fill excluded), macros excluded.
 .. _eco-10: eco-10.rst
 .. _strip-18: strip-18.rst
 .. _bench-1: bench-1.rst
+.. _route-8: route-8.rst
