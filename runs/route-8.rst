@@ -65,5 +65,24 @@ after the new global routing is worse in setup than its input:
 
 The timing is not nearly met, and detailed routing was started against the flow's own rule, because a new
 placement could not have been routed within the session and a routed database of the repaired RTL was the next
-step either way. Not yet read: the paths behind the 266 endpoints, and whether the divergence or band B's extra
-logic put them there. The next placement should read both before any setting changes.
+step either way.
+
+``scripts/path_profile.tcl`` on the grt round's database (global-route parasitics, 300 worst paths, 266 of them
+failing) then showed where the endpoints sit:
+
+.. code-block:: text
+
+   SUMMARY 300 paths, worst -0.737 ns, cell share 0.975, wire share 0.025, mean distance 748.6 um
+   SUMMARY 112 paths cross the feature row (u_label 109, u_label/u_area_merge 3), 48 of them launch and capture on opposite sides, 15 pass through the east bay
+   PATH 1 u_label/ending[158]$_DFF_PN0_/D -0.737 ... distance 1119.6 ... launch 7.574 capture 6.913 skew -0.661 ... from u_label/window2[1]
+
+- 82 failing endpoints are the labeler's label-state flops (``ending`` 62, ``touched`` 20), launched from the
+  window registers in band B (y = 396 to 502 um) and captured above the feature row (y up to 1,269 um). The
+  labeler's state no longer fits band B and spilled across the row, and the capturing gate's leaves come 0.66 ns
+  early.
+- 60 are inside the factor's first multiplier, whose cells spread over 900 um of band A, with 0.93 ns of
+  negative skew between its launch and capture leaves.
+- The rest are scoring products (25), factor coefficients (about 50) and a few moment and labeler registers.
+
+The next placement should keep the labeler's state in band B (band B is sized for 268,719 um² but the label
+state and its new flags sit in band A) and look at the multiplier's spread before any global setting changes.
