@@ -57,6 +57,8 @@ Closed:
 - The testbench, with trials of each defect that fail on beb0778 and pass on fdb5637, and a line acceptance
   check in every run (`runs/bench-1.rst`).
 - The ECO round's guard on its incremental global routing (`tests/eco/run.sh`, run by `make ci`).
+- CI (`.ci/run` on a clean clone of commit 088f030 with an empty HOME, two threads) passed in 865 s, with the
+  utilization miss printed as open.
 - The flow from RTL to GDS (`make final`) on the band floorplan, which rebuilt the base's routed database of the
   old RTL from a clean checkout in 4 hours 15 minutes (run route-7). No ECO or metal-change script was retired by
   the new RTL; `make eco` and the reduced outline's scripts (`eco/`) run on the new layout as they are.
@@ -70,7 +72,9 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   rows in `signoff/pending` give its figures. The base has to be laid out again with the repaired netlist: run
   route-8 reached detailed routing at landing, with setup -0.737 ns on 266 endpoints and hold -0.389 ns at tt
   after its grt round, against -0.426 ns on 43 endpoints for route-7 on the old netlist. Its global placement
-  diverged and fell back to an overflow of 0.19, and the round's legalization moved a cell 476 um. The post-route
+  diverged and fell back to an overflow of 0.19, and the round's legalization moved a cell 476 um. Of the 266
+  failing endpoints, 82 are the labeler's label-state flops, which spilled from band B across the feature row,
+  and 60 lie in the factor's first multiplier, spread over 900 um of band A (`runs/route-8.rst`). The post-route
   round (`make eco`), the sign-off run, the idle power and the hand-off views of the new layout follow.
 - Starting utilization is 43.02% against 42% (`utilization`): the repair adds 20,373 um² of standard cells and the
   die is at the specification's area ceiling.
