@@ -188,15 +188,16 @@ The macros stand in two rows and the logic in two bands, following the data flow
   that its write ports face band A and its read ports face band B, with its top edge 0.8 um above a multiple of
   6.9 um. Macros stand 60 um apart.
 - Band A, north of the feature row, holds the pixel front end, scoring, moments, factor and the register block,
-  519,000 um² of netlist cells with the merge stages. It is sized from that area at the outline's starting
+  519,728 um² of netlist cells with the merge stages (netlist of fdb5637). It is sized from that area at the outline's starting
   utilization, so that it spans the full core width and is 503.8 um high in the base outline (1,052.0 to
   1,555.8 um) and 434.8 um in the reduced one (1,121.1 to 1,555.8 um). The feature row's 6.9 um alignment rounds
   the band's height, so band A holds its logic at 41.93% and 48.59% in the two outlines, and band B at 42.01% and
   47.1%.
-- Band B, between the rows, holds the labeler and the record queue control (250,000 um²). It takes what is left
-  between the rows, 128.9 um in the base outline, together with the west gap of the south row (288 x 447 um
-  inside the halos) and the east bay beside the feature row (328 x 458 um). At 42% these three hold its logic
-  exactly, because the whole outline is sized at 42%.
+- Band B, between the rows, holds the labeler and the record queue control (268,719 um² in the netlist of
+  fdb5637, 250,000 um² in that of beb0778). It takes what is left between the rows, 128.9 um in the base outline,
+  together with the west gap of the south row (288 x 447 um inside the halos) and the east bay beside the feature
+  row (328 x 458 um). These three were sized for the earlier netlist at 42%, and the repaired labeler fills them to
+  about 45%, because the die is frozen (run route-8).
 - The plan puts each feature memory's merge stage just outside the halo of its port-0 edge, so that only the
   registered read data and the pixel's d², column and line cross the feature row, through the 60 um gaps, whose
   vertical met2 and met4 tracks (195 a gap) carry the 24 to 32 read data bits of each memory. The global placer
@@ -235,7 +236,10 @@ routing tracks and the global router's 6.9 um tiles all keep the base's offsets 
 horizontal macro edge keeps its place against the tiles. For the frozen netlist (A = 768,478 um², F = 1,832,951 um²,
 H = 13,725 um², W = 2,456.86 um) the exact depth is 88.82 um, and the strip is 89.76 um (33 rows) deep. One row
 less would leave the reduced outline under 48%. The plan's estimate A (1 / 0.42 - 1 / 0.48) / W = 93.1 um assumes
-a base at exactly 42% with the same keep-outs, while the frozen outline starts at 41.93%.
+a base at exactly 42% with the same keep-outs, while the frozen outline started at 41.93%. These figures belong to
+the netlist of beb0778. The netlist of fdb5637 (A = 788,447 um²) starts at 43.02% in the same die, and the base's
+floorplan records a strip of 77.52 um for it (run route-8). ``eco/strip.tcl`` derives the depth again when the
+reduced outline is rebuilt from the new base, and the pin and band figures below change with it.
 
 The base's floorplan records the depth without H and rounded to the track pitch only (94.52 um), and
 ``eco/strip.tcl`` derives it again as above. With the die 94.52 um higher and the core on the row grid, the macros
