@@ -3,8 +3,10 @@ Integration notes
 
 The block ``ddp`` is hardened flat with its seven SRAM macros inside. It comes in two outlines: the base outline of
 2,477.10 x 1,561.28 um, and the reduced outline, in which the south neighbour (the wafer-map buffer) takes a strip
-of 89.76 um along the whole south edge. Both share one coordinate system: the reduced die runs from y = 89.76 um to
-the base's north edge. These notes list what the chip must provide at the block edge for either outline. The ports
+along the whole south edge. Both share one coordinate system: the reduced die runs from the strip's depth to the
+base's north edge. The strip was 89.76 um for the netlist of beb0778. The repaired netlist of fdb5637 is larger,
+so the strip will be shallower (77.52 um in the base floorplan's estimate, run route-8), and the figures of the
+reduced outline below are those of the earlier netlist until it is rebuilt. These notes list what the chip must provide at the block edge for either outline. The ports
 and registers themselves are specified in the interface chapter.
 
 Pins and budgets
@@ -135,10 +137,12 @@ for 48% starting utilization. The feature row stands flush east with the base's 
 its east end 60 um short of the core edge beside the record pins, and the spare width forms one bay of about 298 um
 at the west edge, open from band B to band A. Its pins and met5 straps are those of the base, as above.
 
-Global routing of the reduced outline ends without overflow, with met1 keeping 20% of its tracks for pin access
-instead of the base's 30% (run strip-18). Its detailed routing has not finished (7,804 violations after iteration 9
-of run strip-18, still falling), so no database, timing view or GDS of it can be handed over yet. Its pin positions
-and strip depth are final, since they follow from the base's floorplan and ``flow/ddp.pins``.
+Global routing of the reduced outline ended without overflow on the netlist of beb0778, with met1 keeping 20% of
+its tracks for pin access instead of the base's 30% (run strip-18). Its detailed routing did not finish (7,804
+violations after iteration 9 of run strip-18, still falling), and the reduced outline must be rebuilt from the
+repaired base, so no database, timing view or GDS of it can be handed over yet. Its north, east and west pin
+positions and the south pin order are final, since they follow from the base's floorplan and ``flow/ddp.pins``;
+its strip depth and south pin positions follow from the repaired netlist when it is rebuilt.
 
 Open items
 ----------
