@@ -9,12 +9,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STANDARD-CELL GRID
-# met5 carries supply only, in straps at the chip grid's pitch that form the
-# block pins. Signals stay on met1 to met4.
+# met5 carries supply only, in straps that form the block's supply pins, at a
+# pitch and phase the block chooses. Signals stay on met1 to met4.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
-# The chip grid's met5 straps lie at y = 32.64 + k x 27.2 um in both outlines,
+# The met5 straps lie at y = 32.64 + k x 27.2 um in both outlines,
 # which share their coordinates, so the offset counts from wherever the core
 # starts.
 set core_bottom [expr {[[[ord::get_db_block] getCoreArea] yMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
