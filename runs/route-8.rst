@@ -86,3 +86,17 @@ failing) then showed where the endpoints sit:
 
 The next placement should keep the labeler's state in band B (band B is sized for 268,719 um² but the label
 state and its new flags sit in band A) and look at the multiplier's spread before any global setting changes.
+
+Detailed routing
+----------------
+
+``make VARIANT=base NUM_CORES=14 route`` started at 20:35. The violations after each iteration were:
+
+.. code-block:: text
+
+   130568 89347 86103 35189 16433 9631 6628 4952 3640 2755 1475 947 793 569 538 498
+
+The last figure is iteration 15 at 22:58 UTC, at about seven minutes an iteration, and the router was still
+running when the work landed; it dies with the session. Its fill, antenna repair, extracted figures and GDS do not
+exist, so no sign-off run has judged this layout.
+

@@ -846,14 +846,14 @@ left (taps and fill excluded), macros excluded.
      - `bench-1`_
    * - route-8
      - fdb5637 (flow ab58bb1)
-     - base laid out again with the repaired RTL: global placement diverged and fell back (overflow 0.19), global routing without overflow, grt round setup -0.737 ns on 266 endpoints; detailed routing at fourteen threads started 20:35
+     - base laid out again with the repaired RTL: global placement diverged and fell back (overflow 0.19), global routing without overflow, grt round setup -0.737 ns on 266 endpoints; detailed routing at fourteen threads from 20:35, 498 violations after iteration 15 at 22:58, not finished
      - about 106,800 (synthesis)
      - 0.788 (synthesis)
      - -0.737 (global route)
      - -58.04
      - -0.389 (tt, global route)
      - 0
-     - n/a (routing)
+     - 498 (not finished)
      - `route-8`_
 
 .. _synthesis: synthesis.rst

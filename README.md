@@ -20,7 +20,8 @@ area ceiling) around a core of 2,456.86 x 1,536.80 um. The repaired netlist star
 
 The RTL is that of commit fdb5637, and the testbench's cases those of commit ac4661c. The function figures come
 from runs bench-m4 and func-1 (`runs/bench-1.rst`), the layout figures from run route-8 (`make VARIANT=base grt` on
-commit ab58bb1, then `make route` at fourteen threads), which had reached detailed routing at landing. No sign-off
+commit ab58bb1, then `make route` at fourteen threads), whose detailed routing stood at 498 violations after
+iteration 15 at landing, still running. No sign-off
 run has judged a layout of this RTL yet. Timing is at ss (1.60 V, 100 C) with 5% OCV and 375 ps of setup
 uncertainty unless a corner is named; route-8's figures are on global-route parasitics after the flow's repair
 round on them (`flow/eco.tcl`, grt stage).
@@ -33,6 +34,7 @@ round on them (`flow/eco.tcl`, grt stage).
 | slew and capacitance | Liberty and 0.5 ns | 505 slew pins over at ss (worst 2.520 ns at antenna diodes on a labeler merge-stage net), 13 SRAM read-data pins of the record queue over their capacitance limit | route-8, grt round |
 | clock-pin slew at tt | 150 ps | 7 clock pins over (worst 827 ps at `u_queue_lo`'s `clk0`) | route-8, grt round |
 | global routing | no overflow | 0 edges, 44.78% of the resources | route-8 |
+| detailed routing | no violation | 498 violations after iteration 15, not finished (130,568 after iteration 0) | route-8 |
 | line acceptance | at most 2,064 cycles | 2,048 cycles (`FIGURE line_cycles`, gaps run: 20 trials after 200 closures with idle gaps of 0 to 240 cycles, a swath end, and short lines of 24 and 100 pixels) | bench-m4 on commit ac4661c |
 | testbench | 12 runs pass | all 12 pass | bench-m4 on commit ac4661c |
 | coverage | 90% lines and branches | 99.7% lines (1,711 of 1,717), 97.7% branches (624 of 639) | func-1 on commit d72b0eb |
@@ -57,7 +59,7 @@ Closed:
 - The testbench, with trials of each defect that fail on beb0778 and pass on fdb5637, and a line acceptance
   check in every run (`runs/bench-1.rst`).
 - The ECO round's guard on its incremental global routing (`tests/eco/run.sh`, run by `make ci`).
-- CI (`.ci/run` on a clean clone of commit 088f030 with an empty HOME, two threads) passed in 865 s, with the
+- CI (`.ci/run` on a clean clone with an empty HOME, two threads) passed on commit 9d6407a in 791 s, with the
   utilization miss printed as open.
 - The flow from RTL to GDS (`make final`) on the band floorplan, which rebuilt the base's routed database of the
   old RTL from a clean checkout in 4 hours 15 minutes (run route-7). No ECO or metal-change script was retired by
@@ -70,7 +72,7 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
 
 - Not signed off. The last sign-off runs (signoff-9 and signoff-10) judged eco-8, a layout of the old RTL; their
   rows in `signoff/pending` give its figures. The base has to be laid out again with the repaired netlist: run
-  route-8 reached detailed routing at landing, with setup -0.737 ns on 266 endpoints and hold -0.389 ns at tt
+  route-8's detailed routing stood at 498 violations after iteration 15 at landing, with setup -0.737 ns on 266 endpoints and hold -0.389 ns at tt
   after its grt round, against -0.426 ns on 43 endpoints for route-7 on the old netlist. Its global placement
   diverged and fell back to an overflow of 0.19, and the round's legalization moved a cell 476 um. Of the 266
   failing endpoints, 82 are the labeler's label-state flops, which spilled from band B across the feature row,
