@@ -199,11 +199,27 @@ ECO_RESULTS := $(WORK)/results/sky130hd/ddp/$(VARIANT)_eco
 ECO_ENV      = SRAM_LIBS="$(wildcard $(WORK)/views/*.lib)" FLOW_HOME=$(FLOW_HOME) ECO_DIR=$(ECO) \
 	GRT_TCL=$(GRT_TCL) DDP_ROOT=$(CURDIR)
 INPUTS_eco   = sdc/ddp.sdc flow/eco.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_extract.tcl \
-	flow/global_route.tcl $(GRT_TCL) $(RESULTS)/6_final.odb
+	flow/global_route.tcl $(GRT_TCL) $(RESULTS)/6_final.odb $(STAMPS)/eco_round
 
-$(STAMPS)/eco.sum: $(STAMPS)/final.done
+# ECO_ROUND=0 hands the final database on as it is, without the round. The
+# round routes every net again (two to three hours on the base), so a layout
+# can be judged before its round has run; its run record says which it was.
+ECO_ROUND ?= 1
+
+$(STAMPS)/eco_round: FORCE
+	@mkdir -p $(@D)
+	@echo $(ECO_ROUND) | cmp -s - $@ || echo $(ECO_ROUND) > $@
+
+$(STAMPS)/eco.sum: $(STAMPS)/final.done $(STAMPS)/eco_round
 
 eco: $(STAMPS)/eco.done
+ifeq ($(ECO_ROUND),0)
+$(STAMPS)/eco.done: $(STAMPS)/eco.sum
+	rm -rf $(ECO) $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	for file in odb sdc gds v spef; do cp $(RESULTS)/6_final.$$file $(ECO_RESULTS)/6_final.$$file; done
+	touch $@
+else
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	rm -rf $(ECO) $(ECO_RESULTS)
 	mkdir -p $(ECO) $(ECO_RESULTS)
@@ -218,6 +234,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	$(ORFS) FLOW_VARIANT=$(VARIANT)_eco do-6_report do-gds
 	test -s $(ECO_RESULTS)/6_final.gds
 	touch $@
+endif
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, timing views and parasitics at three corners, both

@@ -190,9 +190,8 @@ The macros stand in two rows and the logic in two bands, following the data flow
 - Band A, north of the feature row, holds the pixel front end, scoring, moments, factor and the register block,
   519,728 um² of netlist cells with the merge stages (netlist of fdb5637). It is sized from that area at the outline's starting
   utilization, so that it spans the full core width and is 503.8 um high in the base outline (1,052.0 to
-  1,555.8 um) and 434.8 um in the reduced one (1,121.1 to 1,555.8 um). The feature row's 6.9 um alignment rounds
-  the band's height, so band A holds its logic at 41.93% and 48.59% in the two outlines, and band B at 42.01% and
-  47.1%.
+  1,555.8 um), which holds its logic at about 42%. The base's floorplan plans it 440.1 um high in the reduced
+  outline (1,115.7 to 1,555.8 um), about 48%. The feature row's 6.9 um alignment rounds the band's height.
 - Band B, between the rows, holds the labeler and the record queue control (268,719 um² in the netlist of
   fdb5637, 250,000 um² in that of beb0778). It takes what is left between the rows, 128.9 um in the base outline,
   together with the west gap of the south row (288 x 447 um inside the halos) and the east bay beside the feature
