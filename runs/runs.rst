@@ -855,6 +855,17 @@ left (taps and fill excluded), macros excluded.
      - 0
      - 498 (not finished)
      - `route-8`_
+   * - route-9
+     - fdb5637 (commit 169295d, route-8's global routing)
+     - detailed routing of route-8 at fourteen threads: repeated route-8, then stalled at 302 violations for four iterations, all in one 125 x 60 um cluster of the factor's operand selects at 74% cell density; stopped in iteration 27
+     - n/a
+     - n/a
+     - -0.737 (global route)
+     - -58.04
+     - -0.389 (tt, global route)
+     - 0
+     - 302 (stopped)
+     - `route-9`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -915,3 +926,4 @@ left (taps and fill excluded), macros excluded.
 .. _strip-18: strip-18.rst
 .. _bench-1: bench-1.rst
 .. _route-8: route-8.rst
+.. _route-9: route-9.rst
