@@ -49,14 +49,14 @@ shows why it could not spread:
      - 229,600 um²
      - 30,500 um² in the east bay
 
-Counting the labeler and the queue control with band B, band B's own logic comes to about 390,000 um² with the
-repair buffers, 0.65 of its area, above the placer's target of 0.60. The placer put the excess, the labeler's
-per-label state, in band A, which then stood above the target, and global placement could not reach its overflow
-goal. The 82 failing endpoints of route-8 in the labeler's ``ending`` and ``touched`` flops are the same spill.
+Counting the labeler's state in band A with band B, band B's own logic comes to 360,000 um² after the tree
+(410,000 um² with the top-level buffers placed there), 0.61 to 0.69 of its area, about the placer's target of
+0.60. The 82 failing endpoints of route-8 in the labeler's
+``ending`` and ``touched`` flops belong to the state in band A.
 
-Fix
----
+Follow-up
+---------
 
-The target density must stand above the density at which each band holds its own logic with the repair buffers
-(``flow/place.mk``, run place-7). It rises to 0.66, the reduced outline's value, for band B at about 0.65. Run
-place-11 follows on commit 5d8cbc8.
+The first reading was that band B had no room for its own logic at the target of 0.60, so that the placer pushed
+the labeler's state into band A and could not spread. Run place-11 raised the target to 0.66 on commit 5d8cbc8 and
+did not bear this out (``runs/place-11.rst``): the state stayed in band A and global placement diverged again.

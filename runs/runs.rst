@@ -866,6 +866,17 @@ left (taps and fill excluded), macros excluded.
      - 0
      - 302 (stopped)
      - `route-9`_
+   * - place-11
+     - fdb5637 (commit 5d8cbc8, placement target 0.66)
+     - placement to global routing at a target density of 0.66: placement diverged again (overflow 0.198), the labeler's state stayed in band A, global routing failed with 384 edges over; the target went back to 0.60
+     - n/a
+     - 1.055 (global placement)
+     - -0.051 (placement estimate)
+     - n/a
+     - n/a
+     - 384 edges
+     - n/a
+     - `place-11`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -927,3 +938,4 @@ left (taps and fill excluded), macros excluded.
 .. _bench-1: bench-1.rst
 .. _route-8: route-8.rst
 .. _route-9: route-9.rst
+.. _place-11: place-11.rst
