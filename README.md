@@ -20,9 +20,9 @@ area ceiling) around a core of 2,456.86 x 1,536.80 um. The repaired netlist star
 
 The RTL is that of commit fdb5637, and the testbench's cases those of commit ac4661c. The function figures come
 from runs bench-m4 and func-1 (`runs/bench-1.rst`), the layout figures from run route-8 (`make VARIANT=base grt` on
-commit ab58bb1, then `make route` at fourteen threads), whose detailed routing stood at 498 violations after
-iteration 15 at landing, still running. No sign-off
-run has judged a layout of this RTL yet. Timing is at ss (1.60 V, 100 C) with 5% OCV and 375 ps of setup
+commit ab58bb1) and its detailed routing, run route-9 (`make route` at fourteen threads on commit 169295d), which
+stalled at 302 violations and was stopped. No routed database of this RTL exists, and no sign-off run has judged a
+layout of it. Timing is at ss (1.60 V, 100 C) with 5% OCV and 375 ps of setup
 uncertainty unless a corner is named; route-8's figures are on global-route parasitics after the flow's repair
 round on them (`flow/eco.tcl`, grt stage).
 
@@ -34,7 +34,7 @@ round on them (`flow/eco.tcl`, grt stage).
 | slew and capacitance | Liberty and 0.5 ns | 505 slew pins over at ss (worst 2.520 ns at antenna diodes on a labeler merge-stage net), 13 SRAM read-data pins of the record queue over their capacitance limit | route-8, grt round |
 | clock-pin slew at tt | 150 ps | 7 clock pins over (worst 827 ps at `u_queue_lo`'s `clk0`) | route-8, grt round |
 | global routing | no overflow | 0 edges, 44.78% of the resources | route-8 |
-| detailed routing | no violation | 498 violations after iteration 15, not finished (130,568 after iteration 0) | route-8 |
+| detailed routing | no violation | 302 violations from iteration 23 to 26, all in one 125 x 60 um cluster of the factor's operand selects; stopped (130,568 after iteration 0) | route-9 |
 | line acceptance | at most 2,064 cycles | 2,048 cycles (`FIGURE line_cycles`, gaps run: 20 trials after 200 closures with idle gaps of 0 to 240 cycles, a swath end, and short lines of 24 and 100 pixels) | bench-m4 on commit ac4661c |
 | testbench | 12 runs pass | all 12 pass | bench-m4 on commit ac4661c |
 | coverage | 90% lines and branches | 99.7% lines (1,711 of 1,717), 97.7% branches (624 of 639) | func-1 on commit d72b0eb |
@@ -59,11 +59,11 @@ Closed:
 - The testbench, with trials of each defect that fail on beb0778 and pass on fdb5637, and a line acceptance
   check in every run (`runs/bench-1.rst`).
 - The ECO round's guard on its incremental global routing (`tests/eco/run.sh`, run by `make ci`).
-- CI (`.ci/run` on a clean clone with an empty HOME, two threads) passed on commit 9d6407a in 791 s, with the
+- CI (`.ci/run` on a clean clone with an empty HOME, two threads) passed on commit 169295d in 629 s, with the
   utilization miss printed as open.
 - The flow from RTL to GDS (`make final`) on the band floorplan, which rebuilt the base's routed database of the
   old RTL from a clean checkout in 4 hours 15 minutes (run route-7). No ECO or metal-change script was retired by
-  the new RTL; `make eco` and the reduced outline's scripts (`eco/`) run on the new layout as they are.
+  the new RTL; `make eco` and the reduced outline's scripts (`eco/`) stay as they are and have not run on a layout of it.
 - The reduced outline's ECO scripts, its sign-off configuration with `[frozen]` logic and pin order, and the outline
   check (`make outline`).
 - Hand-off views (`make views`), written and read back on eco-8's database of the old RTL.
@@ -71,13 +71,15 @@ Closed:
 Open (each failure stands in `signoff/pending` with its figure and cause):
 
 - Not signed off. The last sign-off runs (signoff-9 and signoff-10) judged eco-8, a layout of the old RTL; their
-  rows in `signoff/pending` give its figures. The base has to be laid out again with the repaired netlist: run
-  route-8's detailed routing stood at 498 violations after iteration 15 at landing, with setup -0.737 ns on 266 endpoints and hold -0.389 ns at tt
-  after its grt round, against -0.426 ns on 43 endpoints for route-7 on the old netlist. Its global placement
-  diverged and fell back to an overflow of 0.19, and the round's legalization moved a cell 476 um. Of the 266
-  failing endpoints, 82 are the labeler's label-state flops, which spilled from band B across the feature row,
-  and 60 lie in the factor's first multiplier, spread over 900 um of band A (`runs/route-8.rst`). The post-route
-  round (`make eco`), the sign-off run, the idle power and the hand-off views of the new layout follow.
+  rows in `signoff/pending` give its figures. The base has no routed database of the repaired netlist. Route-8's
+  grt round left setup -0.737 ns on 266 endpoints and hold -0.389 ns at tt, against -0.426 ns on 43 endpoints for
+  route-7 on the old netlist, and its detailed routing (run route-9) stalled at 302 violations in one cluster of
+  the factor's operand selects at 74% cell density and 0.6 pins per um² (`runs/route-9.rst`). Global placement
+  diverges about 15 iterations after its second timing-driven repair and falls back to an overflow of 0.19, which
+  leaves such clusters, and it keeps the labeler's per-label state (1,017 flops and their logic) north of the feature
+  row, where 82 of the failing endpoints lie. A higher target density (0.66, run place-11) changed neither and
+  made global routing fail, so the target stayed at 0.60 (`runs/place-11.rst`). The post-route round (`make eco`),
+  the sign-off run, the idle power and the hand-off views of the new layout follow a routed database.
 - Starting utilization is 43.02% against 42% (`utilization`): the repair adds 20,373 um² of standard cells and the
   die is at the specification's area ceiling.
 - A full line behind two short lines (marker errors) that both close defects, while an earlier line end's records
