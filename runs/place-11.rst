@@ -58,15 +58,15 @@ placer keeps the whole per-label block in band A by its connections, whatever th
 x = 700 to 800 um over band A's south half and in band B at x = 1,300 to 1,400 um.
 
 The reading of route-9 is not borne out, and the target goes back to 0.60. The causes left open are the
-placer's divergence after its second timing-driven repair, and the per-label block north of the feature row.
-Neither was tried in this session.
+placer's divergence after its second timing-driven repair, probed below, and the per-label block north of the
+feature row, which was not tried.
 
 Probe: a smaller placement step
 -------------------------------
 
 A probe ran global placement alone on the same floorplan with the Nesterov step bound ``MAX_PLACE_STEP_COEF`` at
 1.02 instead of the flow's default of 1.05 (the flow's placement targets run on the command line in a scratch work
-folder, commit d520b0a, target density 0.60). It needed 1,695 iterations against about 550, took 41 minutes, and
+folder, commit d520b0a, target density 0.60). It needed 1,695 iterations against about 550, took 37 minutes, and
 reached an overflow of 0.0999 without a divergence warning. The wirelength still jumped right after the second
 timing-driven repair, as in place-11:
 
@@ -76,7 +76,7 @@ timing-driven repair, as in place-11:
    overflow     0.1971     0.2076     0.2439     0.2046     0.1589     0.0999
    HPWL         3.58e+06   4.18e+06   1.34e+07   1.54e+07   2.76e+07   2.74e+07
 
-So the jump follows the second timing-driven repair (2,248 to 2,358 buffers inserted at an overflow of about
-0.19), whatever the step, and the finished placement has 7.7 times the wirelength it had before that repair. The
+So the jump follows the second timing-driven repair (2,595 buffers here, 2,248 in place-11, inserted at
+an overflow of about 0.19), whatever the step, and the finished placement has 7.7 times the wirelength it had before that repair. The
 probe's placement was not taken further. The next placement should keep the second repair's changes out of the
 placer (virtual repair at that point) rather than change the step.

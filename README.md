@@ -78,7 +78,8 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   diverges about 15 iterations after its second timing-driven repair and falls back to an overflow of 0.19, which
   leaves such clusters, and it keeps the labeler's per-label state (1,017 flops and their logic) north of the feature
   row, where 82 of the failing endpoints lie. A higher target density (0.66, run place-11) changed neither and
-  made global routing fail, so the target stayed at 0.60 (`runs/place-11.rst`). The post-route round (`make eco`),
+  made global routing fail, so the target stayed at 0.60, and a smaller placement step removed the divergence
+  warning but not the 3.7-fold wirelength jump after the second timing-driven repair (`runs/place-11.rst`). The post-route round (`make eco`),
   the sign-off run, the idle power and the hand-off views of the new layout follow a routed database.
 - Starting utilization is 43.02% against 42% (`utilization`): the repair adds 20,373 um² of standard cells and the
   die is at the specification's area ceiling.
