@@ -83,7 +83,9 @@ module ddp (
   // RECORD STREAM
   logic        lq_valid;
   logic [63:0] lq_data;
-  logic        line_hold;
+  logic        line_end_pending;
+  logic        closures_pending;
+  logic        min_area_hold;
   logic        line_end_taken;
   logic [9:0]  queue_level;
 
@@ -192,7 +194,7 @@ module ddp (
     .pix_ch2              (pix_ch2),
     .pix_eol              (pix_eol),
     .pix_eos              (pix_eos),
-    .line_hold            (line_hold),
+    .line_end_pending     (line_end_pending),
     .line_end_taken       (line_end_taken),
     .reg_excl_threshold   (reg_excl_threshold),
     .reg_detect_threshold (reg_detect_threshold),
@@ -401,7 +403,7 @@ module ddp (
     .sc_eol             (sc_eol),
     .sc_eos             (sc_eos),
     .cfg_min_area       (cfg_min_area),
-    .line_hold          (line_hold),
+    .closures_pending   (closures_pending),
     .line_end_taken     (line_end_taken),
     .lq_valid           (lq_valid),
     .lq_data            (lq_data),
@@ -454,6 +456,8 @@ module ddp (
   );
 
   // REGISTERS
+  assign min_area_hold = line_end_pending || closures_pending;
+
   ddp_regs u_regs (
     .aclk                 (aclk),
     .unit_clk             (regs_clk),
@@ -476,6 +480,7 @@ module ddp (
     .s_axi_rdata          (s_axi_rdata),
     .s_axi_rresp          (s_axi_rresp),
     .irq                  (irq),
+    .min_area_hold        (min_area_hold),
     .reg_excl_threshold   (reg_excl_threshold),
     .reg_detect_threshold (reg_detect_threshold),
     .reg_forget_shift     (reg_forget_shift),

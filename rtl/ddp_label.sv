@@ -12,8 +12,8 @@ module ddp_label (
   input  logic        sc_eol,
   input  logic        sc_eos,
   input  logic [9:0]  cfg_min_area,
-  output logic        line_hold,
   output logic        line_end_taken,
+  output logic        closures_pending,
   output logic        lq_valid,
   output logic [63:0] lq_data,
   output logic        ev_label_exhausted,
@@ -584,8 +584,9 @@ module ddp_label (
   logic [255:0] old;            // held since an earlier line end than the other held labels
   logic [255:0] old_next;
   logic         old_waiting;    // some label is old
+  logic         old_busy;       // old labels wait or their reads are in flight
   logic [255:0] read_set;
-  logic         new_any;
+  logic         new_any;        // some held label is not old
   logic [255:0] free_soon;
   logic [17:0]  free_pair;
   logic [31:0]  group_held;
@@ -623,9 +624,10 @@ module ddp_label (
     held_pending = held_now & ~engine_hit;
     closing_any = |held_pending;
 
-    // Two line ends can have records to read. The older one is read first, and a line end that finds both
-    // still reading keeps its last pixel at the input, so a line end never meets old and newer labels.
-    old_next = LABELS & (boundary ? held_pending : (old & ~engine_hit));
+    // Closed labels wait in two sets, each with its own minimum area. The old set is read first. A line
+    // end that finds it still busy adds its closures to the newer set, whose minimum area it shares because
+    // the register block holds a MIN_AREA write until no closure waits.
+    old_next = LABELS & ((boundary && !old_busy) ? held_pending : (old & ~engine_hit));
     read_set = old_waiting ? (old & ~engine_hit) : held_pending;
     new_any = |(held_now & ~old);
     free_soon = boundary ? (free_now | waiting_now) : free_now;
@@ -698,7 +700,8 @@ module ddp_label (
   logic        new_moving;     // this line end makes the newer labels the older ones
 
   assign new_in_flight = (op_engine[0] && !op_old[0]) || (op_engine[1] && !op_old[1]);
-  assign new_moving = !old_waiting && (closing_any || new_in_flight);
+  assign old_busy = old_waiting || (op_engine[0] && op_old[0]) || (op_engine[1] && op_old[1]);
+  assign new_moving = !old_busy && (closing_any || new_in_flight);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -943,7 +946,6 @@ module ddp_label (
       ev_swath_done <= 1'b0;
       swath_pending <= 1'b0;
       records_pending <= 1'b0;
-      line_hold <= 1'b0;
       line_end_taken <= 1'b0;
     end else begin
       if (boundary && new_moving) begin
@@ -960,22 +962,23 @@ module ddp_label (
       ev_swath_done <= swath_done;
       swath_pending <= (swath_pending && !swath_done) || (boundary && d_eos);
       records_pending <= closing_any || (boundary && (live_any || (d_eos && (seen_any || d_detect))));
-      line_hold <= old_waiting && new_any;
       line_end_taken <= boundary;
     end
   end
 
-  // A line end never meets labels of two earlier line ends still to be read, so each record is judged with
-  // the minimum area of its own line.
+  // A line end that joins the newer set has that set's minimum area, so each record is judged with the
+  // minimum area of the line at whose end its defect closed.
   always_ff @(posedge clk) begin
-    if (rst_n && boundary) begin
-      assert (!(old_waiting && (new_any || new_in_flight)));
-      assert (!(new_moving && ((op_engine[0] && op_old[0]) || (op_engine[1] && op_old[1]))));
+    if (rst_n && boundary && old_busy && (new_any || new_in_flight)) begin
+      assert (d_min_area == batch_min_area);
     end
   end
 
+  // CLOSURES FOR THE REGISTER BLOCK
+  assign closures_pending = records_pending || op_engine[0] || op_engine[1] || op_engine[2];
+
   // CLOCK ENABLE
-  assign busy = sc_valid || s1_valid || d_valid || swath_pending || records_pending || line_hold || line_end_taken ||
+  assign busy = sc_valid || s1_valid || d_valid || swath_pending || records_pending || line_end_taken ||
                 op_valid[0] || op_valid[1] || op_valid[2] || op_engine[0] || op_engine[1] || op_engine[2] ||
                 merge_pending || alloc_pending || reads_owed != 2'd0 || return_valid != 3'd0 || lm_select ||
                 feature_select || area_wr_select || lq_valid || ev_label_exhausted || ev_swath_done;

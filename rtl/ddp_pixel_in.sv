@@ -13,9 +13,9 @@ module ddp_pixel_in (
   input  logic        pix_eol,
   input  logic        pix_eos,
 
-  // LABELER HOLD
-  input  logic        line_hold,
+  // LINE ENDS ON THEIR WAY TO THE LABELER
   input  logic        line_end_taken,
+  output logic        line_end_pending,
 
   // REGISTER SETTINGS
   input  logic [23:0] reg_excl_threshold,
@@ -62,55 +62,28 @@ module ddp_pixel_in (
   logic        in_eol;
   logic        in_eos;
 
-  // SKID REGISTER
-  logic        skid_valid;
-  logic [11:0] skid_ch0;
-  logic [11:0] skid_ch1;
-  logic [11:0] skid_ch2;
-  logic        skid_eol;
-  logic        skid_eos;
-
   // LINE STATE
   logic [10:0] column;
   logic [15:0] line;
   logic        line_start;                        // next pixel out opens a line
   logic        swath_start;                       // next pixel out opens a swath
-  logic        end_in_flight;                     // a line end has left but not reached the labeler
+  logic [3:0]  ends_in_flight;                    // line ends that have left but not reached the labeler
   logic        px_marker_error;
 
   logic        take;
   logic        advance;
-  logic        head_valid;
-  logic [11:0] head_ch0;
-  logic [11:0] head_ch1;
-  logic [11:0] head_ch2;
-  logic        head_marker;
-  logic        head_eos;
+  logic        marker;
   logic        last_column;
   logic        line_end;
-  logic        skid_valid_next;
-  logic        in_valid_next;
 
-  // HEAD SELECT
-  // The skid register always holds the older pixel when both are full.
-  assign head_valid = skid_valid || in_valid;
-  assign head_ch0 = skid_valid ? skid_ch0 : in_ch0;
-  assign head_ch1 = skid_valid ? skid_ch1 : in_ch1;
-  assign head_ch2 = skid_valid ? skid_ch2 : in_ch2;
-  assign head_marker = skid_valid ? (skid_eol || skid_eos) : (in_eol || in_eos);
-  assign head_eos = skid_valid ? skid_eos : in_eos;
-
+  assign marker = in_eol || in_eos;
   assign last_column = (column == LAST_COLUMN);
-  assign line_end = head_marker || last_column;
+  assign line_end = marker || last_column;
 
-  // The last pixel of a line waits until the previous line end has reached the labeler and its records
-  // have been read, so that one line end's reads never overlap the next. A full line never waits.
-  assign advance = head_valid && !(line_end && (end_in_flight || line_hold));
-
-  // OCCUPANCY
+  // The block applies no back-pressure: every pixel in the pin register
+  // moves on in the next cycle, and ready is low only in reset.
+  assign advance = in_valid;
   assign take = pix_valid && pix_ready;
-  assign skid_valid_next = skid_valid ? (in_valid || !advance) : (in_valid && !advance);
-  assign in_valid_next = take || (in_valid && skid_valid && !advance);
 
   // PIN FLOPS
   always_ff @(posedge clk) begin
@@ -118,8 +91,8 @@ module ddp_pixel_in (
       in_valid <= 1'b0;
       pix_ready <= 1'b0;
     end else begin
-      in_valid <= in_valid_next;
-      pix_ready <= !(skid_valid_next && in_valid_next);
+      in_valid <= take;
+      pix_ready <= 1'b1;
     end
   end
 
@@ -130,25 +103,6 @@ module ddp_pixel_in (
       in_ch2 <= pix_ch2;
       in_eol <= pix_eol;
       in_eos <= pix_eos;
-    end
-  end
-
-  // SKID
-  always_ff @(posedge unit_clk) begin
-    if (!rst_n) begin
-      skid_valid <= 1'b0;
-    end else begin
-      skid_valid <= skid_valid_next;
-    end
-  end
-
-  always_ff @(posedge unit_clk) begin
-    if (in_valid && (skid_valid == advance)) begin
-      skid_ch0 <= in_ch0;
-      skid_ch1 <= in_ch1;
-      skid_ch2 <= in_ch2;
-      skid_eol <= in_eol;
-      skid_eos <= in_eos;
     end
   end
 
@@ -164,8 +118,8 @@ module ddp_pixel_in (
     end else if (advance) begin
       column <= line_end ? 11'd0 : column + 11'd1;
       line_start <= line_end;
-      swath_start <= head_eos;
-      if (head_eos) begin
+      swath_start <= in_eos;
+      if (in_eos) begin
         line <= 16'd0;
       end else if (line_end) begin
         line <= line + 16'd1;
@@ -173,13 +127,22 @@ module ddp_pixel_in (
     end
   end
 
+  // LINE ENDS IN FLIGHT
+  // Counted for the register block, which holds a MIN_AREA write until the
+  // labeler has taken every line end. The pipeline holds at most twelve.
   always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
-      end_in_flight <= 1'b0;
-    end else if (advance && line_end) begin
-      end_in_flight <= 1'b1;
-    end else if (line_end_taken) begin
-      end_in_flight <= 1'b0;
+      ends_in_flight <= 4'd0;
+    end else if ((advance && line_end) != line_end_taken) begin
+      ends_in_flight <= line_end_taken ? ends_in_flight - 4'd1 : ends_in_flight + 4'd1;
+    end
+  end
+
+  assign line_end_pending = ends_in_flight != 4'd0;
+
+  always_ff @(posedge unit_clk) begin
+    if (rst_n && advance && line_end && !line_end_taken) begin
+      assert (ends_in_flight != 4'd15);
     end
   end
 
@@ -194,15 +157,15 @@ module ddp_pixel_in (
 
   always_ff @(posedge unit_clk) begin
     if (advance) begin
-      px_ch0 <= head_ch0;
-      px_ch1 <= head_ch1;
-      px_ch2 <= head_ch2;
+      px_ch0 <= in_ch0;
+      px_ch1 <= in_ch1;
+      px_ch2 <= in_ch2;
       px_col <= column;
       px_line <= line;
       px_eol <= line_end;
-      px_eos <= head_eos;
+      px_eos <= in_eos;
       px_sos <= swath_start;
-      px_marker_error <= head_marker != last_column;
+      px_marker_error <= marker != last_column;
     end
   end
 
@@ -231,6 +194,6 @@ module ddp_pixel_in (
   assign ev_line_done = px_valid && px_eol;
   assign ev_swath_end = px_valid && px_eos;
 
-  assign busy = in_valid || skid_valid || px_valid || end_in_flight;
+  assign busy = in_valid || px_valid || line_end_pending;
 
 endmodule

@@ -34,6 +34,7 @@ module ddp_regs (
   output logic [5:0]  reg_retain_min,
 
   // CORE STATUS
+  input  logic        min_area_hold,              // closures or line ends on their way
   input  logic [4:0]  irq_status,
   input  logic        swath_complete,
   input  logic [9:0]  queue_level,
@@ -94,7 +95,11 @@ module ddp_regs (
   // for both address and data, and for the previous response.
   assign aw_take = s_axi_awvalid && s_axi_awready;
   assign w_take = s_axi_wvalid && s_axi_wready;
-  assign write_go = aw_full && w_full && !s_axi_bvalid;
+
+  // A MIN_AREA write also waits until the labeler has read every closed
+  // defect and taken every line end, because the labeler keeps only two
+  // minimum areas for the closures it has still to read.
+  assign write_go = aw_full && w_full && !s_axi_bvalid && !(aw_word == MIN_AREA && min_area_hold);
   assign aw_full_next = aw_take || (aw_full && !write_go);
   assign w_full_next = w_take || (w_full && !write_go);
 
