@@ -434,8 +434,8 @@ change the RTL (commits df67b4e and fdb5637), so the base is laid out again from
        line. The hold kept the next line's first pixel until every record was read, so a full line took up to
        2,273 cycles.
      - high
-     - The hold keeps a line's last pixel instead, and only while two earlier line ends both have records to read
-       or the previous line end has not reached the labeler. The labeler reads two line ends' records in order.
+     - The block applies no back-pressure. The labeler takes every line end, and line ends that come while an
+       older set of closed defects is still being read join the newer set (commit e81428f, row D5).
      - bench run ``gaps`` (20 trials of line acceptance), the line acceptance check in every run
    * - D2
      - A swath of one to four pixels between two swaths. The old swath's last bin reached the factor with the
@@ -455,3 +455,12 @@ change the RTL (commits df67b4e and fdb5637), so the base is laid out again from
      - medium
      - The older line end's MIN_AREA travels with its reads (``old_min_area``, ``op_old``).
      - bench run ``labels`` (4 trials), assertions in ``ddp_label``
+   * - D5
+     - After the fix of D1, a full line behind two short lines that both closed defects waited for the older
+       reads (2,285 cycles), and a full line behind two one-pixel lines took 2,070 cycles, because a line end
+       waited at the input for the labeler.
+     - high
+     - No hold on the pixel link. Close line ends share the newer set, and a MIN_AREA write waits until no closed
+       defect is left to read and no line end is in flight, so the shared set always has one minimum area.
+     - bench runs ``gaps`` (line acceptance after short lines) and ``labels`` (MIN_AREA write during reads), the
+       assertion in ``ddp_label``; Open until those runs pass

@@ -154,13 +154,9 @@ Pixel link
 
 A pixel is transferred when ``pix_valid`` and ``pix_ready`` are both high at a rising edge of ``clk``. The block can
 take one pixel in every cycle. ``pix_ready`` is a flop that does not depend on ``pix_valid`` in the same cycle, and it
-is high whenever the block can take a pixel, including while the link is idle. It falls only while the line-end hold keeps
-the last pixel of a line in the input register. The hold keeps each line end until the previous one has reached the
-labeler, so lines of fewer than twelve pixels are taken at one every twelve cycles. It also keeps a line end while
-the records of two earlier line ends both wait to be read, which happens only after two short lines (marker errors)
-that both close defects, and then for at most about 300 cycles. Otherwise a line of 2,048 pixels is never held and
-is taken in 2,048 cycles, within the limit of 2,064. The labeler chapter of the specification gives the length of
-the hold.
+is high whenever the block is out of reset, including while the link is idle. The block applies no back-pressure,
+so a line is taken in as many cycles as it has pixels, whatever came before it, and line ends may come in
+consecutive cycles (lines of one pixel). A line of 2,048 pixels is taken in 2,048 cycles, within the limit of 2,064.
 The data and markers are sampled only at a transfer, so they may change freely while ``pix_valid`` is low.
 ``pix_valid`` may fall without a transfer, and only transferred pixels count.
 
@@ -209,7 +205,8 @@ them are ignored, and every response is OKAY.
 - The slave raises a ready only after it has seen the matching valid, so each address or data transfer takes at least
   two ``aclk`` cycles from valid. AW and W may come in either order or together.
 - A write takes effect at the first ``aclk`` edge after the last of its address transfer, its data transfer and the
-  transfer of the previous response. ``s_axi_bvalid`` rises at that edge and stays high until ``s_axi_bready``.
+  transfer of the previous response, and for MIN_AREA after the labeler's wait (section Settings).
+  ``s_axi_bvalid`` rises at that edge and stays high until ``s_axi_bready``.
 - A read samples its register at the first ``aclk`` edge after the later of its address transfer and the transfer of
   the previous read data. ``s_axi_rvalid`` rises at that edge with the data and both stay until ``s_axi_rready``.
 - Byte strobes select the bytes written. Bytes that hold no field are ignored.
@@ -341,13 +338,18 @@ Settings
 ~~~~~~~~
 
 The core takes a copy of EXCL_THRESHOLD, DETECT_THRESHOLD, FORGET, MIN_AREA and FORCE_FOLD when the first pixel of
-a line leaves the input register, one ``clk`` edge after its transfer or later while the line-end hold keeps the
-previous line's last pixel ahead of it, and every unit
-uses that copy for the whole line. A setting written in mid-line therefore takes effect at the next line start. A
-write takes effect at the edge at which its ``s_axi_bvalid`` rises, and a line gets the new value if its first pixel
-is transferred at or after that edge. A line whose first pixel was transferred earlier gets the old value, unless the
-line-end hold keeps the previous line's last pixel, and so this pixel, in the input registers past the edge. Each register is copied whole, because it
-changes only at an ``aclk`` edge and the copy is taken at a ``clk`` edge on a timed path.
+a line leaves the input register, one ``clk`` edge after its transfer, and every unit uses that copy for the whole
+line. A setting written in mid-line therefore takes effect at the next line start. A write takes effect at the edge
+at which its ``s_axi_bvalid`` rises, and a line gets the new value if its first pixel is transferred at or after
+that edge. A line whose first pixel was transferred earlier gets the old value. Each register is copied whole,
+because it changes only at an ``aclk`` edge and the copy is taken at a ``clk`` edge on a timed path.
+
+A write to MIN_AREA waits, with ``s_axi_bvalid`` low, while the labeler has a closed defect to read or a line end
+is on its way from the input register to the labeler, and goes through at the first ``aclk`` edge at which neither
+holds. The labeler keeps only two minimum areas for the defects it has still to read, and the wait keeps a third
+from reaching it. After a line end that closes defects the wait lasts as long as their record reads, one per cycle
+with about one more for each group of eight labels, so at most about 300 ``clk`` cycles. Marker errors that close
+defects in every few cycles can make it longer. Writes to other registers and reads never wait for the labeler.
 
 Commands
 ~~~~~~~~
@@ -377,6 +379,8 @@ Concurrent requests
      - the read returns the value the register holds just before the ``aclk`` edge at which ``s_axi_rvalid`` rises
    * - a setting changed in mid-line
      - the line keeps the copy taken at its start, and the next line start takes the new value
+   * - a MIN_AREA write while the labeler has closed defects to read or a line end on its way
+     - the write waits with ``s_axi_bvalid`` low until both are done; reads and the pixel link go on
    * - AW before W, W before AW, or both together
      - the same write, order free
    * - a read and a write in flight together

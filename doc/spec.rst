@@ -23,7 +23,7 @@ line and ``pix_eos`` on the last pixel of a swath. A line is 2,048 pixels. The u
    * - module
      - job
    * - ``ddp_pixel_in``
-     - port flops and skid register, marker checks, column and line counters, line-end hold, settings copy
+     - port flops, marker checks, column and line counters, settings copy
    * - ``ddp_score``
      - scoring pipeline S0 to S5: residual, products, quadratic form, threshold decisions
    * - ``ddp_moments``
@@ -41,10 +41,10 @@ line and ``pix_eos`` on the last pixel of a swath. A line is 2,048 pixels. The u
    * - ``ddp_sram_512x32``, ``ddp_sram_256x32``, ``ddp_clock_gate``, ``ddp_reset_sync``
      - wrappers for the macros, the kit's clock gate and the reset synchronizer
 
-The pixel link never stalls for the record port. The only back-pressure that the block applies is the line-end
-hold of the labeler. It never delays a line of 2,048 pixels unless two short lines (marker errors) that both
-close defects come right before it, so a line is accepted in at most 2,064 cycles outside that case (labeler
-chapter, section Line-end hold).
+The block applies no back-pressure on the pixel link. ``pix_ready`` is low only in reset, so every line is
+accepted in as many cycles as it has pixels, and a line of 2,048 pixels in 2,048 cycles, against the limit of
+2,064. The labeler takes every line end as it comes (labeler chapter, section Close line ends), and the only wait
+that its record reads cause falls on a MIN_AREA write (interface chapter, section Settings).
 
 .. include:: spec_background.rst
 

@@ -4,8 +4,7 @@ Labeler and record queue
 ``ddp_label`` groups detected pixels into 8-connected defects in one pass over the detection stream, keeps
 their features in four per-label memories and closes a defect once a line passes without extending it. Each
 closed defect leaves as one 64-bit record through ``ddp_record_queue`` to the ``rec_`` port. The pixel link
-never waits for the record port. The labeler never stalls the detection stream and uses the line-end hold only
-to finish the record reads of one line end before the next line end arrives.
+never waits for the record port, and the labeler never stalls the detection stream.
 
 We keep one label code per pixel of the previous line in ``u_line_labels``. A pixel is decided when the next
 pixel of its line has arrived (or when it is the last pixel of its line), so that the end of a run is known at
@@ -204,9 +203,9 @@ At the end of a line, every live component that no pixel of the line extended is
 memories' read ports, lowest label first, and each gives one record. A record whose area is below
 ``cfg_min_area`` (of the line at whose end it closed) is not queued. Records of one line end are queued in
 ascending label order, which is an implementation choice: the specification leaves the order within one line
-end free, and a testbench compares them as a set. Records of an earlier line end are queued first, provided the
-records of one line end are read before the next line end reaches the labeler. Line ends that come closer (lines
-shorter than the pipeline latency, which takes marker errors) are served together in label order.
+end free, and a testbench compares them as a set. Records of an earlier line end are queued first, except for line ends
+that come while an older set is still being read (after lines shorter than the reads, which takes marker
+errors). Those are served together in label order (section Close line ends).
 
 .. list-table::
    :header-rows: 1
@@ -315,38 +314,36 @@ Read port budget
 The pixel path has priority on port 1. A line has at most 1,024 runs and at most 253 merges (each merge
 retires one of at most 254 labels in use), so it makes at most 1,277 reads in 2,048 cycles. The record reads of
 up to 254 closed defects fit in the 771 cycles left, and a line's records are queued before the next line ends.
-A line of 2,048 pixels is therefore never held.
 
-Line-end hold
-~~~~~~~~~~~~~
+Close line ends
+~~~~~~~~~~~~~~~
 
-The closed defects of two line ends can wait to be read at once. At a line end every held label that is still to
-be read is marked old (flag ``old``), and the record reads take the old labels first. Each record is compared
-with the minimum area of the line at whose end its defect closed: ``batch_min_area`` for the newer line end and
-``old_min_area`` for the older one, with a flag (``op_old``) that follows each read to the record. Records
-therefore leave line end by line end, and in label order within a line end.
+The closed defects of several line ends can wait to be read at once, in two sets. At a line end that finds no old
+label and no old read in flight, every held label still to be read is marked old (flag ``old``), and the labels
+that this line end closes form the newer set. The record reads take the old labels first. Each record is compared
+with the minimum area of the line at whose end its defect closed: ``old_min_area`` for the old set and
+``batch_min_area`` for the newer one, with a flag (``op_old``) that follows each read to the record.
 
-A third line end must not find both sets still waiting. ``ddp_pixel_in`` keeps the last pixel of a line in its
-input register while either of these holds:
+A line end that comes while old labels wait or their reads are in flight (``old_busy``) adds its closures to the
+newer set. This happens only after a line shorter than the reads of the line end before it, which takes a marker
+error. Records of such line ends are queued together in label order. The pixel link is never held for the
+labeler, so every line is accepted in as many cycles as it has pixels.
 
-- the previous line end has left the input register but not yet reached the labeler's decision stage
-  (``end_in_flight``, cleared by ``line_end_taken`` in the cycle after that line end is decided);
-- ``line_hold`` is high, which the labeler sets while both old and newer labels wait to be read.
-
-A line end closes at most 254 defects, read one per cycle with one extra cycle for each group of eight labels, so
-the reads of a line end last at most about 300 cycles. The hold therefore acts only after two lines in a row that
-are shorter than that and both close defects, which takes two marker errors. Then the line behind them waits
-until the older reads are done, at most about 300 cycles, and a line of 2,048 pixels in that place can take up to
-about 2,350 cycles. In every other case a line of 2,048 pixels is never held (previous section) and is accepted
-in 2,048 cycles. Lines of fewer than twelve pixels are accepted at one line end every twelve cycles, because each
-line end waits for the previous one to reach the labeler.
+Joining the newer set is exact only if that set's minimum area is the one of the joining line end. The register
+block therefore holds a MIN_AREA write while any closed defect waits to be read or is being read
+(``closures_pending``) or a line end is on its way from ``ddp_pixel_in`` to the decision stage
+(``line_end_pending``, a count of line ends in flight that ``line_end_taken`` decrements). When the write goes
+through, every earlier line end has reached the labeler and been read, so the line ends of the old value form at
+most one set and the new value opens the other. The next write waits until both are read. A line end closes at
+most 254 defects, read one per cycle with one extra cycle for each group of eight labels, so the wait after a line
+of 2,048 pixels is at most about 300 cycles.
 
 ``records_pending``, formed from the state registers, is high while any closed defect waits to be read. At a line
 end it counts every label that was live before the line end, and it can stay high one cycle too long after the
 last read or when the last pixel of a line extends the only such label. The swath-complete flag waits for it.
 
-Assertions in ``ddp_label`` check at every line end that it does not find both sets waiting and that no read in
-flight changes its minimum area.
+An assertion in ``ddp_label`` checks at every line end that joins the newer set that its minimum area is that
+set's.
 
 Record queue
 ~~~~~~~~~~~~
@@ -434,8 +431,6 @@ path between registers is 10.0 ns of data arrival.
    * - record read group
      - 10.0
    * - line memory read scheduling (``read_group``, ``reads_owed``, ``lm_addr``)
-     - 9.2
-   * - ``line_hold``
      - 9.2
    * - merge stages (write and accumulator registers)
      - 9.4
