@@ -93,7 +93,7 @@ module ddp (
   logic [23:0] reg_excl_threshold;
   logic [23:0] reg_detect_threshold;
   logic [3:0]  reg_forget_shift;
-  logic [9:0]  reg_min_area;
+  logic [9:0]  core_min_area;
   logic [7:0]  reg_force_run;
   logic [5:0]  reg_retain_min;
 
@@ -199,7 +199,7 @@ module ddp (
     .reg_excl_threshold   (reg_excl_threshold),
     .reg_detect_threshold (reg_detect_threshold),
     .reg_forget_shift     (reg_forget_shift),
-    .reg_min_area         (reg_min_area),
+    .reg_min_area         (core_min_area),
     .reg_force_run        (reg_force_run),
     .reg_retain_min       (reg_retain_min),
     .px_valid             (px_valid),
@@ -219,7 +219,6 @@ module ddp (
     .cfg_retain_min       (cfg_retain_min),
     .ev_marker_error      (ev_marker_error),
     .ev_line_done         (ev_line_done),
-    .ev_swath_end         (ev_swath_end),
     .busy                 (pixel_in_busy)
   );
 
@@ -409,6 +408,7 @@ module ddp (
     .lq_data            (lq_data),
     .ev_label_exhausted (ev_label_exhausted),
     .ev_swath_done      (ev_swath_done),
+    .ev_swath_end       (ev_swath_end),
     .busy               (label_busy)
   );
 
@@ -484,7 +484,7 @@ module ddp (
     .reg_excl_threshold   (reg_excl_threshold),
     .reg_detect_threshold (reg_detect_threshold),
     .reg_forget_shift     (reg_forget_shift),
-    .reg_min_area         (reg_min_area),
+    .core_min_area        (core_min_area),
     .reg_force_run        (reg_force_run),
     .reg_retain_min       (reg_retain_min),
     .irq_status           (irq_status),

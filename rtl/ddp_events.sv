@@ -66,8 +66,9 @@ module ddp_events (
   end
 
   // SWATH STATUS
-  // Cleared when a swath's last pixel is taken, set when all its records are
-  // queued. The end of a swath always precedes its own done event.
+  // Cleared when a swath's last pixel reaches the labeler, set when all its
+  // records are queued. The labeler sends the end of a swath before its own
+  // done event, and never the done event of an earlier swath after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       swath_complete <= 1'b0;

@@ -18,6 +18,7 @@ module ddp_label (
   output logic [63:0] lq_data,
   output logic        ev_label_exhausted,
   output logic        ev_swath_done,
+  output logic        ev_swath_end,               // a swath's last pixel was decided
   output logic        busy
 );
 
@@ -944,6 +945,7 @@ module ddp_label (
       lq_data <= 64'd0;
       ev_label_exhausted <= 1'b0;
       ev_swath_done <= 1'b0;
+      ev_swath_end <= 1'b0;
       swath_pending <= 1'b0;
       records_pending <= 1'b0;
       line_end_taken <= 1'b0;
@@ -960,6 +962,7 @@ module ddp_label (
       end
       ev_label_exhausted <= decide && d_detect && label == 8'd255;
       ev_swath_done <= swath_done;
+      ev_swath_end <= boundary && d_eos;
       swath_pending <= (swath_pending && !swath_done) || (boundary && d_eos);
       records_pending <= closing_any || (boundary && (live_any || (d_eos && (seen_any || d_detect))));
       line_end_taken <= boundary;
@@ -981,6 +984,7 @@ module ddp_label (
   assign busy = sc_valid || s1_valid || d_valid || swath_pending || records_pending || line_end_taken ||
                 op_valid[0] || op_valid[1] || op_valid[2] || op_engine[0] || op_engine[1] || op_engine[2] ||
                 merge_pending || alloc_pending || reads_owed != 2'd0 || return_valid != 3'd0 || lm_select ||
-                feature_select || area_wr_select || lq_valid || ev_label_exhausted || ev_swath_done;
+                feature_select || area_wr_select || lq_valid || ev_label_exhausted || ev_swath_done ||
+                ev_swath_end;
 
 endmodule

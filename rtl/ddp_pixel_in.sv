@@ -47,7 +47,6 @@ module ddp_pixel_in (
   // EVENTS
   output logic        ev_marker_error,
   output logic        ev_line_done,
-  output logic        ev_swath_end,
 
   output logic        busy
 );
@@ -192,7 +191,6 @@ module ddp_pixel_in (
   // EVENTS
   assign ev_marker_error = px_valid && px_marker_error;
   assign ev_line_done = px_valid && px_eol;
-  assign ev_swath_end = px_valid && px_eos;
 
   assign busy = in_valid || px_valid || line_end_pending;
 

@@ -29,7 +29,7 @@ module ddp_regs (
   output logic [23:0] reg_excl_threshold,
   output logic [23:0] reg_detect_threshold,
   output logic [3:0]  reg_forget_shift,
-  output logic [9:0]  reg_min_area,
+  output logic [9:0]  core_min_area,              // MIN_AREA as the core takes it at line starts
   output logic [7:0]  reg_force_run,
   output logic [5:0]  reg_retain_min,
 
@@ -77,7 +77,9 @@ module ddp_regs (
   logic [3:0]  w_strb;
   logic        ar_full;
   logic [5:0]  ar_word;
+  logic [9:0]  reg_min_area;
   logic [4:0]  irq_enable;
+  logic        min_area_owed;                     // the default has not reached the core since an AXI reset
 
   logic        aw_take;
   logic        w_take;
@@ -192,6 +194,27 @@ module ddp_regs (
     end
   end
 
+  // MIN_AREA FOR THE CORE
+  // The labeler keeps only two minimum areas for the closures it has still
+  // to read, so the core's copy changes only while it has none. A write waits
+  // for that (write_go), and after an AXI reset the default is owed until then.
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n) begin
+      min_area_owed <= 1'b1;
+    end else if (!min_area_hold) begin
+      min_area_owed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (rst_n && write_go && aw_word == MIN_AREA) begin
+      core_min_area[7:0] <= w_strb[0] ? w_data[7:0] : reg_min_area[7:0];
+      core_min_area[9:8] <= w_strb[1] ? w_data[9:8] : reg_min_area[9:8];
+    end else if ((!rst_n || min_area_owed) && !min_area_hold) begin
+      core_min_area <= 10'd1;
+    end
+  end
+
   // CORE COMMANDS
   // Flag clears and counter clears are carried into the clk domain by a toggle
   // and held until the next command.
@@ -272,6 +295,6 @@ module ddp_regs (
 
   // The gated clock runs at every edge that can take an address, data or a
   // read word, or apply a write.
-  assign busy = s_axi_awready || s_axi_wready || s_axi_arready || write_go || read_go;
+  assign busy = s_axi_awready || s_axi_wready || s_axi_arready || write_go || read_go || min_area_owed;
 
 endmodule
