@@ -327,9 +327,9 @@ and COUNT_CLEAR with strobe 0.
      - a bin was folded without exclusion after R bins in a row went unfolded
 
 The counters and flags live in the ``clk`` domain beside the events that drive them, so an event of one ``clk``
-cycle is never missed. Each counter stops at 65,535. STATUS bit 16 is cleared when the pixel with ``pix_eos`` enters
-the pipeline and set when all records of that swath have been queued, so it always describes the last swath that
-ended. It is 0 after a core reset.
+cycle is never missed. Each counter stops at 65,535. STATUS bit 16 is cleared when the pixel with ``pix_eos`` reaches
+the labeler and set when all records of that swath have been queued, so it always describes the last swath that
+reached the labeler. It is 0 after a core reset.
 
 ``irq`` is high while any flag of IRQ_STATUS is set with its IRQ_ENABLE bit. It is registered on ``aclk`` and
 follows a change of either register at the next ``aclk`` edge.
@@ -348,8 +348,14 @@ A write to MIN_AREA waits, with ``s_axi_bvalid`` low, while the labeler has a cl
 is on its way from the input register to the labeler, and goes through at the first ``aclk`` edge at which neither
 holds. The labeler keeps only two minimum areas for the defects it has still to read, and the wait keeps a third
 from reaching it. After a line end that closes defects the wait lasts as long as their record reads, one per cycle
-with about one more for each group of eight labels, so at most about 300 ``clk`` cycles. Marker errors that close
-defects in every few cycles can make it longer. Writes to other registers and reads never wait for the labeler.
+with about one more for each group of eight labels. They share the memories' read port with the pixel reads of the
+next line, which come first, and end within a line of 2,048 pixels. A stream of lines shorter than about twelve
+pixels, or of short lines that close defects, can make the wait longer. Reads go on during the wait. A write to
+another register that follows a waiting MIN_AREA write waits behind it, because the slave takes one write at a
+time.
+
+After an AXI reset the bus reads the default MIN_AREA at once, but the value that line starts take keeps the old
+setting until the labeler has no closed defect to read and no line end in flight, and becomes the default then.
 
 Commands
 ~~~~~~~~
@@ -406,7 +412,7 @@ chapter apply. An event in the first cycle after the release is counted and flag
 
 An AXI reset alone (``aresetn``) clears the bus state machines, the settings, IRQ_ENABLE and ``irq``, all at one
 ``aclk`` edge (the third after ``aresetn`` falls). The core keeps running. The line in progress keeps its copy and the
-next line start takes the default settings. Counters, flags and the queue are kept. A write whose response has not
+next line start takes the default settings, with MIN_AREA as section Settings gives. Counters, flags and the queue are kept. A write whose response has not
 been taken, or a read whose data has not been taken, is lost and must be repeated after the reset. A command whose
 ``s_axi_bvalid`` rose before the reset has already acted. An access started in the first cycle after the release is
 taken normally, with its ready at the third ``aclk`` edge after ``aresetn`` rises at the earliest.

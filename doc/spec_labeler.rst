@@ -324,8 +324,8 @@ that this line end closes form the newer set. The record reads take the old labe
 with the minimum area of the line at whose end its defect closed: ``old_min_area`` for the old set and
 ``batch_min_area`` for the newer one, with a flag (``op_old``) that follows each read to the record.
 
-A line end that comes while old labels wait or their reads are in flight (``old_busy``) adds its closures to the
-newer set. This happens only after a line shorter than the reads of the line end before it, which takes a marker
+When the newer set becomes old, its reads in flight become old reads too. A line end that comes while old
+labels wait or their reads are in flight (``old_busy``) adds its closures to the newer set. This happens only after a line shorter than the reads of the line end before it, which takes a marker
 error. Records of such line ends are queued together in label order. The pixel link is never held for the
 labeler, so every line is accepted in as many cycles as it has pixels.
 
@@ -334,9 +334,12 @@ block therefore holds a MIN_AREA write while any closed defect waits to be read 
 (``closures_pending``) or a line end is on its way from ``ddp_pixel_in`` to the decision stage
 (``line_end_pending``, a count of line ends in flight that ``line_end_taken`` decrements). When the write goes
 through, every earlier line end has reached the labeler and been read, so the line ends of the old value form at
-most one set and the new value opens the other. The next write waits until both are read. A line end closes at
-most 254 defects, read one per cycle with one extra cycle for each group of eight labels, so the wait after a line
-of 2,048 pixels is at most about 300 cycles.
+most one set and the new value opens the other. The next write waits until both are read. The register block keeps
+the value that line starts take (``core_min_area``) apart from the register that the bus reads, and after an AXI
+reset the default reaches the core under the same condition. A line end closes at
+most 254 defects, read one per cycle with one extra cycle for each group of eight labels in the cycles that the
+pixel reads leave (section Read port budget), so the wait after a line of 2,048 pixels ends within the next such
+line.
 
 ``records_pending``, formed from the state registers, is high while any closed defect waits to be read. At a line
 end it counts every label that was live before the line end, and it can stay high one cycle too long after the

@@ -1,7 +1,7 @@
-# Outline frozen with the RTL of commit e81428f, as flow/outline.tcl sized it
-# from that netlist (783,638 um2) at 42% starting utilization and 1.6 to 1.
-export DIE_AREA          = 0 0 2488.60 1566.72
-export CORE_AREA         = 10.12 19.04 2478.48 1561.28
+# Outline frozen with the RTL of commit ff3eafe, as flow/outline.tcl sized it
+# from that netlist (787,137 um2) at 42% starting utilization and 1.6 to 1.
+export DIE_AREA          = 0 0 2491.36 1569.44
+export CORE_AREA         = 10.12 19.04 2481.24 1564.00
 export STARTING_UTILIZATION = 0.42
 export PRE_FLOORPLAN_TCL = $(DDP_ROOT)/flow/outline.tcl
 export FOOTPRINT_TCL     = $(DDP_ROOT)/flow/floorplan.tcl
