@@ -464,3 +464,58 @@ change the RTL (commits df67b4e and fdb5637), so the base is laid out again from
        defect is left to read and no line end is in flight, so the shared set always has one minimum area.
      - bench runs ``gaps`` (line acceptance after short lines) and ``labels`` (MIN_AREA write during reads), the
        assertion in ``ddp_label``; Open until those runs pass
+
+Review of the close line ends
+-----------------------------
+
+Row D5 changes the plan, so the new labeler section, the pixel link and the MIN_AREA write were reviewed by one
+reviewer who had no part in them and read only the requirements, the specification and the interface chapter.
+The reviewer worked the cases by hand. Nothing was simulated for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Two sets wait with minimum areas 2 and 1, and an AXI reset sets MIN_AREA back to its default. The next line
+       end takes the default while the older set is busy and joins a newer set of another minimum area.
+     - high
+     - The core takes MIN_AREA from a copy in the register block (``core_min_area``), which a write changes only
+       when the labeler is idle and which takes the default after an AXI reset only then (commit ff3eafe).
+     - Open: no bench run yet
+   * - E2
+     - A swath ends, and a swath of five pixels follows at once. Its end cleared STATUS[16] at the input, and the
+       first swath's done event set it afterwards while the second was still in the pipeline.
+     - medium
+     - The labeler sends the swath end, so the flag is cleared and set from one place in order (ff3eafe).
+     - Open: no bench run yet
+   * - E3
+     - A newer set becomes old while one of its reads is in flight: is that read judged with the next line's
+       minimum area?
+     - none
+     - No fault: reads in flight become old reads with their set (``op_old``). The specification now says so.
+     - bench run ``labels``
+   * - E4
+     - ``pix_ready`` falls at the third ``clk`` edge after ``rst_n`` falls, one edge after the unit logic is
+       cleared, so a pixel offered there is taken while the logic behind the port is in reset and then lost.
+     - medium
+     - None in this change. The port flops' reset timing predates it; the README lists the case as open.
+     - none
+   * - E5
+     - One-pixel lines with a detected pixel each follow one another for 5,000 cycles after a swath whose records
+       are all queued. ``records_pending`` counts the live label at every line end, so the swath's done event,
+       STATUS[16] and IRQ bit 0 come only when the stream of such lines stops.
+     - low
+     - None. The flag comes late but never early; the README lists the case as open.
+     - none
+   * - E6
+     - A write to another register that follows a waiting MIN_AREA write waits behind it, and the wait can outlast
+       a line when the pixel reads take the read port first.
+     - low
+     - The interface chapter now says both.
+     - none
