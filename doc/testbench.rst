@@ -71,7 +71,14 @@ line. It writes two files per run, whose first line says that the generator wrot
   and the 64-bit record.
 
 A group is the set of records that one line end closes. The specification leaves the order inside a group free, so
-the bench accepts a group's records in any order and the groups in order. Kinds mark the exceptions:
+the bench accepts a group's records in any order and the groups in order. A line end that comes while the labeler
+still reads the records of an older line end joins the newer set of closures, and the records of that set come
+together in label order. The generator therefore puts a line end's records into the group of the line end before it
+when the reads of all earlier line ends may still be running when it comes. For that bound it takes the lines back to
+back (the least time they can take), two cycles for each of the first 32 records of a line end and one for each
+further record, with 16 cycles of slack, and one cycle lost to the pixel path for each detected pixel in between.
+Records below MIN_AREA count, because they are read as well. The bound errs towards larger groups, which only loosens
+the order that the bench checks. Kinds mark the exceptions:
 
 - a record that a core reset may catch in the queue is optional, and the bench drops it when the reset acts;
 - a record of the line after an AXI reset comes as a pair, one for the old settings and one for the defaults.
@@ -85,6 +92,12 @@ background model, exhausted pixels, closed records and swath ends from the label
 512 with the sink stopped. Counter reads are placed where the pipeline has drained. The generator refuses a
 setting written while lines may be running, a replay that gives other records, and an AXI reset that changes more
 than one record.
+
+A write to MIN_AREA waits for the labeler's record reads, and the generator cannot predict its response edge. Such
+a write is therefore issued at a mark on the last pixel of a line that closes defects, and the program waits for
+its response before it queues the next line, which is the first to take the new value. The lines already queued
+behind the closing line keep the old value. The generator checks that their pixels are fewer than the records
+closed at the mark, so that those lines have started before the reads, and the response, can be over.
 
 Checks in every run
 -------------------
@@ -112,15 +125,22 @@ Checks in every run
    * - bus
      - responses are OKAY, and a response or read data holds until taken
    * - line acceptance
-     - no line of 2,048 pixels has more than 16 cycles in which one of its pixels is offered and not taken, not
-       counting core reset and the first three edges after it
+     - every line, full or short, is accepted within 2,064 cycles, counted as its pixels plus the cycles in which
+       one of its pixels is offered and not taken, not counting core reset and the first three edges after it
+   * - event lines
+     - each one-pixel line of a latency measurement or a race is taken at the first edge at which it is offered
 
-The line acceptance check holds every full line to 16 cycles of back-pressure, the margin between 2,048 and the
-specification's 2,064 cycles, whatever idle time, swath end or short line comes before it. The pixel driver counts
-the cycles of back-pressure of each full line, including those on its first pixel, and the gaps run prints ``FIGURE
-line_cycles`` as 2,048 plus the most that any full line of the run saw. No other run prints it, so the sign-off
-takes the figure from the gaps run. The sign-off reads figures only from runs that pass, so a figure above 2,064
-shows only in the log of a failing run, which prints it also when its errors stop it early.
+The specification accepts a line in at most 2,064 cycles, counted from the first cycle in which its first pixel is
+offered to the transfer of its last pixel, whatever idle time, swath end or short line comes before it. The bench's
+own gaps and stalls do not count, so a line offered back to back is measured exactly and a full line may see 16
+cycles of back-pressure. The gaps run prints ``FIGURE line_cycles`` as 2,048 plus the most back-pressure that any
+full line of the run saw. No other run prints it, so the sign-off takes the figure from the gaps run. The sign-off
+reads figures only from runs that pass, so a figure above 2,064 shows only in the log of a failing run, which prints
+it also when its errors stop it early.
+
+A program can also bound the edge of its next write or read, counted in ``clk`` edges from a mark. A write's edge is
+the one at which its ``s_axi_bvalid`` rises, and a read's the one at which it samples. The run prints each bounded
+access with its distance.
 
 Runs
 ----
@@ -153,8 +173,13 @@ Runs
        1, 2 or 40 cycles. Last, on a flat background, 200 one-pixel defects at columns 4 to 1,596 of one line
        close at the end of the next, 20 times. The line after the closing one follows at once or after 4 to 240
        idle cycles (0, 4, 8, 12, 16, 24, 48, 96 and 240), with and without ``pix_eos`` on the closing line, or
-       behind a short line of 24 or 100 pixels, and must be taken within the line acceptance limit. Prints
-       ``line_cycles``.
+       behind a short line of 24 or 100 pixels, and must be taken within the line acceptance limit. Then six
+       swaths of ten lines, in which the same 200 defects close at the end of line 4, 20 one-pixel defects of
+       line 4 (columns 1,602 to 1,792) at the end of line 5 and a defect at column 0 of line 5 at the end of
+       line 6. Lines 5 and 6 are short (1 and 1, 1 and 24, 24 and 1, 24 and 24, 100 and 100, 4 and 8 pixels),
+       so their line ends reach the labeler while the 200 records are being read, and the full line 7 behind
+       them is measured. Last, without defects, a full line behind two, three or eight one-pixel lines, behind
+       one, and behind one line of 2, 6 or 11 pixels. Prints ``line_cycles``.
      - S2
    * - ``+test=core_reset``
      - A core reset in mid-line with records in the queue, the sink taking some and clipped pixels in the
@@ -167,16 +192,18 @@ Runs
    * - ``+test=axi_reset``
      - Seven AXI resets during traffic, two with a read or a write response left open, five at 1 to 17 cycles from a
        line start. The line after each must use the old settings or the defaults exactly as the settings rule gives
-       for the edges seen; settings and IRQ_ENABLE read default in the first access after the reset.
+       for the edges seen; settings and IRQ_ENABLE read default in the first access after the reset. Last, an AXI
+       reset at the last pixel of a line whose end closes 200 defects, with MIN_AREA 2 and every other setting at
+       its default. The bus reads MIN_AREA 1 at once, the full line that has started keeps 2, and the line after
+       it, which starts once the records are read, must keep the one-pixel defects that close at its end.
      - R7, S4
    * - ``+test=events``
-     - The latency from the pixel port to COUNT_LINES, COUNT_MARKER and IRQ_STATUS bit 3 is measured. COUNT_CLEAR
-       and IRQ_STATUS writes then race marker-error lines 13 and 14 cycles apart (a line end every twelve cycles is the
-       fastest the link takes), both phases, and
-       every counter and the flag must be exact. Marker errors of every kind with a defect across a short line,
-       unmapped addresses, a read and a write of one register together, each byte strobe on every read-write
-       register, every setting written in mid-line under low thresholds, and 65,540 one-pixel lines for
-       saturation.
+     - The latency from the pixel port to COUNT_LINES, COUNT_MARKER and IRQ_STATUS bit 3 is measured. COUNT_CLEAR and
+       IRQ_STATUS writes then race marker-error lines 13 and 14 cycles apart, both phases, and one-pixel lines in
+       consecutive cycles, and every counter and the flag must be exact. Marker errors of every kind with a defect
+       across a short line, unmapped addresses, a read and a write of one register together, each byte strobe on
+       every read-write register, every setting written in mid-line under low thresholds, and 65,540 one-pixel lines
+       for saturation.
      - R6
    * - ``+test=labels``
      - 300 live components at once, then a bar that meets labelled and unlabelled pixels (COUNT_EXHAUSTED, the
@@ -190,7 +217,12 @@ Runs
        (39, 200, 120 and 39 of them) close at the ``pix_eos`` of a full line, during which MIN_AREA changes
        from 1 to 4, 1 to 4, 2 to 3 and 4 to 1 for the short lines behind it (24 and 20 pixels, or one pixel
        each). The records are judged by the closing line's MIN_AREA, so 39, 200, 120 and 0 are queued, and
-       COUNT_RECORDS and STATUS are read after each swath.
+       COUNT_RECORDS and STATUS are read after each swath. Then twice a MIN_AREA write (1 to 2, then 2 to 1) issued
+       at the last pixel of a line whose end closes 200 defects of one and two pixels, with six short lines of 1 to 6
+       pixels behind it that close 22 more (section MIN_AREA write). Its response must come 200 to 340 ``clk`` edges
+       after that pixel, COUNT_RECORDS read right after it must count every record closed so far, and the full line
+       queued after the response takes the new value. The second time an IRQ_ENABLE write and a STATUS read go first
+       and must finish within 24 and 48 edges.
      - R8, S3
    * - ``+test=overflow``
      - Five rows of 128 defects with the sink stopped: 512 queued, 128 dropped, STATUS level 512, the flag and
@@ -239,38 +271,147 @@ lines. The command acts at the ``clk`` edge after the ``aclk`` edge at which its
 that edge still counts, so the bench knows the exact value to expect. A command that acted at both ``clk`` edges
 of its strobe would lose an event that lands on the first of them. Such an event lands on the command's edge in the
 COUNT_CLEAR race of lines 13 cycles apart, in the first of lines 14 cycles apart (the second puts one an edge
-before) and in the flag race whose last event falls there. Events of one counter can no longer come in consecutive cycles, because each line end waits for the
-previous one to reach the labeler. Lines offered 12 cycles apart or closer are held for a varying number of cycles,
-which the bench cannot see, so the races use 13 and 14.
+before) and in the flag race whose last event falls there.
+
+The link takes a line end in every cycle, so the races are also run with one-pixel lines in consecutive cycles,
+where events of one counter land on both ``clk`` edges of the command's ``aclk`` cycle. Three COUNT_CLEAR races of
+40 such lines start 1, 4 and 5 edges after the race's ``aclk`` edge, so that the first event is counted four edges
+before the command acts, one edge before it and at its edge. Seven flag races of three such lines move the last
+event from two edges before the command's edge to two edges after it. The measured latency holds only if no event
+line is held, so each one must be taken at the first edge at which it is offered.
 
 The same edges settle the AXI-reset cases. The settings clear at the third ``aclk`` edge after ``aresetn`` falls, the
 rewrite takes effect where its ``bvalid`` rises, and a line takes the defaults exactly when its first pixel is taken
 at or after the first of these edges and before the second.
 
+MIN_AREA write
+--------------
+
+A MIN_AREA write completes only when no closed defect waits to be read and no line end is on its way to the labeler.
+Writes to other registers and reads do not wait for the labeler. The bench sees only the response, so the labels run
+measures its edge from the transfer of the last pixel of a line whose end closes 200 defects (100 of one pixel, 100
+of two) and that carries the mark. Six short lines follow at once:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - line
+     - pixels
+     - content
+   * - C
+     - 1
+     - the last pixel of a column-0 defect that holds the lowest label; its end closes the 20 defects of the
+       closing line
+   * - D
+     - 1
+     - background, so the column-0 defect closes at its end
+   * - E
+     - 3
+     - a defect at column 2, closed at the end of F
+   * - F
+     - 1
+     - background
+   * - G
+     - 6
+     - background
+   * - H
+     - 5
+     - defects at column 0 (one pixel) and columns 3 and 4, closed at the end of the full line I
+
+The ends of D and F come while the 200 records are still being read, so they join the set of C, and the record of the
+column-0 defect comes ahead of the 20 of higher labels. The response must come at least 200 ``clk`` edges after the
+mark, because the 200 records are read at most one a cycle. It must come within 340 edges. The 222 reads of a trial
+take about 250 cycles at one a cycle, with one more for each group of eight labels and five pixel reads of the short
+lines, which leaves about 90 cycles for the way to the labeler and the ``aclk`` edge. COUNT_RECORDS, read right after
+the response, must count every record closed through H. The full line I is queued only after the response, so it is
+the first line under the new value, and the records closed at its end (those of H) are judged with it. Half of the
+defects of every line have one pixel, so that MIN_AREA 2 drops them and MIN_AREA 1 keeps them.
+
 Results
 -------
 
-On the RTL as it stands (commit fdb5637), all twelve runs pass the sign-off bench check, which records
-``line_cycles`` 2,048 from the gaps run. All twelve take about 15 s of processor time together
-(``rtl_simulation_s`` 14.64). On the RTL frozen at beb0778 the new trials fail: the line acceptance check finds up
+The RTL moved from e81428f to ff3eafe while these cases were written, so we ran them on both. On the RTL of commit
+ff3eafe (work tree at 268f458), all twelve runs pass the sign-off bench check in run tbh-full-3, which records
+``line_cycles`` 2,048 from the gaps run. All twelve take about 13 s of processor time together
+(``rtl_simulation_s`` 12.52). The same bench and cases pass on a work tree of commit e81428f (run tbh-e81-1). On
+both, no line of any run sees a cycle of back-pressure. In the labels run both MIN_AREA writes take effect 269
+``clk`` edges after the mark, COUNT_RECORDS then reads 222 and 111, and the IRQ_ENABLE write and the STATUS read
+ahead of the second take 7 and 15 edges.
+
+We copied the bench, the generator, the cases and ``design.json`` into a work tree of commit fdb5637 and ran the
+sign-off bench check there (run tbh-fdb-2). Nine runs pass, the last case of the axi_reset run among them, and the
+gaps, events and labels runs fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - case
+     - fdb5637 (tbh-fdb-2)
+     - e81428f and ff3eafe
+   * - gaps, full line 7 behind lines 5 and 6 of 1 and 1 pixels
+     - 2,285 cycles
+     - 2,048 cycles
+   * - the same behind 1 and 24, 24 and 1, 24 and 24, 100 and 100, 4 and 8 pixels
+     - 2,251, 2,262, 2,239, 2,087, 2,267
+     - 2,048 each
+   * - gaps, full line behind two, three or eight one-pixel lines
+     - 2,070 each
+     - 2,048 each
+   * - gaps, full line behind one one-pixel line, or one line of 2, 6 or 11 pixels
+     - 2,059, 2,058, 2,054, 2,049 (within the limit)
+     - 2,048 each
+   * - gaps, ``line_cycles``
+     - 2,285 (in the log of the failing run)
+     - 2,048
+   * - events, one-pixel lines in consecutive cycles
+     - every line after the third waits 11 cycles, and the counts and flag come out wrong
+     - taken at once, counts and flag exact
+   * - labels, MIN_AREA write after 200 closures
+     - response 7 and 23 edges after the mark, COUNT_RECORDS 0 and 5
+     - 269 edges each, 222 and 111
+
+On fdb5637 the gaps run still receives all 5,341 records exactly, so it fails on line acceptance alone. In the
+labels run the early response lets the short lines behind the closing line take the new MIN_AREA, so records are
+lost, and the run stops at its tenth error in the first trial. The figures of the four gaps cases within the limit
+and of the second MIN_AREA trial come from a copy of the bench that prints every line with back-pressure and does
+not stop at ten errors, run on fdb5637 and not kept. With a group for each line end, the labels run also fails on
+e81428f, where the record of the column-0 defect arrives ahead of the 20 closed one line end earlier. The gaps
+cases with 200 closures pass that way, because their labels rise from one line end to the next.
+
+On the RTL frozen at beb0778 the trials of the earlier bench (run bench-1) fail: the line acceptance check finds up
 to 225 cycles of back-pressure on one full line (``line_cycles`` 2,273 in the log), the swath restarts stop at the
 assertion on the set number in ``ddp_score``, the swath-ending bins of one or two pixels lose all 11 records, and
 the MIN_AREA trials queue 18, 18, 0 and 21 records against 39, 200, 120 and 0.
 
 The measured latency from the pixel port to COUNT_LINES, COUNT_MARKER and the marker_error flag of a single line is
-2 ``clk`` edges. Of the AXI resets, the line used the defaults after resets 1, 2, 6 and 7 and the old settings
-after 3, 4 and 5, which includes a line whose first pixel was taken at the very edge at which the settings cleared.
+2 ``clk`` edges (run tbh-full-3). Of the first seven AXI resets, the line used the defaults after resets 1, 2, 6 and
+7 and the old settings after 3, 4 and 5, which includes a line whose first pixel was taken at the very edge at which
+the settings cleared.
 
-The sign-off coverage check reaches 99.7% of lines (1,711 of 1,717) and 97.7% of branches (624 of 639) in run
-func-1. Apart
-from the synchronizer's test-mode arm (``test_mode`` stays 0), the branches left are saturation and range arms
-that no scene drives: in the factor (mantissas, 22-bit products, Σᵢⱼ′ below its range, the state mean at its
-limits), the multiplier's negative limit, a negative square saturated at the hand-over, a negative residual that
-clips, the reciprocal's upper range, and in the merge stage the third history register (three writes in three
-cycles need one-pixel lines with detections) and the saturated feature sum.
+The sign-off coverage check reaches 99.6% of lines (1,704 of 1,710) and 97.6% of branches (621 of 636) in run
+tbh-full-3, and the same points stay uncovered on e81428f (run tbh-full). The input stage lost its skid register in
+e81428f, so there are fewer points than in run func-1 (1,717 lines and 639 branches). Apart from the synchronizer's
+test-mode arm (``test_mode`` stays 0), the branches left are saturation and range arms that no scene drives: in the
+factor (mantissas, 22-bit products, Σᵢⱼ′ below its range, the state mean at its limits), the multiplier's negative
+limit, a negative square saturated at the hand-over, a negative residual that clips, the reciprocal's upper range,
+and in the merge stage the third history register and the saturated feature sum. The third history register serves a
+pixel read of a label written three decisions earlier, with writes of other labels in the two decisions between.
+Three run ends in consecutive decisions are the last pixel of a line, a one-pixel line and column 0 of the line after
+it. The last two carry one label, and the fourth decision reads only from those two lines, so one-pixel lines in
+consecutive cycles do not reach the register either. This comes from reading the RTL, not from a proof.
 
-The sign-off mutant check on the RTL of commit fdb5637, with the cases of commit d72b0eb, catches 27 of 30 mutants
-over all modules and 15 of 20 in control logic, against bars of 26 and 14 (run func-1). The runs answer the
+The sign-off mutant check on the RTL of commit ff3eafe, with the cases described here, catches 28 of 30 mutants
+over all modules and 15 of 20 in control logic, against bars of 26 and 14 (run tbh-full-3, 13 more set aside by rule
+and 4 proved equivalent). Before the last case of the axi_reset run, ``min_area_owed`` stuck at 0 survived on
+ff3eafe (run tbh-full-2, 27 of 30 and 15 of 20), and the check on e81428f caught 28 of 30 and 15 of 20 (run
+tbh-full). The seven survivors of tbh-full-3 are all of kinds answered below: ``n != 0`` in the fold decision, bit
+18 of the ``term_high`` constant, ``wr_select`` of the d² sum memory's merge stage, ``clip_delay`` without reset,
+``label != 8'd255`` in the run-end write enable, and the EXCL_THRESHOLD and FORGET copies in ``ddp_pixel_in`` taken
+in every cycle. Of these, only ``ddp_pixel_in`` changed after fdb5637, and its copy is still taken at the edge at
+which the line's first pixel leaves the input register, which is the value that S1 takes one edge later. The run
+func-1 (RTL of fdb5637, cases of commit d72b0eb) caught 27 of 30 and 15 of 20. The runs answer the
 survivors of that and earlier checks as follows:
 
 .. list-table::
@@ -336,6 +477,11 @@ survivors of that and earlier checks as follows:
        read. The extra write also takes a slot in the recent-write bypass and moves the merge stages' history
        registers along, but both follow the same enable, so every bypassed read still finds its own word. In
        the labels run 135 runs end without a label, and the mutant survives them.
+   * - ``min_area_owed`` stuck at 0 (``ddp_regs``)
+     - Caught by the axi_reset run. The flag carries the default MIN_AREA to the core when an AXI reset ends while
+       the labeler still has records to read, and the mutant keeps the old value there until the next MIN_AREA
+       write. The axi_reset run now ends with such a reset, and the mutant drops the 10 one-pixel defects that
+       close at the end of the second line after it.
 
 The answers that say a mutant cannot be caught come from reading the RTL around it, not from a proof. A counted
 entry was checked by raising its count by one, which fails at the record after the window.
@@ -364,10 +510,13 @@ To see the checks fail, we built the bench around a shell that changes the real 
 Limits
 ------
 
-- The bench cannot see the line-end hold inside the block. The settings rule for an AXI reset assumes that the
-  first pixel of a line leaves the input register one edge after its transfer, which holds at the sustained rate.
-- The labeler chapter lets a full line wait up to about 300 cycles behind two short lines in a row that both close
-  defects, and the line acceptance check would fail such a line. No run has two such lines in a row.
+- The settings rule for an AXI reset assumes that the first pixel of a line leaves the input register one edge
+  after its transfer, as the interface chapter states.
+- Which set a close line end joins depends on the labeler's read timing, which the bench cannot see. The groups of
+  the generator's bound may therefore be larger than the sets, and the order inside them is not checked.
+- The program waits for a MIN_AREA write's response before it queues the next line, so no line starts within a
+  few edges of the response, where the settings rule alone decides which value it gets. The response's edge is
+  bounded only in the labels run.
 - In the random-stalls part of the gaps run, the scene places a defect on line 14, but that part draws lines 6
   to 11 only, so that defect is never drawn.
 - Record fields come from one model that the labeler's author wrote. A fault shared by the model and the RTL passes.
@@ -380,7 +529,8 @@ Limits
   simulation below covers shift mode on the gate-level netlist.
 - The AXI-reset cases vary only DETECT_THRESHOLD between the old settings and the defaults, because a change of
   the other settings would alter the background and every later record. Whole-register copies of the other
-  settings are tested by writes that land between lines.
+  settings are tested by writes that land between lines. The old MIN_AREA that line starts keep after an AXI reset
+  is tested only in the last case of the axi_reset run, where no line starts while the labeler still reads.
 
 Scan shift simulation
 ---------------------

@@ -34,6 +34,7 @@ module ddp_tb;
   localparam logic [7:0] OP_RACE = 8'h3D;
   localparam logic [7:0] OP_CORE_ASSERT = 8'h3E;
   localparam logic [7:0] OP_CORE_RELEASE = 8'h3F;
+  localparam logic [7:0] OP_BOUND = 8'h40;
 
   // Kinds of expected record
   localparam logic [7:0] KIND_REQUIRED = 8'd0;
@@ -58,7 +59,8 @@ module ddp_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int BUS_TIMEOUT = 2000;
   localparam int MAX_EVENTS = 64;
-  localparam int HOLD_LIMIT = 16;  // back-pressure cycles of a full line within the specification's 2,064 cycles
+  localparam int LINE_CYCLES_LIMIT = 2064;  // from the first offer of a line's first pixel to the transfer of its last
+  localparam int MAX_MARKS = 256;
 
   // CLOCKS AND RESETS
   real period_ns = 12.5;
@@ -549,6 +551,7 @@ module ddp_tb;
   int driver_queue [$];
   bit driver_busy = 1'b0;
   int driver_mark = 0;
+  longint mark_edge [MAX_MARKS] = '{default: -1};  // the clk edge at which each mark was set
   int pixels_accepted = 0;
   int line_mark_column = -1;
   int line_mark_id = 0;
@@ -571,6 +574,22 @@ module ddp_tb;
   task automatic note_line_start();
     if (awaiting_start != 0) start_after_mark[awaiting_start % 256] = cycle;
     awaiting_start = 0;
+  endtask
+
+  // The bench's own gaps do not count, so a line offered back to back takes its pixels plus the cycles held
+  task automatic check_line_cycles(input int line, input int length, input int held, input int longest_wait,
+                                   input int wait_column);
+    if (length == LINE_PIXELS) begin
+      lines_measured++;
+      if (held > held_cycles_max) begin
+        held_cycles_max = held;
+        held_line = line;
+      end
+    end
+    if (length + held > LINE_CYCLES_LIMIT) begin
+      report_error($sformatf("scene line %0d of %0d pixels: accepted in %0d cycles, more than %0d (the longest wait %0d cycles, at column %0d)",
+                             line, length, length + held, LINE_CYCLES_LIMIT, longest_wait, wait_column));
+    end
   endtask
 
   // One line, with eol and eos on its last pixel as asked. A core reset that catches the line part way gives it up.
@@ -615,6 +634,7 @@ module ddp_tb;
         if (column == 0) note_line_start();
         if (column == mark_column) begin
           driver_mark = mark_id;
+          mark_edge[mark_id % MAX_MARKS] = cycle;
           awaiting_start = mark_id;
         end
         column++;
@@ -638,17 +658,7 @@ module ddp_tb;
         end
       end
     end
-    if (!abandoned && length == LINE_PIXELS) begin
-      lines_measured++;
-      if (held > held_cycles_max) begin
-        held_cycles_max = held;
-        held_line = line;
-      end
-      if (held > HOLD_LIMIT) begin
-        report_error($sformatf("scene line %0d: %0d cycles with a pixel offered and not taken, more than %0d (the longest wait %0d cycles, at column %0d)",
-                               line, held, HOLD_LIMIT, longest_wait, wait_column));
-      end
-    end
+    if (!abandoned) check_line_cycles(line, length, held, longest_wait, wait_column);
   endtask
 
   task automatic run_driver_op(input int address);
@@ -697,7 +707,10 @@ module ddp_tb;
         repeat (argument) @(posedge clk);
       end
       OP_STALLS: pixel_stall_percent = argument;
-      OP_MARK: driver_mark = argument;
+      OP_MARK: begin
+        driver_mark = argument;
+        mark_edge[argument % MAX_MARKS] = cycle;
+      end
       OP_LINE_MARK: begin
         line_mark_id = argument;
         line_mark_column = int'(word(address + 1));
@@ -876,6 +889,30 @@ module ddp_tb;
     end
   endtask
 
+  // ACCESS TIMING
+  // An armed bound applies to the next write or read of the program, measured from the edge of a mark
+  bit bound_armed = 1'b0;
+  int bound_mark = 0;
+  longint bound_earliest = 0;
+  longint bound_latest = 0;
+
+  task automatic check_bound(input string access, input logic [7:0] address, input longint edge_at);
+    longint distance;
+    if (!bound_armed) return;
+    bound_armed = 1'b0;
+    if (mark_edge[bound_mark % MAX_MARKS] < 0) begin
+      report_error($sformatf("%s of %h is timed from mark %0d, which was never set", access, address, bound_mark));
+      return;
+    end
+    distance = edge_at - mark_edge[bound_mark % MAX_MARKS];
+    $display("%s of %h at clk edge %0d, %0d edges after mark %0d (allowed %0d to %0d)", access, address, edge_at,
+             distance, bound_mark, bound_earliest, bound_latest);
+    if (distance < bound_earliest || distance > bound_latest) begin
+      report_error($sformatf("%s of %h came %0d clk edges after mark %0d, outside %0d to %0d", access, address,
+                             distance, bound_mark, bound_earliest, bound_latest));
+    end
+  endtask
+
   // A write and a read of one address offered together. The read returns the old value when it samples at or
   // before the edge at which the write takes effect.
   task automatic bus_read_write(input logic [7:0] address, input logic [31:0] data, input logic [31:0] old_value,
@@ -913,7 +950,6 @@ module ddp_tb;
       longint target = first_edge + index * spacing;
       while (cycle < target - 1) @(posedge clk);
       build_line(scene_line, 1);
-      scene_line++;
       @(negedge clk);
       pix_valid = 1'b1;
       pix_ch0 = line_ch0[0];
@@ -928,6 +964,10 @@ module ddp_tb;
       end while (pix_ready !== 1'b1 && waited < 1000);
       if (waited >= 1000) report_error("pix_ready stayed low during an event burst");
       event_edges[index] = cycle;
+      // A line held back moves its event off the edge that the race or the calibration was built around
+      if (waited > 1) report_error($sformatf("event line %0d waited %0d cycles before it was taken", index, waited - 1));
+      check_line_cycles(scene_line, 1, waited - 1, waited - 1, 0);
+      scene_line++;
       pixels_accepted++;
       if (index == count - 1 || spacing > 1) begin
         @(negedge clk);
@@ -1132,6 +1172,7 @@ module ddp_tb;
       OP_READ_WRITE: return 5;
       OP_CALIBRATE: return 3;
       OP_RACE: return 6;
+      OP_BOUND: return 3;
       default: return 1;
     endcase
   endfunction
@@ -1175,10 +1216,20 @@ module ddp_tb;
             max_cycles = longint'(word(address + 1)) * 1000;
             expected_count = int'(word(address + 2));
           end
-          OP_WRITE: bus_write(word(address + 1), word(address + 2), word(address + 3));
+          OP_WRITE: begin
+            bus_write(word(address + 1), word(address + 2), word(address + 3));
+            check_bound("write", word(address + 1), write_effect_edge);
+          end
           OP_READ: begin
             bus_read(word(address + 1), data);
+            check_bound("read", word(address + 1), read_sample_edge);
             check_read(word(address + 1), data, word(address + 2), word(address + 3), word(address + 4));
+          end
+          OP_BOUND: begin
+            bound_armed = 1'b1;
+            bound_mark = argument;
+            bound_earliest = longint'(word(address + 1));
+            bound_latest = longint'(word(address + 2));
           end
           OP_READ_WRITE: bus_read_write(word(address + 1), word(address + 2), word(address + 3), word(address + 4));
           OP_SINK: sink_ready_percent = argument;

@@ -43,6 +43,7 @@ OP_CALIBRATE = 0x3C
 OP_RACE = 0x3D
 OP_CORE_ASSERT = 0x3E
 OP_CORE_RELEASE = 0x3F
+OP_BOUND = 0x40
 
 KIND_REQUIRED = 0
 KIND_OLD = 1
@@ -54,6 +55,8 @@ FIGURES = {"load_start_ns": 1, "load_end_ns": 2, "idle_start_ns": 3, "idle_end_n
 
 LINE_PIXELS = 2048
 CALIBRATION_TRIALS = 16
+# Slack of the labeler's record reads over one read a cycle and one lost cycle for each group of eight labels
+READ_SLACK = 16
 HEADER = "// Written by tests/gen_cases.py from the reference models; do not edit."
 
 # REGISTERS
@@ -204,6 +207,7 @@ class Case:
         self.optional_windows = []
         self.count_windows = []
         self.same_batches = None
+        self.held_writes = []
 
     def add(self, opcode, argument=0, words=(), comment=None):
         self.operations.append((opcode, argument, list(words), comment))
@@ -302,6 +306,21 @@ class Case:
             raise ValueError("COUNT_CLEAR goes through clear_counters() or race()")
         self.add(OP_WRITE, 0, [address, data, strobe])
 
+    def write_after_reads(self, address, data):
+        """A MIN_AREA write at the mark on the last pixel of a line whose end closes defects. Its response waits
+        for their record reads, so the lines already queued are under way before it takes effect, and the
+        program waits for the response before it queues the next line, which takes the new value."""
+        position, column = self.marks[self.last_mark]
+        if address != MIN_AREA or column != len(self.lines[position].pixels) - 1:
+            raise ValueError(f"{self.name}: a held write goes to MIN_AREA at the last pixel of a line")
+        self.held_writes.append((position, len(self.lines)))
+        self.settings_from = len(self.lines)
+        self.write(address, data)
+
+    def bound_next_access(self, mark, earliest, latest):
+        """The next write or read must take effect between earliest and latest clk edges after the mark."""
+        self.add(OP_BOUND, mark, [earliest, latest])
+
     def read(self, address, expected, mask=0xFFFFFFFF, alternative=None):
         """expected may be a number or a function of the case, evaluated once the models have run."""
         other = expected if alternative is None else alternative
@@ -391,6 +410,23 @@ class Case:
                           for address, value in self.registers.items()}
         self.settings_from = None
         self.add(OP_AXI_RESET, (pending << 16) | hold)
+
+    def axi_reset_after_reads(self, hold):
+        """An AXI reset at the mark on the last pixel of a line whose end closes defects, with every setting but
+        MIN_AREA at its default. The full line queued next has started and keeps the old MIN_AREA. The core takes
+        the default once the records are read, within that line, so the lines queued after it start with it."""
+        position, column = self.marks[self.last_mark]
+        if column != len(self.lines[position].pixels) - 1 or len(self.lines[position + 1].pixels) != LINE_PIXELS:
+            raise ValueError(f"{self.name}: the reset goes at the last pixel of a line with a full line behind it")
+        if any(self.registers[address] != DEFAULTS[address] for address in SETTINGS if address != MIN_AREA):
+            raise ValueError(f"{self.name}: only MIN_AREA may differ from its default at this reset")
+        self.axi_resets += 1
+        self.registers = {address: value if address not in SETTINGS and address != IRQ_ENABLE else DEFAULTS[address]
+                          for address, value in self.registers.items()}
+        for line in self.lines[position + 2:]:
+            line.settings = dict(self.registers)
+        self.settings_from = None
+        self.add(OP_AXI_RESET, hold)
 
     def check_irq(self, level):
         self.add(OP_CHECK_IRQ, level)
@@ -510,8 +546,10 @@ class Case:
         ended = [index for index, line in enumerate(self.lines) if line.cut is None]
         if len(codes) != len(ended):
             raise AssertionError(f"{self.name}: labeler saw {len(codes)} line ends, the case has {len(ended)}")
+        self.detected = [0] * len(self.lines)
         for index, line_codes in zip(ended, codes):
             self.events["exhausted"][index] += sum(1 for code in line_codes if code == labeler.UNLABELED)
+            self.detected[index] = sum(1 for code in line_codes if code)
         self.batches = []
         epoch = 0
         reset_lines = set(self.reset_lines)
@@ -523,7 +561,14 @@ class Case:
         self.line_epochs = epochs
         for batch in labelled["batches"]:
             self.batches.append({"line": batch["line"], "records": list(batch["records"]), "epoch": epochs[batch["line"]],
-                                 "kinds": [KIND_REQUIRED] * len(batch["records"]), "selectors": [0] * len(batch["records"])})
+                                 "kinds": [KIND_REQUIRED] * len(batch["records"]), "selectors": [0] * len(batch["records"]),
+                                 "reads": len(batch["records"]) + len(batch["filtered"])})
+        for position, end in self.held_writes:
+            reads = sum(batch["reads"] for batch in self.batches if batch["line"] == position)
+            queued = sum(len(line.pixels) for line in self.lines[position + 1:end])
+            if reads <= queued:
+                raise AssertionError(f"{self.name}: {queued} pixels queued behind line {position}, whose end closes only "
+                                     f"{reads} defects, may reach a held write's response")
         self.apply_variants()
         self.apply_queue()
         for batch in self.batches:
@@ -616,9 +661,39 @@ class Case:
                    and all(kind != KIND_OPTIONAL for kind in batch["kinds"])) - \
             sum(1 for batch in self.batches if batch["line"] < end for kind in batch["kinds"] if kind == KIND_DEFAULT)
 
+    def read_sets(self):
+        """A set number for each batch. A line end that comes while the labeler still reads the records of line
+        ends before the previous one joins the previous one's set, whose records are read together in label
+        order. The bound takes the lines back to back, the least time they can take, and lets every detected
+        pixel in between take a read cycle from the records."""
+        def ends(line):
+            return self.line_first_pixel[line + 1]
+
+        def steals(after, through):
+            return sum(self.detected[after + 1:through + 1])
+
+        def counted(line):
+            return any(first <= line < last for first, last in self.count_windows)
+
+        sets, done = [], []
+        number = -1
+        for index, batch in enumerate(self.batches):
+            line, reads = batch["line"], batch["reads"]
+            joins = index >= 2 and self.batches[index - 2]["epoch"] == batch["epoch"] and not counted(line) \
+                and not counted(self.batches[index - 1]["line"]) \
+                and done[index - 2] + steals(self.batches[index - 2]["line"], line) > ends(line)
+            if not joins:
+                number += 1
+            sets.append(number)
+            ready = ends(line)
+            if index and self.batches[index - 1]["epoch"] == batch["epoch"]:
+                ready = max(ready, done[-1] + steals(self.batches[index - 1]["line"], line))
+            done.append(ready + reads + min(reads, 32) + READ_SLACK)
+        return sets
+
     def expected_entries(self):
         entries = []
-        for group, batch in enumerate(self.batches):
+        for batch, group in zip(self.batches, self.read_sets()):
             window = [index for index, (first, last) in enumerate(self.count_windows) if first <= batch["line"] < last]
             if window:
                 if any(kind != KIND_REQUIRED for kind in batch["kinds"]):
@@ -787,7 +862,7 @@ def short_last_bins(case, trials):
 
 
 def gaps():
-    case = Case("gaps", 400, "identical data with and without gaps in the pixel stream, then random stalls")
+    case = Case("gaps", 500, "identical data with and without gaps in the pixel stream, then random stalls")
     standard_scene(case, 0x5EED0003)
     # bin 2 of line 0 is scored before detection starts; bin 4 is the first that a wrongly early start would not change
     case.defect(0, 1, 70, 4, STRONG)
@@ -825,6 +900,8 @@ def gaps():
     finish(case)
     case.same_batches = (0, 6, 6, 12)
     line_acceptance(case, HOLD_TRIALS)
+    reads_behind_short_lines(case, SHORT_PAIRS)
+    full_line_behind_short_lines(case, SHORT_RUNS)
     case.figure("line_cycles")
     return case
 
@@ -850,6 +927,46 @@ def line_acceptance(case, trials):
         # bins 0 to 2 of a new swath detect nothing, so the next defects wait one more line
         if swath_end:
             case.drive(1)
+    case.wait_driver()
+    case.write(FORCE_FOLD, DEFAULTS[FORCE_FOLD])
+    finish(case)
+
+
+# lengths of the two short lines behind a line end that closes 200 defects
+SHORT_PAIRS = ((1, 1), (1, 24), (24, 1), (24, 24), (100, 100), (4, 8))
+
+
+def reads_behind_short_lines(case, pairs):
+    """200 defects close at the end of line 4, 20 at the end of line 5 and one at the end of line 6. Lines 5
+    and 6 are short, so their line ends reach the labeler while the 200 records are still being read, and the
+    full line 7 must still be taken within the acceptance limit."""
+    flat_scene(case, BACKGROUND_D)
+    for first, second in pairs:
+        line = case.scene_line
+        case.defect(line + 3, 1, 4, 1, (10, 0, 0), pitch=8, repeat=200)
+        case.defect(line + 4, 1, 1602, 1, (10, 0, 0), pitch=10, repeat=20)
+        case.defect(line + 5, 1, 0, 1, (10, 0, 0))
+        case.drive(5)
+        case.drive(1, length=first)
+        case.drive(1, length=second)
+        case.drive(3, eos_last=True)
+    case.wait_driver()
+    case.write(FORCE_FOLD, DEFAULTS[FORCE_FOLD])
+    finish(case)
+
+
+# lengths of the short lines between two full lines and the full line measured behind them
+SHORT_RUNS = ((1, 1), (1, 1, 1), (1,) * 8, (1,), (2,), (6,), (11,))
+
+
+def full_line_behind_short_lines(case, runs):
+    """Short lines without defects in a row, each a marker error, and a full line right behind them."""
+    flat_scene(case, BACKGROUND_D)
+    for lengths in runs:
+        case.drive(2)
+        for length in lengths:
+            case.drive(1, length=length)
+        case.drive(1)
     case.wait_driver()
     case.write(FORCE_FOLD, DEFAULTS[FORCE_FOLD])
     finish(case)
@@ -940,7 +1057,30 @@ def axi_reset():
         case.write(IRQ_ENABLE, 0x1F)
     finish(case)
     case.check_settings()
+    min_area_after_axi_reset(case)
     return case
+
+
+def min_area_after_axi_reset(case):
+    """An AXI reset while the records of 200 defects wait to be read and MIN_AREA is 2. The full line that has
+    started keeps 2, and the default 1 reaches the core only after the reset, when the reads are over. The line
+    after it must keep the one-pixel defects that close at its end."""
+    case.wait_driver()
+    case.write(DETECT_THRESHOLD, DEFAULTS[DETECT_THRESHOLD])
+    case.write(MIN_AREA, 2)
+    line = case.scene_line
+    case.defect(line + 1, 1, 4, 1, STRONG, pitch=16, repeat=100)
+    case.defect(line + 1, 1, 12, 2, STRONG, pitch=16, repeat=100)
+    case.defect(line + 3, 1, 100, 1, STRONG, pitch=40, repeat=10)
+    case.defect(line + 3, 1, 120, 2, STRONG, pitch=40, repeat=10)
+    case.drive(2)
+    closing = case.line_mark(LINE_PIXELS - 1)
+    case.drive(1)
+    case.drive(3, eos_last=True)
+    case.wait_mark(closing)
+    case.axi_reset_after_reads(4)
+    case.read(MIN_AREA, DEFAULTS[MIN_AREA])
+    finish(case)
 
 
 def events():
@@ -952,14 +1092,17 @@ def events():
     case.calibrate(COUNT_LINES, 0xFFFF)
     case.calibrate(COUNT_MARKER, 0xFFFF)
     case.calibrate(IRQ_STATUS, 0x8)
-    # A line end waits for the previous one to reach the labeler, so one-pixel lines are taken at one every
-    # twelve cycles; lines offered 13 and 14 cycles apart are never held and keep a fixed event latency. An
-    # offset of 5 puts an event on the edge at which the clear acts, and 4 one edge before it.
+    # An offset of 5 puts an event on the edge at which the clear acts, and 4 one edge before it. Lines one
+    # cycle apart put events on both clk edges of the command's aclk cycle.
     case.race(COUNT_CLEAR, 0x28, 40, 13, 5)
     case.race(COUNT_CLEAR, 0x28, 20, 14, 5)
     case.race(COUNT_CLEAR, 0x28, 20, 14, 4)
+    for offset in (1, 4, 5):
+        case.race(COUNT_CLEAR, 0x28, 40, 1, offset)
     for offset in range(13):
         case.race(IRQ_STATUS, 0x08, 3, 13, offset)
+    for offset in range(1, 8):
+        case.race(IRQ_STATUS, 0x08, 3, 1, offset)
     case.clear_counters()
     case.clear_flags()
     case.check_irq(0)
@@ -1043,7 +1186,7 @@ def events():
 
 
 def labels():
-    case = Case("labels", 300, "label exhaustion, arches and combs that merge, minimum area, saturated fields")
+    case = Case("labels", 350, "label exhaustion, arches and combs that merge, minimum area, saturated fields")
     standard_scene(case, 0x5EED0007)
     # more than 254 live components, then a bar that meets labelled and unlabelled ones
     case.defect(2, 2, 100, 2, STRONG, pitch=6, repeat=300)
@@ -1107,6 +1250,7 @@ def labels():
     finish(case)
     min_area_at_close(case, MIN_AREA_TRIALS)
     swath_complete_after_reads(case)
+    min_area_after_reads(case, MIN_AREA_HOLD_TRIALS)
     return case
 
 
@@ -1147,6 +1291,60 @@ def swath_complete_after_reads(case):
     case.wait_cycles(24)
     case.read(STATUS, 0, 1 << 16)
     finish(case)
+
+
+# (MIN_AREA before the write, MIN_AREA written, an IRQ_ENABLE write and a read ahead of it)
+MIN_AREA_HOLD_TRIALS = ((1, 2, False), (2, 1, True))
+# lengths of the short lines behind the closing line, and the columns of their defects
+HOLD_SHORT_LINES = ((1, ()), (1, ()), (3, ((2, 1),)), (1, ()), (6, ()), (5, ((0, 1), (3, 2))))
+
+
+def min_area_after_reads(case, trials):
+    """MIN_AREA written at the end of a line that closes 200 defects, with short lines behind it that close more.
+    The write's response must wait for all their reads, 200 cycles at least, and the full line queued after it
+    takes the new value. A column-0 defect with the lowest label closes one line end after the 20 defects of the
+    closing line's successor, while the 200 are still being read, so its record comes first."""
+    flat_scene(case, BACKGROUND_E)
+    pixel = (10, 0, 0)
+    for old_area, new_area, other_access in trials:
+        case.wait_driver()
+        case.write(MIN_AREA, old_area)
+        case.clear_counters()
+        line = case.scene_line
+        case.defect(line + 2, 4, 0, 1, pixel)
+        case.defect(line + 3, 1, 4, 1, pixel, pitch=16, repeat=100)
+        case.defect(line + 3, 1, 12, 2, pixel, pitch=16, repeat=100)
+        case.defect(line + 4, 1, 1602, 1, pixel, pitch=20, repeat=10)
+        case.defect(line + 4, 1, 1612, 2, pixel, pitch=20, repeat=10)
+        short = line + 5
+        for length, defects in HOLD_SHORT_LINES:
+            for column, width in defects:
+                case.defect(short, 1, column, width, pixel)
+            short += 1
+        case.defect(short, 1, 100, 1, pixel, pitch=40, repeat=10)
+        case.defect(short, 1, 120, 2, pixel, pitch=40, repeat=10)
+        case.drive(4)
+        closing = case.line_mark(LINE_PIXELS - 1)
+        case.drive(1)
+        for length, _defects in HOLD_SHORT_LINES:
+            case.drive(1, length=length)
+        end = len(case.lines)
+        case.wait_mark(closing)
+        if other_access:
+            case.bound_next_access(closing, 0, 24)
+            case.write(IRQ_ENABLE, 0x10)
+            case.bound_next_access(closing, 0, 48)
+            case.read(STATUS, 0, 0)
+        # 200 records read at most one a cycle, and about 90 cycles to spare over the 222 reads of the trial
+        case.bound_next_access(closing, 200, 340)
+        case.write_after_reads(MIN_AREA, new_area)
+        begin = case.counts_from["records"]
+        case.read(COUNT_RECORDS, lambda case, begin=begin, end=end: case.count("records", begin, end), 0xFFFF)
+        case.drive(3, eos_last=True)
+        finish(case)
+    case.write(IRQ_ENABLE, 0)
+    case.write(MIN_AREA, DEFAULTS[MIN_AREA])
+    case.write(FORCE_FOLD, DEFAULTS[FORCE_FOLD])
 
 
 def overflow():
