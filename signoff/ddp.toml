@@ -125,62 +125,62 @@ sources.VDD = [
   ["met5", 10.92, 1487.84],
   ["met5", 10.92, 1515.04],
   ["met5", 10.92, 1542.24],
-  ["met5", 2466.18, 46.24],
-  ["met5", 2466.18, 73.44],
-  ["met5", 2466.18, 100.64],
-  ["met5", 2466.18, 127.84],
-  ["met5", 2466.18, 155.04],
-  ["met5", 2466.18, 182.24],
-  ["met5", 2466.18, 209.44],
-  ["met5", 2466.18, 236.64],
-  ["met5", 2466.18, 263.84],
-  ["met5", 2466.18, 291.04],
-  ["met5", 2466.18, 318.24],
-  ["met5", 2466.18, 345.44],
-  ["met5", 2466.18, 372.64],
-  ["met5", 2466.18, 399.84],
-  ["met5", 2466.18, 427.04],
-  ["met5", 2466.18, 454.24],
-  ["met5", 2466.18, 481.44],
-  ["met5", 2466.18, 508.64],
-  ["met5", 2466.18, 535.84],
-  ["met5", 2466.18, 563.04],
-  ["met5", 2466.18, 590.24],
-  ["met5", 2466.18, 617.44],
-  ["met5", 2466.18, 644.64],
-  ["met5", 2466.18, 671.84],
-  ["met5", 2466.18, 699.04],
-  ["met5", 2466.18, 726.24],
-  ["met5", 2466.18, 753.44],
-  ["met5", 2466.18, 780.64],
-  ["met5", 2466.18, 807.84],
-  ["met5", 2466.18, 835.04],
-  ["met5", 2466.18, 862.24],
-  ["met5", 2466.18, 889.44],
-  ["met5", 2466.18, 916.64],
-  ["met5", 2466.18, 943.84],
-  ["met5", 2466.18, 971.04],
-  ["met5", 2466.18, 998.24],
-  ["met5", 2466.18, 1025.44],
-  ["met5", 2466.18, 1052.64],
-  ["met5", 2466.18, 1079.84],
-  ["met5", 2466.18, 1107.04],
-  ["met5", 2466.18, 1134.24],
-  ["met5", 2466.18, 1161.44],
-  ["met5", 2466.18, 1188.64],
-  ["met5", 2466.18, 1215.84],
-  ["met5", 2466.18, 1243.04],
-  ["met5", 2466.18, 1270.24],
-  ["met5", 2466.18, 1297.44],
-  ["met5", 2466.18, 1324.64],
-  ["met5", 2466.18, 1351.84],
-  ["met5", 2466.18, 1379.04],
-  ["met5", 2466.18, 1406.24],
-  ["met5", 2466.18, 1433.44],
-  ["met5", 2466.18, 1460.64],
-  ["met5", 2466.18, 1487.84],
-  ["met5", 2466.18, 1515.04],
-  ["met5", 2466.18, 1542.24]
+  ["met5", 2480.44, 46.24],
+  ["met5", 2480.44, 73.44],
+  ["met5", 2480.44, 100.64],
+  ["met5", 2480.44, 127.84],
+  ["met5", 2480.44, 155.04],
+  ["met5", 2480.44, 182.24],
+  ["met5", 2480.44, 209.44],
+  ["met5", 2480.44, 236.64],
+  ["met5", 2480.44, 263.84],
+  ["met5", 2480.44, 291.04],
+  ["met5", 2480.44, 318.24],
+  ["met5", 2480.44, 345.44],
+  ["met5", 2480.44, 372.64],
+  ["met5", 2480.44, 399.84],
+  ["met5", 2480.44, 427.04],
+  ["met5", 2480.44, 454.24],
+  ["met5", 2480.44, 481.44],
+  ["met5", 2480.44, 508.64],
+  ["met5", 2480.44, 535.84],
+  ["met5", 2480.44, 563.04],
+  ["met5", 2480.44, 590.24],
+  ["met5", 2480.44, 617.44],
+  ["met5", 2480.44, 644.64],
+  ["met5", 2480.44, 671.84],
+  ["met5", 2480.44, 699.04],
+  ["met5", 2480.44, 726.24],
+  ["met5", 2480.44, 753.44],
+  ["met5", 2480.44, 780.64],
+  ["met5", 2480.44, 807.84],
+  ["met5", 2480.44, 835.04],
+  ["met5", 2480.44, 862.24],
+  ["met5", 2480.44, 889.44],
+  ["met5", 2480.44, 916.64],
+  ["met5", 2480.44, 943.84],
+  ["met5", 2480.44, 971.04],
+  ["met5", 2480.44, 998.24],
+  ["met5", 2480.44, 1025.44],
+  ["met5", 2480.44, 1052.64],
+  ["met5", 2480.44, 1079.84],
+  ["met5", 2480.44, 1107.04],
+  ["met5", 2480.44, 1134.24],
+  ["met5", 2480.44, 1161.44],
+  ["met5", 2480.44, 1188.64],
+  ["met5", 2480.44, 1215.84],
+  ["met5", 2480.44, 1243.04],
+  ["met5", 2480.44, 1270.24],
+  ["met5", 2480.44, 1297.44],
+  ["met5", 2480.44, 1324.64],
+  ["met5", 2480.44, 1351.84],
+  ["met5", 2480.44, 1379.04],
+  ["met5", 2480.44, 1406.24],
+  ["met5", 2480.44, 1433.44],
+  ["met5", 2480.44, 1460.64],
+  ["met5", 2480.44, 1487.84],
+  ["met5", 2480.44, 1515.04],
+  ["met5", 2480.44, 1542.24]
 ]
 sources.VSS = [
   ["met5", 10.92, 32.64],
@@ -240,63 +240,63 @@ sources.VSS = [
   ["met5", 10.92, 1501.44],
   ["met5", 10.92, 1528.64],
   ["met5", 10.92, 1555.84],
-  ["met5", 2466.18, 32.64],
-  ["met5", 2466.18, 59.84],
-  ["met5", 2466.18, 87.04],
-  ["met5", 2466.18, 114.24],
-  ["met5", 2466.18, 141.44],
-  ["met5", 2466.18, 168.64],
-  ["met5", 2466.18, 195.84],
-  ["met5", 2466.18, 223.04],
-  ["met5", 2466.18, 250.24],
-  ["met5", 2466.18, 277.44],
-  ["met5", 2466.18, 304.64],
-  ["met5", 2466.18, 331.84],
-  ["met5", 2466.18, 359.04],
-  ["met5", 2466.18, 386.24],
-  ["met5", 2466.18, 413.44],
-  ["met5", 2466.29, 440.64],
-  ["met5", 2466.29, 467.84],
-  ["met5", 2466.29, 495.04],
-  ["met5", 2466.29, 522.24],
-  ["met5", 2466.29, 549.44],
-  ["met5", 2466.29, 576.64],
-  ["met5", 2466.29, 603.84],
-  ["met5", 2466.29, 631.04],
-  ["met5", 2466.29, 658.24],
-  ["met5", 2466.29, 685.44],
-  ["met5", 2466.29, 712.64],
-  ["met5", 2466.29, 739.84],
-  ["met5", 2466.29, 767.04],
-  ["met5", 2466.29, 794.24],
-  ["met5", 2466.29, 821.44],
-  ["met5", 2466.29, 848.64],
-  ["met5", 2466.29, 875.84],
-  ["met5", 2466.29, 903.04],
-  ["met5", 2466.29, 930.24],
-  ["met5", 2466.29, 957.44],
-  ["met5", 2466.29, 984.64],
-  ["met5", 2466.29, 1011.84],
-  ["met5", 2466.29, 1039.04],
-  ["met5", 2466.29, 1066.24],
-  ["met5", 2466.29, 1093.44],
-  ["met5", 2466.29, 1120.64],
-  ["met5", 2466.29, 1147.84],
-  ["met5", 2466.29, 1175.04],
-  ["met5", 2466.29, 1202.24],
-  ["met5", 2466.29, 1229.44],
-  ["met5", 2466.29, 1256.64],
-  ["met5", 2466.29, 1283.84],
-  ["met5", 2466.29, 1311.04],
-  ["met5", 2466.29, 1338.24],
-  ["met5", 2466.29, 1365.44],
-  ["met5", 2466.29, 1392.64],
-  ["met5", 2466.29, 1419.84],
-  ["met5", 2466.29, 1447.04],
-  ["met5", 2466.29, 1474.24],
-  ["met5", 2466.29, 1501.44],
-  ["met5", 2466.29, 1528.64],
-  ["met5", 2466.29, 1555.84]
+  ["met5", 2480.44, 32.64],
+  ["met5", 2480.44, 59.84],
+  ["met5", 2480.44, 87.04],
+  ["met5", 2480.44, 114.24],
+  ["met5", 2480.44, 141.44],
+  ["met5", 2480.44, 168.64],
+  ["met5", 2480.44, 195.84],
+  ["met5", 2480.44, 223.04],
+  ["met5", 2480.44, 250.24],
+  ["met5", 2480.44, 277.44],
+  ["met5", 2480.44, 304.64],
+  ["met5", 2480.44, 331.84],
+  ["met5", 2480.44, 359.04],
+  ["met5", 2480.44, 386.24],
+  ["met5", 2480.44, 413.44],
+  ["met5", 2480.44, 440.64],
+  ["met5", 2480.44, 467.84],
+  ["met5", 2480.44, 495.04],
+  ["met5", 2480.44, 522.24],
+  ["met5", 2480.44, 549.44],
+  ["met5", 2480.44, 576.64],
+  ["met5", 2480.44, 603.84],
+  ["met5", 2480.44, 631.04],
+  ["met5", 2480.44, 658.24],
+  ["met5", 2480.44, 685.44],
+  ["met5", 2480.44, 712.64],
+  ["met5", 2480.44, 739.84],
+  ["met5", 2480.44, 767.04],
+  ["met5", 2480.44, 794.24],
+  ["met5", 2480.44, 821.44],
+  ["met5", 2480.44, 848.64],
+  ["met5", 2480.44, 875.84],
+  ["met5", 2480.44, 903.04],
+  ["met5", 2480.44, 930.24],
+  ["met5", 2480.44, 957.44],
+  ["met5", 2480.44, 984.64],
+  ["met5", 2480.44, 1011.84],
+  ["met5", 2480.44, 1039.04],
+  ["met5", 2480.44, 1066.24],
+  ["met5", 2480.44, 1093.44],
+  ["met5", 2480.44, 1120.64],
+  ["met5", 2480.44, 1147.84],
+  ["met5", 2480.44, 1175.04],
+  ["met5", 2480.44, 1202.24],
+  ["met5", 2480.44, 1229.44],
+  ["met5", 2480.44, 1256.64],
+  ["met5", 2480.44, 1283.84],
+  ["met5", 2480.44, 1311.04],
+  ["met5", 2480.44, 1338.24],
+  ["met5", 2480.44, 1365.44],
+  ["met5", 2480.44, 1392.64],
+  ["met5", 2480.44, 1419.84],
+  ["met5", 2480.44, 1447.04],
+  ["met5", 2480.44, 1474.24],
+  ["met5", 2480.44, 1501.44],
+  ["met5", 2480.44, 1528.64],
+  ["met5", 2480.44, 1555.84]
 ]
 
 [[allow]]
