@@ -15,11 +15,12 @@ start = "build/flow/results/sky130hd/ddp/base_eco/6_final.odb"
 keep = ["logic", "pin_order"]
 reason = "the south neighbour takes a strip along the south edge after the netlist freeze; the logic is frozen"
 
-# Die area at 48% starting utilization: the base's die less the strip of
-# 89.76 um that eco/strip.tcl derives.
+# Die area at 48% starting utilization: the base's die (2,491.36 x
+# 1,569.44 um) less the strip of 95.20 um that the base's floorplan plans
+# and eco/strip.tcl derives.
 [[goal]]
 figure = "die_area_um2"
-max = 3645103
+max = 3672863
 
 [[mode]]
 name = "func"
