@@ -463,7 +463,7 @@ change the RTL (commits df67b4e and fdb5637), so the base is laid out again from
      - No hold on the pixel link. Close line ends share the newer set, and a MIN_AREA write waits until no closed
        defect is left to read and no line end is in flight, so the shared set always has one minimum area.
      - bench runs ``gaps`` (line acceptance after short lines) and ``labels`` (MIN_AREA write during reads), the
-       assertion in ``ddp_label``; Open until those runs pass
+       assertion in ``ddp_label``
 
 Review of the close line ends
 -----------------------------
@@ -487,13 +487,13 @@ The reviewer worked the cases by hand. Nothing was simulated for the review.
      - high
      - The core takes MIN_AREA from a copy in the register block (``core_min_area``), which a write changes only
        when the labeler is idle and which takes the default after an AXI reset only then (commit ff3eafe).
-     - Open: no bench run yet
+     - bench run ``axi_reset`` (an AXI reset during 200 record reads with MIN_AREA 2)
    * - E2
      - A swath ends, and a swath of five pixels follows at once. Its end cleared STATUS[16] at the input, and the
        first swath's done event set it afterwards while the second was still in the pipeline.
      - medium
      - The labeler sends the swath end, so the flag is cleared and set from one place in order (ff3eafe).
-     - Open: no bench run yet
+     - bench run ``swaths`` (STATUS read at every edge around a five-pixel swath after a swath)
    * - E3
      - A newer set becomes old while one of its reads is in flight: is that read judged with the next line's
        minimum area?

@@ -164,8 +164,11 @@ Runs
        background, eleven swaths whose last line has 1, 2, 33, 34, 66, 97 or 1,025 pixels and ends with
        ``pix_eos`` alone, with a defect of 9 LSB (d² 1,296) in its last bin of one or two pixels, and the next
        swath in the next cycle (for 33 pixels also after one idle cycle). Each defect gives one record, and
-       COUNT_RECORDS counts them.
-     - R3, R4 (swath start), R9
+       COUNT_RECORDS counts them. Then nine times a swath of three lines of 256 pixels, whose defect closes at the
+       end of its second line, and at once a swath of five pixels with a defect at column 0, then idle, each time
+       one edge later against the bus; and nine times the first swath alone. STATUS is read back to back across
+       every swath end (section Swath-complete flag).
+     - R3, R4 (swath start), R9, E2
    * - ``+test=gaps``
      - The same six lines twice, the second time with 40-cycle gaps at columns 64, 1,056 and 1,030 and between
        lines, must give the same records. A defect in bin 2 of line 0 must not be detected. Then random stalls.
@@ -328,16 +331,109 @@ the response, must count every record closed through H. The full line I is queue
 the first line under the new value, and the records closed at its end (those of H) are judged with it. Half of the
 defects of every line have one pixel, so that MIN_AREA 2 drops them and MIN_AREA 1 keeps them.
 
+Swath-complete flag
+-------------------
+
+STATUS bit 16 is cleared when the pixel with ``pix_eos`` reaches the labeler and set when every record of its swath
+is queued. That pixel reaches the labeler 8 ``clk`` edges after its transfer at the earliest, one edge into the
+input register and seven cycles from ``px_valid`` to ``sc_valid`` (specification, chapter Scoring and background
+loop, section Scoring stages). A read returns the value held just before its sampling edge, so a read that samples 8
+edges or fewer after the transfer still shows the swath before.
+
+The swaths run checks the flag when a short swath follows a complete one (review row E2). The first swath (S) has
+three lines of 256 pixels. Its only defect closes at the end of the second line, so its record is queued during the
+third line. A swath of five pixels follows in the next cycle, with a defect at column 0 and ``pix_eos`` at column 4,
+and then the link stays idle. The five pixels lie in the swath's start-up bins, where nothing is detected, so the
+short swath closes nothing.
+
+Reads back to back without bus delays sample STATUS every 8 ``clk`` edges (4 ``aclk`` cycles), as often as one read
+in flight allows. Each trial therefore polls STATUS through the swath end, and the program starts the pixels one
+edge later in each of nine trials. Together the trials read bit 16 at every edge from 8 before to 56 after the last
+pixel, and the ninth trial reads the edges of the first again. Nine more trials drive S alone and give the edges of
+a lone swath end. The bench counts the edges from the transfer of the last pixel and checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - check
+     - rule
+   * - coverage
+     - every edge of the window is read in both sets of trials, and an edge read twice reads the same
+   * - lone swath end
+     - the flag reads 1 up to edge 8, falls at an edge F, rises once and then reads 1 to the end of the window
+   * - short swath
+     - the flag reads 0 at edge F and at some edge after 8, and reads 1 at the end of the window
+
+The short swath's end takes the same fixed path as the end of S, so it clears the flag at edge F too, and the short
+swath cannot be complete at that same edge. After the trials COUNT_RECORDS must read 18, one record for each S, and
+STATUS must read the flag set and the queue empty.
+
 Results
 -------
 
 The RTL moved from e81428f to ff3eafe while these cases were written, so we ran them on both. On the RTL of commit
-ff3eafe (work tree at 268f458), all twelve runs pass the sign-off bench check in run tbh-full-3, which records
-``line_cycles`` 2,048 from the gaps run. All twelve take about 13 s of processor time together
-(``rtl_simulation_s`` 12.52). The same bench and cases pass on a work tree of commit e81428f (run tbh-e81-1). On
-both, no line of any run sees a cycle of back-pressure. In the labels run both MIN_AREA writes take effect 269
-``clk`` edges after the mark, COUNT_RECORDS then reads 222 and 111, and the IRQ_ENABLE write and the STATUS read
-ahead of the second take 7 and 15 edges.
+ff3eafe, all twelve runs pass the sign-off bench check in run tbi-3 (main at 23333df, whose RTL is that of ff3eafe),
+which records ``line_cycles`` 2,048 from the gaps run. All twelve take about 11 s of processor time together
+(``rtl_simulation_s`` 11.36). On a work tree of commit e81428f with the same bench and cases (run tbi-e81-2), eleven
+runs pass and the swaths run fails in its flag trials. Before those trials were added, the bench and cases of
+268f458 passed on both (runs tbh-full-3 and tbh-e81-1). On both, no line of any run sees a cycle of back-pressure.
+In the labels run both MIN_AREA writes take effect 269 ``clk`` edges after the mark, COUNT_RECORDS then reads 222
+and 111, and the IRQ_ENABLE write and the STATUS read ahead of the second take 7 and 15 edges (tbi-3 and
+tbh-full-3).
+
+The flag trials of the swaths run (section Swath-complete flag) give these reads of STATUS bit 16, counted in
+``clk`` edges from the last pixel:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - trials
+     - e81428f (tbi-e81-2)
+     - ff3eafe (tbi-3)
+   * - lone swath end, bit 16 reads 0 at
+     - edges 3 to 13
+     - edge 13
+   * - five-pixel swath behind S, bit 16 reads 0 at
+     - edges −2 to 8
+     - edges 8 and 13
+   * - outcome
+     - fails, two errors
+     - passes
+
+On e81428f the flag is cleared three edges after the transfer, at the input stage, as early as the line counters
+count. S then completes 9 edges after the short swath's last pixel and sets the flag, which reads 1 from then on,
+so the short swath's end never clears it. The run ends with two errors:
+
+.. code-block:: text
+
+   lone swath end: STATUS[16] reads 0 3 edges after its last pixel, before the pixel can reach the labeler
+   five-pixel swath: STATUS[16] reads 1 at every edge from 9 to 56 after its last pixel, so its end never cleared it
+
+On ff3eafe a swath end clears the flag at edge 13 and its completion sets it one edge later. Behind the short swath
+the flag falls at edge 8 for S and again at edge 13 for the short swath, and the ninth trial of each kind reads the
+same values as the first. COUNT_RECORDS reads 18 after the trials, and STATUS reads the flag set with the queue
+empty. We saw the other rules fail on ff3eafe with changed programs, run with the bench alone and not kept:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change to the flag trials
+     - messages
+   * - gaps of 0 to 7 cycles ahead of the trials (0 and 1 start a line at the same edge)
+     - STATUS[16] was not read at 16 of the edges in the window
+   * - one more lone trial, whose S closes a defect at its own end
+     - STATUS[16] read 1 and 0 in two trials, 16 edges after the swath's last pixel; lone swath end: STATUS[16]
+       falls again 16 edges after its last pixel
+   * - the lone trials end S with ``pix_eol`` instead of ``pix_eos``
+     - lone swath end: STATUS[16] never reads 0 inside the window
+   * - every S closes 60 defects at its own end
+     - lone swath end: STATUS[16] does not read 1 again inside the window; five-pixel swath: STATUS[16] does not
+       read 1 at the end of the window
+   * - the five-pixel trials timed from column 3 of the short swath
+     - five-pixel swath: STATUS[16] reads 1 13 edges after its last pixel, where a lone swath end has cleared it
 
 We copied the bench, the generator, the cases and ``design.json`` into a work tree of commit fdb5637 and ran the
 sign-off bench check there (run tbh-fdb-2). Nine runs pass, the last case of the axi_reset run among them, and the
@@ -390,23 +486,25 @@ The measured latency from the pixel port to COUNT_LINES, COUNT_MARKER and the ma
 7 and the old settings after 3, 4 and 5, which includes a line whose first pixel was taken at the very edge at which
 the settings cleared.
 
-The sign-off coverage check reaches 99.6% of lines (1,704 of 1,710) and 97.6% of branches (621 of 636) in run
-tbh-full-3, and the same points stay uncovered on e81428f (run tbh-full). The input stage lost its skid register in
-e81428f, so there are fewer points than in run func-1 (1,717 lines and 639 branches). Apart from the synchronizer's
-test-mode arm (``test_mode`` stays 0), the branches left are saturation and range arms that no scene drives: in the
-factor (mantissas, 22-bit products, Σᵢⱼ′ below its range, the state mean at its limits), the multiplier's negative
-limit, a negative square saturated at the hand-over, a negative residual that clips, the reciprocal's upper range,
-and in the merge stage the third history register and the saturated feature sum. The third history register serves a
-pixel read of a label written three decisions earlier, with writes of other labels in the two decisions between.
-Three run ends in consecutive decisions are the last pixel of a line, a one-pixel line and column 0 of the line after
-it. The last two carry one label, and the fourth decision reads only from those two lines, so one-pixel lines in
-consecutive cycles do not reach the register either. This comes from reading the RTL, not from a proof.
+The sign-off coverage check reaches 99.6% of lines (1,704 of 1,710) and 97.6% of branches (621 of 636) in runs
+tbh-full-3 and tbi-3, and the same points stay uncovered on e81428f (run tbh-full). The input stage lost its skid
+register in e81428f, so there are fewer points than in run func-1 (1,717 lines and 639 branches). Apart from the
+synchronizer's test-mode arm (``test_mode`` stays 0), the branches left are saturation and range arms that no scene
+drives: in the factor (mantissas, 22-bit products, Σᵢⱼ′ below its range, the state mean at its limits), the
+multiplier's negative limit, a negative square saturated at the hand-over, a negative residual that clips, the
+reciprocal's upper range, and in the merge stage the third history register and the saturated feature sum. The third
+history register serves a pixel read of a label written three decisions earlier, with writes of other labels in the
+two decisions between. Three run ends in consecutive decisions are the last pixel of a line, a one-pixel line and
+column 0 of the line after it. The last two carry one label, and the fourth decision reads only from those two
+lines, so one-pixel lines in consecutive cycles do not reach the register either. This comes from reading the RTL,
+not from a proof.
 
 The sign-off mutant check on the RTL of commit ff3eafe, with the cases described here, catches 28 of 30 mutants
-over all modules and 15 of 20 in control logic, against bars of 26 and 14 (run tbh-full-3, 13 more set aside by rule
-and 4 proved equivalent). Before the last case of the axi_reset run, ``min_area_owed`` stuck at 0 survived on
-ff3eafe (run tbh-full-2, 27 of 30 and 15 of 20), and the check on e81428f caught 28 of 30 and 15 of 20 (run
-tbh-full). The seven survivors of tbh-full-3 are all of kinds answered below: ``n != 0`` in the fold decision, bit
+over all modules and 15 of 20 in control logic, against bars of 26 and 14 (run tbi-3, 13 more set aside by rule
+and 4 proved equivalent). Run tbh-full-3, without the flag trials of the swaths run, gave the same figures. Before
+the last case of the axi_reset run, ``min_area_owed`` stuck at 0 survived on ff3eafe (run tbh-full-2, 27 of 30 and
+15 of 20), and the check on e81428f caught 28 of 30 and 15 of 20 (run tbh-full). The seven survivors of tbi-3 and
+tbh-full-3 are the same and all of kinds answered below: ``n != 0`` in the fold decision, bit
 18 of the ``term_high`` constant, ``wr_select`` of the d² sum memory's merge stage, ``clip_delay`` without reset,
 ``label != 8'd255`` in the run-end write enable, and the EXCL_THRESHOLD and FORGET copies in ``ddp_pixel_in`` taken
 in every cycle. Of these, only ``ddp_pixel_in`` changed after fdb5637, and its copy is still taken at the edge at
@@ -527,6 +625,12 @@ Limits
   0) are counted but not compared.
 - Scan shift and test mode are not exercised here. ``scan_en`` and ``test_mode`` stay 0. The scan shift
   simulation below covers shift mode on the gate-level netlist.
+- The short swath of review row E2 closes nothing. A defect is detected at the 97th pixel of a swath at the
+  earliest, and a swath that long ends far behind the completion of the swath before, which sets the flag 14 edges
+  after that swath's last pixel in the flag trials (run tbi-3 on ff3eafe). No case can therefore hold a record of a
+  swath that follows a complete one this closely, and the flag trials check the flag without one.
+- The flag trials assume that every trial takes the same edges. The repeated trial checks this for one edge in
+  eight.
 - The AXI-reset cases vary only DETECT_THRESHOLD between the old settings and the defaults, because a change of
   the other settings would alter the background and every later record. Whole-register copies of the other
   settings are tested by writes that land between lines. The old MIN_AREA that line starts keep after an AXI reset

@@ -35,6 +35,8 @@ module ddp_tb;
   localparam logic [7:0] OP_CORE_ASSERT = 8'h3E;
   localparam logic [7:0] OP_CORE_RELEASE = 8'h3F;
   localparam logic [7:0] OP_BOUND = 8'h40;
+  localparam logic [7:0] OP_POLL_FLAG = 8'h41;
+  localparam logic [7:0] OP_CHECK_FLAG = 8'h42;
 
   // Kinds of expected record
   localparam logic [7:0] KIND_REQUIRED = 8'd0;
@@ -46,6 +48,7 @@ module ddp_tb;
   // Registers
   localparam logic [7:0] IRQ_ENABLE = 8'h14;
   localparam logic [7:0] IRQ_STATUS = 8'h18;
+  localparam logic [7:0] STATUS = 8'h1C;
   localparam logic [7:0] COUNT_RECORDS = 8'h20;
   localparam logic [7:0] COUNT_LINES = 8'h34;
   localparam logic [7:0] COUNT_CLEAR = 8'h38;
@@ -1092,6 +1095,128 @@ module ddp_tb;
     end
   endtask
 
+  // SWATH FLAG SWEEP
+  // Each trial reads STATUS back to back across a swath end, and the program moves the pixels one edge later from
+  // trial to trial, so that together the trials read bit 16 at every clk edge of the window. Map 0 holds a swath
+  // end with nothing behind it, map 1 a five-pixel swath right behind another. Both count from the mark on the
+  // last pixel.
+  localparam int FLAG_BEFORE = 64;
+  localparam int FLAG_SPAN = 256;
+  localparam int LABELER_EDGES = 8;  // from a pixel's transfer to its entry at the labeler
+  int flag_map [2][FLAG_SPAN];
+
+  initial begin
+    for (int map = 0; map < 2; map++) begin
+      for (int slot = 0; slot < FLAG_SPAN; slot++) flag_map[map][slot] = -1;
+    end
+  end
+
+  task automatic poll_flag(input int map, input int mark, input int delay, input int after);
+    logic [31:0] data;
+    longint sample_edges [$];
+    bit values [$];
+    longint end_edge;
+    int saved = bus_delay_percent;
+    bus_delay_percent = 0;
+    repeat (delay) @(posedge clk);
+    do begin
+      bus_read(STATUS, data);
+      sample_edges.push_back(read_sample_edge);
+      values.push_back(data[16]);
+    end while (driver_mark < mark || read_sample_edge < mark_edge[mark % MAX_MARKS] + after);
+    bus_delay_percent = saved;
+    end_edge = mark_edge[mark % MAX_MARKS];
+    for (int index = 0; index < sample_edges.size(); index++) begin
+      longint distance = sample_edges[index] - end_edge;
+      int slot;
+      if (distance < -FLAG_BEFORE || distance >= FLAG_SPAN - FLAG_BEFORE) continue;
+      slot = int'(distance) + FLAG_BEFORE;
+      if (flag_map[map][slot] >= 0 && flag_map[map][slot] != int'(values[index])) begin
+        report_error($sformatf("STATUS[16] read %0d and %0d in two trials, %0d edges after the swath's last pixel",
+                               flag_map[map][slot], values[index], distance));
+      end
+      flag_map[map][slot] = int'(values[index]);
+    end
+  endtask
+
+  function automatic string flag_text(input int map, input int first, input int last);
+    string text = "";
+    for (int distance = first; distance <= last; distance++) begin
+      text = {text, flag_map[map][distance + FLAG_BEFORE] < 0 ? "." : $sformatf("%0d", flag_map[map][distance + FLAG_BEFORE])};
+    end
+    return text;
+  endfunction
+
+  // A swath end clears bit 16 when its pixel reaches the labeler, which takes the input register's edge and the
+  // seven cycles from px_valid to sc_valid, so a read sampling 8 edges after the transfer or sooner still sees the
+  // flag of the swath before. The five-pixel swath reaches the labeler at the same distance from its last pixel as
+  // a lone swath end, and it cannot be complete at that edge.
+  task automatic check_flag_sweep(input int first, input int last);
+    int missing = 0;
+    int fall = last + 1;
+    int rise = last + 1;
+    int cleared = 0;
+    if (first < -FLAG_BEFORE || last >= FLAG_SPAN - FLAG_BEFORE || first > LABELER_EDGES || last <= LABELER_EDGES) begin
+      report_error($sformatf("flag window %0d to %0d does not fit the bench's map around edge %0d", first, last, LABELER_EDGES));
+      return;
+    end
+    $display("STATUS[16] from %0d to %0d edges after the last pixel, lone swath end:  %s", first, last, flag_text(0, first, last));
+    $display("STATUS[16] from %0d to %0d edges after the last pixel, five-pixel swath: %s", first, last, flag_text(1, first, last));
+    for (int map = 0; map < 2; map++) begin
+      for (int distance = first; distance <= last; distance++) begin
+        if (flag_map[map][distance + FLAG_BEFORE] < 0) missing++;
+      end
+    end
+    if (missing > 0) begin
+      report_error($sformatf("STATUS[16] was not read at %0d of the edges in the window", missing));
+      return;
+    end
+
+    // Lone swath end
+    for (int distance = first; distance <= last && fall > last; distance++) begin
+      if (flag_map[0][distance + FLAG_BEFORE] == 0) fall = distance;
+    end
+    for (int distance = fall; distance <= last && rise > last; distance++) begin
+      if (flag_map[0][distance + FLAG_BEFORE] == 1) rise = distance;
+    end
+    if (fall <= LABELER_EDGES) begin
+      report_error($sformatf("lone swath end: STATUS[16] reads 0 %0d edges after its last pixel, before the pixel can reach the labeler", fall));
+    end
+    if (fall > last) begin
+      report_error("lone swath end: STATUS[16] never reads 0 inside the window");
+    end else if (rise > last) begin
+      report_error("lone swath end: STATUS[16] does not read 1 again inside the window");
+    end else begin
+      $display("lone swath end: STATUS[16] reads 0 from %0d to %0d edges after its last pixel", fall, rise - 1);
+    end
+    for (int distance = rise; distance <= last; distance++) begin
+      if (flag_map[0][distance + FLAG_BEFORE] != 1) begin
+        report_error($sformatf("lone swath end: STATUS[16] falls again %0d edges after its last pixel", distance));
+        break;
+      end
+    end
+
+    // Five-pixel swath right behind another
+    for (int distance = LABELER_EDGES + 1; distance <= last; distance++) begin
+      if (flag_map[1][distance + FLAG_BEFORE] == 0 && cleared == 0) cleared = distance;
+    end
+    if (cleared == 0) begin
+      report_error($sformatf("five-pixel swath: STATUS[16] reads 1 at every edge from %0d to %0d after its last pixel, so its end never cleared it",
+                             LABELER_EDGES + 1, last));
+    end else begin
+      int set_again = cleared;
+      while (set_again <= last && flag_map[1][set_again + FLAG_BEFORE] == 0) set_again++;
+      $display("five-pixel swath: STATUS[16] reads 0 from %0d to %0d edges after its last pixel", cleared, set_again - 1);
+    end
+    if (fall > LABELER_EDGES && fall <= last && flag_map[1][fall + FLAG_BEFORE] != 0) begin
+      report_error($sformatf("five-pixel swath: STATUS[16] reads 1 %0d edges after its last pixel, where a lone swath end has cleared it",
+                             fall));
+    end
+    if (flag_map[1][last + FLAG_BEFORE] != 1) begin
+      report_error("five-pixel swath: STATUS[16] does not read 1 at the end of the window");
+    end
+  endtask
+
   // RESETS DURING A RUN
   // A reset pin falls a quarter period after a clock edge, away from every edge, as an asynchronous source does
   task automatic core_reset(input int hold);
@@ -1173,6 +1298,8 @@ module ddp_tb;
       OP_CALIBRATE: return 3;
       OP_RACE: return 6;
       OP_BOUND: return 3;
+      OP_POLL_FLAG: return 4;
+      OP_CHECK_FLAG: return 3;
       default: return 1;
     endcase
   endfunction
@@ -1231,6 +1358,8 @@ module ddp_tb;
             bound_earliest = longint'(word(address + 1));
             bound_latest = longint'(word(address + 2));
           end
+          OP_POLL_FLAG: poll_flag(argument, int'(word(address + 1)), int'(word(address + 2)), int'(word(address + 3)));
+          OP_CHECK_FLAG: check_flag_sweep(int'(word(address + 1)), int'(word(address + 2)));
           OP_READ_WRITE: bus_read_write(word(address + 1), word(address + 2), word(address + 3), word(address + 4));
           OP_SINK: sink_ready_percent = argument;
           OP_BUS_DELAYS: bus_delay_percent = argument;

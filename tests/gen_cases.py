@@ -44,6 +44,8 @@ OP_RACE = 0x3D
 OP_CORE_ASSERT = 0x3E
 OP_CORE_RELEASE = 0x3F
 OP_BOUND = 0x40
+OP_POLL_FLAG = 0x41
+OP_CHECK_FLAG = 0x42
 
 KIND_REQUIRED = 0
 KIND_OLD = 1
@@ -325,6 +327,14 @@ class Case:
         """expected may be a number or a function of the case, evaluated once the models have run."""
         other = expected if alternative is None else alternative
         self.add(OP_READ, 0, [address, expected, mask, other])
+
+    def poll_flag(self, lone, mark, delay, after):
+        """Read STATUS back to back from delay clk edges on until after edges past the mark, and keep bit 16 in
+        the map of a lone swath end (lone) or of the five-pixel swath."""
+        self.add(OP_POLL_FLAG, 0 if lone else 1, [mark, delay, after])
+
+    def check_flag(self, first, last):
+        self.add(OP_CHECK_FLAG, 0, [first, last])
 
     def read_register(self, address):
         self.read(address, self.registers[address])
@@ -837,6 +847,7 @@ def swaths():
     case.drive(6, eos_last=True)
     finish(case)
     short_last_bins(case, SHORT_LAST_BINS)
+    short_swath_after_swath(case, SHORT_SWATH_SHIFTS)
     return case
 
 
@@ -858,6 +869,48 @@ def short_last_bins(case, trials):
     case.drive(1, eos_last=True)
     case.wait_driver()
     case.write(FORCE_FOLD, DEFAULTS[FORCE_FOLD])
+    finish(case)
+
+
+# trials of each kind, one clk edge apart. Back-to-back STATUS reads are 8 edges apart, so the ninth trial reads
+# the edges of the first again, and the bench compares them.
+SHORT_SWATH_SHIFTS = 9
+# clk edges from the swath's last pixel that the STATUS[16] maps must cover, and the edge at which polling starts
+SHORT_SWATH_WINDOW = (-8, 56)
+SHORT_SWATH_POLL_DELAY = 700
+
+
+def short_swath_after_swath(case, shifts):
+    """A swath S of three lines of 256 pixels, whose defect closes at the end of its second line, and at once a
+    swath of five pixels with a defect at column 0, then idle. S is complete before the short swath reaches the
+    labeler, and STATUS[16] must then read 0 until the short swath is complete. The short swath lies in the
+    start-up bins, so its defect is not detected and it closes nothing. The same trials without the short swath
+    give the edges of a lone swath end."""
+    case.wait_driver()
+    case.clear_counters()
+    standard_scene(case, 0x5EED0015)
+    case.clear_defects()
+    line = case.scene_line
+    case.defect(line, 1, 150, 4, STRONG)
+    case.defect(line + 3, 1, 0, 1, (1500, 0, 600))
+    first, last = SHORT_SWATH_WINDOW
+    # the read lines the program up with aclk, so that every trial polls in the same phase
+    case.read(STATUS, 1 << 16)
+    for lone in (True, False):
+        for shift in range(shifts):
+            case.set_scene_line(line)
+            # gaps of 0 and 1 both start the line at the second falling edge
+            case.gap(shift + 1)
+            case.drive(2, length=256)
+            if lone:
+                end = case.line_mark(255)
+                case.drive(1, length=256, eol=False, eos_last=True)
+            else:
+                case.drive(1, length=256, eol=False, eos_last=True)
+                end = case.line_mark(4)
+                case.drive(1, length=5, eol=False, eos_last=True)
+            case.poll_flag(lone, end, SHORT_SWATH_POLL_DELAY, last)
+    case.check_flag(first, last)
     finish(case)
 
 
