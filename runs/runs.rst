@@ -877,6 +877,39 @@ left (taps and fill excluded), macros excluded.
      - 384 edges
      - n/a
      - `place-11`_
+   * - bench-2
+     - fdb5637, e81428f, ff3eafe
+     - testbench with full lines behind short lines that close defects, one-pixel lines back to back, a MIN_AREA write during record reads, an AXI reset during them and STATUS[16] around a five-pixel swath: gaps fails on fdb5637 (line_cycles 2,285), all 12 runs pass on ff3eafe with line_cycles 2,048; function checks pass (runs tbh-full-3, tbi-3)
+     - n/a
+     - 0.787 (synthesis)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `bench-2`_
+   * - place-12
+     - fdb5637 on the new outline (scratch work folder)
+     - global placement with every timing-driven repair virtual: the first repair ran 19 minutes without progress and was stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `place-12`_
+   * - place-13
+     - ff3eafe (commit 1994d16, one timing-driven repair)
+     - placement with one timing-driven repair on the outline sized from ff3eafe: diverged anyway (overflow 0.195), setup worse without the second repair; the flow keeps two
+     - n/a
+     - 1.071 (global placement)
+     - -1.824 (placement check)
+     - -10.52
+     - n/a
+     - n/a
+     - n/a
+     - `place-12`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -939,3 +972,5 @@ left (taps and fill excluded), macros excluded.
 .. _route-8: route-8.rst
 .. _route-9: route-9.rst
 .. _place-11: place-11.rst
+.. _bench-2: bench-2.rst
+.. _place-12: place-12.rst

@@ -1,0 +1,80 @@
+place-12 and place-13: the new outline, and the placer's timing-driven repairs
+==============================================================================
+
+The RTL of ff3eafe (no back-pressure on the pixel link, close line ends in the labeler's newer set, MIN_AREA
+writes that wait for the labeler) synthesizes to 787,137 um² of standard cells, scan flops included. With the
+die-area ceiling now at 3,930,000 um², ``flow/outline.tcl`` sized the core at 42% and 1.6 to 1 (floorplan run
+without ``CORE_AREA``, commit 268f458):
+
+.. code-block:: text
+
+   outline: netlist 787137 um2, SRAM keep-outs 1942752 um2, core 2471.12 x 1544.96 um
+   outline: DIE_AREA 0 0 2491.36 1569.44, CORE_AREA 10.12 19.04 2481.24 1564.00
+   floorplan: at 0.42, band B 465.6 to 601.4, feature row 631.40 to 1028.90, band A 1058.9 to 1564.0
+   floorplan: strip 95.20 um, reduced outline's band B 560.8 to 669.0, band A 1126.5 to 1564.0
+
+``flow/floorplan.mk`` freezes these figures (3.910 mm², commit 1994d16), and ``flow/utilization.tcl`` reads
+41.98% on the placed database. The earlier netlist of e81428f gave a die of 2,488.60 x 1,566.72 um; the two
+netlists differ by 3,500 um², mostly synthesis noise around the register block's new MIN_AREA copy.
+
+Run place-11 had left the reading that the placer diverges because of its second timing-driven repair (at an
+overflow of about 0.19). Three placements on the new outline tested it.
+
+place-12: repairs kept out of the placer
+----------------------------------------
+
+``GPL_KEEP_OVERFLOW = 0`` makes every timing-driven repair virtual, so the placer keeps the net weights but not
+the buffers. On the netlist of fdb5637 (scratch work folder, eight threads) the first virtual repair, at iteration
+319 and an overflow of 0.634, ran for 19 minutes without a line of progress. A stack sample showed it in the
+resizer's wire estimate (``EstimateParasitics::estimateWireParasiticSteiner`` under ``RepairDesign::repairNet``,
+called from ``Resizer::findResizeSlacks``). We stopped it.
+
+place-13: one timing-driven repair
+----------------------------------
+
+``-timing_driven_net_reweight_overflow 64`` keeps the first repair (at an overflow of 0.634) and drops the second.
+``make VARIANT=base NUM_CORES=7 place`` on commit 1994d16 with that setting (not committed). The repair took 36
+minutes and added 23.49% of area, about as before. The placer diverged anyway, at the same overflow as route-8 and
+place-11 and with no repair near it:
+
+.. code-block:: text
+
+      450 |   0.1974 |  3.972514e+06 |   -5.40% |  1.17e-07 |
+      460 |   0.1736 |  3.935892e+06 |   -0.92% |  1.70e-07 |
+      470 |   0.2153 |  4.962610e+06 |  +26.09% |  2.31e-07 |
+   [WARNING GPL-0324] Divergence detected between reported values. Overflow change: 0.0676117, HPWL increase: 36.781%.
+   [WARNING GPL-0999] Revert to iter:  455 overflow: 0.195 HPWL: 3865878340
+
+Without the second repair, setup after the placement repair (``flow/repair.tcl``) was worse: -2.634 ns on 714
+endpoints on the repair's estimate and -1.824 ns on 26 endpoints (TNS -10.5 ns) in the placement check's report,
+worst ``u_label/free_after[3]``, the lowest-free-label tree that reads the per-label flags. As in place-11, the
+labeler's per-label flags (1,027 flops) and 15,369 of its other cells sat in band A north of the feature row, while
+its equivalence table (2,032 cells) sat in band B.
+
+A probe with timing-driven placement off (``GPL_TIMING_DRIVEN = 0``, scratch work folder) placed in two minutes,
+but its repair after placement then slowed to about 1,000 nets in eight minutes at ``u_score/s3[*]`` and was
+stopped with 7,655 nets left. The same repair with ``rst_core_n`` and ``scan_en`` set dont-touch also made no
+progress for three minutes past the same point, so those two nets are not the cause.
+
+Result
+------
+
+The divergence at an overflow of about 0.19 does not come from the second repair: it came in place-13 without
+one. The second repair is what brings setup near zero after placement, so the flow keeps the placer's default of
+two repairs (``flow/place.mk`` as in d520b0a). The cause of the divergence is still open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - place-11 (old outline, two repairs)
+     - place-13 (new outline, one repair)
+   * - global placement
+     - diverged, back to overflow 0.198
+     - diverged, back to overflow 0.195
+   * - area added by the placer's repairs
+     - +21.48%
+     - +23.49%
+   * - setup after the placement repair, placement check
+     - -0.051 ns, 4 endpoints
+     - -1.824 ns, 26 endpoints
