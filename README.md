@@ -6,44 +6,39 @@ pixels into 8-connected defects and queues one 64-bit record per defect for the 
 32-bit AXI4-Lite slave. The block is built in sky130hd (sky130_fd_sc_hd and seven of the kit's SRAM macros) for
 80 MHz, to be signed off at ss, 1.60 V, 100 C with 5% OCV.
 
-![cells of the band floorplan after global routing, run route-8 on the RTL of commit fdb5637](runs/route-8_grt.png)
+![cells of the band floorplan after global routing, run route-8 on the RTL of commit fdb5637, in the previous outline](runs/route-8_grt.png)
 
 ## RTL freeze
 
-The RTL is frozen at commit fdb5637, with `MULT_COUNT` = 2. It was first frozen at beb0778; four defects found
+The RTL is frozen at commit ff3eafe, with `MULT_COUNT` = 2. It was first frozen at beb0778. Four defects found
 later at the ports (the line-end hold, the swath restart of the background loop, a swath-ending short bin, and
-MIN_AREA at close line ends, review rows D1 to D4) moved the freeze to the repair. The outline frozen with the
-first freeze (`flow/floorplan.mk`) stays: a die of 2,477.10 x 1,561.28 um (3.867 mm², the specification's die
-area ceiling) around a core of 2,456.86 x 1,536.80 um. The repaired netlist starts at 43.02% utilization in it.
+MIN_AREA at close line ends, review rows D1 to D4) moved the freeze to fdb5637. Two cases in which that line-end hold
+still delayed a full line past 2,064 cycles (review row D5), and two faults that a review of the repair found (rows
+E1 and E2), moved it to ff3eafe: the block applies no back-pressure on the pixel link, close line ends share the
+labeler's newer set of closures, a MIN_AREA write waits until the labeler has no closure to read, and STATUS[16] is
+cleared when a swath end reaches the labeler. The outline was sized again from the netlist of ff3eafe at 42%
+(`flow/floorplan.mk`): a die of 2,491.36 x 1,569.44 um (3.910 mm², under the specification's ceiling of 3.93 mm²)
+around a core of 2,471.12 x 1,544.96 um.
 
 ## Targets and results
 
-The RTL is that of commit fdb5637, and the testbench's cases those of commit ac4661c. The function figures come
-from runs bench-m4 and func-1 (`runs/bench-1.rst`), the layout figures from run route-8 (`make VARIANT=base grt` on
-commit ab58bb1) and its detailed routing, run route-9 (`make route` at fourteen threads on commit 169295d), which
-stalled at 302 violations and was stopped. No routed database of this RTL exists, and no sign-off run has judged a
-layout of it. Timing is at ss (1.60 V, 100 C) with 5% OCV and 375 ps of setup
-uncertainty unless a corner is named; route-8's figures are on global-route parasitics after the flow's repair
-round on them (`flow/eco.tcl`, grt stage).
+The RTL is that of commit ff3eafe. The function figures come from runs tbh-full-3 and tbi-3 (`runs/bench-2.rst`)
+on the testbench of commit fda6ecb, the layout figures from run place-13 (`runs/place-12.rst`, commit 1994d16).
+No routed database of this RTL exists, and no sign-off run has judged a layout of it. Timing is at ss (1.60 V,
+100 C) with 5% OCV and 375 ps of setup uncertainty.
 
 | target (specification) | limit | measured, base outline | run |
 |---|---|---|---|
-| core clock `clk`, setup | 12.5 ns | -0.737 ns on 266 endpoints (TNS -58.0 ns) on global-route parasitics; the round met +0.051 ns on its estimates before legalization moved its cells | route-8, grt round |
-| hold, every corner | 50 ps uncertainty | -0.202 ns at ss, -0.389 ns at tt, -0.382 ns at ff on global-route parasitics | route-8, grt round |
-| clock tree | aclk matched to clk | mean insertion 7.688 ns (`clk`) and 7.518 ns (`aclk`) at ss, 0.171 ns apart; 2.997 and 2.840 ns at ff | route-8, grt round |
-| slew and capacitance | Liberty and 0.5 ns | 505 slew pins over at ss (worst 2.520 ns at antenna diodes on a labeler merge-stage net), 13 SRAM read-data pins of the record queue over their capacitance limit | route-8, grt round |
-| clock-pin slew at tt | 150 ps | 7 clock pins over (worst 827 ps at `u_queue_lo`'s `clk0`) | route-8, grt round |
-| global routing | no overflow | 0 edges, 44.78% of the resources | route-8 |
-| detailed routing | no violation | 302 violations from iteration 23 to 26, all in one 125 x 60 um cluster of the factor's operand selects; stopped (130,568 after iteration 0) | route-9 |
-| line acceptance | at most 2,064 cycles | 2,048 cycles (`FIGURE line_cycles`, gaps run: 20 trials after 200 closures with idle gaps of 0 to 240 cycles, a swath end, and short lines of 24 and 100 pixels) | bench-m4 on commit ac4661c |
-| testbench | 12 runs pass | all 12 pass | bench-m4 on commit ac4661c |
-| coverage | 90% lines and branches | 99.7% lines (1,711 of 1,717), 97.7% branches (624 of 639) | func-1 on commit d72b0eb |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20; survivors answered in `doc/testbench.rst` | func-1 on commit d72b0eb |
-| standard cells | about 38,000 (estimate); sign-off bar 114,000 logic cells | about 106,800 in synthesis | route-8 |
-| starting utilization | 42% | 43.02% in the frozen die (788,447 um²) | route-8 floorplan, CI |
-| scan chains | 8, balanced within 5% | 1,294 to 1,295 flip-flops each, nine lockup latches | route-8 placement |
+| core clock `clk`, setup | 12.5 ns | -1.824 ns on 26 endpoints (TNS -10.5 ns) after the placement repair, on placement estimates, worst in the labeler's lowest-free-label tree | place-13 |
+| hold, clock tree, slew, capacitance, global and detailed routing | as the specification says | not run on this RTL | none |
+| line acceptance | at most 2,064 cycles | 2,048 cycles (`FIGURE line_cycles`, gaps run, with full lines behind short lines that close defects and behind one-pixel lines); no line of any run sees back-pressure | tbh-full-3, tbi-3 |
+| testbench | 12 runs pass | all 12 pass | tbh-full-3, tbi-3 |
+| coverage | 90% lines and branches | 99.6% lines (1,704 of 1,710), 97.6% branches (621 of 636) | tbh-full-3 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20; survivors answered in `doc/testbench.rst` | tbh-full-3 |
+| standard cells | about 38,000 (estimate); sign-off bar 114,000 logic cells | 106,824 cells in synthesis (787,137 um² with scan flops) | place-13 synthesis |
+| starting utilization | 42% | 41.98% (`flow/utilization.tcl`) | place-13 |
 | equivalence, gate-level runs, DRC, LVS, antennas, IR drop, idle power, four-state check | as the specification says | not run on this RTL | none |
-| reduced outline (48%) | signed off against the same targets | not rebuilt from the new base | none |
+| reduced outline (48%) | signed off against the same targets | not rebuilt from the new base; its strip is 95.20 um | none |
 
 ## Status
 
@@ -52,18 +47,19 @@ Closed:
 - Specification (`doc/spec.rst` with its chapters), interface (`doc/interface.rst`), integration notes for both
   outlines (`doc/integration.rst`) and the review table (`doc/design_review.rst`), bit-exact reference models with
   their self-tests, and the sampling of the d² error by the correlation of the channels (`tests/d2_error.py`).
-- The RTL at full size with all seven SRAMs, repaired at fdb5637: the last pixel of a line waits only until the
-  previous line end has reached the labeler, or while two earlier line ends both have records to read; the
-  labeler reads two line ends' records in order, each with its own MIN_AREA; swaths are numbered modulo 8; the
-  start-up P, exponent and fold count reach the shadow set four cycles after a swath start.
-- The testbench, with trials of each defect that fail on beb0778 and pass on fdb5637, and a line acceptance
-  check in every run (`runs/bench-1.rst`).
+- The RTL at full size with all seven SRAMs, repaired at ff3eafe: no back-pressure on the pixel link, close line
+  ends in the labeler's newer set, MIN_AREA writes and the default after an AXI reset held until the labeler has no
+  closure to read, STATUS[16] cleared at the labeler; swaths numbered modulo 8; the start-up P, exponent and fold
+  count reach the shadow set four cycles after a swath start.
+- The testbench, with trials of each defect that fail on the RTL before its repair and pass on ff3eafe, and a line
+  acceptance check of every line in every run (`runs/bench-1.rst`, `runs/bench-2.rst`).
+- The outline sized from the netlist of ff3eafe at 42% under the new die-area ceiling.
 - The ECO round's guard on its incremental global routing (`tests/eco/run.sh`, run by `make ci`).
-- CI (`.ci/run` on a clean clone with an empty HOME, two threads) passed on commit 169295d in 629 s, with the
-  utilization miss printed as open.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on commit 169295d in 629 s; this stop's run follows.
 - The flow from RTL to GDS (`make final`) on the band floorplan, which rebuilt the base's routed database of the
   old RTL from a clean checkout in 4 hours 15 minutes (run route-7). No ECO or metal-change script was retired by
-  the new RTL; `make eco` and the reduced outline's scripts (`eco/`) stay as they are and have not run on a layout of it.
+  the new RTL; `make eco` and the reduced outline's scripts (`eco/`) stay as they are and have not run on a layout
+  of it.
 - The reduced outline's ECO scripts, its sign-off configuration with `[frozen]` logic and pin order, and the outline
   check (`make outline`).
 - Hand-off views (`make views`), written and read back on eco-8's database of the old RTL.
@@ -71,30 +67,28 @@ Closed:
 Open (each failure stands in `signoff/pending` with its figure and cause):
 
 - Not signed off. The last sign-off runs (signoff-9 and signoff-10) judged eco-8, a layout of the old RTL; their
-  rows in `signoff/pending` give its figures. The base has no routed database of the repaired netlist. Route-8's
-  grt round left setup -0.737 ns on 266 endpoints and hold -0.389 ns at tt, against -0.426 ns on 43 endpoints for
-  route-7 on the old netlist, and its detailed routing (run route-9) stalled at 302 violations in one cluster of
-  the factor's operand selects at 74% cell density and 0.6 pins per um² (`runs/route-9.rst`). Global placement
-  diverges about 15 iterations after its second timing-driven repair and falls back to an overflow of 0.19, which
-  leaves such clusters, and it keeps the labeler's per-label state (1,017 flops and their logic) north of the feature
-  row, where 82 of the failing endpoints lie. A higher target density (0.66, run place-11) changed neither and
-  made global routing fail, so the target stayed at 0.60, and a smaller placement step removed the divergence
-  warning but not the 3.7-fold wirelength jump after the second timing-driven repair (`runs/place-11.rst`). The post-route round (`make eco`),
-  the sign-off run, the idle power and the hand-off views of the new layout follow a routed database.
-- Starting utilization is 43.02% against 42% (`utilization`): the repair adds 20,373 um² of standard cells and the
-  die is at the specification's area ceiling.
-- A full line behind two short lines (marker errors) that both close defects, while an earlier line end's records
-  are still read, waits at its first pixels for up to about 300 cycles (191 cycles in a probe outside the bench),
-  so it can take longer than 2,064 cycles. No run drives this case.
+  rows in `signoff/pending` give its figures. The base has no routed database of ff3eafe. Global placement diverges
+  at an overflow of about 0.19 in every run on the band floorplan, with or without its second timing-driven repair
+  (place-11, place-13), and keeps the labeler's per-label flags and most of its logic north of the feature row
+  while its equivalence table lies south of it; without the second repair setup after placement was -1.8 ns.
+  Detailed routing of the last placement of this kind (route-9, RTL fdb5637) stalled at 302 violations in one
+  cluster of the factor's operand selects. The post-route round, the sign-off run, the idle power and the hand-off
+  views of the new layout follow a routed database.
+- The placer's own repair takes about 36 minutes a round on this netlist, and the repair after a placement without
+  timing-driven weighting slowed to 1,000 nets in eight minutes (`runs/place-12.rst`).
+- A pixel offered at the third `clk` edge after `rst_n` falls is taken, one edge after the unit logic was cleared,
+  and lost (review row E4, from before this repair).
+- While one-pixel lines with a detected pixel follow one another, the swath-complete flag of the swath before them
+  waits until they stop (review row E5). A MIN_AREA write waits as long as marker errors keep closing defects or
+  lines shorter than about twelve pixels keep line ends in flight (interface chapter, Settings).
 - Labels whose records are read after the next line end return to the free set one line end later than the
   reference model, which shows only under label exhaustion on lines cut short by marker errors.
 - The slew pins on the clock tree's upper nets across the feature row, the 7.7 ns insertion delay and the SRAM
   read-data wires of the record queue (over the capacitance limit) need a trunk and a pin-edge routing of their own
-  design.
+  design (figures of the old RTL).
 - The reduced outline has no routed database. Its global routing ran without overflow on the old netlist with a
-  20% met1 reserve (strip-18). It must be rebuilt from the new base; its strip depth for 48% falls to about 77.5 um
-  with the new netlist, and `signoff/ddp_strip.toml`'s die area goal still gives the old strip's figure. Release
-  1.0 is not tagged.
+  20% met1 reserve (strip-18). It must be rebuilt from the new base, with a strip of 95.20 um; release 1.0 is not
+  tagged.
 - The design is 2.8 times the requirements' estimate of about 38,000 cells (`size-estimate`).
 - The peak and sum merge stages lie away from their port-0 edges (`merge-stages`, CI's placement check).
 
