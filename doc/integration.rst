@@ -2,11 +2,11 @@ Integration notes
 =================
 
 The block ``ddp`` is hardened flat with its seven SRAM macros inside. It comes in two outlines: the base outline of
-2,477.10 x 1,561.28 um, and the reduced outline, in which the south neighbour (the wafer-map buffer) takes a strip
+2,491.36 x 1,569.44 um, and the reduced outline, in which the south neighbour (the wafer-map buffer) takes a strip
 along the whole south edge. Both share one coordinate system: the reduced die runs from the strip's depth to the
-base's north edge. The strip was 89.76 um for the netlist of beb0778. The repaired netlist of fdb5637 is larger,
-so the strip will be shallower (77.52 um in the base floorplan's estimate, run route-8), and the figures of the
-reduced outline below are those of the earlier netlist until it is rebuilt. These notes list what the chip must provide at the block edge for either outline. The ports
+base's north edge. The strip was 89.76 um for the netlist of beb0778. For the netlist of ff3eafe, in the die sized
+for it, the base's floorplan plans 95.20 um (run place-13), and the figures of the reduced outline below are those
+of the earlier netlist until it is rebuilt. These notes list what the chip must provide at the block edge for either outline. The ports
 and registers themselves are specified in the interface chapter.
 
 Pins and budgets
@@ -26,22 +26,22 @@ Pins stand in the order of ``flow/ddp.pins``, which both outlines read. West and
      - budget inside the block
    * - west
      - ``pix_*`` (40)
-     - y = 1,284.18 to 1,390.26 um, 2.72 um pitch
+     - y = 1,292.34 to 1,398.42 um, 2.72 um pitch
      - ``clk``
      - 4.4 ns in and out
    * - east
      - ``rec_*`` (66)
-     - y = 562.70 to 739.50 um, 2.72 um pitch
+     - y = 563.38 to 740.18 um, 2.72 um pitch
      - ``clk``
      - 6.2 ns in and out
    * - north
      - ``s_axi_*`` (98)
-     - x = 1,923.49 to 2,191.21 um
+     - x = 1,935.45 to 2,203.17 um
      - ``aclk``
      - 11 ns in and out
    * - south
      - ``clk``, ``aclk``, ``rst_n``, ``aresetn``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``irq`` (23)
-     - x = 836.51 to 897.23 um; y = 0 (base) or 89.76 um (reduced)
+     - x = 843.87 to 904.59 um; y = 0 (base) or 95.20 um (reduced, as the base's floorplan plans it)
      -
      - half the clock period
 

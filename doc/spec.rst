@@ -170,8 +170,8 @@ The core is sized from the netlist at 42% and 1.6 to 1 until the RTL freezes (``
     W x H = A / 0.42 + K,  W = 1.6 H
 
 where K is the area of the SRAMs with their clipped halos. The seven macros with halos take K = 1,942,752 um².
-For the netlist of run place-4 (A = 768,478 um²) this gives a core of 2,456.86 x 1,536.80 um inside a die of
-2,477.10 x 1,561.28 um. The margins are 10.12 um west and east, where SRAM pins face the die edge, 19.04 um south,
+For the netlist of ff3eafe (A = 787,137 um²) this gives a core of 2,471.12 x 1,544.96 um inside a die of
+2,491.36 x 1,569.44 um. The margins are 10.12 um west and east, where SRAM pins face the die edge, 19.04 um south,
 so that the south row's top edge lies 0.88 um above a multiple of 6.9 um, and 5.44 um north. The routing tracks
 are laid from the die's south-west corner, so such offsets count from the die's south edge in both outlines.
 
@@ -188,15 +188,14 @@ The macros stand in two rows and the logic in two bands, following the data flow
   that its write ports face band A and its read ports face band B, with its top edge 0.8 um above a multiple of
   6.9 um. Macros stand 60 um apart.
 - Band A, north of the feature row, holds the pixel front end, scoring, moments, factor and the register block,
-  519,728 um² of netlist cells with the merge stages (netlist of fdb5637). It is sized from that area at the outline's starting
-  utilization, so that it spans the full core width and is 503.8 um high in the base outline (1,052.0 to
-  1,555.8 um), which holds its logic at about 42%. The base's floorplan plans it 440.1 um high in the reduced
-  outline (1,115.7 to 1,555.8 um), about 48%. The feature row's 6.9 um alignment rounds the band's height.
-- Band B, between the rows, holds the labeler and the record queue control (268,719 um² in the netlist of
-  fdb5637, 250,000 um² in that of beb0778). It takes what is left between the rows, 128.9 um in the base outline,
-  together with the west gap of the south row (288 x 447 um inside the halos) and the east bay beside the feature
-  row (328 x 458 um). These three were sized for the earlier netlist at 42%, and the repaired labeler fills them to
-  about 45%, because the die is frozen (run route-8).
+  519,991 um² of netlist cells with the merge stages (netlist of ff3eafe). It is sized from that area at the
+  outline's starting utilization, so that it spans the full core width and is 498.2 um high in the base outline
+  (1,065.8 to 1,564.0 um), which holds its logic at about 42%. The base's floorplan plans it 437.5 um high in the
+  reduced outline (1,126.5 to 1,564.0 um), about 48%. The feature row's 6.9 um alignment rounds the band's height.
+- Band B, between the rows, holds the labeler and the record queue control (267,146 um² in the netlist of
+  ff3eafe). It takes what is left between the rows, 142.7 um in the base outline (465.6 to 608.3 um), together
+  with the west gap of the south row (302 x 447 um inside the halos) and the east bay beside the feature row
+  (342 x 458 um).
 - The plan puts each feature memory's merge stage just outside the halo of its port-0 edge, so that only the
   registered read data and the pixel's d², column and line cross the feature row, through the 60 um gaps, whose
   vertical met2 and met4 tracks (195 a gap) carry the 24 to 32 read data bits of each memory. The global placer
@@ -208,9 +207,9 @@ The macros stand in two rows and the logic in two bands, following the data flow
 Pins are placed by edge in the order of ``flow/ddp.pins``, which both outlines read: ``pix_`` west, ``rec_`` east,
 ``s_axi_`` north over the east third, and clocks, resets, scan and ``irq`` south, through the gap west of
 ``u_queue_lo``. The west and east pins stand where both outlines have the same logic beside them, so that they keep
-their coordinates. The 40 pixel pins stand at 1,284.18 to 1,390.26 um, beside band A in both outlines. The 66
-record pins stand at 562.70 to 739.50 um on met3 tracks at a 2.72 um pitch, beside the east bay in the base. In the
-reduced outline the lowest 38 face band B, and the 28 above 663.6 um face the 60 um channel east of the feature
+their coordinates. The 40 pixel pins stand at 1,292.34 to 1,398.42 um, beside band A in both outlines. The 66
+record pins stand at 563.38 to 740.18 um on met3 tracks at a 2.72 um pitch, beside the east bay in the base. In the
+reduced outline the lowest 39 face band B, and the 27 above 669.0 um face the 60 um channel east of the feature
 row, through which their wires reach band B.
 
 The power grid has met1 rails, met4 straps at a 27.14 um pitch and met5 straps at a 27.2 um pitch. met5 carries
@@ -236,9 +235,9 @@ horizontal macro edge keeps its place against the tiles. For the frozen netlist 
 H = 13,725 um², W = 2,456.86 um) the exact depth is 88.82 um, and the strip is 89.76 um (33 rows) deep. One row
 less would leave the reduced outline under 48%. The plan's estimate A (1 / 0.42 - 1 / 0.48) / W = 93.1 um assumes
 a base at exactly 42% with the same keep-outs, while the frozen outline started at 41.93%. These figures belong to
-the netlist of beb0778. The netlist of fdb5637 (A = 788,447 um²) starts at 43.02% in the same die, and the base's
-floorplan records a strip of 77.52 um for it (run route-8). ``eco/strip.tcl`` derives the depth again when the
-reduced outline is rebuilt from the new base, and the pin and band figures below change with it.
+the netlist of beb0778. The netlist of ff3eafe starts at 41.98% in the die sized for it, and the base's floorplan
+records a strip of 95.20 um (run place-13). ``eco/strip.tcl`` derives the depth again when the reduced outline is
+rebuilt from the new base, and the pin and band figures below, those of beb0778, change with it.
 
 The base's floorplan records the depth without H and rounded to the track pitch only (94.52 um), and
 ``eco/strip.tcl`` derives it again as above. With the die 94.52 um higher and the core on the row grid, the macros

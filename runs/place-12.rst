@@ -10,7 +10,7 @@ without ``CORE_AREA``, commit 268f458):
 
    outline: netlist 787137 um2, SRAM keep-outs 1942752 um2, core 2471.12 x 1544.96 um
    outline: DIE_AREA 0 0 2491.36 1569.44, CORE_AREA 10.12 19.04 2481.24 1564.00
-   floorplan: at 0.42, band B 465.6 to 601.4, feature row 631.40 to 1028.90, band A 1058.9 to 1564.0
+   floorplan: at 0.42, band B 465.6 to 608.3, feature row 638.30 to 1035.80, band A 1065.8 to 1564.0
    floorplan: strip 95.20 um, reduced outline's band B 560.8 to 669.0, band A 1126.5 to 1564.0
 
 ``flow/floorplan.mk`` freezes these figures (3.910 mm², commit 1994d16), and ``flow/utilization.tcl`` reads
