@@ -25,9 +25,10 @@ place-12: repairs kept out of the placer
 
 ``GPL_KEEP_OVERFLOW = 0`` makes every timing-driven repair virtual, so the placer keeps the net weights but not
 the buffers. On the netlist of fdb5637 (scratch work folder, eight threads) the first virtual repair, at iteration
-319 and an overflow of 0.634, ran for 19 minutes without a line of progress. A stack sample showed it in the
+319 and an overflow of 0.634, had run for 19 minutes when we stopped it. A stack sample showed it in the
 resizer's wire estimate (``EstimateParasitics::estimateWireParasiticSteiner`` under ``RepairDesign::repairNet``,
-called from ``Resizer::findResizeSlacks``). We stopped it.
+called from ``Resizer::findResizeSlacks``). The same repair kept (place-13) took 36 minutes, so place-12 was stopped
+before it could have finished, and it decided nothing about the virtual repair.
 
 place-13: one timing-driven repair
 ----------------------------------
@@ -56,12 +57,48 @@ but its repair after placement then slowed to about 1,000 nets in eight minutes 
 stopped with 7,655 nets left. The same repair with ``rst_core_n`` and ``scan_en`` set dont-touch also made no
 progress for three minutes past the same point, so those two nets are not the cause.
 
+Placement step
+--------------
+
+Global placement without timing-driven weighting takes two minutes, so it served to look for the cause of the
+divergence (scratch work folders, floorplan of ff3eafe, three threads each). It reproduces it exactly, so the
+divergence needs no repair at all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - step bound
+     - soft blockages in the feature row's gaps
+     - result
+   * - probe-14
+     - 1.05 (default)
+     - kept
+     - diverged at iteration 470, back to iteration 453, overflow 0.208
+   * - B2
+     - 1.05
+     - removed
+     - the same figures
+   * - B
+     - 1.02
+     - removed
+     - converged, overflow 0.1019 at iteration 1,410, no divergence
+   * - C
+     - 1.02
+     - kept
+     - the same figures as B
+
+The Nesterov step bound alone decides it: at 1.02 the placer converges to its target overflow of 0.10, at 1.05 it
+diverges at about 0.19 whatever else is set, which is where place-11's second repair happened to fall.
+
 Result
 ------
 
 The divergence at an overflow of about 0.19 does not come from the second repair: it came in place-13 without
-one. The second repair is what brings setup near zero after placement, so the flow keeps the placer's default of
-two repairs (``flow/place.mk`` as in d520b0a). The cause of the divergence is still open.
+one, and without any repair in probe-14. It comes from the Nesterov step, and a bound of 1.02 removes it. The
+previous session's probe with that bound and both repairs kept (``runs/place-11.rst``) showed that the second
+repair, at an overflow of about 0.19, still makes the wirelength jump, so the next placement keeps the bound of
+1.02 with one repair (probe-15).
 
 .. list-table::
    :header-rows: 1

@@ -890,7 +890,7 @@ left (taps and fill excluded), macros excluded.
      - `bench-2`_
    * - place-12
      - fdb5637 on the new outline (scratch work folder)
-     - global placement with every timing-driven repair virtual: the first repair ran 19 minutes without progress and was stopped
+     - global placement with every timing-driven repair virtual: stopped after 19 minutes in the first repair, which takes 36 minutes when kept (place-13)
      - n/a
      - n/a
      - n/a
