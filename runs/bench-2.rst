@@ -70,4 +70,11 @@ On ff3eafe every run passes, and no line of any run sees a cycle of back-pressur
 The seven surviving mutants are those that the testbench chapter explains as invisible at the ports. One
 survivor of tbh-full-2, ``min_area_owed`` stuck at 0, got the AXI-reset case that kills it.
 
-Not run here: equivalence and the gate-level runs, which need the routed database of this RTL.
+Equivalence
+-----------
+
+The sign-off equivalence check compared the RTL of ff3eafe with the netlist of probe-15's placed database (scan
+flops, chains and placement repair buffers in, ``runs/place-12.rst``), through a copy of ``signoff/ddp.toml`` whose
+``odb`` names that database (run equiv-n2): 6 of 6 items passed in 33 s, compared with ``scan_en`` and ``test_mode``
+at 0 and without the eight ``scan_out`` outputs, as the check notes. The routed database of this RTL does not exist
+yet, so the sign-off's own equivalence run and the gate-level runs have not been made.

@@ -91,6 +91,25 @@ divergence needs no repair at all:
 The Nesterov step bound alone decides it: at 1.02 the placer converges to its target overflow of 0.10, at 1.05 it
 diverges at about 0.19 whatever else is set, which is where place-11's second repair happened to fall.
 
+probe-15: step bound 1.02 and one timing-driven repair
+------------------------------------------------------
+
+``make VARIANT=base NUM_CORES=7 place`` in a scratch work tree of commit ff3eafe with ``MAX_PLACE_STEP_COEF = 1.02``
+and the single repair of place-13 (floorplan byte-identical to the committed one). The repair at overflow 0.634
+added 16.51% of area, and the placer converged without a divergence warning in 29.5 minutes:
+
+.. code-block:: text
+
+     1380 |   0.1024 |  3.422086e+06 |   +0.07% |  9.12e-07 |
+   [INFO GPL-1014] Final placement area: 1010439.27 (+16.51%)
+
+The labeler now lies where the plan puts it: all 1,027 per-label flags and 30,853 of its other 31,988 cells in band
+B, the west gap and the east bay, against 1,027 and 15,369 in band A in place-13. Its equivalence table spreads
+from the west gap to the east bay (890, 512 and 630 cells), and band B packs to 0.90 in 150 x 100 um windows at its
+west end, where it meets the west gap (364 windows over 0.70 in the whole core). Setup after the placement repair
+is -2.201 ns on 8 endpoints (TNS -16.8 ns), all ``u_label/ahead[0:7]``: the code read at x+2 selects one of 254
+table entries, and its eight bits fan out through 5.7 ns of buffers across that spread before the 256-to-1 select.
+
 Result
 ------
 
