@@ -37,7 +37,8 @@ No routed database of this RTL exists, and no sign-off run has judged a layout o
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20; survivors answered in `doc/testbench.rst` | tbh-full-3 |
 | standard cells | about 38,000 (estimate); sign-off bar 114,000 logic cells | 106,824 cells in synthesis (787,137 um² with scan flops) | place-13 synthesis |
 | starting utilization | 42% | 41.98% (`flow/utilization.tcl`) | place-13 |
-| equivalence, gate-level runs, DRC, LVS, antennas, IR drop, idle power, four-state check | as the specification says | not run on this RTL | none |
+| equivalence | RTL equals the netlist | equal to the placed netlist of probe-15 (6 of 6 items, with `scan_en` and `test_mode` at 0); the routed netlist does not exist yet | equiv-n2 |
+| gate-level runs, DRC, LVS, antennas, IR drop, idle power | as the specification says | not run on this RTL | none |
 | reduced outline (48%) | signed off against the same targets | not rebuilt from the new base; its strip is 95.20 um | none |
 
 ## Status
@@ -55,7 +56,8 @@ Closed:
   acceptance check of every line in every run (`runs/bench-1.rst`, `runs/bench-2.rst`).
 - The outline sized from the netlist of ff3eafe at 42% under the new die-area ceiling.
 - The ECO round's guard on its incremental global routing (`tests/eco/run.sh`, run by `make ci`).
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on commit 169295d in 629 s; this stop's run follows.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on commit 7f42ac2 in 627 s (local run), with the
+  four-state check and the scan shift simulation on the placed netlist of the new outline.
 - The flow from RTL to GDS (`make final`) on the band floorplan, which rebuilt the base's routed database of the
   old RTL from a clean checkout in 4 hours 15 minutes (run route-7). No ECO or metal-change script was retired by
   the new RTL; `make eco` and the reduced outline's scripts (`eco/`) stay as they are and have not run on a layout
