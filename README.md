@@ -39,6 +39,7 @@ No routed database of this RTL exists, and no sign-off run has judged a layout o
 | starting utilization | 42% | 41.98% (`flow/utilization.tcl`) | place-13 |
 | equivalence | RTL equals the netlist | equal to the placed netlist of probe-15 (6 of 6 items, with `scan_en` and `test_mode` at 0); the routed netlist does not exist yet | equiv-n2 |
 | gate-level runs, DRC, LVS, antennas, IR drop, idle power | as the specification says | not run on this RTL | none |
+| four-state reset check, scan shift simulation | no unknown control output; every chain shifts | pass on the synthesized and the placed netlist (10,333 scan flops in 8 chains of 1,291 to 1,292) | local CI run on 7f42ac2 |
 | reduced outline (48%) | signed off against the same targets | not rebuilt from the new base; its strip is 95.20 um | none |
 
 ## Status
