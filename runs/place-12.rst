@@ -110,14 +110,27 @@ west end, where it meets the west gap (364 windows over 0.70 in the whole core).
 is -2.201 ns on 8 endpoints (TNS -16.8 ns), all ``u_label/ahead[0:7]``: the code read at x+2 selects one of 254
 table entries, and its eight bits fan out through 5.7 ns of buffers across that spread before the 256-to-1 select.
 
+Taken on to the clock tree and global routing (same work tree), probe-15 left setup at -3.70 ns after the tree's
+repair, and global routing did not converge: its congestion report listed 10,750 overflowing edges after 5 extra
+iterations and 7,675 after 20, most of them at x = 600 to 1,200 um and y = 200 to 600 um, the west gap and the
+west end of band B, where the whole labeler now sits. We stopped it in its 21st extra iteration. Band B and its
+gaps (about 644,000 um² of free area for 267,146 um² of netlist cells and their repair buffers) hold the labeler
+only when the placer spreads it evenly, which it does not: the line memory's pins pull it west.
+
+A further probe (probe-16, scratch work folder, placement only) kept the bound of 1.02 and moved the second
+repair up to an overflow of 0.40 (``-timing_driven_net_reweight_overflow {64 40}``). It converged to an overflow of
+0.1028 without a jump in wirelength (3.36e6; the second repair added 1.56% of area), and setup after detailed
+placement, before the placement repair, read -1.343 ns on 19 endpoints in the placement check's report.
+
 Result
 ------
 
 The divergence at an overflow of about 0.19 does not come from the second repair: it came in place-13 without
-one, and without any repair in probe-14. It comes from the Nesterov step, and a bound of 1.02 removes it. The
-previous session's probe with that bound and both repairs kept (``runs/place-11.rst``) showed that the second
-repair, at an overflow of about 0.19, still makes the wirelength jump, so the next placement keeps the bound of
-1.02 with one repair (probe-15).
+one, and without any repair in probe-14. It comes from the Nesterov step, and a bound of 1.02 removes it. But the
+converged placement (probe-15) puts the whole labeler into band B and its gaps, where global routing overflows,
+while the diverged one leaves part of it in band A and routes. The flow therefore keeps the default step and both
+repairs (``flow/place.mk`` as in d520b0a) for run route-10, and the bound of 1.02 waits for a band B that can take
+the labeler (wider, or with the line memory's traffic spread).
 
 .. list-table::
    :header-rows: 1

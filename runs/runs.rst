@@ -910,6 +910,17 @@ left (taps and fill excluded), macros excluded.
      - n/a
      - n/a
      - `place-12`_
+   * - route-10
+     - ff3eafe (commit e71e5aa)
+     - placement as in route-8 on the new outline, clock tree, global routing: placement diverged (overflow 0.189), setup -0.66 ns after the tree, global routing failed with 5,297 edges over, most in band A over u_feat_bbox
+     - n/a
+     - 1.065 (global placement)
+     - -0.66 (after the tree, flow's repair)
+     - n/a
+     - +0.10 (flow's repair)
+     - 5,297 edges
+     - n/a
+     - `route-10`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -974,3 +985,4 @@ left (taps and fill excluded), macros excluded.
 .. _place-11: place-11.rst
 .. _bench-2: bench-2.rst
 .. _place-12: place-12.rst
+.. _route-10: route-10.rst

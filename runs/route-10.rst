@@ -1,0 +1,54 @@
+route-10: the base of ff3eafe through global routing
+====================================================
+
+Run route-10 is ``make VARIANT=base NUM_CORES=8 grt`` on commit e71e5aa (RTL ff3eafe, outline sized from its
+netlist, placement as in route-8: default Nesterov step and both timing-driven repairs). It started at 06:57 UTC
+and stopped in global routing at 07:54.
+
+.. image:: route-10_placed.png
+   :alt: cells after the placement repair, run route-10
+
+Placement diverged as in every run with the default step (``runs/place-12.rst``) and came back to iteration 459 at
+an overflow of 0.189, with 22.83% of area from the two repairs. The placement repair left -0.375 ns on 8 endpoints
+on its own estimate (``u_label/free_after``), and the placement check's report read +0.660 ns with no failing
+endpoint. After the clock tree the flow's repair reported -0.66 ns setup and +0.10 ns hold.
+
+Global routing failed after its 30 extra iterations:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            454705        268490           59.05%             3 /  1 / 810
+   met2            523500        280084           53.50%             1 /  2 / 2003
+   met3            404058        190139           47.06%             4 /  0 / 1188
+   met4            253658         57960           22.85%             1 /  2 / 1296
+   Total          1635921        796673           48.70%             9 /  5 / 5297
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The congestion report after 10 extra iterations lists 2,199 edges, 1,760 of them horizontal. 1,571 lie at x = 700
+to 900 um, and 1,855 at y = 900 to 1,500 um: band A over ``u_feat_bbox``, where the diverged placement leaves the
+labeler's per-label block, and the feature row's top beneath it. Route-8's placement of the old netlist in the old
+outline, with the same recipe and the same split of the labeler, had routed without overflow after 27 extra
+iterations, so the base is at the edge of routability in either outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-8 (fdb5637, old outline)
+     - route-10 (ff3eafe, new outline)
+   * - placement
+     - diverged, overflow 0.190
+     - diverged, overflow 0.189
+   * - setup after the tree, flow's repair
+     - n/a
+     - -0.66 ns
+   * - global routing overflow
+     - 0 edges (27 extra iterations)
+     - 5,297 edges, failed
+
+Together with probe-15, where the converged placement puts the whole labeler into band B and global routing
+overflows there instead, this says that the labeler lacks room wherever it goes. Band B takes what band A leaves,
+and band A is sized from its own logic at 42%. Two runs with band A sized at 46% (``BAND_A_UTILIZATION``), which
+gives band B 41 um more height (465.6 to 649.7 um), followed at 08:00, one with the placement of route-10 and one
+with the step bound of 1.02 and repairs at overflows 0.64 and 0.40.
