@@ -145,7 +145,12 @@ proc plan_rows {bottom die_bottom share} {
 }
 
 set die_bottom [expr {[[$block getDieArea] yMin] / double($dbu)}]
-set rows [plan_rows $core_bottom $die_bottom [expr {$band_a_area / $target_utilization}]]
+set band_a_base $base_utilization
+if {[info exists ::env(BAND_A_UTILIZATION)]} {
+  set band_a_base $::env(BAND_A_UTILIZATION)
+}
+set band_a_density [expr {$target_utilization == $base_utilization ? $band_a_base : $target_utilization}]
+set rows [plan_rows $core_bottom $die_bottom [expr {$band_a_area / $band_a_density}]]
 set south_top [dict get $rows south_top]
 set feature_y [dict get $rows feature_y]
 set feature_top [dict get $rows feature_top]
@@ -178,7 +183,7 @@ if {$target_utilization == $base_utilization} {
   set base_bottom [expr {$core_bottom - $strip_depth}]
 }
 set base_die_bottom [expr {$base_bottom - ($core_bottom - $die_bottom)}]
-set base_rows [plan_rows $base_bottom $base_die_bottom [expr {$band_a_area / $base_utilization}]]
+set base_rows [plan_rows $base_bottom $base_die_bottom [expr {$band_a_area / $band_a_base}]]
 set strip_rows [plan_rows [expr {$base_bottom + $strip_depth}] [expr {$base_die_bottom + $strip_depth}] \
   [expr {$band_a_area / $reduced_utilization}]]
 odb::dbDoubleProperty_create $block strip_depth_um $strip_depth

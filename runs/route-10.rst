@@ -1,7 +1,7 @@
 route-10: the base of ff3eafe through global routing
 ====================================================
 
-Run route-10 is ``make VARIANT=base NUM_CORES=8 grt`` on commit e71e5aa (RTL ff3eafe, outline sized from its
+Run route-10 is ``make VARIANT=base NUM_CORES=8 grt`` on the flow of commit 1994d16, unchanged through e71e5aa (RTL ff3eafe, outline sized from its
 netlist, placement as in route-8: default Nesterov step and both timing-driven repairs). It started at 06:57 UTC
 and stopped in global routing at 07:54.
 
