@@ -6,7 +6,7 @@ pixels into 8-connected defects and queues one 64-bit record per defect for the 
 32-bit AXI4-Lite slave. The block is built in sky130hd (sky130_fd_sc_hd and seven of the kit's SRAM macros) for
 80 MHz, to be signed off at ss, 1.60 V, 100 C with 5% OCV.
 
-![cells of the band floorplan after global routing, run route-8 on the RTL of commit fdb5637, in the previous outline](runs/route-8_grt.png)
+![cells of the band floorplan after the placement repair, run route-10 on the RTL of commit ff3eafe](runs/route-10_placed.png)
 
 ## RTL freeze
 
@@ -23,20 +23,23 @@ around a core of 2,471.12 x 1,544.96 um.
 ## Targets and results
 
 The RTL is that of commit ff3eafe. The function figures come from runs tbh-full-3 and tbi-3 (`runs/bench-2.rst`)
-on the testbench of commit fda6ecb, the layout figures from run place-13 (`runs/place-12.rst`, commit 1994d16).
+on the testbench of commit fda6ecb, the layout figures from run route-10 (`runs/route-10.rst`, `make grt` on the
+flow of commit 1994d16).
 No routed database of this RTL exists, and no sign-off run has judged a layout of it. Timing is at ss (1.60 V,
 100 C) with 5% OCV and 375 ps of setup uncertainty.
 
 | target (specification) | limit | measured, base outline | run |
 |---|---|---|---|
-| core clock `clk`, setup | 12.5 ns | -1.824 ns on 26 endpoints (TNS -10.5 ns) after the placement repair, on placement estimates, worst in the labeler's lowest-free-label tree | place-13 |
-| hold, clock tree, slew, capacitance, global and detailed routing | as the specification says | not run on this RTL | none |
+| core clock `clk`, setup | 12.5 ns | +0.660 ns after the placement repair on placement estimates; -0.66 ns after the clock tree on the flow's repair estimate | route-10 |
+| hold | 50 ps uncertainty | +0.10 ns after the clock tree on the flow's repair estimate | route-10 |
+| global routing | no overflow | 5,297 edges over, failed (met2 2,003), most in band A over `u_feat_bbox` | route-10 |
+| clock tree balance, slew, capacitance, detailed routing | as the specification says | not measured on this RTL | none |
 | line acceptance | at most 2,064 cycles | 2,048 cycles (`FIGURE line_cycles`, gaps run, with full lines behind short lines that close defects and behind one-pixel lines); no line of any run sees back-pressure | tbh-full-3, tbi-3 |
 | testbench | 12 runs pass | all 12 pass | tbh-full-3, tbi-3 |
 | coverage | 90% lines and branches | 99.6% lines (1,704 of 1,710), 97.6% branches (621 of 636) | tbh-full-3 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20; survivors answered in `doc/testbench.rst` | tbh-full-3 |
-| standard cells | about 38,000 (estimate); sign-off bar 114,000 logic cells | 106,824 cells in synthesis (787,137 um² with scan flops) | place-13 synthesis |
-| starting utilization | 42% | 41.98% (`flow/utilization.tcl`) | place-13 |
+| standard cells | about 38,000 (estimate); sign-off bar 114,000 logic cells | 106,824 cells in synthesis (787,137 um² with scan flops) | route-10 synthesis |
+| starting utilization | 42% | 41.98% (`flow/utilization.tcl`) | route-10 |
 | equivalence | RTL equals the netlist | equal to the placed netlist of probe-15 (6 of 6 items, with `scan_en` and `test_mode` at 0); the routed netlist does not exist yet | equiv-n2 |
 | gate-level runs, DRC, LVS, antennas, IR drop, idle power | as the specification says | not run on this RTL | none |
 | four-state reset check, scan shift simulation | no unknown control output; every chain shifts | pass on the synthesized and the placed netlist (10,333 scan flops in 8 chains of 1,291 to 1,292) | local CI run on 7f42ac2 |
@@ -70,13 +73,16 @@ Closed:
 Open (each failure stands in `signoff/pending` with its figure and cause):
 
 - Not signed off. The last sign-off runs (signoff-9 and signoff-10) judged eco-8, a layout of the old RTL; their
-  rows in `signoff/pending` give its figures. The base has no routed database of ff3eafe. Global placement diverges
-  at an overflow of about 0.19 in every run on the band floorplan, with or without its second timing-driven repair
-  (place-11, place-13), and keeps the labeler's per-label flags and most of its logic north of the feature row
-  while its equivalence table lies south of it; without the second repair setup after placement was -1.8 ns.
-  Detailed routing of the last placement of this kind (route-9, RTL fdb5637) stalled at 302 violations in one
-  cluster of the factor's operand selects. The post-route round, the sign-off run, the idle power and the hand-off
-  views of the new layout follow a routed database.
+  rows in `signoff/pending` give its figures. The base has no routed database of ff3eafe: with route-8's placement
+  recipe its global routing failed with 5,297 edges over (run route-10), where route-8 had routed the old netlist in
+  the old outline. Global placement diverges at an overflow of about 0.19 with the default Nesterov step, with or
+  without its timing-driven repairs, and a step bound of 1.02 makes it converge (`runs/place-12.rst`). The diverged
+  placement leaves the labeler's per-label block in band A, which then overflows over `u_feat_bbox`; the
+  converged one puts the whole labeler into band B and its west gap, which overflow instead (probe-15), and setup
+  there misses by -2.2 ns on the labeler's x+2 code lookup. Band B, sized from what band A leaves, is too small for
+  the labeler either way. Trials with band A sized at 46% and band B 41 um taller are recorded in
+  `runs/route-10.rst`. The post-route round, the sign-off run, the idle power and the hand-off views of the new
+  layout follow a routed database.
 - The placer's own repair takes about 36 minutes a round on this netlist, and the repair after a placement without
   timing-driven weighting slowed to 1,000 nets in eight minutes (`runs/place-12.rst`).
 - A pixel offered at the third `clk` edge after `rst_n` falls is taken, one edge after the unit logic was cleared,
