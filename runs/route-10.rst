@@ -49,6 +49,38 @@ iterations, so the base is at the edge of routability in either outline.
 
 Together with probe-15, where the converged placement puts the whole labeler into band B and global routing
 overflows there instead, this says that the labeler lacks room wherever it goes. Band B takes what band A leaves,
-and band A is sized from its own logic at 42%. Two runs with band A sized at 46% (``BAND_A_UTILIZATION``), which
-gives band B 41 um more height (465.6 to 649.7 um), followed at 08:00, one with the placement of route-10 and one
-with the step bound of 1.02 and repairs at overflows 0.64 and 0.40.
+and band A is sized from its own logic at 42%.
+
+Band trials
+-----------
+
+Two runs sized band A at 46% (``BAND_A_UTILIZATION=0.46`` with ``flow/floorplan.tcl`` of commit bb9af14), which
+gives band B 41 um more height (465.6 to 649.7 um, feature row 679.70 to 1,077.20 um, band A 1,107.2 to 1,564.0
+um), in scratch work trees of e71e5aa, ``make VARIANT=base NUM_CORES=7 grt`` each, side by side from 08:00 UTC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - band-1: route-10's placement
+     - band-2: step bound 1.02, repairs at 0.64 and 0.40
+   * - global placement
+     - diverged, overflow 0.192, +22.26% area
+     - converged, overflow 0.1009, +18.15% area
+   * - setup after the placement repair, its estimate
+     - n/a
+     - -1.830 ns, 8 endpoints (``u_label/ahead``)
+   * - setup after the tree, flow's repair
+     - -1.02 ns
+     - -1.65 ns
+   * - global routing overflow (met1, met2, met3, met4)
+     - 8,263 (1,858, 3,909, 1,179, 1,317), failed
+     - 950 (196, 329, 265, 160), failed
+
+With the converged placement the taller band B cut the overflow from about 7,700 (probe-15) to 950, and the
+overflow left sits in one spot: 297 of the 500 edges of the congestion report after 10 extra iterations lie at x =
+600 to 700 um and 273 at y = 400 to 500 um, at the north-east corner of ``u_line_labels`` where band B meets the
+west gap and the line memory's port-0 pins. The diverged placement gains nothing from the taller band, because it
+keeps the per-label block in band A. The setup miss of the converged placement is the x+2 code lookup of
+``runs/place-12.rst``.
+
