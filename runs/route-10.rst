@@ -77,7 +77,8 @@ um), in scratch work trees of e71e5aa, ``make VARIANT=base NUM_CORES=7 grt`` eac
      - 8,263 (1,858, 3,909, 1,179, 1,317), failed
      - 950 (196, 329, 265, 160), failed
 
-With the converged placement the taller band B cut the overflow from about 7,700 (probe-15) to 950, and the
+With the converged placement the taller band B cut the overflow from 7,675 edges in the report after 20 extra
+iterations of probe-15 (one repair, stopped) to 950 at the end, and the
 overflow left sits in one spot: 297 of the 500 edges of the congestion report after 10 extra iterations lie at x =
 600 to 700 um and 273 at y = 400 to 500 um, at the north-east corner of ``u_line_labels`` where band B meets the
 west gap and the line memory's port-0 pins. The diverged placement gains nothing from the taller band, because it
