@@ -85,3 +85,32 @@ west gap and the line memory's port-0 pins. The diverged placement gains nothing
 keeps the per-label block in band A. The setup miss of the converged placement is the x+2 code lookup of
 ``runs/place-12.rst``.
 
+Two more runs followed from 09:27 with the converged placement (step bound 1.02, repairs at 0.64 and 0.40):
+band-3 with band A at 48% (band B 465.6 to 670.4 um, 204.8 um high) and the target density at 0.60, and band-4
+with band A at 46% and the target density at 0.55.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - band-2 (46%, 0.60)
+     - band-3 (48%, 0.60)
+     - band-4 (46%, 0.55)
+   * - setup after the tree, flow's repair
+     - -1.65 ns
+     - -1.09 ns
+     - -2.05 ns
+   * - global routing overflow
+     - 950 edges
+     - 506 edges
+     - 497 edges
+   * - of which met1, met2, met3, met4
+     - 196, 329, 265, 160
+     - 97, 106, 167, 136
+     - 83, 104, 220, 90
+
+Each step of room halves the overflow, and what is left still gathers at the north-east corner of
+``u_line_labels`` (x = 500 to 700 um, y = 400 to 600 um in the congestion reports). None of these runs routed, so
+neither the step bound nor the band sizing is committed as a setting. The next trials are a band B sized for the
+labeler at the utilization that routes, with its traffic to the line memory spread along that memory's whole port-0
+edge, and then detailed routing of the first placement that routes globally.

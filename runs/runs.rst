@@ -921,6 +921,50 @@ left (taps and fill excluded), macros excluded.
      - 5,297 edges
      - n/a
      - `route-10`_
+   * - band-1
+     - ff3eafe (bb9af14, band A at 46%)
+     - route-10's placement with band B 41 um taller: diverged, global routing failed
+     - n/a
+     - 1.060 (global placement)
+     - -1.02 (after the tree, flow's repair)
+     - n/a
+     - +0.10 (flow's repair)
+     - 8,263 edges
+     - n/a
+     - `route-10`_
+   * - band-2
+     - ff3eafe (bb9af14, band A at 46%, step 1.02)
+     - converged placement, repairs at 0.64 and 0.40: global routing failed at the line memory's corner
+     - n/a
+     - 1.025 (global placement)
+     - -1.65 (after the tree, flow's repair)
+     - n/a
+     - +0.10 (flow's repair)
+     - 950 edges
+     - n/a
+     - `route-10`_
+   * - band-3
+     - ff3eafe (bb9af14, band A at 48%, step 1.02)
+     - as band-2 with band B 204.8 um high
+     - n/a
+     - 1.024 (global placement)
+     - -1.09 (after the tree, flow's repair)
+     - n/a
+     - +0.10 (flow's repair)
+     - 506 edges
+     - n/a
+     - `route-10`_
+   * - band-4
+     - ff3eafe (bb9af14, band A at 46%, step 1.02, density 0.55)
+     - as band-2 at a target density of 0.55
+     - n/a
+     - 1.027 (global placement)
+     - -2.05 (after the tree, flow's repair)
+     - n/a
+     - +0.10 (flow's repair)
+     - 497 edges
+     - n/a
+     - `route-10`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
