@@ -80,8 +80,10 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   placement leaves the labeler's per-label block in band A, which then overflows over `u_feat_bbox`; the
   converged one puts the whole labeler into band B and its west gap, which overflow instead (probe-15), and setup
   there misses by -2.2 ns on the labeler's x+2 code lookup. Band B, sized from what band A leaves, is too small for
-  the labeler either way. Trials with band A sized at 46% and band B 41 um taller are recorded in
-  `runs/route-10.rst`. The post-route round, the sign-off run, the idle power and the hand-off views of the new
+  the labeler either way. With the converged placement and band B
+  sized taller (band A at 46% or 48%, runs band-2 to band-4 in `runs/route-10.rst`) the overflow fell to 950, 506
+  and 497 edges, still at the north-east corner of the line memory; no placement has routed yet, so neither setting
+  is committed. The post-route round, the sign-off run, the idle power and the hand-off views of the new
   layout follow a routed database.
 - The placer's own repair takes about 36 minutes a round on this netlist, and the repair after a placement without
   timing-driven weighting slowed to 1,000 nets in eight minutes (`runs/place-12.rst`).
