@@ -151,7 +151,8 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sum
 # Global routing with antenna diodes, then a repair round on its parasitics
 # (flow/eco.tcl as its grt stage: slew, capacitance, clock leaves, the aclk
 # match, setup and hold at every corner, global routing of the repaired
-# netlist and its diodes), then detailed routing and filler cells.
+# netlist and its diodes), then detailed routing and filler cells. Edges left
+# over capacity go on to the detailed router (flow/route.mk).
 GRT_TCL = $(if $(filter strip,$(VARIANT)),eco/strip_global_route.tcl,flow/global_route.tcl)
 GRT_ECO = build/eco/$(VARIANT)_grt
 
@@ -165,7 +166,7 @@ $(STAMPS)/grt_repair.done: $(STAMPS)/grt_repair.sum
 	rm -rf $(GRT_ECO)
 	mkdir -p $(GRT_ECO)
 	SRAM_LIBS="$(wildcard $(WORK)/views/*.lib)" FLOW_HOME=$(FLOW_HOME) ECO_DIR=$(GRT_ECO) ECO_STAGE=grt \
-		GRT_TCL=$(GRT_TCL) DDP_ROOT=$(CURDIR) ALLOW_OVERFLOW=$(if $(filter strip,$(VARIANT)),1,0) \
+		GRT_TCL=$(GRT_TCL) DDP_ROOT=$(CURDIR) ALLOW_OVERFLOW=1 \
 		DB=$(RESULTS)/5_1_grt_unrepaired.odb ECO_OUT=$(RESULTS)/5_1_grt.odb \
 		$(OPENROAD) flow/eco.tcl > $(GRT_ECO)/eco.log 2>&1 || { tail -20 $(GRT_ECO)/eco.log; exit 1; }
 	cat $(GRT_ECO)/*.summary.log

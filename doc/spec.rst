@@ -188,12 +188,15 @@ The macros stand in two rows and the logic in two bands, following the data flow
   that its write ports face band A and its read ports face band B, with its top edge 0.8 um above a multiple of
   6.9 um. Macros stand 60 um apart.
 - Band A, north of the feature row, holds the pixel front end, scoring, moments, factor and the register block,
-  519,991 um² of netlist cells with the merge stages (netlist of ff3eafe). It is sized from that area at the
-  outline's starting utilization, so that it spans the full core width and is 498.2 um high in the base outline
-  (1,065.8 to 1,564.0 um), which holds its logic at about 42%. The base's floorplan plans it 437.5 um high in the
-  reduced outline (1,126.5 to 1,564.0 um), about 48%. The feature row's 6.9 um alignment rounds the band's height.
+  519,991 um² of netlist cells with the merge stages (netlist of ff3eafe). It spans the full core width and is
+  sized from that area at 48% in the base outline (``BAND_A_UTILIZATION``), so it is 436.1 um high (1,127.9 to
+  1,564.0 um). Sized at the outline's 42% it was 498.2 um high, band B was left 142.7 um, and the labeler filled
+  band B to about 72% after the placer's repairs while band A stood near 65%. Global routing overflowed at that
+  height and at 41 um more (runs route-10, band-2 and band-3). The base's floorplan plans band A 437.5 um high in
+  the reduced outline (1,126.5 to 1,564.0 um), at that outline's 48%. The feature row's 6.9 um alignment rounds
+  the band's height.
 - Band B, between the rows, holds the labeler and the record queue control (267,146 um² in the netlist of
-  ff3eafe). It takes what is left between the rows, 142.7 um in the base outline (465.6 to 608.3 um), together
+  ff3eafe). It takes what is left between the rows, 204.8 um in the base outline (465.6 to 670.4 um), together
   with the west gap of the south row (302 x 447 um inside the halos) and the east bay beside the feature row
   (342 x 458 um).
 - The plan puts each feature memory's merge stage just outside the halo of its port-0 edge, so that only the

@@ -850,9 +850,9 @@ if {[llength $blocked]} {
 # GLOBAL ROUTING OF THE REPAIRED NETLIST (grt round)
 # The whole block is routed globally again, which takes minutes before
 # detailed routing. Antenna diodes follow with the flow's margin, and the
-# figures are taken again on the new routes. An overflow fails the round, as
-# it fails the flow's own global routing, unless the outline goes on with its
-# congestion (ALLOW_OVERFLOW=1, the reduced outline).
+# figures are taken again on the new routes. An overflow fails the round
+# unless the outline goes on with its congestion to detailed routing
+# (ALLOW_OVERFLOW=1, which the Makefile sets for both outlines).
 set allow_overflow [expr {[info exists ::env(ALLOW_OVERFLOW)] && $::env(ALLOW_OVERFLOW) eq "1"}]
 proc route_globally {} {
   global allow_overflow

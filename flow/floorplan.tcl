@@ -103,10 +103,11 @@ if {$core_left + 4 * $feature_width + 3 * $spacing > $core_right} {
 # BANDS
 # Band B holds the labeler and the queue control, band A the rest, with the
 # merge stages of the feature memories along the feature row's north edge.
-# Band A is sized from its own logic at the outline's starting utilization,
-# and band B keeps what remains between the rows, together with the west gap
-# of the south row and the east bay beside the feature row. Each outline sizes
-# its bands so, and neither keeps room for the other.
+# Band A is sized from its own logic, in the base at BAND_A_UTILIZATION and in
+# the reduced outline at its starting utilization, and band B keeps what
+# remains between the rows, together with the west gap of the south row and
+# the east bay beside the feature row. Each outline sizes its bands so, and
+# neither keeps room for the other.
 set line_unit [lindex [split [$line_labels getName] /] 0]
 set queue_unit [lindex [split [$queue_lo getName] /] 0]
 set band_b_area 0.0

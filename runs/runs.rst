@@ -965,6 +965,28 @@ left (taps and fill excluded), macros excluded.
      - 497 edges
      - n/a
      - `route-10`_
+   * - band-3m1
+     - ff3eafe (bb9af14, band A at 48%, step 1.02)
+     - band-3's tree routed globally again with met1 keeping 20% of its tracks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 124 edges
+     - n/a
+     - `route-11`_
+   * - band-4m1
+     - ff3eafe (bb9af14, band A at 46%, step 1.02, density 0.55)
+     - band-4's tree routed globally again with met1 keeping 20% of its tracks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 93 edges
+     - n/a
+     - `route-11`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -1030,3 +1052,4 @@ left (taps and fill excluded), macros excluded.
 .. _bench-2: bench-2.rst
 .. _place-12: place-12.rst
 .. _route-10: route-10.rst
+.. _route-11: route-11.rst

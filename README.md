@@ -82,8 +82,10 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   there misses by -2.2 ns on the labeler's x+2 code lookup. Band B, sized from what band A leaves, is too small for
   the labeler either way. With the converged placement and band B
   sized taller (band A at 46% or 48%, runs band-2 to band-4 in `runs/route-10.rst`) the overflow fell to 950, 506
-  and 497 edges, still at the north-east corner of the line memory; no placement has routed yet, so neither setting
-  is committed. The post-route round, the sign-off run, the idle power and the hand-off views of the new
+  and 497 edges, still at the north-east corner of the line memory. With met1 keeping 20% of its tracks instead of
+  30%, band-3's placement leaves 124 edges, all at the line memory's port-0 pins (`runs/route-11.rst`). Its settings
+  (band A at 48%, step bound 1.02, repairs at overflows of 0.64 and 0.40) are now the flow's, and global routing's
+  overflow goes on to the detailed router. The post-route round, the sign-off run, the idle power and the hand-off views of the new
   layout follow a routed database.
 - The placer's own repair takes about 36 minutes a round on this netlist, and the repair after a placement without
   timing-driven weighting slowed to 1,000 nets in eight minutes (`runs/place-12.rst`).
