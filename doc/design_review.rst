@@ -519,3 +519,54 @@ The reviewer worked the cases by hand. Nothing was simulated for the review.
      - low
      - The interface chapter now says both.
      - none
+
+Review of the band sizing
+-------------------------
+
+Band A sized at 48% in the base (run route-11) changes the floorplan, so the change was reviewed by one reviewer who
+had no part in it and read only the requirements, the floorplan sections of the specification and the flow's
+floorplan, placement and routing settings. The reviewer recomputed the bands, the strip and the pin positions from
+the scripts. Nothing was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The reduced outline sizes band A at its own 48%, so the strip comes out of band B alone: band B is 108.2 um
+       high (560.8 to 669.0 um), less than the 142.7 um that overflowed in the base, and its logic with the
+       placer's repairs would fill it to 137%.
+     - high
+     - None yet. The reduced outline's bands are sized again when it is rebuilt from this base; the README lists
+       it as open.
+     - none
+   * - G2
+     - The reason given for the target density 0.60 (bands at 0.54 and 0.56 after repairs) no longer holds: band
+       A reaches about 65% and band B 72% after the repairs.
+     - medium
+     - The reason is now the spill of run place-7 and the comparison of runs band-3 and band-4.
+     - route-11
+   * - G3
+     - The pixel pins are centred beside band A of both outlines, whose lower edge is now the base's, so they moved
+       one met3 track (1,292.34 to 1,293.02 um for the lowest) against the documents.
+     - low
+     - The specification and the integration notes give the new positions. The reduced outline reads the base's
+       pins, so both keep the same coordinates.
+     - ``make outline`` once the reduced outline is rebuilt
+   * - G4
+     - The lowest 40 of the 66 record pins now face band B, not the east bay.
+     - low
+     - The specification and the floorplan script's comment say so.
+     - none
+   * - G5
+     - The reduced outline's floorplan stands the feature row flush east: is the strip then under or over 48%?
+     - none
+     - No fault. ``eco/strip.tcl`` counts the halo that the base clips at the west edge, which gives 89.76 um;
+       the 95.20 um recorded by the base's floorplan leaves it out. The reduced outline's die-area goal now
+       follows the 89.76 um strip.
+     - ``make outline`` once the reduced outline is rebuilt

@@ -5,8 +5,9 @@ The block ``ddp`` is hardened flat with its seven SRAM macros inside. It comes i
 2,491.36 x 1,569.44 um, and the reduced outline, in which the south neighbour (the wafer-map buffer) takes a strip
 along the whole south edge. Both share one coordinate system: the reduced die runs from the strip's depth to the
 base's north edge. The strip was 89.76 um for the netlist of beb0778. For the netlist of ff3eafe, in the die sized
-for it, the base's floorplan plans 95.20 um (run place-13), and the figures of the reduced outline below are those
-of the earlier netlist until it is rebuilt. These notes list what the chip must provide at the block edge for either outline. The ports
+for it, the depth that ``eco/strip.tcl`` derives from the base's floorplan is again 89.76 um (exact 89.61 um, from
+the floorplan of run band-3), and the figures of the reduced outline below are those of the earlier netlist until
+it is rebuilt. These notes list what the chip must provide at the block edge for either outline. The ports
 and registers themselves are specified in the interface chapter.
 
 Pins and budgets
@@ -26,7 +27,7 @@ Pins stand in the order of ``flow/ddp.pins``, which both outlines read. West and
      - budget inside the block
    * - west
      - ``pix_*`` (40)
-     - y = 1,292.34 to 1,398.42 um, 2.72 um pitch
+     - y = 1,293.02 to 1,399.10 um, 2.72 um pitch
      - ``clk``
      - 4.4 ns in and out
    * - east
@@ -41,7 +42,7 @@ Pins stand in the order of ``flow/ddp.pins``, which both outlines read. West and
      - 11 ns in and out
    * - south
      - ``clk``, ``aclk``, ``rst_n``, ``aresetn``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``irq`` (23)
-     - x = 843.87 to 904.59 um; y = 0 (base) or 95.20 um (reduced, as the base's floorplan plans it)
+     - x = 843.87 to 904.59 um; y = 0 (base) or 89.76 um (reduced)
      -
      - half the clock period
 

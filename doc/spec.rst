@@ -190,11 +190,12 @@ The macros stand in two rows and the logic in two bands, following the data flow
 - Band A, north of the feature row, holds the pixel front end, scoring, moments, factor and the register block,
   519,991 um² of netlist cells with the merge stages (netlist of ff3eafe). It spans the full core width and is
   sized from that area at 48% in the base outline (``BAND_A_UTILIZATION``), so it is 436.1 um high (1,127.9 to
-  1,564.0 um). Sized at the outline's 42% it was 498.2 um high, band B was left 142.7 um, and the labeler filled
-  band B to about 72% after the placer's repairs while band A stood near 65%. Global routing overflowed at that
-  height and at 41 um more (runs route-10, band-2 and band-3). The base's floorplan plans band A 437.5 um high in
-  the reduced outline (1,126.5 to 1,564.0 um), at that outline's 48%. The feature row's 6.9 um alignment rounds
-  the band's height.
+  1,564.0 um). Sized at the outline's 42% it was 498.2 um high and left band B 142.7 um, and global routing
+  overflowed there (run route-10) and with band B 41 um taller (run band-2). At 204.8 um band B holds the labeler
+  at about 72% of its area after the placer's repairs, band A stands near 65%, and global routing leaves 124 edges
+  at the line memory's pins (runs band-3 and band-3m1). The base's floorplan plans band A 437.5 um high in the
+  reduced outline (1,126.5 to 1,564.0 um), at that outline's 48%, which leaves that outline's band B only 108.2 um
+  (an open item). The feature row's 6.9 um alignment rounds the band's height.
 - Band B, between the rows, holds the labeler and the record queue control (267,146 um² in the netlist of
   ff3eafe). It takes what is left between the rows, 204.8 um in the base outline (465.6 to 670.4 um), together
   with the west gap of the south row (302 x 447 um inside the halos) and the east bay beside the feature row
@@ -210,8 +211,9 @@ The macros stand in two rows and the logic in two bands, following the data flow
 Pins are placed by edge in the order of ``flow/ddp.pins``, which both outlines read: ``pix_`` west, ``rec_`` east,
 ``s_axi_`` north over the east third, and clocks, resets, scan and ``irq`` south, through the gap west of
 ``u_queue_lo``. The west and east pins stand where both outlines have the same logic beside them, so that they keep
-their coordinates. The 40 pixel pins stand at 1,292.34 to 1,398.42 um, beside band A in both outlines. The 66
-record pins stand at 563.38 to 740.18 um on met3 tracks at a 2.72 um pitch, beside the east bay in the base. In the
+their coordinates. The 40 pixel pins stand at 1,293.02 to 1,399.10 um, beside band A in both outlines. The 66
+record pins stand at 563.38 to 740.18 um on met3 tracks at a 2.72 um pitch, beside band B (the lowest 40) and the
+east bay in the base. In the
 reduced outline the lowest 39 face band B, and the 27 above 669.0 um face the 60 um channel east of the feature
 row, through which their wires reach band B.
 
@@ -238,9 +240,10 @@ horizontal macro edge keeps its place against the tiles. For the frozen netlist 
 H = 13,725 um², W = 2,456.86 um) the exact depth is 88.82 um, and the strip is 89.76 um (33 rows) deep. One row
 less would leave the reduced outline under 48%. The plan's estimate A (1 / 0.42 - 1 / 0.48) / W = 93.1 um assumes
 a base at exactly 42% with the same keep-outs, while the frozen outline started at 41.93%. These figures belong to
-the netlist of beb0778. The netlist of ff3eafe starts at 41.98% in the die sized for it, and the base's floorplan
-records a strip of 95.20 um (run place-13). ``eco/strip.tcl`` derives the depth again when the reduced outline is
-rebuilt from the new base, and the pin and band figures below, those of beb0778, change with it.
+the netlist of beb0778. The netlist of ff3eafe starts at 41.98% in the die sized for it (A = 787,137 um², F = 1,875,030 um²,
+H = 13,725 um², W = 2,471.12 um), so the exact depth is 89.61 um and the strip again 89.76 um (floorplan of run
+band-3, with the formula of ``eco/strip.tcl``). The base's floorplan records 95.20 um, without H. The pin and band
+figures below, those of beb0778, change when the reduced outline is rebuilt from the new base.
 
 The base's floorplan records the depth without H and rounded to the track pitch only (94.52 um), and
 ``eco/strip.tcl`` derives it again as above. With the die 94.52 um higher and the core on the row grid, the macros

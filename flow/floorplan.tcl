@@ -236,8 +236,8 @@ foreach inst $features {
 # The pin order comes from flow/ddp.pins, one line per edge. West and east
 # pins stand where both outlines have the same band beside them, so that they
 # keep their coordinates in the reduced outline: the pixel pins beside band A
-# as the reduced outline sizes it, the record pins in the east bay above the
-# south row's reduced-outline span. South pins enter through the west gap of
+# as the reduced outline sizes it, the record pins beside band B and the east
+# bay, above the south row's reduced-outline span. South pins enter through the west gap of
 # the south row, on whichever south edge the outline has.
 proc place_column {names edge low high} {
   set block [ord::get_db_block]

@@ -1,7 +1,7 @@
-# The bands hold their own logic at 0.54 (band A) and 0.56 (band B) once the
-# placer's repair buffers are in. Below that the placer spills the excess over
-# the feature row, the labeler into band A and the reciprocal unit into the
-# east bay (run place-7), so the target stands above both.
+# The target stands above the fill that the bands reach during placement, or
+# the placer spills the excess over the feature row (run place-7). At 0.55 the
+# labeler spread further, global routing kept about the same overflow and
+# setup after the tree fell from -1.09 to -2.05 ns (runs band-3 and band-4).
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0

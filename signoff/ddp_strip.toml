@@ -16,11 +16,11 @@ keep = ["logic", "pin_order"]
 reason = "the south neighbour takes a strip along the south edge after the netlist freeze; the logic is frozen"
 
 # Die area at 48% starting utilization: the base's die (2,491.36 x
-# 1,569.44 um) less the strip of 95.20 um that the base's floorplan plans
-# and eco/strip.tcl derives.
+# 1,569.44 um) less the strip of 89.76 um that eco/strip.tcl derives from
+# the base's floorplan of ff3eafe.
 [[goal]]
 figure = "die_area_um2"
-max = 3672863
+max = 3686416
 
 [[mode]]
 name = "func"

@@ -43,7 +43,7 @@ No routed database of this RTL exists, and no sign-off run has judged a layout o
 | equivalence | RTL equals the netlist | equal to the placed netlist of probe-15 (6 of 6 items, with `scan_en` and `test_mode` at 0); the routed netlist does not exist yet | equiv-n2 |
 | gate-level runs, DRC, LVS, antennas, IR drop, idle power | as the specification says | not run on this RTL | none |
 | four-state reset check, scan shift simulation | no unknown control output; every chain shifts | pass on the synthesized and the placed netlist (10,333 scan flops in 8 chains of 1,291 to 1,292) | local CI run on 7f42ac2 |
-| reduced outline (48%) | signed off against the same targets | not rebuilt from the new base; its strip is 95.20 um | none |
+| reduced outline (48%) | signed off against the same targets | not rebuilt from the new base; its strip is 89.76 um | none |
 
 ## Status
 
@@ -100,7 +100,7 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   read-data wires of the record queue (over the capacitance limit) need a trunk and a pin-edge routing of their own
   design (figures of the old RTL).
 - The reduced outline has no routed database. Its global routing ran without overflow on the old netlist with a
-  20% met1 reserve (strip-18). It must be rebuilt from the new base, with a strip of 95.20 um; release 1.0 is not
+  20% met1 reserve (strip-18). It must be rebuilt from the new base, with a strip of 89.76 um; release 1.0 is not
   tagged.
 - The design is 2.8 times the requirements' estimate of about 38,000 cells (`size-estimate`).
 - The peak and sum merge stages lie away from their port-0 edges (`merge-stages`, CI's placement check).
