@@ -1,8 +1,12 @@
 export PRE_GLOBAL_ROUTE_TCL  = $(DDP_ROOT)/flow/global_route.tcl
 # The overflow that global routing leaves, about a hundred edges at the met4
-# pins of the line memory's port-0 edge (run band-3), goes on to the detailed
-# router, which sees the pin shapes. Its violation count judges the result.
-export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# pins of the line memory's port-0 edge (run band-3m1), goes on to the
+# detailed router, which sees the pin shapes. Its violation count judges the
+# result. With congestion left the flow's stage writes its database right
+# after the first routing, because its later incremental routing has no way to
+# allow congestion (run route-11), and the grt round of flow/eco.tcl does the
+# repairs, the routing with congestion allowed and the antenna diodes.
+export GENERATE_ARTIFACTS_ON_FAILURE = 1
 
 # The flow's repair on global-route parasitics stopped after 40 minutes with
 # DRT-9419 in the incremental router (run grt-6), so it stays off. The repair

@@ -44,3 +44,9 @@ Band-3 has the better timing of the two (-1.09 ns against -2.05 ns after the tre
 routed: the flow's settings are now band A at 48% (``BAND_A_UTILIZATION`` in ``flow/floorplan.mk``), the step bound
 of 1.02 with repairs at overflows of 0.64 and 0.40 (``flow/place.mk``) and the met1 reserve of 20%
 (``flow/global_route.tcl``). Placement and the tree were made at seven threads, routing at 14.
+
+The first start stopped in the flow's global-routing stage after 10 minutes: the routing with congestion allowed
+ended with 124 edges over as in band-3m1, but the stage's later incremental routing (after its power recovery) takes
+no such flag and failed with ``GRT-0116``. The stage now writes its database right after the first routing when
+congestion is left (``GENERATE_ARTIFACTS_ON_FAILURE``), and the grt round does the rest; the second start followed
+at 11:52 UTC.
