@@ -861,7 +861,12 @@ proc route_globally {} {
   if {$overflow > 0 && !$allow_overflow} {
     error "eco: global routing of the repaired netlist overflows on $overflow edges"
   }
-  repair_antennas -iterations 5 -ratio_margin 30
+  # The repair's own incremental routing stops on congestion unless told.
+  set antenna_options {-iterations 5 -ratio_margin 30}
+  if {$allow_overflow} {
+    lappend antenna_options -allow_congestion
+  }
+  repair_antennas {*}$antenna_options
   foreach {check cells} [placement_misses] {
     if {$check ne "Padding"} {
       error "eco: the $check check of the placement fails after the antenna repair"

@@ -50,3 +50,9 @@ ended with 124 edges over as in band-3m1, but the stage's later incremental rout
 no such flag and failed with ``GRT-0116``. The stage now writes its database right after the first routing when
 congestion is left (``GENERATE_ARTIFACTS_ON_FAILURE``), and the grt round does the rest; the second start followed
 at 11:52 UTC.
+
+The second start reached the grt round, whose repairs took setup on global-route parasitics from -1.119 ns (158
+endpoints) to -0.117 ns on their estimates; its legalization moved one cell by 463.5 um, and global routing of the
+repaired netlist left 122 edges over. The antenna repair's own incremental routing then stopped on the congestion
+(``GRT-0232``) in its second iteration. The round now passes ``-allow_congestion`` to the antenna repair when the
+outline goes on with its overflow, and the third start, at 12:33 UTC, repeats the round.
