@@ -523,10 +523,11 @@ The reviewer worked the cases by hand. Nothing was simulated for the review.
 Review of the band sizing
 -------------------------
 
-Band A sized at 48% in the base (run route-11) changes the floorplan, so the change was reviewed by one reviewer who
+Band A sized above the outline's 42% in the base changes the floorplan, so the change was reviewed by one reviewer who
 had no part in it and read only the requirements, the floorplan sections of the specification and the flow's
 floorplan, placement and routing settings. The reviewer recomputed the bands, the strip and the pin positions from
-the scripts. Nothing was run for the review.
+the scripts. Nothing was run for the review. The review read band A at 48% (run band-3); the flow then moved to 52%
+(run band-5), and the rows give both figures where they differ.
 
 .. list-table::
    :header-rows: 1
@@ -539,8 +540,8 @@ the scripts. Nothing was run for the review.
      - covered by
    * - G1
      - The reduced outline sizes band A at its own 48%, so the strip comes out of band B alone: band B is 108.2 um
-       high (560.8 to 669.0 um), less than the 142.7 um that overflowed in the base, and its logic with the
-       placer's repairs would fill it to 137%.
+       high (560.8 to 669.0 um), less than the 142.7 um that overflowed in the base (239.3 um there now), and its
+       logic with the placer's repairs would fill it to 137%.
      - high
      - None yet. The reduced outline's bands are sized again when it is rebuilt from this base; the README lists
        it as open.
@@ -550,16 +551,16 @@ the scripts. Nothing was run for the review.
        A reaches about 65% and band B 72% after the repairs.
      - medium
      - The reason is now the spill of run place-7 and the comparison of runs band-3 and band-4.
-     - route-11
+     - route-12
    * - G3
      - The pixel pins are centred beside band A of both outlines, whose lower edge is now the base's, so they moved
-       one met3 track (1,292.34 to 1,293.02 um for the lowest) against the documents.
+       against the documents (the lowest from 1,292.34 to 1,293.02 um at 48%, to 1,310.02 um at 52%).
      - low
      - The specification and the integration notes give the new positions. The reduced outline reads the base's
        pins, so both keep the same coordinates.
      - ``make outline`` once the reduced outline is rebuilt
    * - G4
-     - The lowest 40 of the 66 record pins now face band B, not the east bay.
+     - The lowest 40 of the 66 record pins now face band B, not the east bay (53 at 52%).
      - low
      - The specification and the floorplan script's comment say so.
      - none

@@ -6,7 +6,7 @@ The block ``ddp`` is hardened flat with its seven SRAM macros inside. It comes i
 along the whole south edge. Both share one coordinate system: the reduced die runs from the strip's depth to the
 base's north edge. The strip was 89.76 um for the netlist of beb0778. For the netlist of ff3eafe, in the die sized
 for it, the depth that ``eco/strip.tcl`` derives from the base's floorplan is again 89.76 um (exact 89.61 um, from
-the floorplan of run band-3), and the figures of the reduced outline below are those of the earlier netlist until
+the floorplan of run band-5), and the figures of the reduced outline below are those of the earlier netlist until
 it is rebuilt. These notes list what the chip must provide at the block edge for either outline. The ports
 and registers themselves are specified in the interface chapter.
 
@@ -27,7 +27,7 @@ Pins stand in the order of ``flow/ddp.pins``, which both outlines read. West and
      - budget inside the block
    * - west
      - ``pix_*`` (40)
-     - y = 1,293.02 to 1,399.10 um, 2.72 um pitch
+     - y = 1,310.02 to 1,416.10 um, 2.72 um pitch
      - ``clk``
      - 4.4 ns in and out
    * - east

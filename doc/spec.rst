@@ -189,15 +189,16 @@ The macros stand in two rows and the logic in two bands, following the data flow
   6.9 um. Macros stand 60 um apart.
 - Band A, north of the feature row, holds the pixel front end, scoring, moments, factor and the register block,
   519,991 um² of netlist cells with the merge stages (netlist of ff3eafe). It spans the full core width and is
-  sized from that area at 48% in the base outline (``BAND_A_UTILIZATION``), so it is 436.1 um high (1,127.9 to
+  sized from that area at 52% in the base outline (``BAND_A_UTILIZATION``), so it is 401.6 um high (1,162.4 to
   1,564.0 um). Sized at the outline's 42% it was 498.2 um high and left band B 142.7 um, and global routing
-  overflowed there (run route-10) and with band B 41 um taller (run band-2). At 204.8 um band B holds the labeler
-  at about 72% of its area after the placer's repairs, band A stands near 65%, and global routing leaves 124 edges
-  at the line memory's pins (runs band-3 and band-3m1). The base's floorplan plans band A 437.5 um high in the
-  reduced outline (1,126.5 to 1,564.0 um), at that outline's 48%, which leaves that outline's band B only 108.2 um
-  (an open item). The feature row's 6.9 um alignment rounds the band's height.
+  overflowed there (run route-10), with band B 183.7 um high (run band-2) and with 204.8 um (run band-3m1, 124
+  edges). At 204.8 um band B held the labeler at about 72% of its area after the placer's repairs and band A stood
+  near 65%. At 239.3 um global routing leaves 52 edges, all at the line memory's pins (run band-5). The base's
+  floorplan plans band A 437.5 um high in the reduced outline (1,126.5 to 1,564.0 um), at that outline's 48%, which
+  leaves that outline's band B only 108.2 um (an open item). The feature row's 6.9 um alignment rounds the band's
+  height.
 - Band B, between the rows, holds the labeler and the record queue control (267,146 um² in the netlist of
-  ff3eafe). It takes what is left between the rows, 204.8 um in the base outline (465.6 to 670.4 um), together
+  ff3eafe). It takes what is left between the rows, 239.3 um in the base outline (465.6 to 704.9 um), together
   with the west gap of the south row (302 x 447 um inside the halos) and the east bay beside the feature row
   (342 x 458 um).
 - The plan puts each feature memory's merge stage just outside the halo of its port-0 edge, so that only the
@@ -211,8 +212,8 @@ The macros stand in two rows and the logic in two bands, following the data flow
 Pins are placed by edge in the order of ``flow/ddp.pins``, which both outlines read: ``pix_`` west, ``rec_`` east,
 ``s_axi_`` north over the east third, and clocks, resets, scan and ``irq`` south, through the gap west of
 ``u_queue_lo``. The west and east pins stand where both outlines have the same logic beside them, so that they keep
-their coordinates. The 40 pixel pins stand at 1,293.02 to 1,399.10 um, beside band A in both outlines. The 66
-record pins stand at 563.38 to 740.18 um on met3 tracks at a 2.72 um pitch, beside band B (the lowest 40) and the
+their coordinates. The 40 pixel pins stand at 1,310.02 to 1,416.10 um, beside band A in both outlines. The 66
+record pins stand at 563.38 to 740.18 um on met3 tracks at a 2.72 um pitch, beside band B (the lowest 53) and the
 east bay in the base. In the
 reduced outline the lowest 39 face band B, and the 27 above 669.0 um face the 60 um channel east of the feature
 row, through which their wires reach band B.
@@ -242,7 +243,7 @@ less would leave the reduced outline under 48%. The plan's estimate A (1 / 0.42 
 a base at exactly 42% with the same keep-outs, while the frozen outline started at 41.93%. These figures belong to
 the netlist of beb0778. The netlist of ff3eafe starts at 41.98% in the die sized for it (A = 787,137 um², F = 1,875,030 um²,
 H = 13,725 um², W = 2,471.12 um), so the exact depth is 89.61 um and the strip again 89.76 um (floorplan of run
-band-3, with the formula of ``eco/strip.tcl``). The base's floorplan records 95.20 um, without H. The pin and band
+band-5, with the formula of ``eco/strip.tcl``). The base's floorplan records 95.20 um, without H. The pin and band
 figures below, those of beb0778, change when the reduced outline is rebuilt from the new base.
 
 The base's floorplan records the depth without H and rounded to the track pitch only (94.52 um), and

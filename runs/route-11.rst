@@ -1,5 +1,5 @@
-route-11: the base of ff3eafe routed from band-3's placement
-==========================================================
+route-11 and route-12: the base of ff3eafe through routing
+=========================================================
 
 Global routing first
 --------------------
@@ -40,10 +40,10 @@ access of the line memory, which the detailed router resolves with the pin shape
 global routing's overflow on (``-allow_congestion`` in ``flow/route.mk``, ``ALLOW_OVERFLOW=1`` for the grt round)
 and judges the layout by the detailed router's violations.
 
-Band-3 has the better timing of the two (-1.09 ns against -2.05 ns after the tree), so its placement is the one
-routed: the flow's settings are now band A at 48% (``BAND_A_UTILIZATION`` in ``flow/floorplan.mk``), the step bound
-of 1.02 with repairs at overflows of 0.64 and 0.40 (``flow/place.mk``) and the met1 reserve of 20%
-(``flow/global_route.tcl``). Placement and the tree were made at seven threads, routing at 14.
+Band-3 has the better timing of the two (-1.09 ns against -2.05 ns after the tree), so run route-11 took its
+placement on: band A at 48% (``BAND_A_UTILIZATION``), the step bound of 1.02 with repairs at overflows of 0.64 and
+0.40 (``flow/place.mk``) and the met1 reserve of 20% (``flow/global_route.tcl``), placement and the tree at seven
+threads, routing at 14.
 
 The first start stopped in the flow's global-routing stage after 10 minutes: the routing with congestion allowed
 ended with 124 edges over as in band-3m1, but the stage's later incremental routing (after its power recovery) takes
@@ -56,3 +56,38 @@ endpoints) to -0.117 ns on their estimates; its legalization moved one cell by 4
 repaired netlist left 122 edges over. The antenna repair's own incremental routing then stopped on the congestion
 (``GRT-0232``) in its second iteration. The round now passes ``-allow_congestion`` to the antenna repair when the
 outline goes on with its overflow, and the third start, at 12:33 UTC, repeats the round.
+
+Band-5 and route-12
+-------------------
+
+Band-5 ran beside route-11 from 11:22 UTC with band A at 52% (band B 465.6 to 704.9 um, 239.3 um high, feature row
+734.90 to 1,132.40 um, band A 1,162.4 to 1,564.0 um) and the rest as band-3, with the met1 reserve of 20%, at six
+threads. Its global placement converged (+18.12% area), the flow's repair after the tree left -0.41 ns, and global
+routing left 52 edges, both spots of its last congestion report at the line memory's port-0 edge again:
+
+.. code-block:: text
+
+   met3            404135        157171           38.89%             1 /  0 / 49
+   Total          1709368        651164           38.09%             2 /  1 / 52
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - band-3 (band A 48%)
+     - band-5 (band A 52%)
+   * - band B height
+     - 204.8 um
+     - 239.3 um
+   * - setup after the tree, flow's repair
+     - -1.09 ns
+     - -0.41 ns
+   * - global routing overflow, met1 reserve 20%
+     - 124 edges
+     - 52 edges
+
+Band-5 is better on both, so route-11 was stopped in its third grt round at 12:42 and the flow's band A setting is
+now 52%. Run route-12 goes on from band-5's tree: its global routing had stopped on the overflow before the
+stage wrote its database in the new way, so that database (written as the failed one) stands as the stage's output
+and the stage's stamp was set to the flow's inputs. The grt round, detailed routing and the final stage
+(``make VARIANT=base NUM_CORES=14 final``) started at 12:43 UTC.

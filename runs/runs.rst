@@ -987,6 +987,28 @@ left (taps and fill excluded), macros excluded.
      - 93 edges
      - n/a
      - `route-11`_
+   * - route-11
+     - ff3eafe (05aa2ce to 6b8194b)
+     - band-3's tree through the grt round, stopped in its third start for band-5
+     - n/a
+     - n/a
+     - -0.117 (grt round, on its estimates)
+     - n/a
+     - +0.050 (grt round, ff)
+     - 122 edges
+     - n/a
+     - `route-11`_
+   * - band-5
+     - ff3eafe (061ebfe, band A at 52%, step 1.02, met1 reserve 20%)
+     - global routing
+     - n/a
+     - 1.024 (global placement)
+     - -0.41 (after the tree, flow's repair)
+     - -1.50
+     - +0.10 (flow's repair)
+     - 52 edges
+     - n/a
+     - `route-11`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
