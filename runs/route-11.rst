@@ -91,3 +91,45 @@ now 52%. Run route-12 goes on from band-5's tree: its global routing had stopped
 stage wrote its database in the new way, so that database (written as the failed one) stands as the stage's output
 and the stage's stamp was set to the flow's inputs. The grt round, detailed routing and the final stage
 (``make VARIANT=base NUM_CORES=14 final``) started at 12:43 UTC.
+
+Route-12's grt round
+~~~~~~~~~~~~~~~~~~~~
+
+The grt round of route-12 found its own global routing of the input without overflow (its settings give the clock
+nets met3 and met4 only), took setup on global-route parasitics from -0.846 ns to -0.125 ns on its estimates and
+routed the repaired netlist without overflow, with no antenna left over the ratio. Its legalization then undid most
+of the setup repair:
+
+.. code-block:: text
+
+   STEP repair_setup: setup ss -0.125 ns, hold ss/tt/ff 0.106/-0.025/-0.077 ns, slew 85, capacitance 24, ...
+   max displacement          465.1 u
+   global routing of the repaired netlist: 0 edges over capacity
+   SUMMARY 5_1_grt setup ss WNS -1.289 ns TNS -32.312 ns failing endpoints 176
+   SUMMARY 5_1_grt hold ff WNS -0.017 ns failing endpoints 3
+   SUMMARY 5_1_grt clock_gap ss mean clk 6.137 ns, mean aclk 6.131 ns, difference 0.006 ns
+
+A comparison of the round's input and output databases (cells present in both) shows 709 cells moved more than
+10 um and 36 more than 50 um. Most of the long moves are the read-data wire buffers of ``u_feat_area`` (buf_12 and
+clkbuf_16 at x = 150 to 250 um, y = 685 to 700 um, just below the feature row's halo) pushed 60 to 100 um west or
+south, and a product register of the factor's first multiplier (163 um) and a label-table register (149 um). The
+repairs put large buffers where band B meets the feature row's read pins, which is already full. The next change
+to the round is a legalization that keeps the repaired cells near their place (a displacement bound, or room
+kept at the read-pin edge); detailed routing went on from this database at 12:58 UTC, since a new round and
+routing would not finish within the session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree and the grt round
+     - route-8 (fdb5637, old outline)
+     - route-12 (ff3eafe, band A at 52%)
+   * - global routing of the repaired netlist
+     - 0 edges
+     - 0 edges
+   * - setup WNS, TNS, failing endpoints
+     - -0.737 ns, -58.036 ns, 266
+     - -1.289 ns, -32.312 ns, 176
+   * - mean ``clk`` insertion at ss
+     - 7.688 ns
+     - 6.137 ns

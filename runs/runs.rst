@@ -1009,6 +1009,17 @@ left (taps and fill excluded), macros excluded.
      - 52 edges
      - n/a
      - `route-11`_
+   * - route-12
+     - ff3eafe (d8b3e52)
+     - band-5's tree through the grt round, then detailed routing
+     - n/a
+     - n/a
+     - -1.289 (grt round, after its legalization)
+     - -32.31
+     - -0.017 (grt round, ff)
+     - 0 edges (grt round)
+     - n/a
+     - `route-11`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
