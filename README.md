@@ -6,7 +6,7 @@ pixels into 8-connected defects and queues one 64-bit record per defect for the 
 32-bit AXI4-Lite slave. The block is built in sky130hd (sky130_fd_sc_hd and seven of the kit's SRAM macros) for
 80 MHz, to be signed off at ss, 1.60 V, 100 C with 5% OCV.
 
-![cells of the band floorplan after the placement repair, run route-10 on the RTL of commit ff3eafe](runs/route-10_placed.png)
+![cells of the band floorplan after the placement repair, run route-12 on the RTL of commit ff3eafe](runs/route-12_placed.png)
 
 ## RTL freeze
 
@@ -23,17 +23,18 @@ around a core of 2,471.12 x 1,544.96 um.
 ## Targets and results
 
 The RTL is that of commit ff3eafe. The function figures come from runs tbh-full-3 and tbi-3 (`runs/bench-2.rst`)
-on the testbench of commit fda6ecb, the layout figures from run route-10 (`runs/route-10.rst`, `make grt` on the
-flow of commit 1994d16).
-No routed database of this RTL exists, and no sign-off run has judged a layout of it. Timing is at ss (1.60 V,
+on the testbench of commit fda6ecb, the layout figures from runs band-5 and route-12 (`runs/route-11.rst`, the flow
+of commit d8b3e52 through its grt round). Detailed routing of route-12 started at 12:58 UTC on 2026-12-25; no
+routed database of this RTL exists yet, and no sign-off run has judged a layout of it. Timing is at ss (1.60 V,
 100 C) with 5% OCV and 375 ps of setup uncertainty.
 
 | target (specification) | limit | measured, base outline | run |
 |---|---|---|---|
-| core clock `clk`, setup | 12.5 ns | +0.660 ns after the placement repair on placement estimates; -0.66 ns after the clock tree on the flow's repair estimate | route-10 |
-| hold | 50 ps uncertainty | +0.10 ns after the clock tree on the flow's repair estimate | route-10 |
-| global routing | no overflow | 5,297 edges over, failed (met2 2,003), most in band A over `u_feat_bbox` | route-10 |
-| clock tree balance, slew, capacitance, detailed routing | as the specification says | not measured on this RTL | none |
+| core clock `clk`, setup | 12.5 ns | -0.41 ns after the clock tree on the flow's repair estimate; -1.289 ns (176 endpoints) after the grt round on global-route parasitics, whose legalization undid its repair (-0.125 ns before it) | band-5, route-12 |
+| hold | 50 ps uncertainty | -0.017 ns at ff (3 endpoints) after the grt round | route-12 |
+| global routing | no overflow | 0 edges in the grt round; the flow's stage left 52 edges at the line memory's port-0 pins, which go on to detailed routing | route-12, band-5 |
+| clock tree | `aclk` matched to `clk` | mean insertion at ss 6.137 ns (`clk`) and 6.131 ns (`aclk`) after the grt round | route-12 |
+| slew, capacitance, detailed routing | as the specification says | not measured on a routed database of this RTL | none |
 | line acceptance | at most 2,064 cycles | 2,048 cycles (`FIGURE line_cycles`, gaps run, with full lines behind short lines that close defects and behind one-pixel lines); no line of any run sees back-pressure | tbh-full-3, tbi-3 |
 | testbench | 12 runs pass | all 12 pass | tbh-full-3, tbi-3 |
 | coverage | 90% lines and branches | 99.6% lines (1,704 of 1,710), 97.6% branches (621 of 636) | tbh-full-3 |
@@ -83,9 +84,12 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   the labeler either way. With the converged placement and band B
   sized taller (band A at 46% or 48%, runs band-2 to band-4 in `runs/route-10.rst`) the overflow fell to 950, 506
   and 497 edges, still at the north-east corner of the line memory. With met1 keeping 20% of its tracks instead of
-  30%, band-3's placement leaves 124 edges, all at the line memory's port-0 pins (`runs/route-11.rst`). Its settings
-  (band A at 48%, step bound 1.02, repairs at overflows of 0.64 and 0.40) are now the flow's, and global routing's
-  overflow goes on to the detailed router. The post-route round, the sign-off run, the idle power and the hand-off views of the new
+  30%, band-3's placement leaves 124 edges and band-5's (band A at 52%, band B 239.3 um) 52, all at the line
+  memory's port-0 pins (`runs/route-11.rst`). Band-5's settings (band A at 52%, step bound 1.02, repairs at overflows
+  of 0.64 and 0.40, met1 reserve 20%) are now the flow's, and global routing's overflow goes on to the grt round and
+  the detailed router. The grt round of route-12 routes without overflow, but its legalization moves 709 cells
+  more than 10 um and leaves setup at -1.289 ns.
+- The reduced outline plans band A at its own 48%, which leaves its band B 108.2 um high (review row G1). The post-route round, the sign-off run, the idle power and the hand-off views of the new
   layout follow a routed database.
 - The placer's own repair takes about 36 minutes a round on this netlist, and the repair after a placement without
   timing-driven weighting slowed to 1,000 nets in eight minutes (`runs/place-12.rst`).
