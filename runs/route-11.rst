@@ -133,3 +133,21 @@ routing would not finish within the session.
    * - mean ``clk`` insertion at ss
      - 7.688 ns
      - 6.137 ns
+
+Detailed routing of route-12
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``detailed_route`` started at 12:58 UTC at 14 threads. The violations after each iteration were:
+
+.. code-block:: text
+
+   133762 94920 91568 33710 15080 9022 6670 5408 4121 3627 2240 1806 1379 1271 1167 1051 1027 2759
+
+The last figure is iteration 17 at 15:13 UTC; iteration 17 opens the router's later repair passes, which raise the
+count before lowering it. The report after iteration 15 placed 1,051 violations (729 shorts and 321 spacing, 809 of
+them on met1) in two spots: band B at x = 400 to 800 um, y = 500 to 700 um (723), where the labeler sits at about 70%
+of the band's area, and band A at x = 1,000 to 1,200 um, y = 1,300 to 1,500 um (290). A density map of the tree's
+database shows band B at 62 to 73% from x = 0 to 1,600 um and at 4 to 16% east of x = 2,000 um: the labeler keeps to
+its memories in the west and centre and leaves the east end of the band, above ``u_queue_hi``, nearly empty. The
+strip of band B under the feature row's read pins (y = 655 to 705 um) reaches 87 to 89% at x = 100 to 200 um, where
+the grt round's legalization moved its buffers furthest.
