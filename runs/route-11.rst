@@ -151,3 +151,12 @@ database shows band B at 62 to 73% from x = 0 to 1,600 um and at 4 to 16% east o
 its memories in the west and centre and leaves the east end of the band, above ``u_queue_hi``, nearly empty. The
 strip of band B under the feature row's read pins (y = 655 to 705 um) reaches 87 to 89% at x = 100 to 200 um, where
 the grt round's legalization moved its buffers furthest.
+
+From iteration 22 on the count stalled near 400 (396, 395) while an iteration took about 17 minutes. The report
+after iteration 20 put 636 violations (497 on met1) in three windows of 100 x 100 um, each with 74 to 80% of its area
+in cells after the grt round: labeler logic at x = 600 to 700 um, y = 500 to 600 um (80%) and x = 400 to 500 um, y
+= 600 to 700 um (75%), and factor logic at x = 1,100 to 1,200 um, y = 1,400 to 1,500 um (74%). Band B's average of
+about 70% hides such windows, and neither band's spot was visible in global routing, which ended without overflow.
+The next placement has to cap the local fill of both bands (the placer's routability mode, which inflates cells
+where routing demand is high, is off in this flow, and the target density only bounds the fill before the
+repairs), and band B's east end, nearly empty, is where the labeler can go.

@@ -61,7 +61,7 @@ Closed:
   acceptance check of every line in every run (`runs/bench-1.rst`, `runs/bench-2.rst`).
 - The outline sized from the netlist of ff3eafe at 42% under the new die-area ceiling.
 - The ECO round's guard on its incremental global routing (`tests/eco/run.sh`, run by `make ci`).
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on commit ab93036 in 766 s (local run), with the
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on commit 17ec930 in 811 s (local run), with the
   four-state check and the scan shift simulation on the placed netlist of the new outline.
 - The flow from RTL to GDS (`make final`) on the band floorplan, which rebuilt the base's routed database of the
   old RTL from a clean checkout in 4 hours 15 minutes (run route-7). No ECO or metal-change script was retired by
@@ -74,23 +74,18 @@ Closed:
 Open (each failure stands in `signoff/pending` with its figure and cause):
 
 - Not signed off. The last sign-off runs (signoff-9 and signoff-10) judged eco-8, a layout of the old RTL; their
-  rows in `signoff/pending` give its figures. The base has no routed database of ff3eafe: with route-8's placement
-  recipe its global routing failed with 5,297 edges over (run route-10), where route-8 had routed the old netlist in
-  the old outline. Global placement diverges at an overflow of about 0.19 with the default Nesterov step, with or
-  without its timing-driven repairs, and a step bound of 1.02 makes it converge (`runs/place-12.rst`). The diverged
-  placement leaves the labeler's per-label block in band A, which then overflows over `u_feat_bbox`; the
-  converged one puts the whole labeler into band B and its west gap, which overflow instead (probe-15), and setup
-  there misses by -2.2 ns on the labeler's x+2 code lookup. Band B, sized from what band A leaves, is too small for
-  the labeler either way. With the converged placement and band B
-  sized taller (band A at 46% or 48%, runs band-2 to band-4 in `runs/route-10.rst`) the overflow fell to 950, 506
-  and 497 edges, still at the north-east corner of the line memory. With met1 keeping 20% of its tracks instead of
-  30%, band-3's placement leaves 124 edges and band-5's (band A at 52%, band B 239.3 um) 52, all at the line
-  memory's port-0 pins (`runs/route-11.rst`). Band-5's settings (band A at 52%, step bound 1.02, repairs at overflows
-  of 0.64 and 0.40, met1 reserve 20%) are now the flow's, and global routing's overflow goes on to the grt round and
-  the detailed router. The grt round of route-12 routes without overflow, but its legalization moves 709 cells
-  more than 10 um and leaves setup at -1.289 ns.
-- The reduced outline plans band A at its own 48%, which leaves its band B 108.2 um high (review row G1). The post-route round, the sign-off run, the idle power and the hand-off views of the new
-  layout follow a routed database.
+  rows in `signoff/pending` give its figures. The base of ff3eafe has no finished routed database. Route-8's
+  placement recipe failed global routing with 5,297 edges over (run route-10): the placer diverges with the default
+  Nesterov step and leaves the labeler's per-label block in band A (`runs/place-12.rst`), and band B, sized from what
+  band A leaves, was too small for the labeler when it converged. The flow now bounds the step at 1.02, sizes band A
+  at 52% (band B 239.3 um) and keeps a met1 reserve of 20% (`runs/route-11.rst`): global routing then leaves 52 edges
+  at the line memory's port-0 pins, which the grt round routes without overflow. Route-12 is that layout.
+  DRTSTATUS
+- The grt round's legalization undoes its setup repair: repaired buffers under the feature row's read pins, where
+  band B is 87 to 89% full, move up to 465 um, and setup goes from -0.125 ns on the repair's estimates to -1.289 ns
+  (176 endpoints) on global-route parasitics. The post-route round, the sign-off run, the idle power and the
+  hand-off views of the new layout follow a routed database.
+- The reduced outline plans band A at its own 48%, which leaves its band B 108.2 um high (review row G1).
 - The placer's own repair takes about 36 minutes a round on this netlist, and the repair after a placement without
   timing-driven weighting slowed to 1,000 nets in eight minutes (`runs/place-12.rst`).
 - A pixel offered at the third `clk` edge after `rst_n` falls is taken, one edge after the unit logic was cleared,
