@@ -160,3 +160,13 @@ about 70% hides such windows, and neither band's spot was visible in global rout
 The next placement has to cap the local fill of both bands (the placer's routability mode, which inflates cells
 where routing demand is high, is off in this flow, and the target density only bounds the fill before the
 repairs), and band B's east end, nearly empty, is where the labeler can go.
+
+At landing the sequence had gone on to
+
+.. code-block:: text
+
+   133762 94920 91568 33710 15080 9022 6670 5408 4121 3627 2240 1806 1379 1271 1167 1051 1027 2759 973 764 636 467 396 395
+
+the last figure being iteration 23 at about 16:20 UTC. The router was still running, with the flow's fill, final report
+and GDS after it (``make final``); none of them had finished, so no extraction, sign-off run, idle-power figure or
+hand-off view exists for this layout yet.

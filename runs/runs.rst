@@ -1011,14 +1011,14 @@ left (taps and fill excluded), macros excluded.
      - `route-11`_
    * - route-12
      - ff3eafe (d8b3e52)
-     - band-5's tree through the grt round, then detailed routing
+     - band-5's tree through the grt round, then detailed routing (iteration 23 at landing, running)
      - n/a
      - n/a
      - -1.289 (grt round, after its legalization)
      - -32.31
      - -0.017 (grt round, ff)
      - 0 edges (grt round)
-     - n/a
+     - 395 (iteration 23)
      - `route-11`_
 
 .. _synthesis: synthesis.rst

@@ -24,8 +24,9 @@ around a core of 2,471.12 x 1,544.96 um.
 
 The RTL is that of commit ff3eafe. The function figures come from runs tbh-full-3 and tbi-3 (`runs/bench-2.rst`)
 on the testbench of commit fda6ecb, the layout figures from runs band-5 and route-12 (`runs/route-11.rst`, the flow
-of commit d8b3e52 through its grt round). Detailed routing of route-12 started at 12:58 UTC on 2026-12-25; no
-routed database of this RTL exists yet, and no sign-off run has judged a layout of it. Timing is at ss (1.60 V,
+of commit d8b3e52 through its grt round). Detailed routing of route-12 started at 12:58 UTC on 2026-12-25 and was at
+395 violations after iteration 23 at about 16:20 UTC when this was written; no finished routed database of this RTL
+exists yet, and no sign-off run has judged a layout of it. Timing is at ss (1.60 V,
 100 C) with 5% OCV and 375 ps of setup uncertainty.
 
 | target (specification) | limit | measured, base outline | run |
@@ -34,7 +35,8 @@ routed database of this RTL exists yet, and no sign-off run has judged a layout 
 | hold | 50 ps uncertainty | -0.017 ns at ff (3 endpoints) after the grt round | route-12 |
 | global routing | no overflow | 0 edges in the grt round; the flow's stage left 52 edges at the line memory's port-0 pins, which go on to detailed routing | route-12, band-5 |
 | clock tree | `aclk` matched to `clk` | mean insertion at ss 6.137 ns (`clk`) and 6.131 ns (`aclk`) after the grt round | route-12 |
-| slew, capacitance, detailed routing | as the specification says | not measured on a routed database of this RTL | none |
+| detailed routing | no violation | 395 violations after iteration 23, still running (133,762 after the first) | route-12 |
+| slew, capacitance | as the specification says | not measured on a routed database of this RTL | none |
 | line acceptance | at most 2,064 cycles | 2,048 cycles (`FIGURE line_cycles`, gaps run, with full lines behind short lines that close defects and behind one-pixel lines); no line of any run sees back-pressure | tbh-full-3, tbi-3 |
 | testbench | 12 runs pass | all 12 pass | tbh-full-3, tbi-3 |
 | coverage | 90% lines and branches | 99.6% lines (1,704 of 1,710), 97.6% branches (621 of 636) | tbh-full-3 |
@@ -80,7 +82,9 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   band A leaves, was too small for the labeler when it converged. The flow now bounds the step at 1.02, sizes band A
   at 52% (band B 239.3 um) and keeps a met1 reserve of 20% (`runs/route-11.rst`): global routing then leaves 52 edges
   at the line memory's port-0 pins, which the grt round routes without overflow. Route-12 is that layout.
-  DRTSTATUS
+  Its detailed routing (from 12:58 UTC on 2026-12-25, 14 threads) was at 395 violations after iteration 23 at
+  about 16:20 UTC when this was written, still running, after 133,762 in the first iteration. It stalls near 400 in
+  three windows of 100 x 100 um whose cells fill 74 to 80% of their area, two in band B and one in the factor.
 - The grt round's legalization undoes its setup repair: repaired buffers under the feature row's read pins, where
   band B is 87 to 89% full, move up to 465 um, and setup goes from -0.125 ns on the repair's estimates to -1.289 ns
   (176 endpoints) on global-route parasitics. The post-route round, the sign-off run, the idle power and the
