@@ -14,11 +14,20 @@ export GENERATE_ARTIFACTS_ON_FAILURE = 1
 # repaired netlist globally again in place of incremental updates.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(DDP_ROOT)/flow/antenna.tcl
-# One antenna round after detailed routing: each round is a routing pass of
-# 40 to 50 minutes on this block (route-4 took three, about 2 hours 10
-# minutes), and the ECO round repairs what is left with its own routing of the
-# changed nets.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Detailed routing stops after 23 iterations. On route-12 (repaired RTL,
+# band-5's placement) the count fell to 396 after iteration 22 and to 395
+# after iteration 23, which took 30 minutes of the run's 3 hours 24 minutes;
+# what the router leaves by then sits in three windows whose cells fill 74 to
+# 80% of their area, a matter of the placement, not of more iterations.
+export DETAILED_ROUTE_END_ITERATION = 23
+
+# No antenna round right after detailed routing. The flow's round calls the
+# detailed router again with the same iteration schedule, which with
+# violations left runs every iteration again (about three more hours on
+# route-12's database). The ECO round repairs antennas with its routing of the
+# changed nets and its own antenna rounds (flow/eco_route.tcl); where the ECO
+# round is not run (ECO_ROUND=0), what is left is listed by the sign-off run.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # The SRAM layouts come from the kit and join the block's GDS by name.
 export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)
