@@ -543,9 +543,9 @@ the scripts. Nothing was run for the review. The review read band A at 48% (run 
        high (560.8 to 669.0 um), less than the 142.7 um that overflowed in the base (239.3 um there now), and its
        logic with the placer's repairs would fill it to 137%.
      - high
-     - None yet. The reduced outline's bands are sized again when it is rebuilt from this base; the README lists
-       it as open.
-     - none
+     - Both bands of the reduced outline rise from the base's fill by the ratio of 48 to 42
+       (``eco/strip_floorplan.tcl``): band A at 59.4%, 353.2 um high, and band B 197.9 um (555.3 to 753.3 um).
+     - strip-19 (floorplan)
    * - G2
      - The reason given for the target density 0.60 (bands at 0.54 and 0.56 after repairs) no longer holds: band
        A reaches about 65% and band B 72% after the repairs.

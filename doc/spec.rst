@@ -193,10 +193,10 @@ The macros stand in two rows and the logic in two bands, following the data flow
   1,564.0 um). Sized at the outline's 42% it was 498.2 um high and left band B 142.7 um, and global routing
   overflowed there (run route-10), with band B 183.7 um high (run band-2) and with 204.8 um (run band-3m1, 124
   edges). At 204.8 um band B held the labeler at about 72% of its area after the placer's repairs and band A stood
-  near 65%. At 239.3 um global routing leaves 52 edges, all at the line memory's pins (run band-5). The base's
-  floorplan plans band A 437.5 um high in the reduced outline (1,126.5 to 1,564.0 um), at that outline's 48%, which
-  leaves that outline's band B only 108.2 um (an open item). The feature row's 6.9 um alignment rounds the band's
-  height.
+  near 65%. At 239.3 um global routing leaves 52 edges, all at the line memory's pins (run band-5). In the
+  reduced outline both bands rise from the base's fill by the ratio of 48 to 42, so band A is sized at 59.4% and
+  is 353.2 um high (1,210.8 to 1,564.0 um, run strip-19). Sized at that outline's own 48% it would be 436.0 um high
+  and leave band B only 115.2 um. The feature row's 6.9 um alignment rounds the band's height.
 - Band B, between the rows, holds the labeler and the record queue control (267,146 um² in the netlist of
   ff3eafe). It takes what is left between the rows, 239.3 um in the base outline (465.6 to 704.9 um), together
   with the west gap of the south row (302 x 447 um inside the halos) and the east bay beside the feature row
@@ -215,8 +215,7 @@ Pins are placed by edge in the order of ``flow/ddp.pins``, which both outlines r
 their coordinates. The 40 pixel pins stand at 1,310.02 to 1,416.10 um, beside band A in both outlines. The 66
 record pins stand at 563.38 to 740.18 um on met3 tracks at a 2.72 um pitch, beside band B (the lowest 53) and the
 east bay in the base. In the
-reduced outline the lowest 39 face band B, and the 27 above 669.0 um face the 60 um channel east of the feature
-row, through which their wires reach band B.
+reduced outline, whose band B reaches 753.3 um, all 66 face band B.
 
 The power grid has met1 rails, met4 straps at a 27.14 um pitch and met5 straps at a 27.2 um pitch. met5 carries
 supply only, and its straps are the block's supply pins, at a pitch and phase chosen by the block. They cross the

@@ -89,7 +89,7 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   band B is 87 to 89% full, move up to 465 um, and setup goes from -0.125 ns on the repair's estimates to -1.289 ns
   (176 endpoints) on global-route parasitics. The post-route round, the sign-off run, the idle power and the
   hand-off views of the new layout follow a routed database.
-- The reduced outline plans band A at its own 48%, which leaves its band B 108.2 um high (review row G1).
+- The reduced outline now sizes both bands from the base's fill by the ratio of 48 to 42, band B 197.9 um high (review row G1, floorplan of run strip-19); its placement and routing are not run.
 - The placer's own repair takes about 36 minutes a round on this netlist, and the repair after a placement without
   timing-driven weighting slowed to 1,000 nets in eight minutes (`runs/place-12.rst`).
 - A pixel offered at the third `clk` edge after `rst_n` falls is taken, one edge after the unit logic was cleared,
