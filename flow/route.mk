@@ -14,10 +14,10 @@ export GENERATE_ARTIFACTS_ON_FAILURE = 1
 # repaired netlist globally again in place of incremental updates.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(DDP_ROOT)/flow/antenna.tcl
-# Detailed routing stops after 23 iterations. On route-12 (repaired RTL,
-# band-5's placement) the count fell to 396 after iteration 22 and to 395
-# after iteration 23, which took 30 minutes of the run's 3 hours 24 minutes;
-# what the router leaves by then sits in three windows whose cells fill 74 to
+# Detailed routing ends with iteration 23, the 24th. On route-12 and route-13
+# (repaired RTL, band-5's placement) the count fell to 396 after iteration 22
+# and to 395 after iteration 23, which took 30 minutes of 2 hours 47 minutes.
+# What the router leaves by then sits in three windows whose cells fill 74 to
 # 80% of their area, a matter of the placement, not of more iterations.
 export DETAILED_ROUTE_END_ITERATION = 23
 
