@@ -1011,7 +1011,7 @@ left (taps and fill excluded), macros excluded.
      - `route-11`_
    * - route-12
      - ff3eafe (d8b3e52)
-     - band-5's tree through the grt round, then detailed routing (iteration 23 at landing, running)
+     - band-5's tree through the grt round, then detailed routing (stopped with the machine in iteration 24, no database)
      - n/a
      - n/a
      - -1.289 (grt round, after its legalization)
@@ -1020,6 +1020,28 @@ left (taps and fill excluded), macros excluded.
      - 0 edges (grt round)
      - 395 (iteration 23)
      - `route-11`_
+   * - route-13
+     - ff3eafe (f2d71a5)
+     - route-12's grt round, detailed routing to iteration 23, final database (no post-route round)
+     - 129,763
+     - 1.069
+     - -1.942 (signoff-11)
+     - -92.38
+     - -0.112 (ss)
+     - 0 edges (grt round)
+     - 395 (router), 115 (KLayout)
+     - `route-13`_
+   * - signoff-11
+     - ff3eafe (2369ffe, on route-13)
+     - full sign-off run; SIGNOFF FAIL (drc, lvs, clocks), open routing, antenna, slack, electrical
+     - 129,763
+     - 1.069
+     - -1.942
+     - -92.38
+     - -0.112 (ss)
+     - n/a
+     - 115, LVS 61 shorts
+     - `route-13`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -1086,3 +1108,4 @@ left (taps and fill excluded), macros excluded.
 .. _place-12: place-12.rst
 .. _route-10: route-10.rst
 .. _route-11: route-11.rst
+.. _route-13: route-13.rst

@@ -4,16 +4,16 @@ ddp,bench_idle_start_ns,412606
 ddp,bench_line_cycles,2048
 ddp,bench_load_end_ns,409819
 ddp,bench_load_start_ns,218.75
-ddp,cell_area_um2,1.04743e+06
-ddp,core_area_um2,3.7757e+06
-ddp,die_area_um2,3.86745e+06
-ddp,excepted_endpoints,12
+ddp,cell_area_um2,1.06921e+06
+ddp,core_area_um2,3.81778e+06
+ddp,die_area_um2,3.91004e+06
+ddp,excepted_endpoints,8
 ddp,exceptions,6
-ddp,hold_slack_ns,-0.498632
+ddp,hold_slack_ns,-0.11189
 ddp,max_delays_ns,12.5
 ddp,period_ns,12.5
-ddp,power_mw,154.366
-ddp,setup_slack_ns,-0.313879
-ddp,synth_cells,103772
-ddp,timed_endpoints,60528
-ddp,wire_length_um,4.84407e+06
+ddp,power_mw,155.367
+ddp,setup_slack_ns,-1.94219
+ddp,synth_cells,106817
+ddp,timed_endpoints,62114
+ddp,wire_length_um,4.69499e+06

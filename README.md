@@ -6,7 +6,7 @@ pixels into 8-connected defects and queues one 64-bit record per defect for the 
 32-bit AXI4-Lite slave. The block is built in sky130hd (sky130_fd_sc_hd and seven of the kit's SRAM macros) for
 80 MHz, to be signed off at ss, 1.60 V, 100 C with 5% OCV.
 
-![cells of the band floorplan after the placement repair, run route-12 on the RTL of commit ff3eafe](runs/route-12_placed.png)
+![cells of the routed base, run route-13 on the RTL of commit ff3eafe](runs/route-13_final.png)
 
 ## RTL freeze
 
@@ -23,29 +23,31 @@ around a core of 2,471.12 x 1,544.96 um.
 ## Targets and results
 
 The RTL is that of commit ff3eafe. The function figures come from runs tbh-full-3 and tbi-3 (`runs/bench-2.rst`)
-on the testbench of commit fda6ecb, the layout figures from runs band-5 and route-12 (`runs/route-11.rst`, the flow
-of commit d8b3e52 through its grt round). Detailed routing of route-12 started at 12:58 UTC on 2026-12-25 and was at
-395 violations after iteration 23 at about 16:20 UTC when this was written; no finished routed database of this RTL
-exists yet, and no sign-off run has judged a layout of it. Timing is at ss (1.60 V,
-100 C) with 5% OCV and 375 ps of setup uncertainty.
+on the testbench of commit fda6ecb. The layout figures come from sign-off run signoff-11 (signoff 1.6d, work tree of
+commit 2369ffe) on route-13, the routed base of this RTL without the post-route round (`runs/route-13.rst`, flow of
+commit f2d71a5), and from route-12's grt round where marked. Timing is at ss (1.60 V, 100 C) with 5% OCV and 375 ps
+of setup uncertainty.
 
 | target (specification) | limit | measured, base outline | run |
 |---|---|---|---|
-| core clock `clk`, setup | 12.5 ns | -0.41 ns after the clock tree on the flow's repair estimate; -1.289 ns (176 endpoints) after the grt round on global-route parasitics, whose legalization undid its repair (-0.125 ns before it) | band-5, route-12 |
-| hold | 50 ps uncertainty | -0.017 ns at ff (3 endpoints) after the grt round | route-12 |
-| global routing | no overflow | 0 edges in the grt round; the flow's stage left 52 edges at the line memory's port-0 pins, which go on to detailed routing | route-12, band-5 |
-| clock tree | `aclk` matched to `clk` | mean insertion at ss 6.137 ns (`clk`) and 6.131 ns (`aclk`) after the grt round | route-12 |
-| detailed routing | no violation | 395 violations after iteration 23, still running (133,762 after the first) | route-12 |
-| slew, capacitance | as the specification says | not measured on a routed database of this RTL | none |
+| core clock `clk`, setup | 12.5 ns | -1.942 ns, 249 endpoints (TNS -92.38 ns), no post-route round; -1.289 ns after the grt round on global-route parasitics | signoff-11, route-12 |
+| hold | 50 ps uncertainty | -0.112 ns at ss, -0.083 ns at tt, -0.064 ns at ff (10, 17, 7 endpoints) | signoff-11 |
+| global routing | no overflow | 0 edges in the grt round | route-12 |
+| detailed routing, DRC, LVS | no violation | 395 router violations after iteration 23, 115 KLayout errors, 61 LVS shorts, all in three windows filled 74 to 80% | route-13, signoff-11 |
+| antennas | within the ratio | 161 nets over (no antenna round after routing) | signoff-11 |
+| slew, capacitance | 0.5 ns; the pins' limits | 821 pins over at ss (worst 1.928 ns); 6 SRAM read-data pins of the line memory (worst 185.5 fF) | signoff-11 |
+| clock tree | 150 ps at clock pins at tt; `aclk` within 0.15 ns of `clk` | 43 pins over (worst 918 ps); means 0.213 ns apart at ss, 0.175 ns at ff | signoff-11 |
+| static IR drop | 3% per rail | 0.57% VDD, 0.54% VSS | signoff-11 |
+| idle power | at most 15% of full load | 2.4% (2.755 of 112.687 mW of standard cells, tt, workload activity) | signoff-11 |
 | line acceptance | at most 2,064 cycles | 2,048 cycles (`FIGURE line_cycles`, gaps run, with full lines behind short lines that close defects and behind one-pixel lines); no line of any run sees back-pressure | tbh-full-3, tbi-3 |
 | testbench | 12 runs pass | all 12 pass | tbh-full-3, tbi-3 |
 | coverage | 90% lines and branches | 99.6% lines (1,704 of 1,710), 97.6% branches (621 of 636) | tbh-full-3 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20; survivors answered in `doc/testbench.rst` | tbh-full-3 |
 | standard cells | about 38,000 (estimate); sign-off bar 114,000 logic cells | 106,824 cells in synthesis (787,137 um² with scan flops) | route-10 synthesis |
 | starting utilization | 42% | 41.98% (`flow/utilization.tcl`) | route-10 |
-| equivalence | RTL equals the netlist | equal to the placed netlist of probe-15 (6 of 6 items, with `scan_en` and `test_mode` at 0); the routed netlist does not exist yet | equiv-n2 |
-| gate-level runs, DRC, LVS, antennas, IR drop, idle power | as the specification says | not run on this RTL | none |
-| four-state reset check, scan shift simulation | no unknown control output; every chain shifts | pass on the synthesized and the placed netlist (10,333 scan flops in 8 chains of 1,291 to 1,292) | local CI run on 7f42ac2 |
+| equivalence | RTL equals the netlist | equal to the routed netlist (6 of 6 items, with `scan_en` and `test_mode` at 0) | signoff-11 |
+| gate-level runs | as the specification says | 24 of 24 items pass on the routed netlist | signoff-11 |
+| four-state reset check, scan shift simulation | no unknown control output; every chain shifts | pass on the routed netlist (10,333 scan flops in 8 chains of 1,291 to 1,292) | signoff-11 |
 | reduced outline (48%) | signed off against the same targets | not rebuilt from the new base; its strip is 89.76 um | none |
 
 ## Status
@@ -71,24 +73,23 @@ Closed:
   of it.
 - The reduced outline's ECO scripts, its sign-off configuration with `[frozen]` logic and pin order, and the outline
   check (`make outline`).
-- Hand-off views (`make views`), written and read back on eco-8's database of the old RTL.
+- Hand-off views (`make ECO_ROUND=0 views`), written from route-13's database of ff3eafe in 199 s and read back by its own check (25 items pass), for integration
+  trials only, since that database is not signed off.
 
 Open (each failure stands in `signoff/pending` with its figure and cause):
 
-- Not signed off. The last sign-off runs (signoff-9 and signoff-10) judged eco-8, a layout of the old RTL; their
-  rows in `signoff/pending` give its figures. The base of ff3eafe has no finished routed database. Route-8's
-  placement recipe failed global routing with 5,297 edges over (run route-10): the placer diverges with the default
-  Nesterov step and leaves the labeler's per-label block in band A (`runs/place-12.rst`), and band B, sized from what
-  band A leaves, was too small for the labeler when it converged. The flow now bounds the step at 1.02, sizes band A
-  at 52% (band B 239.3 um) and keeps a met1 reserve of 20% (`runs/route-11.rst`): global routing then leaves 52 edges
-  at the line memory's port-0 pins, which the grt round routes without overflow. Route-12 is that layout.
-  Its detailed routing (from 12:58 UTC on 2026-12-25, 14 threads) was at 395 violations after iteration 23 at
-  about 16:20 UTC when this was written, still running, after 133,762 in the first iteration. It stalls near 400 in
-  three windows of 100 x 100 um whose cells fill 74 to 80% of their area, two in band B and one in the factor.
+- Not signed off. Signoff-11 judged route-13, the base of ff3eafe routed without the post-route round, and gave
+  SIGNOFF FAIL: DRC, LVS and the clock-pin slew fail, and routing, antennas, slack and electrical stay open, each
+  listed in `signoff/pending` with its figure. Detailed routing ends at 395 violations in three windows of 100 x 100
+  um whose cells fill 74 to 80% of their area after the grt round, two in the labeler and one in the factor, while
+  band B is nearly empty east of x = 2,000 um. Every DRC error and LVS short lies there. The next base layout must
+  hold local fill down through the placer's and the grt round's repairs; routing again without that costs three
+  hours for the same result (route-12 and route-13 match iteration for iteration).
+- The post-route round (`make eco`) has not run on route-13. Setup (-1.942 ns), hold, slew, the clock leaves, the
+  `aclk` match and the 161 antenna nets are those of a database that no repair has seen since global routing.
 - The grt round's legalization undoes its setup repair: repaired buffers under the feature row's read pins, where
   band B is 87 to 89% full, move up to 465 um, and setup goes from -0.125 ns on the repair's estimates to -1.289 ns
-  (176 endpoints) on global-route parasitics. The post-route round, the sign-off run, the idle power and the
-  hand-off views of the new layout follow a routed database.
+  (176 endpoints) on global-route parasitics.
 - The reduced outline now sizes both bands from the base's fill by the ratio of 48 to 42, band B 197.9 um high (review row G1, floorplan of run strip-19); its placement and routing are not run.
 - The placer's own repair takes about 36 minutes a round on this netlist, and the repair after a placement without
   timing-driven weighting slowed to 1,000 nets in eight minutes (`runs/place-12.rst`).
