@@ -1042,6 +1042,17 @@ left (taps and fill excluded), macros excluded.
      - n/a
      - 115, LVS 61 shorts
      - `route-13`_
+   * - strip-19
+     - ff3eafe (2369ffe, scratch work tree)
+     - reduced outline with both bands raised by 48/42, through the grt round, from route-12's grt-round netlist
+     - n/a
+     - n/a
+     - -2.541 (grt round)
+     - -330.8
+     - 0.068 (ff, grt round)
+     - 128 edges (grt round)
+     - n/a
+     - `strip-19`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -1109,3 +1120,4 @@ left (taps and fill excluded), macros excluded.
 .. _route-10: route-10.rst
 .. _route-11: route-11.rst
 .. _route-13: route-13.rst
+.. _strip-19: strip-19.rst

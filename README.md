@@ -48,7 +48,7 @@ of setup uncertainty.
 | equivalence | RTL equals the netlist | equal to the routed netlist (6 of 6 items, with `scan_en` and `test_mode` at 0) | signoff-11 |
 | gate-level runs | as the specification says | 24 of 24 items pass on the routed netlist | signoff-11 |
 | four-state reset check, scan shift simulation | no unknown control output; every chain shifts | pass on the routed netlist (10,333 scan flops in 8 chains of 1,291 to 1,292) | signoff-11 |
-| reduced outline (48%) | signed off against the same targets | not rebuilt from the new base; its strip is 89.76 um | none |
+| reduced outline (48%) | signed off against the same targets | not routed; trial through the grt round: 128 edges over, setup -2.541 ns; strip 89.76 um | strip-19 |
 
 ## Status
 
@@ -90,7 +90,9 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
 - The grt round's legalization undoes its setup repair: repaired buffers under the feature row's read pins, where
   band B is 87 to 89% full, move up to 465 um, and setup goes from -0.125 ns on the repair's estimates to -1.289 ns
   (176 endpoints) on global-route parasitics.
-- The reduced outline now sizes both bands from the base's fill by the ratio of 48 to 42, band B 197.9 um high (review row G1, floorplan of run strip-19); its placement and routing are not run.
+- The reduced outline now sizes both bands from the base's fill by the ratio of 48 to 42, band B 197.9 um high
+  (review row G1). A trial through the grt round from route-12's netlist (strip-19) left 128 edges over capacity in
+  band B's labeler and setup at -2.541 ns, so it needs the same placement cure as the base before detailed routing.
 - The placer's own repair takes about 36 minutes a round on this netlist, and the repair after a placement without
   timing-driven weighting slowed to 1,000 nets in eight minutes (`runs/place-12.rst`).
 - A pixel offered at the third `clk` edge after `rst_n` falls is taken, one edge after the unit logic was cleared,
@@ -103,9 +105,7 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
 - The slew pins on the clock tree's upper nets across the feature row, the 7.7 ns insertion delay and the SRAM
   read-data wires of the record queue (over the capacitance limit) need a trunk and a pin-edge routing of their own
   design (figures of the old RTL).
-- The reduced outline has no routed database. Its global routing ran without overflow on the old netlist with a
-  20% met1 reserve (strip-18). It must be rebuilt from the new base, with a strip of 89.76 um; release 1.0 is not
-  tagged.
+- The reduced outline has no routed database of ff3eafe (strip of 89.76 um); release 1.0 is not tagged.
 - The design is 2.8 times the requirements' estimate of about 38,000 cells (`size-estimate`).
 - The peak and sum merge stages lie away from their port-0 edges (`merge-stages`, CI's placement check).
 
