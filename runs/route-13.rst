@@ -118,12 +118,59 @@ Hand-off views were written from this database (``make ECO_ROUND=0 views``) for 
 Cause and next step
 -------------------
 
-Everything that fails in DRC and LVS follows from local cell fill. The three windows hold 74 to 80% cells after the
-grt round, while band B is nearly empty east of x = 2,000 um (see ``runs/route-11.rst``). The target density of the
-global placer bounds the fill only before the repairs, and the grt round's legalization pushes its buffers into
-the same windows or, at the feature row's read pins, up to 465 um away. The next base layout must hold local fill
-down through the repairs (the placer's routability mode, off in this flow, or a lower target with band B's east
-end open to the labeler) before another routing is worth its three hours. The post-route round on this database
-was not run in this session, so the figures above are the routed database before any post-route repair.
+Everything that fails in DRC and LVS follows from local cell fill. To find where the fill grows, the cell area
+(taps and filler excluded) of 100 x 100 um windows was measured on each saved database of this layout with a probe
+script that is not part of the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - labeler (600, 500)
+     - labeler (400, 600)
+     - factor (1,100, 1,400)
+     - densest window
+     - windows over 70%
+   * - global placement
+     - 0.63
+     - 0.61
+     - 0.63
+     - 0.70
+     - 0
+   * - legalized
+     - 0.63
+     - 0.63
+     - 0.66
+     - 0.70
+     - 2
+   * - placement repair (``flow/repair.tcl``)
+     - 0.73
+     - 0.70
+     - 0.71
+     - 0.75
+     - 128
+   * - clock tree and its repair
+     - 0.76
+     - 0.73
+     - 0.74
+     - 0.82
+     - 631
+   * - grt round
+     - 0.77
+     - 0.74
+     - 0.74
+     - 0.83
+     - 785
+
+Windows are given by their lower left corner in um and step by 25 um for the count. The global placer itself
+already works at more than its target of 0.60: its timing-driven repair added 144,621 um² (+16.7%) and raised the
+target to 0.679 and then 0.686 (``GPL-0110``). The setup repair on the legal placement then adds 7 to 10 points in
+the windows where the critical paths run, and the tree's repair 3 more, with only legalization to place the new
+area. The next base layout must bound the fill that these repairs leave. One probe in this session, an incremental
+global placement after the placement repair, did nothing (``GPL-0156``, the placer skips it when every cell is
+placed), and a global placement restarted from the repaired positions spread from scratch, so it was stopped.
+Run band-6 starts from a target of 0.55, which the placer's first repair raised to 0.633 (+17.65% of area). The post-route round on
+this database was not run in this session, so the figures above are the routed database before any post-route
+repair.
 
 The layout picture of the README shows this database's cells.
