@@ -69,8 +69,8 @@ Closed:
   four-state check and the scan shift simulation on the placed netlist of the new outline.
 - The flow from RTL to GDS (`make final`) on the band floorplan, which rebuilt the base's routed database of the
   old RTL from a clean checkout in 4 hours 15 minutes (run route-7). No ECO or metal-change script was retired by
-  the new RTL; `make eco` and the reduced outline's scripts (`eco/`) stay as they are and have not run on a layout
-  of it.
+  the new RTL. On route-13, the routed base of ff3eafe, `make eco` has run only as `ECO_ROUND=0`, and the reduced
+  outline's scripts (`eco/`) ran through the grt round in trial strip-19.
 - The reduced outline's ECO scripts, its sign-off configuration with `[frozen]` logic and pin order, and the outline
   check (`make outline`).
 - Hand-off views (`make ECO_ROUND=0 views`), written from route-13's database of ff3eafe in 199 s and read back by its own check (25 items pass), for integration
