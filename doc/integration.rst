@@ -133,15 +133,15 @@ Reduced outline
 
 The reduced outline is made as an ECO on the base's final database (``eco/strip.tcl``). Its logic and chains are
 the base's, and equivalence with the base's netlist is part of its sign-off. Only buffering and sizing change, and
-placement, the clock tree and routing are redone. Both macro rows move north with the core, and the bands are sized
-for 48% starting utilization. The feature row stands flush east with the base's 60 um channels between its macros,
+placement, the clock tree and routing are redone. Both macro rows move north with the core, and both bands are
+sized from the base's fill raised by the ratio of 48 to 42, which leaves band B 197.9 um high. The feature row stands flush east with the base's 60 um channels between its macros,
 its east end 60 um short of the core edge beside the record pins, and the spare width forms one bay of about 298 um
 at the west edge, open from band B to band A. Its pins and met5 straps are those of the base, as above.
 
 Global routing of the reduced outline ended without overflow on the netlist of beb0778, with met1 keeping 20% of
-its tracks for pin access instead of the base's 30% (run strip-18). Its detailed routing did not finish (7,804
-violations after iteration 9 of run strip-18, still falling), and the reduced outline must be rebuilt from the
-repaired base, so no database, timing view or GDS of it can be handed over yet. Its north, east and west pin
+its tracks for pin access instead of the base's 30% (run strip-18). On the netlist of ff3eafe a trial through the
+grt round left 128 edges over capacity in band B's labeler (run strip-19), so no database, timing view or GDS of the
+reduced outline can be handed over yet. Its north, east and west pin
 positions and the south pin order are final, since they follow from the base's floorplan and ``flow/ddp.pins``;
 its strip depth and south pin positions follow from the repaired netlist when it is rebuilt.
 
