@@ -1053,6 +1053,17 @@ left (taps and fill excluded), macros excluded.
      - 128 edges (grt round)
      - n/a
      - `strip-19`_
+   * - band-6
+     - ff3eafe (6889c13 with target density 0.55, scratch work tree)
+     - clock tree, stopped in the flow's global route with the machine
+     - n/a
+     - n/a
+     - -0.82 (after the tree, flow's estimate)
+     - -9.33
+     - n/a
+     - n/a
+     - n/a
+     - `band-6`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -1121,3 +1132,4 @@ left (taps and fill excluded), macros excluded.
 .. _route-11: route-11.rst
 .. _route-13: route-13.rst
 .. _strip-19: strip-19.rst
+.. _band-6: band-6.rst
