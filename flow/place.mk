@@ -3,13 +3,6 @@
 # labeler spread further, global routing kept about the same overflow and
 # setup after the tree fell from -1.09 to -2.05 ns (runs band-3 and band-4).
 export PLACE_DENSITY          = 0.60
-# Every cell keeps a site free on either side, in global placement for the
-# room and in every legalization for the pin access. Without padding the
-# repairs after global placement raised the labeler's and the factor's
-# windows from 0.63 to 0.77 of cell area, where detailed routing left its 395
-# shorts and spacing violations on met1 and met2 (runs route-13 and band-6).
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(DDP_ROOT)/flow/place.tcl

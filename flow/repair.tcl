@@ -24,10 +24,6 @@ set_case_analysis 0 [get_ports test_mode]
 
 # SETUP
 repair_timing -setup -setup_margin 0.1 -max_passes 20 -repair_tns 100
-
-# LEGALIZATION
-# Same padding as the flow's legalization (flow/place.mk).
-set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement
 estimate_parasitics -placement
