@@ -12,7 +12,8 @@ set ::clock_tree_built 1
 read_sdc $::env(DDP_ROOT)/sdc/ddp.sdc
 estimate_parasitics -placement
 repair_timing_helper
-detailed_placement
+source $::env(DDP_ROOT)/flow/spread.tcl
+legalize_spread 0.68
 check_placement -verbose
 estimate_parasitics -placement
 
