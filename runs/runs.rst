@@ -1064,6 +1064,28 @@ left (taps and fill excluded), macros excluded.
      - n/a
      - n/a
      - `band-6`_
+   * - pad-1
+     - ff3eafe (381422d, clean checkout, every cell padded)
+     - clock tree
+     - n/a
+     - n/a
+     - -5.04 (after the tree, flow's estimate)
+     - -1,468.95
+     - +0.08 (flow's estimate)
+     - n/a
+     - n/a
+     - `pad-1`_
+   * - pad-2, pad-3, pad-4
+     - ff3eafe (381422d variants, scratch work trees)
+     - placement repair (pad-2 and pad-3 failed legalization, pad-4 stopped)
+     - n/a
+     - n/a
+     - -0.738 (pad-2, repair's estimate before legalization)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `pad-1`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -1133,3 +1155,4 @@ left (taps and fill excluded), macros excluded.
 .. _route-13: route-13.rst
 .. _strip-19: strip-19.rst
 .. _band-6: band-6.rst
+.. _pad-1: pad-1.rst
