@@ -12,8 +12,7 @@ set ::clock_tree_built 1
 read_sdc $::env(DDP_ROOT)/sdc/ddp.sdc
 estimate_parasitics -placement
 repair_timing_helper
-source $::env(DDP_ROOT)/flow/spread.tcl
-legalize_spread 0.68
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
