@@ -34,7 +34,7 @@ INPUTS_floorplan = $(STRIP_CONFIG) flow/config.mk flow/floorplan.mk sdc/ddp.sdc 
 INPUTS_floorplan_checks = sdc/ddp.sdc flow/checks.tcl $(RESULTS)/2_floorplan.odb
 INPUTS_place     = $(STRIP_CONFIG) flow/config.mk flow/place.mk sdc/ddp.sdc flow/place.tcl \
 	flow/macro_pins.tcl flow/chains.tcl $(RESULTS)/2_floorplan.odb
-INPUTS_repair    = sdc/ddp.sdc flow/repair.tcl flow/spread.tcl flow/wire_rc.tcl $(RESULTS)/3_5_place_dp.odb
+INPUTS_repair    = sdc/ddp.sdc flow/repair.tcl flow/wire_rc.tcl $(RESULTS)/3_5_place_dp.odb
 INPUTS_cts       = $(STRIP_CONFIG) flow/config.mk flow/cts.mk sdc/ddp.sdc flow/cts_prepare.tcl flow/wire_rc.tcl flow/clock_balance.tcl flow/cts.tcl $(PLACED)
 INPUTS_grt       = $(STRIP_CONFIG) flow/config.mk flow/route.mk flow/global_route.tcl flow/antenna.tcl sdc/ddp.sdc \
 	$(RESULTS)/4_cts.odb

@@ -1,8 +1,11 @@
-# The target stands above the fill that the bands reach during placement, or
-# the placer spills the excess over the feature row (run place-7). At 0.55 the
-# labeler spread further, global routing kept about the same overflow and
-# setup after the tree fell from -1.09 to -2.05 ns (runs band-3 and band-4).
-export PLACE_DENSITY          = 0.60
+# The target is 0.55, and the placer's own timing-driven repair raises it to
+# about 0.64. At 0.60 it rose to 0.686, the repairs after legalization and the
+# tree's stage added 8 to 13 points in the labeler's and the factor's windows,
+# and detailed routing left 395 violations in windows filled to 74 to 80%
+# (route-13). At 0.55 those windows hold 0.68, 0.73 and 0.67 after the tree
+# against 0.76, 0.73 and 0.74, and 270 windows are over 70% against 631, for
+# setup 0.41 ns worse after the tree (run band-6).
+export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(DDP_ROOT)/flow/place.tcl

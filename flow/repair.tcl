@@ -24,12 +24,7 @@ set_case_analysis 0 [get_ports test_mode]
 
 # SETUP
 repair_timing -setup -setup_margin 0.1 -max_passes 20 -repair_tns 100
-
-# LEGALIZATION
-# At a limit of 64% nearly every cell of the bands was padded and setup after
-# legalization was 0.8 ns worse than at 68% (run spread-1).
-source flow/spread.tcl
-legalize_spread 0.68
+detailed_placement
 check_placement
 estimate_parasitics -placement
 report_worst_slack -max
