@@ -1086,6 +1086,17 @@ left (taps and fill excluded), macros excluded.
      - n/a
      - n/a
      - `pad-1`_
+   * - spread-1
+     - ff3eafe (24a1b7b and 05b81a1 in scratch work trees, pad-2's global placement)
+     - w2: clock tree and the flow's global route (stopped on congestion); w1 and w3: placement repair and tree
+     - n/a
+     - n/a
+     - -0.65 (w2, after the tree, flow's estimate)
+     - -35.36
+     - n/a
+     - 4,704 (w2, total)
+     - n/a
+     - `spread-1`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -1156,3 +1167,4 @@ left (taps and fill excluded), macros excluded.
 .. _strip-19: strip-19.rst
 .. _band-6: band-6.rst
 .. _pad-1: pad-1.rst
+.. _spread-1: spread-1.rst
