@@ -550,8 +550,9 @@ the scripts. Nothing was run for the review. The review read band A at 48% (run 
      - The reason given for the target density 0.60 (bands at 0.54 and 0.56 after repairs) no longer holds: band
        A reaches about 65% and band B 72% after the repairs.
      - medium
-     - The reason is now the spill of run place-7 and the comparison of runs band-3 and band-4.
-     - route-12
+     - The target is now 0.55, for the fill of the routing windows after the repairs (74 to 77% at 0.60 where
+       route-13 left its violations, 68 to 74% at 0.55 after the grt round).
+     - band-6, route-14 (grt round); detailed routing open
    * - G3
      - The pixel pins are centred beside band A of both outlines, whose lower edge is now the base's, so they moved
        against the documents (the lowest from 1,292.34 to 1,293.02 um at 48%, to 1,310.02 um at 52%).

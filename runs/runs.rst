@@ -1097,6 +1097,39 @@ left (taps and fill excluded), macros excluded.
      - 4,704 (w2, total)
      - n/a
      - `spread-1`_
+   * - route-14
+     - ff3eafe (5c3cd01, clean checkout, target density 0.55)
+     - grt round, then detailed routing (not finished at landing)
+     - n/a
+     - n/a
+     - -0.654 (grt round, global-route parasitics)
+     - -16.29
+     - +0.021 (ff, grt round)
+     - 0 edges
+     - n/a
+     - `route-14`_
+   * - c8
+     - ff3eafe (5c3cd01 with clkbuf_8 leaf buffers, scratch work tree)
+     - grt round, on route-14's placement
+     - n/a
+     - n/a
+     - -0.648 (grt round, global-route parasitics)
+     - -14.25
+     - +0.011 (ff, grt round)
+     - 0 edges
+     - n/a
+     - `route-14`_
+   * - rd
+     - ff3eafe (5c3cd01 with the placer's routability mode, scratch work tree)
+     - placement repair, stopped in the tree
+     - n/a
+     - n/a
+     - -3.53 (placement repair's estimate)
+     - -295.7
+     - n/a
+     - n/a
+     - n/a
+     - `route-14`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -1168,3 +1201,4 @@ left (taps and fill excluded), macros excluded.
 .. _band-6: band-6.rst
 .. _pad-1: pad-1.rst
 .. _spread-1: spread-1.rst
+.. _route-14: route-14.rst

@@ -80,16 +80,22 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
 
 - Not signed off. Signoff-11 judged route-13, the base of ff3eafe routed without the post-route round, and gave
   SIGNOFF FAIL: DRC, LVS and the clock-pin slew fail, and routing, antennas, slack and electrical stay open, each
-  listed in `signoff/pending` with its figure. Detailed routing ends at 395 violations in three windows of 100 x 100
-  um whose cells fill 74 to 80% of their area after the grt round, two in the labeler and one in the factor, while
-  band B is nearly empty east of x = 2,000 um. Every DRC error and LVS short lies there. The next base layout must
-  hold local fill down through the placer's and the grt round's repairs; routing again without that costs three
-  hours for the same result (route-12 and route-13 match iteration for iteration).
+  listed in `signoff/pending` with its figure. Detailed routing ended at 395 violations in three windows of 100 x 100
+  um whose cells filled 74 to 80% of their area after the grt round, two in the labeler and one in the factor. Every
+  DRC error and LVS short lies there.
+- The flow now places at a target density of 0.55 (commit 5c3cd01). Route-14, its base from a clean checkout, went
+  through the grt round without overflow, with setup at -0.654 ns (98 endpoints, TNS -16.29 ns) on global-route
+  parasitics, hold met at every corner, and those three windows at 70, 74 and 68% (route-13: 77, 74 and 74%). Its
+  densest windows (up to 83%) now lie elsewhere in band A and under the feature row's read pins. Its detailed routing
+  had not finished when this README was written, so the new flow has no routed database, DRC or LVS figure yet
+  (`runs/route-14.rst`).
 - The post-route round (`make eco`) has not run on route-13. Setup (-1.942 ns), hold, slew, the clock leaves, the
   `aclk` match and the 161 antenna nets are those of a database that no repair has seen since global routing.
-- The grt round's legalization undoes its setup repair: repaired buffers under the feature row's read pins, where
-  band B is 87 to 89% full, move up to 465 um, and setup goes from -0.125 ns on the repair's estimates to -1.289 ns
-  (176 endpoints) on global-route parasitics.
+- The grt round's legalization undoes most of its setup repair. On route-14 it moved cells up to 162.6 um, and setup
+  went from -0.009 ns on the repair's estimates to -0.654 ns on global-route parasitics.
+- Spreading the crowded windows in legalization, padding every cell, clkbuf_8 leaf buffers and the placer's
+  routability mode were tried and left out of the flow (`runs/pad-1.rst`, `runs/spread-1.rst`,
+  `runs/route-14.rst`).
 - The reduced outline now sizes both bands from the base's fill by the ratio of 48 to 42, band B 197.9 um high
   (review row G1). A trial through the grt round from route-12's netlist (strip-19) left 128 edges over capacity in
   band B's labeler and setup at -2.541 ns, so it needs the same placement cure as the base before detailed routing.
