@@ -65,8 +65,9 @@ Closed:
   acceptance check of every line in every run (`runs/bench-1.rst`, `runs/bench-2.rst`).
 - The outline sized from the netlist of ff3eafe at 42% under the new die-area ceiling.
 - The ECO round's guard on its incremental global routing (`tests/eco/run.sh`, run by `make ci`).
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on commit 6889c13 in 618 s (local run), with the
-  four-state check and the scan shift simulation on the placed netlist of the new outline.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on commit 19ac5a9 in 1,980 s (local run, beside
+  detailed routing at 14 threads), with the four-state check and the scan shift simulation on the placed netlist of
+  the new outline.
 - The flow from RTL to GDS (`make final`) on the band floorplan, which rebuilt the base's routed database of the
   old RTL from a clean checkout in 4 hours 15 minutes (run route-7). No ECO or metal-change script was retired by
   the new RTL. On route-13, the routed base of ff3eafe, `make eco` has run only as `ECO_ROUND=0`, and the reduced
