@@ -150,27 +150,33 @@ Detailed routing started at about 06:10 UTC on the grt round's database (``make 
      - 2
      - 3
      - 4
+     - 5
+     - 6
    * - route-14
      - 134,903
      - 99,105
      - 93,605
      - 38,268
      - 18,332
+     - 10,696
+     - 6,846
    * - route-13
      - 133,762
      - 94,920
      - 91,568
      - 33,710
      - 15,080
+     - 9,022
+     - 6,670
 
-Through iteration 4 the router stays 1 to 22% above route-13's counts, so the emptier windows do not show yet in the
-early iterations. The run was in iteration 5 when this record was written, and it ends with its session, so no
+The router stays 1 to 22% above route-13's counts, 3% at iteration 6, so the emptier windows do not show yet in the
+early iterations. The run was in iteration 7 when this record was written, and it ends with its session, so no
 routed database, violation map, DRC or LVS figure of this flow exists. The grt round's database is kept in the
 build folder for the next attempt, which routes it again from the start.
 
 A second grt round on route-14's grt-round database (a probe at one thread, not part of the flow) read -0.715 ns
 on its own global routing of that database, repaired it to -0.018 ns on its estimates and moved cells up to
-100.9 um in its legalization. Its global routing of the repaired netlist had not finished when this record was
-written, so whether a second round keeps more of the repair is not known.
+100.9 um in its legalization. It routed the repaired netlist without overflow, but its timing on the new routes was
+not out when this record was written, so whether a second round keeps more of the repair is not known.
 
 The layout after the grt round is in ``runs/route-14_grt.png`` (cells, SRAMs in green).
