@@ -38,7 +38,7 @@ INPUTS_repair    = sdc/ddp.sdc flow/repair.tcl flow/wire_rc.tcl $(RESULTS)/3_5_p
 INPUTS_cts       = $(STRIP_CONFIG) flow/config.mk flow/cts.mk sdc/ddp.sdc flow/cts_prepare.tcl flow/wire_rc.tcl flow/clock_balance.tcl flow/cts.tcl $(PLACED)
 INPUTS_grt       = $(STRIP_CONFIG) flow/config.mk flow/route.mk flow/global_route.tcl flow/antenna.tcl sdc/ddp.sdc \
 	$(RESULTS)/4_cts.odb
-INPUTS_grt_repair = sdc/ddp.sdc flow/eco.tcl $(GRT_TCL) $(RESULTS)/5_1_grt_unrepaired.odb
+INPUTS_grt_repair = sdc/ddp.sdc flow/eco.tcl flow/eco_setup_repair.tcl $(GRT_TCL) $(RESULTS)/5_1_grt_unrepaired.odb
 INPUTS_route     = $(STRIP_CONFIG) flow/config.mk flow/route.mk $(RESULTS)/5_1_grt.odb
 INPUTS_final     = $(STRIP_CONFIG) flow/config.mk flow/route.mk $(RESULTS)/5_route.odb
 INPUTS_place_checks = sdc/ddp.sdc flow/checks.tcl flow/report.tcl flow/utilization.tcl flow/image.tcl \
@@ -190,7 +190,9 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum
 # at the three corners: antenna diodes, slew and capacitance (at a margin of
 # 10%), clock leaves, the aclk match, setup and hold. Only the nets that the
 # round changes lose their wires and are routed again, among the wires that
-# the repairs were judged on (ECO_ROUTING=changed). The round's result is
+# the repairs were judged on (ECO_ROUTING=changed). Overflow and violations
+# that its routing leaves go on, as in the flow's own routing, and the
+# sign-off run counts them. The round's result is
 # measured again in a session of its own, then the flow's final report and GDS
 # steps run as a variant of their own, and that variant's final database is
 # the outline's signed-off database.
@@ -199,8 +201,8 @@ ECO_DB      := $(ECO)/ddp_eco.odb
 ECO_RESULTS := $(WORK)/results/sky130hd/ddp/$(VARIANT)_eco
 ECO_ENV      = SRAM_LIBS="$(wildcard $(WORK)/views/*.lib)" FLOW_HOME=$(FLOW_HOME) ECO_DIR=$(ECO) \
 	GRT_TCL=$(GRT_TCL) DDP_ROOT=$(CURDIR)
-INPUTS_eco   = sdc/ddp.sdc flow/eco.tcl flow/eco_route.tcl flow/eco_reroute.tcl flow/eco_extract.tcl \
-	flow/global_route.tcl $(GRT_TCL) $(RESULTS)/6_final.odb $(STAMPS)/eco_round
+INPUTS_eco   = sdc/ddp.sdc flow/eco.tcl flow/eco_setup_repair.tcl flow/eco_route.tcl flow/eco_reroute.tcl \
+	flow/eco_extract.tcl flow/global_route.tcl flow/route.mk $(GRT_TCL) $(RESULTS)/6_final.odb $(STAMPS)/eco_round
 
 # ECO_ROUND=0 hands the final database on as it is, without the round. The
 # round routes every net again (two to three hours on the base), so a layout
@@ -224,7 +226,8 @@ else
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	rm -rf $(ECO) $(ECO_RESULTS)
 	mkdir -p $(ECO) $(ECO_RESULTS)
-	$(ECO_ENV) ECO_ROUTING=changed ECO_DESIGN_MARGIN=10 DB=$(RESULTS)/6_final.odb ECO_OUT=$(ECO_DB) \
+	$(ECO_ENV) ECO_ROUTING=changed ECO_DESIGN_MARGIN=10 ALLOW_OVERFLOW=1 ALLOW_VIOLATIONS=1 \
+		DB=$(RESULTS)/6_final.odb ECO_OUT=$(ECO_DB) \
 		$(OPENROAD) flow/eco.tcl > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }
 	$(ECO_ENV) DB=$(ECO_DB) $(OPENROAD) flow/eco.tcl \
 		> $(ECO)/eco_result.log 2>&1 || { tail -20 $(ECO)/eco_result.log; exit 1; }

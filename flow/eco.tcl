@@ -1,5 +1,5 @@
 # INPUTS
-foreach name {DB ECO_DIR SRAM_LIBS PDK_ROOT FLOW_HOME} {
+foreach name {DB ECO_DIR SRAM_LIBS PDK_ROOT FLOW_HOME DDP_ROOT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "eco: $name is not set"
   }
@@ -670,7 +670,7 @@ puts [format "clock gap after the match: %.3f ns at ss, %.3f ns at ff" [dict get
 step_report clock_match
 
 # SETUP
-repair_timing -setup -setup_margin 0.05 -max_passes 20
+source $::env(DDP_ROOT)/flow/eco_setup_repair.tcl
 step_report repair_setup
 
 # HOLD

@@ -84,14 +84,20 @@ set crossing [nets_over $boxes {li1 mcon met1 via}]
 puts "kept wires over the [llength $boxes] new, resized or moved cells: [clear_wires $crossing] nets lost their wires"
 
 # New guides for the changed nets. The nets that lost their wires only for
-# the access to a new cell keep their guides.
-tee -variable log {global_route -end_incremental -verbose}
+# the access to a new cell keep their guides. With ALLOW_OVERFLOW=1 an
+# overflow goes on to the detailed router, as in the flow's own routing.
+set end_options {-end_incremental -verbose}
+if {$allow_overflow} {
+  lappend end_options -allow_congestion
+}
+tee -variable log [list global_route {*}$end_options]
 if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
   error "eco: no resource table in the incremental global routing's output"
 }
-if {$overflow > 0} {
+if {$overflow > 0 && !$allow_overflow} {
   error "eco: incremental global routing of the changed nets overflows on $overflow edges"
 }
+summary "routing: incremental global routing of the changed nets leaves $overflow edges over capacity"
 # Only the changed nets may get new guides. More would mean that the router
 # routed the kept nets again as well, on a grid that knew nothing of them.
 if {![regexp {GRT-0014\] Routed nets: (\d+)} $log -> rerouted]} {
@@ -107,9 +113,10 @@ puts "incremental global routing: $rerouted of [llength $changed] changed nets r
 puts "incremental global routing done after [elapsed] s"
 
 # Detailed routing among the kept wires. A round that does not converge here
-# fails; routing afresh would give up the wires that the repairs were judged on.
+# fails unless ALLOW_VIOLATIONS=1; routing afresh would give up the wires that
+# the repairs were judged on.
 set violations [route]
 puts "detailed routing among the kept wires: $violations violations after [elapsed] s"
-if {$violations > 0} {
+if {$violations > 0 && !$allow_violations} {
   error "eco: detailed routing among the kept wires ends with $violations violations"
 }

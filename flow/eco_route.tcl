@@ -77,10 +77,28 @@ proc neighbours {inst} {
   return $found
 }
 
+# The round's detailed routing ends with the flow's last iteration
+# (flow/route.mk), for the same reason.
+set channel [open $::env(DDP_ROOT)/flow/route.mk]
+set route_mk [read $channel]
+close $channel
+if {![regexp -line {^export DETAILED_ROUTE_END_ITERATION = (\d+)$} $route_mk -> last_iteration]} {
+  error "eco: no DETAILED_ROUTE_END_ITERATION in flow/route.mk"
+}
+
+# With ALLOW_VIOLATIONS=1 a routing that ends with violations still gives the
+# round's database, as the flow's own detailed routing does, and the sign-off
+# run counts what is left. The antenna rounds are then left out, because each
+# of them would run every iteration again.
+set allow_violations [expr {[info exists ::env(ALLOW_VIOLATIONS)] && $::env(ALLOW_VIOLATIONS) eq "1"}]
+
 # Routes with at most the given number of iterations and returns the
 # violations of the last one.
-proc route {{iterations 64}} {
-  global block route_args
+proc route {{iterations ""}} {
+  global block route_args last_iteration
+  if {$iterations eq ""} {
+    set iterations $last_iteration
+  }
   for {set attempt 0} {$attempt < 10} {incr attempt} {
     if {![catch {tee -variable log [list detailed_route -droute_end_iter $iterations {*}$route_args]} message]} {
       set counts [regexp -all -inline {DRT-0199\]\s+Number of violations = (\d+)} $log]
@@ -142,7 +160,7 @@ if {$routing && $rerouting eq "afresh"} {
 }
 
 # ANTENNAS
-for {set round 0} {$routing && $round < 3} {incr round} {
+for {set round 0} {$routing && $violations == 0 && $round < 3} {incr round} {
   if {![check_antennas]} {
     break
   }
@@ -151,7 +169,10 @@ for {set round 0} {$routing && $round < 3} {incr round} {
   }
   set violations [route]
 }
-if {$routing && $violations > 0} {
+if {$routing} {
+  summary "routing: $violations violations after detailed routing"
+}
+if {$routing && $violations > 0 && !$allow_violations} {
   error "eco: detailed routing ends with $violations violations"
 }
 if {[check_antennas -report_file $stem.antenna.rpt]} {

@@ -1130,6 +1130,17 @@ left (taps and fill excluded), macros excluded.
      - n/a
      - n/a
      - `route-14`_
+   * - eco-11
+     - none (four-cell test block, ``tests/cases/eco_chain.v``)
+     - setup repair of the post-route round with the router started incrementally; GRT-0703 reproduced and fixed
+     - 4
+     - n/a
+     - -0.471 (test block, from -0.702)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `eco-11`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -1202,3 +1213,4 @@ left (taps and fill excluded), macros excluded.
 .. _pad-1: pad-1.rst
 .. _spread-1: spread-1.rst
 .. _route-14: route-14.rst
+.. _eco-11: eco-11.rst

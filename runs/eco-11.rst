@@ -1,0 +1,73 @@
+eco-11: the post-route round stopped with GRT-0703 in its setup repair
+=======================================================================
+
+``make signoff`` from a clean checkout of commit 326c208 reached the post-route round of the base (``make eco``,
+``ECO_ROUTING=changed``) and stopped in its setup repair:
+
+.. code-block:: text
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: eco.tcl, 673 GRT-0703
+
+The round starts the global router incrementally before its first edit, so that the router follows every edit and
+later routes only the nets that changed. In a session that reads a routed database, the router's routes are
+restored from the guides saved in it. When the resizer removes a buffer, the router joins the routes of the
+buffer's two nets at the buffer's pins. Where the pins lie in two gcells, it looks for a segment of each route that
+ends at the pin's gcell, and a route restored from guides runs past a pin part-way along it without a segment end
+there. The router then stops. The setup repair on route-13's and route-14's layouts, with setup at -0.6 to -1.9 ns,
+removes buffers on its critical paths. Eco-10 on route-7 (-0.308 ns) had made four resizes and removed none, so the
+round had not met this before.
+
+Reproduction
+------------
+
+A block of four cells (``tests/cases/eco_chain.v``) shows it in seconds. A flip-flop drives a trunk 160 um long in
+one row, to a far buffer, with the buffer ``middle`` part-way along it, across a gcell edge at x = 69 um, and
+``middle`` drives the capture flip-flop. The block is placed and routed globally and written, then read in a new
+session with a 0.6 ns clock (setup -0.702 ns at ss), and the round's setup repair runs with the router started
+incrementally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup repair
+     - moves offered
+     - result
+   * - with buffer removal (the round of commit 326c208)
+     - UnbufferMove, SizeUpMove, SwapPinsMove, BufferMove, CloneMove, SplitLoadMove
+     - ``[ERROR GRT-0703]``
+   * - without buffer removal
+     - SizeUpMove, SwapPinsMove, BufferMove, CloneMove, SplitLoadMove
+     - 2 resized, 1 buffer inserted, setup -0.471 ns; the incremental routing ends
+
+In the same session, ``remove_buffers`` on ``middle`` stops with GRT-0703 as well, placed at x = 68.08 or 68.54
+um, across the gcell edge, and goes through at x = 69.00 or 69.46 um, inside one gcell. Removing a buffer that
+``insert_buffer`` had put in 40 um off the route of its input net stops the same way.
+
+Fix
+---
+
+- ``flow/eco_setup_repair.tcl`` holds the setup repair, which ``flow/eco.tcl`` sources. With ``ECO_ROUTING=changed``
+  on a routed database it adds ``-skip_buffer_removal``. The grt round and a round that routes afresh do not start
+  the router incrementally and keep buffer removal.
+- ``tests/eco/run.sh`` (``make ci``) builds the block above and runs that file: the round's own setting must route
+  with no UnbufferMove and no GRT-0703, and the same repair with buffer removal must stop with GRT-0703.
+
+The round would have stopped again further on. Its detailed routing had to end with no violation, but route-13's
+own routing ended with 395 and a new session routes every net again along its guides (eco-10), so the round could
+not have ended clean on this layout. An overflow of the incremental global routing stopped it as well. The flow's
+own routing hands both on to the sign-off run (``flow/route.mk``), and the round now does the same when the
+Makefile sets ``ALLOW_OVERFLOW=1`` and ``ALLOW_VIOLATIONS=1``, which it does for ``make eco``. The routing ends with
+the flow's last iteration (23, read from ``flow/route.mk``) in place of 64, the antenna rounds run only on a clean
+routing, since each would run every iteration again, and the round's summary gives the overflow and the violation
+count. Without the two settings the round stops as before, which ``tests/eco/run.sh`` also shows.
+
+Not run
+-------
+
+The machine had been replaced and the build folder was empty, so no routed database of ff3eafe was at hand. The fix
+has not run on the full design, and ``make signoff`` has not been run to its end on it.
+
+Removing a buffer that the same session inserted stops with GRT-0703 too (above). The setup repair undoes rejected
+buffer insertions, and whether that undo takes the same path in the router was not established; on the test block
+the repair inserted one buffer and went through.

@@ -64,7 +64,10 @@ Closed:
 - The testbench, with trials of each defect that fail on the RTL before its repair and pass on ff3eafe, and a line
   acceptance check of every line in every run (`runs/bench-1.rst`, `runs/bench-2.rst`).
 - The outline sized from the netlist of ff3eafe at 42% under the new die-area ceiling.
-- The ECO round's guard on its incremental global routing (`tests/eco/run.sh`, run by `make ci`).
+- The ECO round's guards on its incremental global routing and its setup repair (`tests/eco/run.sh`, run by
+  `make ci`). While the global router follows the round's edits, the setup repair removes no buffer, since removing
+  one stopped `make signoff` with GRT-0703 where the buffer's input lay part-way along a route restored from the
+  saved guides (`runs/eco-11.rst`).
 - CI (`.ci/run` on a clean clone with an empty HOME) passed on commit 19ac5a9 in 1,980 s (local run, beside
   detailed routing at 14 threads), with the four-state check and the scan shift simulation on the placed netlist of
   the new outline.
@@ -90,6 +93,10 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   densest windows (up to 83%) now lie elsewhere in band A and under the feature row's read pins. Its detailed routing
   had not finished when this README was written, so the new flow has no routed database, DRC or LVS figure yet
   (`runs/route-14.rst`).
+- `make signoff` from a clean checkout of commit 326c208 stopped in the post-route round's setup repair with
+  GRT-0703. The cause is fixed, and the fix was run on a small block (`tests/eco/run.sh`), but no post-route round
+  has yet run on a routed database of ff3eafe, and `make signoff` has not been run to its end since
+  (`runs/eco-11.rst`).
 - The post-route round (`make eco`) has not run on route-13. Setup (-1.942 ns), hold, slew, the clock leaves, the
   `aclk` match and the 161 antenna nets are those of a database that no repair has seen since global routing.
 - The grt round's legalization undoes most of its setup repair. On route-14 it moved cells up to 162.6 um, and setup
@@ -122,7 +129,7 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
 |---|---|
 | `make ci` | the test command: model self-tests, the sign-off function checks (lock, design, bench, mutants, coverage), the flow through global placement (without timing-driven weighting or repair) with its checks, the scan shift simulation and the four-state check on the placed netlist, `signoff run --early` on the placed database, and on the synthesized netlist for the reduced outline |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages of the base outline; each reruns when the content of its inputs changes; `make grt` includes the repair round on global-route parasitics (`flow/eco.tcl` with `ECO_STAGE=grt`) |
-| `make eco` | one post-route repair round on the final database (`flow/eco.tcl`): extraction at three corners, then slew and load repair at a 10% margin, clock leaves, the `aclk` match, setup and hold repair on the extracted wires; only the nets that the round changed get new guides (incremental global routing, `flow/eco_reroute.tcl`), detailed routing and antenna rounds follow (`flow/eco_route.tcl`), and the round is measured again in a session of its own. The result goes into `build/flow/results/sky130hd/ddp/base_eco`; `ECO_ROUND=0` puts the final database there as it is, without the round |
+| `make eco` | one post-route repair round on the final database (`flow/eco.tcl`): extraction at three corners, then slew and load repair at a 10% margin, clock leaves, the `aclk` match, setup and hold repair on the extracted wires; only the nets that the round changed get new guides (incremental global routing, `flow/eco_reroute.tcl`), detailed routing to the flow's last iteration follows, with antenna rounds when it ends clean (`flow/eco_route.tcl`); overflow and violations left go on to the sign-off run, as in the flow's own routing, and the round is measured again in a session of its own. The result goes into `build/flow/results/sky130hd/ddp/base_eco`; `ECO_ROUND=0` puts the final database there as it is, without the round |
 | `make final VARIANT=strip`, `make eco VARIANT=strip` | the reduced outline: `eco/strip.tcl` takes the base's ECO result (`BASE_FINAL`) without its clock tree and buffers, and the same stages run with `eco/strip.mk` |
 | `make views` (`VARIANT=strip`) | GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supply pins, SPEF per corner and SDC per mode (`scripts/views.sh`) from the ECO result into `build/handoff/` |
 | `make macros` | the run-time copies of the SRAMs' Liberty and LEF that the flow reads |
@@ -130,9 +137,9 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
 | `make signoff` | both outlines through the ECO round and their views, then `signoff run` of `signoff/ddp.toml` and `signoff/ddp_strip.toml` and the project's own scripts (`scripts/signoff.sh`); `RECORD=1` renews `runs/signoff.csv` |
 | `tests/scan/run.sh NETLIST` | scan shift simulation through every chain of a gate-level netlist |
 | `tests/xcheck/run.sh NETLIST` | four-state reset simulation in Icarus on a gate-level netlist |
-| `tests/eco/run.sh` | the ECO round's guard on its incremental global routing, on a good and a bad router output |
+| `tests/eco/run.sh` | the ECO round's guards: its incremental global routing on a good and a bad router output, violations left with and without `ALLOW_VIOLATIONS`, and its setup repair on a small routed block (`tests/cases/eco_chain.v`) with and without buffer removal |
 | `scripts/idle_power.sh NETLIST SPEF` | idle-power ratio from the workload run on a gate-level netlist, with its breakdown and the clock toggles of each window |
-| `python3 tests/gen_cases.py` | regenerates `tests/cases/` from the reference models |
+| `python3 tests/gen_cases.py` | regenerates the stimulus and record files in `tests/cases/` from the reference models |
 
 Tools: the `signoff` command installed on the machine is the project's sign-off, and only its SIGNOFF PASS counts
 as signed off. The flow needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
