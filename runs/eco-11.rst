@@ -62,12 +62,62 @@ the flow's last iteration (23, read from ``flow/route.mk``) in place of 64, the 
 routing, since each would run every iteration again, and the round's summary gives the overflow and the violation
 count. Without the two settings the round stops as before, which ``tests/eco/run.sh`` also shows.
 
+Probes on the full design
+-------------------------
+
+The machine had been replaced and the build folder was empty, so the base ran again from synthesis (``make
+VARIANT=base NUM_CORES=8 grt`` on commit 794f1ce, the flow of route-14). It repeated route-14 through the grt round:
+flow global routing 39.13% without overflow, the grt round at setup -0.654 ns (TNS -16.285 ns, 98 endpoints). Its
+detailed routing (``make final`` at 12 threads) was started after that and had not finished at landing.
+
+With no routed database at hand, a scratch copy of ``flow/eco.tcl`` ran the round's own path (``ECO_STAGE=route``,
+``ECO_ROUTING=changed``, ``ALLOW_OVERFLOW=1``, ``ALLOW_VIOLATIONS=1``) on the two globally routed databases, whose
+saved guides the router restores just as it would from a routed one. In place of the extraction it took placement
+estimates or the parasitics of the restored routes, it left out the antenna check of the wires, and it stopped
+before detailed routing. Threads 2 or 3 a probe, beside the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - input, parasitics
+     - setup repair
+     - result
+   * - guarded
+     - flow global routing, placement estimates
+     - nothing to repair (+0.158 ns)
+     - 160 cells placed, 324 nets changed, 296 routed again without overflow; stopped before detailed routing
+   * - guarded-grt
+     - flow global routing, restored routes
+     - -0.637 to -0.067 ns, 33 buffers inserted, 308 resized, 139 pin swaps, 2 clones, no buffer removed
+     - 830 cells placed, 2,565 nets changed, 1,835 routed again without overflow; no GRT-0703; the guard stopped it
+   * - unguarded-grt
+     - as guarded-grt, with buffer removal
+     - -0.637 to -0.064 ns, 20 buffers removed
+     - no GRT-0703; stopped after the repairs
+   * - unguarded-grt2
+     - grt round (``5_1_grt.odb``), restored routes, with buffer removal
+     - 0.032 ns after the repair, 12 buffers removed
+     - no GRT-0703; stopped after the setup repair
+
+The guard of ``flow/eco_reroute.tcl`` stopped guarded-grt, since the router's count of routed nets read 128,755
+after it had rerouted 1,835 (``GRT-0009``). That count is the number of routes that the router holds, and taking the
+parasitics of the restored routes had loaded the routes of every net from the guides. The round itself reads
+extracted parasitics and loads none: on the small block, detailed-routed and read again, the antenna check, the
+incremental start, a buffer put in by ``insert_buffer`` and the incremental routing gave 2 nets rerouted and 2
+counted, and probe guarded gave 296 and 296.
+
+So the stop was not reproduced on the full design. The buffers removed there cannot have had their pins in two gcells part-way
+along a restored route, and the routed database's guides and extracted paths, on which the
+reported run stopped, were not at hand. On the same input the repair without buffer removal ended 3 ps short of the
+one with it (-0.067 against -0.064 ns).
+
 Not run
 -------
 
-The machine had been replaced and the build folder was empty, so no routed database of ff3eafe was at hand. The fix
-has not run on the full design, and ``make signoff`` has not been run to its end on it.
+The fix has not run on a routed database of the full design, and ``make signoff`` has not been run to its end on
+it.
 
 Removing a buffer that the same session inserted stops with GRT-0703 too (above). The setup repair undoes rejected
-buffer insertions, and whether that undo takes the same path in the router was not established; on the test block
-the repair inserted one buffer and went through.
+buffer insertions, and whether that undo takes the same path in the router was not established; the repair
+inserted one buffer on the test block and 33 in probe guarded-grt and went through both times.

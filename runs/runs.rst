@@ -1132,7 +1132,9 @@ left (taps and fill excluded), macros excluded.
      - `route-14`_
    * - eco-11
      - none (four-cell test block, ``tests/cases/eco_chain.v``)
-     - setup repair of the post-route round with the router started incrementally; GRT-0703 reproduced and fixed
+     - setup repair of the post-route round with the router started incrementally; GRT-0703 reproduced on the test
+       block and fixed; probes of the round's path on the base's globally routed databases (commit 794f1ce) did not
+       meet it
      - 4
      - n/a
      - -0.471 (test block, from -0.702)
