@@ -94,9 +94,10 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
   had not finished when this README was written, so the new flow has no routed database, DRC or LVS figure yet
   (`runs/route-14.rst`).
 - `make signoff` from a clean checkout of commit 326c208 stopped in the post-route round's setup repair with
-  GRT-0703. The cause is fixed, and the fix was run on a small block (`tests/eco/run.sh`), but no post-route round
-  has yet run on a routed database of ff3eafe, and `make signoff` has not been run to its end since
-  (`runs/eco-11.rst`).
+  GRT-0703. The cause is fixed, and the fix was run on a small block (`tests/eco/run.sh`) and, as far as the
+  incremental global routing, on the globally routed databases of the rebuilt base (commit 794f1ce), where the stop
+  did not occur with or without buffer removal. No post-route round has yet run on a routed database of ff3eafe,
+  and `make signoff` has not been run to its end since (`runs/eco-11.rst`).
 - The post-route round (`make eco`) has not run on route-13. Setup (-1.942 ns), hold, slew, the clock leaves, the
   `aclk` match and the 161 antenna nets are those of a database that no repair has seen since global routing.
 - The grt round's legalization undoes most of its setup repair. On route-14 it moved cells up to 162.6 um, and setup
