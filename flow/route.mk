@@ -24,9 +24,9 @@ export DETAILED_ROUTE_END_ITERATION = 23
 # No antenna round right after detailed routing. The flow's round calls the
 # detailed router again with the same iteration schedule, which with
 # violations left runs every iteration again (about three more hours on
-# route-12's database). The ECO round repairs antennas with its routing of the
-# changed nets and its own antenna rounds (flow/eco_route.tcl); where the ECO
-# round is not run (ECO_ROUND=0), what is left is listed by the sign-off run.
+# route-12's database). The ECO round runs antenna rounds of its own when its
+# routing ends clean (flow/eco_route.tcl). What is left otherwise, or where
+# the ECO round is not run (ECO_ROUND=0), is listed by the sign-off run.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # The SRAM layouts come from the kit and join the block's GDS by name.
