@@ -157,9 +157,12 @@ GRT_TCL = $(if $(filter strip,$(VARIANT)),eco/strip_global_route.tcl,flow/global
 GRT_ECO = build/eco/$(VARIANT)_grt
 
 grt: $(STAMPS)/grt_repair.done
+# The flow's stage writes its result over the grt round's 5_1_grt.odb, so the
+# round must run again even when the stage's result is unchanged.
 $(STAMPS)/grt.done: $(STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt
 	mv $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_unrepaired.odb
+	rm -f $(STAMPS)/grt_repair.sum
 	touch $@
 
 $(STAMPS)/grt_repair.done: $(STAMPS)/grt_repair.sum
