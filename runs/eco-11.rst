@@ -14,9 +14,9 @@ later routes only the nets that changed. In a session that reads a routed databa
 restored from the guides saved in it. When the resizer removes a buffer, the router joins the routes of the
 buffer's two nets at the buffer's pins. Where the pins lie in two gcells, it looks for a segment of each route that
 ends at the pin's gcell, and a route restored from guides runs past a pin part-way along it without a segment end
-there. The router then stops. The setup repair on route-13's and route-14's layouts, with setup at -0.6 to -1.9 ns,
-removes buffers on its critical paths. Eco-10 on route-7 (-0.308 ns) had made four resizes and removed none, so the
-round had not met this before.
+there. The router then stops. On the layouts of this RTL, with setup at -0.6 to -1.9 ns, the repair removes
+buffers on its critical paths (12 and 20 in the probes below). Eco-10 on route-7 (-0.308 ns) had made four resizes
+and removed none, so the round had not met this before.
 
 Reproduction
 ------------
@@ -68,13 +68,14 @@ Probes on the full design
 The machine had been replaced and the build folder was empty, so the base ran again from synthesis (``make
 VARIANT=base NUM_CORES=8 grt`` on commit 794f1ce, the flow of route-14). It repeated route-14 through the grt round:
 flow global routing 39.13% without overflow, the grt round at setup -0.654 ns (TNS -16.285 ns, 98 endpoints). Its
-detailed routing (``make final`` at 12 threads) was started after that and had not finished at landing.
+detailed routing (``make final`` at 12 threads) was started after that, stopped for the commits that followed, and
+started again with the grt round at 8 threads and ``make final`` at 15; it had not finished at landing.
 
 With no routed database at hand, a scratch copy of ``flow/eco.tcl`` ran the round's own path (``ECO_STAGE=route``,
 ``ECO_ROUTING=changed``, ``ALLOW_OVERFLOW=1``, ``ALLOW_VIOLATIONS=1``) on the two globally routed databases, whose
 saved guides the router restores just as it would from a routed one. In place of the extraction it took placement
 estimates or the parasitics of the restored routes, it left out the antenna check of the wires, and it stopped
-before detailed routing. Threads 2 or 3 a probe, beside the flow.
+before detailed routing. Each probe ran at 2 or 3 threads beside the flow.
 
 .. list-table::
    :header-rows: 1
@@ -107,10 +108,10 @@ extracted parasitics and loads none: on the small block, detailed-routed and rea
 incremental start, a buffer put in by ``insert_buffer`` and the incremental routing gave 2 nets rerouted and 2
 counted, and probe guarded gave 296 and 296.
 
-So the stop was not reproduced on the full design. The buffers removed there cannot have had their pins in two gcells part-way
-along a restored route, and the routed database's guides and extracted paths, on which the
-reported run stopped, were not at hand. On the same input the repair without buffer removal ended 3 ps short of the
-one with it (-0.067 against -0.064 ns).
+So the stop was not reproduced on the full design. The buffers removed there cannot have had their pins in two
+gcells part-way along a restored route, and the routed database's guides and extracted paths, on which the reported
+run stopped, were not at hand. On the same input the repair without buffer removal ended 3 ps short of the one with
+it (-0.067 against -0.064 ns).
 
 Not run
 -------
