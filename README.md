@@ -68,8 +68,8 @@ Closed:
   `make ci`). While the global router follows the round's edits, the setup repair removes no buffer, since removing
   one stopped `make signoff` with GRT-0703 where the buffer's input lay part-way along a route restored from the
   saved guides (`runs/eco-11.rst`).
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on commit 794f1ce in 1,270 s (local run at three
-  threads, beside global placement at eight), with the four-state check and the scan shift simulation on the placed netlist of
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on commit 7a22286 in 1,594 s (local run at three
+  threads, beside the grt round at eight), with the four-state check and the scan shift simulation on the placed netlist of
   the new outline.
 - The flow from RTL to GDS (`make final`) on the band floorplan, which rebuilt the base's routed database of the
   old RTL from a clean checkout in 4 hours 15 minutes (run route-7). No ECO or metal-change script was retired by
