@@ -65,7 +65,9 @@ First review
      - An asynchronous core reset during traffic clears the record output flops at different times, and an
        asynchronous AXI reset lands on the core's settings copy.
      - medium
-     - Port and settings flops cleared synchronously; reset assertion synchronized as well as release.
+     - Reset assertion synchronized as well as release. The ``aclk`` flops and settings clear synchronously, and
+       the ``clk`` flops, ports included, through their asynchronous clear from the synchronizer's output, which
+       changes only just after an edge (row E4).
      - bench runs ``core_reset`` and ``axi_reset``
    * - R8
      - Eight-bit codes give 255 labels beside background, leaving no code for an unlabelled pixel, and a component
@@ -504,15 +506,19 @@ The reviewer worked the cases by hand. Nothing was simulated for the review.
      - ``pix_ready`` falls at the third ``clk`` edge after ``rst_n`` falls, one edge after the unit logic is
        cleared, so a pixel offered there is taken while the logic behind the port is in reset and then lost.
      - medium
-     - None in this change. The port flops' reset timing predates it; the README lists the case as open.
-     - none
+     - Every flop of the ``clk`` domain with a reset, the port flops included, clears asynchronously from the
+       synchronizer's output, so ``pix_ready`` and ``rec_valid`` fall at the second edge with the unit logic.
+     - bench run ``reset_edge`` (24 core resets under a pixel offered in every cycle, the pin falling at points
+       across the cycle)
    * - E5
      - One-pixel lines with a detected pixel each follow one another for 5,000 cycles after a swath whose records
        are all queued. ``records_pending`` counts the live label at every line end, so the swath's done event,
        STATUS[16] and IRQ bit 0 come only when the stream of such lines stops.
      - low
-     - None. The flag comes late but never early; the README lists the case as open.
-     - none
+     - The done event waits for the ended swath's labels through the two sets (``swath_old``), not for every
+       later line end. It still waits for records of the next swath's first line end when that line end joins
+       the newer set beside the swath's own labels, which takes marker errors on both lines.
+     - bench run ``swath_status`` (the case above, with 200 records before 6,000 one-pixel lines)
    * - E6
      - A write to another register that follows a waiting MIN_AREA write waits behind it, and the wait can outlast
        a line when the pixel reads take the read port first.

@@ -140,10 +140,12 @@ Each reset passes a two-flop synchronizer in its own domain, so assertion and re
 the clock must run while a reset is low. Counting the rising edges of the domain's clock after the reset pin
 changes:
 
-- at the second edge the unit logic of the ``clk`` domain is cleared (or released);
-- at the third edge the port flops and the whole ``aclk`` domain are cleared, so ``pix_ready``, ``rec_valid``,
-  ``irq`` and every AXI ready and valid output are 0 from the third edge after the reset pin falls;
-- after release the ports work normally from the third edge on. The earliest transfer is at the fourth edge.
+- at the second edge the whole ``clk`` domain, its port flops included, is cleared (or released), so ``pix_ready``
+  and ``rec_valid`` are 0 from the second ``clk`` edge after ``rst_n`` falls;
+- at the third edge the whole ``aclk`` domain is cleared (or released), so ``irq`` and every AXI ready and valid
+  output are 0 from the third ``aclk`` edge after ``aresetn`` falls;
+- after release the ports of either domain work normally from the third edge on. The earliest transfer is at the
+  fourth edge.
 
 A reset pin must stay low for at least four cycles of its clock. A pixel transferred at or before the edge at which
 ``pix_ready`` falls and still inside the block is discarded, as is an AXI transfer at that edge of ``aclk``. In test
@@ -405,7 +407,7 @@ Resets of one domain
 A core reset alone (``rst_n``) clears the pixel pipeline, the background statistics, the labels, the record queue,
 the counters, IRQ_STATUS and STATUS. The registers on ``aclk`` keep their settings and the bus keeps working. During
 the reset the counters, flags and queue level read 0, settings can be written and read, and W1C or COUNT_CLEAR writes
-have no effect. ``pix_ready`` and ``rec_valid`` are 0 from the third ``clk`` edge after ``rst_n`` falls. Records
+have no effect. ``pix_ready`` and ``rec_valid`` are 0 from the second ``clk`` edge after ``rst_n`` falls. Records
 still in the queue are lost, and a record transferred at the edge at which ``rec_valid`` falls is complete. After
 release the first pixel transferred is column 0 of line 0 of a new swath, and the start-up rules of the background
 chapter apply. An event in the first cycle after the release is counted and flagged normally.

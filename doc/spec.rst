@@ -118,11 +118,17 @@ Resets
 
 ``rst_n`` resets the ``clk`` logic and ``aresetn`` the ``aclk`` logic. Both are active low and pass a two-flop
 synchronizer (``ddp_reset_sync``) in their own domain, which synchronizes assertion as well as release. Every flop of
-a domain is cleared from that synchronizer's output: internal flops through their asynchronous clear, port handshake
-and output flops and the core's settings copy synchronously. Because the synchronizer output only changes just after
-a clock edge, a whole domain, its ports included, enters and leaves reset at one edge, and no port accepts a transfer
-while the logic behind it is in reset. The clock must run while a reset is asserted. In test mode the synchronizers
-pass the raw reset ports.
+a domain is cleared from that synchronizer's output. In the ``clk`` domain every flop with a reset, the port flops and
+the settings copy included, uses its asynchronous clear, and in the ``aclk`` domain every such flop clears
+synchronously. Because the synchronizer output only changes just after a clock edge, a whole domain, its ports
+included, enters and leaves reset at one edge, and no port accepts a transfer while the logic behind it is in reset.
+The ``clk`` domain enters reset at the second edge after ``rst_n`` falls and the ``aclk`` domain at the third after
+``aresetn`` falls. The clock must run while a reset is asserted. In test mode the synchronizers pass the raw reset
+ports.
+
+A clear that reaches a port flop from the synchronizer arrives within the cycle after the edge, since the recovery
+check times it, so a port output still changes only after a clock edge and no record is caught part-cleared at an
+edge.
 
 We synchronize assertion as well as release because an asynchronous clear of the settings registers, arriving just
 before the ``clk`` edge at which the core copies them at a line start, would load a mixture of old and cleared bits.

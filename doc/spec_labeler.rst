@@ -239,7 +239,8 @@ case R3).
 
 The labeler pulses ``ev_swath_done`` once all records of a swath (those closed at its ``sc_eos`` and every
 earlier one) have been handed to the queue, in the cycle after the last one. Records that the queue drops
-count as handed over. ``ddp_events`` sets STATUS[16] from this pulse.
+count as handed over. ``ddp_events`` sets STATUS[16] from this pulse. Line ends of the next swath do not delay it
+(section Close line ends gives the one exception).
 
 Exhaustion
 ~~~~~~~~~~
@@ -343,7 +344,16 @@ line.
 
 ``records_pending``, formed from the state registers, is high while any closed defect waits to be read. At a line
 end it counts every label that was live before the line end, and it can stay high one cycle too long after the
-last read or when the last pixel of a line extends the only such label. The swath-complete flag waits for it.
+last read or when the last pixel of a line extends the only such label.
+
+The swath done event follows the two sets. At ``sc_eos`` every held label belongs to the ended swath, and until the
+next line end the event waits for ``records_pending`` and the reads in flight. The first later line end that finds
+no old label, or no newer label and no newer read in flight, leaves the swath's unread labels all old
+(``swath_old``), and from then on the event waits only for the old labels and their reads, whatever the newer set
+gains. A line end that comes while old labels wait and newer labels of the swath are still held joins the newer
+set, so its records are served with the swath's remaining ones, and the event then also waits for those records.
+That takes a last line of the swath and a first line of the next one that are both shorter than the reads, which
+only a marker error on each can give.
 
 An assertion in ``ddp_label`` checks at every line end that joins the newer set that its minimum area is that
 set's.

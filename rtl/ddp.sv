@@ -145,8 +145,8 @@ module ddp (
   );
 
   // CLOCK GATES
-  // Each gate also opens while its domain is in reset, because the port and
-  // settings flops behind it clear synchronously.
+  // Each gate also opens while its domain is in reset, because the register
+  // block clears synchronously and the command copy has no reset.
   ddp_clock_gate u_pixel_in_gate (
     .clk     (clk),
     .enable  (pixel_in_busy || !rst_core_n),

@@ -933,9 +933,22 @@ module ddp_label (
   // OUTPUTS
   logic swath_pending;
   logic swath_done;
+  logic swath_old;              // the ended swath's unread labels are all old
+  logic swath_tail;             // its last read is in the final operation stage
   logic records_pending;        // closed defects wait to be read
 
-  assign swath_done = swath_pending && !records_pending && !op_engine[0] && !op_engine[1] && !op_engine[2];
+  // Once the ended swath's labels are all old, later line ends only add to the newer set, so the swath is done
+  // when the old labels and their reads are. Until then every held label is the swath's, unless a line end of the
+  // next swath joined the newer set while old labels waited.
+  always_comb begin
+    if (swath_tail) begin
+      swath_done = swath_pending;
+    end else if (swath_old) begin
+      swath_done = swath_pending && !old_busy && !(op_engine[2] && op_old[2]);
+    end else begin
+      swath_done = swath_pending && !records_pending && !op_engine[0] && !op_engine[1] && !op_engine[2];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -947,6 +960,8 @@ module ddp_label (
       ev_swath_done <= 1'b0;
       ev_swath_end <= 1'b0;
       swath_pending <= 1'b0;
+      swath_old <= 1'b0;
+      swath_tail <= 1'b0;
       records_pending <= 1'b0;
       line_end_taken <= 1'b0;
     end else begin
@@ -964,6 +979,14 @@ module ddp_label (
       ev_swath_done <= swath_done;
       ev_swath_end <= boundary && d_eos;
       swath_pending <= (swath_pending && !swath_done) || (boundary && d_eos);
+      // A line end that finds no old label makes every held label old, and one that finds no newer label leaves
+      // the held labels old.
+      if (boundary && d_eos) begin
+        swath_old <= 1'b0;
+      end else if (boundary && (!old_busy || (!new_any && !new_in_flight))) begin
+        swath_old <= 1'b1;
+      end
+      swath_tail <= swath_pending && swath_old && !old_busy && !swath_done && !(boundary && d_eos);
       records_pending <= closing_any || (boundary && (live_any || (d_eos && (seen_any || d_detect))));
       line_end_taken <= boundary;
     end

@@ -85,7 +85,7 @@ module ddp_pixel_in (
   assign take = pix_valid && pix_ready;
 
   // PIN FLOPS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
       pix_ready <= 1'b0;
@@ -108,7 +108,7 @@ module ddp_pixel_in (
   // COUNTERS
   // A marker at another column, or column 2047 without one, ends the line
   // there and is reported as a marker error.
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       column <= 11'd0;
       line <= 16'd0;
@@ -129,7 +129,7 @@ module ddp_pixel_in (
   // LINE ENDS IN FLIGHT
   // Counted for the register block, which holds a MIN_AREA write until the
   // labeler has taken every line end. The pipeline holds at most twelve.
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       ends_in_flight <= 4'd0;
     end else if ((advance && line_end) != line_end_taken) begin
@@ -146,7 +146,7 @@ module ddp_pixel_in (
   end
 
   // PIXEL STREAM OUT
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       px_valid <= 1'b0;
     end else begin
@@ -170,7 +170,7 @@ module ddp_pixel_in (
 
   // SETTINGS COPY
   // Taken with the first pixel of a line, so a whole line sees one set.
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_excl_threshold <= 24'h000100;
       cfg_detect_threshold <= 24'h000190;

@@ -45,7 +45,7 @@ module ddp_record_queue (
   // PORT REGISTERS
   // queue_level counts a transfer one cycle late, so the queue is full only while
   // it reads 512 with no transfer waiting to be counted.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_pin <= 1'b0;
       valid_pin <= 1'b0;
@@ -145,7 +145,7 @@ module ddp_record_queue (
   // would see one cycle late.
   assign load = !rec_valid || rec_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
       rec_data <= 64'd0;

@@ -466,7 +466,7 @@ module ddp_score (
 
   assign d2_wide = total6 >>> (exponent6 - 5'd10);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sc_valid <= 1'b0;
       sc_detect <= 1'b0;
