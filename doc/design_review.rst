@@ -516,8 +516,8 @@ The reviewer worked the cases by hand. Nothing was simulated for the review.
        STATUS[16] and IRQ bit 0 come only when the stream of such lines stops.
      - low
      - The done event waits for the ended swath's labels through the two sets (``swath_old``), not for every
-       later line end. It still waits for records of the next swath's first line end when that line end joins
-       the newer set beside the swath's own labels, which takes marker errors on both lines.
+       later line end. It still waits for records of next-swath line ends that join the newer set beside the
+       swath's own labels, which takes marker errors on the swath's last line and the next swath's first.
      - bench run ``swath_status`` (the case above, with 200 records before 6,000 one-pixel lines)
    * - E6
      - A write to another register that follows a waiting MIN_AREA write waits behind it, and the wait can outlast
@@ -578,3 +578,57 @@ the scripts. Nothing was run for the review. The review read band A at 48% (run 
        the 95.20 um recorded by the base's floorplan leaves it out. The reduced outline's die-area goal now
        follows the 89.76 um strip.
      - ``make outline`` once the reduced outline is rebuilt
+
+Review of the reset and swath done change
+-----------------------------------------
+
+Rows E4 and E5 change the reset scheme of the plan and the labeler's done event, so the change was reviewed by one
+reviewer who had no part in it and read only the requirements, the specification's resets and modes sections, the
+interface chapter's clocks, resets, registers and concurrent requests, and the labeler chapter's closure sections.
+The reviewer worked the cases by hand. Nothing was simulated for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The sign-off timer times the release of an asynchronous clear but not its assertion, so a clear that
+       leaves the synchronizer after the second edge and reaches the record flops 7 ns later passes every check,
+       and ``rec_valid`` is still high at the pin at the third edge, past the 6.2 ns budget. The same holds for
+       ``pix_ready`` and for counters and the MIN_AREA wait that ``aclk`` samples.
+     - medium
+     - The clear paths are timed with the clear arcs enabled, against the port budgets and every capturing flop
+       (``scripts/clear_timing.tcl``). The specification no longer says that the recovery check covers them.
+     - ``clear-timing`` in ``scripts/signoff.sh``
+   * - H2
+     - The labeler text let a line end that finds the old set empty but an old read in flight mark the swath's
+       labels old, while its newest labels stay in the newer set, so the event would come ten records early.
+     - medium
+     - The text now gives the condition on which the sets rotate, no old label and no old read in flight, which
+       is the one that ``swath_old`` uses (``old_busy``).
+     - bench run ``swath_status``
+   * - H3
+     - A swath of ten pixels ends while the records of the swath before it are read. Read as written, its end
+       would rotate the sets and let the earlier swath's records raise the event for both.
+     - medium
+     - The text now says that a later ``sc_eos`` starts the rule again and that the earlier swath raises no event
+       of its own, which is what ``swath_old`` does.
+     - bench run ``swaths`` (a five-pixel swath after a swath)
+   * - H4
+     - After one next-swath line end has joined the swath's newer labels, every further one that comes while old
+       labels wait joins as well, so the exception is wider than one line end.
+     - low
+     - The labeler chapter and row E5 say so. The wait stays bounded, since old labels are read first.
+     - none
+   * - H5
+     - A reset pin that falls inside the first stage's window moves every step one edge later, and in shift mode
+       a low ``rst_n`` now holds the port flops as well.
+     - low
+     - The interface chapter counts edges for a change outside the window and says the steps come one edge later
+       inside it. The modes table and the integration notes hold both resets high in shift mode.
+     - none

@@ -138,7 +138,8 @@ chapter a transfer happens at the rising edge of its clock at which both valid a
 
 Each reset passes a two-flop synchronizer in its own domain, so assertion and release both act at clock edges and
 the clock must run while a reset is low. Counting the rising edges of the domain's clock after the reset pin
-changes:
+changes, for a change outside the setup and hold window of the first edge (inside it, every step below comes one
+edge later):
 
 - at the second edge the whole ``clk`` domain, its port flops included, is cleared (or released), so ``pix_ready``
   and ``rec_valid`` are 0 from the second ``clk`` edge after ``rst_n`` falls;
@@ -329,9 +330,9 @@ and COUNT_CLEAR with strobe 0.
      - a bin was folded without exclusion after R bins in a row went unfolded
 
 The counters and flags live in the ``clk`` domain beside the events that drive them, so an event of one ``clk``
-cycle is never missed. Each counter stops at 65,535. STATUS bit 16 is cleared when the pixel with ``pix_eos`` reaches
-the labeler and set when all records of that swath have been queued, so it always describes the last swath that
-reached the labeler. It is 0 after a core reset.
+cycle is never missed. Each counter stops at 65,535. STATUS bit 16 is cleared at the twelfth ``clk`` edge after the
+transfer of the pixel with ``pix_eos``, when that pixel reaches the labeler, and set when all records of that swath
+have been queued, so it always describes the last swath that reached the labeler. It is 0 after a core reset.
 
 ``irq`` is high while any flag of IRQ_STATUS is set with its IRQ_ENABLE bit. It is registered on ``aclk`` and
 follows a change of either register at the next ``aclk`` edge.
@@ -346,15 +347,15 @@ at which its ``s_axi_bvalid`` rises, and a line gets the new value if its first 
 that edge. A line whose first pixel was transferred earlier gets the old value. Each register is copied whole,
 because it changes only at an ``aclk`` edge and the copy is taken at a ``clk`` edge on a timed path.
 
-A write to MIN_AREA waits, with ``s_axi_bvalid`` low, while the labeler has a closed defect to read or a line end
-is on its way from the input register to the labeler, and goes through at the first ``aclk`` edge at which neither
-holds. The labeler keeps only two minimum areas for the defects it has still to read, and the wait keeps a third
-from reaching it. After a line end that closes defects the wait lasts as long as their record reads, one per cycle
-with about one more for each group of eight labels. They share the memories' read port with the pixel reads of the
-next line, which come first, and end within a line of 2,048 pixels. A stream of lines shorter than about twelve
-pixels, or of short lines that close defects, can make the wait longer. Reads go on during the wait. A write to
-another register that follows a waiting MIN_AREA write waits behind it, because the slave takes one write at a
-time.
+A write to MIN_AREA waits, with ``s_axi_bvalid`` low, while the labeler has a closed defect to read or a line end is
+on its way from the input register to the labeler, and goes through at the first ``aclk`` edge at which neither
+holds. A line end is on its way from the ``clk`` edge after its transfer to the twelfth edge after it. The labeler
+keeps only two minimum areas for the defects it has still to read, and the wait keeps a third from reaching it. After
+a line end that closes defects the wait lasts as long as their record reads, one per cycle with about one more for
+each group of eight labels. They share the memories' read port with the pixel reads of the next line, which come
+first, and end within a line of 2,048 pixels. A stream of lines shorter than about twelve pixels, or of short lines
+that close defects, can make the wait longer. Reads go on during the wait. A write to another register that follows a
+waiting MIN_AREA write waits behind it, because the slave takes one write at a time.
 
 After an AXI reset the bus reads the default MIN_AREA at once, but the value that line starts take keeps the old
 setting until the labeler has no closed defect to read and no line end in flight, and becomes the default then.

@@ -126,9 +126,10 @@ The ``clk`` domain enters reset at the second edge after ``rst_n`` falls and the
 ``aresetn`` falls. The clock must run while a reset is asserted. In test mode the synchronizers pass the raw reset
 ports.
 
-A clear that reaches a port flop from the synchronizer arrives within the cycle after the edge, since the recovery
-check times it, so a port output still changes only after a clock edge and no record is caught part-cleared at an
-edge.
+The assertion of an asynchronous clear is not a timed path for the sign-off timer, which times only its release
+(recovery and removal). In the ``clk`` domain the clear leaves the synchronizer just after the second edge, so it must
+settle before the third, also where it reaches a port or a flop that ``aclk`` samples. ``scripts/clear_timing.tcl``
+times these paths with the clear arcs enabled, against the port budgets and every capturing flop.
 
 We synchronize assertion as well as release because an asynchronous clear of the settings registers, arriving just
 before the ``clk`` edge at which the core copies them at a line start, would load a mixture of old and cleared bits.
@@ -149,7 +150,7 @@ Modes
      - ``scan_en`` = 0, ``test_mode`` = 0
      - ``clk`` 80 MHz, ``aclk`` 40 MHz
    * - ``shift``
-     - ``scan_en`` = 1, ``test_mode`` = 1
+     - ``scan_en`` = 1, ``test_mode`` = 1, ``rst_n`` = 1, ``aresetn`` = 1
      - both at 20 MHz from the tester
 
 Scan is full, in eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) balanced within 5%. ``flow/chains.tcl``

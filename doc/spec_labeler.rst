@@ -346,14 +346,16 @@ line.
 end it counts every label that was live before the line end, and it can stay high one cycle too long after the
 last read or when the last pixel of a line extends the only such label.
 
-The swath done event follows the two sets. At ``sc_eos`` every held label belongs to the ended swath, and until the
-next line end the event waits for ``records_pending`` and the reads in flight. The first later line end that finds
-no old label, or no newer label and no newer read in flight, leaves the swath's unread labels all old
-(``swath_old``), and from then on the event waits only for the old labels and their reads, whatever the newer set
-gains. A line end that comes while old labels wait and newer labels of the swath are still held joins the newer
-set, so its records are served with the swath's remaining ones, and the event then also waits for those records.
-That takes a last line of the swath and a first line of the next one that are both shorter than the reads, which
-only a marker error on each can give.
+The swath done event follows the two sets. At ``sc_eos`` every held label belongs to the ended swath or an earlier
+one, and until the next line end the event waits for ``records_pending`` and every read in flight. The first later
+line end that finds no old label and no old read in flight (the condition on which the newer set becomes old), or
+no newer label and no newer read in flight, leaves the swath's unread labels all old (``swath_old``). From then on
+the event waits only for the old labels and their reads, whatever the newer set gains. A later ``sc_eos`` starts the
+rule again, and the earlier swath then raises no event of its own. A line end that comes while old labels wait and
+newer labels of the swath are still held joins the newer set, so its records are served with the swath's remaining
+ones, and the event also waits for them. Every such line end until the sets next rotate does the same. That takes a
+last line of the swath and a first line of the next one that are both shorter than the reads, which only a marker
+error on each can give. The event never comes before the swath's last record has been handed over.
 
 An assertion in ``ddp_label`` checks at every line end that joins the newer set that its minimum area is that
 set's.

@@ -56,6 +56,8 @@ run clock-tree-slow env LIBS="$libs/sky130_fd_sc_hd__ss_100C_1v60.lib $views" DB
   SPEF=$results/6_final.spef MAX_GAP_NS=0.15 $openroad scripts/clock_tree.tcl
 run clock-tree-fast env LIBS="$libs/sky130_fd_sc_hd__ff_n40C_1v95.lib $views" DB=$results/6_final.odb \
   SPEF=$results/6_final.spef MAX_GAP_NS=0.15 $openroad scripts/clock_tree.tcl
+run clear-timing env LIBS="$libs/sky130_fd_sc_hd__ss_100C_1v60.lib $views" DB=$results/6_final.odb \
+  SPEF=$results/6_final.spef $openroad scripts/clear_timing.tcl
 if [ $outline = strip ]; then
   run outline env BASE=build/flow/results/sky130hd/ddp/base_eco/6_final.odb REDUCED=$results/6_final.odb \
     $openroad scripts/check_outline.tcl
