@@ -65,7 +65,9 @@
       "+test=background",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=noise +seed=3"
+      "+test=noise +seed=3",
+      "+test=reset_edge",
+      "+test=swath_status"
     ]
   },
   "spec": "doc/spec.rst",

@@ -21,7 +21,8 @@ Structure
   every rising edge of ``clk``, so its period is twice that of ``clk`` and its rising edge coincides with every other
   ``clk`` rising edge, as the specification requires at the ports.
 - Both resets are held for nine ``clk`` cycles at the start. During a run a reset pin falls and rises a quarter
-  period after a clock edge, away from every edge, as an asynchronous source would.
+  period after a clock edge, away from every edge, as an asynchronous source would. In the reset_edge run
+  ``rst_n`` falls at 24 points spread over the cycle instead.
 - Every input changes at a falling edge of ``clk``, and every output is sampled at a rising edge. Verilator lets a
   process that writes at a rising edge reach the design's flops at that same edge, so writes at the rising edge
   would be taken a cycle early.
@@ -80,11 +81,17 @@ further record, with 16 cycles of slack, and one cycle lost to the pixel path fo
 Records below MIN_AREA count, because they are read as well. The bound errs towards larger groups, which only loosens
 the order that the bench checks. Kinds mark the exceptions:
 
-- a record that a core reset may catch in the queue is optional, and the bench drops it when the reset acts;
+- a record that a core reset may catch in the queue is optional, and the bench drops it when the reset acts. A
+  record can be taken at the second ``clk`` edge after ``rst_n`` falls at the latest, and it still belongs to the
+  traffic before the reset;
 - a record of the line after an AXI reset comes as a pair, one for the old settings and one for the defaults.
   The bench decides which of the two is right from the edges it has seen (below);
 - a counted entry stands for a number of records of consecutive groups that the bench counts without comparing
-  them. It is used only where a run needs tens of thousands of records of a regular pattern.
+  them. It is used only where a run needs tens of thousands of records of a regular pattern;
+- a droppable record is one that a full queue may drop, where records close faster than the queue sends them.
+  Droppable records form the last group of a run. Once the queue reads empty, the bench requires COUNT_RECORDS to
+  count the records received, COUNT_DROPPED the droppable records still missing, and IRQ_STATUS bit 1 to show
+  whether any is missing.
 
 Register reads carry their expected value in the program. The generator derives counters and flags from the models:
 line ends and marker errors from the stream and the marker table of the interface chapter, forced folds from the
@@ -115,7 +122,7 @@ Checks in every run
    * - port timing
      - no output of the design changes except in the time step of a ``clk`` rising edge
    * - core reset
-     - ``pix_ready`` and ``rec_valid`` are 0 from the third ``clk`` edge after ``rst_n`` falls, stay 0 for the first
+     - ``pix_ready`` and ``rec_valid`` are 0 from the second ``clk`` edge after ``rst_n`` falls, stay 0 for the first
        three edges after it rises, and ``pix_ready`` is 1 at the fourth
    * - AXI reset
      - every AXI ready and valid and ``irq`` are 0 from the third ``aclk`` edge after ``aresetn`` falls until the
@@ -262,6 +269,19 @@ Runs
        gives about 80 small defects of random shape a line, with merges, exhaustion and many exclusion decisions
        near the threshold. The second has planted defects at the default thresholds.
      - stalls on both links
+   * - ``+test=reset_edge``
+     - A pixel offered in every cycle and 24 core resets, whose ``rst_n`` falls at (i + 0.5)/24 of the period after
+       a ``clk`` edge for i from 0 to 23 and stays low through 4 to 12 edges. No pixel may be taken at the third
+       edge after the fall or later, and each reset prints the edges at which it took pixels. Each round closes
+       records that must arrive before its reset and records that the reset may catch, and counters, flags, STATUS
+       and ``irq`` read 0 after it (section Core reset across the cycle).
+     - R7, E4
+   * - ``+test=swath_status``
+     - A swath whose end closes 200 defects, and at once a swath of a line of 100 pixels and 6,000 one-pixel lines,
+       every other one a defect. STATUS bit 16, IRQ_STATUS bit 0 and ``irq`` must show the first swath complete
+       once its last record is out, while the one-pixel lines still stream (section Swath-complete flag behind
+       short lines).
+     - E5
 
 Event timing
 ------------
@@ -369,8 +389,114 @@ The short swath's end takes the same fixed path as the end of S, so it clears th
 swath cannot be complete at that same edge. After the trials COUNT_RECORDS must read 18, one record for each S, and
 STATUS must read the flag set and the queue empty.
 
+Core reset across the cycle
+---------------------------
+
+The interface chapter clears the whole ``clk`` domain, its port flops included, at the second ``clk`` edge after
+``rst_n`` falls. A pixel can therefore be taken at the first and second edges after the fall and at no later edge
+while the pin is low. The reset_edge run offers a pixel in every cycle and lets ``rst_n`` fall 24 times, at
+(i + 0.5)/24 of the period after a ``clk`` edge, so that no fall shares a time step with an edge. The program gives
+the offset in 48ths of the period. The pin stays low through 4 to 12 edges, and for at least four periods, and rises
+a quarter period after an edge. The bench counts the edges from the fall and prints, for each reset, the edges at
+which a pixel was taken while the pin was low. A pixel taken at the third edge or later is an error that names the
+reset and its offset.
+
+The scene repeats a round of four lines of 512, 512, 256 and 512 pixels, each ending with ``pix_eol`` and so a
+marker error. Seven defects of the first line close at the end of the second, and forty defects of the second close
+at the end of the third. The reset falls 8 to 238 columns into the fourth line, a little later in each round. The
+seven records must arrive before the reset, and the forty are optional, because the reset may catch them in the
+labeler or the queue. With the sink ready half the time, the first sixteen resets lose 40 down to 5 of the forty
+and the later ones none. In seven resets ``rec_valid`` is high at the first or second edge after the fall, and once
+a record is taken at the second edge, where it still counts with the traffic before the reset. We took these
+figures from a copy of the bench that printed them and was not kept. COUNT_LINES, COUNT_RECORDS, IRQ_STATUS and
+STATUS read 0 after each reset and ``irq`` is low, all before the first line end after it. A last round without a
+reset ends the run with ``pix_eos``.
+
+The settling wait of a program counts every record received, optional ones included, so it would return before the
+last round's records are out. The run therefore waits 1,000 cycles after the last pixel before it reads the
+counters.
+
+Swath-complete flag behind short lines
+--------------------------------------
+
+The labeler chapter lets the swath done event wait only for the ended swath's own records, whatever line ends of the
+next swath come meanwhile (review row E5). The swath_status run has a flat background of (1,000, 2,000, 3,000)
+without noise, EXCL_THRESHOLD 0x100, DETECT_THRESHOLD 0x190, FORGET 6, MIN_AREA 1, forced folds off with retain_min 1
+and IRQ_ENABLE 0x01. A defect pixel has channel 0 raised by 10 LSB. Swath A has three lines of 2,048 pixels, with 200
+defects of one pixel at columns 4 to 1,596 of line 1 that close at A's ``pix_eos``. Swath B follows in the next
+cycle with a line of 100 pixels, 6,000 one-pixel lines with ``pix_eol``, each a marker error, and a full line with
+``pix_eos``. Every pixel follows the transfer of the one before. The 100 pixels fill three bins that all fold, so
+the one-pixel lines are scored with a set of two folds. The models detect the defect on every other one-pixel line
+(d² 1,599.75) and close each alone at the next line end, and the generator checks this before it writes the run.
+A's last line is full, so the one exception of the labeler chapter, a short last line of the swath behind a short
+first line of the next, does not arise.
+
+The program reads STATUS 16 to 160 edges after A's last pixel, where bit 16 must read 0. A's end reaches the labeler
+8 edges after its transfer at the earliest, and its 200 records take at least 200 reads. The program then reads
+STATUS back to back until 400 edges after the first pixel of B's last line, and the bench checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - check
+     - rule
+   * - not early
+     - no read shows bit 16 at or before 208 edges after A's last pixel
+   * - complete
+     - every read that samples 8 or more edges after the transfer of A's last record shows bit 16, and at least one
+       such read comes before B's last line starts
+   * - flag and irq
+     - after the first such read, IRQ_STATUS bit 0 reads 1 and ``irq`` is high, still before B's last line starts
+   * - steady
+     - bit 16 does not fall again while it is polled
+
+The bound of 8 edges follows from the interface chapter, which sets STATUS[16] when the swath's last record has
+been queued. The labeler pulses ``ev_swath_done`` in the cycle after that record, and the flag follows the pulse.
+A record is queued before it can leave at the ``rec_`` port, and a read returns the value held just before its
+sampling edge, so 8 edges leave room to spare. Reads back to back sample 8 edges apart, so the first read that must
+show the flag samples within 15 edges of the transfer.
+
+B closes a record every other cycle, and a full queue sends one record every 2.5 cycles with ``rec_ready`` held high
+(labeler chapter, section Record queue). The queue therefore fills during the one-pixel lines and drops records, so B's records are
+droppable (section Expected files). A's 200 records are all required and must come first. After B's last pixel
+the bench waits for the queue to read empty and checks COUNT_RECORDS, COUNT_DROPPED and IRQ_STATUS bit 1 against the
+records received. The other counters, the flags and STATUS come from the models as in every run.
+
 Results
 -------
+
+The RTL of commit 287c6fb clears the ``clk`` domain at the second edge after ``rst_n`` falls and lets the swath done
+event pass the next swath's line ends. The reset_edge and swath_status runs check both changes, and the core reset
+rule of every run now takes the second edge. On 287c6fb all fourteen runs pass, alone and in the sign-off bench
+check. On a work tree of commit ff3eafe with the same bench and cases, eleven runs pass and reset_edge,
+swath_status and core_reset fail. The two new runs take about 0.5 s and 0.4 s of processor time.
+
+In reset_edge every reset takes pixels at edges 1 and 2 after the fall on 287c6fb, and at edges 1, 2 and 3 on
+ff3eafe, whatever the offset. On ff3eafe the run stops at its tenth error in the fifth reset:
+
+.. code-block:: text
+
+   ERROR at 16493.750 ns (clk edge 1319): pix_ready is not 0 during core reset
+   core reset 1: rst_n fell 1/48 of a period after a clk edge, low through 4 edges, pixels taken at edges 1 2 3
+   ERROR at 16509.375 ns (clk edge 1321): core reset 1, rst_n falling 1/48 of a period after a clk edge: pixels taken at edges 1 2 3, later than edge 2
+
+A copy of the bench with a higher error limit, not kept, shows the same for all 24 offsets on ff3eafe. The core_reset
+run fails there on the same rule, with ``pix_ready is not 0 during core reset`` at each of its two resets.
+
+In swath_status, A's last pixel is taken at edge 6,209, A's last record at edge 7,083 and the first pixel of B's last
+line at edge 12,310. On 287c6fb STATUS[16] reads 1 from edge 6,456, which is 247 edges after A's last pixel and 627
+edges before its last record leaves the queue. On both, 740 of B's 3,000 records are dropped at the full queue. On
+ff3eafe the flag reads 1 only from edge 12,338, which is 5,255 edges after A's last record and 28 edges after the
+one-pixel lines stop:
+
+.. code-block:: text
+
+   ERROR at 88837.500 ns (clk edge 7107): IRQ_STATUS reads 00000008 21 edges after the transfer of record 200, swath_done not set
+   ERROR at 88856.250 ns (clk edge 7108): irq is 0 25 edges after the transfer of record 200
+   ERROR at 158962.500 ns (clk edge 12717): STATUS[16] reads 0 13 edges after the transfer of record 200 (654 such reads), where every read from 8 edges on must show the swath complete
+
+The results below come from the RTL before 287c6fb.
 
 The RTL moved from e81428f to ff3eafe while these cases were written, so we ran them on both. On the RTL of commit
 ff3eafe, all twelve runs pass the sign-off bench check in run tbi-3 (main at 23333df, whose RTL is that of ff3eafe),
@@ -631,6 +757,15 @@ Limits
   swath that follows a complete one this closely, and the flag trials check the flag without one.
 - The flag trials assume that every trial takes the same edges. The repeated trial checks this for one edge in
   eight.
+- In a simulation without delays the reset synchronizer sees ``rst_n`` only at clock edges, so the 24 offsets of
+  the reset_edge run give the same edges. None of them lies in the setup and hold window of an edge, where the
+  interface chapter lets every step come one edge later. They check the bench's edge count and the port rule at
+  every phase of the pin, not the synchronizer's behaviour close to an edge.
+- The STATUS read that must show 0 during A's record reads in the swath_status run follows the first swath of the
+  run, so the flag is 0 there in any case. It checks that the flag does not rise early, not that a swath end clears
+  it. The swaths run checks the clearing.
+- Which of B's records the full queue drops is not checked, only how many are missing against COUNT_DROPPED, and
+  B's records form one group whose order is free.
 - The AXI-reset cases vary only DETECT_THRESHOLD between the old settings and the defaults, because a change of
   the other settings would alter the background and every later record. Whole-register copies of the other
   settings are tested by writes that land between lines. The old MIN_AREA that line starts keep after an AXI reset

@@ -37,6 +37,9 @@ module ddp_tb;
   localparam logic [7:0] OP_BOUND = 8'h40;
   localparam logic [7:0] OP_POLL_FLAG = 8'h41;
   localparam logic [7:0] OP_CHECK_FLAG = 8'h42;
+  localparam logic [7:0] OP_CORE_RESET_AT = 8'h43;
+  localparam logic [7:0] OP_SWATH_DONE = 8'h44;
+  localparam logic [7:0] OP_CHECK_DROPS = 8'h45;
 
   // Kinds of expected record
   localparam logic [7:0] KIND_REQUIRED = 8'd0;
@@ -44,12 +47,14 @@ module ddp_tb;
   localparam logic [7:0] KIND_DEFAULT = 8'd2;  // the line took the defaults after an AXI reset
   localparam logic [7:0] KIND_OPTIONAL = 8'd3;  // may be lost at the next core reset
   localparam logic [7:0] KIND_COUNT = 8'd4;  // a run of records counted without comparison; the count is in bits 31:0
+  localparam logic [7:0] KIND_DROPPABLE = 8'd5;  // may be dropped at a full queue; only in the last group of a run
 
   // Registers
   localparam logic [7:0] IRQ_ENABLE = 8'h14;
   localparam logic [7:0] IRQ_STATUS = 8'h18;
   localparam logic [7:0] STATUS = 8'h1C;
   localparam logic [7:0] COUNT_RECORDS = 8'h20;
+  localparam logic [7:0] COUNT_DROPPED = 8'h24;
   localparam logic [7:0] COUNT_LINES = 8'h34;
   localparam logic [7:0] COUNT_CLEAR = 8'h38;
 
@@ -58,7 +63,8 @@ module ddp_tb;
   localparam int LINE_PIXELS = 2048;
   localparam int MAX_DEFECTS = 64;
   localparam int MAX_AXI_RESETS = 16;
-  localparam int PORT_EDGES = 3;  // a domain's port flops clear, or start working, at the third edge after its reset pin moves
+  localparam int CORE_ENTRY_EDGES = 2;  // the clk domain, its port flops included, clears at the second edge after rst_n falls
+  localparam int PORT_EDGES = 3;  // ports work again from the third edge after a reset pin rises, and the aclk domain clears at the third after aresetn falls
   localparam int ERROR_LIMIT = 10;
   localparam int BUS_TIMEOUT = 2000;
   localparam int MAX_EVENTS = 64;
@@ -225,8 +231,8 @@ module ddp_tb;
   always @(posedge clk) begin
     core_low_edges <= rst_n ? 0 : core_low_edges + 1;
     core_high_edges <= !rst_n ? 0 : (core_high_edges < 1000 ? core_high_edges + 1 : core_high_edges);
-    // Records taken at the third edge still belong to the traffic before the reset
-    if (!rst_n && core_low_edges == PORT_EDGES && started) -> core_reset_entered;
+    // Records taken at the second edge still belong to the traffic before the reset
+    if (!rst_n && core_low_edges == CORE_ENTRY_EDGES && started) -> core_reset_entered;
   end
 
   always @(posedge aclk) begin
@@ -245,7 +251,7 @@ module ddp_tb;
 
   always @(posedge clk) begin
     if (started) begin
-      if (!rst_n && core_low_edges >= PORT_EDGES) begin
+      if (!rst_n && core_low_edges >= CORE_ENTRY_EDGES) begin
         if (pix_ready !== 1'b0) report_error("pix_ready is not 0 during core reset");
         if (rec_valid !== 1'b0) report_error("rec_valid is not 0 during core reset");
       end else if (rst_n && core_high_edges < PORT_EDGES) begin
@@ -268,6 +274,14 @@ module ddp_tb;
         report_error("an AXI control output or irq is unknown");
       end
     end
+  end
+
+  // PIXELS TAKEN IN CORE RESET
+  // Edges after the fall of rst_n, counted from 1, at which a pixel was taken while the pin was low
+  int reset_taken_edges [$];
+
+  always @(posedge clk) begin
+    if (started && !rst_n && pix_valid && pix_ready === 1'b1) reset_taken_edges.push_back(core_low_edges + 1);
   end
 
   // RANDOM DECISIONS
@@ -305,6 +319,7 @@ module ddp_tb;
   int group_first = 0;  // first entry of the group now being received
   int records_received = 0;
   int records_counted = 0;  // records taken so far against the KIND_COUNT entry at group_first
+  longint record_edges [$];  // the clk edge of each record transfer, in order
 
   function automatic logic [7:0] entry_kind(input int index);
     return expected_memory[index][127:120];
@@ -373,6 +388,7 @@ module ddp_tb;
     int last;
     int found = -1;
     records_received++;
+    record_edges.push_back(cycle);
     if ($isunknown(record)) begin
       report_error($sformatf("record %0d has unknown bits: %h", records_received, record));
       return;
@@ -427,10 +443,21 @@ module ddp_tb;
     end
   end
 
+  function automatic int droppable_missing();
+    int missing = 0;
+    for (int index = 0; index < expected_count; index++) begin
+      if (!record_taken[index] && entry_kind(index) == KIND_DROPPABLE) missing++;
+    end
+    return missing;
+  endfunction
+
   task automatic check_all_records();
     advance_groups();
+    if (droppable_missing() > 0) $display("%0d records dropped at a full queue", droppable_missing());
     for (int index = 0; index < expected_count; index++) begin
-      if (!record_taken[index] && entry_kind(index) == KIND_COUNT) begin
+      if (!record_taken[index] && entry_kind(index) == KIND_DROPPABLE) begin
+        continue;
+      end else if (!record_taken[index] && entry_kind(index) == KIND_COUNT) begin
         report_error($sformatf("%0d of %0d counted records arrived", index == group_first ? records_counted : 0,
                                expected_memory[index][31:0]));
       end else if (!record_taken[index]) begin
@@ -654,7 +681,7 @@ module ddp_tb;
             wait_column = column;
           end
         end
-        if (!rst_n && core_low_edges >= PORT_EDGES && column > 0) abandoned = 1'b1;
+        if (!rst_n && core_low_edges >= CORE_ENTRY_EDGES && column > 0) abandoned = 1'b1;
         if (waited > 50000 && rst_n) begin
           report_error("watchdog: pix_ready stayed low for 50000 cycles");
           finish_run();
@@ -1217,6 +1244,126 @@ module ddp_tb;
     end
   endtask
 
+  // SWATH DONE DURING THE NEXT SWATH
+  // The interface chapter sets STATUS[16] when the last record of a swath has been queued, a few clk cycles through
+  // ev_swath_done and ddp_events. A record is queued before it can leave at the rec_ port, and a read returns
+  // the value held just before its sampling edge, so every read that samples DONE_EDGES or more edges after the
+  // transfer of the swath's last record must show the flag. Reads back to back sample 8 edges apart, so the first
+  // of them samples within 15 edges of that transfer. The swath end reaches the labeler LABELER_EDGES after its
+  // transfer at the earliest and its records are read at most one a cycle, so no read may show the flag before that.
+  localparam int DONE_EDGES = 8;
+  // Polling goes on this far past the stop mark to find where a late flag rises
+  localparam int DONE_TAIL = 400;
+
+  task automatic poll_swath_done(input int records, input int end_mark, input int stop_mark);
+    logic [31:0] data;
+    longint earliest = mark_edge[end_mark % MAX_MARKS] + LABELER_EDGES + records;
+    longint first_early = -1;
+    longint last_transfer = -1;
+    longint set_from = -1;  // the first read of 1 with no read of 0 after it
+    longint first_late = -1;
+    longint first_fall = -1;
+    longint stop_edge;
+    int late_reads = 0;
+    int reads_before_stop = 0;
+    bit seen_set = 1'b0;
+    bit flags_checked = 1'b0;
+    int saved = bus_delay_percent;
+    if (mark_edge[end_mark % MAX_MARKS] < 0) begin
+      report_error($sformatf("STATUS polled for a swath end at mark %0d, which was never set", end_mark));
+      return;
+    end
+    bus_delay_percent = 0;
+    do begin
+      bus_read(STATUS, data);
+      if (last_transfer < 0 && records_received >= records) last_transfer = record_edges[records - 1];
+
+      if (data[16]) begin
+        if (set_from < 0) set_from = read_sample_edge;
+        if (read_sample_edge <= earliest && first_early < 0) first_early = read_sample_edge;
+        seen_set = 1'b1;
+      end else begin
+        set_from = -1;
+        if (seen_set && first_fall < 0) first_fall = read_sample_edge;
+      end
+
+      if (last_transfer >= 0 && read_sample_edge >= last_transfer + DONE_EDGES) begin
+        if (!data[16]) begin
+          late_reads++;
+          if (first_late < 0) first_late = read_sample_edge;
+        end
+        if (driver_mark < stop_mark) reads_before_stop++;
+
+        // IRQ_STATUS bit 0 and irq flag the same event
+        if (!flags_checked && driver_mark < stop_mark) begin
+          flags_checked = 1'b1;
+          bus_read(IRQ_STATUS, data);
+          if (!data[0]) report_error($sformatf("IRQ_STATUS reads %h %0d edges after the transfer of record %0d, swath_done not set",
+                                               data, read_sample_edge - last_transfer, records));
+          @(posedge aclk);
+          if (irq !== 1'b1) report_error($sformatf("irq is %b %0d edges after the transfer of record %0d", irq,
+                                                   cycle - last_transfer, records));
+        end
+      end
+    end while (driver_mark < stop_mark || read_sample_edge < mark_edge[stop_mark % MAX_MARKS] + DONE_TAIL);
+    bus_delay_percent = saved;
+    stop_edge = mark_edge[stop_mark % MAX_MARKS];
+
+    if (first_early >= 0) begin
+      report_error($sformatf("STATUS[16] reads 1 %0d edges after the swath's last pixel, before its %0d records can have been read",
+                             first_early - mark_edge[end_mark % MAX_MARKS], records));
+    end
+    if (last_transfer < 0) begin
+      report_error($sformatf("%0d of %0d records arrived while STATUS was polled", records_received, records));
+      return;
+    end
+    $display("swath end at clk edge %0d, record %0d transferred at edge %0d, the short lines stop at edge %0d",
+             mark_edge[end_mark % MAX_MARKS], records, last_transfer, stop_edge);
+    if (set_from >= 0) begin
+      $display("STATUS[16] reads 1 from edge %0d on, %0d edges after the transfer of record %0d", set_from,
+               set_from - last_transfer, records);
+    end else begin
+      $display("STATUS[16] does not read 1 at the end of the polling, %0d edges after the short lines stop", DONE_TAIL);
+    end
+    if (first_late >= 0) begin
+      report_error($sformatf("STATUS[16] reads 0 %0d edges after the transfer of record %0d (%0d such reads), where every read from %0d edges on must show the swath complete",
+                             first_late - last_transfer, records, late_reads, DONE_EDGES));
+    end
+    if (reads_before_stop == 0) begin
+      report_error($sformatf("no STATUS read sampled %0d edges after the transfer of record %0d before the short lines stopped",
+                             DONE_EDGES, records));
+    end
+    if (first_fall >= 0) begin
+      report_error($sformatf("STATUS[16] falls again %0d edges after the transfer of record %0d with no swath end on its way",
+                             first_fall - last_transfer, records));
+    end
+  endtask
+
+  // DROPS AT A FULL QUEUE
+  // Once the queue reads empty, every record of the run has been queued and sent or dropped. The counters, which
+  // the program has not cleared, must then count the records received and the droppable entries still missing.
+  task automatic check_drops();
+    logic [31:0] data;
+    int polls = 0;
+    int missing;
+    do begin
+      bus_read(STATUS, data);
+      polls++;
+    end while (data[9:0] != 0 && polls < BUS_TIMEOUT);
+    if (data[9:0] != 0) begin
+      report_error($sformatf("the record queue still holds %0d records after %0d reads of STATUS", data[9:0], polls));
+      return;
+    end
+    missing = droppable_missing();
+    $display("the queue is empty with %0d records received and %0d expected records missing", records_received, missing);
+    bus_read(COUNT_RECORDS, data);
+    check_read(COUNT_RECORDS, data, 32'(records_received), 32'hffff, 32'(records_received));
+    bus_read(COUNT_DROPPED, data);
+    check_read(COUNT_DROPPED, data, 32'(missing), 32'hffff, 32'(missing));
+    bus_read(IRQ_STATUS, data);
+    check_read(IRQ_STATUS, data, missing > 0 ? 32'h2 : 32'h0, 32'h2, missing > 0 ? 32'h2 : 32'h0);
+  endtask
+
   // RESETS DURING A RUN
   // A reset pin falls a quarter period after a clock edge, away from every edge, as an asynchronous source does
   task automatic core_reset(input int hold);
@@ -1226,6 +1373,39 @@ module ddp_tb;
     repeat (hold) @(posedge clk);
     #(period_ns / 4.0);
     rst_n = 1'b1;
+  endtask
+
+  // The pin falls steps 48ths of a period after a clk edge, never in the time step of an edge, and rises a quarter
+  // period after the last of hold edges. A pixel may be taken up to the edge at which pix_ready falls, the second.
+  int core_resets_placed = 0;
+
+  task automatic core_reset_at(input int hold, input int steps);
+    string edges_text = "";
+    bit late = 1'b0;
+    if (steps < 1 || steps > 47 || steps == 24) begin
+      report_error($sformatf("core reset offset of %0d/48 of a period falls on a clk edge", steps));
+      return;
+    end
+    core_resets_placed++;
+    @(posedge clk);
+    #(period_ns * steps / 48.0);
+    reset_taken_edges.delete();
+    rst_n = 1'b0;
+    repeat (hold) @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+
+    foreach (reset_taken_edges[index]) begin
+      edges_text = {edges_text, $sformatf(" %0d", reset_taken_edges[index])};
+      if (reset_taken_edges[index] > CORE_ENTRY_EDGES) late = 1'b1;
+    end
+    if (reset_taken_edges.size() == 0) edges_text = " none";
+    $display("core reset %0d: rst_n fell %0d/48 of a period after a clk edge, low through %0d edges, pixels taken at edges%s",
+             core_resets_placed, steps, hold, edges_text);
+    if (late) begin
+      report_error($sformatf("core reset %0d, rst_n falling %0d/48 of a period after a clk edge: pixels taken at edges%s, later than edge %0d",
+                             core_resets_placed, steps, edges_text, CORE_ENTRY_EDGES));
+    end
   endtask
 
   // Mode 1 leaves a read waiting for rready and mode 2 a write waiting for bready when the reset falls
@@ -1300,6 +1480,9 @@ module ddp_tb;
       OP_BOUND: return 3;
       OP_POLL_FLAG: return 4;
       OP_CHECK_FLAG: return 3;
+      OP_CORE_RESET_AT: return 2;
+      OP_SWATH_DONE: return 3;
+      OP_CHECK_DROPS: return 1;
       default: return 1;
     endcase
   endfunction
@@ -1378,6 +1561,9 @@ module ddp_tb;
           end
           OP_WAIT_CYCLES: repeat (argument) @(posedge clk);
           OP_CORE_RESET: core_reset(argument);
+          OP_CORE_RESET_AT: core_reset_at(argument, int'(word(address + 1)));
+          OP_SWATH_DONE: poll_swath_done(argument, int'(word(address + 1)), int'(word(address + 2)));
+          OP_CHECK_DROPS: check_drops();
           OP_CORE_ASSERT: begin
             @(posedge clk);
             #(period_ns / 4.0);

@@ -46,12 +46,16 @@ OP_CORE_RELEASE = 0x3F
 OP_BOUND = 0x40
 OP_POLL_FLAG = 0x41
 OP_CHECK_FLAG = 0x42
+OP_CORE_RESET_AT = 0x43
+OP_SWATH_DONE = 0x44
+OP_CHECK_DROPS = 0x45
 
 KIND_REQUIRED = 0
 KIND_OLD = 1
 KIND_DEFAULT = 2
 KIND_OPTIONAL = 3
 KIND_COUNT = 4
+KIND_DROPPABLE = 5
 
 FIGURES = {"load_start_ns": 1, "load_end_ns": 2, "idle_start_ns": 3, "idle_end_ns": 4, "line_cycles": 5}
 
@@ -207,9 +211,11 @@ class Case:
         self.reset_lines = []
         self.stopped_sinks = []
         self.optional_windows = []
+        self.droppable_windows = []
         self.count_windows = []
         self.same_batches = None
         self.held_writes = []
+        self.claims = []
 
     def add(self, opcode, argument=0, words=(), comment=None):
         self.operations.append((opcode, argument, list(words), comment))
@@ -336,6 +342,17 @@ class Case:
     def check_flag(self, first, last):
         self.add(OP_CHECK_FLAG, 0, [first, last])
 
+    def poll_swath_done(self, records, end, stop):
+        """Read STATUS back to back until well past the stop mark. STATUS[16] must not read 1 before the swath end
+        at the end mark can have reached the labeler and its records been read. Once the records-th record of the
+        run has been transferred, STATUS[16], IRQ_STATUS bit 0 and irq must show the swath complete while the
+        driver has not reached the stop mark."""
+        self.add(OP_SWATH_DONE, records, [end, stop])
+
+    def claim(self, text, holds):
+        """A property of the models' answer that the case relies on, checked once the models have run."""
+        self.claims.append((text, holds))
+
     def read_register(self, address):
         self.read(address, self.registers[address])
 
@@ -379,15 +396,19 @@ class Case:
         self.wait_records()
         self.wait_cycles(64)
 
-    def core_reset(self, hold):
-        """A core reset while the line of the last line mark runs; that line is given up."""
+    def core_reset(self, hold, steps=None):
+        """A core reset while the line of the last line mark runs; that line is given up. The pin falls a quarter
+        period after a clk edge, or steps 48ths of a period after it, and stays low through hold edges."""
         position, column = self.marks[self.last_mark]
         self.lines[position].cut = column + 1
         if position + 1 < len(self.lines):
             self.lines[position + 1].reset_before = True
         else:
             self.reset_pending = True
-        self.add(OP_CORE_RESET, hold)
+        if steps is None:
+            self.add(OP_CORE_RESET, hold)
+        else:
+            self.add(OP_CORE_RESET_AT, hold, [steps])
         self.after_core_reset(position + 1)
 
     def core_assert(self, hold):
@@ -633,6 +654,10 @@ class Case:
             for batch in self.batches:
                 if first <= batch["line"] < last:
                     batch["kinds"] = [KIND_OPTIONAL] * len(batch["kinds"])
+        for first, last in self.droppable_windows:
+            for batch in self.batches:
+                if first <= batch["line"] < last:
+                    batch["kinds"] = [KIND_DROPPABLE] * len(batch["kinds"])
 
     def stop_sink(self, first_line, last_line):
         """The sink is stopped while the lines first_line to last_line - 1 close their defects."""
@@ -641,6 +666,18 @@ class Case:
     def optional(self, first_line, last_line):
         """Records closed at the ends of these lines may still sit in the queue when a core reset comes."""
         self.optional_windows.append((first_line, last_line))
+
+    def droppable(self, first_line, last_line):
+        """Records closed at the ends of these lines come faster than the queue sends them, and a full queue may drop
+        some. They must form the run's last group, and check_drops() accounts for them."""
+        self.droppable_windows.append((first_line, last_line))
+
+    def check_drops(self):
+        """Once the queue is empty, COUNT_RECORDS and COUNT_DROPPED must count the records received and the
+        droppable ones missing, and IRQ_STATUS bit 1 must show whether any was dropped."""
+        if self.reset_lines or self.counts_from["records"] != 0 or self.counts_from["dropped"] != 0:
+            raise ValueError(f"{self.name}: the drop check needs counters that run from the start")
+        self.add(OP_CHECK_DROPS)
 
     def count_only(self, first_line, last_line):
         """Records closed at the ends of these lines are counted by the bench but not compared."""
@@ -716,6 +753,12 @@ class Case:
                 continue
             for record, kind, selector in zip(batch["records"], batch["kinds"], batch["selectors"]):
                 entries.append((kind, batch["epoch"], selector, group, record, None))
+        kinds = [entry[0] for entry in entries]
+        if KIND_DROPPABLE in kinds:
+            first = kinds.index(KIND_DROPPABLE)
+            if any(kind != KIND_DROPPABLE for kind in kinds[first:]) or entries[first][3] != entries[-1][3] \
+                    or (first and entries[first - 1][3] == entries[first][3]):
+                raise AssertionError(f"{self.name}: droppable records must form the last group of the run")
         return [entry[:5] for entry in entries]
 
     # output
@@ -1080,6 +1123,62 @@ def core_reset():
     return case
 
 
+# 48ths of a period after a clk edge at which rst_n falls, (i + 0.5)/24 of the period for i = 0 to 23
+RESET_STEPS = tuple(2 * index + 1 for index in range(24))
+
+
+def reset_edges(steps):
+    """Edges with rst_n low for each offset: 4 to 12, and never less than four periods."""
+    holds = []
+    for index, step in enumerate(steps):
+        hold = 4 + (5 * index) % 9
+        if hold + 0.25 - step / 48 < 4:
+            hold += 1
+        holds.append(hold)
+    return holds
+
+
+def reset_edge():
+    case = Case("reset_edge", 80, "core resets falling at 24 points of the clk cycle under a pixel offered in every cycle")
+    case.write(IRQ_ENABLE, 0x1F)
+    standard_scene(case, 0x5EED0017)
+    case.sink(50)
+    cuts = []
+    for index, (steps, hold) in enumerate(zip(RESET_STEPS, reset_edges(RESET_STEPS))):
+        line = case.scene_line
+        # seven records that must arrive before the reset, and forty that it may catch in the queue
+        case.defect(line, 1, 420, 3, STRONG, pitch=12, repeat=7)
+        case.defect(line + 1, 1, 120, 2, STRONG, pitch=7, repeat=40)
+        case.drive(2, length=512)
+        closing = case.drive(1, length=256)[0]
+        cut = case.line_mark(8 + 10 * index)
+        case.drive(1, length=512)
+        case.optional(closing, closing + 1)
+        cuts.append((cut, steps, hold))
+    line = case.scene_line
+    case.defect(line, 1, 420, 3, STRONG, pitch=12, repeat=7)
+    case.defect(line + 1, 1, 120, 2, STRONG, pitch=7, repeat=40)
+    case.drive(2, length=512)
+    case.drive(1, length=256, eos_last=True)
+
+    # counters, flags and irq cleared by each reset, before the first line end after it
+    for cut, steps, hold in cuts:
+        case.wait_mark(cut)
+        case.core_reset(hold, steps)
+        for address in (COUNT_LINES, COUNT_RECORDS, IRQ_STATUS, STATUS):
+            case.read(address, 0)
+        case.check_irq(0)
+    case.sink(100)
+    # The optional records that arrived count towards the records that the settling waits for, so it would not
+    # wait for the last swath's records.
+    case.wait_driver()
+    case.wait_cycles(1000)
+    finish(case)
+    case.claim("every round closes 7 records at its second line end and 40 at its third",
+               lambda case: [len(batch["records"]) for batch in case.batches] == [7, 40] * 25)
+    return case
+
+
 def axi_reset():
     case = Case("axi_reset", 200, "AXI reset alone in mid-traffic and just before line starts, accesses right after")
     case.write(DETECT_THRESHOLD, OLD_DETECT)
@@ -1441,6 +1540,65 @@ def overflow():
     return case
 
 
+def swath_status():
+    """Swath A closes 200 one-pixel defects at its pix_eos, and swath B follows at once with a line of 100 pixels
+    and 6,000 one-pixel lines, every other one a defect that closes at the next line end. STATUS[16] must read 1 once
+    A's records are out, while the one-pixel lines still stream, and not before A's records can have been read."""
+    case = Case("swath_status", 40, "the swath-complete flag of a swath while the next one streams one-pixel lines")
+    case.write(EXCL_THRESHOLD, 0x000100)
+    case.write(DETECT_THRESHOLD, 0x000190)
+    case.write(FORGET, 6)
+    case.write(MIN_AREA, 1)
+    case.write(FORCE_FOLD, 1 << 16)
+    case.write(IRQ_ENABLE, 0x01)
+    case.levels(BACKGROUND_E)
+    case.noise(1, (0, 0, 0))
+    pixel = (10, 0, 0)
+
+    # swath A
+    case.defect(1, 1, 4, 1, pixel, pitch=8, repeat=200)
+    case.drive(2)
+    end = case.line_mark(LINE_PIXELS - 1)
+    case.drive(1, eos_last=True)
+
+    # swath B, whose 100 pixels fill three bins, so that the one-pixel lines are scored with a set of two folds
+    case.drive(1, length=100)
+    first_short = len(case.lines)
+    case.defect(case.scene_line, 1, 0, 1, pixel, line_pitch=2, line_repeat=3000)
+    case.drive(6000, length=1)
+    stop = case.line_mark(0)
+    case.drive(1, eos_last=True)
+
+    # The end of A reaches the labeler 8 edges after its transfer at the earliest, and its 200 records are read
+    # at most one a cycle, so the flag still reads 0 at 16 to 160 edges.
+    case.wait_mark(end)
+    case.wait_cycles(16)
+    case.bound_next_access(end, 16, 160)
+    case.read(STATUS, 0, 1 << 16)
+    case.poll_swath_done(200, end, stop)
+
+    # B closes a record every other cycle, faster than the queue sends them, so the queue fills and drops some
+    case.droppable(first_short, first_short + 6000)
+    case.wait_driver()
+    case.check_drops()
+    case.read(COUNT_EXHAUSTED, 0, 0xFFFF)
+    case.read(COUNT_MARKER, lambda case: case.count("marker", 0, len(case.lines)), 0xFFFF)
+    case.read(COUNT_FORCED, 0, 0xFFFF)
+    case.read(COUNT_LINES, lambda case: case.count("lines", 0, len(case.lines)), 0xFFFF)
+    case.read(IRQ_STATUS, lambda case: case.flags(0, len(case.lines)), 0x1D)
+    case.check_irq(1)
+    case.read(STATUS, 1 << 16)
+
+    case.claim("A closes its 200 defects at its pix_eos",
+               lambda case: case.batches[0]["line"] == 2 and len(case.batches[0]["records"]) == 200)
+    case.claim("every defect of B's one-pixel lines is detected",
+               lambda case: case.detected[first_short:first_short + 6000] == [1, 0] * 3000)
+    case.claim("each defect of B closes alone at the next line end",
+               lambda case: [(batch["line"], len(batch["records"])) for batch in case.batches[1:]]
+               == [(first_short + 2 * index + 1, 1) for index in range(3000)])
+    return case
+
+
 def background_cases():
     case = Case("background", 400, "flat channel, background that moves in 30 of 32 pixels, forced folds")
     # a flat third channel makes the covariance singular
@@ -1608,7 +1766,8 @@ def noise():
     return case
 
 
-CASES = [workload, swaths, gaps, core_reset, axi_reset, events, labels, overflow, background_cases, stalls, noise]
+CASES = [workload, swaths, gaps, core_reset, reset_edge, axi_reset, events, labels, overflow, swath_status,
+         background_cases, stalls, noise]
 
 
 def main():
@@ -1622,6 +1781,9 @@ def main():
         if options.names and case.name not in options.names:
             continue
         case.evaluate()
+        for text, holds in case.claims:
+            if not holds(case):
+                raise AssertionError(f"{case.name}: {text}")
         if case.same_batches:
             first, last, other_first, other_last = case.same_batches
             mine = sorted(record for batch in case.batches if first <= batch["line"] < last for record in batch["records"])
