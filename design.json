@@ -65,9 +65,7 @@
       "+test=background",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=noise +seed=3",
-      "+test=reset_edge",
-      "+test=swath_status"
+      "+test=noise +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -508,8 +508,8 @@ The reviewer worked the cases by hand. Nothing was simulated for the review.
      - medium
      - Every flop of the ``clk`` domain with a reset, the port flops included, clears asynchronously from the
        synchronizer's output, so ``pix_ready`` and ``rec_valid`` fall at the second edge with the unit logic.
-     - bench run ``reset_edge`` (24 core resets under a pixel offered in every cycle, the pin falling at points
-       across the cycle)
+     - bench run ``core_reset`` (24 more core resets under a pixel offered in every cycle, the pin falling at
+       points across the cycle)
    * - E5
      - One-pixel lines with a detected pixel each follow one another for 5,000 cycles after a swath whose records
        are all queued. ``records_pending`` counts the live label at every line end, so the swath's done event,
@@ -518,7 +518,7 @@ The reviewer worked the cases by hand. Nothing was simulated for the review.
      - The done event waits for the ended swath's labels through the two sets (``swath_old``), not for every
        later line end. It still waits for records of next-swath line ends that join the newer set beside the
        swath's own labels, which takes marker errors on the swath's last line and the next swath's first.
-     - bench run ``swath_status`` (the case above, with 200 records before 6,000 one-pixel lines)
+     - bench run ``swaths`` (the case above, with 200 records before 6,000 one-pixel lines)
    * - E6
      - A write to another register that follows a waiting MIN_AREA write waits behind it, and the wait can outlast
        a line when the pixel reads take the read port first.
@@ -611,7 +611,7 @@ The reviewer worked the cases by hand. Nothing was simulated for the review.
      - medium
      - The text now gives the condition on which the sets rotate, no old label and no old read in flight, which
        is the one that ``swath_old`` uses (``old_busy``).
-     - bench run ``swath_status``
+     - bench run ``swaths``
    * - H3
      - A swath of ten pixels ends while the records of the swath before it are read. Read as written, its end
        would rotate the sets and let the earlier swath's records raise the event for both.

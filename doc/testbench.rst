@@ -21,8 +21,8 @@ Structure
   every rising edge of ``clk``, so its period is twice that of ``clk`` and its rising edge coincides with every other
   ``clk`` rising edge, as the specification requires at the ports.
 - Both resets are held for nine ``clk`` cycles at the start. During a run a reset pin falls and rises a quarter
-  period after a clock edge, away from every edge, as an asynchronous source would. In the reset_edge run
-  ``rst_n`` falls at 24 points spread over the cycle instead.
+  period after a clock edge, away from every edge, as an asynchronous source would. In the reset sweep at the
+  end of the core_reset run ``rst_n`` falls at 24 points spread over the cycle instead.
 - Every input changes at a falling edge of ``clk``, and every output is sampled at a rising edge. Verilator lets a
   process that writes at a rising edge reach the design's flops at that same edge, so writes at the rising edge
   would be taken a cycle early.
@@ -89,9 +89,10 @@ the order that the bench checks. Kinds mark the exceptions:
 - a counted entry stands for a number of records of consecutive groups that the bench counts without comparing
   them. It is used only where a run needs tens of thousands of records of a regular pattern;
 - a droppable record is one that a full queue may drop, where records close faster than the queue sends them.
-  Droppable records form the last group of a run. Once the queue reads empty, the bench requires COUNT_RECORDS to
-  count the records received, COUNT_DROPPED the droppable records still missing, and IRQ_STATUS bit 1 to show
-  whether any is missing.
+  Droppable records form the last group of a run. The program clears the counters and flags at a quiet point
+  before them and gives the number of records received until then. Once the queue reads empty, the bench requires
+  COUNT_RECORDS to count the records received since the clear, COUNT_DROPPED the droppable records still missing,
+  and IRQ_STATUS bit 1 to show whether any is missing.
 
 Register reads carry their expected value in the program. The generator derives counters and flags from the models:
 line ends and marker errors from the stream and the marker table of the interface chapter, forced folds from the
@@ -174,8 +175,12 @@ Runs
        COUNT_RECORDS counts them. Then nine times a swath of three lines of 256 pixels, whose defect closes at the
        end of its second line, and at once a swath of five pixels with a defect at column 0, then idle, each time
        one edge later against the bus; and nine times the first swath alone. STATUS is read back to back across
-       every swath end (section Swath-complete flag).
-     - R3, R4 (swath start), R9, E2
+       every swath end (section Swath-complete flag). Last, a swath whose end closes 200 defects, and at once a
+       swath of a line of 100 pixels and 6,000 one-pixel lines, every other one a defect. STATUS bit 16 must fall
+       at the first swath's end, and STATUS bit 16, IRQ_STATUS bit 0 and ``irq`` must show that swath complete once
+       its last record is out, while the one-pixel lines still stream (section Swath-complete flag behind short
+       lines).
+     - R3, R4 (swath start), R9, E2, E5
    * - ``+test=gaps``
      - The same six lines twice, the second time with 40-cycle gaps at columns 64, 1,056 and 1,030 and between
        lines, must give the same records. A defect in bin 2 of line 0 must not be detected. Then random stalls.
@@ -197,8 +202,13 @@ Runs
        edge as column 0 of a new swath with another background, counters and flags read 0 in the first access
        after it, settings are kept. A second reset with
        the link idle: settings written and read during it, commands without effect, a marker error at the first
-       transfer after it counted.
-     - R4 (core reset), R7
+       transfer after it counted. Last, a sweep of 24 core resets under a pixel offered in every cycle, whose
+       ``rst_n`` falls at (i + 0.5)/24 of the period after a ``clk`` edge for i from 0 to 23 and stays low through
+       4 to 12 edges. No pixel may be taken at the third edge after the fall or later, and each reset prints the
+       edges at which it took pixels. Each round closes records that must arrive before its reset and records that
+       the reset may catch, and counters, flags, STATUS and ``irq`` read 0 after it (section Core reset across the
+       cycle).
+     - R4 (core reset), R7, E4
    * - ``+test=axi_reset``
      - Seven AXI resets during traffic, two with a read or a write response left open, five at 1 to 17 cycles from a
        line start. The line after each must use the old settings or the defaults exactly as the settings rule gives
@@ -269,19 +279,6 @@ Runs
        gives about 80 small defects of random shape a line, with merges, exhaustion and many exclusion decisions
        near the threshold. The second has planted defects at the default thresholds.
      - stalls on both links
-   * - ``+test=reset_edge``
-     - A pixel offered in every cycle and 24 core resets, whose ``rst_n`` falls at (i + 0.5)/24 of the period after
-       a ``clk`` edge for i from 0 to 23 and stays low through 4 to 12 edges. No pixel may be taken at the third
-       edge after the fall or later, and each reset prints the edges at which it took pixels. Each round closes
-       records that must arrive before its reset and records that the reset may catch, and counters, flags, STATUS
-       and ``irq`` read 0 after it (section Core reset across the cycle).
-     - R7, E4
-   * - ``+test=swath_status``
-     - A swath whose end closes 200 defects, and at once a swath of a line of 100 pixels and 6,000 one-pixel lines,
-       every other one a defect. STATUS bit 16, IRQ_STATUS bit 0 and ``irq`` must show the first swath complete
-       once its last record is out, while the one-pixel lines still stream (section Swath-complete flag behind
-       short lines).
-     - E5
 
 Event timing
 ------------
@@ -394,23 +391,25 @@ Core reset across the cycle
 
 The interface chapter clears the whole ``clk`` domain, its port flops included, at the second ``clk`` edge after
 ``rst_n`` falls. A pixel can therefore be taken at the first and second edges after the fall and at no later edge
-while the pin is low. The reset_edge run offers a pixel in every cycle and lets ``rst_n`` fall 24 times, at
-(i + 0.5)/24 of the period after a ``clk`` edge, so that no fall shares a time step with an edge. The program gives
-the offset in 48ths of the period. The pin stays low through 4 to 12 edges, and for at least four periods, and rises
-a quarter period after an edge. The bench counts the edges from the fall and prints, for each reset, the edges at
-which a pixel was taken while the pin was low. A pixel taken at the third edge or later is an error that names the
-reset and its offset.
+while the pin is low. The core_reset run ends with a sweep that offers a pixel in every cycle and lets ``rst_n``
+fall 24 times, at (i + 0.5)/24 of the period after a ``clk`` edge, so that no fall shares a time step with an edge.
+The program gives the offset in 48ths of the period. The pin stays low through 4 to 12 edges, and for at least four
+periods, and rises a quarter period after an edge. The bench counts the edges from the fall and prints, for each
+reset of the sweep, the edges at which a pixel was taken while the pin was low. A pixel taken at the third edge or
+later is an error that names the reset, numbered from 1 within the sweep, and its offset.
 
-The scene repeats a round of four lines of 512, 512, 256 and 512 pixels, each ending with ``pix_eol`` and so a
-marker error. Seven defects of the first line close at the end of the second, and forty defects of the second close
-at the end of the third. The reset falls 8 to 238 columns into the fourth line, a little later in each round. The
-seven records must arrive before the reset, and the forty are optional, because the reset may catch them in the
-labeler or the queue. With the sink ready half the time, the first sixteen resets lose 40 down to 5 of the forty
-and the later ones none. In seven resets ``rec_valid`` is high at the first or second edge after the fall, and once
-a record is taken at the second edge, where it still counts with the traffic before the reset. We took these
-figures from a copy of the bench that printed them and was not kept. COUNT_LINES, COUNT_RECORDS, IRQ_STATUS and
-STATUS read 0 after each reset and ``irq`` is low, all before the first line end after it. A last round without a
-reset ends the run with ``pix_eos``.
+Before the sweep the program writes DETECT_THRESHOLD and MIN_AREA back to their defaults, removes the defects of
+the earlier parts and sets a background and noise of its own, so that the sweep's records do not depend on what
+came before. The scene repeats a round of four lines of 512, 512, 256 and 512 pixels, each ending with ``pix_eol``
+and so a marker error. Seven defects of the first line close at the end of the second, and forty defects of the
+second close at the end of the third. The reset falls 8 to 238 columns into the fourth line, a little later in each
+round. The seven records must arrive before the reset, and the forty are optional, because the reset may catch them
+in the labeler or the queue. With the sink ready half the time, the first seventeen resets lose 40 down to 1 of the
+forty and the last seven none. In twelve resets ``rec_valid`` is high at the first or second edge after the fall,
+and in six of them a record is taken at the second edge, where it still counts with the traffic before the reset.
+We took these figures from a copy of the bench that printed them and was not kept. COUNT_LINES, COUNT_RECORDS,
+IRQ_STATUS and STATUS read 0 after each reset and ``irq`` is low, all before the first line end after it. A last
+round without a reset ends the run with ``pix_eos``.
 
 The settling wait of a program counts every record received, optional ones included, so it would return before the
 last round's records are out. The run therefore waits 1,000 cycles after the last pixel before it reads the
@@ -420,20 +419,23 @@ Swath-complete flag behind short lines
 --------------------------------------
 
 The labeler chapter lets the swath done event wait only for the ended swath's own records, whatever line ends of the
-next swath come meanwhile (review row E5). The swath_status run has a flat background of (1,000, 2,000, 3,000)
-without noise, EXCL_THRESHOLD 0x100, DETECT_THRESHOLD 0x190, FORGET 6, MIN_AREA 1, forced folds off with retain_min 1
-and IRQ_ENABLE 0x01. A defect pixel has channel 0 raised by 10 LSB. Swath A has three lines of 2,048 pixels, with 200
-defects of one pixel at columns 4 to 1,596 of line 1 that close at A's ``pix_eos``. Swath B follows in the next
-cycle with a line of 100 pixels, 6,000 one-pixel lines with ``pix_eol``, each a marker error, and a full line with
-``pix_eos``. Every pixel follows the transfer of the one before. The 100 pixels fill three bins that all fold, so
-the one-pixel lines are scored with a set of two folds. The models detect the defect on every other one-pixel line
-(d² 1,599.75) and close each alone at the next line end, and the generator checks this before it writes the run.
-A's last line is full, so the one exception of the labeler chapter, a short last line of the swath behind a short
-first line of the next, does not arise.
+next swath come meanwhile (review row E5). The swaths run ends with two swaths, A and B, on a flat background of
+(1,000, 2,000, 3,000) without noise, with EXCL_THRESHOLD 0x100, DETECT_THRESHOLD 0x190, FORGET 6, MIN_AREA 1, forced
+folds off with retain_min 1 and IRQ_ENABLE 0x01. A defect pixel has channel 0 raised by 10 LSB. Swath A has three
+lines of 2,048 pixels, with 200 defects of one pixel at columns 4 to 1,596 of line 1 that close at A's ``pix_eos``.
+Swath B follows in the next cycle with a line of 100 pixels, 6,000 one-pixel lines with ``pix_eol``, each a marker
+error, and a full line with ``pix_eos``. Every pixel follows the transfer of the one before. The 100 pixels fill
+three bins that all fold, so the one-pixel lines are scored with a set of two folds. The models detect the defect on
+every other one-pixel line (d² 1,599.75) and close each alone at the next line end, and the generator checks this
+before it writes the run. A's last line is full, so the one exception of the labeler chapter, a short last line of
+the swath behind a short first line of the next, does not arise.
 
-The program reads STATUS 16 to 160 edges after A's last pixel, where bit 16 must read 0. A's end reaches the labeler
-8 edges after its transfer at the earliest, and its 200 records take at least 200 reads. The program then reads
-STATUS back to back until 400 edges after the first pixel of B's last line, and the bench checks:
+Before A the program clears the counters and the flags, and IRQ_STATUS must then read 0 and ``irq`` be low. The
+five-pixel swath of the last flag trial is complete, so STATUS bit 16 reads 1 when A starts. The program reads
+STATUS 16 to 160 edges after A's last pixel, where bit 16 must read 0. A's end reaches the labeler 8 edges after its
+transfer at the earliest, and its 200 records take at least 200 reads. Because the flag was set before, this read
+also shows that A's end has cleared it. The program then reads STATUS back to back until 400 edges after the first
+pixel of B's last line, and the bench checks:
 
 .. list-table::
    :header-rows: 1
@@ -455,46 +457,65 @@ The bound of 8 edges follows from the interface chapter, which sets STATUS[16] w
 been queued. The labeler pulses ``ev_swath_done`` in the cycle after that record, and the flag follows the pulse.
 A record is queued before it can leave at the ``rec_`` port, and a read returns the value held just before its
 sampling edge, so 8 edges leave room to spare. Reads back to back sample 8 edges apart, so the first read that must
-show the flag samples within 15 edges of the transfer.
+show the flag samples within 15 edges of the transfer. The program gives the number of records that the run
+delivers ahead of A's, 80, all of them required and in earlier groups, so A's last record is record 280 of the run.
 
-B closes a record every other cycle, and a full queue sends one record every 2.5 cycles with ``rec_ready`` held high
-(labeler chapter, section Record queue). The queue therefore fills during the one-pixel lines and drops records, so B's records are
-droppable (section Expected files). A's 200 records are all required and must come first. After B's last pixel
-the bench waits for the queue to read empty and checks COUNT_RECORDS, COUNT_DROPPED and IRQ_STATUS bit 1 against the
-records received. The other counters, the flags and STATUS come from the models as in every run.
+B closes a record every other cycle, and a full queue sends one record every 2.5 cycles with ``rec_ready`` held
+high (labeler chapter, section Record queue). The queue therefore fills during the one-pixel lines and drops
+records, so B's records are droppable (section Expected files). A's 200 records are all required and must come
+first. After B's last pixel the bench waits for the queue to read empty and checks COUNT_RECORDS, COUNT_DROPPED and
+IRQ_STATUS bit 1 against the records received since the clear before A. The other counters, the flags and STATUS
+come from the models as in every run.
 
 Results
 -------
 
 The RTL of commit 287c6fb clears the ``clk`` domain at the second edge after ``rst_n`` falls and lets the swath done
-event pass the next swath's line ends. The reset_edge and swath_status runs check both changes, and the core reset
-rule of every run now takes the second edge. On 287c6fb all fourteen runs pass, alone and in the sign-off bench
-check. On a work tree of commit ff3eafe with the same bench and cases, eleven runs pass and reset_edge,
-swath_status and core_reset fail. The two new runs take about 0.5 s and 0.4 s of processor time.
+event pass the next swath's line ends. The reset sweep at the end of the core_reset run and the last part of the
+swaths run check both changes, and the core reset rule of every run now takes the second edge. Commit 15de758 first
+ran these two parts as runs of their own, reset_edge and swath_status. The sign-off design check allows at most
+twelve runs, so each part now follows the run that it extends, with every check kept. On the RTL of 287c6fb all
+twelve runs pass, alone and in the sign-off bench check (design check 14 of 14 items, bench check 16 of 16). On a
+work tree of commit ff3eafe with the same bench and cases, ten runs pass and core_reset and swaths fail. The two
+runs take about 0.9 s and 1.6 s of processor time alone, and 1.1 s and 2.5 s in the sign-off bench check, whose
+limit is 40 s a run.
 
-In reset_edge every reset takes pixels at edges 1 and 2 after the fall on 287c6fb, and at edges 1, 2 and 3 on
-ff3eafe, whatever the offset. On ff3eafe the run stops at its tenth error in the fifth reset:
-
-.. code-block:: text
-
-   ERROR at 16493.750 ns (clk edge 1319): pix_ready is not 0 during core reset
-   core reset 1: rst_n fell 1/48 of a period after a clk edge, low through 4 edges, pixels taken at edges 1 2 3
-   ERROR at 16509.375 ns (clk edge 1321): core reset 1, rst_n falling 1/48 of a period after a clk edge: pixels taken at edges 1 2 3, later than edge 2
-
-A copy of the bench with a higher error limit, not kept, shows the same for all 24 offsets on ff3eafe. The core_reset
-run fails there on the same rule, with ``pix_ready is not 0 during core reset`` at each of its two resets.
-
-In swath_status, A's last pixel is taken at edge 6,209, A's last record at edge 7,083 and the first pixel of B's last
-line at edge 12,310. On 287c6fb STATUS[16] reads 1 from edge 6,456, which is 247 edges after A's last pixel and 627
-edges before its last record leaves the queue. On both, 740 of B's 3,000 records are dropped at the full queue. On
-ff3eafe the flag reads 1 only from edge 12,338, which is 5,255 edges after A's last record and 28 edges after the
-one-pixel lines stop:
+On 287c6fb every reset of the sweep takes pixels at edges 1 and 2 after the fall, and on ff3eafe at edges 1, 2 and
+3, whatever the offset. On ff3eafe the core_reset run reports ``pix_ready is not 0 during core reset`` at its first
+two resets, as before, and stops at its tenth error in the fourth reset of the sweep:
 
 .. code-block:: text
 
-   ERROR at 88837.500 ns (clk edge 7107): IRQ_STATUS reads 00000008 21 edges after the transfer of record 200, swath_done not set
-   ERROR at 88856.250 ns (clk edge 7108): irq is 0 25 edges after the transfer of record 200
-   ERROR at 158962.500 ns (clk edge 12717): STATUS[16] reads 0 13 edges after the transfer of record 200 (654 such reads), where every read from 8 edges on must show the swath complete
+   ERROR at 136093.750 ns (clk edge 10887): pix_ready is not 0 during core reset
+   ERROR at 266256.250 ns (clk edge 21300): pix_ready is not 0 during core reset
+   ERROR at 389293.750 ns (clk edge 31143): pix_ready is not 0 during core reset
+   core reset 1 of the sweep: rst_n fell 1/48 of a period after a clk edge, low through 4 edges, pixels taken at edges 1 2 3
+   ERROR at 389309.375 ns (clk edge 31145): core reset 1 of the sweep, rst_n falling 1/48 of a period after a clk edge: pixels taken at edges 1 2 3, later than edge 2
+
+A copy of the bench with a higher error limit, not kept, shows pixels taken at edges 1, 2 and 3 for all 24 offsets
+on ff3eafe.
+
+In the last part of the swaths run, A's last pixel is taken at edge 153,615, A's last record (record 280 of the
+run) at edge 154,489 and the first pixel of B's last line at edge 159,716. The read of STATUS 23 edges after A's
+last pixel shows bit 16 cleared on both RTLs. On 287c6fb STATUS[16] reads 1 from edge 153,862, which is 247 edges
+after A's last pixel and 627 edges before its last record leaves the queue. On both, 740 of B's 3,000 records are
+dropped at the full queue. On ff3eafe the flag reads 1 only from edge 159,744, which is 5,255 edges after A's last
+record and 28 edges after the one-pixel lines stop. The earlier parts of the run pass there, and the last part
+fails with three errors:
+
+.. code-block:: text
+
+   ERROR at 1931412.500 ns (clk edge 154513): IRQ_STATUS reads 00000008 21 edges after the transfer of the swath's last record (record 280 of the run), swath_done not set
+   ERROR at 1931431.250 ns (clk edge 154514): irq is 0 25 edges after the transfer of the swath's last record (record 280 of the run)
+   ERROR at 2001537.500 ns (clk edge 160123): STATUS[16] reads 0 13 edges after the transfer of the swath's last record (record 280 of the run), 654 such reads, where every read from 8 edges on must show the swath complete
+
+A copy of the RTL of 287c6fb in which swath ends do not clear STATUS[16], not kept, fails the flag trials and also
+the last part, with the read 23 edges after A's last pixel and the not-early rule:
+
+.. code-block:: text
+
+   ERROR at 1920512.500 ns (clk edge 153641): read of 1c: 00010006, expected 00000000 under mask 00010000
+   ERROR at 2001537.500 ns (clk edge 160123): STATUS[16] reads 1 31 edges after the swath's last pixel, before its 200 records can have been read
 
 The results below come from the RTL before 287c6fb.
 
@@ -612,31 +633,39 @@ The measured latency from the pixel port to COUNT_LINES, COUNT_MARKER and the ma
 7 and the old settings after 3, 4 and 5, which includes a line whose first pixel was taken at the very edge at which
 the settings cleared.
 
-The sign-off coverage check reaches 99.6% of lines (1,704 of 1,710) and 97.6% of branches (621 of 636) in runs
-tbh-full-3 and tbi-3, and the same points stay uncovered on e81428f (run tbh-full). The input stage lost its skid
-register in e81428f, so there are fewer points than in run func-1 (1,717 lines and 639 branches). Apart from the
-synchronizer's test-mode arm (``test_mode`` stays 0), the branches left are saturation and range arms that no scene
-drives: in the factor (mantissas, 22-bit products, Σᵢⱼ′ below its range, the state mean at its limits), the
-multiplier's negative limit, a negative square saturated at the hand-over, a negative residual that clips, the
-reciprocal's upper range, and in the merge stage the third history register and the saturated feature sum. The third
-history register serves a pixel read of a label written three decisions earlier, with writes of other labels in the
-two decisions between. Three run ends in consecutive decisions are the last pixel of a line, a one-pixel line and
-column 0 of the line after it. The last two carry one label, and the fourth decision reads only from those two
-lines, so one-pixel lines in consecutive cycles do not reach the register either. This comes from reading the RTL,
-not from a proof.
+In run tbj-1 (commit 15de758, the RTL of 287c6fb with the fourteen runs of that commit) the sign-off coverage check
+reaches 99.65% of lines (1,718 of 1,724) and 97.66% of branches (627 of 642). The swath done logic of 287c6fb added
+points, and as many stay uncovered as before, 6 lines and 15 branches. On ff3eafe it reached 99.6% of lines (1,704
+of 1,710) and 97.6% of branches (621 of 636) in runs tbh-full-3 and tbi-3, and the same points stayed uncovered on
+e81428f (run tbh-full). The input stage lost its skid register in e81428f, so there are fewer points than in run
+func-1 (1,717 lines and 639 branches). Apart from the synchronizer's test-mode arm (``test_mode`` stays 0), the
+branches left in tbi-3 are saturation and range arms that no scene drives: in the factor (mantissas, 22-bit
+products, Σᵢⱼ′ below its range, the state mean at its limits), the multiplier's negative limit, a negative square
+saturated at the hand-over, a negative residual that clips, the reciprocal's upper range, and in the merge stage the
+third history register and the saturated feature sum. The third history register serves a pixel read of a label
+written three decisions earlier, with writes of other labels in the two decisions between. Three run ends in
+consecutive decisions are the last pixel of a line, a one-pixel line and column 0 of the line after it. The last two
+carry one label, and the fourth decision reads only from those two lines, so one-pixel lines in consecutive cycles
+do not reach the register either. This comes from reading the RTL, not from a proof.
 
-The sign-off mutant check on the RTL of commit ff3eafe, with the cases described here, catches 28 of 30 mutants
-over all modules and 15 of 20 in control logic, against bars of 26 and 14 (run tbi-3, 13 more set aside by rule
-and 4 proved equivalent). Run tbh-full-3, without the flag trials of the swaths run, gave the same figures. Before
-the last case of the axi_reset run, ``min_area_owed`` stuck at 0 survived on ff3eafe (run tbh-full-2, 27 of 30 and
-15 of 20), and the check on e81428f caught 28 of 30 and 15 of 20 (run tbh-full). The seven survivors of tbi-3 and
-tbh-full-3 are the same and all of kinds answered below: ``n != 0`` in the fold decision, bit
-18 of the ``term_high`` constant, ``wr_select`` of the d² sum memory's merge stage, ``clip_delay`` without reset,
-``label != 8'd255`` in the run-end write enable, and the EXCL_THRESHOLD and FORGET copies in ``ddp_pixel_in`` taken
-in every cycle. Of these, only ``ddp_pixel_in`` changed after fdb5637, and its copy is still taken at the edge at
-which the line's first pixel leaves the input register, which is the value that S1 takes one edge later. The run
-func-1 (RTL of fdb5637, cases of commit d72b0eb) caught 27 of 30 and 15 of 20. The runs answer the
-survivors of that and earlier checks as follows:
+The sign-off mutant check on commit 15de758 (the RTL of 287c6fb, with the fourteen runs of that commit) catches 28
+of 30 mutants over all modules and 14 of 20 in control logic, against bars of 26 and 14, that is 85% and 70% (run
+tbj-1, 13 more set aside by rule, and 2 over all modules and 2 in control logic proved equivalent). Its eight
+survivors are the seven of tbi-3 below and ``!new_in_flight`` stuck at 1 in the line-end condition that sets
+``swath_old`` in ``ddp_label``, logic that 287c6fb added. The table answers all eight. The twelve runs described
+here hold the scenes and checks of those fourteen, and we have not run the coverage and mutant checks on them.
+
+On the RTL of commit ff3eafe the check caught 28 of 30 mutants over all modules and 15 of 20 in control logic (run
+tbi-3, 13 more set aside by rule and 4 proved equivalent). Run tbh-full-3, without the flag trials of the swaths
+run, gave the same figures. Before the last case of the axi_reset run, ``min_area_owed`` stuck at 0 survived on
+ff3eafe (run tbh-full-2, 27 of 30 and 15 of 20), and the check on e81428f caught 28 of 30 and 15 of 20 (run
+tbh-full). The seven survivors of tbi-3 and tbh-full-3 are the same and all of kinds answered below: ``n != 0`` in
+the fold decision, bit 18 of the ``term_high`` constant, ``wr_select`` of the d² sum memory's merge stage,
+``clip_delay`` without reset, ``label != 8'd255`` in the run-end write enable, and the EXCL_THRESHOLD and FORGET
+copies in ``ddp_pixel_in`` taken in every cycle. Of these, only ``ddp_pixel_in`` changed after fdb5637, and its copy
+is still taken at the edge at which the line's first pixel leaves the input register, which is the value that S1
+takes one edge later. The run func-1 (RTL of fdb5637, cases of commit d72b0eb) caught 27 of 30 and 15 of 20. The
+runs answer the survivors of that and earlier checks as follows:
 
 .. list-table::
    :header-rows: 1
@@ -701,6 +730,22 @@ survivors of that and earlier checks as follows:
        read. The extra write also takes a slot in the recent-write bypass and moves the merge stages' history
        registers along, but both follow the same enable, so every bypassed read still finds its own word. In
        the labels run 135 runs end without a label, and the mutant survives them.
+   * - ``!new_in_flight`` stuck at 1 in ``!new_any && !new_in_flight``, the condition under which a line end
+       leaves the ended swath's labels all old (``swath_old`` in ``ddp_label``)
+     - Cannot be caught at the ports, nor inside the labeler. The mutant differs from the design only at a line
+       end that finds old labels waiting or old reads in the first two operation stages (``old_busy``), no newer
+       held label and a newer read in those stages (``new_in_flight``). We find that ``old_busy`` and
+       ``new_in_flight`` are never high together. A read is newer only when it is issued while no label is old,
+       and the line end that makes labels old needs ``old_busy`` low and marks every read in flight, and one
+       issued in its own cycle, as old. The old set empties two cycles after its last read is issued, and the
+       cycle between reads nothing, so the first newer read enters stage 0 after the last old read has left
+       stage 1. A line end that finds no held label but newer reads in flight marks those reads old, and the
+       labels it closes are read two cycles later at the earliest, when those reads have left stage 1 as well.
+       The term therefore never decides, and ``swath_old``, ``ev_swath_done`` and STATUS[16] follow the design at
+       every edge. The done event neither moves by a cycle nor comes before the last record. This comes from
+       reading the RTL, not from a proof. A copy of the RTL that counted cycles with both signals high, not kept,
+       found none in the twelve runs, which have 6, 14 and 5,045 line ends with ``old_busy`` high in the gaps,
+       labels and swaths runs, and the mutant applied by hand to a copy passes all twelve.
    * - ``min_area_owed`` stuck at 0 (``ddp_regs``)
      - Caught by the axi_reset run. The flag carries the default MIN_AREA to the core when an AXI reset ends while
        the labeler still has records to read, and the mutant keeps the old value there until the next MIN_AREA
@@ -758,12 +803,9 @@ Limits
 - The flag trials assume that every trial takes the same edges. The repeated trial checks this for one edge in
   eight.
 - In a simulation without delays the reset synchronizer sees ``rst_n`` only at clock edges, so the 24 offsets of
-  the reset_edge run give the same edges. None of them lies in the setup and hold window of an edge, where the
+  the reset sweep give the same edges. None of them lies in the setup and hold window of an edge, where the
   interface chapter lets every step come one edge later. They check the bench's edge count and the port rule at
   every phase of the pin, not the synchronizer's behaviour close to an edge.
-- The STATUS read that must show 0 during A's record reads in the swath_status run follows the first swath of the
-  run, so the flag is 0 there in any case. It checks that the flag does not rise early, not that a swath end clears
-  it. The swaths run checks the clearing.
 - Which of B's records the full queue drops is not checked, only how many are missing against COUNT_DROPPED, and
   B's records form one group whose order is free.
 - The AXI-reset cases vary only DETECT_THRESHOLD between the old settings and the defaults, because a change of

@@ -1251,12 +1251,15 @@ module ddp_tb;
   // transfer of the swath's last record must show the flag. Reads back to back sample 8 edges apart, so the first
   // of them samples within 15 edges of that transfer. The swath end reaches the labeler LABELER_EDGES after its
   // transfer at the earliest and its records are read at most one a cycle, so no read may show the flag before that.
+  // The program gives the number of the run's records that come ahead of the swath's, all of which arrive first.
   localparam int DONE_EDGES = 8;
   // Polling goes on this far past the stop mark to find where a late flag rises
   localparam int DONE_TAIL = 400;
 
-  task automatic poll_swath_done(input int records, input int end_mark, input int stop_mark);
+  task automatic poll_swath_done(input int records, input int end_mark, input int stop_mark, input int ahead);
     logic [31:0] data;
+    int last_record = ahead + records;
+    string last_text = $sformatf("the swath's last record (record %0d of the run)", last_record);
     longint earliest = mark_edge[end_mark % MAX_MARKS] + LABELER_EDGES + records;
     longint first_early = -1;
     longint last_transfer = -1;
@@ -1276,7 +1279,7 @@ module ddp_tb;
     bus_delay_percent = 0;
     do begin
       bus_read(STATUS, data);
-      if (last_transfer < 0 && records_received >= records) last_transfer = record_edges[records - 1];
+      if (last_transfer < 0 && records_received >= last_record) last_transfer = record_edges[last_record - 1];
 
       if (data[16]) begin
         if (set_from < 0) set_from = read_sample_edge;
@@ -1298,11 +1301,11 @@ module ddp_tb;
         if (!flags_checked && driver_mark < stop_mark) begin
           flags_checked = 1'b1;
           bus_read(IRQ_STATUS, data);
-          if (!data[0]) report_error($sformatf("IRQ_STATUS reads %h %0d edges after the transfer of record %0d, swath_done not set",
-                                               data, read_sample_edge - last_transfer, records));
+          if (!data[0]) report_error($sformatf("IRQ_STATUS reads %h %0d edges after the transfer of %s, swath_done not set",
+                                               data, read_sample_edge - last_transfer, last_text));
           @(posedge aclk);
-          if (irq !== 1'b1) report_error($sformatf("irq is %b %0d edges after the transfer of record %0d", irq,
-                                                   cycle - last_transfer, records));
+          if (irq !== 1'b1) report_error($sformatf("irq is %b %0d edges after the transfer of %s", irq,
+                                                   cycle - last_transfer, last_text));
         end
       end
     end while (driver_mark < stop_mark || read_sample_edge < mark_edge[stop_mark % MAX_MARKS] + DONE_TAIL);
@@ -1314,35 +1317,39 @@ module ddp_tb;
                              first_early - mark_edge[end_mark % MAX_MARKS], records));
     end
     if (last_transfer < 0) begin
-      report_error($sformatf("%0d of %0d records arrived while STATUS was polled", records_received, records));
+      report_error($sformatf("%0d of %0d records arrived while STATUS was polled", records_received, last_record));
       return;
     end
-    $display("swath end at clk edge %0d, record %0d transferred at edge %0d, the short lines stop at edge %0d",
-             mark_edge[end_mark % MAX_MARKS], records, last_transfer, stop_edge);
-    if (set_from >= 0) begin
-      $display("STATUS[16] reads 1 from edge %0d on, %0d edges after the transfer of record %0d", set_from,
-               set_from - last_transfer, records);
+    $display("swath end at clk edge %0d, its last record (record %0d of the run) transferred at edge %0d, the short lines stop at edge %0d",
+             mark_edge[end_mark % MAX_MARKS], last_record, last_transfer, stop_edge);
+    if (set_from >= last_transfer) begin
+      $display("STATUS[16] reads 1 from edge %0d on, %0d edges after the transfer of %s", set_from,
+               set_from - last_transfer, last_text);
+    end else if (set_from >= 0) begin
+      $display("STATUS[16] reads 1 from edge %0d on, %0d edges before the transfer of %s", set_from,
+               last_transfer - set_from, last_text);
     end else begin
       $display("STATUS[16] does not read 1 at the end of the polling, %0d edges after the short lines stop", DONE_TAIL);
     end
     if (first_late >= 0) begin
-      report_error($sformatf("STATUS[16] reads 0 %0d edges after the transfer of record %0d (%0d such reads), where every read from %0d edges on must show the swath complete",
-                             first_late - last_transfer, records, late_reads, DONE_EDGES));
+      report_error($sformatf("STATUS[16] reads 0 %0d edges after the transfer of %s, %0d such reads, where every read from %0d edges on must show the swath complete",
+                             first_late - last_transfer, last_text, late_reads, DONE_EDGES));
     end
     if (reads_before_stop == 0) begin
-      report_error($sformatf("no STATUS read sampled %0d edges after the transfer of record %0d before the short lines stopped",
-                             DONE_EDGES, records));
+      report_error($sformatf("no STATUS read sampled %0d edges after the transfer of %s before the short lines stopped",
+                             DONE_EDGES, last_text));
     end
     if (first_fall >= 0) begin
-      report_error($sformatf("STATUS[16] falls again %0d edges after the transfer of record %0d with no swath end on its way",
-                             first_fall - last_transfer, records));
+      report_error($sformatf("STATUS[16] falls again %0d edges after the transfer of %s with no swath end on its way",
+                             first_fall - last_transfer, last_text));
     end
   endtask
 
   // DROPS AT A FULL QUEUE
-  // Once the queue reads empty, every record of the run has been queued and sent or dropped. The counters, which
-  // the program has not cleared, must then count the records received and the droppable entries still missing.
-  task automatic check_drops();
+  // Once the queue reads empty, every record of the run has been queued and sent or dropped. The counters must then
+  // count the records received since the program cleared them and the droppable entries still missing. The program
+  // gives the number of records received before the clear.
+  task automatic check_drops(input int ahead);
     logic [31:0] data;
     int polls = 0;
     int missing;
@@ -1355,9 +1362,10 @@ module ddp_tb;
       return;
     end
     missing = droppable_missing();
-    $display("the queue is empty with %0d records received and %0d expected records missing", records_received, missing);
+    $display("the queue is empty with %0d records received, %0d of them since the counters were cleared, and %0d expected records missing",
+             records_received, records_received - ahead, missing);
     bus_read(COUNT_RECORDS, data);
-    check_read(COUNT_RECORDS, data, 32'(records_received), 32'hffff, 32'(records_received));
+    check_read(COUNT_RECORDS, data, 32'(records_received - ahead), 32'hffff, 32'(records_received - ahead));
     bus_read(COUNT_DROPPED, data);
     check_read(COUNT_DROPPED, data, 32'(missing), 32'hffff, 32'(missing));
     bus_read(IRQ_STATUS, data);
@@ -1400,10 +1408,10 @@ module ddp_tb;
       if (reset_taken_edges[index] > CORE_ENTRY_EDGES) late = 1'b1;
     end
     if (reset_taken_edges.size() == 0) edges_text = " none";
-    $display("core reset %0d: rst_n fell %0d/48 of a period after a clk edge, low through %0d edges, pixels taken at edges%s",
+    $display("core reset %0d of the sweep: rst_n fell %0d/48 of a period after a clk edge, low through %0d edges, pixels taken at edges%s",
              core_resets_placed, steps, hold, edges_text);
     if (late) begin
-      report_error($sformatf("core reset %0d, rst_n falling %0d/48 of a period after a clk edge: pixels taken at edges%s, later than edge %0d",
+      report_error($sformatf("core reset %0d of the sweep, rst_n falling %0d/48 of a period after a clk edge: pixels taken at edges%s, later than edge %0d",
                              core_resets_placed, steps, edges_text, CORE_ENTRY_EDGES));
     end
   endtask
@@ -1481,7 +1489,7 @@ module ddp_tb;
       OP_POLL_FLAG: return 4;
       OP_CHECK_FLAG: return 3;
       OP_CORE_RESET_AT: return 2;
-      OP_SWATH_DONE: return 3;
+      OP_SWATH_DONE: return 4;
       OP_CHECK_DROPS: return 1;
       default: return 1;
     endcase
@@ -1562,8 +1570,8 @@ module ddp_tb;
           OP_WAIT_CYCLES: repeat (argument) @(posedge clk);
           OP_CORE_RESET: core_reset(argument);
           OP_CORE_RESET_AT: core_reset_at(argument, int'(word(address + 1)));
-          OP_SWATH_DONE: poll_swath_done(argument, int'(word(address + 1)), int'(word(address + 2)));
-          OP_CHECK_DROPS: check_drops();
+          OP_SWATH_DONE: poll_swath_done(argument, int'(word(address + 1)), int'(word(address + 2)), int'(word(address + 3)));
+          OP_CHECK_DROPS: check_drops(argument);
           OP_CORE_ASSERT: begin
             @(posedge clk);
             #(period_ns / 4.0);

@@ -344,10 +344,12 @@ class Case:
 
     def poll_swath_done(self, records, end, stop):
         """Read STATUS back to back until well past the stop mark. STATUS[16] must not read 1 before the swath end
-        at the end mark can have reached the labeler and its records been read. Once the records-th record of the
-        run has been transferred, STATUS[16], IRQ_STATUS bit 0 and irq must show the swath complete while the
-        driver has not reached the stop mark."""
-        self.add(OP_SWATH_DONE, records, [end, stop])
+        at the end mark can have reached the labeler and its records been read. Once the swath's last record has
+        been transferred, STATUS[16], IRQ_STATUS bit 0 and irq must show the swath complete while the driver has
+        not reached the stop mark. The swath's records close at the end of the marked line, and the bench finds
+        the last of them behind every record of the run that comes before."""
+        position, _column = self.marks[end]
+        self.add(OP_SWATH_DONE, records, [end, stop, lambda case: case.records_ahead(position)])
 
     def claim(self, text, holds):
         """A property of the models' answer that the case relies on, checked once the models have run."""
@@ -673,11 +675,13 @@ class Case:
         self.droppable_windows.append((first_line, last_line))
 
     def check_drops(self):
-        """Once the queue is empty, COUNT_RECORDS and COUNT_DROPPED must count the records received and the
-        droppable ones missing, and IRQ_STATUS bit 1 must show whether any was dropped."""
-        if self.reset_lines or self.counts_from["records"] != 0 or self.counts_from["dropped"] != 0:
-            raise ValueError(f"{self.name}: the drop check needs counters that run from the start")
-        self.add(OP_CHECK_DROPS)
+        """Once the queue is empty, COUNT_RECORDS and COUNT_DROPPED must count the records received since the
+        counters were last cleared and the droppable ones missing, and IRQ_STATUS bit 1 must show whether any was
+        dropped. The counters and flags must have been cleared together at a quiet point."""
+        first = self.counts_from["records"]
+        if self.reset_lines or first is None or self.counts_from["dropped"] != first or self.flags_from != first:
+            raise ValueError(f"{self.name}: the drop check needs counters and flags cleared together and no core reset")
+        self.add(OP_CHECK_DROPS, lambda case: case.records_ahead(first))
 
     def count_only(self, first_line, last_line):
         """Records closed at the ends of these lines are counted by the bench but not compared."""
@@ -702,6 +706,14 @@ class Case:
 
     def swath_complete(self, begin, end):
         return int(any(begin <= index < end for index in self.eos_lines))
+
+    def records_ahead(self, line):
+        """Records of the run that arrive before those closed at the end of the given line. Each of them must be
+        certain to arrive, so that the bench can count them."""
+        ahead = [batch for batch in self.batches if batch["line"] < line]
+        if any(kind not in (KIND_REQUIRED, KIND_OLD, KIND_DEFAULT) for batch in ahead for kind in batch["kinds"]):
+            raise AssertionError(f"{self.name}: records ahead of line {line} may be lost")
+        return sum(1 for batch in ahead for kind in batch["kinds"] if kind != KIND_DEFAULT)
 
     def records_through(self, end):
         return sum(len(batch["records"]) for batch in self.batches if batch["line"] < end
@@ -855,7 +867,7 @@ def workload():
 
 
 def swaths():
-    case = Case("swaths", 300, "defect on a swath's last line, idle gap, back-to-back swaths of other backgrounds")
+    case = Case("swaths", 340, "swath ends: idle gap, back-to-back swaths, short swaths and the flag behind short lines")
     case.write(IRQ_ENABLE, 0x01)
     standard_scene(case, 0x5EED0002)
     case.defect(2, 2, 400, 4, STRONG, pitch=300, repeat=5)
@@ -891,6 +903,7 @@ def swaths():
     finish(case)
     short_last_bins(case, SHORT_LAST_BINS)
     short_swath_after_swath(case, SHORT_SWATH_SHIFTS)
+    swath_done_behind_short_lines(case, 6000)
     return case
 
 
@@ -1069,7 +1082,7 @@ def full_line_behind_short_lines(case, runs):
 
 
 def core_reset():
-    case = Case("core_reset", 200, "core reset alone in mid-traffic and with the link idle, accesses right after")
+    case = Case("core_reset", 280, "core reset in mid-traffic, with the link idle and at 24 points of the clk cycle")
     case.write(MIN_AREA, 2)
     case.write(DETECT_THRESHOLD, 0x000200)
     case.write(IRQ_ENABLE, 0x1F)
@@ -1120,6 +1133,7 @@ def core_reset():
     case.defect(14, 2, 1000, 5, STRONG, pitch=100, repeat=3)
     case.drive(4, eos_last=True)
     finish(case)
+    reset_sweep(case, RESET_STEPS)
     return case
 
 
@@ -1138,15 +1152,20 @@ def reset_edges(steps):
     return holds
 
 
-def reset_edge():
-    case = Case("reset_edge", 80, "core resets falling at 24 points of the clk cycle under a pixel offered in every cycle")
+def reset_sweep(case, offsets):
+    """A pixel offered in every cycle and a core reset whose rst_n falls at each offset, in 48ths of a period after
+    a clk edge. Each round closes 7 records that must arrive before its reset and 40 that the reset may catch."""
+    case.wait_driver()
+    case.write(DETECT_THRESHOLD, DEFAULTS[DETECT_THRESHOLD])
+    case.write(MIN_AREA, DEFAULTS[MIN_AREA])
     case.write(IRQ_ENABLE, 0x1F)
+    case.clear_defects()
     standard_scene(case, 0x5EED0017)
     case.sink(50)
+    first = len(case.lines)
     cuts = []
-    for index, (steps, hold) in enumerate(zip(RESET_STEPS, reset_edges(RESET_STEPS))):
+    for index, (steps, hold) in enumerate(zip(offsets, reset_edges(offsets))):
         line = case.scene_line
-        # seven records that must arrive before the reset, and forty that it may catch in the queue
         case.defect(line, 1, 420, 3, STRONG, pitch=12, repeat=7)
         case.defect(line + 1, 1, 120, 2, STRONG, pitch=7, repeat=40)
         case.drive(2, length=512)
@@ -1155,6 +1174,8 @@ def reset_edge():
         case.drive(1, length=512)
         case.optional(closing, closing + 1)
         cuts.append((cut, steps, hold))
+
+    # last round without a reset
     line = case.scene_line
     case.defect(line, 1, 420, 3, STRONG, pitch=12, repeat=7)
     case.defect(line + 1, 1, 120, 2, STRONG, pitch=7, repeat=40)
@@ -1170,13 +1191,13 @@ def reset_edge():
         case.check_irq(0)
     case.sink(100)
     # The optional records that arrived count towards the records that the settling waits for, so it would not
-    # wait for the last swath's records.
+    # wait for the last round's records.
     case.wait_driver()
     case.wait_cycles(1000)
     finish(case)
-    case.claim("every round closes 7 records at its second line end and 40 at its third",
-               lambda case: [len(batch["records"]) for batch in case.batches] == [7, 40] * 25)
-    return case
+    case.claim("every round of the sweep closes 7 records at its second line end and 40 at its third",
+               lambda case: [len(batch["records"]) for batch in case.batches if batch["line"] >= first]
+               == [7, 40] * (len(offsets) + 1))
 
 
 def axi_reset():
@@ -1540,23 +1561,34 @@ def overflow():
     return case
 
 
-def swath_status():
+def swath_done_behind_short_lines(case, short_lines):
     """Swath A closes 200 one-pixel defects at its pix_eos, and swath B follows at once with a line of 100 pixels
-    and 6,000 one-pixel lines, every other one a defect that closes at the next line end. STATUS[16] must read 1 once
-    A's records are out, while the one-pixel lines still stream, and not before A's records can have been read."""
-    case = Case("swath_status", 40, "the swath-complete flag of a swath while the next one streams one-pixel lines")
+    and one-pixel lines, every other one a defect that closes at the next line end. The swath before A is
+    complete, so STATUS[16] reads 1 until A's end clears it. It must then stay 0 until A's records can have been
+    read, and read 1 once they are out, while the one-pixel lines still stream."""
+    case.wait_driver()
     case.write(EXCL_THRESHOLD, 0x000100)
     case.write(DETECT_THRESHOLD, 0x000190)
     case.write(FORGET, 6)
     case.write(MIN_AREA, 1)
     case.write(FORCE_FOLD, 1 << 16)
     case.write(IRQ_ENABLE, 0x01)
+    case.clear_defects()
     case.levels(BACKGROUND_E)
     case.noise(1, (0, 0, 0))
     pixel = (10, 0, 0)
 
+    # counters and flags of A and B alone, so that the drop check can count them
+    case.clear_counters()
+    case.clear_flags()
+    case.read(IRQ_STATUS, 0)
+    case.check_irq(0)
+    case.read(STATUS, 1 << 16)
+
     # swath A
-    case.defect(1, 1, 4, 1, pixel, pitch=8, repeat=200)
+    first = len(case.lines)
+    line = case.scene_line
+    case.defect(line + 1, 1, 4, 1, pixel, pitch=8, repeat=200)
     case.drive(2)
     end = case.line_mark(LINE_PIXELS - 1)
     case.drive(1, eos_last=True)
@@ -1564,13 +1596,13 @@ def swath_status():
     # swath B, whose 100 pixels fill three bins, so that the one-pixel lines are scored with a set of two folds
     case.drive(1, length=100)
     first_short = len(case.lines)
-    case.defect(case.scene_line, 1, 0, 1, pixel, line_pitch=2, line_repeat=3000)
-    case.drive(6000, length=1)
+    case.defect(case.scene_line, 1, 0, 1, pixel, line_pitch=2, line_repeat=short_lines // 2)
+    case.drive(short_lines, length=1)
     stop = case.line_mark(0)
     case.drive(1, eos_last=True)
 
     # The end of A reaches the labeler 8 edges after its transfer at the earliest, and its 200 records are read
-    # at most one a cycle, so the flag still reads 0 at 16 to 160 edges.
+    # at most one a cycle, so the flag reads 0 at 16 to 160 edges.
     case.wait_mark(end)
     case.wait_cycles(16)
     case.bound_next_access(end, 16, 160)
@@ -1578,25 +1610,29 @@ def swath_status():
     case.poll_swath_done(200, end, stop)
 
     # B closes a record every other cycle, faster than the queue sends them, so the queue fills and drops some
-    case.droppable(first_short, first_short + 6000)
+    case.droppable(first_short, first_short + short_lines)
     case.wait_driver()
     case.check_drops()
     case.read(COUNT_EXHAUSTED, 0, 0xFFFF)
-    case.read(COUNT_MARKER, lambda case: case.count("marker", 0, len(case.lines)), 0xFFFF)
+    case.read(COUNT_MARKER, lambda case: case.count("marker", first, len(case.lines)), 0xFFFF)
     case.read(COUNT_FORCED, 0, 0xFFFF)
-    case.read(COUNT_LINES, lambda case: case.count("lines", 0, len(case.lines)), 0xFFFF)
-    case.read(IRQ_STATUS, lambda case: case.flags(0, len(case.lines)), 0x1D)
+    case.read(COUNT_LINES, lambda case: case.count("lines", first, len(case.lines)), 0xFFFF)
+    case.read(IRQ_STATUS, lambda case: case.flags(first, len(case.lines)), 0x1D)
     case.check_irq(1)
     case.read(STATUS, 1 << 16)
 
-    case.claim("A closes its 200 defects at its pix_eos",
-               lambda case: case.batches[0]["line"] == 2 and len(case.batches[0]["records"]) == 200)
+    def a_batch(case):
+        return next(index for index, batch in enumerate(case.batches) if batch["line"] >= first)
+
+    case.claim("A closes its 200 defects at its pix_eos, in a group of their own",
+               lambda case: case.batches[a_batch(case)]["line"] == first + 2
+               and len(case.batches[a_batch(case)]["records"]) == 200
+               and case.read_sets()[a_batch(case) - 1] != case.read_sets()[a_batch(case)])
     case.claim("every defect of B's one-pixel lines is detected",
-               lambda case: case.detected[first_short:first_short + 6000] == [1, 0] * 3000)
+               lambda case: case.detected[first_short:first_short + short_lines] == [1, 0] * (short_lines // 2))
     case.claim("each defect of B closes alone at the next line end",
-               lambda case: [(batch["line"], len(batch["records"])) for batch in case.batches[1:]]
-               == [(first_short + 2 * index + 1, 1) for index in range(3000)])
-    return case
+               lambda case: [(batch["line"], len(batch["records"])) for batch in case.batches[a_batch(case) + 1:]]
+               == [(first_short + 2 * index + 1, 1) for index in range(short_lines // 2)])
 
 
 def background_cases():
@@ -1766,8 +1802,7 @@ def noise():
     return case
 
 
-CASES = [workload, swaths, gaps, core_reset, reset_edge, axi_reset, events, labels, overflow, swath_status,
-         background_cases, stalls, noise]
+CASES = [workload, swaths, gaps, core_reset, axi_reset, events, labels, overflow, background_cases, stalls, noise]
 
 
 def main():
