@@ -1143,6 +1143,19 @@ left (taps and fill excluded), macros excluded.
      - n/a
      - n/a
      - `eco-11`_
+   * - bench-3
+     - ff3eafe, 287c6fb
+     - testbench with 24 core resets across the cycle under a pixel in every cycle and a swath flag behind 6,000
+       one-pixel lines: core_reset and swaths fail on ff3eafe (pixels taken at the third edge; STATUS[16] 5,255
+       edges late), all 12 runs pass on 287c6fb; function checks pass (runs tbj-1, tbj-2)
+     - 106,227
+     - 0.788 (synthesis)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `bench-3`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -1216,3 +1229,4 @@ left (taps and fill excluded), macros excluded.
 .. _spread-1: spread-1.rst
 .. _route-14: route-14.rst
 .. _eco-11: eco-11.rst
+.. _bench-3: bench-3.rst
