@@ -603,7 +603,9 @@ The reviewer worked the cases by hand. Nothing was simulated for the review.
        ``pix_ready`` and for counters and the MIN_AREA wait that ``aclk`` samples.
      - medium
      - The clear paths are timed with the clear arcs enabled, against the port budgets and every capturing flop
-       (``scripts/clear_timing.tcl``). The specification no longer says that the recovery check covers them.
+       (``scripts/clear_timing.tcl``). The specification no longer says that the recovery check covers them. The
+       record data flops lost their reset, since on the clock-tree database of 287c6fb their clear reached 63 of the
+       64 pins up to 1.085 ns late, and ``rec_valid`` marks them empty.
      - ``clear-timing`` in ``scripts/signoff.sh``
    * - H2
      - The labeler text let a line end that finds the old set empty but an old read in flight mark the swath's

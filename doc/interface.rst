@@ -192,11 +192,13 @@ COUNT_LINES.
 Record link
 -----------
 
-A record is transferred when ``rec_valid`` and ``rec_ready`` are both high at a rising edge of ``clk``.
-``rec_valid`` and ``rec_data`` come from flops and hold their values until the transfer. The receiver may hold
-``rec_ready`` low for any time, because the queue behind the port absorbs 512 records and a record that closes while
-the queue is full is dropped and counted, without stalling the pixel link. The record fields, the order of records
-and the outcome of a record closing while the queue is full are given in the labeler chapter of the specification.
+A record is transferred when ``rec_valid`` and ``rec_ready`` are both high at a rising edge of ``clk``. ``rec_valid``
+and ``rec_data`` come from flops and hold their values until the transfer. A core reset clears ``rec_valid`` only, so
+``rec_data`` keeps its last record, or an unknown value after power-up, while ``rec_valid`` is 0. The receiver may
+hold ``rec_ready`` low for any time, because the queue behind the port absorbs 512 records and a record that closes
+while the queue is full is dropped and counted, without stalling the pixel link. The record fields, the order of
+records and the outcome of a record closing while the queue is full are given in the labeler chapter of the
+specification.
 
 Register interface
 ------------------

@@ -120,7 +120,8 @@ Resets
 synchronizer (``ddp_reset_sync``) in their own domain, which synchronizes assertion as well as release. Every flop of
 a domain is cleared from that synchronizer's output. In the ``clk`` domain every flop with a reset, the port flops and
 the settings copy included, uses its asynchronous clear, and in the ``aclk`` domain every such flop clears
-synchronously. Because the synchronizer output only changes just after a clock edge, a whole domain, its ports
+synchronously. The record data flops have no reset, since ``rec_valid`` marks them empty and a clear would reach
+the pins later than the record budget allows. Because the synchronizer output only changes just after a clock edge, a whole domain, its ports
 included, enters and leaves reset at one edge, and no port accepts a transfer while the logic behind it is in reset.
 The ``clk`` domain enters reset at the second edge after ``rst_n`` falls and the ``aclk`` domain at the third after
 ``aresetn`` falls. The clock must run while a reset is asserted. In test mode the synchronizers pass the raw reset

@@ -148,17 +148,23 @@ module ddp_record_queue (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
-      rec_data <= 64'd0;
       stage_last <= 1'b1;
     end else if (load) begin
       rec_valid <= stage_full || return_valid[2];
-      if (stage_full) begin
-        rec_data <= stage_data;
-        stage_last <= stage_read;
-      end else if (return_valid[2]) begin
-        rec_data <= returned;
+      if (stage_full || return_valid[2]) begin
         stage_last <= stage_read;
       end
+    end
+  end
+
+  // The record flops have no reset. A clear would reach the pins only after
+  // the reset tree, later than the record budget allows, and rec_valid
+  // already marks them empty.
+  always_ff @(posedge clk) begin
+    if (load && stage_full) begin
+      rec_data <= stage_data;
+    end else if (load && return_valid[2]) begin
+      rec_data <= returned;
     end
   end
 
