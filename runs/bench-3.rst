@@ -27,13 +27,17 @@ the same Verilator options, on the testbench of the commit named and, for the ol
   same points as tbj-1), mutants 28 of 30 and 14 of 20 with the same survivors as tbj-1, line acceptance 2,048
   cycles, and the scan shift simulation of the placed netlist through 10,335 flip-flops in eight chains with nine
   lockup latches.
+- tbj-3: ``make ci`` on a clean clone of de2fca0, whose record data flops have no reset (three threads, empty HOME,
+  beside two layout runs), which passed in 1,368 s. Bench 16 of 16 items, coverage 99.65% of lines (1,718 of 1,724)
+  and 97.67% of branches (629 of 644), mutants 28 of 30 and 14 of 20 with the same survivors, line acceptance 2,048
+  cycles, and the same scan shift simulation.
 
 .. list-table::
    :header-rows: 1
 
    * - case
      - ff3eafe
-     - 287c6fb
+     - 287c6fb and de2fca0
    * - edges after the fall of ``rst_n`` at which pixels are taken, 24 falls across the cycle
      - 1, 2 and 3 in every one
      - 1 and 2 in every one
