@@ -1156,6 +1156,18 @@ left (taps and fill excluded), macros excluded.
      - n/a
      - n/a
      - `bench-3`_
+   * - route-15
+     - 287c6fb
+     - grt round of the base from synthesis on route-14's flow: 66 edges over along the south row's pin edge,
+       legalization moved cells up to 471.9 um; not routed
+     - 106,227
+     - 0.788 (synthesis)
+     - -1.327
+     - -68.20
+     - -0.208 (ff)
+     - 66 edges
+     - n/a
+     - `route-15`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -1230,3 +1242,5 @@ left (taps and fill excluded), macros excluded.
 .. _route-14: route-14.rst
 .. _eco-11: eco-11.rst
 .. _bench-3: bench-3.rst
+.. _route-15: route-15.rst
+.. _route-16: route-16.rst

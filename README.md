@@ -6,49 +6,55 @@ pixels into 8-connected defects and queues one 64-bit record per defect for the 
 32-bit AXI4-Lite slave. The block is built in sky130hd (sky130_fd_sc_hd and seven of the kit's SRAM macros) for
 80 MHz, to be signed off at ss, 1.60 V, 100 C with 5% OCV.
 
-![cells of the routed base, run route-13 on the RTL of commit ff3eafe](runs/route-13_final.png)
+![cells of the base after the grt round, run route-15 on the RTL of commit 287c6fb](runs/route-15_grt.png)
 
 ## RTL freeze
 
-The RTL is frozen at commit ff3eafe, with `MULT_COUNT` = 2. It was first frozen at beb0778. Four defects found
-later at the ports (the line-end hold, the swath restart of the background loop, a swath-ending short bin, and
-MIN_AREA at close line ends, review rows D1 to D4) moved the freeze to fdb5637. Two cases in which that line-end hold
-still delayed a full line past 2,064 cycles (review row D5), and two faults that a review of the repair found (rows
-E1 and E2), moved it to ff3eafe: the block applies no back-pressure on the pixel link, close line ends share the
-labeler's newer set of closures, a MIN_AREA write waits until the labeler has no closure to read, and STATUS[16] is
-cleared when a swath end reaches the labeler. The outline was sized again from the netlist of ff3eafe at 42%
-(`flow/floorplan.mk`): a die of 2,491.36 x 1,569.44 um (3.910 mm², under the specification's ceiling of 3.93 mm²)
-around a core of 2,471.12 x 1,544.96 um.
+The RTL is frozen at commit de2fca0, with `MULT_COUNT` = 2. It was first frozen at beb0778, then at fdb5637 and
+ff3eafe for defects found later at the ports (review rows D1 to D5, E1 and E2). Two more such faults moved it to
+de2fca0. A pixel offered at the third `clk` edge after `rst_n` fell was taken and lost, because the port flops
+cleared one edge after the unit logic (row E4); every flop of the `clk` domain with a reset now clears with the unit
+logic, at the second edge, and the record data flops, whose clear would reach the pins past the record budget, have
+no reset (row H1). The swath done event, and with it STATUS[16] and IRQ_STATUS bit 0, waited for the line ends of
+the next swath (row E5); it now waits only for the ended swath's own records, except where a marker error on the
+last line of one swath and on the first of the next makes their records share one set. The outline stays the one
+sized from the netlist of ff3eafe at 42% (`flow/floorplan.mk`), a die of 2,491.36 x 1,569.44 um (3.910 mm², under
+the specification's ceiling of 3.93 mm²) around a core of 2,471.12 x 1,544.96 um, because the netlists of the new
+RTL fill it to 42.03% (de2fca0, 788,090 um², run route-16; 287c6fb, 788,161 um², run route-15).
 
 ## Targets and results
 
-The RTL is that of commit ff3eafe. The function figures come from runs tbh-full-3 and tbi-3 (`runs/bench-2.rst`)
-on the testbench of commit fda6ecb. The layout figures come from sign-off run signoff-11 (signoff 1.6d, work tree of
-commit 2369ffe) on route-13, the routed base of this RTL without the post-route round (`runs/route-13.rst`, flow of
-commit f2d71a5), and from route-12's grt round where marked. Timing is at ss (1.60 V, 100 C) with 5% OCV and 375 ps
-of setup uncertainty.
+The RTL is that of commit de2fca0. The function figures come from run tbj-3 (`runs/bench-3.rst`). Its base layout,
+run route-16, was in global placement when this README was written (`runs/route-16.rst`), and route-15, the same flow
+on the RTL of 287c6fb, which differs only in the reset of the record data flops, reached the grt round with 66 edges
+over capacity and was not routed (`runs/route-15.rst`). No layout of the new RTL is routed or signed off yet, so the
+layout rows give route-15's figures where it has them, and otherwise those of sign-off run signoff-11 (signoff 1.6d,
+work tree of commit 2369ffe) on route-13, the routed base of the previous RTL, ff3eafe, without the post-route round
+(`runs/route-13.rst`). Timing is at ss (1.60 V, 100 C) with 5% OCV and 375 ps of setup uncertainty.
 
 | target (specification) | limit | measured, base outline | run |
 |---|---|---|---|
-| core clock `clk`, setup | 12.5 ns | -1.942 ns, 249 endpoints (TNS -92.38 ns), no post-route round; -1.289 ns after the grt round on global-route parasitics | signoff-11, route-12 |
-| hold | 50 ps uncertainty | -0.112 ns at ss, -0.083 ns at tt, -0.064 ns at ff (10, 17, 7 endpoints) | signoff-11 |
-| global routing | no overflow | 0 edges in the grt round | route-12 |
-| detailed routing, DRC, LVS | no violation | 395 router violations after iteration 23, 115 KLayout errors, 61 LVS shorts, all in three windows filled 74 to 80% | route-13, signoff-11 |
-| antennas | within the ratio | 161 nets over (no antenna round after routing) | signoff-11 |
-| slew, capacitance | 0.5 ns; the pins' limits | 821 pins over at ss (worst 1.928 ns); 6 SRAM read-data pins of the line memory (worst 185.5 fF) | signoff-11 |
-| clock tree | 150 ps at clock pins at tt; `aclk` within 0.15 ns of `clk` | 43 pins over (worst 918 ps); means 0.213 ns apart at ss, 0.175 ns at ff | signoff-11 |
-| static IR drop | 3% per rail | 0.57% VDD, 0.54% VSS | signoff-11 |
-| idle power | at most 15% of full load | 2.4% (2.755 of 112.687 mW of standard cells, tt, workload activity) | signoff-11 |
-| line acceptance | at most 2,064 cycles | 2,048 cycles (`FIGURE line_cycles`, gaps run, with full lines behind short lines that close defects and behind one-pixel lines); no line of any run sees back-pressure | tbh-full-3, tbi-3 |
-| testbench | 12 runs pass | all 12 pass | tbh-full-3, tbi-3 |
-| coverage | 90% lines and branches | 99.6% lines (1,704 of 1,710), 97.6% branches (621 of 636) | tbh-full-3 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20; survivors answered in `doc/testbench.rst` | tbh-full-3 |
-| standard cells | about 38,000 (estimate); sign-off bar 114,000 logic cells | 106,824 cells in synthesis (787,137 um² with scan flops) | route-10 synthesis |
-| starting utilization | 42% | 41.98% (`flow/utilization.tcl`) | route-10 |
-| equivalence | RTL equals the netlist | equal to the routed netlist (6 of 6 items, with `scan_en` and `test_mode` at 0) | signoff-11 |
-| gate-level runs | as the specification says | 24 of 24 items pass on the routed netlist | signoff-11 |
-| four-state reset check, scan shift simulation | no unknown control output; every chain shifts | pass on the routed netlist (10,333 scan flops in 8 chains of 1,291 to 1,292) | signoff-11 |
-| reduced outline (48%) | signed off against the same targets | not routed; trial through the grt round: 128 edges over, setup -2.541 ns; strip 89.76 um | strip-19 |
+| core clock `clk`, setup | 12.5 ns | -1.327 ns, 247 endpoints (TNS -68.20 ns) after the grt round on global-route parasitics; on ff3eafe -1.942 ns, 249 endpoints (TNS -92.38 ns) routed without the post-route round | route-15; signoff-11 |
+| hold | 50 ps uncertainty | 0.209 ns at ss, -0.131 ns at tt, -0.208 ns at ff after the grt round; on ff3eafe -0.112 ns at ss, -0.083 ns at tt, -0.064 ns at ff routed | route-15; signoff-11 |
+| global routing | no overflow | 66 edges over after the grt round, along the south row's pin edge (route-14 of ff3eafe on the same flow: 0) | route-15 |
+| detailed routing, DRC, LVS | no violation | not routed on the new RTL; on ff3eafe 395 router violations after iteration 23, 115 KLayout errors, 61 LVS shorts, in three windows filled 74 to 80% | route-13, signoff-11 |
+| antennas | within the ratio | not routed on the new RTL; 161 nets over on ff3eafe (no antenna round after routing) | signoff-11 |
+| slew, capacitance | 0.5 ns; the pins' limits | 406 pins over at ss (worst 1.546 ns) and 31 over capacitance (worst 241.9 fF) after the grt round; on ff3eafe routed 821 pins over at ss (worst 1.928 ns), 6 SRAM read-data pins (worst 185.5 fF) | route-15; signoff-11 |
+| clock tree | 150 ps at clock pins at tt; `aclk` within 0.15 ns of `clk` | 51 pins over (worst 1,223 ps), means 0.089 ns apart at ss, 0.118 ns at ff after the grt round; on ff3eafe routed 43 pins over (worst 918 ps), means 0.213 ns apart at ss, 0.175 ns at ff | route-15; signoff-11 |
+| asynchronous clears (own script) | settle within the port budgets and before the `aclk` capture | 87 endpoints late after the grt round (placement parasitics): `rec_data` -1.031 ns, whose reset de2fca0 removes, and 24 `aclk` settings flops -0.358 ns; `rec_valid` +0.099 ns, `pix_ready` +1.382 ns | route-15 |
+| static IR drop | 3% per rail | 0.57% VDD, 0.54% VSS on ff3eafe | signoff-11 |
+| idle power | at most 15% of full load | 2.4% on ff3eafe (2.755 of 112.687 mW of standard cells, tt, workload activity) | signoff-11 |
+| line acceptance | at most 2,064 cycles | 2,048 cycles (`FIGURE line_cycles`, gaps run); no line of any run sees back-pressure | tbj-3 |
+| testbench | 12 runs pass | all 12 pass; on ff3eafe core_reset and swaths fail | tbj-3, bench-3 |
+| coverage | 90% lines and branches | 99.65% lines (1,718 of 1,724), 97.67% branches (629 of 644) | tbj-3 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 14 of 20; survivors answered in `doc/testbench.rst` | tbj-3 |
+| standard cells | about 38,000 (estimate); sign-off bar 114,000 logic cells | 106,377 cells in synthesis (788,090 um² with scan flops) | route-16 synthesis |
+| starting utilization | 42% | 42.03% (`flow/utilization.tcl`) | route-16 |
+| equivalence | RTL equals the netlist | the placed netlist of 287c6fb equals its RTL (7 of 7 items, 369 of 31,715 points by 20,000 random cycles) and its synthesized netlist (6 of 6), with `scan_en` and `test_mode` at 0 | route-15 probe |
+| crossings | every crossing has its scheme | 4 of 4 items on the placed netlist of 287c6fb | route-15 probe |
+| gate-level runs | as the specification says | not run on the new RTL; 24 of 24 items on ff3eafe's routed netlist | signoff-11 |
+| four-state reset check, scan shift simulation | no unknown control output; every chain shifts | pass on the CI placement of de2fca0 (10,335 scan flops in 8 chains of 1,291 to 1,292, 9 lockup latches) | tbj-3 |
+| reduced outline (48%) | signed off against the same targets | not routed; trial of ff3eafe through the grt round: 128 edges over, setup -2.541 ns; strip 89.76 um | strip-19 |
 
 ## Status
 
@@ -57,70 +63,70 @@ Closed:
 - Specification (`doc/spec.rst` with its chapters), interface (`doc/interface.rst`), integration notes for both
   outlines (`doc/integration.rst`) and the review table (`doc/design_review.rst`), bit-exact reference models with
   their self-tests, and the sampling of the d² error by the correlation of the channels (`tests/d2_error.py`).
-- The RTL at full size with all seven SRAMs, repaired at ff3eafe: no back-pressure on the pixel link, close line
+- The RTL at full size with all seven SRAMs, repaired at ff3eafe (no back-pressure on the pixel link, close line
   ends in the labeler's newer set, MIN_AREA writes and the default after an AXI reset held until the labeler has no
-  closure to read, STATUS[16] cleared at the labeler; swaths numbered modulo 8; the start-up P, exponent and fold
-  count reach the shadow set four cycles after a swath start.
-- The testbench, with trials of each defect that fail on the RTL before its repair and pass on ff3eafe, and a line
-  acceptance check of every line in every run (`runs/bench-1.rst`, `runs/bench-2.rst`).
-- The outline sized from the netlist of ff3eafe at 42% under the new die-area ceiling.
+  closure to read, STATUS[16] cleared at the labeler) and at de2fca0 (the `clk` domain and its ports enter reset at
+  one edge; the swath done event waits only for the swath's own records; record data flops without reset).
+- The testbench, with trials of each defect that fail on the RTL before its repair and pass after it, and a line
+  acceptance check of every line in every run (`runs/bench-1.rst`, `runs/bench-2.rst`, `runs/bench-3.rst`).
+- A review by hand of the reset and swath done change (review rows H1 to H5), whose findings are in the
+  specification, and an own timing check of the asynchronous clears (`scripts/clear_timing.tcl`), seen to fail on
+  the ff3eafe and 287c6fb databases.
 - The ECO round's guards on its incremental global routing and its setup repair (`tests/eco/run.sh`, run by
   `make ci`). While the global router follows the round's edits, the setup repair removes no buffer, since removing
   one stopped `make signoff` with GRT-0703 where the buffer's input lay part-way along a route restored from the
   saved guides (`runs/eco-11.rst`).
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on commit 7a22286 in 1,594 s (local run at three
-  threads, beside the grt round at eight), with the four-state check and the scan shift simulation on the placed netlist of
-  the new outline.
-- The flow from RTL to GDS (`make final`) on the band floorplan, which rebuilt the base's routed database of the
-  old RTL from a clean checkout in 4 hours 15 minutes (run route-7). No ECO or metal-change script was retired by
-  the new RTL. On route-13, the routed base of ff3eafe, `make eco` has run only as `ECO_ROUND=0`, and the reduced
-  outline's scripts (`eco/`) ran through the grt round in trial strip-19.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on commit de2fca0 in 1,368 s (local run at three
+  threads, beside the layout runs), with the four-state check and the scan shift simulation on the placed netlist.
+- The flow from RTL to GDS (`make final`) on the band floorplan, which rebuilt the base's routed database of an
+  older RTL from a clean checkout in 4 hours 15 minutes (run route-7). No ECO or metal-change script was retired by
+  the new RTL: the post-route round (`flow/eco*.tcl`) and the reduced outline's scripts (`eco/`) serve it unchanged.
 - The reduced outline's ECO scripts, its sign-off configuration with `[frozen]` logic and pin order, and the outline
   check (`make outline`).
-- Hand-off views (`make ECO_ROUND=0 views`), written from route-13's database of ff3eafe in 199 s and read back by its own check (25 items pass), for integration
-  trials only, since that database is not signed off.
+- Hand-off views (`make ECO_ROUND=0 views`), written from route-13's database of ff3eafe in 199 s and read back by
+  its own check (25 items pass), for integration trials only, since that database is not signed off and its RTL is
+  no longer the frozen one.
 
-Open (each failure stands in `signoff/pending` with its figure and cause):
+Open (each failure of a sign-off run stands in `signoff/pending` with its figure and cause):
 
-- Not signed off. Signoff-11 judged route-13, the base of ff3eafe routed without the post-route round, and gave
-  SIGNOFF FAIL: DRC, LVS and the clock-pin slew fail, and routing, antennas, slack and electrical stay open, each
-  listed in `signoff/pending` with its figure. Detailed routing ended at 395 violations in three windows of 100 x 100
-  um whose cells filled 74 to 80% of their area after the grt round, two in the labeler and one in the factor. Every
-  DRC error and LVS short lies there.
-- The flow now places at a target density of 0.55 (commit 5c3cd01). Route-14, its base from a clean checkout, went
-  through the grt round without overflow, with setup at -0.654 ns (98 endpoints, TNS -16.29 ns) on global-route
-  parasitics, hold met at every corner, and those three windows at 70, 74 and 68% (route-13: 77, 74 and 74%). Its
-  densest windows (up to 83%) now lie elsewhere in band A and under the feature row's read pins. Its detailed routing
-  had not finished when this README was written, so the new flow has no routed database, DRC or LVS figure yet
-  (`runs/route-14.rst`).
-- `make signoff` from a clean checkout of commit 326c208 stopped in the post-route round's setup repair with
-  GRT-0703. The cause is fixed, and the fix was run on a small block (`tests/eco/run.sh`) and, as far as the
-  incremental global routing, on the globally routed databases of the rebuilt base (commit 794f1ce), where the stop
-  did not occur with or without buffer removal. No post-route round has yet run on a routed database of ff3eafe,
-  and `make signoff` has not been run to its end since (`runs/eco-11.rst`).
-- The post-route round (`make eco`) has not run on route-13. Setup (-1.942 ns), hold, slew, the clock leaves, the
-  `aclk` match and the 161 antenna nets are those of a database that no repair has seen since global routing.
-- The grt round's legalization undoes most of its setup repair. On route-14 it moved cells up to 162.6 um, and setup
-  went from -0.009 ns on the repair's estimates to -0.654 ns on global-route parasitics.
+- Not signed off, and no sign-off run has judged the new RTL. `make signoff` from a clean checkout has not been run
+  to its end: it takes longer than a working session here, about 4 hours to the grt round, 3 hours of detailed
+  routing, the final stage, the post-route round, then the reduced outline's flow and both sign-off runs. The
+  figures of signoff-11 on route-13 (RTL ff3eafe) stand in `signoff/pending` until a run on the new RTL renews them.
+- Route-15, the base of 287c6fb from synthesis on route-14's flow, ended its grt round with 66 edges over capacity
+  along the south row's pin edge, at the line memory's read pins and over the record queue, and setup at -1.327 ns,
+  where route-14 had no overflow and -0.654 ns. Its legalization moved cells up to 471.9 um. It was not routed
+  (`runs/route-15.rst`). Route-16 repeats the flow on de2fca0; the line memory's pin edge and the grt round's
+  legalization still need a cure that holds from run to run.
+- The post-route round has not yet run on a routed database. Its fix for the GRT-0703 stop of `make signoff` (commit
+  794f1ce) was run on a small block (`tests/eco/run.sh`) and, as far as the incremental global routing, on the
+  globally routed databases of ff3eafe, where the stop did not occur with or without buffer removal
+  (`runs/eco-11.rst`).
+- The grt round's legalization undoes most of its setup repair (route-14: cells moved up to 162.6 um, setup from
+  -0.009 ns on the repair's estimates to -0.654 ns on global-route parasitics).
 - Spreading the crowded windows in legalization, padding every cell, clkbuf_8 leaf buffers and the placer's
   routability mode were tried and left out of the flow (`runs/pad-1.rst`, `runs/spread-1.rst`,
   `runs/route-14.rst`).
-- The reduced outline now sizes both bands from the base's fill by the ratio of 48 to 42, band B 197.9 um high
-  (review row G1). A trial through the grt round from route-12's netlist (strip-19) left 128 edges over capacity in
-  band B's labeler and setup at -2.541 ns, so it needs the same placement cure as the base before detailed routing.
-- The placer's own repair takes about 36 minutes a round on this netlist, and the repair after a placement without
-  timing-driven weighting slowed to 1,000 nets in eight minutes (`runs/place-12.rst`).
-- A pixel offered at the third `clk` edge after `rst_n` falls is taken, one edge after the unit logic was cleared,
-  and lost (review row E4, from before this repair).
-- While one-pixel lines with a detected pixel follow one another, the swath-complete flag of the swath before them
-  waits until they stop (review row E5). A MIN_AREA write waits as long as marker errors keep closing defects or
-  lines shorter than about twelve pixels keep line ends in flight (interface chapter, Settings).
+- The asynchronous clears of the `clk` domain reach the settings registers of the `aclk` domain through the
+  MIN_AREA wait, which a core reset releases, later than the `aclk` edge that can sample them: 16 endpoints, worst
+  -0.300 ns, on route-15's clock-tree database with placement parasitics (-0.519 ns on 100 endpoints for ff3eafe
+  after its grt round). The sign-off timer does not time these paths, and no repair of the flow sees them.
+- The reduced outline sizes both bands from the base's fill by the ratio of 48 to 42, band B 197.9 um high (review
+  row G1). A trial through the grt round from route-12's netlist (strip-19) left 128 edges over capacity in band B's
+  labeler and setup at -2.541 ns, so it needs the same placement cure as the base before detailed routing. It has no
+  routed database; release 1.0 is not tagged.
+- The placer's own repair takes about 36 minutes a round on this netlist (`runs/place-12.rst`).
+- A swath's done event waits for records of the next swath when a marker error on the swath's last line and on the
+  next swath's first line make their records share one set (review rows E5 and H4). A MIN_AREA write waits as long
+  as marker errors keep closing defects or lines shorter than about twelve pixels keep line ends in flight
+  (interface chapter, Settings).
+- The control-logic mutant score, 14 of 20, is at its bar. Of the six survivors, five are answered as not visible
+  at the ports from reading the RTL, and the sixth, `!new_in_flight` in the `swath_old` condition, never decides.
 - Labels whose records are read after the next line end return to the free set one line end later than the
   reference model, which shows only under label exhaustion on lines cut short by marker errors.
-- The slew pins on the clock tree's upper nets across the feature row, the 7.7 ns insertion delay and the SRAM
-  read-data wires of the record queue (over the capacitance limit) need a trunk and a pin-edge routing of their own
-  design (figures of the old RTL).
-- The reduced outline has no routed database of ff3eafe (strip of 89.76 um); release 1.0 is not tagged.
+- The slew pins on the clock tree's upper nets across the feature row, the insertion delay of about 6 ns and the
+  SRAM read-data wires of the record queue (over the capacitance limit) need a trunk and a pin-edge routing of their
+  own design.
 - The design is 2.8 times the requirements' estimate of about 38,000 cells (`size-estimate`).
 - The peak and sum merge stages lie away from their port-0 edges (`merge-stages`, CI's placement check).
 
@@ -139,6 +145,7 @@ Open (each failure stands in `signoff/pending` with its figure and cause):
 | `tests/scan/run.sh NETLIST` | scan shift simulation through every chain of a gate-level netlist |
 | `tests/xcheck/run.sh NETLIST` | four-state reset simulation in Icarus on a gate-level netlist |
 | `tests/eco/run.sh` | the ECO round's guards: its incremental global routing on a good and a bad router output, violations left with and without `ALLOW_VIOLATIONS`, and its setup repair on a small routed block (`tests/cases/eco_chain.v`) with and without buffer removal |
+| `scripts/clear_timing.tcl` | setup at ss through the asynchronous clears of the `clk` domain to the output ports and the `aclk` flops, which the sign-off timer does not time (run by `make signoff` as `clear-timing`) |
 | `scripts/idle_power.sh NETLIST SPEF` | idle-power ratio from the workload run on a gate-level netlist, with its breakdown and the clock toggles of each window |
 | `python3 tests/gen_cases.py` | regenerates the stimulus and record files in `tests/cases/` from the reference models |
 
