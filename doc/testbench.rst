@@ -472,10 +472,9 @@ Results
 
 The RTL of commit 287c6fb clears the ``clk`` domain at the second edge after ``rst_n`` falls and lets the swath done
 event pass the next swath's line ends. The reset sweep at the end of the core_reset run and the last part of the
-swaths run check both changes, and the core reset rule of every run now takes the second edge. Commit 15de758 first
-ran these two parts as runs of their own, reset_edge and swath_status. The sign-off design check allows at most
-twelve runs, so each part now follows the run that it extends, with every check kept. On the RTL of 287c6fb all
-twelve runs pass, alone and in the sign-off bench check (design check 14 of 14 items, bench check 16 of 16). On a
+swaths run check both changes, and the core reset rule of every run now takes the second edge. On the RTL of
+287c6fb all twelve runs pass, alone and in the sign-off bench check (design check 14 of 14 items, bench check 16 of
+16), and on de2fca0 in run tbj-3. On a
 work tree of commit ff3eafe with the same bench and cases, ten runs pass and core_reset and swaths fail. The two
 runs take about 0.9 s and 1.6 s of processor time alone, and 1.1 s and 2.5 s in the sign-off bench check, whose
 limit is 40 s a run.
