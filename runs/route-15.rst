@@ -92,7 +92,10 @@ The flow's global routing did not clear its overflow in 30 extra iterations:
    [ERROR GRT-0116] Global routing finished with congestion.
 
 The edges left over lie along the top edge of the south macro row (y = 435 to 442 um), at the line memory's read
-pins and over the record queue, the place where band-5 left 52 edges. Route-14 had none there.
+pins and over the record queue, the place where band-5 left 52 edges. Route-14 had none there. The macros' port-0
+pins sit on met4 along that edge, 73 of them at about 5.5 um pitch, and the gcell row that holds them also holds the
+top 0.88 um of the macros. Of the 34 overflowed gcells on that edge after ten iterations, the router's report names
+the line memory's read-data nets (``macro_rdata``) in 10, more than any other net group.
 
 The grt round
 -------------
@@ -133,7 +136,10 @@ the repaired netlist routed with 66 edges over capacity, 64 of them on met3 alon
      - not run
 
 The flow and the die are route-14's and the netlist differs by about 0.1% of its area, yet the placement came out
-different enough to leave overflow and twice the setup miss. With overflow left, detailed routing was not started.
+different enough to leave overflow and twice the setup miss. With overflow left, this database is no candidate for
+sign-off. Its detailed routing was started all the same at 06:07 UTC (``make route NUM_CORES=11`` from a work tree
+of commit 7fcf97c, whose flow and RTL are this run's), while the cores were otherwise idle, to see how the router
+copes with the pin edge and the dense windows of this flow, which no earlier run of it has shown.
 Route-16 lays out de2fca0 on the same flow, so it shows whether this is the placement's spread from run to run or
 something that the new netlist brings. Either way the line memory's pin edge and the grt round's legalization are
 what the flow must make robust before the base can be routed.
