@@ -50,8 +50,8 @@ work tree of commit 2369ffe) on route-13, the routed base of the previous RTL, f
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 14 of 20; survivors answered in `doc/testbench.rst` | tbj-3 |
 | standard cells | about 38,000 (estimate); sign-off bar 114,000 logic cells | 106,377 cells in synthesis (788,090 um² with scan flops) | route-16 synthesis |
 | starting utilization | 42% | 42.03% (`flow/utilization.tcl`) | route-16 |
-| equivalence | RTL equals the netlist | the placed netlist of 287c6fb equals its RTL (7 of 7 items, 369 of 31,715 points by 20,000 random cycles) and its synthesized netlist (6 of 6), with `scan_en` and `test_mode` at 0 | route-15 probe |
-| crossings | every crossing has its scheme | 4 of 4 items on the placed netlist of 287c6fb | route-15 probe |
+| equivalence | RTL equals the netlist | the placed netlist of de2fca0 equals its RTL (7 of 7 items, 368 of 31,715 points by 20,000 random cycles) and its synthesized netlist (6 of 6), with `scan_en` and `test_mode` at 0; no routed netlist yet | route-16 probe |
+| crossings | every crossing has its scheme | 4 of 4 items on the placed netlist of de2fca0 | route-16 probe |
 | gate-level runs | as the specification says | not run on the new RTL; 24 of 24 items on ff3eafe's routed netlist | signoff-11 |
 | four-state reset check, scan shift simulation | no unknown control output; every chain shifts | pass on the CI placement of de2fca0 (10,335 scan flops in 8 chains of 1,291 to 1,292, 9 lockup latches) | tbj-3 |
 | reduced outline (48%) | signed off against the same targets | not routed; trial of ff3eafe through the grt round: 128 edges over, setup -2.541 ns; strip 89.76 um | strip-19 |
