@@ -146,3 +146,29 @@ what the flow must make robust before the base can be routed.
 
 The layout after the grt round is in ``runs/route-15_grt.png`` (cells, SRAMs in green).
 
+Detailed routing, as far as it had gone when this record was written (``make route NUM_CORES=11``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 3
+     - 6
+     - 9
+     - 12
+   * - route-15
+     - 125,635
+     - 33,972
+     - 6,168
+     - 3,024
+     - 678
+   * - route-13
+     - 133,762
+     - 33,710
+     - 6,670
+     - n/a
+     - n/a
+
+It ends with the session, so no routed database or final count of this run is recorded.
+

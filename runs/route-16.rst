@@ -31,3 +31,70 @@ netlist and database paths changed), from the work tree of de2fca0:
    PASS  rtl          7 of 7 items passed, 1324 s
          note: not a full proof: 368 of 31715 compare points rest on 20000 random cycles
 
+Global routing
+--------------
+
+The flow's global routing ended without overflow, unlike route-15's (94 edges):
+
+.. code-block:: text
+
+   Total          1708140        655549           38.38%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 6436044 um
+
+The grt round
+-------------
+
+The grt round routed its input and the repaired netlist without overflow. Its legalization moved cells up to
+154.9 um (route-15 471.9 um, route-14 162.6 um), and setup went from -0.070 ns on the repair's estimates to -0.511 ns
+on global-route parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the grt round
+     - route-16 (de2fca0)
+     - route-15 (287c6fb)
+     - route-14 (ff3eafe)
+   * - global routing
+     - 0 edges over
+     - 66
+     - 0
+   * - setup, ss
+     - -0.511 ns, 81 endpoints, TNS -9.10 ns
+     - -1.327 ns, 247 endpoints
+     - -0.654 ns, 98 endpoints
+   * - hold, ss / tt / ff
+     - 0.382 / 0.155 / 0.058 ns
+     - 0.209 / -0.131 / -0.208 ns
+     - 0.157 / 0.082 / 0.021 ns
+   * - slew over the limit, ss
+     - 221 pins, worst 0.914 ns
+     - 406 pins
+     - 315 pins
+   * - capacitance over the limit, ss
+     - 5 pins, worst 96.3 fF (``u_queue_lo`` read data)
+     - 31 pins
+     - 11 pins
+   * - clock pins over 150 ps, tt
+     - 53, worst 625 ps
+     - 51, worst 1,223 ps
+     - 51, worst 710 ps
+   * - mean clk less mean aclk, ss / ff
+     - 0.040 / 0.105 ns
+     - 0.089 / 0.118 ns
+     - 0.049 / 0.096 ns
+
+``scripts/clear_timing.tcl`` on this database (placement parasitics) finds the record port within its budget
+(``rec_valid`` +1.038 ns, ``pix_ready`` +0.342 ns) and 89 settings and command flops of ``u_regs`` late through the
+MIN_AREA wait, worst -0.705 ns at ``core_min_area[9]``:
+
+.. code-block:: text
+
+   clear timing: 139 endpoints behind a clear, worst slack -0.705 ns at u_regs/core_min_area[9]$_SDFFCE_PN0P_/D, 89 violated
+
+Route-15's overflow did not come back, so it came from that run's placement rather than from the netlist, and the
+flow's outcome at the south row's pin edge still varies from run to run. Detailed routing of this database was not
+started in this session, since it takes about three hours and the session ends before it would. The database is
+kept in ``/var/cache/ddp-build16`` for the next attempt. The layout after the grt round is in
+``runs/route-16_grt.png``.
+

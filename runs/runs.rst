@@ -1168,6 +1168,18 @@ left (taps and fill excluded), macros excluded.
      - 66 edges
      - n/a
      - `route-15`_
+   * - route-16
+     - de2fca0
+     - grt round of the base from synthesis on route-15's flow (4 threads): no overflow, legalization moved cells up
+       to 154.9 um; not yet routed
+     - 106,377
+     - 0.788 (synthesis)
+     - -0.511
+     - -9.10
+     - 0.058 (ff)
+     - 0
+     - n/a
+     - `route-16`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst

@@ -6,7 +6,7 @@ pixels into 8-connected defects and queues one 64-bit record per defect for the 
 32-bit AXI4-Lite slave. The block is built in sky130hd (sky130_fd_sc_hd and seven of the kit's SRAM macros) for
 80 MHz, to be signed off at ss, 1.60 V, 100 C with 5% OCV.
 
-![cells of the base after the grt round, run route-15 on the RTL of commit 287c6fb](runs/route-15_grt.png)
+![cells of the base after the grt round, run route-16 on the RTL of commit de2fca0](runs/route-16_grt.png)
 
 ## RTL freeze
 
@@ -25,23 +25,23 @@ RTL fill it to 42.03% (de2fca0, 788,090 umÂ², run route-16; 287c6fb, 788,161 umÂ
 ## Targets and results
 
 The RTL is that of commit de2fca0. The function figures come from run tbj-3 (`runs/bench-3.rst`). Its base layout,
-run route-16, was in global placement when this README was written (`runs/route-16.rst`), and route-15, the same flow
-on the RTL of 287c6fb, which differs only in the reset of the record data flops, reached the grt round with 66 edges
-over capacity and was not routed (`runs/route-15.rst`). No layout of the new RTL is routed or signed off yet, so the
-layout rows give route-15's figures where it has them, and otherwise those of sign-off run signoff-11 (signoff 1.6d,
-work tree of commit 2369ffe) on route-13, the routed base of the previous RTL, ff3eafe, without the post-route round
-(`runs/route-13.rst`). Timing is at ss (1.60 V, 100 C) with 5% OCV and 375 ps of setup uncertainty.
+run route-16, has been built through the grt round without overflow and not yet routed (`runs/route-16.rst`), so the
+layout rows give route-16's figures after the grt round on global-route parasitics where it has them, and otherwise
+those of sign-off run signoff-11 (signoff 1.6d, work tree of commit 2369ffe) on route-13, the routed base of the
+previous RTL, ff3eafe, without the post-route round (`runs/route-13.rst`). Route-15, the same flow on 287c6fb, left
+66 edges over after its grt round (`runs/route-15.rst`). Timing is at ss (1.60 V, 100 C) with 5% OCV and 375 ps of
+setup uncertainty.
 
 | target (specification) | limit | measured, base outline | run |
 |---|---|---|---|
-| core clock `clk`, setup | 12.5 ns | -1.327 ns, 247 endpoints (TNS -68.20 ns) after the grt round on global-route parasitics; on ff3eafe -1.942 ns, 249 endpoints (TNS -92.38 ns) routed without the post-route round | route-15; signoff-11 |
-| hold | 50 ps uncertainty | 0.209 ns at ss, -0.131 ns at tt, -0.208 ns at ff after the grt round; on ff3eafe -0.112 ns at ss, -0.083 ns at tt, -0.064 ns at ff routed | route-15; signoff-11 |
-| global routing | no overflow | 66 edges over after the grt round, along the south row's pin edge (route-14 of ff3eafe on the same flow: 0) | route-15 |
+| core clock `clk`, setup | 12.5 ns | -0.511 ns, 81 endpoints (TNS -9.10 ns) after the grt round; on ff3eafe -1.942 ns, 249 endpoints (TNS -92.38 ns) routed without the post-route round | route-16; signoff-11 |
+| hold | 50 ps uncertainty | met after the grt round, 0.382 ns at ss, 0.155 ns at tt, 0.058 ns at ff; on ff3eafe -0.112 ns at ss, -0.083 ns at tt, -0.064 ns at ff routed | route-16; signoff-11 |
+| global routing | no overflow | 0 edges over after the grt round (route-15 on 287c6fb: 66 along the south row's pin edge) | route-16 |
 | detailed routing, DRC, LVS | no violation | not routed on the new RTL; on ff3eafe 395 router violations after iteration 23, 115 KLayout errors, 61 LVS shorts, in three windows filled 74 to 80% | route-13, signoff-11 |
 | antennas | within the ratio | not routed on the new RTL; 161 nets over on ff3eafe (no antenna round after routing) | signoff-11 |
-| slew, capacitance | 0.5 ns; the pins' limits | 406 pins over at ss (worst 1.546 ns) and 31 over capacitance (worst 241.9 fF) after the grt round; on ff3eafe routed 821 pins over at ss (worst 1.928 ns), 6 SRAM read-data pins (worst 185.5 fF) | route-15; signoff-11 |
-| clock tree | 150 ps at clock pins at tt; `aclk` within 0.15 ns of `clk` | 51 pins over (worst 1,223 ps), means 0.089 ns apart at ss, 0.118 ns at ff after the grt round; on ff3eafe routed 43 pins over (worst 918 ps), means 0.213 ns apart at ss, 0.175 ns at ff | route-15; signoff-11 |
-| asynchronous clears (own script) | settle within the port budgets and before the `aclk` capture | 87 endpoints late after the grt round (placement parasitics): `rec_data` -1.031 ns, whose reset de2fca0 removes, and 24 `aclk` settings flops -0.358 ns; `rec_valid` +0.099 ns, `pix_ready` +1.382 ns | route-15 |
+| slew, capacitance | 0.5 ns; the pins' limits | 221 pins over at ss (worst 0.914 ns) and 5 over capacitance (worst 96.3 fF) after the grt round; on ff3eafe routed 821 pins over at ss (worst 1.928 ns), 6 SRAM read-data pins (worst 185.5 fF) | route-16; signoff-11 |
+| clock tree | 150 ps at clock pins at tt; `aclk` within 0.15 ns of `clk` | 53 pins over (worst 625 ps), means 0.040 ns apart at ss, 0.105 ns at ff after the grt round; on ff3eafe routed 43 pins over (worst 918 ps), means 0.213 ns apart at ss, 0.175 ns at ff | route-16; signoff-11 |
+| asynchronous clears (own script) | settle within the port budgets and before the `aclk` capture | 89 `aclk` settings and command flops late after the grt round (placement parasitics), worst -0.705 ns, through the MIN_AREA wait; `rec_valid` +1.038 ns, `pix_ready` +0.342 ns | route-16 |
 | static IR drop | 3% per rail | 0.57% VDD, 0.54% VSS on ff3eafe | signoff-11 |
 | idle power | at most 15% of full load | 2.4% on ff3eafe (2.755 of 112.687 mW of standard cells, tt, workload activity) | signoff-11 |
 | line acceptance | at most 2,064 cycles | 2,048 cycles (`FIGURE line_cycles`, gaps run); no line of any run sees back-pressure | tbj-3 |
@@ -93,11 +93,12 @@ Open (each failure of a sign-off run stands in `signoff/pending` with its figure
   to its end: it takes longer than a working session here, about 4 hours to the grt round, 3 hours of detailed
   routing, the final stage, the post-route round, then the reduced outline's flow and both sign-off runs. The
   figures of signoff-11 on route-13 (RTL ff3eafe) stand in `signoff/pending` until a run on the new RTL renews them.
-- Route-15, the base of 287c6fb from synthesis on route-14's flow, ended its grt round with 66 edges over capacity
-  along the south row's pin edge, at the line memory's read pins and over the record queue, and setup at -1.327 ns,
-  where route-14 had no overflow and -0.654 ns. Its legalization moved cells up to 471.9 um. It was not routed
-  (`runs/route-15.rst`). Route-16 repeats the flow on de2fca0; the line memory's pin edge and the grt round's
-  legalization still need a cure that holds from run to run.
+- Route-16, the base of de2fca0, went through the grt round without overflow, setup -0.511 ns (81 endpoints) and hold
+  met on global-route parasitics, and is kept for detailed routing, which did not fit in the session. Route-15, the
+  same flow on 287c6fb, left 66 edges over along the south row's pin edge and -1.327 ns after a legalization that
+  moved cells up to 471.9 um, so the flow's outcome there still varies from run to run. Route-15's detailed routing
+  ran as an information run and had reached 678 violations after its twelfth iteration, of 23 when this README was
+  written (`runs/route-15.rst`, `runs/route-16.rst`).
 - The post-route round has not yet run on a routed database. Its fix for the GRT-0703 stop of `make signoff` (commit
   794f1ce) was run on a small block (`tests/eco/run.sh`) and, as far as the incremental global routing, on the
   globally routed databases of ff3eafe, where the stop did not occur with or without buffer removal
@@ -108,9 +109,8 @@ Open (each failure of a sign-off run stands in `signoff/pending` with its figure
   routability mode were tried and left out of the flow (`runs/pad-1.rst`, `runs/spread-1.rst`,
   `runs/route-14.rst`).
 - The asynchronous clears of the `clk` domain reach the settings registers of the `aclk` domain through the
-  MIN_AREA wait, which a core reset releases, later than the `aclk` edge that can sample them: 16 endpoints, worst
-  -0.300 ns, on route-15's clock-tree database with placement parasitics (-0.519 ns on 100 endpoints for ff3eafe
-  after its grt round). The sign-off timer does not time these paths, and no repair of the flow sees them.
+  MIN_AREA wait, which a core reset releases, later than the `aclk` edge that can sample them: 89 endpoints, worst
+  -0.705 ns, on route-16 after its grt round with placement parasitics (-0.519 ns on 100 endpoints for ff3eafe). The sign-off timer does not time these paths, and no repair of the flow sees them.
 - The reduced outline sizes both bands from the base's fill by the ratio of 48 to 42, band B 197.9 um high (review
   row G1). A trial through the grt round from route-12's netlist (strip-19) left 128 edges over capacity in band B's
   labeler and setup at -2.541 ns, so it needs the same placement cure as the base before detailed routing. It has no
