@@ -515,9 +515,9 @@ The reviewer worked the cases by hand. Nothing was simulated for the review.
        are all queued. ``records_pending`` counts the live label at every line end, so the swath's done event,
        STATUS[16] and IRQ bit 0 come only when the stream of such lines stops.
      - low
-     - The done event waits for the ended swath's labels through the two sets (``swath_old``), not for every
-       later line end. It still waits for records of next-swath line ends that join the newer set beside the
-       swath's own labels, which takes marker errors on the swath's last line and the next swath's first.
+     - The done event waits only for the labels that the swath's end marks (``swath_labels``) and their reads,
+       not for any later line end, also where next-swath line ends join the newer set beside the swath's own
+       labels after marker errors on the swath's last line and the next swath's first (row H4).
      - bench run ``swaths`` (the case above, with 200 records before 6,000 one-pixel lines)
    * - E6
      - A write to another register that follows a waiting MIN_AREA write waits behind it, and the wait can outlast
@@ -611,22 +611,23 @@ The reviewer worked the cases by hand. Nothing was simulated for the review.
      - The labeler text let a line end that finds the old set empty but an old read in flight mark the swath's
        labels old, while its newest labels stay in the newer set, so the event would come ten records early.
      - medium
-     - The text now gives the condition on which the sets rotate, no old label and no old read in flight, which
-       is the one that ``swath_old`` uses (``old_busy``).
+     - The text gives the condition on which the sets rotate, no old label and no old read in flight
+       (``old_busy``). The done event no longer follows the sets (row H4).
      - bench run ``swaths``
    * - H3
      - A swath of ten pixels ends while the records of the swath before it are read. Read as written, its end
        would rotate the sets and let the earlier swath's records raise the event for both.
      - medium
-     - The text now says that a later ``sc_eos`` starts the rule again and that the earlier swath raises no event
-       of its own, which is what ``swath_old`` does.
+     - The text says that a later ``sc_eos`` marks every owned label again, so the earlier swath shares the later
+       swath's event.
      - bench run ``swaths`` (a five-pixel swath after a swath)
    * - H4
      - After one next-swath line end has joined the swath's newer labels, every further one that comes while old
        labels wait joins as well, so the exception is wider than one line end.
      - low
-     - The labeler chapter and row E5 say so. The wait stays bounded, since old labels are read first.
-     - none
+     - The labeler marks the swath's own labels at its end (``swath_labels``), and each read carries the mark
+       to its record, so the event follows the swath's last record whatever joins the sets.
+     - bench run ``swaths`` (a last line of ten pixels, then 3,000 one-pixel lines)
    * - H5
      - A reset pin that falls inside the first stage's window moves every step one edge later, and in shift mode
        a low ``rst_n`` now holds the port flops as well.
@@ -634,3 +635,49 @@ The reviewer worked the cases by hand. Nothing was simulated for the review.
      - The interface chapter counts edges for a change outside the window and says the steps come one edge later
        inside it. The modes table and the integration notes hold both resets high in shift mode.
      - none
+
+Review of the swath marks
+-------------------------
+
+Row H4 changes the labeler's done event, so the new text was reviewed by one reviewer who had no part in it and read
+only the requirements, the labeler chapter and the interface chapter's pixel link, register map and MIN_AREA
+setting. The reviewer worked the cases by hand. Nothing was simulated for the review. The faults were in the text,
+and the RTL already did what each fix states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - A swath whose defects were all queued before its end, or whose last marked record falls below MIN_AREA, has
+       no marked record to be handed over, so read literally the event never comes.
+     - high
+     - The event follows the last marked read leaving the record stage, and comes two cycles after the
+       ``sc_eos`` decision when nothing is marked.
+     - bench run ``swaths`` (every swath end)
+   * - J2
+     - A mark taken from the owner flags before the events of the ``sc_eos`` cycle would mark a label that a merge
+       retires in that cycle, miss one allocated in it, and mark one whose read was issued in it.
+     - medium
+     - The text marks the labels still owned after the events of that cycle and the reads in flight, and an
+       assertion checks that every marked label is still owned.
+     - the assertion, in every bench run
+   * - J3
+     - A later ``sc_eos`` decided in the cycle in which the earlier swath's last marked read leaves the record
+       stage: the text allowed the event for both or for the earlier swath alone.
+     - medium
+     - The earlier swath's event still comes, in the cycle in which STATUS[16] is cleared for the later swath,
+       which the interface chapter's concurrent requests resolve.
+     - none
+   * - J4
+     - The labeler chapter said that next-swath line ends do not delay the event, but their records can be read
+       before the swath's last one in a joined set, and the interface chapter did not say that a swath ending before
+       the previous one's records are queued takes over its event.
+     - medium
+     - Both chapters now say so.
+     - bench run ``swaths`` (a short swath after a swath)

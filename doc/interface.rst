@@ -334,7 +334,9 @@ and COUNT_CLEAR with strobe 0.
 The counters and flags live in the ``clk`` domain beside the events that drive them, so an event of one ``clk``
 cycle is never missed. Each counter stops at 65,535. STATUS bit 16 is cleared at the twelfth ``clk`` edge after the
 transfer of the pixel with ``pix_eos``, when that pixel reaches the labeler, and set when all records of that swath
-have been queued, so it always describes the last swath that reached the labeler. It is 0 after a core reset.
+have been queued, so it always describes the last swath that reached the labeler. It is 0 after a core reset. A
+swath that reaches the labeler before the records of the swath before it have all been queued takes over that
+swath's event, so STATUS bit 16 and IRQ_STATUS bit 0 are then set once, when the records of both have been queued.
 
 ``irq`` is high while any flag of IRQ_STATUS is set with its IRQ_ENABLE bit. It is registered on ``aclk`` and
 follows a change of either register at the next ``aclk`` edge.

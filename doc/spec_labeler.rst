@@ -239,8 +239,9 @@ case R3).
 
 The labeler pulses ``ev_swath_done`` once all records of a swath (those closed at its ``sc_eos`` and every
 earlier one) have been handed to the queue, in the cycle after the last one. Records that the queue drops
-count as handed over. ``ddp_events`` sets STATUS[16] from this pulse. Line ends of the next swath do not delay it
-(section Close line ends gives the one exception).
+count as handed over, and so do records below the minimum area. ``ddp_events`` sets STATUS[16] from this pulse.
+The event waits for no record of the next swath's line ends, though some of them can be read first (section Close
+line ends).
 
 Exhaustion
 ~~~~~~~~~~
@@ -346,16 +347,22 @@ line.
 end it counts every label that was live before the line end, and it can stay high one cycle too long after the
 last read or when the last pixel of a line extends the only such label.
 
-The swath done event follows the two sets. At ``sc_eos`` every held label belongs to the ended swath or an earlier
-one, and until the next line end the event waits for ``records_pending`` and every read in flight. The first later
-line end that finds no old label and no old read in flight (the condition on which the newer set becomes old), or
-no newer label and no newer read in flight, leaves the swath's unread labels all old (``swath_old``). From then on
-the event waits only for the old labels and their reads, whatever the newer set gains. A later ``sc_eos`` starts the
-rule again, and the earlier swath then raises no event of its own. A line end that comes while old labels wait and
-newer labels of the swath are still held joins the newer set, so its records are served with the swath's remaining
-ones, and the event also waits for them. Every such line end until the sets next rotate does the same. That takes a
-last line of the swath and a first line of the next one that are both shorter than the reads, which only a marker
-error on each can give. The event never comes before the swath's last record has been handed over.
+The swath done event cannot follow the two sets. After a short last line of a swath, the labels that its end
+closes can form the newer set while old labels are still read, and line ends of the next swath that come meanwhile
+join that set, so its reads mix the two swaths in label order. The labeler therefore marks the swath's labels
+(``swath_labels``). In the cycle in which the ``sc_eos`` pixel is decided, every label still owned after the events
+of that cycle (allocations, merges and the read issued in it) belongs to the ended swath or an earlier one, and each
+gets a mark, as do the record reads in flight (``swath_op``). A record read clears its label's mark in the cycle in
+which it takes the label, and carries the mark to the record stage. The event comes in the cycle after the last
+marked read leaves the record stage, where its record is handed to the queue or falls below the minimum area. With
+nothing marked it comes two cycles after the ``sc_eos`` decision. Records of the next swath's line ends that joined
+the set can be read before the swath's last one, but nothing that the next swath adds later is waited for.
+
+A later ``sc_eos`` marks every owned label again, so a swath whose records are still read when the next one ends
+raises no event of its own and shares the later swath's event. Only when its last marked read leaves the record
+stage in the cycle of the later ``sc_eos`` decision does its event still come, in the cycle in which STATUS[16] is
+cleared for the later swath (interface chapter, concurrent requests). An assertion checks that every marked label is
+still owned.
 
 An assertion in ``ddp_label`` checks at every line end that joins the newer set that its minimum area is that
 set's.

@@ -931,24 +931,17 @@ module ddp_label (
   end
 
   // OUTPUTS
-  logic swath_pending;
-  logic swath_done;
-  logic swath_old;              // the ended swath's unread labels are all old
-  logic swath_tail;             // its last read is in the final operation stage
-  logic records_pending;        // closed defects wait to be read
+  logic         swath_pending;
+  logic         swath_done;
+  logic [255:0] swath_labels;   // unread labels of the ended swath
+  logic         swath_read;     // record read of one of them in the first operation stage
+  logic [2:1]   swath_op;       // and in the later stages
+  logic         records_pending; // closed defects wait to be read
 
-  // Once the ended swath's labels are all old, later line ends only add to the newer set, so the swath is done
-  // when the old labels and their reads are. Until then every held label is the swath's, unless a line end of the
-  // next swath joined the newer set while old labels waited.
-  always_comb begin
-    if (swath_tail) begin
-      swath_done = swath_pending;
-    end else if (swath_old) begin
-      swath_done = swath_pending && !old_busy && !(op_engine[2] && op_old[2]);
-    end else begin
-      swath_done = swath_pending && !records_pending && !op_engine[0] && !op_engine[1] && !op_engine[2];
-    end
-  end
+  // At a swath end every owned label belongs to that swath or an earlier one. The two sets of closures do not follow the swath,
+  // because line ends of the next swath can join the set that holds its last labels, so each label is marked.
+  assign swath_read = op_engine[0] && swath_labels[feature_addr];
+  assign swath_done = swath_pending && swath_labels == 256'd0 && !swath_read && swath_op == 2'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -960,8 +953,8 @@ module ddp_label (
       ev_swath_done <= 1'b0;
       ev_swath_end <= 1'b0;
       swath_pending <= 1'b0;
-      swath_old <= 1'b0;
-      swath_tail <= 1'b0;
+      swath_labels <= 256'd0;
+      swath_op <= 2'd0;
       records_pending <= 1'b0;
       line_end_taken <= 1'b0;
     end else begin
@@ -979,14 +972,17 @@ module ddp_label (
       ev_swath_done <= swath_done;
       ev_swath_end <= boundary && d_eos;
       swath_pending <= (swath_pending && !swath_done) || (boundary && d_eos);
-      // A line end that finds no old label makes every held label old, and one that finds no newer label leaves
-      // the held labels old.
+
+      // A swath end closes every owned label, and the reads in flight are of earlier line ends
       if (boundary && d_eos) begin
-        swath_old <= 1'b0;
-      end else if (boundary && (!old_busy || (!new_any && !new_in_flight))) begin
-        swath_old <= 1'b1;
+        swath_labels <= owner_next;
+        swath_op[1] <= op_engine[0];
+        swath_op[2] <= op_engine[1];
+      end else begin
+        swath_labels <= swath_labels & ~engine_hit;
+        swath_op[1] <= swath_read;
+        swath_op[2] <= swath_op[1];
       end
-      swath_tail <= swath_pending && swath_old && !old_busy && !swath_done && !(boundary && d_eos);
       records_pending <= closing_any || (boundary && (live_any || (d_eos && (seen_any || d_detect))));
       line_end_taken <= boundary;
     end
@@ -997,6 +993,13 @@ module ddp_label (
   always_ff @(posedge clk) begin
     if (rst_n && boundary && old_busy && (new_any || new_in_flight)) begin
       assert (d_min_area == batch_min_area);
+    end
+  end
+
+  // A marked label stays owned until its read clears the mark
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((swath_labels & ~owner) == 256'd0);
     end
   end
 
