@@ -79,7 +79,8 @@ when the reads of all earlier line ends may still be running when it comes. For 
 back (the least time they can take), two cycles for each of the first 32 records of a line end and one for each
 further record, with 16 cycles of slack, and one cycle lost to the pixel path for each detected pixel in between.
 Records below MIN_AREA count, because they are read as well. The bound errs towards larger groups, which only loosens
-the order that the bench checks. Kinds mark the exceptions:
+the order that the bench checks. A line queued after the program has waited for every record so far cannot join an
+earlier set, so its records start a new group. Kinds mark the exceptions:
 
 - a record that a core reset may catch in the queue is optional, and the bench drops it when the reset acts. A
   record can be taken at the second ``clk`` edge after ``rst_n`` falls at the latest, and it still belongs to the
@@ -175,12 +176,16 @@ Runs
        COUNT_RECORDS counts them. Then nine times a swath of three lines of 256 pixels, whose defect closes at the
        end of its second line, and at once a swath of five pixels with a defect at column 0, then idle, each time
        one edge later against the bus; and nine times the first swath alone. STATUS is read back to back across
-       every swath end (section Swath-complete flag). Last, a swath whose end closes 200 defects, and at once a
-       swath of a line of 100 pixels and 6,000 one-pixel lines, every other one a defect. STATUS bit 16 must fall
-       at the first swath's end, and STATUS bit 16, IRQ_STATUS bit 0 and ``irq`` must show that swath complete once
-       its last record is out, while the one-pixel lines still stream (section Swath-complete flag behind short
-       lines).
-     - R3, R4 (swath start), R9, E2, E5
+       every swath end (section Swath-complete flag). Then a swath whose short last line closes the last of its
+       250 defects while the other 249 are still read, and at once a swath of a line of 100 pixels and 3,000
+       one-pixel lines, in which every third line end closes a defect. STATUS bit 16, IRQ_STATUS bit 0 and ``irq``
+       must show the first swath complete within one read of its last record being queued, as the queue level
+       shows it (section Swath-complete flag behind a short last line). Last, a swath whose end closes 200 defects,
+       and at once a swath of a line of 100 pixels and 6,000 one-pixel lines, every other one a defect. STATUS bit
+       16 must fall at the first swath's end, and STATUS bit 16, IRQ_STATUS bit 0 and ``irq`` must show that swath
+       complete once its last record is out, while the one-pixel lines still stream (section Swath-complete flag
+       behind short lines).
+     - R3, R4 (swath start), R9, E2, E5, H4, J1, J4
    * - ``+test=gaps``
      - The same six lines twice, the second time with 40-cycle gaps at columns 64, 1,056 and 1,030 and between
        lines, must give the same records. A defect in bin 2 of line 0 must not be detected. Then random stalls.
@@ -427,15 +432,14 @@ Swath B follows in the next cycle with a line of 100 pixels, 6,000 one-pixel lin
 error, and a full line with ``pix_eos``. Every pixel follows the transfer of the one before. The 100 pixels fill
 three bins that all fold, so the one-pixel lines are scored with a set of two folds. The models detect the defect on
 every other one-pixel line (d² 1,599.75) and close each alone at the next line end, and the generator checks this
-before it writes the run. A's last line is full, so the one exception of the labeler chapter, a short last line of
-the swath behind a short first line of the next, does not arise.
+before it writes the run. A's last line is full. The trial before it covers a short last line of the swath behind
+short first lines of the next (section Swath-complete flag behind a short last line).
 
-Before A the program clears the counters and the flags, and IRQ_STATUS must then read 0 and ``irq`` be low. The
-five-pixel swath of the last flag trial is complete, so STATUS bit 16 reads 1 when A starts. The program reads
-STATUS 16 to 160 edges after A's last pixel, where bit 16 must read 0. A's end reaches the labeler 8 edges after its
-transfer at the earliest, and its 200 records take at least 200 reads. Because the flag was set before, this read
-also shows that A's end has cleared it. The program then reads STATUS back to back until 400 edges after the first
-pixel of B's last line, and the bench checks:
+Before A the program clears the counters and the flags, and IRQ_STATUS must then read 0 and ``irq`` be low. The swath
+before A is complete, so STATUS bit 16 reads 1 when A starts. The program reads STATUS 16 to 160 edges after A's last
+pixel, where bit 16 must read 0. A's end reaches the labeler 8 edges after its transfer at the earliest, and its 200
+records take at least 200 reads. Because the flag was set before, this read also shows that A's end has cleared it. The
+program then reads STATUS back to back until 400 edges after the first pixel of B's last line, and the bench checks:
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +462,8 @@ been queued. The labeler pulses ``ev_swath_done`` in the cycle after that record
 A record is queued before it can leave at the ``rec_`` port, and a read returns the value held just before its
 sampling edge, so 8 edges leave room to spare. Reads back to back sample 8 edges apart, so the first read that must
 show the flag samples within 15 edges of the transfer. The program gives the number of records that the run
-delivers ahead of A's, 80, all of them required and in earlier groups, so A's last record is record 280 of the run.
+delivers ahead of A's, 1,330, all of them required and in earlier groups, so A's last record is record 1,530 of the
+run.
 
 B closes a record every other cycle, and a full queue sends one record every 2.5 cycles with ``rec_ready`` held
 high (labeler chapter, section Record queue). The queue therefore fills during the one-pixel lines and drops
@@ -467,8 +472,160 @@ first. After B's last pixel the bench waits for the queue to read empty and chec
 IRQ_STATUS bit 1 against the records received since the clear before A. The other counters, the flags and STATUS
 come from the models as in every run.
 
+Swath-complete flag behind a short last line
+--------------------------------------------
+
+The interface chapter sets STATUS bit 16 and IRQ_STATUS bit 0 when all records of a swath have been queued, and the
+labeler chapter pulses ``ev_swath_done`` in the cycle after the last of them is handed to the queue, also when the
+last line of a swath and the first lines of the next are both shorter than the reads, which takes a marker error on
+each (section Close line ends). So the flag must come with the swath's last record whatever the next swath streams. The swaths run checks this
+in a trial ahead of the one above, with the same settings, background and defect pixels. Swath A ends with a short
+line and swath B follows in the next cycle. Every pixel follows the transfer of the one before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 64
+
+   * - swath
+     - line
+     - pixels
+     - content
+   * - A
+     - 0
+     - 2,048
+     - background
+   * - A
+     - 1
+     - 2,048
+     - defect pixels at columns 4, 12, 20 to 1,996 (250 defects)
+   * - A
+     - 2
+     - 2,048
+     - a defect pixel at column 4 only, so the other 249 defects close at its end
+   * - A
+     - 3
+     - 10
+     - a defect pixel at column 4 and ``pix_eos`` at column 9 (marker error). The column-4 defect, three lines tall,
+       closes at A's end
+   * - B
+     - 0
+     - 100
+     - ``pix_eol`` at column 99 (marker error). Its three bins fold, so detection is on
+   * - B
+     - 1 to 3,000
+     - 1 each
+     - ``pix_eol`` at column 0 (marker error), in groups of three whose first two lines hold a defect pixel, so each
+       group closes one defect at its third line end
+   * - B
+     - 3,001
+     - 2,048
+     - background, ``pix_eos``
+
+A's line 3 and B's line 0 reach the labeler while the 249 records of A's line 2 are still read, and so do the first
+line ends of B. The generator checks that the models close 249 defects at the end of A's line 2, one at A's end with
+x_min 4 and a height of 3, and one at the third line end of each group of B. B closes a record every third cycle,
+slower than the queue sends them, so its 1,000 records are required. The generator's bound on the read sets puts A's
+last record and all of B's in one group, whose order is free.
+
+A's last record waits in the queue behind 160 others (826 edges from A's last pixel to its transfer in the runs
+below), so its transfer cannot time the flag. The bench takes the queue from the interface chapter instead. Records
+leave the ``rec_`` port in queue order, so a record's place among the transfers is its place among the records
+queued, and STATUS bits 9 to 0 give the records held, including the one on ``rec_data``. The bench locates A's 250
+entries in the expected file, and A's last record in queue order is the one of them transferred last (record 330 of
+the run). The labeler chapter lets the level read one record high in the cycle after a transfer (section Record
+queue). A read therefore counts as queued, by the edge before its sampling edge, the level plus the transfers up to
+two edges before that edge. The first read of the trial that counts A's last record this way gives edge Q. The same
+read also returns bit 16, so both come from one sampling edge.
+
+The specification places the event in the cycle after the record is handed over and the queue's write in the next cycle,
+but gives no latency from either to STATUS. We allow one read interval, 8 edges, either way. A flag that shows up to 8
+edges before or after the level passes at every phase of the reads, and a flag 16 or more edges late fails at every
+phase. The program polls STATUS back to back from the transfer of A's last pixel until 400 edges after the first pixel
+of B's last line, and the bench checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - check
+     - rule
+   * - not early
+     - no read that samples more than 12 edges after A's last pixel (where A's end has cleared the flag) and more
+       than 8 edges before Q shows bit 16
+   * - complete
+     - every read that samples at Q + 8 or later shows bit 16, and at least one such read comes before B's last line
+       starts
+   * - flag and irq
+     - right after the first read that shows bit 16, IRQ_STATUS bit 0 reads 1 and ``irq`` is high
+   * - steady
+     - within the complete rule, bit 16 does not fall again before polling ends
+
+After B the program waits for every record and reads the counters, the flags and STATUS against the models, as at
+the end of every part. The next trial starts only then, and its records keep a group of their own because the
+generator starts a new group after such a wait.
+
+We also swept the phase in copies of the program, not kept, with 1 to 8 idle cycles ahead of A, and with none or one
+ahead of A and a wait of 1 to 7 cycles before the polling. Together they move the reads over all eight edges of their
+interval. On the RTL of commit e22fa77 the level first counts A's last record in a read that samples 350
+edges after A's last pixel, and bit 16 first reads 1 at 351, so the flag shows in the same read or in the next one. On
+commit 26de2a7 bit 16 first reads 1 at 468, 118 edges after the level, so the complete rule fails in every phase, 112 to
+120 edges after Q. A copy of the program that named 30 of B's records as A's, not kept, fails the not-early rule on the
+RTL of commit e22fa77.
+
 Results
 -------
+
+The RTL of commit 26de2a7 holds the swath done event for the next swath's records when a short last line of a swath is
+followed by short lines. The RTL of commit e22fa77 does not. We ran the sign-off bench check on a work
+tree of 26de2a7 with this bench and these cases (run tbk-1) and on a copy of it with the RTL of commit
+e22fa77 (run tbk-2). On tbk-2 all twelve runs pass (bench check 16 of 16 items), with ``line_cycles`` 2,048. On tbk-1
+eleven runs pass and the swaths run fails with one error, in the trial of section Swath-complete flag behind a short
+last line. The swaths run takes 1.8 s (tbk-1) and 2.0 s (tbk-2) of processor time, and all twelve runs 18.0 s and 19.2 s
+(``rtl_simulation_s``), on a loaded machine. Earlier runs of the check on the same cases, with the bench differing only
+in one printed line, gave 0.9 s and 1.1 s for the swaths run and 10.4 s and 11.0 s for all twelve. The trial prints, on
+tbk-2:
+
+.. code-block:: text
+
+   the read at edge 153976 counts 331 records queued, level 161 and 170 sent
+   swath end at clk edge 153625, its last record (record 330 of the run) queued after the read at edge 153968 and by the read at edge 153976 (351 edges after the swath end), transferred at edge 154451, the short lines stop at edge 156726
+   STATUS[16] first reads 1 at edge 153976, 351 edges after the swath end and 0 edges after the first read that counts its last record queued
+
+On tbk-1 the first two lines are the same, and then:
+
+.. code-block:: text
+
+   STATUS[16] first reads 1 at edge 154096, 471 edges after the swath end and 120 edges after the first read that counts its last record queued
+   ERROR at 1964162.500 ns (clk edge 157133): STATUS[16] reads 0 at edge 153984, 8 edges after the first read that counts the swath's last record (record 330 of the run) queued, 14 such reads, where every read from 8 edges on must show the swath complete
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - edges after A's last pixel
+     - 26de2a7 (tbk-1)
+     - e22fa77 (tbk-2)
+   * - first read that counts A's last record queued (Q)
+     - 351
+     - 351
+   * - A's last record transferred
+     - 826
+     - 826
+   * - first read of STATUS bit 16
+     - 471
+     - 351
+   * - reads of 0 from Q + 8 on
+     - 14
+     - 0
+   * - outcome of the swaths run
+     - fails, one error
+     - passes
+
+On both RTLs IRQ_STATUS bit 0 reads 1 and ``irq`` is high right after the first read of bit 16, and the counters, flags
+and STATUS after B match the models. The other parts of the swaths run give the same results on both. With this trial
+ahead of it, A's last pixel in the trial of section Swath-complete flag behind short lines is taken at edge 165,129, its
+last record (record 1,530 of the run) at edge 166,003, and STATUS[16] reads 1 from edge 165,376. The edges of that trial
+given below come from the program before this trial was added.
 
 The RTL of commit 287c6fb clears the ``clk`` domain at the second edge after ``rst_n`` falls and lets the swath done
 event pass the next swath's line ends. The reset sweep at the end of the core_reset run and the last part of the
@@ -807,6 +964,10 @@ Limits
   every phase of the pin, not the synchronizer's behaviour close to an edge.
 - Which of B's records the full queue drops is not checked, only how many are missing against COUNT_DROPPED, and
   B's records form one group whose order is free.
+- The trial behind a short last line counts the records queued as the transfers plus the level. This holds only
+  while no queued record of the run has been lost, so the trial must not follow a core reset in its run. The level's
+  extra record after a transfer comes from the labeler chapter, as the interface chapter does not state it.
+- The kept program reads STATUS in one phase against the queue. The other seven were run only in copies of it.
 - The AXI-reset cases vary only DETECT_THRESHOLD between the old settings and the defaults, because a change of
   the other settings would alter the background and every later record. Whole-register copies of the other
   settings are tested by writes that land between lines. The old MIN_AREA that line starts keep after an AXI reset

@@ -40,6 +40,7 @@ module ddp_tb;
   localparam logic [7:0] OP_CORE_RESET_AT = 8'h43;
   localparam logic [7:0] OP_SWATH_DONE = 8'h44;
   localparam logic [7:0] OP_CHECK_DROPS = 8'h45;
+  localparam logic [7:0] OP_SWATH_QUEUED = 8'h46;
 
   // Kinds of expected record
   localparam logic [7:0] KIND_REQUIRED = 8'd0;
@@ -320,6 +321,7 @@ module ddp_tb;
   int records_received = 0;
   int records_counted = 0;  // records taken so far against the KIND_COUNT entry at group_first
   longint record_edges [$];  // the clk edge of each record transfer, in order
+  int entry_arrival [RECORD_SLOTS];  // the transfer, counted from 1, that matched each entry
 
   function automatic logic [7:0] entry_kind(input int index);
     return expected_memory[index][127:120];
@@ -423,6 +425,7 @@ module ddp_tb;
       return;
     end
     record_taken[found] = 1'b1;
+    entry_arrival[found] = records_received;
     if (entry_kind(found) == KIND_OLD) record_taken[found + 1] = 1'b1;
     if (entry_kind(found) == KIND_DEFAULT) record_taken[found - 1] = 1'b1;
     if (entry_selector(found) != 0) check_variant(found);
@@ -1345,6 +1348,119 @@ module ddp_tb;
     end
   endtask
 
+  // SWATH DONE AGAINST THE QUEUE
+  // The swath's last record may sit in the queue for hundreds of cycles, so its transfer says little about when it
+  // was queued. Records leave the rec_ port in queue order, and STATUS gives the queue level with the flag in one
+  // read. The level counts a record transferred at the edge before the sampling edge once more, so the records
+  // queued by that edge are the level plus the transfers up to two edges before the sampling edge. The swath's
+  // last record in queue order is the latest transfer among its entries.
+  localparam int SWATH_CLEAR_EDGES = 12;  // a swath end clears STATUS[16] at this edge after its last pixel
+  localparam int QUEUE_SKEW_EDGES = 8;  // one read interval either way between STATUS[16] and the level
+
+  task automatic poll_swath_queued(input int entries, input int end_mark, input int stop_mark, input int first_entry);
+    logic [31:0] data;
+    longint sample_edges [$];
+    int queued [$];
+    bit flags [$];
+    longint end_edge = mark_edge[end_mark % MAX_MARKS];
+    longint stop_edge;
+    longint queued_edge = -1;  // the first read that counts the swath's last record as queued
+    longint before_edge = -1;  // the read before it
+    longint flag_edge = -1;  // the first read of 1 after the swath end has cleared the flag
+    longint first_early = -1;
+    longint first_late = -1;
+    int late_reads = 0;
+    int reads_before_stop = 0;
+    int last_record = 0;
+    int sent = 0;
+    int saved = bus_delay_percent;
+    if (end_edge < 0) begin
+      report_error($sformatf("STATUS polled for a swath end at mark %0d, which was never set", end_mark));
+      return;
+    end
+
+    // STATUS back to back
+    bus_delay_percent = 0;
+    do begin
+      bus_read(STATUS, data);
+      sample_edges.push_back(read_sample_edge);
+      queued.push_back(int'(data[9:0]));
+      flags.push_back(data[16]);
+
+      // IRQ_STATUS bit 0 and irq flag the same event
+      if (data[16] && read_sample_edge > end_edge + SWATH_CLEAR_EDGES && flag_edge < 0) begin
+        flag_edge = read_sample_edge;
+        bus_read(IRQ_STATUS, data);
+        if (!data[0]) report_error($sformatf("IRQ_STATUS reads %h at edge %0d, after STATUS[16] read 1 at edge %0d, swath_done not set",
+                                             data, read_sample_edge, flag_edge));
+        @(posedge aclk);
+        if (irq !== 1'b1) report_error($sformatf("irq is %b at edge %0d, after STATUS[16] read 1 at edge %0d", irq, cycle, flag_edge));
+      end
+    end while (driver_mark < stop_mark || read_sample_edge < mark_edge[stop_mark % MAX_MARKS] + DONE_TAIL);
+    bus_delay_percent = saved;
+    stop_edge = mark_edge[stop_mark % MAX_MARKS];
+
+    // Last record in queue order
+    for (int index = first_entry; index < first_entry + entries; index++) begin
+      if (!record_taken[index]) begin
+        report_error($sformatf("the swath's record %s had not arrived when the polling stopped",
+                               record_text(expected_memory[index][63:0])));
+        return;
+      end
+      if (entry_arrival[index] > last_record) last_record = entry_arrival[index];
+    end
+    foreach (sample_edges[index]) begin
+      while (sent < record_edges.size() && record_edges[sent] <= sample_edges[index] - 2) sent++;
+      queued[index] += sent;
+      if (queued_edge < 0 && queued[index] >= last_record) begin
+        queued_edge = sample_edges[index];
+        $display("the read at edge %0d counts %0d records queued, level %0d and %0d sent", queued_edge, queued[index],
+                 queued[index] - sent, sent);
+      end
+      if (queued_edge < 0) before_edge = sample_edges[index];
+    end
+    if (queued_edge < 0) begin
+      report_error($sformatf("no STATUS read counts record %0d of the run as queued", last_record));
+      return;
+    end
+    $display("swath end at clk edge %0d, its last record (record %0d of the run) queued after the read at edge %0d and by the read at edge %0d (%0d edges after the swath end), transferred at edge %0d, the short lines stop at edge %0d",
+             end_edge, last_record, before_edge, queued_edge, queued_edge - end_edge, record_edges[last_record - 1], stop_edge);
+    if (flag_edge >= queued_edge) begin
+      $display("STATUS[16] first reads 1 at edge %0d, %0d edges after the swath end and %0d edges after the first read that counts its last record queued",
+               flag_edge, flag_edge - end_edge, flag_edge - queued_edge);
+    end else if (flag_edge >= 0) begin
+      $display("STATUS[16] first reads 1 at edge %0d, %0d edges after the swath end and %0d edges before the first read that counts its last record queued",
+               flag_edge, flag_edge - end_edge, queued_edge - flag_edge);
+    end else begin
+      $display("STATUS[16] does not read 1 after the swath end, up to %0d edges after the short lines stop", DONE_TAIL);
+    end
+
+    // Flag against the level
+    foreach (sample_edges[index]) begin
+      if (sample_edges[index] <= end_edge + SWATH_CLEAR_EDGES) continue;
+      if (flags[index] && sample_edges[index] + QUEUE_SKEW_EDGES < queued_edge && first_early < 0) first_early = sample_edges[index];
+      if (sample_edges[index] >= queued_edge + QUEUE_SKEW_EDGES) begin
+        if (!flags[index]) begin
+          late_reads++;
+          if (first_late < 0) first_late = sample_edges[index];
+        end
+        if (sample_edges[index] < stop_edge) reads_before_stop++;
+      end
+    end
+    if (first_early >= 0) begin
+      report_error($sformatf("STATUS[16] reads 1 at edge %0d, %0d edges before the first read that counts the swath's last record (record %0d of the run) queued",
+                             first_early, queued_edge - first_early, last_record));
+    end
+    if (first_late >= 0) begin
+      report_error($sformatf("STATUS[16] reads 0 at edge %0d, %0d edges after the first read that counts the swath's last record (record %0d of the run) queued, %0d such reads, where every read from %0d edges on must show the swath complete",
+                             first_late, first_late - queued_edge, last_record, late_reads, QUEUE_SKEW_EDGES));
+    end
+    if (reads_before_stop == 0) begin
+      report_error($sformatf("no STATUS read sampled %0d edges after the swath's last record was queued before the short lines stopped",
+                             QUEUE_SKEW_EDGES));
+    end
+  endtask
+
   // DROPS AT A FULL QUEUE
   // Once the queue reads empty, every record of the run has been queued and sent or dropped. The counters must then
   // count the records received since the program cleared them and the droppable entries still missing. The program
@@ -1491,6 +1607,7 @@ module ddp_tb;
       OP_CORE_RESET_AT: return 2;
       OP_SWATH_DONE: return 4;
       OP_CHECK_DROPS: return 1;
+      OP_SWATH_QUEUED: return 4;
       default: return 1;
     endcase
   endfunction
@@ -1572,6 +1689,7 @@ module ddp_tb;
           OP_CORE_RESET_AT: core_reset_at(argument, int'(word(address + 1)));
           OP_SWATH_DONE: poll_swath_done(argument, int'(word(address + 1)), int'(word(address + 2)), int'(word(address + 3)));
           OP_CHECK_DROPS: check_drops(argument);
+          OP_SWATH_QUEUED: poll_swath_queued(argument, int'(word(address + 1)), int'(word(address + 2)), int'(word(address + 3)));
           OP_CORE_ASSERT: begin
             @(posedge clk);
             #(period_ns / 4.0);
@@ -1616,6 +1734,7 @@ module ddp_tb;
     for (int index = 0; index < RECORD_SLOTS; index++) begin
       expected_memory[index] = 128'd0;
       record_taken[index] = 1'b0;
+      entry_arrival[index] = 0;
     end
     for (int index = 0; index < MAX_EVENTS; index++) event_edges[index] = 0;
     if (!$value$plusargs("test=%s", test_name)) begin

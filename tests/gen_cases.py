@@ -49,6 +49,7 @@ OP_CHECK_FLAG = 0x42
 OP_CORE_RESET_AT = 0x43
 OP_SWATH_DONE = 0x44
 OP_CHECK_DROPS = 0x45
+OP_SWATH_QUEUED = 0x46
 
 KIND_REQUIRED = 0
 KIND_OLD = 1
@@ -216,6 +217,7 @@ class Case:
         self.same_batches = None
         self.held_writes = []
         self.claims = []
+        self.drained = []  # lines queued only after every record before them has arrived
 
     def add(self, opcode, argument=0, words=(), comment=None):
         self.operations.append((opcode, argument, list(words), comment))
@@ -351,6 +353,15 @@ class Case:
         position, _column = self.marks[end]
         self.add(OP_SWATH_DONE, records, [end, stop, lambda case: case.records_ahead(position)])
 
+    def poll_swath_queued(self, first, end, stop):
+        """Read STATUS back to back from the end mark until well past the stop mark. The swath's records are the
+        entries of the lines from first through the marked line. The bench finds the swath's last record in queue
+        order from the rec_ port, and the read that first counts it as queued from the level and the transfers.
+        STATUS[16] may differ from that read by one read interval, and no more."""
+        position, _column = self.marks[end]
+        self.add(OP_SWATH_QUEUED, lambda case: case.entries_between(first, position + 1), [end, stop,
+                 lambda case: case.entries_between(0, first)])
+
     def claim(self, text, holds):
         """A property of the models' answer that the case relies on, checked once the models have run."""
         self.claims.append((text, holds))
@@ -387,6 +398,7 @@ class Case:
     def wait_records(self, cycles=20000):
         """Wait until every record of the lines so far has arrived."""
         count = len(self.lines)
+        self.drained.append(count)
         self.add(OP_WAIT_RECORDS, 0, [cycles])
         self.operations[-1] = (OP_WAIT_RECORDS, lambda case: case.records_through(count), [cycles], None)
 
@@ -715,6 +727,12 @@ class Case:
             raise AssertionError(f"{self.name}: records ahead of line {line} may be lost")
         return sum(1 for batch in ahead for kind in batch["kinds"] if kind != KIND_DEFAULT)
 
+    def entries_between(self, begin, end):
+        """Entries of the expected file for the records closed at the ends of lines begin to end - 1."""
+        if any(first < end and begin < last for first, last in self.count_windows):
+            raise AssertionError(f"{self.name}: counted records between lines {begin} and {end}")
+        return sum(len(batch["records"]) for batch in self.batches if begin <= batch["line"] < end)
+
     def records_through(self, end):
         return sum(len(batch["records"]) for batch in self.batches if batch["line"] < end
                    and all(kind != KIND_OPTIONAL for kind in batch["kinds"])) - \
@@ -734,18 +752,23 @@ class Case:
         def counted(line):
             return any(first <= line < last for first, last in self.count_windows)
 
+        # the program waits for every record of the lines before a drained line, so no read runs past it
+        def apart(earlier, later):
+            return any(earlier < line <= later for line in self.drained)
+
         sets, done = [], []
         number = -1
         for index, batch in enumerate(self.batches):
             line, reads = batch["line"], batch["reads"]
             joins = index >= 2 and self.batches[index - 2]["epoch"] == batch["epoch"] and not counted(line) \
-                and not counted(self.batches[index - 1]["line"]) \
+                and not counted(self.batches[index - 1]["line"]) and not apart(self.batches[index - 2]["line"], line) \
                 and done[index - 2] + steals(self.batches[index - 2]["line"], line) > ends(line)
             if not joins:
                 number += 1
             sets.append(number)
             ready = ends(line)
-            if index and self.batches[index - 1]["epoch"] == batch["epoch"]:
+            if index and self.batches[index - 1]["epoch"] == batch["epoch"] \
+                    and not apart(self.batches[index - 1]["line"], line):
                 ready = max(ready, done[-1] + steals(self.batches[index - 1]["line"], line))
             done.append(ready + reads + min(reads, 32) + READ_SLACK)
         return sets
@@ -867,7 +890,8 @@ def workload():
 
 
 def swaths():
-    case = Case("swaths", 340, "swath ends: idle gap, back-to-back swaths, short swaths and the flag behind short lines")
+    case = Case("swaths", 340, "swath ends: idle gap, back-to-back swaths, short swaths and the flag behind short "
+                "lines and a short last line")
     case.write(IRQ_ENABLE, 0x01)
     standard_scene(case, 0x5EED0002)
     case.defect(2, 2, 400, 4, STRONG, pitch=300, repeat=5)
@@ -903,6 +927,7 @@ def swaths():
     finish(case)
     short_last_bins(case, SHORT_LAST_BINS)
     short_swath_after_swath(case, SHORT_SWATH_SHIFTS)
+    swath_done_behind_short_last_line(case, 1000)
     swath_done_behind_short_lines(case, 6000)
     return case
 
@@ -1633,6 +1658,67 @@ def swath_done_behind_short_lines(case, short_lines):
     case.claim("each defect of B closes alone at the next line end",
                lambda case: [(batch["line"], len(batch["records"])) for batch in case.batches[a_batch(case) + 1:]]
                == [(first_short + 2 * index + 1, 1) for index in range(short_lines // 2)])
+
+
+def swath_done_behind_short_last_line(case, groups):
+    """Swath A ends with a short line, and swath B follows at once with a line of 100 pixels and one-pixel lines.
+    A's full line 2 closes 249 defects, and its short line 3 closes the last one at A's pix_eos while their
+    records are still being read. B's one-pixel lines come in groups of three, the first two with a defect, so
+    each group closes one defect at its third line end. STATUS[16] must read 1 once A's last record is queued,
+    while the one-pixel lines still stream."""
+    case.wait_driver()
+    case.write(EXCL_THRESHOLD, 0x000100)
+    case.write(DETECT_THRESHOLD, 0x000190)
+    case.write(FORGET, 6)
+    case.write(MIN_AREA, 1)
+    case.write(FORCE_FOLD, 1 << 16)
+    case.write(IRQ_ENABLE, 0x01)
+    case.clear_defects()
+    case.levels(BACKGROUND_E)
+    case.noise(1, (0, 0, 0))
+    pixel = (10, 0, 0)
+
+    case.clear_counters()
+    case.clear_flags()
+    case.read(IRQ_STATUS, 0)
+    case.check_irq(0)
+    case.read(STATUS, 1 << 16)
+
+    # swath A
+    first = len(case.lines)
+    line = case.scene_line
+    case.defect(line + 1, 1, 4, 1, pixel, pitch=8, repeat=250)
+    case.defect(line + 2, 2, 4, 1, pixel)
+    case.drive(3)
+    end = case.line_mark(9)
+    case.drive(1, length=10, eol=False, eos_last=True)
+
+    # swath B
+    case.drive(1, length=100)
+    first_short = len(case.lines)
+    case.defect(case.scene_line, 2, 0, 1, pixel, line_pitch=3, line_repeat=groups)
+    case.drive(3 * groups, length=1)
+    stop = case.line_mark(0)
+    case.drive(1, eos_last=True)
+
+    case.wait_mark(end)
+    case.poll_swath_queued(first, end, stop)
+    finish(case)
+
+    def a_batches(case):
+        return [batch for batch in case.batches if first <= batch["line"] < first_short]
+
+    case.claim("A closes 249 defects at the end of its line 2 and one three lines tall at its pix_eos",
+               lambda case: [(batch["line"], len(batch["records"])) for batch in a_batches(case)]
+               == [(first + 2, 249), (first + 3, 1)]
+               and labeler.unpack_record(a_batches(case)[1]["records"][0])["x_min"] == 4
+               and labeler.unpack_record(a_batches(case)[1]["records"][0])["height_m1"] == 2)
+    case.claim("every defect of B's one-pixel lines is detected",
+               lambda case: case.detected[first_short:first_short + 3 * groups] == [1, 1, 0] * groups)
+    case.claim("each group of B closes one defect at its third line end",
+               lambda case: [(batch["line"], len(batch["records"])) for batch in case.batches
+                             if first_short <= batch["line"] <= first_short + 3 * groups]
+               == [(first_short + 3 * index + 2, 1) for index in range(groups)])
 
 
 def background_cases():
