@@ -934,14 +934,18 @@ module ddp_label (
   logic         swath_pending;
   logic         swath_done;
   logic [255:0] swath_labels;   // unread labels of the ended swath
+  logic [255:0] swath_marked;
   logic         swath_read;     // record read of one of them in the first operation stage
   logic [2:1]   swath_op;       // and in the later stages
   logic         records_pending; // closed defects wait to be read
 
-  // At a swath end every owned label belongs to that swath or an earlier one. The two sets of closures do not follow the swath,
-  // because line ends of the next swath can join the set that holds its last labels, so each label is marked.
-  assign swath_read = op_engine[0] && swath_labels[feature_addr];
-  assign swath_done = swath_pending && swath_labels == 256'd0 && !swath_read && swath_op == 2'd0;
+  // At a swath end every owned label belongs to that swath or an earlier one. The two sets of closures do not
+  // follow the swath, because line ends of the next swath can join the set that holds its last labels, so each
+  // label is marked. The marks are taken from the registered owners in the cycle after the swath end, which
+  // keeps them off the decision path, and owner then holds exactly what the swath end left.
+  assign swath_marked = ev_swath_end ? owner : swath_labels;
+  assign swath_read = op_engine[0] && swath_marked[feature_addr];
+  assign swath_done = swath_pending && swath_marked == 256'd0 && !swath_read && swath_op == 2'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -974,15 +978,9 @@ module ddp_label (
       swath_pending <= (swath_pending && !swath_done) || (boundary && d_eos);
 
       // A swath end closes every owned label, and the reads in flight are of earlier line ends
-      if (boundary && d_eos) begin
-        swath_labels <= owner_next;
-        swath_op[1] <= op_engine[0];
-        swath_op[2] <= op_engine[1];
-      end else begin
-        swath_labels <= swath_labels & ~engine_hit;
-        swath_op[1] <= swath_read;
-        swath_op[2] <= swath_op[1];
-      end
+      swath_labels <= swath_marked & ~engine_hit;
+      swath_op[1] <= swath_read || (boundary && d_eos && op_engine[0]);
+      swath_op[2] <= swath_op[1] || (boundary && d_eos && op_engine[1]);
       records_pending <= closing_any || (boundary && (live_any || (d_eos && (seen_any || d_detect))));
       line_end_taken <= boundary;
     end
@@ -999,7 +997,7 @@ module ddp_label (
   // A marked label stays owned until its read clears the mark
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ((swath_labels & ~owner) == 256'd0);
+      assert ((swath_marked & ~owner) == 256'd0);
     end
   end
 
