@@ -352,7 +352,8 @@ closes can form the newer set while old labels are still read, and line ends of 
 join that set, so its reads mix the two swaths in label order. The labeler therefore marks the swath's labels
 (``swath_labels``). In the cycle in which the ``sc_eos`` pixel is decided, every label still owned after the events
 of that cycle (allocations, merges and the read issued in it) belongs to the ended swath or an earlier one, and each
-gets a mark, as do the record reads in flight (``swath_op``). A record read clears its label's mark in the cycle in
+gets a mark, as do the record reads in flight (``swath_op``). The marks are copied from the owner flags in the next
+cycle, which hold exactly that set, to keep them off the decision path. A record read clears its label's mark in the cycle in
 which it takes the label, and carries the mark to the record stage. The event comes in the cycle after the last
 marked read leaves the record stage, where its record is handed to the queue or falls below the minimum area. With
 nothing marked it comes two cycles after the ``sc_eos`` decision. Records of the next swath's line ends that joined
