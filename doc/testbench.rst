@@ -247,7 +247,10 @@ Runs
        pixels behind it that close 22 more (section MIN_AREA write). Its response must come 200 to 340 ``clk`` edges
        after that pixel, COUNT_RECORDS read right after it must count every record closed so far, and the full line
        queued after the response takes the new value. The second time an IRQ_ENABLE write and a STATUS read go first
-       and must finish within 24 and 48 edges.
+       and must finish within 24 and 48 edges. Last, twice a MIN_AREA write (1 to 3, then 3 to 1) at the pixel of a
+       one-pixel line whose end closes 200 one-pixel defects and nothing else, followed at once by lines of 24, 4
+       and 2 pixels. The response must again come 200 to 340 edges after that pixel, and the two-pixel defect that
+       the last short line closes is judged with the old value (section MIN_AREA write after a lone line end).
      - R8, S3
    * - ``+test=overflow``
      - Five rows of 128 defects with the sink stopped: 512 queued, 128 dropped, STATUS level 512, the flag and
@@ -352,6 +355,68 @@ lines, which leaves about 90 cycles for the way to the labeler and the ``aclk`` 
 the response, must count every record closed through H. The full line I is queued only after the response, so it is
 the first line under the new value, and the records closed at its end (those of H) are judged with it. Half of the
 defects of every line have one pixel, so that MIN_AREA 2 drops them and MIN_AREA 1 keeps them.
+
+MIN_AREA write after a lone line end
+------------------------------------
+
+In the trials above a short line follows the closing line at once, so another line end is always on its way while
+the labeler starts on the closures. The last part of the labels run checks the wait when the closing line end is the
+only one in flight and nothing else is left to read. Each of its two trials opens a swath on the same flat background
+with MIN_AREA at the old value (1, then 3), and the write (3, then 1) is issued at the mark:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - line
+     - pixels
+     - content
+   * - 0, 1
+     - 2,048
+     - background
+   * - 2
+     - 2,048
+     - 200 one-pixel defects at columns 4, 12, 20 to 1,596
+   * - 3
+     - 1
+     - background at column 0 (marker error), with the mark; its end closes the 200 defects
+   * - 4
+     - 24
+     - background
+   * - 5
+     - 4
+     - a defect at columns 1 and 2
+   * - 6
+     - 2
+     - background, so the defect of line 5 closes at its end
+   * - 7 to 9
+     - 2,048
+     - queued after the response; a defect at columns 1 and 2 of line 7, and ``pix_eos`` on line 9
+
+Line 3 extends none of the 200 defects, so all of them close at its end, and the generator checks this and the
+closure of line 5's defect at the end of line 6 against the models. Line 4 is longer than the twelve edges that a line
+end spends on its way, so the end of line 3 is the only one in flight when it reaches the labeler. The write must wait
+for that line end and then for its 200 closed defects, which are read at most one a cycle, so its response comes 200
+edges after the mark at the earliest. The bound of 340 edges is kept from the trials above. The link never holds a
+line, so lines 4 to 6 start within 30 edges of the mark and take the old value, and the defect of two pixels that
+closes at the end of line 6 is judged with it. Its record must therefore come in the first trial and not in the
+second. Lines 7 to 9 take the new value, so the defect of line 7 gives a record in the second trial only.
+COUNT_RECORDS, read right after the response, must read 201 and then 0.
+
+On the RTL of commit 10dd317 both responses come 244 ``clk`` edges after the mark (run tbk-4). The trial was written
+against the mutant of ``live_any`` in ``records_pending``, which it does not catch (section Results). We saw it fail in
+a copy of the RTL, not kept, whose count of line ends in flight lets a line end go in the cycle in which the labeler
+takes it, with the clock enable still on the count and the mutant applied. The hold then drops for one cycle after
+the end of line 3, and the run reports:
+
+.. code-block:: text
+
+   ERROR at 3385887.500 ns (clk edge 270871): write of 0c came 12 clk edges after mark 7, outside 200 to 340
+   ERROR at 3385987.500 ns (clk edge 270879): read of 20: 00000002, expected 000000c9 under mask 0000ffff
+   ERROR at 3712893.750 ns (clk edge 297031): 1895 records after 20000 cycles, expected 1896
+
+The second trial responds 12 edges after its mark too, and COUNT_RECORDS reads 2 against 1 at its end. The same copy
+without the mutant passes, with both responses 244 edges after the mark.
 
 Swath-complete flag
 -------------------
@@ -789,7 +854,9 @@ The measured latency from the pixel port to COUNT_LINES, COUNT_MARKER and the ma
 7 and the old settings after 3, 4 and 5, which includes a line whose first pixel was taken at the very edge at which
 the settings cleared.
 
-In run tbj-1 (commit 15de758, the RTL of 287c6fb with the fourteen runs of that commit) the sign-off coverage check
+In run tbk-4 (commit 10dd317 with this bench and these cases) the sign-off coverage check reaches 99.65% of lines
+(1,713 of 1,719) and 97.66% of branches (627 of 642), and the bench check passes 16 of 16 items. In run tbj-1
+(commit 15de758, the RTL of 287c6fb with the fourteen runs of that commit) the coverage check
 reaches 99.65% of lines (1,718 of 1,724) and 97.66% of branches (627 of 642). The swath done logic of 287c6fb added
 points, and as many stay uncovered as before, 6 lines and 15 branches. On ff3eafe it reached 99.6% of lines (1,704
 of 1,710) and 97.6% of branches (621 of 636) in runs tbh-full-3 and tbi-3, and the same points stayed uncovered on
@@ -804,12 +871,13 @@ consecutive decisions are the last pixel of a line, a one-pixel line and column 
 carry one label, and the fourth decision reads only from those two lines, so one-pixel lines in consecutive cycles
 do not reach the register either. This comes from reading the RTL, not from a proof.
 
-The sign-off mutant check on commit 15de758 (the RTL of 287c6fb, with the fourteen runs of that commit) catches 28
-of 30 mutants over all modules and 14 of 20 in control logic, against bars of 26 and 14, that is 85% and 70% (run
-tbj-1, 13 more set aside by rule, and 2 over all modules and 2 in control logic proved equivalent). Its eight
-survivors are the seven of tbi-3 below and ``!new_in_flight`` stuck at 1 in the line-end condition that sets
-``swath_old`` in ``ddp_label``, logic that 287c6fb added. The table answers all eight. The twelve runs described
-here hold the scenes and checks of those fourteen, and we have not run the coverage and mutant checks on them.
+The sign-off mutant check on commit 10dd317 with this bench and these cases (run tbk-4) catches 27 of 30 mutants
+over all modules and 15 of 20 in control logic, against bars of 26 and 14, that is 90% and 75% (13 more set aside by
+rule, and 2 over all modules and 2 in control logic proved equivalent). Its eight survivors are the seven of tbi-3
+below and ``live_any`` stuck at 0 in ``records_pending``, which the table answers with the others. The check on
+commit 15de758 (the RTL of 287c6fb, with the fourteen runs of that commit) caught 28 of 30 and 14 of 20 (run tbj-1).
+One of its survivors lay in the line-end condition of ``swath_old``, which commit e22fa77 removed when the swath
+done event came to follow marks on the swath's own labels.
 
 On the RTL of commit ff3eafe the check caught 28 of 30 mutants over all modules and 15 of 20 in control logic (run
 tbi-3, 13 more set aside by rule and 4 proved equivalent). Run tbh-full-3, without the flag trials of the swaths
@@ -839,9 +907,18 @@ runs answer the survivors of that and earlier checks as follows:
      - Caught by the noise run. Only 3, 5 and 6 have odd weights in that range, and the swath with retain_min 1
        folds many such bins.
    * - ``live_any`` stuck at 0 in ``records_pending`` (``ddp_label``)
-     - Caught by the labels run. At a swath end that closes only live defects, the mutant reports the swath
-       complete one cycle after the line end, while the records are still being read. The labels run now ends with
-       200 such defects and reads STATUS[16] about 30 cycles after the line end, where it must still be 0.
+     - Cannot be caught at the ports. The labels run caught it through the swath done event until commit e22fa77,
+       whose event follows the marked labels and no longer reads ``records_pending``. The term decides only in the
+       cycle after a line end that closes live labels while no label is held, and from the next cycle the held
+       labels keep ``records_pending`` high. In that cycle ``line_end_taken`` is high, and the count of line ends in
+       flight still holds the line end, because ``line_end_taken`` lowers it only at the next edge. The register
+       block sees ``records_pending`` only through ``min_area_hold``, beside ``line_end_pending``, and the clock
+       enable sees it beside ``line_end_taken``, so both follow the design at every edge. A copy of the RTL that ran
+       the mutant's register beside the design's, not kept, found the two apart in 2,263 cycles of the twelve runs
+       and never with either of those signals low. The mutant applied by hand to a copy passes all twelve runs and
+       prints the same lines as the design. The last part of the labels run was built for this case and sees the
+       gap when the count releases a line end one cycle earlier (section MIN_AREA write after a lone line end).
+       This comes from reading the RTL, not from a proof.
    * - COUNT_RECORDS kept counting past 65,535
      - Caught by the overflow run with 65,920 records.
    * - ``n != 0`` stuck at 1 in the fold decision for the count with the pixel
@@ -886,22 +963,6 @@ runs answer the survivors of that and earlier checks as follows:
        read. The extra write also takes a slot in the recent-write bypass and moves the merge stages' history
        registers along, but both follow the same enable, so every bypassed read still finds its own word. In
        the labels run 135 runs end without a label, and the mutant survives them.
-   * - ``!new_in_flight`` stuck at 1 in ``!new_any && !new_in_flight``, the condition under which a line end
-       leaves the ended swath's labels all old (``swath_old`` in ``ddp_label``)
-     - Cannot be caught at the ports, nor inside the labeler. The mutant differs from the design only at a line
-       end that finds old labels waiting or old reads in the first two operation stages (``old_busy``), no newer
-       held label and a newer read in those stages (``new_in_flight``). We find that ``old_busy`` and
-       ``new_in_flight`` are never high together. A read is newer only when it is issued while no label is old,
-       and the line end that makes labels old needs ``old_busy`` low and marks every read in flight, and one
-       issued in its own cycle, as old. The old set empties two cycles after its last read is issued, and the
-       cycle between reads nothing, so the first newer read enters stage 0 after the last old read has left
-       stage 1. A line end that finds no held label but newer reads in flight marks those reads old, and the
-       labels it closes are read two cycles later at the earliest, when those reads have left stage 1 as well.
-       The term therefore never decides, and ``swath_old``, ``ev_swath_done`` and STATUS[16] follow the design at
-       every edge. The done event neither moves by a cycle nor comes before the last record. This comes from
-       reading the RTL, not from a proof. A copy of the RTL that counted cycles with both signals high, not kept,
-       found none in the twelve runs, which have 6, 14 and 5,045 line ends with ``old_busy`` high in the gaps,
-       labels and swaths runs, and the mutant applied by hand to a copy passes all twelve.
    * - ``min_area_owed`` stuck at 0 (``ddp_regs``)
      - Caught by the axi_reset run. The flag carries the default MIN_AREA to the core when an AXI reset ends while
        the labeler still has records to read, and the mutant keeps the old value there until the next MIN_AREA

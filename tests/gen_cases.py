@@ -1449,6 +1449,7 @@ def labels():
     min_area_at_close(case, MIN_AREA_TRIALS)
     swath_complete_after_reads(case)
     min_area_after_reads(case, MIN_AREA_HOLD_TRIALS)
+    min_area_after_lone_close(case, MIN_AREA_LONE_TRIALS)
     return case
 
 
@@ -1541,6 +1542,50 @@ def min_area_after_reads(case, trials):
         case.drive(3, eos_last=True)
         finish(case)
     case.write(IRQ_ENABLE, 0)
+    case.write(MIN_AREA, DEFAULTS[MIN_AREA])
+    case.write(FORCE_FOLD, DEFAULTS[FORCE_FOLD])
+
+
+# (MIN_AREA before the write, MIN_AREA written)
+MIN_AREA_LONE_TRIALS = ((1, 3), (3, 1))
+# lengths of the lines behind the closing line, whose second holds a defect of two pixels that the third closes
+LONE_SHORT_LINES = (24, 4, 2)
+
+
+def min_area_after_lone_close(case, trials):
+    """200 one-pixel defects of a full line close at the end of the one-pixel line after it, with nothing else
+    waiting to be read, and MIN_AREA is written at that pixel. A line of 24 pixels follows, longer than the way to
+    the labeler, so that no later line end is on its way when the reads begin. The two short lines behind it start
+    while the 200 are read, so they keep the old value, and the two-pixel defect that the last one closes is judged
+    with it. The full lines queued after the response take the new value."""
+    flat_scene(case, BACKGROUND_E)
+    pixel = (10, 0, 0)
+    for old_area, new_area in trials:
+        case.wait_driver()
+        case.write(MIN_AREA, old_area)
+        case.clear_counters()
+        line = case.scene_line
+        case.defect(line + 2, 1, 4, 1, pixel, pitch=8, repeat=200)
+        case.defect(line + 5, 1, 1, 2, pixel)
+        case.defect(line + 7, 1, 1, 2, pixel)
+        case.drive(3)
+        closing = case.line_mark(0)
+        first = case.drive(1, length=1)[0]
+        for length in LONE_SHORT_LINES:
+            case.drive(1, length=length)
+        end = len(case.lines)
+        case.claim(f"the one-pixel line closes 200 defects and the last short line one of two pixels, kept under "
+                   f"MIN_AREA {old_area} exactly when that is 1 or 2",
+                   lambda case, first=first, end=end, keep=old_area <= 2:
+                   [(batch["line"], batch["reads"], len(batch["records"])) for batch in case.batches
+                    if first <= batch["line"] < end] == [(first, 200, 200 if keep else 0), (end - 1, 1, int(keep))])
+        case.wait_mark(closing)
+        case.bound_next_access(closing, 200, 340)
+        case.write_after_reads(MIN_AREA, new_area)
+        begin = case.counts_from["records"]
+        case.read(COUNT_RECORDS, lambda case, begin=begin, end=end: case.count("records", begin, end), 0xFFFF)
+        case.drive(3, eos_last=True)
+        finish(case)
     case.write(MIN_AREA, DEFAULTS[MIN_AREA])
     case.write(FORCE_FOLD, DEFAULTS[FORCE_FOLD])
 
