@@ -1180,6 +1180,31 @@ left (taps and fill excluded), macros excluded.
      - 0
      - n/a
      - `route-16`_
+   * - bench-4
+     - de2fca0, e22fa77, 10dd317
+     - testbench with the swath flag behind a ten-pixel last line and 3,000 one-pixel lines: swaths fails on
+       de2fca0 (STATUS[16] 120 edges after the last record is queued), all 12 runs pass on e22fa77 and 10dd317;
+       function checks on 10dd317 pass (runs tbk-1 to tbk-4)
+     - 107,264 (e22fa77)
+     - 0.799 (synthesis)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `bench-4`_
+   * - route-17
+     - e22fa77
+     - placement of the base from synthesis (11 threads), stopped in the clock-tree stage: -1.94 ns after the
+       placement repair in the label bookkeeping (route-16 -0.55 ns)
+     - 107,264
+     - 0.799 (synthesis)
+     - -1.94
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `route-17`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -1256,3 +1281,5 @@ left (taps and fill excluded), macros excluded.
 .. _bench-3: bench-3.rst
 .. _route-15: route-15.rst
 .. _route-16: route-16.rst
+.. _bench-4: bench-4.rst
+.. _route-17: route-17.rst
