@@ -86,11 +86,11 @@ Scan
 ----
 
 In functional mode ``scan_en`` and ``test_mode`` must be tied or driven to 0. Scan is full, in eight chains from
-``scan_in[7:0]`` to ``scan_out[7:0]`` that hold the netlist's 10,335 flip-flops, 1,291 in chain 0 and 1,292 in each
+``scan_in[7:0]`` to ``scan_out[7:0]`` that hold the netlist's 10,591 flip-flops, 1,323 in chain 0 and 1,324 in each
 of the others, stitched in the flow and ordered by clock branch and placement. To shift, the tester drives both clock
 ports at 20 MHz with ``scan_en`` and ``test_mode`` high. The ``aclk`` flops head chain 0. Wherever a chain passes
 from one clock branch to another there is a lockup latch (``sky130_fd_sc_hd__dlxtn_1``), nine in all in the base
-outline of de2fca0 (run route-16), so a chain holds exactly as many bits as flip-flops. With ``test_mode`` high the
+outline of 10dd317 after placement (run route-18), so a chain holds exactly as many bits as flip-flops. With ``test_mode`` high the
 reset synchronizers pass the reset pins through, so the tester controls the resets directly and must hold both high
 while shifting, and every SRAM chip select is held inactive. The reduced outline keeps the base's chains and latches
 as they are.

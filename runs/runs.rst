@@ -1205,6 +1205,18 @@ left (taps and fill excluded), macros excluded.
      - n/a
      - n/a
      - `route-17`_
+   * - route-18
+     - 10dd317
+     - base from synthesis (11 threads) through the flow's global routing: no overflow; setup far from met in the
+       label bookkeeping, whose slices spread 0.7 to 1.9 mm from the decision stage; not routed in detail
+     - 107,491
+     - 0.800 (synthesis)
+     - -1.139
+     - -288.65
+     - -0.028 (ff)
+     - 0
+     - n/a
+     - `route-18`_
 
 .. _synthesis: synthesis.rst
 .. _place-3: place-3.rst
@@ -1283,3 +1295,4 @@ left (taps and fill excluded), macros excluded.
 .. _route-16: route-16.rst
 .. _bench-4: bench-4.rst
 .. _route-17: route-17.rst
+.. _route-18: route-18.rst
