@@ -103,23 +103,26 @@ Open (each failure of a sign-off run stands in `signoff/pending` with its figure
 - The post-route round has not yet run on a routed database, so its fix for the GRT-0703 stop is shown only on a
   small block (`tests/eco/run.sh`) and, as far as the incremental global routing, on the globally routed databases
   of ff3eafe (`runs/eco-11.rst`).
-- Setup of the frozen RTL is far from met in the placed base: -1.139 ns on 777 endpoints (TNS -288.65 ns) after global routing, before the grt round's repairs. Most failing endpoints are the
-  `ending`, `touched` and `owner` flags of the label bookkeeping, whose 256 slices are each reached from the pixel
-  decision in one cycle. The 256 swath marks enlarge that logic; de2fca0 without them placed at -0.55 ns after the
-  placement repair (route-16), and e22fa77, with the marks loaded from the decision cone, at -1.94 ns (route-17).
-  Detailed routing was not started on route-18, since timing is not nearly met (`runs/route-18.rst`).
+- Setup of the frozen RTL is far from met in the placed base: -1.139 ns on 777 endpoints (TNS -288.65 ns) after
+  global routing, before the grt round's repairs. Most failing endpoints are the `ending`, `touched` and `owner`
+  flags of the label bookkeeping, whose 256 slices are each reached from the pixel decision in one cycle and spread
+  0.7 to 1.9 mm east of it along band B. The 256 swath marks enlarge that logic. The RTL of de2fca0, without them,
+  placed at -0.55 ns after the placement repair (route-16), and e22fa77, with the marks loaded from the decision
+  cone, at -1.94 ns (route-17). Detailed routing was not started on route-18, since timing is not nearly met
+  (`runs/route-18.rst`).
 - The reset entry and the swath done repairs are in no routed netlist and were timed in no sign-off run.
 - The grt round's legalization undoes part of its setup repair (route-14: cells moved up to 162.6 um, setup from
   -0.009 ns on the repair's estimates to -0.654 ns on global-route parasitics).
 - Spreading the crowded windows in legalization, padding every cell, clkbuf_8 leaf buffers and the placer's
   routability mode were tried and left out of the flow (`runs/pad-1.rst`, `runs/spread-1.rst`,
   `runs/route-14.rst`).
-- The asynchronous clears of the `clk` domain reach the settings registers of the `aclk` domain through the
-  MIN_AREA wait, which a core reset releases, later than the `aclk` edge that can sample them: on route-18 the clear reaches `rec_valid` 0.720 ns past its budget and `irq` 0.536 ns late (placement parasitics), and on route-16 it reached 89 settings flops through the MIN_AREA wait, so the class moves with the placement. The
-  sign-off timer does not time these paths, and no repair of the flow sees them.
+- The asynchronous clears of the `clk` domain settle late at some endpoints, which the sign-off timer does not time
+  and no repair of the flow sees (`clear-timing`). On route-18 the clear reaches `rec_valid` 0.720 ns past its
+  output budget and `irq` 0.536 ns late (placement parasitics). On route-16 it reached 89 settings flops of the `aclk`
+  domain through the MIN_AREA wait instead, so the class moves with the placement.
 - The reduced outline sizes both bands from the base's fill by the ratio of 48 to 42, band B 197.9 um high (review
   row G1). A trial through the grt round from route-12's netlist (strip-19) left 128 edges over capacity in band B's
-  labeler and setup at -2.541 ns. No reduced outline of the frozen RTL was built; release 1.0 is not tagged.
+  labeler and setup at -2.541 ns. No reduced outline of the frozen RTL was built, and release 1.0 is not tagged.
 - The starting utilization is 42.68%, inside the floorplan check's 42% +- 1, because an outline sized to 42.0% for
   the frozen netlist would exceed the specification's die ceiling of 3.93 mm² (section RTL freeze).
 - A MIN_AREA write waits as long as marker errors keep closing defects or lines shorter than about twelve pixels keep
