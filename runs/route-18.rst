@@ -1,10 +1,11 @@
-route-18: the base of 10dd317 through the grt round
-===================================================
+route-18: the base of 10dd317 through global routing
+====================================================
 
 Route-18 lays out the base with the frozen RTL, commit 10dd317, whose labeler marks the ended swath's labels from
 the registered owner flags (route-17 had loaded them from the decision cone). It ran ``make grt NUM_CORES=11`` from a
-clean build folder, from a work tree of 10dd317, on the flow of route-16. Synthesis to the end of the grt round took
-about 2 hours to the end of the flow's global routing at 11 threads (global placement 49 minutes, the clock-tree stage 27 minutes with its repair).
+clean build folder, from a work tree of 10dd317, on the flow of route-16. From synthesis to the end of the flow's
+global routing it took about 2 hours at 11 threads (global placement 49 minutes, the clock-tree stage with its repair
+27 minutes).
 
 Synthesis gives 107,491 cells and, with the scan flops, 800,336 um² of standard cells, 42.68% of the frozen outline.
 The chains hold 1,323 flip-flops in chain 0 and 1,324 in each other chain, with nine lockup latches.
@@ -73,8 +74,14 @@ The clear leaves the synchronizer at 6.41 ns of clock insertion on the register 
 4 ns of placement buffers to ``rec_valid``. Route-16 had ``rec_valid`` 1.038 ns inside its budget and 89 settings flops
 late instead, so this class moves with the placement.
 
-The grt round's setup repair was still at its first iteration after 30 minutes, and it had not finished when this
-record was written.
+The grt round's slew and load repair left 123 slew pins and 11 capacitance pins over at ss. Its setup repair then
+printed no progress past its first iteration in 50 minutes, with 756 endpoints at -1.135 ns, so we stopped the run.
+It has no grt-round database.
+
+.. code-block:: text
+
+   STEP repair_design: setup ss -1.135 ns, hold ss/tt/ff 0.293/0.051/-0.028 ns, slew 123, capacitance 11, clock pins over 150 ps 48, 211 s
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -1.135 |      -69.6 |     -248.9 |    756 | u_factor/u_mult1/product_sum\[24\]$_DFF_PN0_/D
 
 We did not start detailed routing, since setup is far from met. The next layout needs the label bookkeeping kept
 beside the decision stage, by a placement region in band B's west part or by moving the decision next to the
