@@ -108,8 +108,8 @@ Open (each failure of a sign-off run stands in `signoff/pending` with its figure
   flags of the label bookkeeping, whose 256 slices are each reached from the pixel decision in one cycle and spread
   0.7 to 1.9 mm east of it along band B. The 256 swath marks enlarge that logic. The RTL of de2fca0, without them,
   placed at -0.55 ns after the placement repair (route-16), and e22fa77, with the marks loaded from the decision
-  cone, at -1.94 ns (route-17). Detailed routing was not started on route-18, since timing is not nearly met
-  (`runs/route-18.rst`).
+  cone, at -1.94 ns (route-17). On route-18 the grt round's setup repair made no progress in 50 minutes and was
+  stopped, and detailed routing was not started, since timing is not nearly met (`runs/route-18.rst`).
 - The reset entry and the swath done repairs are in no routed netlist and were timed in no sign-off run.
 - The grt round's legalization undoes part of its setup repair (route-14: cells moved up to 162.6 um, setup from
   -0.009 ns on the repair's estimates to -0.654 ns on global-route parasitics).
