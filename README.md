@@ -53,7 +53,7 @@ OCV and 375 ps of setup uncertainty.
 | equivalence | RTL equals the netlist | the placed netlist of 10dd317 equals its RTL (7 of 7 items, 360 of 32,488 points by 20,000 random cycles) and its synthesized netlist (6 of 6), with `scan_en` and `test_mode` at 0; no routed netlist | route-18 probe |
 | crossings | every crossing has its scheme | 4 of 4 items on the placed netlist of 10dd317 | route-18 probe |
 | gate-level runs | every run passes on the synthesized and the final netlist | 24 of 24 items on the synthesized and the placed netlist of 10dd317 (from three random starts and all ones), which include the reset-entry checks of the core_reset run; no routed netlist | route-18 probe |
-| four-state reset check, scan shift simulation | no unknown control output; every chain shifts | pass on the CI placement of bb35bb2 (10,591 scan flops in 8 chains of 1,323 to 1,324, 9 lockup latches) | CI, local |
+| four-state reset check, scan shift simulation | no unknown control output; every chain shifts | pass on the CI placement of cd2025c (10,591 scan flops in 8 chains of 1,323 to 1,324, 9 lockup latches) | CI, local |
 | reduced outline (48%) | signed off against the same targets | not routed; trial of ff3eafe through the grt round: 128 edges over, setup -2.541 ns; strip 89.76 um | strip-19 |
 
 ## Status
@@ -81,8 +81,8 @@ Closed:
   `make ci`). While the global router follows the round's edits, the setup repair removes no buffer, since removing
   one stopped `make signoff` with GRT-0703 where the buffer's input lay part-way along a route restored from the
   saved guides (`runs/eco-11.rst`).
-- CI (`.ci/run` on a clean clone with an empty HOME) passed on commit bb35bb2 in 958 s (local run at three threads,
-  beside the layout run), with the four-state check and the scan shift simulation on the placed netlist.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed on commit cd2025c in 741 s (local run at three threads),
+  with the four-state check and the scan shift simulation on the placed netlist. Later commits change only documents.
 - The flow from RTL to GDS (`make final`) on the band floorplan, which rebuilt the base's routed database of an
   older RTL from a clean checkout in 4 hours 15 minutes (run route-7). No ECO or metal-change script was retired by
   the new RTL: the post-route round (`flow/eco*.tcl`) and the reduced outline's scripts (`eco/`) serve it unchanged.
